@@ -1,0 +1,56 @@
+# Laburnum-SER synthesis
+
+lassign $argv out_dir sdc_file
+set rtl_files [lrange $argv 2 end]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set_thread_count 4
+
+# Read LVT cells first, then SLVT, at the slow corner
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# Read the RVT sequential cells for the clock gate alone
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# Read the macros last
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Bar flops without a scan twin, SLVT flops and the platform's fractional drives
+# The reset synchronizers keep DFFASRHQNx1, since they are not scanned and need the asynchronous clear.
+# SLVT flops are barred now because the kit update bans them, so the update needs no flop swaps.
+set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DHL* DLL* SDF* ICGx* DFF*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7*}
+unset_dont_use ICGx1_ASAP7_75t_R
+
+# Keep every register of the RTL, stored true
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design and its constraints
+read_rtl -top laburnum_ser $rtl_files
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Keep the clock gates that the RTL places
+set_dont_touch [get_cells -hierarchical *.u_icg]
+
+# Synthesize with stages for the equivalence check
+file mkdir $out_dir
+synthesize -stages $out_dir/stages
+
+# Write the netlist and reports
+write_netlist $out_dir/laburnum_ser.v
+write_register_record $out_dir/registers.tsv
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_cell_usage -flat > $out_dir/cells_flat.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+report_wns > $out_dir/wns.txt
+report_tns > $out_dir/tns.txt

@@ -1,0 +1,47 @@
+# Tool commands and recipes
+
+# Synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Router and layout sessions
+PNR_THREADS ?= 4
+PNR = laypnr -no_splash -threads $(PNR_THREADS) -exit
+
+# Four-state simulator
+POPPY = poppy
+
+# Equivalence
+EQUIVALENCE_RUN = tools/eqcheck/run
+
+# Synthesize the full design
+$(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(RTL_FILES) constraints/func.sdc
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(words $(RTL_FILES)) RTL files into $@"
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/results.txt
+
+# Run each bench case in four states
+.PHONY: sim-four-state
+sim-four-state:
+	@mkdir -p $(SIM_DIR)/four_state
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ':' ','); \
+	  if $(POPPY) sim --top $(BENCH_TOP) $(addprefix -I,$(BENCH_INCLUDES)) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) \
+	      $$(echo $$run | tr ':' ' ') +period_ns=$(CORE_PERIOD_NS) < /dev/null > $(SIM_DIR)/four_state/$$name.log 2>&1 \
+	      && [ "$$(tail -n 1 $(SIM_DIR)/four_state/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "four-state: $$name passed"; \
+	  else \
+	    echo "four-state: $$name FAILED"; tail -n 5 $(SIM_DIR)/four_state/$$name.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "four-state: $$failed runs failed"; test $$failed -eq 0
+
+# Prove a netlist equal to the RTL: the last netlist of the flow, else the synthesized one
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
+.PHONY: equivalence eqcheck
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(EQUIVALENCE_RUN) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages build/equivalence $(RTL_FILES)
+eqcheck: equivalence
