@@ -1,0 +1,84 @@
+# Laburnum-SER build
+
+SHELL = /bin/bash
+.DEFAULT_GOAL = synth
+.DELETE_ON_ERROR:
+
+# Sources, as design.json lists them
+design_field = $(shell python3 -c 'import json, sys; value = eval(sys.argv[1], {"d": json.load(open("design.json"))}); print(" ".join(value) if isinstance(value, list) else value)' '$(1)')
+RTL_FILES := $(call design_field,d["files"])
+BENCH_TOP := $(call design_field,d["bench"]["top"])
+BENCH_FILES := $(call design_field,d["bench"]["files"])
+BENCH_INCLUDES := $(call design_field,d["bench"].get("inc") or [])
+BENCH_RUNS := $(call design_field,[":".join(run.split()) for run in d["bench"]["plusargs"]])
+MODEL_FILES := $(wildcard models/*.v)
+CORE_PERIOD_NS = 0.689
+
+# Build products
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/laburnum_ser.v
+SIM_DIR = build/sim
+SIGNOFF_CONFIG = signoff/laburnum_ser.toml
+
+# Layout flow, timed against the functional mode
+LAYOUT_NETLIST = $(SYNTH_NETLIST)
+LAYOUT_SDC = constraints/func.sdc
+include tools/tools.mk
+include flow/flow.mk
+PLACED_DEF ?= $(LAYOUT_DIR)/3_place.def
+FINAL_DEF ?= $(LAYOUT_DIR)/final.def
+FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+
+# Project checks that the sign-off command does not make
+OWN_CHECKS ?=
+CI_FUNCTION_CHECKS = lock,design,bench
+
+.PHONY: synth sim early signoff own-checks ci clean
+
+synth: $(SYNTH_NETLIST)
+
+# Build the testbench in Verilator
+$(SIM_DIR)/obj/Vbench: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	@mkdir -p $(SIM_DIR)
+	@echo "sim: building $(BENCH_TOP)"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	  $(addprefix -I,$(BENCH_INCLUDES)) -Mdir $(SIM_DIR)/obj -o Vbench \
+	  $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
+
+# Run every bench case; each must end with BENCH PASS
+sim: $(SIM_DIR)/obj/Vbench
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ':' ','); \
+	  $(SIM_DIR)/obj/Vbench $$(echo $$run | tr ':' ' ') +period_ns=$(CORE_PERIOD_NS) \
+	    < /dev/null > $(SIM_DIR)/$$name.log 2>&1; \
+	  if [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "sim: $$name passed"; \
+	  else \
+	    echo "sim: $$name FAILED"; tail -n 5 $(SIM_DIR)/$$name.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "sim: $$failed runs failed"; test $$failed -eq 0
+
+# Check constraints and taps on the placed design, else on the synthesized netlist
+early: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $$(if [ -f $(PLACED_DEF) ]; then echo $(PLACED_DEF); else echo $(SYNTH_NETLIST); fi)
+
+# Rebuild everything, then run the sign-off command and the project's own checks
+signoff: clean
+	$(MAKE) synth
+	$(MAKE) layout
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+# Continuous integration
+ci:
+	SYNTH_NETLIST=$(SYNTH_NETLIST) PLACED_DEF=$(PLACED_DEF) FINAL_NETLIST=$(FINAL_NETLIST) \
+	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) OWN_CHECKS="$(OWN_CHECKS)" CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
+	  bash .ci/steps
+
+clean: clean_layout
+	rm -rf $(SYNTH_DIR) $(SIM_DIR) build/equivalence build/signoff
