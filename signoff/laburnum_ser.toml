@@ -70,7 +70,6 @@ input_ns = [0.0, 0.310]
 output_ns = [0.0, 0.276]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
-against = "mean"
 
 [[timing.port]]
 name = ["ahb_*", "scan_in*", "scan_out*"]
@@ -79,7 +78,6 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
-against = "mean"
 
 # Scan ports in functional mode
 [[timing.port]]
@@ -89,4 +87,3 @@ input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
-against = "mean"
