@@ -74,8 +74,8 @@ Port               Width  Dir  Clock       Edge   Budget
 ``fabric_rst_n``   1      in   none        west   asynchronous
 ``scan_en``        1      in   none        west   held per mode
 ``test_mode``      1      in   none        west   held per mode
-``scan_in``        16     in   see below   west   2.0 ns in shift
-``scan_out``       16     out  see below   west   2.0 ns in shift
+``scan_in``        16     in   see below   west   1.0 ns in shift
+``scan_out``       16     out  see below   west   1.0 ns in shift
 =================  =====  ===  ==========  =====  ===============
 
 The resets are active low. The raw pins reach only the reset synchronizers, and
@@ -84,8 +84,9 @@ and ``test_mode`` are 0 in the functional mode (``func``) and 1 in the scan shif
 mode (``shift``), and they are not timed as data. In ``shift`` both clocks run at
 5.0 ns, and ``scan_in[k]`` and ``scan_out[k]`` are timed against the clock of
 chain k, which is ``fabric_clk`` for chain 0 and ``core_clk`` for chains 1 to 15.
-In ``func`` the scan ports carry no data. Until the chains are stitched,
-``scan_out`` is tied low.
+In ``func`` the scan ports carry no data, and they are given 250 ps budgets
+against the same clocks so that no path is left untimed. Until the chains are
+stitched, ``scan_out`` is tied low.
 
 
 Handshakes
@@ -249,13 +250,13 @@ A message leaves as one or more beats of 32 bytes. Byte k of ``out_data`` is bit
 ================  ======================================================
 Signal            On each beat
 ================  ======================================================
-``out_keep``      one bit a byte, contiguous from bit 0; all ones except
+``out_keep``      one bit a byte, contiguous from bit 0, and all ones except
                   on the last beat of a message
 ``out_last``      high on the last beat of a message
 ``out_id``        the request ID of the command
 ``out_status``    0 on every beat before the last, the final status on
                   the last beat
-``out_data``      the bytes; those whose keep bit is 0 are not defined
+``out_data``      the bytes, of which those with keep bit 0 are not defined
 ================  ======================================================
 
 A message of zero bytes is one beat with ``out_keep`` = 0 and ``out_last`` = 1.
@@ -403,25 +404,38 @@ keep a reset asserted for at least four ``fabric_clk`` cycles, with both clocks
 running. With ``test_mode`` = 1 the pins drive the resets directly.
 
 A core reset and a fabric reset each clear their own domain, and either one
-clears both sides of the crossing between them. The descriptors and type entries
+clears both sides of the crossing between them. No port accepts a transfer while
+the logic behind it is in reset. The descriptors and type entries
 survive both. The far ends of the command, AXI and output links are reset with
 ``core_rst_n`` and must drop their own state with it.
 
-================  ================================================  ============================================
-Port              While ``core_rst_n`` resets the core domain       While ``fabric_rst_n`` resets the AHB side
-================  ================================================  ============================================
-command stream    ``cmd_ready`` low; queued and active commands     not affected
-                  are dropped and give no message
-AXI read master   ``m_axi_arvalid`` and ``m_axi_rready`` low; the   not affected
-                  memory drops its outstanding reads
-output stream     ``out_valid`` low; a message in progress ends     not affected
-                  with no ``out_last`` beat
-AHB-Lite          DESC, TYPE and TYPE_CLEAR accesses end with       no transfer is taken; ``ahb_hreadyout`` is
-                  ERROR; ID, CONFIG and STATUS work, and STATUS     1, ``ahb_hresp`` OKAY and ``ahb_hrdata``
-                  bit 0 is set                                      zero; an access in the crossing is dropped
-schema            type valid flags cleared; a waiting write is      a waiting write is dropped; commands may
-                  dropped                                           start again
-================  ================================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Port
+     - While ``core_rst_n`` resets the core domain
+     - While ``fabric_rst_n`` resets the AHB side
+   * - command stream
+     - ``cmd_ready`` is low. Queued and active commands are dropped and give
+       no message.
+     - not affected
+   * - AXI read master
+     - ``m_axi_arvalid`` and ``m_axi_rready`` are low. The memory drops its
+       outstanding reads.
+     - not affected
+   * - output stream
+     - ``out_valid`` is low. A message in progress ends with no ``out_last``
+       beat.
+     - not affected
+   * - AHB-Lite
+     - DESC, TYPE and TYPE_CLEAR accesses end with ERROR. ID, CONFIG and STATUS
+       work, and STATUS bit 0 is set.
+     - No transfer is taken. ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and
+       ``ahb_hrdata`` is zero. An access in the crossing is dropped.
+   * - schema
+     - The type valid flags are cleared and a waiting write is dropped.
+     - A waiting write is dropped, and commands may start again.
 
 A transfer that completes in the two cycles between the assertion of a pin and
 the logic's reset is lost with the rest of that domain's traffic. A schema write

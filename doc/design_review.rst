@@ -1,0 +1,206 @@
+Design review
+=============
+
+Before design work started, the plan was checked by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. Findings R1 to R15 come
+from that review, and the plan was revised for each. Findings S1 to S4 held for
+the revised plan and were closed while this specification was written.
+
+Each finding is covered by a testbench run (``test=NAME``), a run record or a
+sign-off check. None of them has run yet, so every status is "planned".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 17 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Five or six lanes cannot take one field a cycle each. Four single-port
+       schema banks and four read-data banks give at most four descriptors and
+       four words a cycle, so 1,024 fields at six lanes take 256 cycles (0.67 a
+       lane).
+     - serious
+     - ``LANES`` stays at 4 unless synthesis passes about 100,000 cells. A
+       design far from 80,000 cells corrects the planned size.
+     - first synthesis run record (cell count, ``LANES``), ``test=workload``
+     - planned
+   * - R2
+     - The 32-byte output beat caps the lane rate. 1,024 negative INT32 fields
+       take 12 bytes each, 48 bytes a cycle from four lanes, so at most 0.67 a
+       lane, and the figure named no workload.
+     - serious
+     - The field-rate workload is defined (at most 32 / ``LANES`` encoded bytes
+       a field on average, memory latency 32 cycles), and the limit
+       32 / (``LANES`` times the mean size) for wider fields is stated.
+     - ``test=workload``, ``test=corner_cases`` (wide fields against the
+       stated limit)
+     - planned
+   * - R3
+     - The length pass could not run beside the emit pass, which takes all four
+       schema banks every cycle. Back-to-back dense messages ran at 0.5 a lane
+       while the body-windowed figure still read 0.99.
+     - serious
+     - Flat types skip the length pass, the root is never sized, the emit pass
+       keeps priority on the banks, and the back-to-back nested rate is printed.
+     - ``test=workload`` (``nested_field_rate_per_lane``, and no read with ID 0
+       for flat commands)
+     - planned
+   * - R4
+     - Read-buffer slots were both the store and the limit on outstanding
+       reads, with no quota a pass. A 4 KB object never became resident, two
+       passes holding 8 slots each deadlocked, and a chain of one-slot parents
+       filled all 16 slots at depth 16.
+     - serious
+     - Lines are reserved per read (arlen + 1) and freed when read. The emit
+       pass may hold 48 lines and the length pass 16. Parents' lines are
+       released on descent. Objects are 32-byte aligned and at most 512 bytes,
+       and a larger type entry gets an AHB ERROR.
+     - ``test=limits`` (two 512-byte objects in both passes, 64-level chain),
+       ``test=workload`` (4 KB strings), ``test=ahb`` (refused entry)
+     - planned
+   * - R5
+     - A length-pass frame needed 71 bits (45-bit pointer, 10-bit index, 8-bit
+       type, 8-bit pre-order number) and the stack word has 64.
+     - serious
+     - A frame holds a 43-bit line address and the next and last descriptor
+       indices (63 bits). The length pass keeps pre-order numbers in a 64 by
+       8-bit register array.
+     - ``test=limits`` (64 and 65 levels in both passes)
+     - planned
+   * - R6
+     - ``out_status`` could not be valid on every beat. A 4 KB string needs 129
+       beats against a 128-beat buffer, so an SLVERR on string line 100 comes
+       after 99 beats have left with status 0.
+     - serious
+     - ``out_status`` is final on the ``out_last`` beat. An emit-pass error
+       ends the message at the next beat and drops the command's returning
+       reads. A length-pass error gives a message of zero bytes.
+     - ``test=errors`` (SLVERR mid-string, DECERR on an object line in each
+       pass), ``test=backpressure``
+     - planned
+   * - R7
+     - A schema write between the two passes broke the framing. A field
+       renumbered from 15 to 16 after the length pass stored a size of 2 made
+       the emit pass send 3 bytes under a prefix of 2.
+     - serious
+     - A schema write waits while any command is active, and no command starts
+       while a write waits (completed by S2).
+     - ``test=schema_race``
+     - planned
+   * - R8
+     - Clock gates kept gated registers out of reset. The 256 type valid flags
+       and the queue pointers are clocked only on their enables, which are 0 in
+       reset, so they kept power-up values and X in four-state simulation.
+     - serious
+     - Every clock gate ORs its enable with its domain's synchronized reset.
+     - the four-state reset simulation, ``test=reset_core``,
+       ``test=reset_fabric``
+     - planned
+   * - R9
+     - The pointer chase ignored RRESP. A DECERR line with zero data read as a
+       null pointer and the message left with status 0. With other data the
+       walker read an address that no command named.
+     - serious
+     - The chase checks the response. An error issues no read and ends the
+       pass with a memory error.
+     - ``test=errors`` (DECERR on a pointer line, with zero and non-zero data)
+     - planned
+   * - R10
+     - A clock spine fed from the west adds about 0.4 ps a micron, so the
+       command registers near x = 50 um and ``out_data`` near x = 320 um differ
+       by about 110 ps, against the 30 ps that sign-off allows port registers.
+     - serious
+     - An M6/M7 trunk to the middle of the strip and a balanced tree to eight
+       taps, with the leaves under each tap built to one latency.
+     - sign-off clocks check at every corner
+     - planned
+   * - R11
+     - Swapping an SLVT flop for an LVT one costs 19 to 25 ps at SS, which uses
+       up the 20 ps kept for the kit update before the wire capacitance adds
+       about 10 ps.
+     - serious
+     - Flops are LVT from the start. The ECO repairs what the update breaks by
+       resizing and buffering within the frozen outline.
+     - trial ECO run record (banned-cell count, slack after the update)
+     - planned
+   * - R12
+     - The root would take a length-cache word, leaving 255 submessages.
+       Presence bits and a string's length word can meet a field in one
+       read-data bank.
+     - minor
+     - The root is not sized. Bank conflicts and their cycle are stated, and
+       presence bits are held in a register for the current level.
+     - ``test=limits`` (256 and 257 submessages), ``test=corner_cases`` (bank
+       conflicts)
+     - planned
+   * - R13
+     - Whether the root takes a frame, what a 32-bit size overflow does, the
+       priority of AHB readback and the number of reset synchronizers were not
+       stated.
+     - minor
+     - The root takes no frame. A size above 2\ :sup:`32` - 1 ends with limit
+       exceeded. Readback has the write's priority on the banks. There are four
+       reset synchronizers.
+     - ``test=limits`` (size overflow), ``test=ahb`` (readback),
+       ``test=reset_core``, ``test=reset_fabric``
+     - planned
+   * - R14
+     - About 1,300 SRAM inputs need 50 ps of hold at every corner, about 6,500
+       buffers at the pin edges.
+     - minor
+     - Counted in the plan (6,430), and the channels are sized for them.
+     - placement run record
+     - planned
+   * - R15
+     - The chip's drop above the M9 pins adds to the block's.
+     - minor
+     - No change. The block is one level, and the requirements give it 3% a
+       rail.
+     - sign-off ir check
+     - planned
+   * - S1
+     - The asynchronous assertion of a reset reached the synchronously reset
+       logic and the clock-gate enables at any point in the cycle. A flop or a
+       gate's latch could go metastable, and some registers entered reset one
+       edge before others.
+     - serious
+     - Two further flops without reset follow each reset synchronizer, so
+       assertion is synchronized as well as release.
+     - ``test=reset_core``, ``test=reset_fabric``, the four-state reset
+       simulation
+     - planned
+   * - S2
+     - Schema writes were not ordered against commands that skip the length
+       pass. A write could land while a flat command was being emitted, which
+       then used two schemas.
+     - serious
+     - Every command, flat ones included, is active from its first type-table
+       read to its last output beat. No command starts while a write waits.
+     - ``test=schema_race``
+     - planned
+   * - S3
+     - Read-buffer lines were freed while later field slots still needed them,
+       and a parent's lines were released at descent before its earlier slots
+       had been read.
+     - serious
+     - A line is freed only after the extractor has read the last slot that
+       needs it. On descent the release waits, not the child's read.
+     - ``test=random`` (seeds 1 and 2), ``test=limits``,
+       ``test=corner_cases`` (descent at a line's last slot)
+     - planned
+   * - S4
+     - The pointer chase missed its 5 cycles when the first child pointer was
+       null or absent, because only the first MESSAGE field's pointer was
+       prepared.
+     - serious
+     - Candidate pointers, at most four a line, are prepared before each beat
+       in descriptor order with their presence bits, and the first present
+       non-null one is selected.
+     - ``test=chase`` (deep chain and right-only tree)
+     - planned
