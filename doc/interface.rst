@@ -374,8 +374,9 @@ Reads of DESC and TYPE also cross into the core domain and take wait states, but
 they do not wait for commands. Accesses to ID, CONFIG and STATUS and writes to
 DESC_LO complete with no wait state.
 
-The loader checks a descriptor or type entry before the write crosses, so a
-refused write ends with ERROR at once and does not wait for commands.
+The loader checks a descriptor or type entry before the write crosses. A refused
+write ends with ERROR after at most one wait state and does not wait for
+commands.
 
 Error responses
 ~~~~~~~~~~~~~~~

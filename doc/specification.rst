@@ -43,9 +43,9 @@ macro is an estimate. To keep some margin for this, the constraints derate the
 macros' delays and checks by a further 10% at every corner.
 
 The two clocks meet only in the schema loader. A schema access crosses into the
-core domain through an asynchronous FIFO, and the
-response and the STATUS bits come back through two-flop synchronizers
-(``sync_bit``). The paths between the clocks are bounded by a maximum delay of
+core domain as a request held in registers, with its request and acknowledge
+passed through two-flop synchronizers (``sync_bit``), and the STATUS bits come
+back through synchronizers of the same kind. The paths between the clocks are bounded by a maximum delay of
 one ``core_clk`` period, without clock latency and without a hold check.
 
 
