@@ -1,0 +1,197 @@
+# Clock tree and repair
+
+source flow/setup.tcl
+load_stage 3_place
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_west [ord::dbu_to_microns [$core xMin]]
+set core_east [ord::dbu_to_microns [$core xMax]]
+set middle_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+
+# Take the SRAM clock pins off the clock, to hang them on the register tree later
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[lsearch -exact {clk rclk wclk} [[$iterm getMTerm] getName]] >= 0} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "Clock: took [llength $macro_clock_pins] SRAM clock pins off the tree"
+
+# Merge the macro row's spans, so that trunk cells stand between them
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spans [list [expr {[ord::dbu_to_microns [$box xMin]] - 2.0}] [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}]]
+  }
+}
+set blocked {}
+foreach span [lsort -real -index 0 $spans] {
+  if {[llength $blocked] > 0 && [lindex $span 0] <= [lindex $blocked end 1]} {
+    lset blocked end 1 [expr {max([lindex $blocked end 1], [lindex $span 1])}]
+  } else {
+    lappend blocked $span
+  }
+}
+proc free_x {x} {
+  global blocked
+  foreach span $blocked {
+    lassign $span west east
+    if {$x > $west && $x < $east} {
+      return [expr {($x - $west) < ($east - $x) ? $west : $east}]
+    }
+  }
+  return $x
+}
+
+# Split the core clock sinks into eight taps along the strip
+set taps 8
+set clock_net [[$block findBTerm core_clk] getNet]
+set segment [expr {($core_east - $core_west) / $taps}]
+set tap_sinks [lrepeat $taps {}]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] ok x y
+  set tap [expr {min($taps - 1, max(0, int(([ord::dbu_to_microns $x] - $core_west) / $segment)))}]
+  lset tap_sinks $tap [concat [lindex $tap_sinks $tap] [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]]
+}
+
+# Build the taps and a balanced tree of equal branches above them
+set tap_cell BUFx12f_ASAP7_75t_L
+set level {}
+for {set tap 0} {$tap < $taps} {incr tap} {
+  set x [free_x [expr {$core_west + ($tap + 0.5) * $segment}]]
+  set sinks [lindex $tap_sinks $tap]
+  if {[llength $sinks] == 0} {
+    lappend level [list "" $x]
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $tap_cell -net core_clk -load_pins $sinks \
+    -location [list $x $middle_y] -buffer_name clock_tap_$tap -net_name clock_tap_$tap]
+  lappend level [list [get_name $buffer] $x]
+  puts "Clock: tap $tap at x $x drives [llength $sinks] sinks"
+}
+set depth 0
+while {[llength $level] > 1} {
+  set upper {}
+  foreach {left right} $level {
+    set x [free_x [expr {([lindex $left 1] + [lindex $right 1]) / 2.0}]]
+    set pins {}
+    foreach child [list $left $right] {
+      if {[lindex $child 0] ne ""} {
+        lappend pins [get_pins [lindex $child 0]/A]
+      }
+    }
+    if {[llength $pins] == 0} {
+      lappend upper [list "" $x]
+      continue
+    }
+    set name clock_branch_${depth}_[llength $upper]
+    set buffer [insert_buffer -buffer_cell $tap_cell -net core_clk -load_pins $pins -load_pins_on_diff_nets \
+      -location [list $x $middle_y] -buffer_name $name -net_name $name]
+    lappend upper [list [get_name $buffer] $x]
+  }
+  set level $upper
+  incr depth
+}
+
+# Drive the trunk from the west pin to the middle of the strip
+lassign [lindex $level 0] middle_name middle_x
+set root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net core_clk -load_pins [list [get_pins $middle_name/A]] \
+  -location [list [free_x [expr {$core_west + 4.0}]] $middle_y] -buffer_name clock_trunk -net_name clock_trunk]
+puts "Clock: trunk from the west pin to x $middle_x, $depth levels of branches to $taps taps"
+
+# Fix the trunk cells in place
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_tap* [$inst getName]] || [string match clock_branch* [$inst getName]] || [string match clock_trunk* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Build the leaves under each tap, and the fabric clock's local tree
+set tree_nets [list [[$block findBTerm fabric_clk] getNet]]
+foreach net [$block getNets] {
+  if {[string match clock_tap_* [$net getName]]} {
+    lappend tree_nets $net
+  }
+}
+set tree_net_names [lmap net $tree_nets {$net getName}]
+clock_tree_synthesis -clk_nets $tree_net_names -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_size 24
+
+# Tell whether a net hangs on core_clk through buffers and inverters alone
+proc ungated_core_net {net} {
+  for {set hops 0} {$hops < 32} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "core_clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Hang each SRAM clock pin on the nearest ungated leaf of the register tree
+set leaves {}
+foreach net [$block getNets] {
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops > 0 && [ungated_core_net $net]} {
+    lassign [[$net getFirstOutput] getAvgXY] ok x y
+    lappend leaves [list $net $x $y]
+  }
+}
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+}
+puts "Clock: hung [llength $macro_clock_pins] SRAM clock pins on [llength $leaves] register leaves"
+
+# Time with the built tree and repair
+set ::clock_tree_built 1
+read_layout_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 4_cts
+puts [format "Timing: clock tree setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+save_stage 4_cts

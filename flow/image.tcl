@@ -1,0 +1,20 @@
+# Layout picture
+
+set platform $::env(PLATFORM_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+
+# Read the views and the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "final"}]
+set picture [expr {$stage eq "final" ? "layout" : $stage}]
+read_def $layout_dir/$stage.def
+
+# Draw cells, macros, pins and wires
+save_image -resolution 0.1 $layout_dir/$picture.png
+puts "Saved $layout_dir/$picture.png"

@@ -1,0 +1,74 @@
+# Layout session setup
+
+set design laburnum_ser
+set platform $::env(PLATFORM_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+set lib_dir $platform/lib/NLDM
+
+# Pin the thread count so runs repeat
+set_thread_count $::env(LAYOUT_THREADS)
+
+# Read the technology, cells and macros
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Read both corners
+define_corners slow fast
+foreach {corner pvt} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_2*.lib.gz] 0]
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# Load a stage database and its constraints
+proc load_stage {stage} {
+  global layout_dir
+  read_db $layout_dir/$stage.odb
+  read_layout_constraints
+}
+
+proc read_layout_constraints {} {
+  global platform
+  set ::scan_enable_free 1
+  read_sdc $::env(LAYOUT_SDC)
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Keep repairs off weak, scan and SLVT sequential cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_SL DHL*_SL DLL*_SL}
+set_dont_use {TAPCELL* FILLER* DECAP*}
+
+# Save a stage database with its DEF
+proc save_stage {stage} {
+  global layout_dir
+  write_db $layout_dir/$stage.odb
+  write_def $layout_dir/$stage.def
+  puts "Saved $layout_dir/$stage.odb"
+}
+
+# Report setup and hold at both corners
+proc report_stage {stage} {
+  global layout_dir
+  set report $layout_dir/$stage.rpt
+  tee -file $report {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 -corner slow}
+  tee -append -file $report {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 -corner fast}
+  tee -append -file $report {report_worst_slack -max -digits 1}
+  tee -append -file $report {report_tns -digits 1}
+  tee -append -file $report {report_worst_slack -min -digits 1}
+  tee -append -file $report {report_design_area}
+}
