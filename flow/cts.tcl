@@ -2,8 +2,7 @@
 
 source flow/setup.tcl
 load_stage 3_place
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_layout_layers
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_west [ord::dbu_to_microns [$core xMin]]

@@ -29,25 +29,24 @@ foreach inst [$block getInsts] {
 }
 puts [format "Floorplan: cell area %.0f um2 with scan flops, macro area %.0f um2" $cell_area $macro_area]
 
-# Size a 4:1 core from 56% utilization
-set utilization 0.56
-set aspect 4.0
+# Size a die of the given aspect ratio whose core meets the starting utilization
+# The core lies 2.16 um inside the die, a common multiple of the row height and the M4 pitch.
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect $::env(CORE_ASPECT_RATIO)
+set grid 2.16
+set margin $grid
 if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
   lassign $::env(CORE_SIZE) core_width core_height
+  set die_height [expr {$core_height + 2 * $margin}]
   puts "Floorplan: core size given as $core_width by $core_height um"
 } else {
   set core_area [expr {($cell_area + $macro_area) / $utilization}]
-  set core_height [expr {sqrt($core_area / $aspect)}]
-  set core_width [expr {$aspect * $core_height}]
+  set die_height [expr {(2 * ($aspect + 1) * $margin + sqrt(pow(2 * ($aspect + 1) * $margin, 2) - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
 }
-
-# Snap the core to 2.16 um, a common multiple of the row height and the M4 pitch
-set grid 2.16
-set margin $grid
-set core_height [expr {ceil($core_height / $grid) * $grid}]
-set core_width [expr {ceil($core_width / $grid) * $grid}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_height [expr {round($die_height / $grid) * $grid}]
+set die_width [expr {$aspect * $die_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -159,8 +158,8 @@ foreach entry $row {
 }
 
 # Cut rows around macros, wider on the pin sides, and insert taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 2.16 -halo_width_y 1.08
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
 # Place pins evenly between two points on an edge, in the order given, on M4 or M5 tracks
 set pin_file [open $layout_dir/pin_order.txt w]

@@ -3,14 +3,13 @@
 source flow/setup.tcl
 source flow/scan.tcl
 load_stage 2_power
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_layout_layers
 
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # Place globally a first time
-set density 0.62
+set density $::env(PLACE_DENSITY)
 global_placement -skip_io -density $density -timing_driven -routability_driven
 puts "Place: first global placement done"
 
@@ -38,6 +37,7 @@ check_placement
 # Report timing at placement with ideal clocks
 estimate_parasitics -placement
 report_stage 3_place
+report_failing_units $layout_dir/3_place_units.rpt
 puts [format "Timing: placement setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 
 save_stage 3_place

@@ -32,6 +32,13 @@ foreach {corner pvt} {slow SS fast FF} {
   }
 }
 
+# Route signals and clocks on their layers
+proc set_layout_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+}
+
 # Load a stage database and its constraints
 proc load_stage {stage} {
   global layout_dir
@@ -71,4 +78,34 @@ proc report_stage {stage} {
   tee -append -file $report {report_tns -digits 1}
   tee -append -file $report {report_worst_slack -min -digits 1}
   tee -append -file $report {report_design_area}
+}
+
+# Count failing setup paths by the units at their two ends
+proc report_failing_units {file_name {limit 5000}} {
+  set counts [dict create]
+  set worst [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
+    set ends {}
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set name [get_full_name $pin]
+      regsub {[/.].*$} $name {} unit
+      lappend ends $unit
+    }
+    set key [join $ends " -> "]
+    dict incr counts $key
+    set slack [get_property $path slack]
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+      dict set worst $key $slack
+    }
+  }
+  set file [open $file_name w]
+  puts $file [format "%-60s %8s %10s" "start unit -> end unit" endpoints worst_ps]
+  foreach key [lsort -command {apply {{a b} {
+    upvar 1 worst worst
+    expr {[dict get $worst $a] < [dict get $worst $b] ? -1 : 1}
+  }}} [dict keys $counts]] {
+    puts $file [format "%-60s %8d %10.1f" $key [dict get $counts $key] [dict get $worst $key]]
+  }
+  close $file
+  puts "Timing: failing endpoints by unit in $file_name"
 }
