@@ -15,6 +15,6 @@ set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "final
 set picture [expr {$stage eq "final" ? "layout" : $stage}]
 read_def $layout_dir/$stage.def
 
-# Draw cells, macros, pins and wires
-save_image -resolution 0.1 $layout_dir/$picture.png
+# Draw cells, macros, pins and signal wires, with the grid hidden
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $layout_dir/$picture.png
 puts "Saved $layout_dir/$picture.png"

@@ -87,9 +87,10 @@ proc report_failing_units {file_name {limit 5000}} {
   foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
     set ends {}
     foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-      set name [get_full_name $pin]
-      regsub {[/.].*$} $name {} unit
-      lappend ends $unit
+      set parts [split [get_full_name $pin] .]
+      set unit [join [lrange $parts 0 [expr {min(1, [llength $parts] - 2)}]] .]
+      regsub {/[^/]*$} $unit {} unit
+      lappend ends [expr {$unit eq "" ? "top" : $unit}]
     }
     set key [join $ends " -> "]
     dict incr counts $key
