@@ -148,4 +148,39 @@ package laburnum_pkg;
     logic [63:0] data;
   } schema_request_t;
 
+  // Command as the walker carries it between its passes
+  typedef struct packed {
+    logic [31:0] request_id;
+    logic [42:0] line;
+    logic [7:0] type_index;
+    type_entry_t entry;
+    logic cache_select;
+    logic [1:0] status;
+  } walker_command_t;
+
+  // Tag of an AXI read, kept by the read buffer until its beats return
+  typedef struct packed {
+    logic string_data;
+    logic visit;
+    logic [3:0] object_line;
+  } read_tag_t;
+
+  // Beat in the R capture register, as the walker passes see it
+  typedef struct packed {
+    logic valid;
+    logic id;
+    logic error;
+    logic last;
+    logic [5:0] line;
+    read_tag_t tag;
+  } read_beat_t;
+
+  // Nesting stack frame: the parent, and the MESSAGE field that was entered
+  typedef struct packed {
+    logic [2:0] spare;
+    logic [7:0] type_index;
+    logic [9:0] field;
+    logic [42:0] line;
+  } stack_frame_t;
+
 endpackage

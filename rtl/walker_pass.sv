@@ -1,0 +1,1821 @@
+// Walker pass
+module walker_pass
+  import laburnum_pkg::*;
+#(
+  parameter bit EMIT = 1'b0
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic test_enable,
+
+  // Command
+  input  logic start_valid,
+  input  walker_command_t start_command,
+  output logic idle,
+  output logic done_valid,
+  output logic [1:0] done_status,
+
+  // Schema banks and type table
+  output logic [3:0] bank_valid,
+  output logic [3:0][7:0] bank_address,
+  input  logic [3:0] bank_grant,
+  input  logic [3:0][63:0] bank_data,
+  output logic type_valid,
+  output logic [7:0] type_address,
+  input  logic type_grant,
+  input  logic [31:0] type_data,
+  input  logic type_known,
+
+  // Read requests and captured beats
+  output logic request_valid,
+  output logic [42:0] request_line,
+  output logic [1:0] request_length,
+  output read_tag_t request_tag,
+  input  logic request_accept,
+  input  read_beat_t beat,
+  input  logic [255:0] beat_data,
+
+  // Read-data banks
+  output logic read_valid,
+  output logic [5:0] read_line,
+  output logic [3:0] read_banks,
+  input  logic read_grant,
+  input  logic [255:0] read_data,
+
+  // Length cache
+  output logic cache_valid,
+  output logic cache_write,
+  output logic [7:0] cache_index,
+  output logic [31:0] cache_size,
+  input  logic cache_ready,
+  input  logic cache_result_valid,
+  input  logic [31:0] cache_result,
+
+  // Emit stream
+  output logic slot_valid,
+  output emit_slot_t slot,
+  input  logic slot_ready,
+
+  // Direct line release
+  output logic release_valid,
+  output logic [BUFFER_LINES-1:0] release_mask
+);
+
+  localparam logic ID = EMIT;
+  localparam int QUEUE_DEPTH = 3;
+  localparam int STRING_DEPTH = 64;
+
+  typedef enum logic [3:0] {
+    PHASE_IDLE,
+    PHASE_OPEN,
+    PHASE_RUN,
+    PHASE_DESCEND,
+    PHASE_CLOSE,
+    PHASE_SAVE,
+    PHASE_POP,
+    PHASE_FRAME,
+    PHASE_RESTORE,
+    PHASE_PARENT,
+    PHASE_PARENT_WAIT,
+    PHASE_REOPEN,
+    PHASE_END,
+    PHASE_DRAIN,
+    PHASE_FREE,
+    PHASE_DONE
+  } phase_e;
+
+  typedef enum logic [2:0] {
+    SCOUT_IDLE,
+    SCOUT_SCAN,
+    SCOUT_SCAN_WAIT,
+    SCOUT_TYPE,
+    SCOUT_TYPE_WAIT,
+    SCOUT_READY,
+    SCOUT_NONE
+  } scout_e;
+
+  typedef enum logic [2:0] {
+    MODE_FIELDS,
+    MODE_HEADER,
+    MODE_HEADER_WAIT,
+    MODE_CHECK,
+    MODE_STRING_FIELD,
+    MODE_STRING_DATA
+  } mode_e;
+
+  localparam logic [1:0] CANDIDATE_OPEN = 2'd0;
+  localparam logic [1:0] CANDIDATE_ABSENT = 2'd1;
+  localparam logic [1:0] CANDIDATE_PRESENT = 2'd2;
+  localparam logic [1:0] CANDIDATE_BAD = 2'd3;
+
+  // Raw descriptor block from the four banks
+  typedef struct packed {
+    logic [9:0] index;
+    logic [2:0] count;
+    logic [3:0][63:0] banks;
+  } block_t;
+
+  // Descriptor after presence and placement are applied
+  typedef struct packed {
+    logic valid;
+    logic [9:0] index;
+    logic [28:0] number;
+    logic [2:0] wire_type;
+    logic [3:0] kind;
+    logic [5:0] line;
+    logic [4:0] byte_offset;
+    logic present;
+    logic message;
+    logic text;
+    logic error;
+    logic [2:0] tag_size;
+  } field_t;
+
+  // Tag size of a field number
+  function automatic logic [2:0] tag_bytes(input logic [28:0] number);
+    if (number[28:25] != 4'd0) begin
+      tag_bytes = 3'd5;
+    end else if (number[24:18] != 7'd0) begin
+      tag_bytes = 3'd4;
+    end else if (number[17:11] != 7'd0) begin
+      tag_bytes = 3'd3;
+    end else if (number[10:4] != 7'd0) begin
+      tag_bytes = 3'd2;
+    end else begin
+      tag_bytes = 3'd1;
+    end
+  endfunction
+
+  // Varint size of a 64-bit value
+  function automatic logic [3:0] varint_bytes(input logic [63:0] value);
+    varint_bytes = 4'd1;
+    for (int group = 1; group < 10; group++) begin
+      if ((value >> (7 * group)) != 64'd0) begin
+        varint_bytes = 4'(group + 1);
+      end
+    end
+  endfunction
+
+  // Command state
+  phase_e phase;
+  logic [1:0] status;
+  logic [31:0] request_id;
+  logic walking;
+  logic [8:0] preorder;
+
+  // Visits, indexed by the visit bit of each read's tag
+  type_entry_t [1:0] visit_entry;
+  logic [1:0][7:0] visit_type;
+  logic [1:0][42:0] visit_line;
+  logic [1:0][6:0] visit_depth;
+  logic [1:0][7:0] visit_number;
+  logic [1:0][9:0] visit_start;
+  logic [1:0][10:0] visit_remaining;
+  logic [1:0][4:0] visit_expected;
+  logic [1:0][4:0] visit_arrived;
+  logic [1:0][15:0][5:0] visit_map;
+  logic [1:0][BUFFER_LINES-1:0] visit_mask;
+  logic [1:0][255:0] visit_presence;
+  logic [1:0][9:0] decided_limit;
+  logic [1:0] decided_all;
+  logic [1:0] chosen;
+  logic [1:0] size_valid;
+  logic [1:0][31:0] chosen_size;
+  logic walk_visit;
+  logic scout_visit;
+  logic resident;
+
+  // Visit creation
+  logic create;
+  logic create_visit;
+  type_entry_t create_entry;
+  logic [7:0] create_type;
+  logic [42:0] create_line;
+  logic [6:0] create_depth;
+  logic [7:0] create_number;
+  logic [9:0] create_start;
+  logic [10:0] create_remaining;
+  logic create_read;
+  logic create_decided;
+  logic create_root;
+  logic create_parent;
+
+  // Beats of this pass
+  logic own_beat;
+  logic object_beat;
+  logic string_beat;
+  logic [BUFFER_LINES-1:0] beat_onehot;
+  logic [4:0] outstanding;
+  logic [BUFFER_LINES-1:0] held;
+  logic [BUFFER_LINES-1:0] held_clear;
+
+  // Read requests
+  logic request_free;
+  logic chase;
+  logic sequence_issue;
+  logic string_issue;
+  logic [42:0] sequence_line;
+  logic [4:0] sequence_remaining;
+  logic [3:0] sequence_object_line;
+  logic sequence_visit;
+  logic sequence_skip;
+  logic [2:0] sequence_beats;
+  logic [42:0] string_read_line;
+  logic [27:0] string_read_lines;
+  logic [2:0] string_read_beats;
+
+  // Scout
+  scout_e scout_state;
+  logic [9:0] scan_index;
+  logic [10:0] scan_remaining;
+  logic [2:0] candidate_count;
+  logic [3:0][9:0] candidate_index;
+  logic [3:0][3:0] candidate_line;
+  logic [3:0][1:0] candidate_word;
+  logic [3:0][7:0] candidate_presence;
+  logic [3:0][7:0] candidate_child;
+  type_entry_t [3:0] candidate_entry;
+  logic [3:0] candidate_known;
+  logic [3:0][1:0] candidate_state;
+  logic [3:0] candidate_present;
+  logic [3:0][42:0] candidate_pointer;
+  logic [3:0][2:0] candidate_beats;
+  logic [1:0] type_slot;
+  logic scout_fast;
+  logic slow_pending;
+  logic [1:0] slow_candidate;
+  logic scout_bank_request;
+  logic scout_banks_granted;
+  logic [3:0][63:0] scan_descriptor;
+  logic [3:0] scan_valid;
+  logic [3:0] scan_message;
+  logic [3:0] scan_outside;
+  logic [3:0][2:0] scan_slot;
+  logic [2:0] scan_total;
+  logic [1:0] scan_last;
+  logic scan_full;
+  logic [9:0] scan_index_next;
+  logic [10:0] scan_remaining_next;
+  logic scan_error;
+  logic snoop;
+  logic [3:0] snoop_hit;
+  logic [3:0][63:0] snoop_word;
+  logic [3:0] snoop_line_present;
+  logic [3:0][1:0] snoop_state;
+  logic [3:0][2:0] snoop_beats;
+  logic snoop_first_line;
+  logic [2:0] open_first;
+  logic open_found;
+  logic slow_request;
+  logic [1:0] slow_target;
+  logic [63:0] slow_word;
+  logic slow_present;
+  logic [1:0] slow_state;
+  logic [2:0] slow_beats;
+  logic [3:0][1:0] state_next;
+  logic [1:0] selected;
+  logic selected_found;
+  logic [1:0] selected_state;
+  logic exhausted;
+  logic selection_error;
+  logic [1:0] selection_status;
+  logic chase_ready;
+
+  // Emitter fetch and descriptor queue
+  mode_e mode;
+  logic [9:0] fetch_index;
+  logic [10:0] fetch_remaining;
+  logic [2:0] fetch_count;
+  logic fetch_request;
+  logic fetch_granted;
+  logic fetch_pending;
+  logic [9:0] fetch_pending_index;
+  logic [2:0] fetch_pending_count;
+  block_t [QUEUE_DEPTH-1:0] queue;
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic [1:0] queue_count;
+  logic queue_push;
+  logic flush;
+
+  // Descriptor stages
+  block_t head;
+  field_t [3:0] first_field;
+  logic b1_advance;
+  logic b2_valid;
+  logic [1:0] b2_position;
+  field_t [3:0] b2_field;
+  logic [3:0] b2_less;
+  logic [3:0] b2_equal;
+  logic b2_done;
+  logic [3:0] live;
+  logic [3:0] absent_message;
+  logic [3:0] chosen_message;
+  logic [3:0] waiting_message;
+  logic [3:0] present_string;
+  logic [3:0] present_scalar;
+  logic [3:0] stop;
+  logic [1:0] stop_position;
+  logic stop_found;
+  logic [3:0] lanes;
+  logic emitter_error;
+  logic descend;
+  logic [1:0] string_position;
+  logic visit_finished;
+  logic descend_switch;
+  logic [1:0] b2_action_position;
+
+  // Emit strings
+  logic [63:0] string_pointer;
+  logic [31:0] string_length;
+  logic string_bad;
+  logic [27:0] string_lines;
+  logic [31:0] string_left;
+  logic [4:0] string_first;
+  logic string_first_line;
+  logic [5:0] string_space;
+  logic [5:0] string_count;
+  logic string_done;
+  logic [STRING_DEPTH-1:0][5:0] string_fifo;
+  logic [5:0] string_head;
+  logic [5:0] string_tail;
+  logic [6:0] string_fill;
+  logic string_pop;
+  logic string_push;
+
+  // Emit slots
+  logic slot_free;
+  logic slot_send;
+  emit_slot_t slot_next;
+
+  // Length sizer
+  logic [3:0] sizable;
+  logic [3:0] act;
+  logic [1:0] act_position;
+  logic act_found;
+  logic size_read;
+  logic size_take;
+  logic sizer_idle;
+  logic inject;
+  logic [4:0] inject_small;
+  logic [31:0] inject_long;
+  logic s1_valid;
+  logic s1_read;
+  logic [3:0] s1_kind;
+  logic [4:0] s1_byte;
+  logic [2:0] s1_tag_size;
+  logic s2_valid;
+  logic [3:0] s2_kind;
+  logic s2_upper;
+  logic [2:0] s2_tag_size;
+  logic [63:0] s2_word;
+  logic [31:0] s2_length;
+  logic s3_valid;
+  logic [63:0] s3_value;
+  logic s3_varint;
+  logic [3:0] s3_constant;
+  logic [2:0] s3_tag_size;
+  logic [31:0] s3_long;
+  logic s3_bad;
+  logic s4_valid;
+  logic [4:0] s4_small;
+  logic [31:0] s4_long;
+  logic [33:0] size_sum;
+  logic [32:0] total;
+  logic sizer_error;
+  logic [31:0] closed_size;
+  logic release_now;
+  logic [BUFFER_LINES-1:0] release_next;
+  logic [7:0] parent_number;
+  logic restore_issued;
+
+  // Stack
+  logic push_valid;
+  logic [5:0] push_address;
+  stack_frame_t push_frame;
+  stack_frame_t frame;
+  logic [63:0] stack_read_data;
+  logic [5:0] parent_depth;
+  logic [7:0] parent_number_read;
+  type_entry_t parent_entry;
+  logic [10:0] parent_start;
+  logic [10:0] parent_end;
+
+  // Errors
+  logic memory_error;
+  logic schema_error;
+  logic limit_error;
+  logic error;
+  logic [1:0] error_status;
+
+  logic visit_clk;
+  logic [1:0] presence_clk;
+  logic [1:0] map_clk;
+  logic candidate_clk;
+  logic pointer_clk;
+  logic [QUEUE_DEPTH-1:0] queue_clk;
+  logic b2_clk;
+  logic push_clk;
+  logic frame_clk;
+
+  assign walking = phase != PHASE_IDLE && phase != PHASE_END && phase != PHASE_DRAIN && phase != PHASE_FREE && phase != PHASE_DONE;
+  assign idle = phase == PHASE_IDLE;
+  assign done_valid = phase == PHASE_DONE;
+  assign done_status = status;
+  assign parent_depth = 6'(visit_depth[walk_visit] - 7'd1);
+
+  // Track beats of this pass
+  assign own_beat = beat.valid && beat.id == ID;
+  assign object_beat = own_beat && !beat.tag.string_data;
+  assign string_beat = own_beat && beat.tag.string_data;
+
+  always_comb begin
+    beat_onehot = '0;
+    beat_onehot[beat.line] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= 5'd0;
+      held <= '0;
+    end else begin
+      outstanding <= outstanding + 5'(request_valid && request_accept) - 5'(own_beat && beat.last);
+      held <= (held & ~held_clear) | (own_beat ? beat_onehot : '0);
+    end
+  end
+
+  // Choose the visit to open
+  assign create_root = phase == PHASE_IDLE && start_valid && start_command.status == STATUS_OK && !EMIT
+                    || phase == PHASE_OPEN && slot_free && status == STATUS_OK;
+  assign create_parent = phase == PHASE_REOPEN;
+  assign create = create_root || create_parent || chase;
+  assign parent_start = 11'(frame.field) + 11'd1;
+  assign parent_end = 11'(parent_entry.first) + parent_entry.count;
+
+  always_comb begin
+    if (chase) begin
+      create_visit = !scout_visit;
+      create_entry = candidate_entry[selected];
+      create_type = candidate_child[selected];
+      create_line = candidate_pointer[selected];
+      create_depth = visit_depth[scout_visit] + 7'd1;
+      create_number = preorder[7:0];
+      create_start = candidate_entry[selected].first;
+      create_remaining = candidate_entry[selected].count;
+      create_read = 1'b1;
+    end else if (create_parent) begin
+      create_visit = !walk_visit;
+      create_entry = parent_entry;
+      create_type = frame.type_index;
+      create_line = frame.line;
+      create_depth = visit_depth[walk_visit] - 7'd1;
+      create_number = parent_number;
+      create_start = parent_start[9:0];
+      create_remaining = parent_end - parent_start;
+      create_read = parent_end != parent_start;
+    end else begin
+      create_visit = 1'b0;
+      create_entry = EMIT ? visit_entry[1] : start_command.entry;
+      create_type = EMIT ? visit_type[1] : start_command.type_index;
+      create_line = EMIT ? visit_line[1] : start_command.line;
+      create_depth = 7'd0;
+      create_number = 8'd0;
+      create_start = create_entry.first;
+      create_remaining = create_entry.count;
+      create_read = 1'b1;
+    end
+    create_decided = !create_entry.has_messages || create_remaining == 11'd0;
+  end
+
+  // Open visits and record their beats
+  clock_gate u_visit_gate (
+    .clk(clk),
+    .enable(create || EMIT && phase == PHASE_IDLE),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(visit_clk)
+  );
+
+  // The emit pass parks its root in visit 1 until SLOT_START is sent.
+  always_ff @(posedge visit_clk) begin
+    if (EMIT && phase == PHASE_IDLE) begin
+      visit_entry[1] <= start_command.entry;
+      visit_type[1] <= start_command.type_index;
+      visit_line[1] <= start_command.line;
+    end else begin
+      visit_entry[create_visit] <= create_entry;
+      visit_type[create_visit] <= create_type;
+      visit_line[create_visit] <= create_line;
+      visit_depth[create_visit] <= create_depth;
+      visit_number[create_visit] <= create_number;
+      visit_start[create_visit] <= create_start;
+      visit_remaining[create_visit] <= create_remaining;
+      visit_expected[create_visit] <= create_read ? create_entry.lines : 5'd0;
+    end
+  end
+
+  for (genvar v = 0; v < 2; v++) begin : g_visit
+    logic created;
+    logic arriving;
+    logic [255:0] presence_word;
+    logic [15:0][5:0] map_word;
+
+    assign created = create && create_visit == 1'(v);
+    assign arriving = object_beat && beat.tag.visit == 1'(v);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        visit_arrived[v] <= 5'd0;
+        visit_mask[v] <= '0;
+        decided_limit[v] <= 10'd0;
+        decided_all[v] <= 1'b1;
+        chosen[v] <= 1'b0;
+        size_valid[v] <= 1'b0;
+      end else if (created) begin
+        visit_arrived[v] <= 5'd0;
+        visit_mask[v] <= '0;
+        decided_limit[v] <= create_start;
+        decided_all[v] <= create_decided;
+        chosen[v] <= 1'b0;
+        size_valid[v] <= 1'b0;
+      end else begin
+        if (arriving) begin
+          visit_arrived[v] <= visit_arrived[v] + 5'd1;
+          visit_mask[v] <= visit_mask[v] | beat_onehot;
+        end
+        if (scout_state == SCOUT_READY && scout_visit == 1'(v)) begin
+          decided_limit[v] <= selected_found ? candidate_index[selected] : scan_index;
+          decided_all[v] <= exhausted && scan_remaining == 11'd0;
+        end
+        if (scout_state == SCOUT_SCAN_WAIT && scout_visit == 1'(v) && scan_total == 3'd0 && scan_remaining_next == 11'd0) begin
+          decided_all[v] <= 1'b1;
+        end
+        if (chase && scout_visit == 1'(v)) begin
+          chosen[v] <= 1'b1;
+        end
+        if (EMIT && cache_result_valid && scout_visit != 1'(v)) begin
+          size_valid[v] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (EMIT && cache_result_valid && scout_visit != 1'(v)) begin
+        chosen_size[v] <= cache_result;
+      end
+    end
+
+    // Keep the first line for its presence bits
+    clock_gate u_presence_gate (
+      .clk(clk),
+      .enable(arriving && beat.tag.object_line == 4'd0),
+      .reset(rst),
+      .test_enable(test_enable),
+      .gated_clk(presence_clk[v])
+    );
+
+    always_ff @(posedge presence_clk[v]) begin
+      presence_word <= beat_data;
+    end
+
+    assign visit_presence[v] = presence_word;
+
+    // Map object lines to buffer lines
+    clock_gate u_map_gate (
+      .clk(clk),
+      .enable(arriving),
+      .reset(rst),
+      .test_enable(test_enable),
+      .gated_clk(map_clk[v])
+    );
+
+    always_ff @(posedge map_clk[v]) begin
+      map_word[beat.tag.object_line] <= beat.line;
+    end
+
+    assign visit_map[v] = map_word;
+  end
+
+  assign resident = visit_arrived[walk_visit] == visit_expected[walk_visit];
+
+  // Scan the visit's descriptors for MESSAGE fields
+  assign scout_bank_request = scout_state == SCOUT_SCAN;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      scan_descriptor[p] = bank_data[2'(scan_index[1:0] + 2'(p))];
+      scan_valid[p] = 11'(p) < scan_remaining;
+      scan_message[p] = scan_valid[p] && scan_descriptor[p][35:32] == KIND_MESSAGE;
+      scan_outside[p] = scan_valid[p] && {1'b0, scan_descriptor[p][44:41]} >= visit_entry[scout_visit].lines;
+    end
+    scan_total = candidate_count;
+    scan_last = 2'd0;
+    for (int p = 0; p < 4; p++) begin
+      scan_slot[p] = scan_total;
+      if (scan_message[p] && scan_total < 3'd4) begin
+        scan_last = 2'(p);
+      end
+      scan_total = scan_total + 3'(scan_message[p]);
+    end
+    scan_full = scan_total > 3'd4 || scan_total == 3'd4 && scan_remaining > 11'(scan_last) + 11'd1;
+    if (scan_full) begin
+      scan_index_next = scan_index + 10'(scan_last) + 10'd1;
+      scan_remaining_next = scan_remaining - 11'(scan_last) - 11'd1;
+    end else if (scan_remaining > 11'd4) begin
+      scan_index_next = scan_index + 10'd4;
+      scan_remaining_next = scan_remaining - 11'd4;
+    end else begin
+      scan_index_next = scan_index;
+      scan_remaining_next = 11'd0;
+    end
+    scan_error = scout_state == SCOUT_SCAN_WAIT && scan_outside != 4'd0;
+  end
+
+  // Resolve candidates from the captured beat
+  assign snoop = object_beat && !beat.error && beat.tag.visit == scout_visit && scout_state == SCOUT_READY && scout_fast;
+  assign snoop_first_line = beat.tag.object_line == 4'd0;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      snoop_word[c] = beat_data[64 * candidate_word[c] +: 64];
+      snoop_line_present[c] = candidate_presence[c] == 8'd255 || beat_data[candidate_presence[c]];
+      snoop_hit[c] = snoop && 3'(c) < candidate_count && candidate_line[c] == beat.tag.object_line && candidate_state[c] == CANDIDATE_OPEN;
+      snoop_beats[c] = snoop_word[c][6:5] == 2'd0 || candidate_entry[c].lines < 5'(3'd4 - {1'b0, snoop_word[c][6:5]})
+                     ? (candidate_entry[c].lines > 5'd4 ? 3'd4 : 3'(candidate_entry[c].lines))
+                     : 3'd4 - {1'b0, snoop_word[c][6:5]};
+      if (snoop_word[c] == 64'd0 || !(snoop_first_line ? snoop_line_present[c] : candidate_present[c])) begin
+        snoop_state[c] = CANDIDATE_ABSENT;
+      end else if (snoop_word[c][63:48] != 16'd0 || snoop_word[c][4:0] != 5'd0
+                   || snoop_word[c][47:9] == '1 && 6'(snoop_word[c][8:5]) + 6'(candidate_entry[c].lines) > 6'd16) begin
+        snoop_state[c] = CANDIDATE_BAD;
+      end else begin
+        snoop_state[c] = CANDIDATE_PRESENT;
+      end
+    end
+  end
+
+  // Resolve candidates from buffered lines when the beat came before them
+  always_comb begin
+    slow_target = 2'd0;
+    slow_request = 1'b0;
+    for (int c = 3; c >= 0; c--) begin
+      if (3'(c) < candidate_count && candidate_state[c] == CANDIDATE_OPEN) begin
+        slow_target = 2'(c);
+      end
+    end
+    if (scout_state == SCOUT_READY && !scout_fast && !slow_pending && 3'(slow_target) < candidate_count
+        && candidate_state[slow_target] == CANDIDATE_OPEN
+        && visit_arrived[scout_visit] > {1'b0, candidate_line[slow_target]}) begin
+      slow_request = 1'b1;
+    end
+    slow_word = read_data[64 * candidate_word[slow_candidate] +: 64];
+    slow_present = candidate_presence[slow_candidate] == 8'd255 || visit_presence[scout_visit][candidate_presence[slow_candidate]];
+    slow_beats = slow_word[6:5] == 2'd0 || candidate_entry[slow_candidate].lines < 5'(3'd4 - {1'b0, slow_word[6:5]})
+               ? (candidate_entry[slow_candidate].lines > 5'd4 ? 3'd4 : 3'(candidate_entry[slow_candidate].lines))
+               : 3'd4 - {1'b0, slow_word[6:5]};
+    if (slow_word == 64'd0 || !slow_present) begin
+      slow_state = CANDIDATE_ABSENT;
+    end else if (slow_word[63:48] != 16'd0 || slow_word[4:0] != 5'd0
+                 || slow_word[47:9] == '1 && 6'(slow_word[8:5]) + 6'(candidate_entry[slow_candidate].lines) > 6'd16) begin
+      slow_state = CANDIDATE_BAD;
+    end else begin
+      slow_state = CANDIDATE_PRESENT;
+    end
+  end
+
+  // Select the first candidate that is not absent
+  always_comb begin
+    open_first = 3'd4;
+    for (int c = 3; c >= 0; c--) begin
+      if (3'(c) < candidate_count && candidate_state[c] != CANDIDATE_ABSENT) begin
+        open_first = 3'(c);
+      end
+    end
+    selected_found = open_first != 3'd4;
+    selected = open_first[1:0];
+    selected_state = candidate_state[selected];
+    exhausted = !selected_found;
+    selection_error = 1'b0;
+    selection_status = STATUS_SCHEMA;
+    if (scout_state == SCOUT_READY && selected_found) begin
+      if (selected_state == CANDIDATE_BAD || selected_state == CANDIDATE_PRESENT && !candidate_known[selected]) begin
+        selection_error = 1'b1;
+      end else if (selected_state == CANDIDATE_PRESENT && (visit_depth[scout_visit] == 7'(MAX_DEPTH) || preorder == 9'(MAX_SUBMESSAGES))) begin
+        selection_error = 1'b1;
+        selection_status = STATUS_LIMIT;
+      end
+    end
+    open_found = selected_found;
+  end
+
+  assign chase_ready = phase == PHASE_RUN && scout_state == SCOUT_READY && selected_found && selected_state == CANDIDATE_PRESENT
+                    && !selection_error && walk_visit == scout_visit && request_free && sequence_remaining == 5'd0;
+  assign chase = chase_ready && !error;
+
+  // Step the scout
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      state_next[c] = candidate_state[c];
+      if (snoop_hit[c]) begin
+        state_next[c] = snoop_state[c];
+      end else if (snoop && snoop_first_line && 3'(c) < candidate_count && !snoop_line_present[c]) begin
+        state_next[c] = CANDIDATE_ABSENT;
+      end
+      if (slow_pending && slow_candidate == 2'(c)) begin
+        state_next[c] = slow_state;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scout_state <= SCOUT_IDLE;
+      scout_visit <= 1'b0;
+      scan_index <= 10'd0;
+      scan_remaining <= 11'd0;
+      candidate_count <= 3'd0;
+      candidate_state <= '0;
+      type_slot <= 2'd0;
+      scout_fast <= 1'b0;
+      slow_pending <= 1'b0;
+      slow_candidate <= 2'd0;
+    end else if (create) begin
+      scout_visit <= create_visit;
+      scout_state <= create_decided ? SCOUT_NONE : SCOUT_SCAN;
+      scan_index <= create_start;
+      scan_remaining <= create_remaining;
+      candidate_count <= 3'd0;
+      slow_pending <= 1'b0;
+    end else if (error || !walking || phase == PHASE_CLOSE) begin
+      scout_state <= SCOUT_IDLE;
+      slow_pending <= 1'b0;
+    end else begin
+      case (scout_state)
+        SCOUT_SCAN: begin
+          if (scout_banks_granted) begin
+            scout_state <= SCOUT_SCAN_WAIT;
+          end
+        end
+        SCOUT_SCAN_WAIT: begin
+          candidate_count <= scan_total > 3'd4 ? 3'd4 : scan_total;
+          scan_index <= scan_index_next;
+          scan_remaining <= scan_remaining_next;
+          type_slot <= 2'd0;
+          for (int p = 0; p < 4; p++) begin
+            if (scan_message[p] && scan_slot[p] < 3'd4) begin
+              candidate_state[scan_slot[p][1:0]] <= CANDIDATE_OPEN;
+            end
+          end
+          if (scan_total != 3'd0 && (scan_full || scan_remaining_next == 11'd0)) begin
+            scout_state <= SCOUT_TYPE;
+          end else if (scan_remaining_next == 11'd0) begin
+            scout_state <= SCOUT_NONE;
+          end else begin
+            scout_state <= SCOUT_SCAN;
+          end
+        end
+        SCOUT_TYPE: begin
+          if (type_grant && type_valid) begin
+            scout_state <= SCOUT_TYPE_WAIT;
+          end
+        end
+        SCOUT_TYPE_WAIT: begin
+          type_slot <= type_slot + 2'd1;
+          if (3'(type_slot) + 3'd1 == candidate_count) begin
+            scout_state <= SCOUT_READY;
+            scout_fast <= visit_arrived[scout_visit] == 5'd0 && !(object_beat && beat.tag.visit == scout_visit);
+          end else begin
+            scout_state <= SCOUT_TYPE;
+          end
+        end
+        SCOUT_READY: begin
+          candidate_state <= state_next;
+          slow_pending <= slow_request && read_grant;
+          if (slow_request) begin
+            slow_candidate <= slow_target;
+          end
+          if (exhausted) begin
+            candidate_count <= 3'd0;
+            scout_state <= scan_remaining == 11'd0 ? SCOUT_NONE : SCOUT_SCAN;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The emit pass reads all four banks for two candidates in one line in the same cycle, so the
+  // scan slots and their states are written here and the types are filled in by SCOUT_TYPE.
+  clock_gate u_candidate_gate (
+    .clk(clk),
+    .enable(scout_state == SCOUT_SCAN_WAIT || scout_state == SCOUT_TYPE_WAIT || scout_state == SCOUT_READY),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    if (scout_state == SCOUT_SCAN_WAIT) begin
+      for (int p = 0; p < 4; p++) begin
+        if (scan_message[p] && scan_slot[p] < 3'd4) begin
+          candidate_index[scan_slot[p][1:0]] <= scan_index + 10'(p);
+          candidate_line[scan_slot[p][1:0]] <= scan_descriptor[p][44:41];
+          candidate_word[scan_slot[p][1:0]] <= scan_descriptor[p][40:39];
+          candidate_presence[scan_slot[p][1:0]] <= scan_descriptor[p][55:48];
+          candidate_child[scan_slot[p][1:0]] <= scan_descriptor[p][63:56];
+        end
+      end
+    end
+    if (scout_state == SCOUT_TYPE_WAIT) begin
+      candidate_entry[type_slot] <= type_entry_t'(type_data);
+      candidate_known[type_slot] <= type_known;
+    end
+    if (scout_state == SCOUT_READY && snoop && snoop_first_line) begin
+      candidate_present <= snoop_line_present;
+    end
+  end
+
+  clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(snoop_hit != 4'd0 || slow_pending),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (snoop_hit[c]) begin
+        candidate_pointer[c] <= snoop_word[c][47:5];
+        candidate_beats[c] <= snoop_beats[c];
+      end else if (slow_pending && slow_candidate == 2'(c)) begin
+        candidate_pointer[c] <= slow_word[47:5];
+        candidate_beats[c] <= slow_beats;
+      end
+    end
+  end
+
+  // Issue the object's remaining bursts
+  assign sequence_beats = sequence_line[1:0] == 2'd0 || sequence_remaining < 5'(3'd4 - {1'b0, sequence_line[1:0]})
+                        ? (sequence_remaining > 5'd4 ? 3'd4 : 3'(sequence_remaining))
+                        : 3'd4 - {1'b0, sequence_line[1:0]};
+  assign request_free = !request_valid || request_accept;
+  assign sequence_issue = walking && sequence_remaining != 5'd0 && !sequence_skip && request_free && !chase;
+  assign string_read_beats = string_read_line[1:0] == 2'd0 || string_read_lines < 28'(3'd4 - {1'b0, string_read_line[1:0]})
+                           ? (string_read_lines > 28'd4 ? 3'd4 : 3'(string_read_lines))
+                           : 3'd4 - {1'b0, string_read_line[1:0]};
+  assign string_issue = EMIT && walking && string_read_lines != 28'd0 && request_free && !chase && sequence_remaining == 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sequence_remaining <= 5'd0;
+      sequence_skip <= 1'b0;
+    end else if (chase) begin
+      sequence_line <= candidate_pointer[selected];
+      sequence_remaining <= candidate_entry[selected].lines;
+      sequence_object_line <= 4'd0;
+      sequence_visit <= !scout_visit;
+      sequence_skip <= 1'b1;
+    end else if (create) begin
+      sequence_line <= create_line;
+      sequence_remaining <= create_read ? create_entry.lines : 5'd0;
+      sequence_object_line <= 4'd0;
+      sequence_visit <= create_visit;
+      sequence_skip <= 1'b0;
+    end else if (error || !walking) begin
+      sequence_remaining <= 5'd0;
+      sequence_skip <= 1'b0;
+    end else if (sequence_issue || sequence_skip) begin
+      sequence_line <= sequence_line + 43'(sequence_beats);
+      sequence_remaining <= sequence_remaining - 5'(sequence_beats);
+      sequence_object_line <= sequence_object_line + 4'(sequence_beats);
+      sequence_skip <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+    end else if (chase || sequence_issue || string_issue) begin
+      request_valid <= 1'b1;
+    end else if (request_accept || phase == PHASE_DRAIN) begin
+      request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chase) begin
+      request_line <= candidate_pointer[selected];
+      request_length <= 2'(candidate_beats[selected] - 3'd1);
+      request_tag <= '{string_data: 1'b0, visit: !scout_visit, object_line: 4'd0};
+    end else if (sequence_issue) begin
+      request_line <= sequence_line;
+      request_length <= 2'(sequence_beats - 3'd1);
+      request_tag <= '{string_data: 1'b0, visit: sequence_visit, object_line: sequence_object_line};
+    end else if (string_issue) begin
+      request_line <= string_read_line;
+      request_length <= 2'(string_read_beats - 3'd1);
+      request_tag <= '{string_data: 1'b1, visit: 1'b0, object_line: 4'd0};
+    end
+  end
+
+  // Push the parent's frame on a chase
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= chase;
+    end
+  end
+
+  clock_gate u_push_gate (
+    .clk(clk),
+    .enable(chase),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    push_address <= visit_depth[scout_visit][5:0];
+    push_frame <= '{spare: 3'd0, type_index: visit_type[scout_visit], field: candidate_index[selected], line: visit_line[scout_visit]};
+  end
+
+  sram_tp_64x64 u_stack (
+    .clk(clk),
+    .read_enable(phase == PHASE_POP),
+    .read_address(parent_depth),
+    .read_data(stack_read_data),
+    .write_enable(push_valid),
+    .write_address(push_address),
+    .write_data(push_frame)
+  );
+
+  // Count submessages in pre-order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      preorder <= 9'd0;
+    end else if (phase == PHASE_IDLE) begin
+      preorder <= 9'd0;
+    end else if (chase) begin
+      preorder <= preorder + 9'd1;
+    end
+  end
+
+  // Fetch four descriptors a cycle for the emitter
+  assign fetch_count = fetch_remaining > 11'd4 ? 3'd4 : 3'(fetch_remaining);
+  assign fetch_request = phase == PHASE_RUN && fetch_remaining != 11'd0 && 3'(queue_count) + 3'(fetch_pending) < 3'(QUEUE_DEPTH)
+                      && !scout_bank_request && !flush && !error;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] position;
+      logic [1:0] scan_position;
+      position = 2'(bank) - fetch_index[1:0];
+      scan_position = 2'(bank) - scan_index[1:0];
+      if (scout_bank_request) begin
+        bank_valid[bank] = 11'(scan_position) < scan_remaining;
+        bank_address[bank] = scan_index[9:2] + 8'(2'(bank) < scan_index[1:0]);
+      end else begin
+        bank_valid[bank] = fetch_request && 3'(position) < fetch_count;
+        bank_address[bank] = fetch_index[9:2] + 8'(2'(bank) < fetch_index[1:0]);
+      end
+    end
+  end
+
+  assign scout_banks_granted = scout_bank_request && (bank_valid & ~bank_grant) == 4'd0;
+  assign fetch_granted = fetch_request && (bank_valid & ~bank_grant) == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_remaining <= 11'd0;
+      fetch_pending <= 1'b0;
+    end else if (create_root || create_parent) begin
+      fetch_index <= create_start;
+      fetch_remaining <= create_remaining;
+      fetch_pending <= 1'b0;
+    end else if (phase == PHASE_DESCEND && descend_switch) begin
+      fetch_index <= visit_start[!walk_visit];
+      fetch_remaining <= visit_remaining[!walk_visit];
+      fetch_pending <= 1'b0;
+    end else if (flush || error) begin
+      fetch_remaining <= 11'd0;
+      fetch_pending <= 1'b0;
+    end else begin
+      fetch_pending <= fetch_granted;
+      if (fetch_granted) begin
+        fetch_index <= fetch_index + 10'(fetch_count);
+        fetch_remaining <= fetch_remaining - 11'(fetch_count);
+        fetch_pending_index <= fetch_index;
+        fetch_pending_count <= fetch_count;
+      end
+    end
+  end
+
+  // Queue fetched blocks
+  assign queue_push = fetch_pending && !flush && !error;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    block_t stored;
+
+    clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(queue_push && queue_tail == 2'(entry)),
+      .reset(rst),
+      .test_enable(test_enable),
+      .gated_clk(queue_clk[entry])
+    );
+
+    always_ff @(posedge queue_clk[entry]) begin
+      stored <= '{index: fetch_pending_index, count: fetch_pending_count, banks: bank_data};
+    end
+
+    assign queue[entry] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || error) begin
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 2'd0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_tail + 2'd1;
+      end
+      if (b1_advance) begin
+        queue_head <= queue_head == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_head + 2'd1;
+      end
+      queue_count <= queue_count + 2'(queue_push) - 2'(b1_advance);
+    end
+  end
+
+  // Apply presence and placement to the head block
+  assign head = queue[queue_head];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      descriptor_t descriptor;
+      descriptor = descriptor_t'(head.banks[2'(head.index[1:0] + 2'(p))]);
+      first_field[p].valid = 3'(p) < head.count;
+      first_field[p].index = head.index + 10'(p);
+      first_field[p].number = descriptor.number;
+      first_field[p].wire_type = descriptor.wire_type;
+      first_field[p].kind = descriptor.kind;
+      first_field[p].line = visit_map[walk_visit][descriptor.offset[8:5]];
+      first_field[p].byte_offset = descriptor.offset[4:0];
+      first_field[p].present = descriptor.presence == 8'd255 || visit_presence[walk_visit][descriptor.presence];
+      first_field[p].message = descriptor.kind == KIND_MESSAGE;
+      first_field[p].text = descriptor.kind == KIND_STRING;
+      first_field[p].error = {1'b0, descriptor.offset[8:5]} >= visit_entry[walk_visit].lines
+                          || descriptor.kind == KIND_MESSAGE && !visit_entry[walk_visit].has_messages;
+      first_field[p].tag_size = tag_bytes(descriptor.number);
+    end
+  end
+
+  assign b1_advance = phase == PHASE_RUN && queue_count != 2'd0 && resident && (!b2_valid || b2_done) && !flush && !error;
+
+  clock_gate u_b2_gate (
+    .clk(clk),
+    .enable(b1_advance),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(b2_clk)
+  );
+
+  always_ff @(posedge b2_clk) begin
+    b2_field <= first_field;
+  end
+
+  // Compare indices with the scout's decisions a cycle late; they only grow within a visit.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      logic [9:0] index;
+      index = b1_advance ? first_field[p].index : b2_field[p].index;
+      b2_less[p] <= index < decided_limit[walk_visit];
+      b2_equal[p] <= index == decided_limit[walk_visit];
+    end
+  end
+
+  // Classify the held block
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      live[p] = b2_valid && b2_field[p].valid && 2'(p) >= b2_position;
+      absent_message[p] = b2_field[p].message && (!b2_field[p].present || decided_all[walk_visit] || b2_less[p]);
+      chosen_message[p] = b2_field[p].message && b2_field[p].present && !decided_all[walk_visit] && chosen[walk_visit] && b2_equal[p];
+      waiting_message[p] = b2_field[p].message && !absent_message[p] && !chosen_message[p];
+      present_string[p] = b2_field[p].text && b2_field[p].present;
+      present_scalar[p] = !b2_field[p].message && !b2_field[p].text && b2_field[p].present;
+      stop[p] = live[p] && (b2_field[p].error || waiting_message[p] || chosen_message[p] || EMIT && present_string[p]);
+      sizable[p] = live[p] && (present_scalar[p] || present_string[p]) && visit_depth[walk_visit] != 7'd0;
+      act[p] = stop[p] || !EMIT && sizable[p];
+    end
+    stop_found = stop != 4'd0;
+    stop_position = 2'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (stop[p]) begin
+        stop_position = 2'(p);
+      end
+    end
+    act_found = act != 4'd0;
+    act_position = 2'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (act[p]) begin
+        act_position = 2'(p);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      lanes[p] = live[p] && present_scalar[p] && (!stop_found || 2'(p) < stop_position)
+              || live[p] && chosen_message[p] && stop_found && 2'(p) == stop_position && size_valid[walk_visit];
+    end
+  end
+
+  // Act on the held block
+  if (EMIT) begin : g_emitter
+    logic group;
+    logic acts;
+
+    assign group = lanes != 4'd0;
+    assign acts = phase == PHASE_RUN && mode == MODE_FIELDS && b2_valid && (!group || slot_free);
+    assign emitter_error = acts && stop_found && b2_field[stop_position].error;
+    assign descend = acts && stop_found && chosen_message[stop_position] && size_valid[walk_visit] && !b2_field[stop_position].error;
+    assign size_take = 1'b0;
+    assign size_read = 1'b0;
+    assign inject = 1'b0;
+    assign inject_small = 5'd0;
+    assign inject_long = 32'd0;
+
+    always_comb begin
+      b2_done = 1'b0;
+      b2_action_position = b2_position;
+      if (acts && !stop_found) begin
+        b2_done = 1'b1;
+      end else if (acts && !emitter_error && !descend) begin
+        b2_action_position = stop_position;
+      end
+      if (phase == PHASE_RUN && mode == MODE_STRING_FIELD && slot_free && !string_bad && string_length == 32'd0
+          || phase == PHASE_RUN && mode == MODE_STRING_DATA && string_done) begin
+        if (string_position == 2'd3) begin
+          b2_done = 1'b1;
+        end else begin
+          b2_action_position = string_position + 2'd1;
+        end
+      end
+    end
+  end else begin : g_sizer
+    logic needs_read;
+    logic acts;
+
+    assign acts = phase == PHASE_RUN && mode == MODE_FIELDS && b2_valid;
+    assign needs_read = b2_field[act_position].kind <= KIND_SINT64 || b2_field[act_position].kind == KIND_ENUM
+                     || b2_field[act_position].kind == KIND_STRING;
+    assign emitter_error = acts && act_found && stop[act_position] && b2_field[act_position].error;
+    assign size_read = acts && act_found && !stop[act_position] && needs_read;
+    assign size_take = acts && act_found && !stop[act_position] && (!needs_read || read_grant && !slow_request);
+    assign descend = acts && act_found && stop[act_position] && chosen_message[act_position] && !b2_field[act_position].error && sizer_idle;
+    assign inject = descend && visit_depth[walk_visit] != 7'd0;
+    assign inject_small = 5'(b2_field[act_position].tag_size);
+    assign inject_long = 32'd0;
+
+    always_comb begin
+      b2_done = 1'b0;
+      b2_action_position = b2_position;
+      if (acts && !act_found) begin
+        b2_done = 1'b1;
+      end else if (size_take) begin
+        if (act_position == 2'd3) begin
+          b2_done = 1'b1;
+        end else begin
+          b2_action_position = act_position + 2'd1;
+        end
+      end else if (acts && act_found && !emitter_error && !descend) begin
+        b2_action_position = act_position;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || error) begin
+      b2_valid <= 1'b0;
+      b2_position <= 2'd0;
+    end else if (b1_advance) begin
+      b2_valid <= 1'b1;
+      b2_position <= 2'd0;
+    end else if (b2_done) begin
+      b2_valid <= 1'b0;
+      b2_position <= 2'd0;
+    end else begin
+      b2_position <= b2_action_position;
+    end
+  end
+
+  // A visit ends when every descriptor has been taken and every line has arrived
+  assign visit_finished = phase == PHASE_RUN && mode == MODE_FIELDS && fetch_remaining == 11'd0 && !fetch_pending
+                       && queue_count == 2'd0 && !b2_valid && resident && (EMIT || sizer_idle);
+  assign flush = descend;
+
+  // Read the string header and stream its lines
+  assign string_position = b2_position;
+
+  always_ff @(posedge clk) begin
+    if (rst || error || !walking) begin
+      mode <= MODE_FIELDS;
+    end else if (EMIT) begin
+      case (mode)
+        MODE_FIELDS: begin
+          if (phase == PHASE_RUN && b2_valid && mode == MODE_FIELDS && (lanes == 4'd0 || slot_free) && stop_found
+              && present_string[stop_position] && !b2_field[stop_position].error) begin
+            mode <= MODE_HEADER;
+          end
+        end
+        MODE_HEADER: begin
+          if (read_grant && !slow_request) begin
+            mode <= MODE_HEADER_WAIT;
+          end
+        end
+        MODE_HEADER_WAIT: begin
+          mode <= MODE_CHECK;
+        end
+        MODE_CHECK: begin
+          mode <= MODE_STRING_FIELD;
+        end
+        MODE_STRING_FIELD: begin
+          if (slot_free && !string_bad) begin
+            mode <= string_length == 32'd0 ? MODE_FIELDS : MODE_STRING_DATA;
+          end
+        end
+        default: begin
+          if (string_done) begin
+            mode <= MODE_FIELDS;
+          end
+        end
+      endcase
+    end
+  end
+
+  if (EMIT) begin : g_string
+    logic [1:0] word;
+    logic [1:0] length_word;
+    logic [48:0] string_end;
+    logic [32:0] line_span;
+
+    assign word = b2_field[string_position].byte_offset[4:3];
+    assign length_word = word + 2'd1;
+    assign string_end = {1'b0, string_pointer[47:0]} + 49'(string_length);
+    assign line_span = 33'(string_length) + 33'(string_pointer[4:0]) + 33'd31;
+
+    always_ff @(posedge clk) begin
+      if (mode == MODE_HEADER_WAIT) begin
+        string_pointer <= read_data[64 * word +: 64];
+        string_length <= read_data[64 * length_word +: 32];
+      end
+      if (mode == MODE_CHECK) begin
+        string_bad <= string_length != 32'd0 && (string_pointer[63:48] != 16'd0 || string_end[48] && string_end[47:0] != 48'd0);
+        string_lines <= line_span[32:5];
+      end
+    end
+
+    assign string_space = string_first_line ? 6'd32 - 6'(string_first) : 6'd32;
+    assign string_count = string_left[31:6] != 26'd0 || string_left[5:0] >= string_space ? string_space : string_left[5:0];
+    assign string_pop = phase == PHASE_RUN && mode == MODE_STRING_DATA && string_fill != 7'd0 && slot_free && !error;
+    assign string_done = string_pop && string_left == 32'(string_count);
+
+    always_ff @(posedge clk) begin
+      if (rst || error || !walking) begin
+        string_read_lines <= 28'd0;
+      end else if (mode == MODE_STRING_FIELD && slot_free && !string_bad && string_length != 32'd0) begin
+        string_read_line <= string_pointer[47:5];
+        string_read_lines <= string_lines;
+        string_left <= string_length;
+        string_first <= string_pointer[4:0];
+        string_first_line <= 1'b1;
+      end else begin
+        if (string_issue) begin
+          string_read_line <= string_read_line + 43'(string_read_beats);
+          string_read_lines <= string_read_lines - 28'(string_read_beats);
+        end
+        if (string_pop) begin
+          string_left <= string_left - 32'(string_count);
+          string_first_line <= 1'b0;
+        end
+      end
+    end
+
+    // Queue the lines of string data as they arrive
+    assign string_push = string_beat && !beat.error;
+
+    always_ff @(posedge clk) begin
+      if (rst || phase == PHASE_IDLE) begin
+        string_head <= 6'd0;
+        string_tail <= 6'd0;
+        string_fill <= 7'd0;
+      end else begin
+        string_head <= string_head + 6'(string_pop);
+        string_tail <= string_tail + 6'(string_push);
+        string_fill <= string_fill + 7'(string_push) - 7'(string_pop);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (string_push) begin
+        string_fifo[string_tail] <= beat.line;
+      end
+    end
+  end else begin : g_no_string
+    assign string_pointer = 64'd0;
+    assign string_length = 32'd0;
+    assign string_bad = 1'b0;
+    assign string_lines = 28'd0;
+    assign string_left = 32'd0;
+    assign string_first = 5'd0;
+    assign string_first_line = 1'b0;
+    assign string_space = 6'd0;
+    assign string_count = 6'd0;
+    assign string_pop = 1'b0;
+    assign string_done = 1'b0;
+    assign string_push = 1'b0;
+    assign string_head = 6'd0;
+    assign string_tail = 6'd0;
+    assign string_fill = 7'd0;
+    assign string_fifo = '0;
+    assign string_read_line = 43'd0;
+    assign string_read_lines = 28'd0;
+  end
+
+  // Share the pass's read port: scout first
+  always_comb begin
+    read_valid = 1'b0;
+    read_line = 6'd0;
+    read_banks = 4'd0;
+    if (slow_request) begin
+      read_valid = 1'b1;
+      read_line = visit_map[scout_visit][candidate_line[slow_target]];
+      read_banks = 4'd1 << candidate_word[slow_target];
+    end else if (EMIT && phase == PHASE_RUN && mode == MODE_HEADER) begin
+      read_valid = 1'b1;
+      read_line = b2_field[string_position].line;
+      read_banks = 4'd3 << b2_field[string_position].byte_offset[4:3];
+    end else if (size_read) begin
+      read_valid = 1'b1;
+      read_line = b2_field[act_position].line;
+      read_banks = (b2_field[act_position].kind == KIND_STRING ? 4'd3 : 4'd1) << b2_field[act_position].byte_offset[4:3];
+    end
+  end
+
+  // Size fields in four steps: read, extend, varint size, add
+  if (!EMIT) begin : g_sizes
+    logic [63:0] s1_word;
+    logic [31:0] s1_length;
+    logic [1:0] length_word;
+    logic [31:0] half;
+    logic [63:0] extended;
+    logic [48:0] s2_end;
+    logic [3:0] value_bytes;
+
+    assign s1_word = read_data[64 * s1_byte[4:3] +: 64];
+    assign length_word = s1_byte[4:3] + 2'd1;
+    assign s1_length = read_data[64 * length_word +: 32];
+    assign half = s2_upper ? s2_word[63:32] : s2_word[31:0];
+    assign s2_end = {1'b0, s2_word[47:0]} + 49'(s2_length);
+    assign value_bytes = s3_varint ? varint_bytes(s3_value) : s3_constant;
+    assign size_sum = {2'b00, total[31:0]} + 34'(s4_small) + 34'(s4_long);
+
+    always_comb begin
+      case (s2_kind)
+        KIND_INT32, KIND_ENUM: extended = {{32{half[31]}}, half};
+        KIND_UINT32: extended = {32'd0, half};
+        KIND_SINT32: extended = {32'd0, half[30:0], 1'b0} ^ {32'd0, {32{half[31]}}};
+        KIND_SINT64: extended = {s2_word[62:0], 1'b0} ^ {64{s2_word[63]}};
+        KIND_STRING: extended = {32'd0, s2_length};
+        default: extended = s2_word;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || error || !walking) begin
+        s1_valid <= 1'b0;
+        s2_valid <= 1'b0;
+        s3_valid <= 1'b0;
+        s4_valid <= 1'b0;
+      end else begin
+        s1_valid <= size_take;
+        s2_valid <= s1_valid;
+        s3_valid <= s2_valid;
+        s4_valid <= s3_valid || inject || phase == PHASE_RESTORE && cache_result_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (size_take) begin
+        s1_read <= size_read;
+        s1_kind <= b2_field[act_position].kind;
+        s1_byte <= b2_field[act_position].byte_offset;
+        s1_tag_size <= b2_field[act_position].tag_size;
+      end
+      if (s1_valid) begin
+        s2_kind <= s1_kind;
+        s2_upper <= s1_byte[2];
+        s2_tag_size <= s1_tag_size;
+        s2_word <= s1_read ? s1_word : 64'd0;
+        s2_length <= s1_read ? s1_length : 32'd0;
+      end
+      if (s2_valid) begin
+        s3_value <= extended;
+        s3_varint <= s2_kind <= KIND_SINT64 || s2_kind == KIND_ENUM || s2_kind == KIND_STRING;
+        s3_constant <= s2_kind == KIND_BOOL ? 4'd1 : s2_kind == KIND_FIXED32 ? 4'd4 : 4'd8;
+        s3_tag_size <= s2_tag_size;
+        s3_long <= s2_kind == KIND_STRING ? s2_length : 32'd0;
+        s3_bad <= s2_kind == KIND_STRING && s2_length != 32'd0 && (s2_word[63:48] != 16'd0 || s2_end[48] && s2_end[47:0] != 48'd0);
+      end
+      if (inject) begin
+        s4_small <= inject_small;
+        s4_long <= inject_long;
+      end else if (phase == PHASE_RESTORE) begin
+        s4_small <= 5'(varint_bytes({32'd0, closed_size}));
+        s4_long <= closed_size;
+      end else if (s3_valid) begin
+        s4_small <= 5'(s3_tag_size) + 5'(value_bytes);
+        s4_long <= s3_long;
+      end
+    end
+
+    // Sum the open submessage
+    always_ff @(posedge clk) begin
+      if (phase == PHASE_DESCEND && descend_switch) begin
+        total <= 33'd0;
+      end else if (phase == PHASE_RESTORE && cache_result_valid) begin
+        total <= {1'b0, cache_result};
+      end else if (s4_valid) begin
+        total <= size_sum[32:0];
+      end
+    end
+
+    assign sizer_error = s3_valid && s3_bad || s4_valid && size_sum[33:32] != 2'b00;
+    assign sizer_idle = !s1_valid && !s2_valid && !s3_valid && !s4_valid;
+  end else begin : g_no_sizes
+    assign sizer_error = 1'b0;
+    assign sizer_idle = 1'b1;
+    assign size_sum = 34'd0;
+    assign total = 33'd0;
+    assign s1_valid = 1'b0;
+    assign s1_read = 1'b0;
+    assign s1_kind = 4'd0;
+    assign s1_byte = 5'd0;
+    assign s1_tag_size = 3'd0;
+    assign s2_valid = 1'b0;
+    assign s2_kind = 4'd0;
+    assign s2_upper = 1'b0;
+    assign s2_tag_size = 3'd0;
+    assign s2_word = 64'd0;
+    assign s2_length = 32'd0;
+    assign s3_valid = 1'b0;
+    assign s3_value = 64'd0;
+    assign s3_varint = 1'b0;
+    assign s3_constant = 4'd0;
+    assign s3_tag_size = 3'd0;
+    assign s3_long = 32'd0;
+    assign s3_bad = 1'b0;
+    assign s4_valid = 1'b0;
+    assign s4_small = 5'd0;
+    assign s4_long = 32'd0;
+  end
+
+  // Switch the walk to the child once the parent is let go
+  always_comb begin
+    descend_switch = 1'b0;
+    if (phase == PHASE_DESCEND) begin
+      if (EMIT) begin
+        descend_switch = slot_free;
+      end else begin
+        descend_switch = sizer_idle && (visit_depth[walk_visit] == 7'd0 || cache_ready);
+      end
+    end
+  end
+
+  // Errors of this pass
+  assign memory_error = walking && own_beat && beat.error;
+  assign schema_error = walking && (scan_error || selection_error && selection_status == STATUS_SCHEMA || emitter_error
+                                    || EMIT && phase == PHASE_RUN && mode == MODE_STRING_FIELD && string_bad
+                                    || !EMIT && s3_valid && s3_bad);
+  assign limit_error = walking && (selection_error && selection_status == STATUS_LIMIT || !EMIT && s4_valid && size_sum[33:32] != 2'b00);
+  assign error = memory_error || schema_error || limit_error;
+  assign error_status = memory_error ? STATUS_MEMORY : schema_error ? STATUS_SCHEMA : STATUS_LIMIT;
+
+  // Step the walk
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PHASE_IDLE;
+      status <= STATUS_OK;
+      walk_visit <= 1'b0;
+      restore_issued <= 1'b0;
+    end else if (error) begin
+      status <= error_status;
+      phase <= EMIT ? PHASE_END : PHASE_DRAIN;
+    end else begin
+      case (phase)
+        PHASE_IDLE: begin
+          if (start_valid) begin
+            status <= start_command.status;
+            request_id <= start_command.request_id;
+            walk_visit <= 1'b0;
+            if (EMIT) begin
+              phase <= PHASE_OPEN;
+            end else begin
+              phase <= start_command.status == STATUS_OK ? PHASE_RUN : PHASE_DONE;
+            end
+          end
+        end
+        PHASE_OPEN: begin
+          if (slot_free) begin
+            phase <= status == STATUS_OK ? PHASE_RUN : PHASE_END;
+          end
+        end
+        PHASE_RUN: begin
+          if (descend) begin
+            phase <= PHASE_DESCEND;
+          end else if (visit_finished) begin
+            phase <= PHASE_CLOSE;
+          end
+        end
+        PHASE_DESCEND: begin
+          if (descend_switch) begin
+            walk_visit <= !walk_visit;
+            phase <= PHASE_RUN;
+          end
+        end
+        PHASE_CLOSE: begin
+          if (EMIT ? slot_free || visit_mask[walk_visit] == '0 : sizer_idle) begin
+            if (visit_depth[walk_visit] == 7'd0) begin
+              phase <= EMIT ? PHASE_END : PHASE_DRAIN;
+            end else begin
+              phase <= EMIT ? PHASE_POP : PHASE_SAVE;
+            end
+          end
+        end
+        PHASE_SAVE: begin
+          if (cache_ready) begin
+            phase <= PHASE_POP;
+          end
+        end
+        PHASE_POP: begin
+          phase <= PHASE_FRAME;
+        end
+        PHASE_FRAME: begin
+          restore_issued <= 1'b0;
+          phase <= !EMIT && parent_depth != 6'd0 ? PHASE_RESTORE : PHASE_PARENT;
+        end
+        PHASE_RESTORE: begin
+          if (cache_ready && !restore_issued) begin
+            restore_issued <= 1'b1;
+          end
+          if (cache_result_valid) begin
+            phase <= PHASE_PARENT;
+          end
+        end
+        PHASE_PARENT: begin
+          if (type_grant) begin
+            phase <= PHASE_PARENT_WAIT;
+          end
+        end
+        PHASE_PARENT_WAIT: begin
+          phase <= PHASE_REOPEN;
+        end
+        PHASE_REOPEN: begin
+          walk_visit <= !walk_visit;
+          phase <= PHASE_RUN;
+        end
+        PHASE_END: begin
+          if (slot_free) begin
+            phase <= PHASE_DRAIN;
+          end
+        end
+        PHASE_DRAIN: begin
+          if (outstanding == 5'd0 && !request_valid) begin
+            phase <= PHASE_FREE;
+          end
+        end
+        PHASE_FREE: begin
+          if (!EMIT || slot_free || held == '0) begin
+            phase <= PHASE_DONE;
+          end
+        end
+        default: begin
+          phase <= PHASE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Hold the popped frame and the parent's entry
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(phase == PHASE_FRAME || phase == PHASE_PARENT_WAIT),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (phase == PHASE_FRAME) begin
+      frame <= stack_frame_t'(stack_read_data);
+      parent_number <= parent_number_read;
+    end else begin
+      parent_entry <= type_entry_t'(type_data);
+    end
+  end
+
+  // Keep pre-order numbers of open levels beside the stack
+  if (!EMIT) begin : g_numbers
+    logic [63:0][7:0] numbers;
+    logic numbers_clk;
+
+    clock_gate u_numbers_gate (
+      .clk(clk),
+      .enable(chase),
+      .reset(rst),
+      .test_enable(test_enable),
+      .gated_clk(numbers_clk)
+    );
+
+    always_ff @(posedge numbers_clk) begin
+      numbers[visit_depth[scout_visit][5:0]] <= visit_number[scout_visit];
+    end
+
+    assign parent_number_read = numbers[parent_depth];
+  end else begin : g_no_numbers
+    assign parent_number_read = 8'd0;
+  end
+
+  // Close the submessage's size on return
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_CLOSE) begin
+      closed_size <= total[31:0];
+    end
+  end
+
+  // Use the length cache
+  always_comb begin
+    cache_valid = 1'b0;
+    cache_write = 1'b0;
+    cache_index = visit_number[walk_visit];
+    cache_size = total[31:0];
+    if (EMIT) begin
+      cache_valid = chase;
+      cache_index = preorder[7:0];
+    end else if (phase == PHASE_DESCEND && sizer_idle && visit_depth[walk_visit] != 7'd0) begin
+      cache_valid = 1'b1;
+      cache_write = 1'b1;
+    end else if (phase == PHASE_SAVE) begin
+      cache_valid = 1'b1;
+      cache_write = 1'b1;
+      cache_size = closed_size;
+    end else if (phase == PHASE_RESTORE && !restore_issued) begin
+      cache_valid = 1'b1;
+      cache_index = parent_number;
+    end
+  end
+
+  // Ask for the type entry of a candidate or of the parent
+  always_comb begin
+    if (phase == PHASE_PARENT) begin
+      type_valid = 1'b1;
+      type_address = frame.type_index;
+    end else begin
+      type_valid = scout_state == SCOUT_TYPE && walking && !error;
+      type_address = candidate_child[type_slot];
+    end
+  end
+
+  // Form the emit slots
+  assign slot_free = !slot_valid || slot_ready;
+
+  always_comb begin
+    slot_send = 1'b0;
+    slot_next = '0;
+    slot_next.request_id = request_id;
+    slot_next.status = status;
+    held_clear = '0;
+    if (EMIT) begin
+      case (phase)
+        PHASE_OPEN: begin
+          slot_send = 1'b1;
+          slot_next.kind = SLOT_START;
+        end
+        PHASE_RUN: begin
+          if (mode == MODE_FIELDS && b2_valid && lanes != 4'd0 && !emitter_error) begin
+            slot_send = 1'b1;
+            slot_next.kind = SLOT_FIELDS;
+            for (int p = 0; p < 4; p++) begin
+              slot_next.fields[p].valid = lanes[p];
+              slot_next.fields[p].number = b2_field[p].number;
+              slot_next.fields[p].wire_type = b2_field[p].wire_type;
+              slot_next.fields[p].kind = b2_field[p].kind;
+              slot_next.fields[p].line = b2_field[p].line;
+              slot_next.fields[p].byte_offset = b2_field[p].byte_offset;
+              slot_next.fields[p].length = chosen_size[walk_visit];
+            end
+          end else if (mode == MODE_STRING_FIELD && !string_bad) begin
+            slot_send = 1'b1;
+            slot_next.kind = SLOT_FIELDS;
+            slot_next.fields[string_position].valid = 1'b1;
+            slot_next.fields[string_position].number = b2_field[string_position].number;
+            slot_next.fields[string_position].wire_type = b2_field[string_position].wire_type;
+            slot_next.fields[string_position].kind = b2_field[string_position].kind;
+            slot_next.fields[string_position].line = b2_field[string_position].line;
+            slot_next.fields[string_position].byte_offset = b2_field[string_position].byte_offset;
+            slot_next.fields[string_position].length = string_length;
+          end else if (string_pop) begin
+            slot_send = 1'b1;
+            slot_next.kind = SLOT_STRING;
+            slot_next.string_line = string_fifo[string_head];
+            slot_next.string_first = string_first_line ? string_first : 5'd0;
+            slot_next.string_count = string_count;
+            slot_next.string_release = 1'b1;
+            held_clear[string_fifo[string_head]] = slot_free;
+          end
+        end
+        PHASE_DESCEND, PHASE_CLOSE: begin
+          slot_send = visit_mask[walk_visit] != '0;
+          slot_next.kind = SLOT_RELEASE;
+          slot_next.release_mask = visit_mask[walk_visit];
+          held_clear = slot_free ? visit_mask[walk_visit] : '0;
+        end
+        PHASE_END: begin
+          slot_send = 1'b1;
+          slot_next.kind = SLOT_END;
+        end
+        PHASE_FREE: begin
+          slot_send = held != '0;
+          slot_next.kind = SLOT_RELEASE;
+          slot_next.release_mask = held;
+          held_clear = slot_free ? held : '0;
+        end
+        default: begin
+        end
+      endcase
+    end else begin
+      if (release_now) begin
+        held_clear = release_next;
+      end
+    end
+  end
+
+  if (EMIT) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_send && slot_free),
+      .reset(rst),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_valid <= 1'b0;
+      end else if (slot_free) begin
+        slot_valid <= slot_send;
+      end
+    end
+
+    always_ff @(posedge slot_clk) begin
+      slot <= slot_next;
+    end
+
+    assign release_valid = 1'b0;
+    assign release_mask = '0;
+  end else begin : g_release
+    assign slot_valid = 1'b0;
+    assign slot = '0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        release_valid <= 1'b0;
+      end else begin
+        release_valid <= release_now;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (release_now) begin
+        release_mask <= release_next;
+      end
+    end
+  end
+
+  // Let go of lines directly in the length pass
+  always_comb begin
+    release_now = 1'b0;
+    release_next = visit_mask[walk_visit];
+    if (!EMIT) begin
+      if (phase == PHASE_DESCEND && descend_switch || phase == PHASE_CLOSE && sizer_idle) begin
+        release_now = visit_mask[walk_visit] != '0;
+      end else if (phase == PHASE_FREE) begin
+        release_now = held != '0;
+        release_next = held;
+      end
+    end
+  end
+
+endmodule
