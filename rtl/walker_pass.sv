@@ -8,9 +8,11 @@ module walker_pass
   input  logic rst,
   input  logic test_enable,
 
-  // Command
+  // Command; its cache select is used by the walker, not here
   input  logic start_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  walker_command_t start_command,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic idle,
   output logic done_valid,
   output logic [1:0] done_status,
@@ -132,7 +134,7 @@ module walker_pass
   } field_t;
 
   // Tag size of a field number
-  function automatic logic [2:0] tag_bytes(input logic [28:0] number);
+  function automatic logic [2:0] tag_bytes(input logic [28:4] number);
     if (number[28:25] != 4'd0) begin
       tag_bytes = 3'd5;
     end else if (number[24:18] != 7'd0) begin
@@ -203,7 +205,6 @@ module walker_pass
   // Beats of this pass
   logic own_beat;
   logic object_beat;
-  logic string_beat;
   logic [BUFFER_LINES-1:0] beat_onehot;
   logic [4:0] outstanding;
   logic [BUFFER_LINES-1:0] held;
@@ -265,7 +266,6 @@ module walker_pass
   logic [3:0][2:0] snoop_beats;
   logic snoop_first_line;
   logic [2:0] open_first;
-  logic open_found;
   logic slow_request;
   logic [1:0] slow_target;
   logic [63:0] slow_word;
@@ -325,7 +325,9 @@ module walker_pass
   logic descend_switch;
   logic [1:0] b2_action_position;
 
-  // Emit strings
+  // Emit strings, slots and length sizing belong to one pass each
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic string_beat;
   logic [63:0] string_pointer;
   logic [31:0] string_length;
   logic string_bad;
@@ -343,46 +345,22 @@ module walker_pass
   logic string_pop;
   logic string_push;
 
-  // Emit slots
-  logic slot_free;
   logic slot_send;
   emit_slot_t slot_next;
-
-  // Length sizer
   logic [3:0] sizable;
   logic [3:0] act;
   logic [1:0] act_position;
   logic act_found;
-  logic size_read;
   logic size_take;
-  logic sizer_idle;
   logic inject;
-  logic [4:0] inject_small;
-  logic [31:0] inject_long;
-  logic s1_valid;
-  logic s1_read;
-  logic [3:0] s1_kind;
-  logic [4:0] s1_byte;
-  logic [2:0] s1_tag_size;
-  logic s2_valid;
-  logic [3:0] s2_kind;
-  logic s2_upper;
-  logic [2:0] s2_tag_size;
-  logic [63:0] s2_word;
-  logic [31:0] s2_length;
-  logic s3_valid;
-  logic [63:0] s3_value;
-  logic s3_varint;
-  logic [3:0] s3_constant;
-  logic [2:0] s3_tag_size;
-  logic [31:0] s3_long;
-  logic s3_bad;
-  logic s4_valid;
-  logic [4:0] s4_small;
-  logic [31:0] s4_long;
-  logic [33:0] size_sum;
-  logic [32:0] total;
-  logic sizer_error;
+  logic [2:0] inject_small;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic slot_free;
+  logic size_read;
+  logic sizer_idle;
+  logic [31:0] total;
+  logic sizer_schema_error;
+  logic sizer_limit_error;
   logic [31:0] closed_size;
   logic release_now;
   logic [BUFFER_LINES-1:0] release_next;
@@ -393,7 +371,9 @@ module walker_pass
   logic push_valid;
   logic [5:0] push_address;
   stack_frame_t push_frame;
+  /* verilator lint_off UNUSEDSIGNAL */
   stack_frame_t frame;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] stack_read_data;
   logic [5:0] parent_depth;
   logic [7:0] parent_number_read;
@@ -705,7 +685,6 @@ module walker_pass
         selection_status = STATUS_LIMIT;
       end
     end
-    open_found = selected_found;
   end
 
   assign chase_ready = phase == PHASE_RUN && scout_state == SCOUT_READY && selected_found && selected_state == CANDIDATE_PRESENT
@@ -1050,9 +1029,10 @@ module walker_pass
     end
   end
 
-  // Apply presence and placement to the head block
+  // Apply presence and placement to the head block; the child type is the scout's
   assign head = queue[queue_head];
 
+  /* verilator lint_off UNUSEDSIGNAL */
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       descriptor_t descriptor;
@@ -1069,9 +1049,10 @@ module walker_pass
       first_field[p].text = descriptor.kind == KIND_STRING;
       first_field[p].error = {1'b0, descriptor.offset[8:5]} >= visit_entry[walk_visit].lines
                           || descriptor.kind == KIND_MESSAGE && !visit_entry[walk_visit].has_messages;
-      first_field[p].tag_size = tag_bytes(descriptor.number);
+      first_field[p].tag_size = tag_bytes(descriptor.number[28:4]);
     end
   end
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign b1_advance = phase == PHASE_RUN && queue_count != 2'd0 && resident && (!b2_valid || b2_done) && !flush && !error;
 
@@ -1142,8 +1123,7 @@ module walker_pass
     assign size_take = 1'b0;
     assign size_read = 1'b0;
     assign inject = 1'b0;
-    assign inject_small = 5'd0;
-    assign inject_long = 32'd0;
+    assign inject_small = 3'd0;
 
     always_comb begin
       b2_done = 1'b0;
@@ -1174,8 +1154,7 @@ module walker_pass
     assign size_take = acts && act_found && !stop[act_position] && (!needs_read || read_grant && !slow_request);
     assign descend = acts && act_found && stop[act_position] && chosen_message[act_position] && !b2_field[act_position].error && sizer_idle;
     assign inject = descend && visit_depth[walk_visit] != 7'd0;
-    assign inject_small = 5'(b2_field[act_position].tag_size);
-    assign inject_long = 32'd0;
+    assign inject_small = b2_field[act_position].tag_size;
 
     always_comb begin
       b2_done = 1'b0;
@@ -1257,12 +1236,10 @@ module walker_pass
     logic [1:0] word;
     logic [1:0] length_word;
     logic [48:0] string_end;
-    logic [32:0] line_span;
 
     assign word = b2_field[string_position].byte_offset[4:3];
     assign length_word = word + 2'd1;
     assign string_end = {1'b0, string_pointer[47:0]} + 49'(string_length);
-    assign line_span = 33'(string_length) + 33'(string_pointer[4:0]) + 33'd31;
 
     always_ff @(posedge clk) begin
       if (mode == MODE_HEADER_WAIT) begin
@@ -1271,7 +1248,7 @@ module walker_pass
       end
       if (mode == MODE_CHECK) begin
         string_bad <= string_length != 32'd0 && (string_pointer[63:48] != 16'd0 || string_end[48] && string_end[47:0] != 48'd0);
-        string_lines <= line_span[32:5];
+        string_lines <= 28'((33'(string_length) + 33'(string_pointer[4:0]) + 33'd31) >> 5);
       end
     end
 
@@ -1364,6 +1341,28 @@ module walker_pass
 
   // Size fields in four steps: read, extend, varint size, add
   if (!EMIT) begin : g_sizes
+    logic s1_valid;
+    logic s1_read;
+    logic [3:0] s1_kind;
+    logic [4:2] s1_byte;
+    logic [2:0] s1_tag_size;
+    logic s2_valid;
+    logic [3:0] s2_kind;
+    logic s2_upper;
+    logic [2:0] s2_tag_size;
+    logic [63:0] s2_word;
+    logic [31:0] s2_length;
+    logic s3_valid;
+    logic [63:0] s3_value;
+    logic s3_varint;
+    logic [3:0] s3_constant;
+    logic [2:0] s3_tag_size;
+    logic [31:0] s3_long;
+    logic s3_bad;
+    logic s4_valid;
+    logic [4:0] s4_small;
+    logic [31:0] s4_long;
+    logic [33:0] size_sum;
     logic [63:0] s1_word;
     logic [31:0] s1_length;
     logic [1:0] length_word;
@@ -1378,7 +1377,7 @@ module walker_pass
     assign half = s2_upper ? s2_word[63:32] : s2_word[31:0];
     assign s2_end = {1'b0, s2_word[47:0]} + 49'(s2_length);
     assign value_bytes = s3_varint ? varint_bytes(s3_value) : s3_constant;
-    assign size_sum = {2'b00, total[31:0]} + 34'(s4_small) + 34'(s4_long);
+    assign size_sum = 34'(total) + 34'(s4_small) + 34'(s4_long);
 
     always_comb begin
       case (s2_kind)
@@ -1409,7 +1408,7 @@ module walker_pass
       if (size_take) begin
         s1_read <= size_read;
         s1_kind <= b2_field[act_position].kind;
-        s1_byte <= b2_field[act_position].byte_offset;
+        s1_byte <= b2_field[act_position].byte_offset[4:2];
         s1_tag_size <= b2_field[act_position].tag_size;
       end
       if (s1_valid) begin
@@ -1428,8 +1427,8 @@ module walker_pass
         s3_bad <= s2_kind == KIND_STRING && s2_length != 32'd0 && (s2_word[63:48] != 16'd0 || s2_end[48] && s2_end[47:0] != 48'd0);
       end
       if (inject) begin
-        s4_small <= inject_small;
-        s4_long <= inject_long;
+        s4_small <= 5'(inject_small);
+        s4_long <= 32'd0;
       end else if (phase == PHASE_RESTORE) begin
         s4_small <= 5'(varint_bytes({32'd0, closed_size}));
         s4_long <= closed_size;
@@ -1442,42 +1441,22 @@ module walker_pass
     // Sum the open submessage
     always_ff @(posedge clk) begin
       if (phase == PHASE_DESCEND && descend_switch) begin
-        total <= 33'd0;
+        total <= 32'd0;
       end else if (phase == PHASE_RESTORE && cache_result_valid) begin
-        total <= {1'b0, cache_result};
+        total <= cache_result;
       end else if (s4_valid) begin
-        total <= size_sum[32:0];
+        total <= size_sum[31:0];
       end
     end
 
-    assign sizer_error = s3_valid && s3_bad || s4_valid && size_sum[33:32] != 2'b00;
+    assign sizer_schema_error = s3_valid && s3_bad;
+    assign sizer_limit_error = s4_valid && size_sum[33:32] != 2'b00;
     assign sizer_idle = !s1_valid && !s2_valid && !s3_valid && !s4_valid;
   end else begin : g_no_sizes
-    assign sizer_error = 1'b0;
+    assign sizer_schema_error = 1'b0;
+    assign sizer_limit_error = 1'b0;
     assign sizer_idle = 1'b1;
-    assign size_sum = 34'd0;
-    assign total = 33'd0;
-    assign s1_valid = 1'b0;
-    assign s1_read = 1'b0;
-    assign s1_kind = 4'd0;
-    assign s1_byte = 5'd0;
-    assign s1_tag_size = 3'd0;
-    assign s2_valid = 1'b0;
-    assign s2_kind = 4'd0;
-    assign s2_upper = 1'b0;
-    assign s2_tag_size = 3'd0;
-    assign s2_word = 64'd0;
-    assign s2_length = 32'd0;
-    assign s3_valid = 1'b0;
-    assign s3_value = 64'd0;
-    assign s3_varint = 1'b0;
-    assign s3_constant = 4'd0;
-    assign s3_tag_size = 3'd0;
-    assign s3_long = 32'd0;
-    assign s3_bad = 1'b0;
-    assign s4_valid = 1'b0;
-    assign s4_small = 5'd0;
-    assign s4_long = 32'd0;
+    assign total = 32'd0;
   end
 
   // Switch the walk to the child once the parent is let go
@@ -1496,8 +1475,8 @@ module walker_pass
   assign memory_error = walking && own_beat && beat.error;
   assign schema_error = walking && (scan_error || selection_error && selection_status == STATUS_SCHEMA || emitter_error
                                     || EMIT && phase == PHASE_RUN && mode == MODE_STRING_FIELD && string_bad
-                                    || !EMIT && s3_valid && s3_bad);
-  assign limit_error = walking && (selection_error && selection_status == STATUS_LIMIT || !EMIT && s4_valid && size_sum[33:32] != 2'b00);
+                                    || sizer_schema_error);
+  assign limit_error = walking && (selection_error && selection_status == STATUS_LIMIT || sizer_limit_error);
   assign error = memory_error || schema_error || limit_error;
   assign error_status = memory_error ? STATUS_MEMORY : schema_error ? STATUS_SCHEMA : STATUS_LIMIT;
 
@@ -1649,7 +1628,7 @@ module walker_pass
   // Close the submessage's size on return
   always_ff @(posedge clk) begin
     if (phase == PHASE_CLOSE) begin
-      closed_size <= total[31:0];
+      closed_size <= total;
     end
   end
 
@@ -1658,7 +1637,7 @@ module walker_pass
     cache_valid = 1'b0;
     cache_write = 1'b0;
     cache_index = visit_number[walk_visit];
-    cache_size = total[31:0];
+    cache_size = total;
     if (EMIT) begin
       cache_valid = chase;
       cache_index = preorder[7:0];
