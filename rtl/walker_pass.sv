@@ -90,6 +90,7 @@ module walker_pass
     SCOUT_IDLE,
     SCOUT_SCAN,
     SCOUT_SCAN_WAIT,
+    SCOUT_SCAN_TAKE,
     SCOUT_TYPE,
     SCOUT_TYPE_WAIT,
     SCOUT_READY,
@@ -99,21 +100,26 @@ module walker_pass
   typedef enum logic [2:0] {
     MODE_FIELDS,
     MODE_HEADER,
+    MODE_HEADER_READ,
     MODE_HEADER_WAIT,
     MODE_CHECK,
     MODE_STRING_FIELD,
     MODE_STRING_DATA
   } mode_e;
 
+  localparam logic [1:0] OWNER_SCOUT = 2'd0;
+  localparam logic [1:0] OWNER_HEADER = 2'd1;
+  localparam logic [1:0] OWNER_SIZER = 2'd2;
+
   localparam logic [1:0] CANDIDATE_OPEN = 2'd0;
   localparam logic [1:0] CANDIDATE_ABSENT = 2'd1;
   localparam logic [1:0] CANDIDATE_PRESENT = 2'd2;
   localparam logic [1:0] CANDIDATE_BAD = 2'd3;
 
-  // Raw descriptor block from the four banks
+  // Aligned block of four descriptors, one from each bank
   typedef struct packed {
-    logic [9:0] index;
-    logic [2:0] count;
+    logic [7:0] word;
+    logic [3:0] mask;
     logic [3:0][63:0] banks;
   } block_t;
 
@@ -247,7 +253,14 @@ module walker_pass
   logic [1:0] slow_candidate;
   logic scout_bank_request;
   logic scout_banks_granted;
-  logic [3:0][63:0] scan_descriptor;
+  logic [3:0] scan_bank_message;
+  logic [3:0][5:0] scan_bank_word;
+  logic [3:0][7:0] scan_bank_presence;
+  logic [3:0][7:0] scan_bank_child;
+  logic [3:0][5:0] scan_word;
+  logic [3:0][7:0] scan_presence;
+  logic [3:0][7:0] scan_child;
+  logic scan_clk;
   logic [3:0] scan_valid;
   logic [3:0] scan_message;
   logic [3:0] scan_outside;
@@ -267,6 +280,17 @@ module walker_pass
   logic snoop_first_line;
   logic [2:0] open_first;
   logic slow_request;
+  logic port_busy;
+  logic port_needs_data;
+  logic [1:0] port_owner;
+  logic [1:0] port_candidate;
+  logic port_done;
+  logic port_free;
+  logic port_load;
+  logic port_load_needs_data;
+  logic [1:0] port_load_owner;
+  logic [5:0] port_load_line;
+  logic [3:0] port_load_banks;
   logic [1:0] slow_target;
   logic [63:0] slow_word;
   logic slow_present;
@@ -283,17 +307,17 @@ module walker_pass
 
   // Emitter fetch and descriptor queue
   mode_e mode;
-  logic [9:0] fetch_index;
+  logic [7:0] fetch_word;
+  logic [1:0] fetch_first;
   logic [10:0] fetch_remaining;
+  logic [3:0] fetch_mask;
   logic [2:0] fetch_count;
   logic fetch_request;
   logic fetch_granted;
   logic fetch_pending;
-  logic [9:0] fetch_pending_index;
-  logic [2:0] fetch_pending_count;
+  logic [7:0] fetch_pending_word;
+  logic [3:0] fetch_pending_mask;
   block_t [QUEUE_DEPTH-1:0] queue;
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
   logic [1:0] queue_count;
   logic queue_push;
   logic flush;
@@ -352,6 +376,9 @@ module walker_pass
   logic [1:0] act_position;
   logic act_found;
   logic size_take;
+  logic [3:0] port_kind;
+  logic [4:2] port_byte;
+  logic [2:0] port_tag_size;
   logic inject;
   logic [2:0] inject_small;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -527,7 +554,7 @@ module walker_pass
           decided_limit[v] <= selected_found ? candidate_index[selected] : scan_index;
           decided_all[v] <= exhausted && scan_remaining == 11'd0;
         end
-        if (scout_state == SCOUT_SCAN_WAIT && scout_visit == 1'(v) && scan_total == 3'd0 && scan_remaining_next == 11'd0) begin
+        if (scout_state == SCOUT_SCAN_TAKE && scout_visit == 1'(v) && scan_total == 3'd0 && scan_remaining_next == 11'd0) begin
           decided_all[v] <= 1'b1;
         end
         if (chase && scout_visit == 1'(v)) begin
@@ -583,10 +610,12 @@ module walker_pass
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      scan_descriptor[p] = bank_data[2'(scan_index[1:0] + 2'(p))];
+      scan_word[p] = scan_bank_word[2'(scan_index[1:0] + 2'(p))];
+      scan_presence[p] = scan_bank_presence[2'(scan_index[1:0] + 2'(p))];
+      scan_child[p] = scan_bank_child[2'(scan_index[1:0] + 2'(p))];
       scan_valid[p] = 11'(p) < scan_remaining;
-      scan_message[p] = scan_valid[p] && scan_descriptor[p][35:32] == KIND_MESSAGE;
-      scan_outside[p] = scan_valid[p] && {1'b0, scan_descriptor[p][44:41]} >= visit_entry[scout_visit].lines;
+      scan_message[p] = scan_valid[p] && scan_bank_message[2'(scan_index[1:0] + 2'(p))];
+      scan_outside[p] = scan_valid[p] && {1'b0, scan_word[p][5:2]} >= visit_entry[scout_visit].lines;
     end
     scan_total = candidate_count;
     scan_last = 2'd0;
@@ -608,7 +637,25 @@ module walker_pass
       scan_index_next = scan_index;
       scan_remaining_next = 11'd0;
     end
-    scan_error = scout_state == SCOUT_SCAN_WAIT && scan_outside != 4'd0;
+    scan_error = scout_state == SCOUT_SCAN_TAKE && scan_outside != 4'd0;
+  end
+
+  // Register the scanned block at the bank outputs
+  clock_gate u_scan_gate (
+    .clk(clk),
+    .enable(scout_state == SCOUT_SCAN_WAIT),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      scan_bank_message[bank] <= bank_data[bank][35:32] == KIND_MESSAGE;
+      scan_bank_word[bank] <= bank_data[bank][44:39];
+      scan_bank_presence[bank] <= bank_data[bank][55:48];
+      scan_bank_child[bank] <= bank_data[bank][63:56];
+    end
   end
 
   // Resolve candidates from the captured beat
@@ -643,7 +690,8 @@ module walker_pass
         slow_target = 2'(c);
       end
     end
-    if (scout_state == SCOUT_READY && !scout_fast && !slow_pending && 3'(slow_target) < candidate_count
+    if (scout_state == SCOUT_READY && !scout_fast && !slow_pending && !(port_busy && port_owner == OWNER_SCOUT)
+        && 3'(slow_target) < candidate_count
         && candidate_state[slow_target] == CANDIDATE_OPEN
         && visit_arrived[scout_visit] > {1'b0, candidate_line[slow_target]}) begin
       slow_request = 1'b1;
@@ -689,7 +737,7 @@ module walker_pass
 
   assign chase_ready = phase == PHASE_RUN && scout_state == SCOUT_READY && selected_found && selected_state == CANDIDATE_PRESENT
                     && !selection_error && walk_visit == scout_visit && request_free && sequence_remaining == 5'd0;
-  assign chase = chase_ready && !error;
+  assign chase = chase_ready;
 
   // Step the scout
   always_comb begin
@@ -725,7 +773,7 @@ module walker_pass
       scan_remaining <= create_remaining;
       candidate_count <= 3'd0;
       slow_pending <= 1'b0;
-    end else if (error || !walking || phase == PHASE_CLOSE) begin
+    end else if (!walking || phase == PHASE_CLOSE) begin
       scout_state <= SCOUT_IDLE;
       slow_pending <= 1'b0;
     end else begin
@@ -736,6 +784,9 @@ module walker_pass
           end
         end
         SCOUT_SCAN_WAIT: begin
+          scout_state <= SCOUT_SCAN_TAKE;
+        end
+        SCOUT_SCAN_TAKE: begin
           candidate_count <= scan_total > 3'd4 ? 3'd4 : scan_total;
           scan_index <= scan_index_next;
           scan_remaining <= scan_remaining_next;
@@ -769,10 +820,8 @@ module walker_pass
         end
         SCOUT_READY: begin
           candidate_state <= state_next;
-          slow_pending <= slow_request && read_grant;
-          if (slow_request) begin
-            slow_candidate <= slow_target;
-          end
+          slow_pending <= port_done && port_owner == OWNER_SCOUT;
+          slow_candidate <= port_candidate;
           if (exhausted) begin
             candidate_count <= 3'd0;
             scout_state <= scan_remaining == 11'd0 ? SCOUT_NONE : SCOUT_SCAN;
@@ -788,21 +837,21 @@ module walker_pass
   // scan slots and their states are written here and the types are filled in by SCOUT_TYPE.
   clock_gate u_candidate_gate (
     .clk(clk),
-    .enable(scout_state == SCOUT_SCAN_WAIT || scout_state == SCOUT_TYPE_WAIT || scout_state == SCOUT_READY),
+    .enable(scout_state == SCOUT_SCAN_TAKE || scout_state == SCOUT_TYPE_WAIT || scout_state == SCOUT_READY),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(candidate_clk)
   );
 
   always_ff @(posedge candidate_clk) begin
-    if (scout_state == SCOUT_SCAN_WAIT) begin
+    if (scout_state == SCOUT_SCAN_TAKE) begin
       for (int p = 0; p < 4; p++) begin
         if (scan_message[p] && scan_slot[p] < 3'd4) begin
           candidate_index[scan_slot[p][1:0]] <= scan_index + 10'(p);
-          candidate_line[scan_slot[p][1:0]] <= scan_descriptor[p][44:41];
-          candidate_word[scan_slot[p][1:0]] <= scan_descriptor[p][40:39];
-          candidate_presence[scan_slot[p][1:0]] <= scan_descriptor[p][55:48];
-          candidate_child[scan_slot[p][1:0]] <= scan_descriptor[p][63:56];
+          candidate_line[scan_slot[p][1:0]] <= scan_word[p][5:2];
+          candidate_word[scan_slot[p][1:0]] <= scan_word[p][1:0];
+          candidate_presence[scan_slot[p][1:0]] <= scan_presence[p];
+          candidate_child[scan_slot[p][1:0]] <= scan_child[p];
         end
       end
     end
@@ -862,7 +911,7 @@ module walker_pass
       sequence_object_line <= 4'd0;
       sequence_visit <= create_visit;
       sequence_skip <= 1'b0;
-    end else if (error || !walking) begin
+    end else if (!walking) begin
       sequence_remaining <= 5'd0;
       sequence_skip <= 1'b0;
     end else if (sequence_issue || sequence_skip) begin
@@ -942,23 +991,28 @@ module walker_pass
     end
   end
 
-  // Fetch four descriptors a cycle for the emitter
-  assign fetch_count = fetch_remaining > 11'd4 ? 3'd4 : 3'(fetch_remaining);
+  // Fetch aligned blocks of four descriptors for the emitter
+  always_comb begin
+    fetch_count = 3'd0;
+    for (int p = 0; p < 4; p++) begin
+      fetch_mask[p] = 2'(p) >= fetch_first && 11'(2'(p) - fetch_first) < fetch_remaining;
+      fetch_count = fetch_count + 3'(fetch_mask[p]);
+    end
+  end
+
   assign fetch_request = phase == PHASE_RUN && fetch_remaining != 11'd0 && 3'(queue_count) + 3'(fetch_pending) < 3'(QUEUE_DEPTH)
-                      && !scout_bank_request && !flush && !error;
+                      && !scout_bank_request && !flush;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic [1:0] position;
       logic [1:0] scan_position;
-      position = 2'(bank) - fetch_index[1:0];
       scan_position = 2'(bank) - scan_index[1:0];
       if (scout_bank_request) begin
         bank_valid[bank] = 11'(scan_position) < scan_remaining;
         bank_address[bank] = scan_index[9:2] + 8'(2'(bank) < scan_index[1:0]);
       end else begin
-        bank_valid[bank] = fetch_request && 3'(position) < fetch_count;
-        bank_address[bank] = fetch_index[9:2] + 8'(2'(bank) < fetch_index[1:0]);
+        bank_valid[bank] = fetch_request && fetch_mask[bank];
+        bank_address[bank] = fetch_word;
       end
     end
   end
@@ -971,74 +1025,80 @@ module walker_pass
       fetch_remaining <= 11'd0;
       fetch_pending <= 1'b0;
     end else if (create_root || create_parent) begin
-      fetch_index <= create_start;
+      fetch_word <= create_start[9:2];
+      fetch_first <= create_start[1:0];
       fetch_remaining <= create_remaining;
       fetch_pending <= 1'b0;
     end else if (phase == PHASE_DESCEND && descend_switch) begin
-      fetch_index <= visit_start[!walk_visit];
+      fetch_word <= visit_start[!walk_visit][9:2];
+      fetch_first <= visit_start[!walk_visit][1:0];
       fetch_remaining <= visit_remaining[!walk_visit];
       fetch_pending <= 1'b0;
-    end else if (flush || error) begin
+    end else if (flush || !walking) begin
       fetch_remaining <= 11'd0;
       fetch_pending <= 1'b0;
     end else begin
       fetch_pending <= fetch_granted;
       if (fetch_granted) begin
-        fetch_index <= fetch_index + 10'(fetch_count);
+        fetch_word <= fetch_word + 8'd1;
+        fetch_first <= 2'd0;
         fetch_remaining <= fetch_remaining - 11'(fetch_count);
-        fetch_pending_index <= fetch_index;
-        fetch_pending_count <= fetch_count;
+        fetch_pending_word <= fetch_word;
+        fetch_pending_mask <= fetch_mask;
       end
     end
   end
 
-  // Queue fetched blocks
-  assign queue_push = fetch_pending && !flush && !error;
+  // Queue fetched blocks with the head always in entry 0
+  assign queue_push = fetch_pending && !flush;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic shift;
+    logic write;
     block_t stored;
+
+    assign shift = b1_advance && entry + 1 < int'(queue_count);
+    assign write = queue_push && (b1_advance ? entry + 1 == int'(queue_count) : entry == int'(queue_count));
 
     clock_gate u_queue_gate (
       .clk(clk),
-      .enable(queue_push && queue_tail == 2'(entry)),
+      .enable(shift || write),
       .reset(rst),
       .test_enable(test_enable),
       .gated_clk(queue_clk[entry])
     );
 
-    always_ff @(posedge queue_clk[entry]) begin
-      stored <= '{index: fetch_pending_index, count: fetch_pending_count, banks: bank_data};
+    if (entry + 1 < QUEUE_DEPTH) begin : g_shift
+      always_ff @(posedge queue_clk[entry]) begin
+        stored <= write ? '{word: fetch_pending_word, mask: fetch_pending_mask, banks: bank_data} : queue[entry + 1];
+      end
+    end else begin : g_last
+      always_ff @(posedge queue_clk[entry]) begin
+        stored <= '{word: fetch_pending_word, mask: fetch_pending_mask, banks: bank_data};
+      end
     end
 
     assign queue[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || flush || error) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
+    if (rst || flush || !walking) begin
       queue_count <= 2'd0;
     end else begin
-      if (queue_push) begin
-        queue_tail <= queue_tail == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_tail + 2'd1;
-      end
-      if (b1_advance) begin
-        queue_head <= queue_head == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_head + 2'd1;
-      end
       queue_count <= queue_count + 2'(queue_push) - 2'(b1_advance);
     end
   end
 
   // Apply presence and placement to the head block; the child type is the scout's
-  assign head = queue[queue_head];
+  assign head = queue[0];
 
   /* verilator lint_off UNUSEDSIGNAL */
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       descriptor_t descriptor;
-      descriptor = descriptor_t'(head.banks[2'(head.index[1:0] + 2'(p))]);
-      first_field[p].valid = 3'(p) < head.count;
-      first_field[p].index = head.index + 10'(p);
+      descriptor = descriptor_t'(head.banks[p]);
+      first_field[p].valid = head.mask[p];
+      first_field[p].index = {head.word, 2'(p)};
       first_field[p].number = descriptor.number;
       first_field[p].wire_type = descriptor.wire_type;
       first_field[p].kind = descriptor.kind;
@@ -1054,7 +1114,7 @@ module walker_pass
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign b1_advance = phase == PHASE_RUN && queue_count != 2'd0 && resident && (!b2_valid || b2_done) && !flush && !error;
+  assign b1_advance = phase == PHASE_RUN && queue_count != 2'd0 && resident && (!b2_valid || b2_done) && !flush;
 
   clock_gate u_b2_gate (
     .clk(clk),
@@ -1150,8 +1210,8 @@ module walker_pass
     assign needs_read = b2_field[act_position].kind <= KIND_SINT64 || b2_field[act_position].kind == KIND_ENUM
                      || b2_field[act_position].kind == KIND_STRING;
     assign emitter_error = acts && act_found && stop[act_position] && b2_field[act_position].error;
-    assign size_read = acts && act_found && !stop[act_position] && needs_read;
-    assign size_take = acts && act_found && !stop[act_position] && (!needs_read || read_grant && !slow_request);
+    assign size_read = needs_read;
+    assign size_take = acts && act_found && !stop[act_position] && port_free && !slow_request;
     assign descend = acts && act_found && stop[act_position] && chosen_message[act_position] && !b2_field[act_position].error && sizer_idle;
     assign inject = descend && visit_depth[walk_visit] != 7'd0;
     assign inject_small = b2_field[act_position].tag_size;
@@ -1174,7 +1234,7 @@ module walker_pass
   end
 
   always_ff @(posedge clk) begin
-    if (rst || flush || error) begin
+    if (rst || flush || !walking) begin
       b2_valid <= 1'b0;
       b2_position <= 2'd0;
     end else if (b1_advance) begin
@@ -1197,7 +1257,7 @@ module walker_pass
   assign string_position = b2_position;
 
   always_ff @(posedge clk) begin
-    if (rst || error || !walking) begin
+    if (rst || !walking) begin
       mode <= MODE_FIELDS;
     end else if (EMIT) begin
       case (mode)
@@ -1208,7 +1268,12 @@ module walker_pass
           end
         end
         MODE_HEADER: begin
-          if (read_grant && !slow_request) begin
+          if (port_free && !slow_request) begin
+            mode <= MODE_HEADER_READ;
+          end
+        end
+        MODE_HEADER_READ: begin
+          if (port_done) begin
             mode <= MODE_HEADER_WAIT;
           end
         end
@@ -1254,11 +1319,11 @@ module walker_pass
 
     assign string_space = string_first_line ? 6'd32 - 6'(string_first) : 6'd32;
     assign string_count = string_left[31:6] != 26'd0 || string_left[5:0] >= string_space ? string_space : string_left[5:0];
-    assign string_pop = phase == PHASE_RUN && mode == MODE_STRING_DATA && string_fill != 7'd0 && slot_free && !error;
+    assign string_pop = phase == PHASE_RUN && mode == MODE_STRING_DATA && string_fill != 7'd0 && slot_free;
     assign string_done = string_pop && string_left == 32'(string_count);
 
     always_ff @(posedge clk) begin
-      if (rst || error || !walking) begin
+      if (rst || !walking) begin
         string_read_lines <= 28'd0;
       end else if (mode == MODE_STRING_FIELD && slot_free && !string_bad && string_length != 32'd0) begin
         string_read_line <= string_pointer[47:5];
@@ -1319,23 +1384,51 @@ module walker_pass
     assign string_read_lines = 28'd0;
   end
 
-  // Share the pass's read port: scout first
+  // Hold one request for the pass's read port: scout first
   always_comb begin
-    read_valid = 1'b0;
-    read_line = 6'd0;
-    read_banks = 4'd0;
+    port_load = 1'b0;
+    port_load_needs_data = 1'b1;
+    port_load_owner = OWNER_SCOUT;
+    port_load_line = visit_map[scout_visit][candidate_line[slow_target]];
+    port_load_banks = 4'd1 << candidate_word[slow_target];
     if (slow_request) begin
-      read_valid = 1'b1;
-      read_line = visit_map[scout_visit][candidate_line[slow_target]];
-      read_banks = 4'd1 << candidate_word[slow_target];
+      port_load = 1'b1;
     end else if (EMIT && phase == PHASE_RUN && mode == MODE_HEADER) begin
-      read_valid = 1'b1;
-      read_line = b2_field[string_position].line;
-      read_banks = 4'd3 << b2_field[string_position].byte_offset[4:3];
-    end else if (size_read) begin
-      read_valid = 1'b1;
-      read_line = b2_field[act_position].line;
-      read_banks = (b2_field[act_position].kind == KIND_STRING ? 4'd3 : 4'd1) << b2_field[act_position].byte_offset[4:3];
+      port_load = 1'b1;
+      port_load_owner = OWNER_HEADER;
+      port_load_line = b2_field[string_position].line;
+      port_load_banks = 4'd3 << b2_field[string_position].byte_offset[4:3];
+    end else if (size_take) begin
+      port_load = 1'b1;
+      port_load_needs_data = size_read;
+      port_load_owner = OWNER_SIZER;
+      port_load_line = b2_field[act_position].line;
+      port_load_banks = (b2_field[act_position].kind == KIND_STRING ? 4'd3 : 4'd1) << b2_field[act_position].byte_offset[4:3];
+    end
+  end
+
+  assign port_done = port_busy && (!port_needs_data || read_grant);
+  assign port_free = !port_busy || port_done;
+  assign read_valid = port_busy && port_needs_data;
+
+  always_ff @(posedge clk) begin
+    if (rst || !walking) begin
+      port_busy <= 1'b0;
+    end else if (port_free) begin
+      port_busy <= port_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free && port_load) begin
+      port_needs_data <= port_load_needs_data;
+      port_owner <= port_load_owner;
+      port_candidate <= slow_target;
+      read_line <= port_load_line;
+      read_banks <= port_load_banks;
+      port_kind <= b2_field[act_position].kind;
+      port_byte <= b2_field[act_position].byte_offset[4:2];
+      port_tag_size <= b2_field[act_position].tag_size;
     end
   end
 
@@ -1391,13 +1484,13 @@ module walker_pass
     end
 
     always_ff @(posedge clk) begin
-      if (rst || error || !walking) begin
+      if (rst || !walking) begin
         s1_valid <= 1'b0;
         s2_valid <= 1'b0;
         s3_valid <= 1'b0;
         s4_valid <= 1'b0;
       end else begin
-        s1_valid <= size_take;
+        s1_valid <= port_done && port_owner == OWNER_SIZER;
         s2_valid <= s1_valid;
         s3_valid <= s2_valid;
         s4_valid <= s3_valid || inject || phase == PHASE_RESTORE && cache_result_valid;
@@ -1405,11 +1498,11 @@ module walker_pass
     end
 
     always_ff @(posedge clk) begin
-      if (size_take) begin
-        s1_read <= size_read;
-        s1_kind <= b2_field[act_position].kind;
-        s1_byte <= b2_field[act_position].byte_offset[4:2];
-        s1_tag_size <= b2_field[act_position].tag_size;
+      if (port_done) begin
+        s1_read <= port_needs_data;
+        s1_kind <= port_kind;
+        s1_byte <= port_byte;
+        s1_tag_size <= port_tag_size;
       end
       if (s1_valid) begin
         s2_kind <= s1_kind;
@@ -1451,7 +1544,7 @@ module walker_pass
 
     assign sizer_schema_error = s3_valid && s3_bad;
     assign sizer_limit_error = s4_valid && size_sum[33:32] != 2'b00;
-    assign sizer_idle = !s1_valid && !s2_valid && !s3_valid && !s4_valid;
+    assign sizer_idle = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !(port_busy && port_owner == OWNER_SIZER);
   end else begin : g_no_sizes
     assign sizer_schema_error = 1'b0;
     assign sizer_limit_error = 1'b0;
@@ -1660,7 +1753,7 @@ module walker_pass
       type_valid = 1'b1;
       type_address = frame.type_index;
     end else begin
-      type_valid = scout_state == SCOUT_TYPE && walking && !error;
+      type_valid = scout_state == SCOUT_TYPE && walking;
       type_address = candidate_child[type_slot];
     end
   end
