@@ -1,0 +1,446 @@
+// Testbench steps shared by the tests
+
+  bit written_descriptor [1024];
+  bit written_type [256];
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  // Bring both domains out of reset and read the identity registers
+  task automatic start_up();
+    logic [31:0] value;
+    int response;
+    foreach (written_descriptor[i]) begin
+      written_descriptor[i] = 0;
+    end
+    foreach (written_type[t]) begin
+      written_type[t] = 0;
+    end
+    core_cycles(20);
+    @(posedge fabric_clk);
+    #(FABRIC_PERIOD * 0.4);
+    fabric_rst_n = 1;
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1;
+    core_cycles(12);
+    fabric_cycles(4);
+    core_in_reset = 0;
+    u_memory.checking = 1;
+    u_ahb.checking = 1;
+    u_command.checking = 1;
+    u_output.checking = 1;
+    reset_checking = 1;
+
+    u_ahb.read(ADDRESS_ID, value, response);
+    if (response != OKAY || value != ID_VALUE) begin
+      fail($sformatf("ID reads %h with response %0d", value, response));
+    end
+    u_ahb.read(ADDRESS_CONFIG, value, response);
+    lanes = int'(value[3:0]);
+    if (response != OKAY || value[31:4] != {16'd1024, 8'd64, 4'd0} || lanes < 1 || lanes > 6) begin
+      fail($sformatf("CONFIG reads %h with response %0d", value, response));
+    end
+    if (lanes < 1) begin
+      lanes = 1;
+    end
+    $display("%0t: out of reset, %0d lanes", $realtime, lanes);
+  endtask
+
+  // Expected response of a word access
+  function automatic int predict(logic [15:0] address, logic write, logic [31:0] data, logic [2:0] size);
+    if (size != 3'd2 || address[1:0] != 2'd0) begin
+      return ERROR;
+    end
+    if (address < ADDRESS_TYPE) begin
+      if (core_in_reset) begin
+        return ERROR;
+      end
+      if (write && address[2] && schema_rules::descriptor_refused({data, staging})) begin
+        return ERROR;
+      end
+      return OKAY;
+    end
+    if (address < ADDRESS_TYPE + 16'h0400) begin
+      if (core_in_reset) begin
+        return ERROR;
+      end
+      if (write && schema_rules::type_refused(data)) begin
+        return ERROR;
+      end
+      return OKAY;
+    end
+    case (address)
+      ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_STATUS: return write ? ERROR : OKAY;
+      ADDRESS_TYPE_CLEAR: return (!write || core_in_reset) ? ERROR : OKAY;
+      default: return ERROR;
+    endcase
+  endfunction
+
+  // Open the schema version that a write will make, or return -1
+  function automatic int open_version(logic [15:0] address, logic [31:0] data);
+    schema_image next;
+    int index;
+    if (address < ADDRESS_TYPE && address[2] == 1'b0) begin
+      staging = data;
+      return -1;
+    end
+    next = history.open($realtime);
+    if (address < ADDRESS_TYPE) begin
+      index = int'(address[12:3]);
+      next.descriptors[index] = {data, staging};
+      written_descriptor[index] = 1;
+    end else if (address < ADDRESS_TYPE + 16'h0400) begin
+      index = int'(address[9:2]);
+      next.types[index] = data;
+      next.valid[index] = 1;
+      written_type[index] = 1;
+    end else begin
+      next.valid[data[7:0]] = 0;
+    end
+    return history.latest_number();
+  endfunction
+
+  // A register write checked against its expected response
+  task automatic register_write(logic [15:0] address, logic [31:0] data, output int response);
+    int want;
+    int version;
+    want = predict(address, 1'b1, data, 3'd2);
+    version = -1;
+    if (want == OKAY) begin
+      version = open_version(address, data);
+    end
+    u_ahb.write(address, data, response);
+    if (response != want) begin
+      fail($sformatf("write of %h to %h: response %0d, expected %0d", data, address, response, want));
+    end
+    if (version >= 0) begin
+      if (response == OKAY) begin
+        history.complete(version);
+      end else begin
+        history.withdraw();
+      end
+    end
+  endtask
+
+  task automatic register_write_quiet(logic [15:0] address, logic [31:0] data);
+    int response;
+    register_write(address, data, response);
+  endtask
+
+  // Expected read data, where the bench knows it
+  function automatic bit expected_read(logic [15:0] address, output logic [31:0] value);
+    schema_image current;
+    bit [63:0] descriptor;
+    current = history.latest();
+    value = 0;
+    if (address < ADDRESS_TYPE) begin
+      descriptor = current.descriptors[address[12:3]];
+      value = address[2] ? descriptor[63:32] : descriptor[31:0];
+      return written_descriptor[address[12:3]];
+    end
+    if (address < ADDRESS_TYPE + 16'h0400) begin
+      value = current.types[address[9:2]];
+      return written_type[address[9:2]];
+    end
+    if (address == ADDRESS_ID) begin
+      value = ID_VALUE;
+      return 1;
+    end
+    if (address == ADDRESS_CONFIG) begin
+      value = {16'd1024, 8'd64, 4'd0, 4'(lanes)};
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // A register read checked against the model
+  task automatic register_read(logic [15:0] address, output logic [31:0] value, output int response);
+    int want;
+    logic [31:0] expected;
+    want = predict(address, 1'b0, 32'd0, 3'd2);
+    u_ahb.read(address, value, response);
+    if (response != want) begin
+      fail($sformatf("read of %h: response %0d, expected %0d", address, response, want));
+    end else if (response == OKAY && expected_read(address, expected) && value !== expected) begin
+      fail($sformatf("read of %h gives %h, expected %h", address, value, expected));
+    end
+  endtask
+
+  task automatic register_check(logic [15:0] address);
+    logic [31:0] value;
+    int response;
+    register_read(address, value, response);
+  endtask
+
+  // Pipelined schema writes, as a loader issues them
+  task automatic schema_burst(logic [15:0] addresses [$], logic [31:0] values [$]);
+    int tags [$];
+    int wants [$];
+    int versions [$];
+    int response;
+    logic [31:0] unused;
+    foreach (addresses[k]) begin
+      int want;
+      want = predict(addresses[k], 1'b1, values[k], 3'd2);
+      wants.push_back(want);
+      versions.push_back((want == OKAY) ? open_version(addresses[k], values[k]) : -1);
+      tags.push_back(u_ahb.post(addresses[k], 1'b1, values[k], 2'd2, 3'd2, 3'd0));
+    end
+    foreach (tags[k]) begin
+      u_ahb.wait_done(tags[k], response, unused);
+      if (response != wants[k]) begin
+        fail($sformatf("write of %h to %h: response %0d, expected %0d", values[k], addresses[k], response,
+                       wants[k]));
+      end
+      if (versions[k] >= 0 && response == OKAY) begin
+        history.complete(versions[k]);
+      end
+    end
+  endtask
+
+  // Schema plan
+  function automatic void plan_restart(int first);
+    plan_next = first;
+    plan_first_loaded = first;
+    plan_types.delete();
+  endfunction
+
+  function automatic void add_type(int type_index, int lines, bit has_messages);
+    plan.types[type_index] = schema_rules::type_entry(plan_next, 0, lines, has_messages);
+    plan_types.push_back(type_index);
+  endfunction
+
+  function automatic int add_field(int type_index, int number, int kind, int offset, int presence, int child);
+    int index;
+    bit [31:0] entry;
+    index = plan_next;
+    plan.descriptors[index] = schema_rules::descriptor(29'(number), 4'(kind), offset, presence, child);
+    entry = plan.types[type_index];
+    entry[20:10] = entry[20:10] + 11'd1;
+    plan.types[type_index] = entry;
+    plan_next++;
+    return index;
+  endfunction
+
+  // Load what the plan added since the last load
+  task automatic load_plan();
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    for (int i = plan_first_loaded; i < plan_next; i++) begin
+      addresses.push_back(16'(8 * i));
+      values.push_back(plan.descriptors[i][31:0]);
+      addresses.push_back(16'(8 * i + 4));
+      values.push_back(plan.descriptors[i][63:32]);
+      if (addresses.size() >= 32) begin
+        schema_burst(addresses, values);
+        addresses.delete();
+        values.delete();
+      end
+    end
+    foreach (plan_types[k]) begin
+      addresses.push_back(ADDRESS_TYPE + 16'(4 * plan_types[k]));
+      values.push_back(plan.types[plan_types[k]]);
+    end
+    schema_burst(addresses, values);
+    $display("%0t: loaded descriptors %0d to %0d and %0d types", $realtime, plan_first_loaded, plan_next - 1,
+             plan_types.size());
+    plan_first_loaded = plan_next;
+    plan_types.delete();
+  endtask
+
+  // Host memory objects
+  function automatic longint unsigned allocate(longint unsigned size, longint unsigned alignment);
+    longint unsigned address;
+    address = (heap_next + alignment - 1) / alignment * alignment;
+    heap_next = address + ((size == 0) ? 1 : size);
+    return address;
+  endfunction
+
+  function automatic int type_lines(int type_index);
+    return int'(plan.types[type_index][25:21]);
+  endfunction
+
+  // A new object of a planned type with every presence bit clear
+  function automatic longint unsigned new_object(int type_index);
+    longint unsigned object;
+    bit [31:0] entry;
+    entry = plan.types[type_index];
+    object = allocate(32 * longint'(entry[25:21]), 32);
+    memory.define_range(object, 32 * longint'(entry[25:21]));
+    for (int i = int'(entry[9:0]); i < int'(entry[9:0]) + int'(entry[20:10]); i++) begin
+      int presence;
+      presence = int'(plan.descriptors[i][55:48]);
+      if (presence != 255) begin
+        set_presence(object, presence, 0);
+      end
+    end
+    return object;
+  endfunction
+
+  function automatic void set_presence(longint unsigned object, int presence, bit value);
+    byte unsigned flags;
+    flags = memory.read_byte(object + longint'(presence / 8));
+    flags[presence % 8] = value;
+    memory.write_byte(object + longint'(presence / 8), flags);
+  endfunction
+
+  // Write a field value and mark it present
+  function automatic void set_field(longint unsigned object, int index, bit [63:0] value);
+    bit [63:0] descriptor;
+    int size;
+    descriptor = plan.descriptors[index];
+    size = schema_rules::object_bytes(descriptor[35:32]);
+    memory.write_value(object + longint'(descriptor[47:36]), value, (size > 8) ? 8 : size);
+    if (descriptor[55:48] != 8'd255) begin
+      set_presence(object, int'(descriptor[55:48]), 1);
+    end
+  endfunction
+
+  function automatic void clear_field(longint unsigned object, int index);
+    bit [63:0] descriptor;
+    descriptor = plan.descriptors[index];
+    if (descriptor[55:48] != 8'd255) begin
+      set_presence(object, int'(descriptor[55:48]), 0);
+    end
+  endfunction
+
+  function automatic void set_string(longint unsigned object, int index, longint unsigned pointer,
+                                     longint unsigned length);
+    bit [63:0] descriptor;
+    descriptor = plan.descriptors[index];
+    set_field(object, index, pointer);
+    memory.write_value(object + longint'(descriptor[47:36]) + 8, length, 4);
+  endfunction
+
+  // String data at an address with the given offset within its line
+  function automatic longint unsigned new_string(longint unsigned length, int line_offset);
+    longint unsigned pointer;
+    pointer = allocate(length + 64, 32) + longint'(line_offset);
+    for (longint unsigned k = 0; k < length; k++) begin
+      memory.write_byte(pointer + k, 8'(rng.next32()));
+    end
+    return pointer;
+  endfunction
+
+  // Commands
+  function automatic bit [31:0] new_request_id();
+    request_counter++;
+    return {rng.next32() & 32'hFFFF_F000} | 32'(request_counter & 12'hFFF);
+  endfunction
+
+  function automatic void send(longint unsigned pointer, int type_index, string label);
+    u_command.push(make_command(pointer, 8'(type_index), new_request_id()), label);
+  endfunction
+
+  function automatic void send_raw(bit [127:0] command, string label);
+    u_command.push(command, label);
+  endfunction
+
+  // Wait for every command to leave the port
+  task automatic drain(int limit);
+    longint start;
+    start = core_cycle;
+    while (u_command.pending() > 0 || board.outstanding() > 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%0d commands waiting and %0d messages outstanding after %0d cycles", u_command.pending(),
+                       board.outstanding(), limit));
+        u_command.drop_all();
+        board.flush();
+        return;
+      end
+    end
+    core_cycles(4);
+  endtask
+
+  // Resets in mid-cycle, released just before an edge
+  task automatic assert_core_reset();
+    #(core_period * 0.3);
+    core_rst_n = 0;
+    core_in_reset = 1;
+    $display("%0t: core reset asserted", $realtime);
+  endtask
+
+  task automatic release_core_reset();
+    schema_image next;
+    @(posedge core_clk);
+    #(core_period - 0.05);
+    core_rst_n = 1;
+    board.flush();
+    next = history.open($realtime);
+    foreach (next.valid[t]) begin
+      next.valid[t] = 0;
+    end
+    history.complete(history.latest_number());
+    board.last_version = history.latest_number();
+    $display("%0t: core reset released", $realtime);
+  endtask
+
+  task automatic assert_fabric_reset();
+    #(FABRIC_PERIOD * 0.3);
+    fabric_rst_n = 0;
+    $display("%0t: fabric reset asserted", $realtime);
+  endtask
+
+  task automatic release_fabric_reset();
+    @(posedge fabric_clk);
+    #(FABRIC_PERIOD - 0.05);
+    fabric_rst_n = 1;
+    $display("%0t: fabric reset released", $realtime);
+  endtask
+
+  // Reload every type entry after a core reset cleared the valid flags
+  task automatic reload_types();
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    foreach (written_type[t]) begin
+      if (written_type[t]) begin
+        addresses.push_back(ADDRESS_TYPE + 16'(4 * t));
+        values.push_back(history.latest().types[t]);
+      end
+    end
+    schema_burst(addresses, values);
+  endtask
+
+  // Throughput over the bodies of one kind of message
+  function automatic real field_rate(string label, bit all_fields);
+    message_figures figure;
+    if (!board.figures.exists(label)) begin
+      return 0.0;
+    end
+    figure = board.figures[label];
+    if (figure.cycles == 0) begin
+      return 0.0;
+    end
+    return real'(all_fields ? figure.all_fields : figure.scalar_fields) / real'(figure.cycles) / real'(lanes);
+  endfunction
+
+  function automatic real string_rate(string label);
+    message_figures figure;
+    if (!board.figures.exists(label)) begin
+      return 0.0;
+    end
+    figure = board.figures[label];
+    if (figure.cycles == 0) begin
+      return 0.0;
+    end
+    return real'(figure.string_bytes) / real'(figure.cycles);
+  endfunction
+
+  function automatic void print_figure(string label);
+    message_figures figure;
+    if (!board.figures.exists(label)) begin
+      $display("%s: no messages", label);
+      return;
+    end
+    figure = board.figures[label];
+    $display("%s: %0d messages, %0d body cycles, %0d beats, %0d bytes, %0d scalar fields, %0d fields, %0d string bytes",
+             label, figure.messages, figure.cycles, figure.beats, figure.bytes, figure.scalar_fields,
+             figure.all_fields, figure.string_bytes);
+  endfunction

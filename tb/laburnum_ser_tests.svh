@@ -1,0 +1,1587 @@
+// Testbench tests
+
+  localparam int KIND_INT32 = 0;
+  localparam int KIND_INT64 = 1;
+  localparam int KIND_UINT32 = 2;
+  localparam int KIND_UINT64 = 3;
+  localparam int KIND_SINT32 = 4;
+  localparam int KIND_SINT64 = 5;
+  localparam int KIND_BOOL = 6;
+  localparam int KIND_ENUM = 7;
+  localparam int KIND_FIXED32 = 8;
+  localparam int KIND_FIXED64 = 9;
+  localparam int KIND_STRING = 10;
+  localparam int KIND_MESSAGE = 11;
+  localparam int NO_PRESENCE = 255;
+
+  longint unsigned graph_lines [$];
+
+  // Random scalar with a spread of encoded sizes
+  function automatic bit [63:0] random_value(int kind);
+    bit [63:0] value;
+    case (rng.below(8))
+      0: value = 0;
+      1: value = rng.below(128);
+      2: value = rng.below(16384);
+      3: value = rng.next32();
+      4: value = rng.next64();
+      5: value = -64'(rng.range(1, 100));
+      6: value = -64'(rng.next32());
+      default: value = rng.below(1 << 21);
+    endcase
+    if (kind == KIND_BOOL) begin
+      value = rng.chance(50) ? 64'd0 : 64'(rng.range(1, 255));
+    end
+    return value;
+  endfunction
+
+  // Workload values: mostly short varints, as the sustained figure assumes
+  function automatic bit [63:0] workload_value(int kind);
+    if (kind == KIND_BOOL) begin
+      return rng.chance(50) ? 64'd0 : 64'(rng.range(1, 255));
+    end
+    if (rng.chance(5)) begin
+      return -64'(rng.range(1, 1000));
+    end
+    return rng.below(rng.chance(50) ? 128 : 65536);
+  endfunction
+
+  function automatic void note_lines(longint unsigned address, longint unsigned size);
+    if (size == 0) begin
+      return;
+    end
+    for (longint unsigned line = address >> 5; line <= (address + size - 1) >> 5; line++) begin
+      graph_lines.push_back(line);
+    end
+  endfunction
+
+  // Fill every field of an object at random; children come from the same plan
+  function automatic longint unsigned random_object(int type_index, int depth, ref int budget, input int max_depth);
+    longint unsigned object;
+    bit [31:0] entry;
+    entry = plan.types[type_index];
+    object = new_object(type_index);
+    note_lines(object, 32 * longint'(entry[25:21]));
+    for (int i = int'(entry[9:0]); i < int'(entry[9:0]) + int'(entry[20:10]); i++) begin
+      bit [63:0] descriptor;
+      int kind;
+      descriptor = plan.descriptors[i];
+      kind = int'(descriptor[35:32]);
+      if (descriptor[55:48] != 8'd255 && rng.chance(25)) begin
+        continue;
+      end
+      if (kind == KIND_STRING) begin
+        longint unsigned length;
+        longint unsigned pointer;
+        case (rng.below(10))
+          0: length = 0;
+          1: length = rng.range(1000, 2500);
+          2, 3: length = rng.range(1, 31);
+          default: length = rng.range(0, 300);
+        endcase
+        pointer = new_string(length, rng.below(32));
+        note_lines(pointer, length);
+        set_string(object, i, pointer, length);
+      end else if (kind == KIND_MESSAGE) begin
+        if (depth >= max_depth || budget <= 0 || rng.chance(20)) begin
+          set_field(object, i, 64'd0);
+        end else begin
+          longint unsigned child;
+          budget--;
+          child = random_object(int'(descriptor[63:56]), depth + 1, budget, max_depth);
+          set_field(object, i, child);
+        end
+      end else begin
+        set_field(object, i, random_value(kind));
+      end
+    end
+    return object;
+  endfunction
+
+  // A random type whose message fields name types from child_low up
+  function automatic void random_type(int type_index, int child_low, int child_high, int most_fields);
+    int lines;
+    int cursor;
+    int fields;
+    int numbers [$];
+    bit has_messages;
+    bit [63:0] planned [$];
+    lines = rng.range(1, 6);
+    cursor = 4;
+    fields = rng.range(0, most_fields);
+    has_messages = 0;
+    for (int k = 0; k < fields; k++) begin
+      int kind;
+      int size;
+      int offset;
+      int presence;
+      int number;
+      int child;
+      kind = rng.below(12);
+      if (kind == KIND_MESSAGE && child_low > child_high) begin
+        kind = KIND_UINT32;
+      end
+      size = schema_rules::object_bytes(4'(kind));
+      offset = (cursor + size - 1) / size * size;
+      if (offset + size > lines * 32) begin
+        break;
+      end
+      cursor = offset + size;
+      presence = rng.chance(60) ? rng.below(32) : NO_PRESENCE;
+      case (rng.below(6))
+        0: number = rng.range(16, 2047);
+        1: number = rng.range(2048, 1 << 20);
+        2: number = rng.range(1 << 21, (1 << 29) - 1);
+        default: number = rng.range(1, 15);
+      endcase
+      child = (kind == KIND_MESSAGE) ? rng.range(child_low, child_high) : 0;
+      has_messages |= (kind == KIND_MESSAGE);
+      planned.push_back(schema_rules::descriptor(29'(number), 4'(kind), offset, presence, child));
+    end
+
+    // Emit order differs from the layout
+    for (int k = planned.size() - 1; k > 0; k--) begin
+      int other;
+      bit [63:0] swap;
+      other = rng.below(k + 1);
+      swap = planned[k];
+      planned[k] = planned[other];
+      planned[other] = swap;
+    end
+    add_type(type_index, lines, has_messages);
+    foreach (planned[k]) begin
+      void'(add_field(type_index, int'(planned[k][28:0]), int'(planned[k][35:32]), int'(planned[k][47:36]),
+                      int'(planned[k][55:48]), int'(planned[k][63:56])));
+    end
+  endfunction
+
+  // Output ready: all, none or a share of cycles
+  function automatic void set_traffic(int ready_percent, int arready_percent, int latency);
+    u_output.ready_percent = ready_percent;
+    u_memory.arready_percent = arready_percent;
+    u_memory.latency = latency;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Sustained workload and its figures
+  task automatic test_workload();
+    int flat_type;
+    int text_type;
+    int order_type;
+    int item_type;
+    int text_field;
+    int order_fields [$];
+    int item_first;
+    longint length_reads;
+    real rate;
+    watchdog_cycles = 120000;
+    flat_type = 1;
+    text_type = 2;
+    order_type = 3;
+    item_type = 4;
+    plan_restart(0);
+
+    // Flat type: 480 bytes of object data, 406 fields
+    add_type(flat_type, 15, 0);
+    for (int k = 0; k < 22; k++) begin
+      int kinds [5];
+      kinds = '{KIND_INT32, KIND_UINT32, KIND_SINT32, KIND_ENUM, KIND_FIXED32};
+      void'(add_field(flat_type, k + 1, kinds[k % 5], 8 + 4 * k, NO_PRESENCE, 0));
+    end
+    for (int k = 0; k < 384; k++) begin
+      void'(add_field(flat_type, 23 + k, KIND_BOOL, 96 + k, (k < 64) ? k : NO_PRESENCE, 0));
+    end
+
+    // String type
+    add_type(text_type, 1, 0);
+    text_field = add_field(text_type, 1, KIND_STRING, 0, NO_PRESENCE, 0);
+
+    // Nested types
+    add_type(item_type, 2, 0);
+    item_first = plan_next;
+    for (int k = 0; k < 12; k++) begin
+      int kinds [4];
+      kinds = '{KIND_UINT32, KIND_INT32, KIND_SINT32, KIND_FIXED32};
+      void'(add_field(item_type, k + 1, kinds[k % 4], 4 * k, NO_PRESENCE, 0));
+    end
+    add_type(order_type, 2, 1);
+    order_fields.push_back(add_field(order_type, 1, KIND_UINT64, 0, NO_PRESENCE, 0));
+    order_fields.push_back(add_field(order_type, 2, KIND_INT32, 8, NO_PRESENCE, 0));
+    order_fields.push_back(add_field(order_type, 3, KIND_BOOL, 12, NO_PRESENCE, 0));
+    order_fields.push_back(add_field(order_type, 4, KIND_STRING, 16, NO_PRESENCE, 0));
+    for (int k = 0; k < 4; k++) begin
+      order_fields.push_back(add_field(order_type, 5 + k, KIND_MESSAGE, 32 + 8 * k, NO_PRESENCE, item_type));
+    end
+    load_plan();
+    set_traffic(100, 100, 32);
+
+    // Flat messages, which must not start a length pass
+    $display("%0t: workload: flat messages", $realtime);
+    length_reads = u_memory.reads_accepted[0];
+    for (int m = 0; m < 12; m++) begin
+      longint unsigned object;
+      bit [31:0] entry;
+      object = new_object(flat_type);
+      entry = plan.types[flat_type];
+      for (int i = int'(entry[9:0]); i < int'(entry[9:0]) + int'(entry[20:10]); i++) begin
+        set_field(object, i, workload_value(int'(plan.descriptors[i][35:32])));
+      end
+      send(object, flat_type, "flat");
+    end
+    drain(40000);
+    if (u_memory.reads_accepted[0] != length_reads) begin
+      fail($sformatf("flat commands issued %0d length-pass reads", u_memory.reads_accepted[0] - length_reads));
+    end
+
+    // Strings of 4 KB
+    $display("%0t: workload: strings", $realtime);
+    for (int m = 0; m < 6; m++) begin
+      longint unsigned object;
+      longint unsigned pointer;
+      object = new_object(text_type);
+      pointer = new_string(4096, 0);
+      set_string(object, text_field, pointer, 4096);
+      send(object, text_type, "string");
+    end
+    drain(40000);
+
+    // Back-to-back nested messages
+    $display("%0t: workload: nested messages", $realtime);
+    for (int m = 0; m < 12; m++) begin
+      longint unsigned order;
+      order = new_object(order_type);
+      set_field(order, order_fields[0], workload_value(KIND_UINT64));
+      set_field(order, order_fields[1], workload_value(KIND_INT32));
+      set_field(order, order_fields[2], workload_value(KIND_BOOL));
+      set_string(order, order_fields[3], new_string(24, 5), 24);
+      for (int k = 0; k < 4; k++) begin
+        longint unsigned item;
+        item = new_object(item_type);
+        for (int f = 0; f < 12; f++) begin
+          set_field(item, item_first + f, workload_value(KIND_UINT32));
+        end
+        set_field(order, order_fields[4 + k], item);
+      end
+      send(order, order_type, "nested");
+    end
+    drain(40000);
+
+    print_figure("flat");
+    print_figure("string");
+    print_figure("nested");
+    rate = field_rate("flat", 0);
+    $display("FIGURE field_rate_per_lane %0.4f", rate);
+    $display("FIGURE string_bytes_per_cycle %0.3f", string_rate("string"));
+    $display("FIGURE nested_field_rate_per_lane %0.4f", field_rate("nested", 1));
+    if (board.status_count[1] + board.status_count[2] + board.status_count[3] != 0) begin
+      fail("a workload message ended with an error status");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Pointer chase on a deep chain and a right-only tree
+  task automatic test_chase();
+    int link_type;
+    int node_type;
+    int link_value;
+    int link_next;
+    int node_value;
+    int node_left;
+    int node_right;
+    longint unsigned child;
+    int longest;
+    watchdog_cycles = 60000;
+    link_type = 10;
+    node_type = 11;
+    plan_restart(0);
+    add_type(link_type, 1, 1);
+    link_value = add_field(link_type, 1, KIND_INT32, 0, NO_PRESENCE, 0);
+    link_next = add_field(link_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, link_type);
+    add_type(node_type, 1, 1);
+    node_value = add_field(node_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0);
+    node_left = add_field(node_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, node_type);
+    node_right = add_field(node_type, 3, KIND_MESSAGE, 16, NO_PRESENCE, node_type);
+    load_plan();
+    set_traffic(100, 100, 32);
+
+    // Chain of 48 links, built from its tail
+    child = 0;
+    for (int level = 0; level < 48; level++) begin
+      longint unsigned object;
+      object = new_object(link_type);
+      set_field(object, link_value, 64'(level * 3 + 1));
+      set_field(object, link_next, child);
+      if (child != 0) begin
+        u_memory.chase_parent[child] = object >> 5;
+      end
+      child = object;
+    end
+    $display("%0t: chase: chain of 48", $realtime);
+    send(child, link_type, "chain");
+    drain(30000);
+
+    // Right-only tree of depth 32
+    child = 0;
+    for (int level = 0; level < 32; level++) begin
+      longint unsigned object;
+      object = new_object(node_type);
+      set_field(object, node_value, 64'(level + 100));
+      set_field(object, node_left, 64'd0);
+      set_field(object, node_right, child);
+      if (child != 0) begin
+        u_memory.chase_parent[child] = object >> 5;
+      end
+      child = object;
+    end
+    $display("%0t: chase: right-only tree of 32", $realtime);
+    send(child, node_type, "tree");
+    drain(30000);
+
+    longest = (u_memory.chase_longest[0] > u_memory.chase_longest[1]) ? u_memory.chase_longest[0] :
+              u_memory.chase_longest[1];
+    $display("chase: length pass %0d samples, longest %0d; emit pass %0d samples, longest %0d",
+             u_memory.chase_samples[0], u_memory.chase_longest[0], u_memory.chase_samples[1],
+             u_memory.chase_longest[1]);
+    if (u_memory.chase_samples[0] < 40 || u_memory.chase_samples[1] < 40) begin
+      fail("too few dependent reads were seen to measure the chase");
+    end
+    $display("FIGURE pointer_chase_cycles %0d", longest);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Shared schema for traffic around resets and races
+  int traffic_flat;
+  int traffic_nested;
+  int traffic_child;
+  int traffic_flat_first;
+  int traffic_nested_first;
+  int traffic_child_first;
+
+  function automatic void plan_traffic_types(int first_type);
+    traffic_flat = first_type;
+    traffic_nested = first_type + 1;
+    traffic_child = first_type + 2;
+
+    // Child of the nested type
+    add_type(traffic_child, 1, 0);
+    traffic_child_first = plan_next;
+    for (int k = 0; k < 6; k++) begin
+      void'(add_field(traffic_child, 10 + k, (k % 2) ? KIND_SINT32 : KIND_UINT32, 4 + 4 * k, k, 0));
+    end
+
+    // Flat type across the one-byte tag boundary
+    add_type(traffic_flat, 5, 0);
+    traffic_flat_first = plan_next;
+    for (int k = 0; k < 16; k++) begin
+      void'(add_field(traffic_flat, 8 + k, (k % 2) ? KIND_INT32 : KIND_UINT64, 8 + 8 * k, (k < 8) ? k : NO_PRESENCE,
+                      0));
+    end
+
+    // Nested type
+    add_type(traffic_nested, 2, 1);
+    traffic_nested_first = plan_next;
+    void'(add_field(traffic_nested, 1, KIND_UINT32, 4, 0, 0));
+    void'(add_field(traffic_nested, 2, KIND_STRING, 16, 1, 0));
+    void'(add_field(traffic_nested, 3, KIND_MESSAGE, 32, NO_PRESENCE, traffic_child));
+    void'(add_field(traffic_nested, 15, KIND_BOOL, 8, NO_PRESENCE, 0));
+    void'(add_field(traffic_nested, 4, KIND_MESSAGE, 40, 2, traffic_child));
+    void'(add_field(traffic_nested, 16, KIND_SINT64, 48, NO_PRESENCE, 0));
+  endfunction
+
+  function automatic longint unsigned traffic_object(int type_index);
+    int budget;
+    budget = 4;
+    return random_object(type_index, 0, budget, 2);
+  endfunction
+
+  // Commands of the traffic types, with a few of every kind
+  function automatic void send_traffic(int count, string label);
+    for (int m = 0; m < count; m++) begin
+      int pick;
+      pick = rng.below(3);
+      if (pick == 0) begin
+        send(traffic_object(traffic_flat), traffic_flat, label);
+      end else begin
+        send(traffic_object(traffic_nested), traffic_nested, label);
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Core reset alone in mid-traffic
+  task automatic test_reset_core();
+    logic [31:0] value;
+    int response;
+    int flight_response;
+    int tag;
+    logic [31:0] unused;
+    bit [63:0] previous;
+    bit [63:0] replacement;
+    watchdog_cycles = 80000;
+    plan_restart(0);
+    plan_traffic_types(20);
+    load_plan();
+    set_traffic(70, 80, 32);
+
+    // Traffic before the reset
+    send_traffic(12, "before");
+    drain(20000);
+
+    // Reset in mid-traffic, while a schema write waits in the crossing
+    $display("%0t: core reset during traffic and a schema write", $realtime);
+    send_traffic(10, "dropped");
+    core_cycles(150);
+    previous = history.latest().descriptors[1000];
+    replacement = schema_rules::descriptor(29'd77, 4'(KIND_UINT32), 0, NO_PRESENCE, 0);
+    register_write_quiet(16'(8 * 1000), replacement[31:0]);
+    tag = u_ahb.post(16'(8 * 1000 + 4), 1'b1, replacement[63:32], 2'd2, 3'd2, 3'd0);
+    fabric_cycles(2);
+    u_command.hold_in_reset = 1;
+    assert_core_reset();
+    u_ahb.wait_done(tag, flight_response, unused);
+    $display("%0t: the write in flight ended with response %0d", $realtime, flight_response);
+    u_command.drop_all();
+
+    // Ports stay closed while the reset is held
+    send_raw(make_command(64'h0000_2000_0000, 8'(traffic_flat), 32'hC0DE_0001), "first after reset");
+    core_cycles(4);
+    register_read(ADDRESS_STATUS, value, response);
+    if (response != OKAY || value[0] != 1'b1) begin
+      fail($sformatf("STATUS reads %h with response %0d in core reset", value, response));
+    end
+    register_check(16'(8 * 3));
+    register_check(ADDRESS_TYPE + 16'(4 * traffic_flat));
+    register_write(ADDRESS_TYPE + 16'(4 * traffic_flat), plan.types[traffic_flat], response);
+    register_check(ADDRESS_ID);
+    core_cycles(30);
+
+    // A command waits in the first cycle after the reset; its type is no longer valid
+    release_core_reset();
+    core_in_reset = 0;
+    core_cycles(1);
+    u_command.hold_in_reset = 0;
+    drain(4000);
+    core_cycles(8);
+
+    // Descriptors survive; the one written across the reset holds either value
+    begin
+      int write_response;
+      write_response = flight_response;
+      u_ahb.read(16'(8 * 1000 + 4), value, response);
+      if (response != OKAY || (value != previous[63:32] && value != replacement[63:32]) ||
+          (write_response == OKAY && value != replacement[63:32])) begin
+        fail($sformatf("descriptor 1000 holds %h after the reset; the write ended with %0d", value, write_response));
+      end
+    end
+    begin
+      schema_image current;
+      current = history.open($realtime);
+      current.descriptors[1000] = (value == replacement[63:32]) ? replacement : previous;
+      written_descriptor[1000] = 1;
+      history.complete(history.latest_number());
+    end
+    for (int i = 0; i < plan_next; i += 5) begin
+      register_check(16'(8 * i));
+      register_check(16'(8 * i + 4));
+    end
+
+    // Types come back only when they are written again
+    reload_types();
+    send_traffic(12, "after");
+    drain(20000);
+
+    // A second reset, with a type write in the first core cycle after it
+    send_traffic(8, "dropped");
+    core_cycles(100);
+    assert_core_reset();
+    u_command.drop_all();
+    core_cycles(20);
+    fork
+      release_core_reset();
+      begin
+        @(negedge core_clk);
+        tag = u_ahb.post(ADDRESS_TYPE + 16'(4 * traffic_nested), 1'b1, plan.types[traffic_nested], 2'd2, 3'd2,
+                         3'd0);
+      end
+    join
+    u_ahb.wait_done(tag, response, unused);
+    core_in_reset = 0;
+    $display("%0t: type write at the end of the reset: response %0d", $realtime, response);
+    if (response == OKAY) begin
+      schema_image current;
+      current = history.open($realtime);
+      current.types[traffic_nested] = plan.types[traffic_nested];
+      current.valid[traffic_nested] = 1;
+      history.complete(history.latest_number());
+    end
+    reload_types();
+    send_traffic(12, "after");
+    drain(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Fabric reset alone in mid-traffic
+  task automatic test_reset_fabric();
+    logic [31:0] value;
+    int response;
+    int tag;
+    logic [31:0] unused;
+    bit [63:0] previous;
+    bit [63:0] replacement;
+    watchdog_cycles = 80000;
+    plan_restart(0);
+    plan_traffic_types(20);
+    load_plan();
+    set_traffic(60, 80, 32);
+
+    // A schema write waits behind traffic when the reset comes
+    for (int round = 0; round < 2; round++) begin
+      $display("%0t: fabric reset %0d during traffic and a schema write", $realtime, round);
+      send_traffic(20, "traffic");
+      core_cycles(200);
+      previous = history.latest().descriptors[1001 + round];
+      replacement = schema_rules::descriptor(29'(300 + round), 4'(KIND_SINT64), 8, NO_PRESENCE, 0);
+      register_write_quiet(16'(8 * (1001 + round)), replacement[31:0]);
+      tag = u_ahb.post(16'(8 * (1001 + round) + 4), 1'b1, replacement[63:32], 2'd2, 3'd2, 3'd0);
+      fabric_cycles(3 + round);
+      assert_fabric_reset();
+      u_ahb.wait_done(tag, response, unused);
+      $display("%0t: the write in flight ended with response %0d", $realtime, response);
+      fabric_cycles(8);
+
+      // An access in the first fabric cycle after the reset
+      if (round == 0) begin
+        tag = u_ahb.post(ADDRESS_ID, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0);
+      end else begin
+        tag = u_ahb.post(16'(8 * traffic_flat_first), 1'b0, 32'd0, 2'd2, 3'd2, 3'd0);
+      end
+      release_fabric_reset();
+      u_ahb.wait_done(tag, response, value);
+      if (round == 0 && (response != OKAY || value != ID_VALUE)) begin
+        fail($sformatf("ID in the first cycle after the fabric reset: %h, response %0d", value, response));
+      end
+      if (round == 1 && (response != OKAY || value != history.latest().descriptors[traffic_flat_first][31:0])) begin
+        fail($sformatf("descriptor read in the first cycle after the fabric reset: %h, response %0d", value,
+                       response));
+      end
+
+      // The write in flight took effect wholly or not at all
+      u_ahb.read(16'(8 * (1001 + round) + 4), value, response);
+      if (response != OKAY || (value != previous[63:32] && value != replacement[63:32])) begin
+        fail($sformatf("descriptor %0d holds %h after the fabric reset", 1001 + round, value));
+      end
+      begin
+        schema_image current;
+        current = history.open($realtime);
+        current.descriptors[1001 + round] = (value == replacement[63:32]) ? replacement : previous;
+        written_descriptor[1001 + round] = 1;
+        history.complete(history.latest_number());
+      end
+
+      // Traffic went on through the reset, and writes work again
+      drain(30000);
+      register_write_quiet(16'(8 * 1003), replacement[31:0]);
+      register_write_quiet(16'(8 * 1003 + 4), replacement[63:32]);
+      register_check(16'(8 * 1003 + 4));
+    end
+    send_traffic(10, "after");
+    drain(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Memory errors in each pass
+  int error_flat;
+  int error_parent;
+  int error_child;
+  int error_flat_value;
+  int error_flat_text;
+  int error_parent_value;
+  int error_parent_text;
+  int error_parent_child;
+  int error_parent_tail;
+  int error_child_first;
+
+  function automatic longint unsigned error_child_object();
+    longint unsigned child;
+    child = new_object(error_child);
+    set_field(child, error_child_first, rng.next64());
+    set_string(child, error_child_first + 1, new_string(300, 7), 300);
+    set_field(child, error_child_first + 2, -64'd5);
+    set_field(child, error_child_first + 3, 64'd1);
+    return child;
+  endfunction
+
+  function automatic longint unsigned error_parent_object(longint unsigned child);
+    longint unsigned parent;
+    parent = new_object(error_parent);
+    set_field(parent, error_parent_value, 64'd1234);
+    set_string(parent, error_parent_text, new_string(40, 3), 40);
+    set_field(parent, error_parent_child, child);
+    set_field(parent, error_parent_tail, 64'd99);
+    return parent;
+  endfunction
+
+  task automatic test_errors();
+    longint unsigned flat;
+    longint unsigned parent;
+    longint unsigned child;
+    longint unsigned text;
+    watchdog_cycles = 80000;
+    error_flat = 30;
+    error_parent = 31;
+    error_child = 32;
+    plan_restart(0);
+    add_type(error_flat, 1, 0);
+    error_flat_value = add_field(error_flat, 1, KIND_UINT32, 0, NO_PRESENCE, 0);
+    error_flat_text = add_field(error_flat, 2, KIND_STRING, 16, NO_PRESENCE, 0);
+    add_type(error_child, 2, 0);
+    error_child_first = plan_next;
+    void'(add_field(error_child, 1, KIND_UINT64, 0, NO_PRESENCE, 0));
+    void'(add_field(error_child, 2, KIND_STRING, 16, NO_PRESENCE, 0));
+    void'(add_field(error_child, 3, KIND_INT32, 32, NO_PRESENCE, 0));
+    void'(add_field(error_child, 4, KIND_BOOL, 36, NO_PRESENCE, 0));
+    add_type(error_parent, 2, 1);
+    error_parent_value = add_field(error_parent, 1, KIND_UINT32, 0, NO_PRESENCE, 0);
+    error_parent_text = add_field(error_parent, 2, KIND_STRING, 16, NO_PRESENCE, 0);
+    error_parent_child = add_field(error_parent, 3, KIND_MESSAGE, 32, NO_PRESENCE, error_child);
+    error_parent_tail = add_field(error_parent, 4, KIND_UINT32, 40, NO_PRESENCE, 0);
+    load_plan();
+    set_traffic(100, 100, 32);
+
+    // SLVERR in the middle of a flat message's string
+    $display("%0t: errors: SLVERR mid-string", $realtime);
+    flat = new_object(error_flat);
+    set_field(flat, error_flat_value, 64'd7);
+    text = new_string(1000, 5);
+    set_string(flat, error_flat_text, text, 1000);
+    memory.inject(text + 320, 2'b10, 2'b11);
+    send(flat, error_flat, "slverr string");
+    send(error_parent_object(error_child_object()), error_parent, "good");
+    drain(10000);
+
+    // SLVERR in a submessage's string, seen by the emit pass only
+    child = error_child_object();
+    memory.inject(memory.read_value(child + 16, 8) + 200, 2'b10, 2'b11);
+    send(error_parent_object(child), error_parent, "slverr child string");
+    send(error_parent_object(error_child_object()), error_parent, "good");
+    drain(10000);
+
+    // DECERR on an object line of the length pass and of the emit pass
+    $display("%0t: errors: DECERR on object lines", $realtime);
+    child = error_child_object();
+    memory.inject(child + 32, 2'b11, 2'b01);
+    send(error_parent_object(child), error_parent, "decerr child length");
+    send(error_parent_object(error_child_object()), error_parent, "good");
+    drain(10000);
+    child = error_child_object();
+    memory.inject(child + 32, 2'b11, 2'b10);
+    send(error_parent_object(child), error_parent, "decerr child emit");
+    send(error_parent_object(error_child_object()), error_parent, "good");
+    drain(10000);
+    flat = new_object(error_flat);
+    set_field(flat, error_flat_value, 64'd8);
+    set_string(flat, error_flat_text, new_string(100, 0), 100);
+    memory.inject(flat, 2'b11, 2'b11);
+    send(flat, error_flat, "decerr flat root");
+    send(error_parent_object(error_child_object()), error_parent, "good");
+    drain(10000);
+
+    // DECERR on the line that holds a pointer, with zero and with other data
+    $display("%0t: errors: DECERR on pointer lines", $realtime);
+    for (int variant = 0; variant < 4; variant++) begin
+      bit [255:0] data;
+      bit [1:0] passes;
+      parent = error_parent_object(error_child_object());
+      data = 0;
+      if (variant % 2) begin
+        data[63:0] = 64'h0000_5550_0000_0000;
+        data[127:64] = 64'h0000_5550_0000_0100;
+      end
+      passes = (variant < 2) ? 2'b11 : 2'b10;
+      memory.inject_with_data(parent + 32, 2'b11, passes, data);
+      send(parent, error_parent, $sformatf("decerr pointer %0d", variant));
+      send(error_parent_object(error_child_object()), error_parent, "good");
+      drain(10000);
+    end
+
+    // DECERR on a string's first data line, and on a child's pointer-free line
+    text = new_string(64, 0);
+    flat = new_object(error_flat);
+    set_field(flat, error_flat_value, 64'd9);
+    set_string(flat, error_flat_text, text, 64);
+    memory.inject(text, 2'b11, 2'b11);
+    send(flat, error_flat, "decerr string start");
+    child = error_child_object();
+    memory.inject(child, 2'b11, 2'b11);
+    send(error_parent_object(child), error_parent, "decerr child line 0");
+    send(error_parent_object(error_child_object()), error_parent, "good");
+    drain(10000);
+
+    // Errors back to back, then clean traffic
+    for (int m = 0; m < 6; m++) begin
+      child = error_child_object();
+      if (m % 2 == 0) begin
+        memory.inject(child + 32 * (m % 4 == 0 ? 0 : 1), 2'b11, 2'(m % 3 + 1));
+      end
+      send(error_parent_object(child), error_parent, "mixed");
+    end
+    drain(20000);
+    if (board.status_count[1] < 10) begin
+      fail($sformatf("only %0d messages ended with a memory error", board.status_count[1]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Nesting, submessage and size limits, and refused schema entries
+  int limit_link;
+  int limit_wide;
+  int limit_mid;
+  int limit_leaf;
+  int limit_big;
+  int limit_sized;
+  int limit_huge;
+  int limit_twin;
+
+  function automatic void plan_limit_types(int first_type);
+    limit_link = first_type;
+    limit_wide = first_type + 1;
+    limit_mid = first_type + 2;
+    limit_leaf = first_type + 3;
+    limit_big = first_type + 4;
+    limit_sized = first_type + 5;
+    limit_huge = first_type + 6;
+    limit_twin = first_type + 7;
+    add_type(limit_link, 1, 1);
+    void'(add_field(limit_link, 1, KIND_INT32, 0, NO_PRESENCE, 0));
+    void'(add_field(limit_link, 2, KIND_MESSAGE, 8, NO_PRESENCE, limit_link));
+    add_type(limit_wide, 16, 1);
+    for (int k = 0; k < 64; k++) begin
+      void'(add_field(limit_wide, k + 1, KIND_MESSAGE, 8 * k, NO_PRESENCE, limit_mid));
+    end
+    add_type(limit_mid, 1, 1);
+    for (int k = 0; k < 4; k++) begin
+      void'(add_field(limit_mid, k + 1, KIND_MESSAGE, 8 * k, NO_PRESENCE, limit_leaf));
+    end
+    add_type(limit_leaf, 1, 0);
+    void'(add_field(limit_leaf, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    add_type(limit_big, 16, 0);
+    void'(add_field(limit_big, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(limit_big, 2, KIND_BOOL, 503, NO_PRESENCE, 0));
+    void'(add_field(limit_big, 3, KIND_FIXED64, 504, NO_PRESENCE, 0));
+    void'(add_field(limit_big, 4, KIND_STRING, 256, NO_PRESENCE, 0));
+    add_type(limit_sized, 1, 1);
+    void'(add_field(limit_sized, 1, KIND_MESSAGE, 0, NO_PRESENCE, limit_huge));
+    void'(add_field(limit_sized, 2, KIND_MESSAGE, 8, NO_PRESENCE, limit_twin));
+    add_type(limit_huge, 1, 0);
+    void'(add_field(limit_huge, 1, KIND_STRING, 0, NO_PRESENCE, 0));
+    add_type(limit_twin, 1, 0);
+    void'(add_field(limit_twin, 1, KIND_STRING, 0, NO_PRESENCE, 0));
+    void'(add_field(limit_twin, 2, KIND_STRING, 16, NO_PRESENCE, 0));
+  endfunction
+
+  // A chain with the given number of submessages below its root
+  function automatic longint unsigned limit_chain(int submessages);
+    longint unsigned child;
+    child = 0;
+    for (int level = 0; level <= submessages; level++) begin
+      longint unsigned object;
+      object = new_object(limit_link);
+      set_field(object, plan.types[limit_link][9:0], 64'(level));
+      set_field(object, plan.types[limit_link][9:0] + 1, child);
+      child = object;
+    end
+    return child;
+  endfunction
+
+  // A root of 512 bytes with 64 children and three grandchildren each, one more when extra is set
+  function automatic longint unsigned limit_fan(bit extra);
+    longint unsigned root;
+    int first_wide;
+    int first_mid;
+    root = new_object(limit_wide);
+    first_wide = int'(plan.types[limit_wide][9:0]);
+    first_mid = int'(plan.types[limit_mid][9:0]);
+    for (int k = 0; k < 64; k++) begin
+      longint unsigned mid;
+      mid = new_object(limit_mid);
+      for (int g = 0; g < 4; g++) begin
+        if (g < 3 || (extra && k == 63)) begin
+          longint unsigned leaf;
+          leaf = new_object(limit_leaf);
+          set_field(leaf, int'(plan.types[limit_leaf][9:0]), 64'(k * 4 + g));
+          set_field(mid, first_mid + g, leaf);
+        end else begin
+          set_field(mid, first_mid + g, 64'd0);
+        end
+      end
+      set_field(root, first_wide + k, mid);
+    end
+    return root;
+  endfunction
+
+  task automatic refused_descriptor(int index, bit [63:0] value);
+    int response;
+    register_write(16'(8 * index), value[31:0], response);
+    register_write(16'(8 * index + 4), value[63:32], response);
+    register_check(16'(8 * index));
+    register_check(16'(8 * index + 4));
+  endtask
+
+  task automatic test_limits();
+    longint unsigned root;
+    longint unsigned sized;
+    longint unsigned huge;
+    longint unsigned twin;
+    longint unsigned big;
+    int response;
+    int first;
+    watchdog_cycles = 120000;
+    plan_restart(0);
+    plan_limit_types(40);
+    load_plan();
+    set_traffic(100, 100, 32);
+
+    // Nesting at 64 and 65 levels
+    $display("%0t: limits: nesting", $realtime);
+    send(limit_chain(64), limit_link, "depth 64");
+    send(limit_chain(65), limit_link, "depth 65");
+    send(limit_chain(3), limit_link, "depth 3");
+    drain(40000);
+
+    // 256 and 257 submessages under a 512-byte root
+    $display("%0t: limits: submessages", $realtime);
+    send(limit_fan(0), limit_wide, "256 submessages");
+    send(limit_fan(1), limit_wide, "257 submessages");
+    drain(40000);
+
+    // The 512-byte flat object
+    big = new_object(limit_big);
+    first = int'(plan.types[limit_big][9:0]);
+    set_field(big, first, 64'd512);
+    set_field(big, first + 1, 64'd1);
+    set_field(big, first + 2, 64'hFEDC_BA98_7654_3210);
+    set_string(big, first + 3, new_string(77, 11), 77);
+    send(big, limit_big, "512-byte object");
+    drain(10000);
+
+    // Sizes past 2^32 - 1 below the root
+    $display("%0t: limits: sizes", $realtime);
+    first = int'(plan.types[limit_sized][9:0]);
+    for (int variant = 0; variant < 3; variant++) begin
+      int huge_first;
+      int twin_first;
+      huge_first = int'(plan.types[limit_huge][9:0]);
+      twin_first = int'(plan.types[limit_twin][9:0]);
+      sized = new_object(limit_sized);
+      huge = new_object(limit_huge);
+      twin = new_object(limit_twin);
+      if (variant == 2) begin
+        set_string(huge, huge_first, new_string(100, 3), 64'd100);
+        set_string(twin, twin_first, new_string(40, 0), 64'd40);
+        set_string(twin, twin_first + 1, new_string(16, 9), 64'd16);
+      end else begin
+        // One byte over the limit with its tag and five-byte length prefix
+        set_string(huge, huge_first, new_string(16, 0), 64'hFFFF_FFFA);
+        set_string(twin, twin_first, new_string(16, 0), 64'h8000_0000);
+        set_string(twin, twin_first + 1, new_string(16, 0), 64'h7FFF_FFFA);
+      end
+      set_field(sized, first, (variant == 1) ? 64'd0 : huge);
+      set_field(sized, first + 1, (variant == 0) ? 64'd0 : twin);
+      send(sized, limit_sized, $sformatf("size %0d", variant));
+    end
+    drain(20000);
+
+    // Refused type entries leave the table as it was
+    $display("%0t: limits: refused schema entries", $realtime);
+    register_write(ADDRESS_TYPE + 16'(4 * 90), schema_rules::type_entry(0, 1, 17, 0), response);
+    register_write(ADDRESS_TYPE + 16'(4 * 90), schema_rules::type_entry(0, 1, 0, 0), response);
+    register_write(ADDRESS_TYPE + 16'(4 * 90), schema_rules::type_entry(1000, 25, 1, 0), response);
+    register_write(ADDRESS_TYPE + 16'(4 * 90), schema_rules::type_entry(0, 1, 1, 0) | 32'h0800_0000, response);
+    register_write(ADDRESS_TYPE + 16'(4 * limit_leaf), schema_rules::type_entry(1023, 2, 1, 0), response);
+    register_check(ADDRESS_TYPE + 16'(4 * limit_leaf));
+    register_write(ADDRESS_TYPE + 16'(4 * 91), schema_rules::type_entry(1000, 24, 16, 0), response);
+    send(limit_chain(1), 90, "refused type");
+    send(limit_chain(2), limit_link, "after refused type");
+    drain(10000);
+
+    // Refused descriptors
+    refused_descriptor(1010, schema_rules::descriptor(29'd0, 4'(KIND_UINT32), 0, NO_PRESENCE, 0));
+    refused_descriptor(1010, schema_rules::descriptor(29'd5, 4'd12, 0, NO_PRESENCE, 0));
+    refused_descriptor(1010, schema_rules::descriptor(29'd5, 4'd15, 0, NO_PRESENCE, 0));
+    refused_descriptor(1010, schema_rules::descriptor(29'd5, 4'(KIND_UINT32), 0, NO_PRESENCE, 0) ^ 64'h2000_0000);
+    refused_descriptor(1010, schema_rules::descriptor(29'd5, 4'(KIND_UINT32), 2, NO_PRESENCE, 0));
+    refused_descriptor(1010, schema_rules::descriptor(29'd5, 4'(KIND_STRING), 8, NO_PRESENCE, 0));
+    refused_descriptor(1010, schema_rules::descriptor(29'd5, 4'(KIND_BOOL), 512, NO_PRESENCE, 0));
+    refused_descriptor(1010, schema_rules::descriptor(29'd5, 4'(KIND_FIXED64), 512, NO_PRESENCE, 0));
+    refused_descriptor(1010, schema_rules::descriptor(29'd5, 4'(KIND_STRING), 4080, NO_PRESENCE, 0));
+    refused_descriptor(1011, schema_rules::descriptor(29'd6, 4'(KIND_FIXED64), 504, NO_PRESENCE, 0));
+    refused_descriptor(1011, schema_rules::descriptor(29'h1FFF_FFFF, 4'(KIND_BOOL), 511, 254, 0));
+    send(limit_chain(4), limit_link, "after refused descriptors");
+    drain(10000);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Schema writes during traffic
+  task automatic test_schema_race();
+    int flat_count;
+    watchdog_cycles = 120000;
+    plan_restart(0);
+    plan_traffic_types(50);
+    load_plan();
+    set_traffic(75, 90, 32);
+    flat_count = int'(plan.types[traffic_flat][20:10]);
+
+    fork
+      begin
+        send_traffic(70, "race");
+        for (int m = 0; m < 20; m++) begin
+          send(traffic_object(traffic_flat), traffic_flat, "race flat");
+        end
+        drain(60000);
+      end
+      begin
+        for (int round = 0; round < 14; round++) begin
+          bit [63:0] descriptor;
+          int index;
+          core_cycles(rng.range(60, 260));
+          case (round % 7)
+            0, 1: begin
+              // Move a flat field across the one-byte tag boundary
+              index = traffic_flat_first + 7 + rng.below(2);
+              descriptor = history.latest().descriptors[index];
+              descriptor[28:0] = (descriptor[28:0] == 29'd15) ? 29'd16 : 29'd15;
+              register_write_quiet(16'(8 * index), descriptor[31:0]);
+              register_write_quiet(16'(8 * index + 4), descriptor[63:32]);
+            end
+            2: begin
+              // Renumber a child field, which changes submessage sizes
+              index = traffic_child_first + rng.below(6);
+              descriptor = history.latest().descriptors[index];
+              descriptor[28:0] = descriptor[28:0] ^ 29'h10;
+              register_write_quiet(16'(8 * index), descriptor[31:0]);
+              register_write_quiet(16'(8 * index + 4), descriptor[63:32]);
+            end
+            3: begin
+              // Shorten and restore the flat type
+              bit [31:0] entry;
+              entry = plan.types[traffic_flat];
+              entry[20:10] = 11'(flat_count - 3);
+              register_write_quiet(ADDRESS_TYPE + 16'(4 * traffic_flat), entry);
+              core_cycles(rng.range(20, 120));
+              register_write_quiet(ADDRESS_TYPE + 16'(4 * traffic_flat), plan.types[traffic_flat]);
+            end
+            4: begin
+              // Clear the child type for a while
+              register_write_quiet(ADDRESS_TYPE_CLEAR, 32'(traffic_child));
+              core_cycles(rng.range(40, 200));
+              register_write_quiet(ADDRESS_TYPE + 16'(4 * traffic_child), plan.types[traffic_child]);
+            end
+            5: begin
+              // Clear the flat type for a while
+              register_write_quiet(ADDRESS_TYPE_CLEAR, 32'(traffic_flat) | 32'hFFFF_FF00);
+              core_cycles(rng.range(40, 200));
+              register_write_quiet(ADDRESS_TYPE + 16'(4 * traffic_flat), plan.types[traffic_flat]);
+            end
+            default: begin
+              // Readback competes with traffic
+              register_check(16'(8 * (traffic_nested_first + rng.below(6))));
+              register_check(ADDRESS_TYPE + 16'(4 * traffic_nested));
+            end
+          endcase
+        end
+      end
+    join
+    $display("%0t: schema race: %0d messages checked against %0d schema versions", $realtime, board.completed,
+             history.latest_number());
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Back-pressure on the output and on read addresses
+  task automatic test_backpressure();
+    int small_type;
+    int first;
+    watchdog_cycles = 150000;
+    small_type = 60;
+    plan_restart(0);
+    plan_traffic_types(20);
+
+    // Many small fields in each line
+    add_type(small_type, 3, 0);
+    first = plan_next;
+    for (int k = 0; k < 96; k++) begin
+      void'(add_field(small_type, k + 1, KIND_BOOL, k, NO_PRESENCE, 0));
+    end
+    load_plan();
+
+    // Output buffer full while later fields wait
+    $display("%0t: backpressure: output stalled", $realtime);
+    set_traffic(0, 100, 32);
+    for (int m = 0; m < 60; m++) begin
+      longint unsigned object;
+      object = new_object(small_type);
+      for (int k = 0; k < 96; k++) begin
+        set_field(object, first + k, 64'(rng.below(3)));
+      end
+      send(object, small_type, "small fields");
+    end
+    core_cycles(2500);
+    u_output.ready_percent = 100;
+    core_cycles(300);
+    u_output.ready_percent = 0;
+    core_cycles(800);
+    u_output.ready_percent = 25;
+    drain(60000);
+
+    // Random stalls on both sides
+    $display("%0t: backpressure: random stalls", $realtime);
+    u_memory.interleave = 1;
+    set_traffic(35, 40, 32);
+    u_command.valid_percent = 60;
+    send_traffic(30, "stalled");
+    for (int m = 0; m < 4; m++) begin
+      longint unsigned object;
+      longint unsigned length;
+      object = new_object(traffic_nested);
+      length = rng.range(500, 1500);
+      set_string(object, traffic_nested_first + 1, new_string(length, rng.below(32)), length);
+      set_field(object, traffic_nested_first + 2, 64'd0);
+      set_field(object, traffic_nested_first + 4, 64'd0);
+      send(object, traffic_nested, "stalled string");
+    end
+    drain(60000);
+
+    // Address stalls alone
+    set_traffic(100, 10, 20);
+    send_traffic(10, "address stalls");
+    drain(40000);
+    u_command.valid_percent = 100;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Register access and every error response
+  task automatic raw_access(logic [15:0] address, logic write, logic [31:0] data, logic [2:0] size, int want);
+    int tag;
+    int response;
+    logic [31:0] value;
+    tag = u_ahb.post(address, write, data, 2'd2, size, 3'd0);
+    u_ahb.wait_done(tag, response, value);
+    if (response != want) begin
+      fail($sformatf("%s of %h, size %0d: response %0d, expected %0d", write ? "write" : "read", address, size,
+                     response, want));
+    end
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] value;
+    int response;
+    int tags [$];
+    logic [31:0] values [$];
+    int first;
+    longint unsigned object;
+    longint unsigned pointer;
+    watchdog_cycles = 80000;
+    plan_restart(0);
+    plan_traffic_types(20);
+    load_plan();
+    set_traffic(100, 100, 32);
+
+    // Identity and idle status
+    $display("%0t: ahb: identity and status", $realtime);
+    register_check(ADDRESS_ID);
+    register_check(ADDRESS_CONFIG);
+    register_read(ADDRESS_STATUS, value, response);
+    if (value[2:0] != 3'd0) begin
+      fail($sformatf("STATUS reads %h while idle", value));
+    end
+
+    // Write and read back the ends of both tables
+    $display("%0t: ahb: load and readback", $realtime);
+    begin
+      int indices [8];
+      int types [4];
+      indices = '{0, 1, 2, 3, 511, 512, 1020, 1023};
+      types = '{0, 1, 127, 255};
+      foreach (indices[k]) begin
+        bit [63:0] descriptor;
+        if (indices[k] < plan_next) begin
+          continue;
+        end
+        descriptor = schema_rules::descriptor(29'(rng.range(1, (1 << 29) - 1)), 4'(rng.below(12)), 0,
+                                              rng.below(256), rng.below(256));
+        register_write_quiet(16'(8 * indices[k]), descriptor[31:0]);
+        register_write_quiet(16'(8 * indices[k] + 4), descriptor[63:32]);
+        register_check(16'(8 * indices[k]));
+        register_check(16'(8 * indices[k] + 4));
+      end
+      foreach (types[k]) begin
+        register_write_quiet(ADDRESS_TYPE + 16'(4 * types[k]),
+                             schema_rules::type_entry(rng.below(512), rng.below(512), rng.range(1, 16), rng.below(2)));
+        register_check(ADDRESS_TYPE + 16'(4 * types[k]));
+      end
+    end
+
+    // Readback gives the stored descriptor, not the staged half
+    register_write_quiet(16'(8 * 1020), 32'h1234_5678);
+    register_check(16'(8 * 1020));
+    register_check(16'(8 * 1020 + 4));
+
+    // Pipelined readback across both tables
+    begin
+      logic [15:0] addresses [$];
+      for (int k = 0; k < 8; k++) begin
+        addresses.push_back(16'(8 * (traffic_flat_first + k) + 4 * (k % 2)));
+        addresses.push_back(ADDRESS_TYPE + 16'(4 * (20 + k % 3)));
+      end
+      foreach (addresses[k]) begin
+        tags.push_back(u_ahb.post(addresses[k], 1'b0, 32'd0, 2'd2, 3'd2, 3'd0));
+      end
+      foreach (tags[k]) begin
+        logic [31:0] expected;
+        u_ahb.wait_done(tags[k], response, value);
+        void'(expected_read(addresses[k], expected));
+        if (response != OKAY || value !== expected) begin
+          fail($sformatf("pipelined read of %h gives %h, response %0d, expected %h", addresses[k], value, response,
+                         expected));
+        end
+      end
+      tags.delete();
+    end
+
+    // An INCR burst with BUSY and IDLE between its beats acts as single transfers
+    begin
+      bit [63:0] descriptor;
+      logic [31:0] unused;
+      descriptor = schema_rules::descriptor(29'd4242, 4'(KIND_SINT64), 16, 9, 0);
+      tags.push_back(u_ahb.post(16'(8 * 1021), 1'b1, descriptor[31:0], 2'd2, 3'd2, 3'd1));
+      tags.push_back(u_ahb.post(16'(8 * 1021 + 4), 1'b1, 32'd0, 2'd1, 3'd2, 3'd1));
+      tags.push_back(u_ahb.post(16'(8 * 1021 + 4), 1'b1, descriptor[63:32], 2'd3, 3'd2, 3'd1));
+      tags.push_back(u_ahb.post(16'h0000, 1'b0, 32'd0, 2'd0, 3'd2, 3'd0));
+      tags.push_back(u_ahb.post(ADDRESS_ID, 1'b0, 32'd0, 2'd2, 3'd2, 3'd1));
+      tags.push_back(u_ahb.post(ADDRESS_CONFIG, 1'b0, 32'd0, 2'd3, 3'd2, 3'd1));
+      foreach (tags[k]) begin
+        u_ahb.wait_done(tags[k], response, value);
+        if (response != OKAY) begin
+          fail($sformatf("burst transfer %0d: response %0d", k, response));
+        end
+        if (k == 4 && value != ID_VALUE) begin
+          fail($sformatf("ID in a burst reads %h", value));
+        end
+      end
+      tags.delete();
+      begin
+        schema_image current;
+        current = history.open($realtime);
+        current.descriptors[1021] = descriptor;
+        written_descriptor[1021] = 1;
+        history.complete(history.latest_number());
+      end
+      staging = descriptor[31:0];
+      register_check(16'(8 * 1021));
+      register_check(16'(8 * 1021 + 4));
+    end
+
+    // Every error response
+    $display("%0t: ahb: error responses", $realtime);
+    raw_access(16'h0000, 1'b0, 32'd0, 3'd0, ERROR);
+    raw_access(16'h0004, 1'b1, 32'd0, 3'd1, ERROR);
+    raw_access(ADDRESS_TYPE, 1'b1, 32'd0, 3'd0, ERROR);
+    raw_access(ADDRESS_ID, 1'b0, 32'd0, 3'd1, ERROR);
+    raw_access(ADDRESS_STATUS, 1'b0, 32'd0, 3'd3, ERROR);
+    raw_access(16'h0002, 1'b0, 32'd0, 3'd2, ERROR);
+    raw_access(16'h2001, 1'b1, 32'd0, 3'd2, ERROR);
+    raw_access(16'h3003, 1'b0, 32'd0, 3'd2, ERROR);
+    raw_access(16'h2400, 1'b0, 32'd0, 3'd2, ERROR);
+    raw_access(16'h2FFC, 1'b1, 32'd0, 3'd2, ERROR);
+    raw_access(16'h3010, 1'b0, 32'd0, 3'd2, ERROR);
+    raw_access(16'h4000, 1'b1, 32'd0, 3'd2, ERROR);
+    raw_access(16'hFFFC, 1'b0, 32'd0, 3'd2, ERROR);
+    raw_access(ADDRESS_ID, 1'b1, 32'd0, 3'd2, ERROR);
+    raw_access(ADDRESS_CONFIG, 1'b1, 32'd0, 3'd2, ERROR);
+    raw_access(ADDRESS_STATUS, 1'b1, 32'd0, 3'd2, ERROR);
+    raw_access(ADDRESS_TYPE_CLEAR, 1'b0, 32'd0, 3'd2, ERROR);
+    register_write(ADDRESS_TYPE + 16'(4 * 200), schema_rules::type_entry(0, 0, 17, 0), response);
+    refused_descriptor(1022, schema_rules::descriptor(29'd0, 4'(KIND_BOOL), 1, NO_PRESENCE, 0));
+    refused_descriptor(1022, schema_rules::descriptor(29'd9, 4'(KIND_INT64), 4, NO_PRESENCE, 0));
+    register_check(ADDRESS_TYPE + 16'(4 * 200));
+
+    // An error in the middle of pipelined transfers
+    tags.push_back(u_ahb.post(ADDRESS_ID, 1'b1, 32'd0, 2'd2, 3'd2, 3'd0));
+    tags.push_back(u_ahb.post(ADDRESS_ID, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0));
+    tags.push_back(u_ahb.post(16'h5000, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0));
+    tags.push_back(u_ahb.post(ADDRESS_CONFIG, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0));
+    foreach (tags[k]) begin
+      u_ahb.wait_done(tags[k], response, value);
+      if (response != ((k % 2 == 0) ? ERROR : OKAY)) begin
+        fail($sformatf("pipelined transfer %0d: response %0d", k, response));
+      end
+    end
+    tags.delete();
+
+    // TYPE_CLEAR makes a type's commands fail until it is written again
+    $display("%0t: ahb: type clear", $realtime);
+    register_write_quiet(ADDRESS_TYPE_CLEAR, 32'(traffic_flat));
+    send(traffic_object(traffic_flat), traffic_flat, "cleared type");
+    drain(5000);
+    register_write_quiet(ADDRESS_TYPE + 16'(4 * traffic_flat), plan.types[traffic_flat]);
+    send(traffic_object(traffic_flat), traffic_flat, "type written again");
+    drain(5000);
+
+    // STATUS shows a command that is held at the output
+    $display("%0t: ahb: status during a command", $realtime);
+    u_output.ready_percent = 0;
+    object = new_object(traffic_nested);
+    pointer = new_string(3000, 0);
+    set_string(object, traffic_nested_first + 1, pointer, 3000);
+    send(object, traffic_nested, "held");
+    core_cycles(400);
+    register_read(ADDRESS_STATUS, value, response);
+    if (response != OKAY || value[2] != 1'b1 || value[0] != 1'b0) begin
+      fail($sformatf("STATUS reads %h with a command active", value));
+    end
+    u_output.ready_percent = 100;
+    drain(10000);
+    register_read(ADDRESS_STATUS, value, response);
+    if (value[2:0] != 3'd0) begin
+      fail($sformatf("STATUS reads %h after the command", value));
+    end
+
+    // HPROT and HMASTLOCK are ignored
+    begin
+      int tag;
+      logic [31:0] unused;
+      tag = u_ahb.post_full(ADDRESS_TYPE + 16'(4 * 255), 1'b1, schema_rules::type_entry(5, 5, 5, 1), 2'd2, 3'd2,
+                            3'd0, 4'b0000, 1'b1);
+      void'(open_version(ADDRESS_TYPE + 16'(4 * 255), schema_rules::type_entry(5, 5, 5, 1)));
+      u_ahb.wait_done(tag, response, unused);
+      history.complete(history.latest_number());
+      if (response != OKAY) begin
+        fail("a locked write without HPROT was refused");
+      end
+      register_check(ADDRESS_TYPE + 16'(4 * 255));
+    end
+    send_traffic(6, "after");
+    drain(10000);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Random graphs against the model
+  task automatic test_random();
+    int latency;
+    int types;
+    watchdog_cycles = 200000;
+    plan_restart(0);
+    types = 10;
+    for (int t = 0; t < types; t++) begin
+      random_type(100 + t, 100 + t + 1, 100 + types - 1, 14);
+    end
+    load_plan();
+    latency = rng.range(4, 40);
+    u_memory.interleave = rng.chance(50);
+    set_traffic(rng.chance(50) ? 100 : rng.range(30, 90), rng.chance(50) ? 100 : rng.range(30, 90), latency);
+    u_command.valid_percent = rng.chance(50) ? 100 : 50;
+    $display("%0t: random: latency %0d, interleave %0d, out_ready %0d%%, arready %0d%%", $realtime, latency,
+             u_memory.interleave, u_output.ready_percent, u_memory.arready_percent);
+
+    for (int m = 0; m < 48; m++) begin
+      int pick;
+      int budget;
+      longint unsigned root;
+      pick = 100 + rng.below(types);
+      budget = 20;
+      graph_lines.delete();
+      root = random_object(pick, 0, budget, 4);
+      case (rng.below(20))
+        0: send_raw(make_command(root, 8'(pick), 32'(m)) | (128'd1 << (104 + rng.below(24))), "bad command");
+        1: send_raw(make_command(root | 64'(1 << rng.below(5)), 8'(pick), 32'(m)), "bad pointer");
+        2: send(root, 100 + types + rng.below(20), "unloaded type");
+        3, 4: begin
+          longint unsigned line;
+          line = graph_lines[rng.below(graph_lines.size())];
+          memory.inject(line << 5, rng.chance(50) ? 2'b10 : 2'b11, 2'(rng.range(1, 3)));
+          send(root, pick, "injected error");
+        end
+        default: send(root, pick, "random");
+      endcase
+      if (rng.chance(10)) begin
+        drain(40000);
+      end
+    end
+    drain(60000);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Corner cases
+  task automatic test_corner_cases();
+    int bank_type;
+    int empty_type;
+    int wide_type;
+    int text_type;
+    int extreme_type;
+    int holder_type;
+    int flat_message_type;
+    int beyond_type;
+    int outer_type;
+    int first;
+    longint unsigned object;
+    longint unsigned child;
+    message_figures figure;
+    real mean_size;
+    real bound;
+    real rate;
+    watchdog_cycles = 150000;
+    bank_type = 70;
+    empty_type = 71;
+    wide_type = 72;
+    text_type = 73;
+    extreme_type = 74;
+    holder_type = 75;
+    flat_message_type = 76;
+    beyond_type = 77;
+    outer_type = 78;
+    plan_restart(0);
+
+    // Fields and presence bits in one read-data bank, in an order that jumps between lines
+    add_type(bank_type, 2, 0);
+    void'(add_field(bank_type, 1, KIND_BOOL, 2, 0, 0));
+    void'(add_field(bank_type, 2, KIND_INT32, 32, 9, 0));
+    void'(add_field(bank_type, 3, KIND_BOOL, 3, 1, 0));
+    void'(add_field(bank_type, 4, KIND_UINT32, 36, 10, 0));
+    void'(add_field(bank_type, 5, KIND_BOOL, 4, 2, 0));
+    void'(add_field(bank_type, 6, KIND_SINT32, 8, 6, 0));
+    void'(add_field(bank_type, 7, KIND_BOOL, 5, 3, 0));
+    void'(add_field(bank_type, 8, KIND_STRING, 16, 8, 0));
+    void'(add_field(bank_type, 9, KIND_BOOL, 6, 4, 0));
+    void'(add_field(bank_type, 10, KIND_UINT64, 40, 11, 0));
+    void'(add_field(bank_type, 11, KIND_BOOL, 7, 5, 0));
+    void'(add_field(bank_type, 12, KIND_FIXED32, 48, 12, 0));
+    void'(add_field(bank_type, 13, KIND_ENUM, 12, 7, 0));
+    add_type(empty_type, 1, 0);
+
+    // Wide fields
+    add_type(wide_type, 5, 0);
+    for (int k = 0; k < 40; k++) begin
+      void'(add_field(wide_type, k + 1, KIND_INT32, 4 * k, NO_PRESENCE, 0));
+    end
+
+    // Strings
+    add_type(text_type, 2, 0);
+    for (int k = 0; k < 4; k++) begin
+      void'(add_field(text_type, k + 1, KIND_STRING, 16 * k, NO_PRESENCE, 0));
+    end
+
+    // Extreme values and tags
+    add_type(extreme_type, 3, 0);
+    void'(add_field(extreme_type, 1, KIND_INT64, 0, NO_PRESENCE, 0));
+    void'(add_field(extreme_type, 15, KIND_UINT64, 8, NO_PRESENCE, 0));
+    void'(add_field(extreme_type, 16, KIND_SINT64, 16, NO_PRESENCE, 0));
+    void'(add_field(extreme_type, 2047, KIND_SINT32, 24, NO_PRESENCE, 0));
+    void'(add_field(extreme_type, 2048, KIND_INT32, 28, NO_PRESENCE, 0));
+    void'(add_field(extreme_type, (1 << 29) - 1, KIND_BOOL, 32, NO_PRESENCE, 0));
+    void'(add_field(extreme_type, (1 << 21) - 1, KIND_FIXED64, 40, NO_PRESENCE, 0));
+    void'(add_field(extreme_type, 1 << 21, KIND_FIXED32, 48, NO_PRESENCE, 0));
+    void'(add_field(extreme_type, 3, KIND_SINT64, 56, NO_PRESENCE, 0));
+    void'(add_field(extreme_type, 3, KIND_UINT32, 64, NO_PRESENCE, 0));
+    void'(add_field(extreme_type, 4, KIND_BOOL, 95, NO_PRESENCE, 0));
+
+    // Holder of empty and null submessages
+    add_type(holder_type, 1, 1);
+    void'(add_field(holder_type, 1, KIND_MESSAGE, 0, NO_PRESENCE, empty_type));
+    void'(add_field(holder_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, empty_type));
+    void'(add_field(holder_type, 3, KIND_MESSAGE, 16, NO_PRESENCE, bank_type));
+    void'(add_field(holder_type, 4, KIND_MESSAGE, 24, NO_PRESENCE, flat_message_type));
+
+    // A message field in a type that says it has none
+    add_type(flat_message_type, 1, 0);
+    void'(add_field(flat_message_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(flat_message_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, empty_type));
+
+    // A field past its type's lines
+    add_type(beyond_type, 1, 0);
+    void'(add_field(beyond_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(beyond_type, 2, KIND_UINT32, 40, NO_PRESENCE, 0));
+
+    // Outer type with one child of each kind
+    add_type(outer_type, 1, 1);
+    void'(add_field(outer_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(outer_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, beyond_type));
+    void'(add_field(outer_type, 3, KIND_MESSAGE, 16, NO_PRESENCE, holder_type));
+    plan_limit_types(80);
+    load_plan();
+    set_traffic(100, 100, 32);
+
+    // Bank conflicts
+    $display("%0t: corner cases: bank conflicts", $realtime);
+    first = int'(plan.types[bank_type][9:0]);
+    for (int m = 0; m < 6; m++) begin
+      object = new_object(bank_type);
+      for (int k = 0; k < 13; k++) begin
+        int kind;
+        kind = int'(plan.descriptors[first + k][35:32]);
+        if (kind == KIND_STRING) begin
+          set_string(object, first + k, new_string(m * 13, m * 5), m * 13);
+        end else if (m == 5 || rng.chance(80)) begin
+          set_field(object, first + k, random_value(kind));
+        end
+      end
+      send(object, bank_type, "bank conflict");
+    end
+    drain(10000);
+
+    // Zero-byte messages
+    $display("%0t: corner cases: zero-byte messages", $realtime);
+    send(new_object(empty_type), empty_type, "empty type");
+    send(new_object(bank_type), bank_type, "nothing present");
+    object = new_object(holder_type);
+    first = int'(plan.types[holder_type][9:0]);
+    set_field(object, first, 64'd0);
+    set_field(object, first + 1, 64'd0);
+    set_field(object, first + 2, 64'd0);
+    set_field(object, first + 3, 64'd0);
+    send(object, holder_type, "null children");
+    send(new_object(empty_type), empty_type, "empty type");
+    drain(10000);
+
+    // Empty and present children
+    object = new_object(holder_type);
+    set_field(object, first, new_object(empty_type));
+    set_field(object, first + 1, new_object(empty_type));
+    child = new_object(bank_type);
+    set_field(child, int'(plan.types[bank_type][9:0]), 64'd1);
+    set_field(object, first + 2, child);
+    set_field(object, first + 3, 64'd0);
+    send(object, holder_type, "empty children");
+    drain(10000);
+
+    // Zero-length and unaligned strings
+    $display("%0t: corner cases: strings", $realtime);
+    first = int'(plan.types[text_type][9:0]);
+    begin
+      int lengths [12];
+      lengths = '{0, 1, 31, 32, 33, 95, 97, 127, 128, 129, 200, 255};
+      foreach (lengths[k]) begin
+        object = new_object(text_type);
+        for (int f = 0; f < 4; f++) begin
+          int length;
+          length = (f == 3) ? 0 : lengths[(k + f) % 12];
+          set_string(object, first + f, (f == 3) ? 64'd0 : new_string(length, (k * 7 + f * 13) % 32), length);
+        end
+        send(object, text_type, "strings");
+      end
+    end
+    drain(20000);
+
+    // Extreme values and tags
+    first = int'(plan.types[extreme_type][9:0]);
+    for (int m = 0; m < 4; m++) begin
+      object = new_object(extreme_type);
+      set_field(object, first, (m % 2) ? 64'h8000_0000_0000_0000 : 64'hFFFF_FFFF_FFFF_FFFF);
+      set_field(object, first + 1, (m % 2) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0000_0000_0000_0080);
+      set_field(object, first + 2, (m % 2) ? 64'h8000_0000_0000_0000 : 64'h7FFF_FFFF_FFFF_FFFF);
+      set_field(object, first + 3, (m % 2) ? 64'h8000_0000 : 64'h7FFF_FFFF);
+      set_field(object, first + 4, (m % 2) ? 64'h8000_0000 : 64'hFFFF_FFFF);
+      set_field(object, first + 5, (m % 2) ? 64'h80 : 64'h00);
+      set_field(object, first + 6, rng.next64());
+      set_field(object, first + 7, rng.next64());
+      set_field(object, first + 8, 64'(-m));
+      set_field(object, first + 9, 64'(m * 1000));
+      set_field(object, first + 10, 64'(m));
+      send(object, extreme_type, "extremes");
+    end
+    drain(10000);
+
+    // Wide fields fill every output beat
+    $display("%0t: corner cases: wide fields", $realtime);
+    first = int'(plan.types[wide_type][9:0]);
+    for (int m = 0; m < 8; m++) begin
+      object = new_object(wide_type);
+      for (int k = 0; k < 40; k++) begin
+        set_field(object, first + k, -64'(rng.range(1, 1000000)));
+      end
+      send(object, wide_type, "wide");
+    end
+    drain(20000);
+    figure = board.figures.exists("wide") ? board.figures["wide"] : null;
+    if (figure == null || figure.messages != 8) begin
+      fail("the wide-field messages were not all checked");
+    end else begin
+      mean_size = real'(figure.bytes) / real'(figure.scalar_fields);
+      bound = 32.0 / (real'(lanes) * mean_size);
+      rate = field_rate("wide", 0);
+      $display("wide fields: %0.2f bytes each, rate %0.4f a lane, bound %0.4f", mean_size, rate, bound);
+      $display("FIGURE wide_field_rate_per_lane %0.4f", rate);
+      if (figure.cycles > figure.beats + figure.messages) begin
+        fail($sformatf("wide fields took %0d body cycles for %0d beats", figure.cycles, figure.beats));
+      end
+    end
+
+    // 256 submessages
+    send(limit_fan(0), limit_wide, "256 submessages");
+    drain(20000);
+
+    // Schema errors at run time
+    $display("%0t: corner cases: schema errors", $realtime);
+    object = new_object(flat_message_type);
+    set_field(object, int'(plan.types[flat_message_type][9:0]), 64'd5);
+    set_field(object, int'(plan.types[flat_message_type][9:0]) + 1, new_object(empty_type));
+    send(object, flat_message_type, "message in a flat type");
+    object = new_object(beyond_type);
+    set_field(object, int'(plan.types[beyond_type][9:0]), 64'd6);
+    set_field(object, int'(plan.types[beyond_type][9:0]) + 1, 64'd7);
+    send(object, beyond_type, "field past the lines");
+    first = int'(plan.types[outer_type][9:0]);
+    for (int variant = 0; variant < 5; variant++) begin
+      longint unsigned holder;
+      object = new_object(outer_type);
+      set_field(object, first, 64'd42);
+      set_field(object, first + 1, 64'd0);
+      set_field(object, first + 2, 64'd0);
+      holder = new_object(holder_type);
+      set_field(holder, int'(plan.types[holder_type][9:0]), 64'd0);
+      set_field(holder, int'(plan.types[holder_type][9:0]) + 1, 64'd0);
+      set_field(holder, int'(plan.types[holder_type][9:0]) + 3, 64'd0);
+      case (variant)
+        0: begin
+          child = new_object(beyond_type);
+          set_field(child, int'(plan.types[beyond_type][9:0]), 64'd1);
+          set_field(child, int'(plan.types[beyond_type][9:0]) + 1, 64'd2);
+          set_field(object, first + 1, child);
+        end
+        1: begin
+          child = new_object(flat_message_type);
+          set_field(child, int'(plan.types[flat_message_type][9:0]), 64'd1);
+          set_field(child, int'(plan.types[flat_message_type][9:0]) + 1, new_object(empty_type));
+          set_field(holder, int'(plan.types[holder_type][9:0]) + 3, child);
+          set_field(object, first + 2, holder);
+        end
+        2: begin
+          set_field(holder, int'(plan.types[holder_type][9:0]), new_object(empty_type) + 8);
+          set_field(object, first + 2, holder);
+        end
+        3: begin
+          set_field(holder, int'(plan.types[holder_type][9:0]) + 1, new_object(empty_type) | 64'h0001_0000_0000_0000);
+          set_field(object, first + 2, holder);
+        end
+        default: begin
+          set_field(object, first + 2, holder);
+        end
+      endcase
+      send(object, outer_type, $sformatf("schema error %0d", variant));
+    end
+    drain(20000);
+
+    // Commands with reserved bits, and types never loaded
+    send_raw(make_command(new_object(empty_type), 8'(empty_type), 32'h11) | (128'd1 << 127), "reserved bit 127");
+    send_raw(make_command(new_object(empty_type) | 64'h0001_0000_0000_0000, 8'(empty_type), 32'h12), "pointer bit 48");
+    send_raw(make_command(new_object(empty_type) | 64'h10, 8'(empty_type), 32'h13), "pointer bit 4");
+    send(new_object(empty_type), 250, "never loaded");
+    drain(10000);
+
+    // A cleared child type
+    register_write_quiet(ADDRESS_TYPE_CLEAR, 32'(empty_type));
+    object = new_object(holder_type);
+    set_field(object, int'(plan.types[holder_type][9:0]), new_object(empty_type));
+    set_field(object, int'(plan.types[holder_type][9:0]) + 1, 64'd0);
+    set_field(object, int'(plan.types[holder_type][9:0]) + 3, 64'd0);
+    send(object, holder_type, "cleared child type");
+    drain(10000);
+  endtask
