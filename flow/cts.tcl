@@ -118,16 +118,95 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the leaves under each tap, and the fabric clock's local tree
-set tree_nets [list [[$block findBTerm fabric_clk] getNet]]
-foreach net [$block getNets] {
-  if {[string match clock_tap_* [$net getName]]} {
-    lappend tree_nets $net
+# Keep the trunk as built, and build the leaves below the taps and gates, balanced as one tree
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(branch|trunk)} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
 }
-set tree_net_names [lmap net $tree_nets {$net getName}]
-clock_tree_synthesis -clk_nets $tree_net_names -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_size 24
+set_dont_touch [get_nets [$clock_net getName]]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_size 24 {*}$::env(CTS_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival at a register pin at the slow corner, midway between early and late
+proc register_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {[regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Latest register arrival below a clock net, remembered for the pass
+proc latest_below {net} {
+  global latest_cache
+  set name [$net getName]
+  if {[info exists latest_cache($name)]} {
+    return $latest_cache($name)
+  }
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst getMaster] eq "" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|ICG)} $master]} {
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      set child [[$inst findITerm $output] getNet]
+      if {$child eq "NULL" || $child eq ""} {
+        continue
+      }
+      set arrival [latest_below $child]
+    } else {
+      set arrival [register_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+    }
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  set latest_cache($name) $latest
+  return $latest
+}
+
+# Pad early branches with delay buffers, from the top of the tree down
+# A pass fills part of each gap, since a buffer's delay depends on the load it takes over.
+proc pad_branches {net target step shift} {
+  global padded
+  set latest [latest_below $net]
+  if {$latest eq ""} {
+    return
+  }
+  set gap [expr {$target - $latest - $shift}]
+  if {$gap >= $step && ![string match core_clk [$net getName]]} {
+    set count [expr {max(1, int(0.6 * $gap / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set name clock_pad_[incr padded]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name $name -net_name $name
+    }
+    set shift [expr {$shift + $count * $step}]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|ICG)} $master]} {
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      set child [[$inst findITerm $output] getNet]
+      if {$child ne "NULL" && $child ne ""} {
+        pad_branches $child $target $step $shift
+      }
+    }
+  }
+}
 
 # Tell whether a net hangs on core_clk through buffers and inverters alone
 proc ungated_core_net {net} {
@@ -177,6 +256,40 @@ foreach iterm $macro_clock_pins {
   $iterm connect $best
 }
 puts "Clock: hung [llength $macro_clock_pins] SRAM clock pins on [llength $leaves] register leaves"
+estimate_parasitics -placement
+
+# Register arrivals of core_clk at the slow corner, sorted
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(ICG|fake)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [register_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  return [lsort -real $arrivals]
+}
+
+# Balance the leaves to one latency, padding the early branches up to the 95th percentile
+set padded 0
+set arrivals [register_arrivals]
+set target [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]
+for {set pass 0} {$pass < 4} {incr pass} {
+  array unset latest_cache
+  set arrivals [register_arrivals]
+  set count [llength $arrivals]
+  puts [format "Clock: pass %d, core_clk arrivals %.1f to %.1f ps, median %.1f, target %.1f" \
+    $pass [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 2}]] $target]
+  pad_branches $clock_net $target 25.0 0.0
+  estimate_parasitics -placement
+}
+set arrivals [register_arrivals]
+puts [format "Clock: %d delay buffers, core_clk arrivals %.1f to %.1f ps, median %.1f" \
+  $padded [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
 
 # Time with the built tree and repair
 set ::clock_tree_built 1
@@ -190,6 +303,9 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+set arrivals [register_arrivals]
+puts [format "Clock: after repair, core_clk arrivals %.1f to %.1f ps, median %.1f" \
+  [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
 report_stage 4_cts
 puts [format "Timing: clock tree setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 

@@ -23,7 +23,7 @@ define_corners slow fast
 foreach {corner pvt} {slow SS fast FF} {
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_2*.lib.gz] 0]
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_2*.lib.gz]] 0]
     }
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
   }
