@@ -23,7 +23,6 @@ write_verilog $layout_dir/final.v
 puts "Saved $layout_dir/6_final.odb, final.def and final.v"
 
 # Time on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_and_annotate $layout_dir/final.spef
 report_stage 6_final
 puts [format "Timing: extracted setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]

@@ -21,6 +21,46 @@ puts [format "Timing: global route setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
 # Route in detail
 detailed_route -output_drc $layout_dir/route_drc.rpt -verbose 1 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+puts "Route: [detailed_route_num_drvs] violations after the first detailed route"
+
+# Sign each net by its pins and their places
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Repair hold on extracted wires, then route what the repair changed
+extract_and_annotate $layout_dir/5_route_first.spef
+puts [format "Timing: routed setup WNS %.1f ps, hold WNS %.1f ps before hold repair" [worst_slack -max] [worst_slack -min]]
+set before [net_signatures]
+global_route -start_incremental
+repair_timing -hold -hold_margin 3
+detailed_placement
+set changed 0
+dict for {name pins} [net_signatures] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+global_route -end_incremental
+puts "Route: hold repair changed $changed nets"
+detailed_route -output_drc $layout_dir/route_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 set violations [detailed_route_num_drvs]
 puts "Route: $violations violations after detailed routing"
 

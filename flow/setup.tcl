@@ -110,3 +110,14 @@ proc report_failing_units {file_name {limit 5000}} {
   close $file
   puts "Timing: failing endpoints by unit in $file_name"
 }
+
+# Extract the routed wires and time both corners on them
+proc extract_and_annotate {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
