@@ -33,8 +33,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design and its constraints
+# Read the design
 read_rtl -top laburnum_ser $rtl_files
+
+# Keep the units apart only for a count of area by unit
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+  set_keep_hierarchy $::env(SYNTH_KEEP_UNITS)
+}
+
+# Read the constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Keep the clock gates that the RTL places

@@ -8,8 +8,9 @@ SYNTH_SCRIPT = tools/synth.tcl
 PNR_THREADS ?= 4
 PNR = laypnr -no_splash -threads $(PNR_THREADS) -exit
 
-# Four-state simulator
+# Four-state simulator; the reset check fills in its file list and top
 POPPY = poppy
+FOUR_STATE_SIM = $(POPPY) sim -f {files} --top {top}
 
 # Equivalence
 EQUIVALENCE_RUN = tools/eqcheck/run
@@ -23,15 +24,26 @@ $(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(RTL_FILES) constraints/func.sdc
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/results.txt
 
+# Synthesize with the units kept apart, for their areas alone
+SYNTH_UNITS = cmd_queue walker walker_pass ar_issue length_cache read_buffer schema_loader schema_store \
+  field_extractor encode_lane byte_packer out_stream
+.PHONY: synth-by-unit
+synth-by-unit: $(SYNTH_SCRIPT) $(RTL_FILES) constraints/func.sdc
+	@mkdir -p $(SYNTH_DIR)/by_unit
+	SYNTH_KEEP_UNITS="$(SYNTH_UNITS)" $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DIR)/by_unit constraints/func.sdc $(RTL_FILES) \
+	  > $(SYNTH_DIR)/by_unit/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/by_unit/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/by_unit/synth.log || true
+
 # Run each bench case in four states
 .PHONY: sim-four-state
 sim-four-state:
 	@mkdir -p $(SIM_DIR)/four_state
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  name=$$(echo $$run | tr -d '+' | tr ':' ','); \
-	  if $(POPPY) sim --top $(BENCH_TOP) $(addprefix -I,$(BENCH_INCLUDES)) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) \
+	  if $(POPPY) sim --top $(BENCH_TOP) $(addprefix -I,$(BENCH_INCLUDES)) -v $(CELL_MODELS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) \
 	      $$(echo $$run | tr ':' ' ') +period_ns=$(CORE_PERIOD_NS) < /dev/null > $(SIM_DIR)/four_state/$$name.log 2>&1 \
-	      && [ "$$(tail -n 1 $(SIM_DIR)/four_state/$$name.log)" = "BENCH PASS" ]; then \
+	      && [ "$$(grep -v -e '^$$' -e '^- ' $(SIM_DIR)/four_state/$$name.log | tail -n 1)" = "BENCH PASS" ] \
+	      && ! grep -q 'BENCH FAIL' $(SIM_DIR)/four_state/$$name.log; then \
 	    echo "four-state: $$name passed"; \
 	  else \
 	    echo "four-state: $$name FAILED"; tail -n 5 $(SIM_DIR)/four_state/$$name.log; failed=$$((failed + 1)); \
