@@ -12,6 +12,7 @@ BENCH_FILES := $(call design_field,d["bench"]["files"])
 BENCH_INCLUDES := $(call design_field,d["bench"].get("inc") or [])
 BENCH_RUNS := $(call design_field,[":".join(run.split()) for run in d["bench"]["plusargs"]])
 MODEL_FILES := $(wildcard models/*.v)
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CORE_PERIOD_NS = 0.689
 
 # Build products
@@ -19,18 +20,18 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/laburnum_ser.v
 SIM_DIR = build/sim
 SIGNOFF_CONFIG = signoff/laburnum_ser.toml
+SIGNOFF = signoff run -j 4
 
 # Layout flow, timed against the functional mode
 LAYOUT_NETLIST = $(SYNTH_NETLIST)
 LAYOUT_SDC = constraints/func.sdc
 include tools/tools.mk
 include flow/flow.mk
-PLACED_DEF ?= $(LAYOUT_DIR)/3_place.def
-FINAL_DEF ?= $(LAYOUT_DIR)/final.def
-FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+include scripts/checks.mk
 
-# Project checks that the sign-off command does not make
-OWN_CHECKS ?=
+# Project checks that the sign-off command does not make, and those that CI runs
+OWN_CHECKS = check-scripts check-floorplan check-vt check-port-skew check-scan check-four-state
+CI_CHECKS = check-floorplan
 CI_FUNCTION_CHECKS = lock,design,bench
 
 .PHONY: synth sim early signoff own-checks ci clean
@@ -41,34 +42,35 @@ synth: $(SYNTH_NETLIST)
 $(SIM_DIR)/obj/Vbench: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	@mkdir -p $(SIM_DIR)
 	@echo "sim: building $(BENCH_TOP)"
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
-	  $(addprefix -I,$(BENCH_INCLUDES)) -Mdir $(SIM_DIR)/obj -o Vbench \
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  $(addprefix -I,$(BENCH_INCLUDES)) -Mdir $(SIM_DIR)/obj -o Vbench -v $(CELL_MODELS) \
 	  $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
 
-# Run every bench case; each must end with BENCH PASS
+# Run every bench case; each must end with BENCH PASS, ahead of the simulator's own report
 sim: $(SIM_DIR)/obj/Vbench
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  name=$$(echo $$run | tr -d '+' | tr ':' ','); \
-	  $(SIM_DIR)/obj/Vbench $$(echo $$run | tr ':' ' ') +period_ns=$(CORE_PERIOD_NS) \
-	    < /dev/null > $(SIM_DIR)/$$name.log 2>&1; \
-	  if [ "$$(tail -n 1 $(SIM_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	  log=$(SIM_DIR)/$$name.log; \
+	  if $(SIM_DIR)/obj/Vbench $$(echo $$run | tr ':' ' ') +period_ns=$(CORE_PERIOD_NS) < /dev/null > $$log 2> $$log.err \
+	      && [ "$$(grep -v -e '^$$' -e '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "sim: $$name passed"; \
 	  else \
-	    echo "sim: $$name FAILED"; tail -n 5 $(SIM_DIR)/$$name.log; failed=$$((failed + 1)); \
+	    echo "sim: $$name FAILED"; tail -n 5 $$log $$log.err; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "sim: $$failed runs failed"; test $$failed -eq 0
 
 # Check constraints and taps on the placed design, else on the synthesized netlist
 early: $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $$(if [ -f $(PLACED_DEF) ]; then echo $(PLACED_DEF); else echo $(SYNTH_NETLIST); fi)
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $$(if [ -f $(PLACED_DEF) ]; then echo $(PLACED_DEF); else echo $(SYNTH_NETLIST); fi)
 
 # Rebuild everything, then run the sign-off command and the project's own checks
 signoff: clean
 	$(MAKE) synth
 	$(MAKE) layout
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	status=0; $(SIGNOFF) $(SIGNOFF_CONFIG) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -77,7 +79,7 @@ own-checks: $(OWN_CHECKS)
 # Continuous integration
 ci:
 	SYNTH_NETLIST=$(SYNTH_NETLIST) PLACED_DEF=$(PLACED_DEF) FINAL_NETLIST=$(FINAL_NETLIST) \
-	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) OWN_CHECKS="$(OWN_CHECKS)" CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
+	  SIGNOFF="$(SIGNOFF)" SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CI_CHECKS="$(CI_CHECKS)" CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
 	  bash .ci/steps
 
 clean: clean_layout

@@ -19,6 +19,7 @@
     "rtl/schema_store.sv",
     "rtl/field_extractor.sv",
     "rtl/encode_lane.sv",
+    "rtl/byte_merge.sv",
     "rtl/byte_packer.sv",
     "rtl/out_stream.sv",
     "rtl/laburnum_ser.sv"
@@ -32,7 +33,7 @@
   "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "laburnum_ser_tb",
-    "files": ["tb/laburnum_ser_tb.sv"],
+    "files": ["tb/laburnum_tb_pkg.sv", "tb/ahb_manager.sv", "tb/axi_read_memory.sv", "tb/command_driver.sv", "tb/output_monitor.sv", "tb/laburnum_ser_tb.sv"],
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
