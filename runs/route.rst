@@ -1,0 +1,78 @@
+Clock tree and routing of the first netlist
+===========================================
+
+The first full netlist was taken on through the clock tree, routing, fill and
+the GDS merge, with its known setup misses, to prove the flow's later stages at
+full size. The flow was at commit 731f8bd, which holds the clock and hold
+changes below. Routing closed with no violation, and the setup miss stays the RTL's
+(see the placement record).
+
+Clock tree
+----------
+
+The trunk runs from the west pin to the middle of the strip (x = 190 um) and
+splits in three levels of equal branches into eight taps, which take the sinks
+by their place along the strip. The first build listed the tap nets alone, so
+the 123 gated nets got no tree, and the timer saw this::
+
+  Clock core_clk
+   3669.2 source latency u_out_stream.g_prefetch[0].stored[150]$_DFF_P_/CLK ^
+   -294.3 target latency u_out_stream.prefetch_head[1]$_DFFE_PP_/CLK ^
+
+With the gated nets listed too, each net's tree was tight, but nets were not
+balanced against each other (291 ps of setup skew). Building the leaves as one
+tree below the fixed trunk and taps brought the register arrivals to 213 to
+435 ps. A registered path behind a clock gate still lay 100 ps later than one
+beside it under the same tap, and a tap with two sinks gave 207 ps. The flow
+now pads the early branches with delay buffers, from the top of the tree down,
+to the 95th percentile of the arrivals at the slow corner.
+
+====================================  ===============  ===============
+core_clk register arrival, slow       before padding   after padding
+====================================  ===============  ===============
+earliest to latest                    209.7 to 425.3   387.5 to 460.1
+port registers over 30 ps from mean   78               1
+delay buffers                         0                182
+====================================  ===============  ===============
+
+On the routed and extracted layout the registers lie between 364 and 452 ps,
+with 1% and 99% at 368 and 413 ps. Every register on a port path but one lies
+within 30 ps of the mean: ``u_walker.u_read_buffer.capture_data[22]`` is 36 ps
+late. The SRAM clock pins hang on the nearest ungated leaf of the register tree.
+
+Hold
+----
+
+Hold repair at the clock tree stage added 14,196 buffers at 6,977 endpoints,
+twice the plan's 6,500. The scan shift paths are timed too, since the flow
+leaves scan_en free. After the first detailed route the extracted fast corner
+showed -5.8 ps at SRAM inputs, so the flow now repairs hold on the extracted
+wires, destroys the wires of the 3,014 nets whose pins changed, and routes
+again. The final hold slack is +0.9 ps.
+
+Results
+-------
+
+=========================  ================  ================
+figure                     placement         final
+=========================  ================  ================
+setup WNS, slow            -380.0 ps         -381.0 ps
+setup TNS, slow            -95,386 ps        -124,126 ps
+hold WNS                   -36.7 ps (ideal)  +0.9 ps
+global route overflow      119 tracks        114 tracks
+router violations          not routed        0
+cell and macro area        18,643 um2        20,372 um2
+=========================  ================  ================
+
+The floorplan check passed on the final DEF, with signal wires on M7 and below.
+The GDS merge read the cells of all three Vt libraries and left the four SRAM
+masters as their LEF pins.
+
+Not checked
+-----------
+
+Sign-off was not run. The port skew script failed on the routed design before
+it measured anything: 47 drivers have no parasitics, because unused inputs
+(``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``) and the unused carry outputs
+of some adder cells drive no load. The figures above come from the flow's own
+extraction. KLayout's DRC and the IR drop were not run on this layout.
