@@ -55,6 +55,8 @@ module ahb_manager (
   bit in_reset;
   int done_response [int];
   logic [31:0] done_data [int];
+  int done_waits [int];
+  int waits;
   longint cycle;
   event completed;
 
@@ -67,6 +69,7 @@ module ahb_manager (
     error_first_cycle = 0;
     next_tag = 1;
     in_reset = 1;
+    waits = 0;
     cycle = 0;
     hsel = 0;
     haddr = 0;
@@ -140,6 +143,14 @@ module ahb_manager (
     done_data.delete(tag);
   endtask
 
+  // Wait states of a transfer that has ended
+  function automatic int wait_states(int tag);
+    int count;
+    count = done_waits.exists(tag) ? done_waits[tag] : 0;
+    done_waits.delete(tag);
+    return count;
+  endfunction
+
   // Single word transfers
   task automatic write(logic [15:0] address, logic [31:0] data, output int response);
     int tag;
@@ -208,6 +219,9 @@ module ahb_manager (
         error_first_cycle = 0;
       end
 
+      if (!hready && !hresp) begin
+        waits++;
+      end
       if (!hready && data_valid && (data_phase.transfer == IDLE || data_phase.transfer == BUSY)) begin
         report($sformatf("IDLE or BUSY at %h got a wait state", data_phase.address));
       end
@@ -225,8 +239,12 @@ module ahb_manager (
             if (!data_phase.write && !hresp && $isunknown(hrdata)) begin
               report($sformatf("read data of %h is unknown", data_phase.address));
             end
+            if (!data_phase.write && hresp && hrdata !== 32'd0) begin
+              report($sformatf("failed read of %h returns %h, not zero", data_phase.address, hrdata));
+            end
             done_response[data_phase.tag] = hresp ? ERROR : OKAY;
             done_data[data_phase.tag] = hrdata;
+            done_waits[data_phase.tag] = waits;
             transfers_done++;
           end
           data_valid = 0;
@@ -234,6 +252,7 @@ module ahb_manager (
         end
 
         // Move the address phase on
+        waits = 0;
         if (address_valid) begin
           data_phase = address_phase;
           data_valid = 1;

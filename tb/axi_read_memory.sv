@@ -132,14 +132,16 @@ module axi_read_memory (
     if (cache != 4'b0011 || protection != 3'b000) begin
       report($sformatf("arcache %b arprot %b at %h", cache, protection, address));
     end
-    named = 0;
-    for (int line = 0; line < 4; line++) begin
-      if (memory.defined(((longint'(address) >> 7) << 2) + line)) begin
-        named = 1;
+    // Reads cover the lines of objects and strings, and nothing else
+    named = 1;
+    for (int line = 0; line <= int'(length[1:0]); line++) begin
+      if (!memory.defined((longint'(address) >> 5) + line)) begin
+        named = 0;
       end
     end
     if (!named) begin
-      report($sformatf("read at %h (id %0d) lies outside every object and string", address, id));
+      report($sformatf("read at %h of %0d beats (id %0d) covers a line outside every object and string", address,
+                       length + 1, id));
     end
   endfunction
 

@@ -106,18 +106,35 @@
     return history.latest_number();
   endfunction
 
-  // A register write checked against its expected response
+  // Accesses that the loader answers at once
+  function automatic bit zero_wait(logic [15:0] address, logic write);
+    return address == ADDRESS_ID || address == ADDRESS_CONFIG || address == ADDRESS_STATUS ||
+           (write && address < ADDRESS_TYPE && address[2] == 1'b0);
+  endfunction
+
+  // A register write checked against its expected response and wait states
   task automatic register_write(logic [15:0] address, logic [31:0] data, output int response);
     int want;
     int version;
+    int tag;
+    int waits;
+    logic [31:0] unused;
     want = predict(address, 1'b1, data, 3'd2);
     version = -1;
     if (want == OKAY) begin
       version = open_version(address, data);
     end
-    u_ahb.write(address, data, response);
+    tag = u_ahb.post(address, 1'b1, data, 2'd2, 3'd2, 3'd0);
+    u_ahb.wait_done(tag, response, unused);
+    waits = u_ahb.wait_states(tag);
     if (response != want) begin
       fail($sformatf("write of %h to %h: response %0d, expected %0d", data, address, response, want));
+    end
+    if (response == OKAY && zero_wait(address, 1'b1) && waits != 0) begin
+      fail($sformatf("write to %h took %0d wait states", address, waits));
+    end
+    if (response == ERROR && !core_in_reset && address < ADDRESS_TYPE + 16'h0400 && waits > 1) begin
+      fail($sformatf("refused write to %h took %0d wait states", address, waits));
     end
     if (version >= 0) begin
       if (response == OKAY) begin
@@ -162,13 +179,23 @@
   // A register read checked against the model
   task automatic register_read(logic [15:0] address, output logic [31:0] value, output int response);
     int want;
+    int tag;
+    int waits;
     logic [31:0] expected;
     want = predict(address, 1'b0, 32'd0, 3'd2);
-    u_ahb.read(address, value, response);
+    tag = u_ahb.post(address, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0);
+    u_ahb.wait_done(tag, response, value);
+    waits = u_ahb.wait_states(tag);
     if (response != want) begin
       fail($sformatf("read of %h: response %0d, expected %0d", address, response, want));
     end else if (response == OKAY && expected_read(address, expected) && value !== expected) begin
       fail($sformatf("read of %h gives %h, expected %h", address, value, expected));
+    end
+    if (response == OKAY && zero_wait(address, 1'b0) && waits != 0) begin
+      fail($sformatf("read of %h took %0d wait states", address, waits));
+    end
+    if (response == OKAY && address == ADDRESS_STATUS && value[31:3] != 0) begin
+      fail($sformatf("STATUS reads %h", value));
     end
   endtask
 
@@ -349,11 +376,10 @@
     while (u_command.pending() > 0 || board.outstanding() > 0) begin
       @(posedge core_clk);
       if (core_cycle - start > limit) begin
-        fail($sformatf("%0d commands waiting and %0d messages outstanding after %0d cycles", u_command.pending(),
-                       board.outstanding(), limit));
-        u_command.drop_all();
-        board.flush();
-        return;
+        fail($sformatf("%0d commands waiting and %0d messages outstanding after %0d cycles; the oldest is %s",
+                       u_command.pending(), board.outstanding(), limit,
+                       (board.outstanding() > 0) ? board.expected[0].label : "not yet accepted"));
+        finish_run(1);
       end
     end
     core_cycles(4);
@@ -385,6 +411,7 @@
   task automatic assert_fabric_reset();
     #(FABRIC_PERIOD * 0.3);
     fabric_rst_n = 0;
+    staging = 0;
     $display("%0t: fabric reset asserted", $realtime);
   endtask
 

@@ -319,7 +319,6 @@ module laburnum_ser_tb;
     $timeformat(-9, 3, " ns", 0);
     core_rst_n = 0;
     fabric_rst_n = 0;
-    cmd_valid = 0;
     scan_en = 0;
     test_mode = 0;
     scan_in = 0;

@@ -304,9 +304,9 @@
     load_plan();
     set_traffic(100, 100, 32);
 
-    // Chain of 48 links, built from its tail
+    // Chain 64 levels deep, built from its tail
     child = 0;
-    for (int level = 0; level < 48; level++) begin
+    for (int level = 0; level <= 64; level++) begin
       longint unsigned object;
       object = new_object(link_type);
       set_field(object, link_value, 64'(level * 3 + 1));
@@ -316,7 +316,7 @@
       end
       child = object;
     end
-    $display("%0t: chase: chain of 48", $realtime);
+    $display("%0t: chase: chain 64 levels deep", $realtime);
     send(child, link_type, "chain");
     drain(30000);
 
@@ -342,7 +342,7 @@
     $display("chase: length pass %0d samples, longest %0d; emit pass %0d samples, longest %0d",
              u_memory.chase_samples[0], u_memory.chase_longest[0], u_memory.chase_samples[1],
              u_memory.chase_longest[1]);
-    if (u_memory.chase_samples[0] < 40 || u_memory.chase_samples[1] < 40) begin
+    if (u_memory.chase_samples[0] < 90 || u_memory.chase_samples[1] < 90) begin
       fail("too few dependent reads were seen to measure the chase");
     end
     $display("FIGURE pointer_chase_cycles %0d", longest);
@@ -442,9 +442,9 @@
     $display("%0t: the write in flight ended with response %0d", $realtime, flight_response);
     u_command.drop_all();
 
-    // Ports stay closed while the reset is held
+    // Ports stay closed while the reset is held; STATUS lags through its synchronizers
     send_raw(make_command(64'h0000_2000_0000, 8'(traffic_flat), 32'hC0DE_0001), "first after reset");
-    core_cycles(4);
+    fabric_cycles(6);
     register_read(ADDRESS_STATUS, value, response);
     if (response != OKAY || value[0] != 1'b1) begin
       fail($sformatf("STATUS reads %h with response %0d in core reset", value, response));
@@ -457,9 +457,17 @@
 
     // A command waits in the first cycle after the reset; its type is no longer valid
     release_core_reset();
-    core_in_reset = 0;
     core_cycles(1);
     u_command.hold_in_reset = 0;
+
+    // STATUS clears, and the tables answer, by the sixth fabric edge
+    fabric_cycles(6);
+    core_in_reset = 0;
+    register_read(ADDRESS_STATUS, value, response);
+    if (response != OKAY || value[0] != 1'b0) begin
+      fail($sformatf("STATUS reads %h six fabric edges after the core reset", value));
+    end
+    register_check(16'(8 * traffic_flat_first));
     drain(4000);
     core_cycles(8);
 
@@ -495,6 +503,8 @@
     core_cycles(100);
     assert_core_reset();
     u_command.drop_all();
+    fabric_cycles(6);
+    register_write(ADDRESS_TYPE_CLEAR, 32'(traffic_flat), response);
     core_cycles(20);
     fork
       release_core_reset();
@@ -525,17 +535,25 @@
     logic [31:0] value;
     int response;
     int tag;
+    int tail_write;
+    int tail_read;
     logic [31:0] unused;
     bit [63:0] previous;
     bit [63:0] replacement;
+    bit [31:0] kept_entry;
+    longint released;
     watchdog_cycles = 80000;
     plan_restart(0);
     plan_traffic_types(20);
     load_plan();
     set_traffic(60, 80, 32);
 
-    // A schema write waits behind traffic when the reset comes
     for (int round = 0; round < 2; round++) begin
+      // A type that the tail write must leave alone
+      kept_entry = schema_rules::type_entry(100 + round, 3, 2, 0);
+      register_write_quiet(ADDRESS_TYPE + 16'(4 * (200 + round)), kept_entry);
+
+      // A schema write waits behind traffic when the reset comes
       $display("%0t: fabric reset %0d during traffic and a schema write", $realtime, round);
       send_traffic(20, "traffic");
       core_cycles(200);
@@ -549,21 +567,34 @@
       $display("%0t: the write in flight ended with response %0d", $realtime, response);
       fabric_cycles(8);
 
-      // An access in the first fabric cycle after the reset
-      if (round == 0) begin
-        tag = u_ahb.post(ADDRESS_ID, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0);
-      end else begin
-        tag = u_ahb.post(16'(8 * traffic_flat_first), 1'b0, 32'd0, 2'd2, 3'd2, 3'd0);
-      end
+      // Transfers in the first cycles after the release are answered but not performed
+      tail_write = u_ahb.post(ADDRESS_TYPE + 16'(4 * (200 + round)), 1'b1, schema_rules::type_entry(7, 7, 7, 1), 2'd2,
+                              3'd2, 3'd0);
+      tail_read = u_ahb.post(ADDRESS_ID, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0);
       release_fabric_reset();
-      u_ahb.wait_done(tag, response, value);
-      if (round == 0 && (response != OKAY || value != ID_VALUE)) begin
-        fail($sformatf("ID in the first cycle after the fabric reset: %h, response %0d", value, response));
+      released = fabric_cycle;
+      u_ahb.wait_done(tail_write, response, unused);
+      if (response != OKAY) begin
+        fail($sformatf("write in the reset's last cycles: response %0d, expected OKAY", response));
       end
-      if (round == 1 && (response != OKAY || value != history.latest().descriptors[traffic_flat_first][31:0])) begin
-        fail($sformatf("descriptor read in the first cycle after the fabric reset: %h, response %0d", value,
-                       response));
+      u_ahb.wait_done(tail_read, response, value);
+      if (response != OKAY || value != 32'd0) begin
+        fail($sformatf("ID read in the reset's last cycles gives %h, response %0d, expected zero", value, response));
       end
+
+      // The first transfer in the sixth cycle after the release is handled normally
+      while (fabric_cycle < released + 4) begin
+        @(posedge fabric_clk);
+      end
+      if (round == 0) begin
+        register_check(ADDRESS_ID);
+      end else begin
+        register_check(16'(8 * traffic_flat_first));
+      end
+      register_check(ADDRESS_TYPE + 16'(4 * (200 + round)));
+
+      // The staging register was cleared, so a lone DESC_HI names field 0
+      register_write(16'(8 * 1003 + 4), replacement[63:32], response);
 
       // The write in flight took effect wholly or not at all
       u_ahb.read(16'(8 * (1001 + round) + 4), value, response);
@@ -835,7 +866,7 @@
     longint unsigned big;
     int response;
     int first;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 300000;
     plan_restart(0);
     plan_limit_types(40);
     load_plan();
@@ -848,11 +879,11 @@
     send(limit_chain(3), limit_link, "depth 3");
     drain(40000);
 
-    // 256 and 257 submessages under a 512-byte root
+    // 256 and 257 submessages under a 512-byte root, each return reading the root's 16 lines again
     $display("%0t: limits: submessages", $realtime);
     send(limit_fan(0), limit_wide, "256 submessages");
     send(limit_fan(1), limit_wide, "257 submessages");
-    drain(40000);
+    drain(150000);
 
     // The 512-byte flat object
     big = new_object(limit_big);
@@ -1328,7 +1359,7 @@
     real mean_size;
     real bound;
     real rate;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 250000;
     bank_type = 70;
     empty_type = 71;
     wide_type = 72;
@@ -1516,7 +1547,7 @@
 
     // 256 submessages
     send(limit_fan(0), limit_wide, "256 submessages");
-    drain(20000);
+    drain(100000);
 
     // Schema errors at run time
     $display("%0t: corner cases: schema errors", $realtime);
@@ -1575,6 +1606,62 @@
     send_raw(make_command(new_object(empty_type) | 64'h10, 8'(empty_type), 32'h13), "pointer bit 4");
     send(new_object(empty_type), 250, "never loaded");
     drain(10000);
+
+    // String pointers and object addresses at the top of the 48-bit space
+    $display("%0t: corner cases: address range", $realtime);
+    first = int'(plan.types[text_type][9:0]);
+    for (int variant = 0; variant < 4; variant++) begin
+      object = new_object(text_type);
+      set_string(object, first, new_string(10, 1), 10);
+      case (variant)
+        0: set_string(object, first + 1, 64'h0001_0000_0000_0000 | new_string(5, 0), 5);
+        1: set_string(object, first + 1, 64'h0000_FFFF_FFFF_FFF0, 32);
+        2: set_string(object, first + 1, 64'h0003_0000_0000_0000, 0);
+        default: begin
+          memory.define_range(64'h0000_FFFF_FFFF_FFE0, 32);
+          set_string(object, first + 1, 64'h0000_FFFF_FFFF_FFE0, 32);
+        end
+      endcase
+      set_string(object, first + 2, new_string(3, 2), 3);
+      set_string(object, first + 3, 64'd0, 0);
+      send(object, text_type, $sformatf("string address %0d", variant));
+    end
+    first = int'(plan.types[holder_type][9:0]);
+    for (int variant = 0; variant < 3; variant++) begin
+      longint unsigned address;
+      object = new_object(holder_type);
+      address = (variant == 2) ? 64'h0000_FFFF_FFFF_FFC0 : 64'h0000_FFFF_FFFF_FFE0;
+      memory.define_range(address, 64);
+      set_field(object, first, 64'd0);
+      set_field(object, first + 1, 64'd0);
+      set_field(object, first + 3, 64'd0);
+      if (variant == 0) begin
+        set_field(object, first + 2, address);
+      end else begin
+        set_field(object, first, address);
+      end
+      send(object, holder_type, $sformatf("object address %0d", variant));
+    end
+    drain(10000);
+
+    // A pointer back to an ancestor ends at the nesting limit
+    first = int'(plan.types[limit_link][9:0]);
+    object = new_object(limit_link);
+    set_field(object, first, 64'd1);
+    set_field(object, first + 1, object);
+    send(object, limit_link, "cycle");
+    drain(20000);
+
+    // A malformed command reads no memory
+    begin
+      longint reads;
+      reads = u_memory.reads_accepted[0] + u_memory.reads_accepted[1];
+      send_raw(make_command(new_object(bank_type), 8'(bank_type), 32'h21) | (128'd1 << 104), "reserved bit 104");
+      drain(5000);
+      if (u_memory.reads_accepted[0] + u_memory.reads_accepted[1] != reads) begin
+        fail("a command with a reserved bit set read memory");
+      end
+    end
 
     // A cleared child type
     register_write_quiet(ADDRESS_TYPE_CLEAR, 32'(empty_type));

@@ -42,7 +42,7 @@ module output_monitor (
   initial begin
     ready_percent = 100;
     checking = 0;
-    stall_limit = 20000;
+    stall_limit = 60000;
     error_count = 0;
     beats = 0;
     messages = 0;

@@ -6,8 +6,6 @@ class ref_model;
   // Walk state
   int submessages;
   bit [1:0] length_error;
-  bit [1:0] root_error;
-  bit root_error_first;
   bit [1:0] emit_status;
   bit padding_error;
   bit fault;
@@ -17,6 +15,7 @@ class ref_model;
   int message_fields;
 
   localparam longint unsigned SIZE_LIMIT = 64'hFFFF_FFFF;
+  localparam longint unsigned ADDRESS_LIMIT = 64'hFFFF_FFFF_FFFF;
   localparam longint unsigned STRING_CAP = 64'd1048576;
   localparam int MAX_DEPTH = 64;
   localparam int MAX_SUBMESSAGES = 256;
@@ -92,19 +91,29 @@ class ref_model;
     return flags[presence % 8];
   endfunction
 
-  // Record an error of the length pass, at the root or below it
-  function void note_length(bit [1:0] status, bit at_root);
-    if (at_root) begin
-      if (root_error == 0 && length_error == 0) begin
-        root_error = status;
-      end
-    end else if (length_error == 0) begin
+  // Record the first error of the length pass
+  function void note_length(bit [1:0] status);
+    if (length_error == 0) begin
       length_error = status;
-      root_error_first = (root_error != 0);
     end
   endfunction
 
-  // Length pass: size of an object, ignoring string data
+  // A string's data must lie below 2^48 when it has any
+  static function bit string_pointer_bad(bit [63:0] pointer, longint unsigned length);
+    if (length == 0) begin
+      return 0;
+    end
+    return pointer[63:48] != 0 || pointer + length - 1 > ADDRESS_LIMIT;
+  endfunction
+
+  // A child pointer must be aligned and its object must lie below 2^48
+  function bit child_pointer_bad(bit [63:0] pointer, bit [7:0] child_type);
+    longint unsigned lines;
+    lines = schema.types[child_type][25:21];
+    return pointer[63:48] != 0 || pointer[4:0] != 0 || pointer + 32 * lines - 1 > ADDRESS_LIMIT;
+  endfunction
+
+  // Length pass: size of an object, never reading string data
   function automatic longint unsigned measure(longint unsigned address, bit [7:0] type_index, int depth);
     bit [31:0] entry;
     int first;
@@ -112,22 +121,18 @@ class ref_model;
     int lines;
     bit at_root;
     longint unsigned total;
-    bit [15:0] touched;
     entry = schema.types[type_index];
     first = int'(entry[9:0]);
     count = int'(entry[20:10]);
     lines = int'(entry[25:21]);
     at_root = (depth == 0);
     total = 0;
-    touched = 0;
 
-    // Check every line of a submessage at entry
-    if (!at_root) begin
-      for (int line = 0; line < lines; line++) begin
-        if (line_error((address >> 5) + line, 1'b0)) begin
-          note_length(2'd1, 0);
-          return 0;
-        end
+    // Every line of every visited object is read
+    for (int line = 0; line < lines; line++) begin
+      if (line_error((address >> 5) + line, 1'b0)) begin
+        note_length(2'd1);
+        return 0;
       end
     end
 
@@ -135,77 +140,60 @@ class ref_model;
       bit [63:0] descriptor;
       bit [3:0] kind;
       int offset;
-      int presence;
       int size;
       int tag_length;
-      bit is_message;
       bit [63:0] raw;
-      if (length_error != 0) begin
-        return 0;
-      end
       descriptor = schema.descriptors[i % 1024];
       kind = descriptor[35:32];
       offset = int'(descriptor[47:36]);
-      presence = int'(descriptor[55:48]);
       size = schema_rules::object_bytes(kind);
-      is_message = (kind == 4'd11);
       tag_length = varint_length(tag_value(descriptor));
 
-      // Schema checks
+      // Descriptor checks, the root's included
       if (size == 0 || offset + size > lines * 32) begin
-        note_length(2'd2, at_root && !is_message);
-        continue;
+        note_length(2'd2);
+        return 0;
       end
-      if (is_message && !entry[26]) begin
-        note_length(2'd2, at_root && !is_message);
-        continue;
-      end
-
-      // Presence
-      touched[offset / 32] = 1;
-      if (presence != 255) begin
-        touched[0] = 1;
-        if (line_error(address >> 5, 1'b0)) begin
-          note_length(2'd1, at_root && !is_message);
-          continue;
-        end
-      end
-      if (!presence_set(address, presence)) begin
-        continue;
-      end
-      if (line_error((address + offset) >> 5, 1'b0)) begin
-        note_length(2'd1, at_root && !is_message);
-        continue;
+      if (kind == 4'd11 && !entry[26]) begin
+        note_length(2'd2);
+        return 0;
       end
 
-      // Sizes
+      // The root's other fields are not examined
+      if (at_root && kind != 4'd11) begin
+        continue;
+      end
+      if (!presence_set(address, int'(descriptor[55:48]))) begin
+        continue;
+      end
       raw = memory.read_value(address + offset, (size > 8) ? 8 : size);
+
       if (kind == 4'd10) begin
         longint unsigned length;
         length = memory.read_value(address + offset + 8, 4);
+        if (string_pointer_bad(raw, length)) begin
+          note_length(2'd2);
+          return 0;
+        end
         total += tag_length + varint_length(length) + length;
-      end else if (is_message) begin
+      end else if (kind == 4'd11) begin
         bit [7:0] child_type;
         longint unsigned child_size;
         if (raw == 0) begin
           continue;
         end
         child_type = descriptor[63:56];
-        if (raw[63:48] != 0 || raw[4:0] != 0) begin
-          note_length(2'd2, 0);
-          return 0;
-        end
-        if (!schema.valid[child_type]) begin
-          note_length(2'd2, 0);
+        if (!schema.valid[child_type] || child_pointer_bad(raw, child_type)) begin
+          note_length(2'd2);
           return 0;
         end
         if (depth + 1 > MAX_DEPTH) begin
-          note_length(2'd3, 0);
+          note_length(2'd3);
           return 0;
         end
         submessages++;
         if (submessages > MAX_SUBMESSAGES) begin
-          note_length(2'd3, 0);
+          note_length(2'd3);
           return 0;
         end
         child_size = measure(raw, child_type, depth + 1);
@@ -213,21 +201,12 @@ class ref_model;
           return 0;
         end
         if (child_size > SIZE_LIMIT) begin
-          note_length(2'd3, 0);
+          note_length(2'd3);
           return 0;
         end
         total += tag_length + varint_length(child_size) + child_size;
       end else begin
         total += tag_length + scalar_size(kind, raw);
-      end
-    end
-
-    // Lines of the root that no field needed
-    if (at_root) begin
-      for (int line = 0; line < lines; line++) begin
-        if (!touched[line] && line_error((address >> 5) + line, 1'b0)) begin
-          note_length(2'd1, 1);
-        end
       end
     end
     return total;
@@ -335,6 +314,10 @@ class ref_model;
         longint unsigned length;
         pointer = raw;
         length = memory.read_value(address + offset + 8, 4);
+        if (string_pointer_bad(raw, length)) begin
+          emit_status = 2'd2;
+          return 1;
+        end
         if (length > STRING_CAP) begin
           fault = 1;
           emit_status = 2'd0;
@@ -358,7 +341,7 @@ class ref_model;
           continue;
         end
         child_type = descriptor[63:56];
-        if (raw[63:48] != 0 || raw[4:0] != 0 || !schema.valid[child_type]) begin
+        if (!schema.valid[child_type] || child_pointer_bad(raw, child_type)) begin
           emit_status = 2'd2;
           return 1;
         end
@@ -424,11 +407,9 @@ class ref_model;
     // Length pass
     submessages = 0;
     length_error = 0;
-    root_error = 0;
-    root_error_first = 0;
     if (nested) begin
       void'(measure(pointer, type_index, 0));
-      if (length_error != 0 && !root_error_first) begin
+      if (length_error != 0) begin
         void'(result.add(length_error, 1));
         return result;
       end
@@ -452,14 +433,6 @@ class ref_model;
       outcome = result.add(2'd0, 1);
     end
     outcome.data = bytes;
-
-    // A length pass may stop at an error in the root as well
-    if (length_error != 0) begin
-      void'(result.add(length_error, 1));
-    end
-    if (root_error != 0) begin
-      void'(result.add(root_error, 1));
-    end
     result.scalar_fields = scalar_fields;
     result.string_fields = string_fields;
     result.string_bytes = string_bytes;

@@ -128,7 +128,11 @@ class scoreboard;
     if (got_id != record.request_id()) begin
       report($sformatf("command %0d: out_id %h, expected %h", record.index, got_id, record.request_id()));
     end
+    // A message that ends after a write's response used the new schema
     lowest = (record.oldest_version > last_version) ? record.oldest_version : last_version;
+    if (history.completed > lowest) begin
+      lowest = history.completed;
+    end
     highest = history.started_by($realtime);
     used = -1;
     first_result = null;
