@@ -110,17 +110,22 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannot
   fail "no annotation summary from report_parasitic_annotation"
 }
 set missing {}
+set dangling 0
 foreach name [concat $unannotated $partial] {
   set pin [get_pins -quiet $name]
-  if {$pin ne "" && [$pin net] eq "NULL"} {
-    continue
+  if {$pin ne ""} {
+    set net [$pin net]
+    if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+      incr dangling
+      continue
+    }
   }
   lappend missing $name
 }
 if {[llength $missing] > 0} {
   fail "[llength $missing] drivers without parasitics, first [lrange $missing 0 4]"
 }
-say "every driver annotated"
+say "every driver with a load annotated, $dangling drivers without one"
 
 # Update timing before reading arrivals
 report_wns > /dev/null
