@@ -52,6 +52,27 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift"]
 reason = "test mode drives the resets straight from their pins, which the tester holds steady while the chains shift"
 
+# Schema accesses: a held request with a synchronized handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_schema_loader.fabric_request*"]
+reason = "the fabric side raises the request once the access is held and lowers it after the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_schema_loader.acknowledge*", "u_schema_store.schema_write_waiting*"]
+reason = "the acknowledge of a schema access, and the waiting flag that the STATUS register shows"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_schema_loader.fabric_held*", "u_schema_loader.fabric_upper*"]
+reason = "held from before the request rises until the acknowledge returns, and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_schema_loader.core_held*"]
+reason = "held from the acknowledge until the request falls, and taken on the synchronized acknowledge"
+
 # Activity for power
 [power]
 workload = "test=workload"
