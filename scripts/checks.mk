@@ -112,6 +112,8 @@ check-scripts:
 	  timeout $(CHECK_TIMEOUT) $(PNR) scripts/port_skew.tcl,pass,port_skew_good) \
 	$(call expect_case,$(PORT_SKEW_CASE) PORT_SKEW_PARASITICS=$(CASES)/port_skew/bad.spef \
 	  timeout $(CHECK_TIMEOUT) $(PNR) scripts/port_skew.tcl,fail,port_skew_bad) \
+	$(call expect_case,$(PORT_SKEW_CASE) PORT_SKEW_PARASITICS=$(CASES)/port_skew/bad_partial.spef \
+	  timeout $(CHECK_TIMEOUT) $(PNR) scripts/port_skew.tcl,fail,port_skew_bad_partial) \
 	$(call expect_case,$(PORT_SKEW_CASE) PORT_SKEW_PARASITICS=$(CASES)/port_skew/missing.spef \
 	  timeout $(CHECK_TIMEOUT) $(PNR) scripts/port_skew.tcl,fail,port_skew_missing) \
 	$(call expect_case,$(SCAN_CASE) --netlist $(CASES)/scan/good.v --work $(CHECK_DIR)/cases/scan_good,pass,scan_good) \

@@ -64,12 +64,14 @@ def write_def():
 
 
 # Lumped wire capacitance at the driver and one resistor to each load
-def write_spef(file_name, title, heavy_nets):
+def write_spef(file_name, title, heavy_nets, left_out=()):
     lines = [f"// Written by make_cases.py: {title}", '*SPEF "IEEE 1481-1998"', '*DESIGN "laburnum_ser"',
              '*DATE "0"', '*VENDOR "none"', '*PROGRAM "make_cases.py"', '*VERSION "1"',
              '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []",
              "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
     for name, connections in NETS.items():
+        if name in left_out:
+            continue
         wire = heavy_nets.get(name, 0.5)
         lines.append(f"*D_NET {name} {wire}")
         lines.append("*CONN")
@@ -94,3 +96,4 @@ def write_spef(file_name, title, heavy_nets):
 write_def()
 write_spef("good.spef", "every clock leaf lightly loaded", {})
 write_spef("bad.spef", "the command input register's clock leaf carries 60 fF", {"core_clk_port": 60.0})
+write_spef("bad_partial.spef", "no parasitics for the walker nets", {}, left_out=("walk_0", "walk_1"))
