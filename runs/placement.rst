@@ -80,6 +80,23 @@ through 16 cells (-138 ps), and the emit pass's slot register reaches the
 extractor's ``issue_final`` (-105 ps). The lanes to the byte packer miss by
 40 ps, which repair after the clock tree may close.
 
+Later netlist
+-------------
+
+A later synthesis (70,538 cells, 17,465 registers) was placed with the same flow
+at commit 731f8bd. It shows the same pattern, with the schema bank read data
+first, so the fixes above stand.
+
+=========================  ============  ============
+figure                     first         later
+=========================  ============  ============
+setup WNS, slow            -380.0 ps     -305.2 ps
+setup TNS, slow            -95,386 ps    -76,375 ps
+failing endpoints          1,066         1,073
+worst unit pair            g_bank[1] to  g_bank[1] to
+                           schema_store  schema_store
+=========================  ============  ============
+
 Congestion and picture
 ----------------------
 

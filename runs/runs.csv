@@ -2,3 +2,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 first_synthesis,2026-12-20,41a9340 with walker_pass.sv edited,synthesis,-134.2,-31330,,,,16563.6,69234,LANES stays 4; ideal clocks and unbuffered fan-out; estimate -81 ps; scan adds about 1287 um2
 placement,2026-12-20,5890518,placement,-380.0,-95386,-36.7,119,,18643,75375,first full netlist; schema bank read data unregistered; clock tree not run
 route,2026-12-20,731f8bd,final,-381.0,-124126,0.9,114,0,20372,95353,first netlist to GDS; trunk with padded leaves; hold repaired on extracted wires; setup miss is the RTL's
+placement_later,2026-12-20,731f8bd,placement,-305.2,-76375,-36.5,,,18632,75296,later netlist of 70538 cells; same schema bank pattern
+route_later,2026-12-20,731f8bd,final,-333.5,-99823,1.5,183,0,20443,96142,later netlist to GDS; 97 clock delay buffers; 3045 nets rerouted after hold repair
