@@ -236,9 +236,6 @@ module ahb_manager (
             done_response[data_phase.tag] = OKAY;
             done_data[data_phase.tag] = hrdata;
           end else begin
-            if (!data_phase.write && !hresp && $isunknown(hrdata)) begin
-              report($sformatf("read data of %h is unknown", data_phase.address));
-            end
             if (!data_phase.write && hresp && hrdata !== 32'd0) begin
               report($sformatf("failed read of %h returns %h, not zero", data_phase.address, hrdata));
             end

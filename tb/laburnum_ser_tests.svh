@@ -431,6 +431,8 @@
     $display("%0t: core reset during traffic and a schema write", $realtime);
     send_traffic(10, "dropped");
     core_cycles(150);
+    register_write_quiet(16'(8 * 1000), 32'h0000_0011);
+    register_write_quiet(16'(8 * 1000 + 4), 32'h0000_0002);
     previous = history.latest().descriptors[1000];
     replacement = schema_rules::descriptor(29'd77, 4'(KIND_UINT32), 0, NO_PRESENCE, 0);
     register_write_quiet(16'(8 * 1000), replacement[31:0]);
@@ -476,8 +478,8 @@
       int write_response;
       write_response = flight_response;
       u_ahb.read(16'(8 * 1000 + 4), value, response);
-      if (response != OKAY || (value != previous[63:32] && value != replacement[63:32]) ||
-          (write_response == OKAY && value != replacement[63:32])) begin
+      if (response != OKAY || (value !== previous[63:32] && value !== replacement[63:32]) ||
+          (write_response == OKAY && value !== replacement[63:32])) begin
         fail($sformatf("descriptor 1000 holds %h after the reset; the write ended with %0d", value, write_response));
       end
     end
@@ -547,11 +549,16 @@
     plan_traffic_types(20);
     load_plan();
     set_traffic(60, 80, 32);
+    register_write_quiet(16'(8 * 1003), 32'h0000_0031);
+    register_write_quiet(16'(8 * 1003 + 4), 32'h0000_0002);
 
     for (int round = 0; round < 2; round++) begin
       // A type that the tail write must leave alone
       kept_entry = schema_rules::type_entry(100 + round, 3, 2, 0);
       register_write_quiet(ADDRESS_TYPE + 16'(4 * (200 + round)), kept_entry);
+
+      register_write_quiet(16'(8 * (1001 + round)), 32'h0000_0021);
+      register_write_quiet(16'(8 * (1001 + round) + 4), 32'h0000_0002);
 
       // A schema write waits behind traffic when the reset comes
       $display("%0t: fabric reset %0d during traffic and a schema write", $realtime, round);
@@ -595,10 +602,11 @@
 
       // The staging register was cleared, so a lone DESC_HI names field 0
       register_write(16'(8 * 1003 + 4), replacement[63:32], response);
+      register_check(16'(8 * 1003 + 4));
 
       // The write in flight took effect wholly or not at all
       u_ahb.read(16'(8 * (1001 + round) + 4), value, response);
-      if (response != OKAY || (value != previous[63:32] && value != replacement[63:32])) begin
+      if (response != OKAY || (value !== previous[63:32] && value !== replacement[63:32])) begin
         fail($sformatf("descriptor %0d holds %h after the fabric reset", 1001 + round, value));
       end
       begin
@@ -924,10 +932,13 @@
 
     // Refused type entries leave the table as it was
     $display("%0t: limits: refused schema entries", $realtime);
+    register_write_quiet(ADDRESS_TYPE + 16'(4 * 90), schema_rules::type_entry(0, 1, 1, 0));
+    register_write_quiet(ADDRESS_TYPE_CLEAR, 32'd90);
     register_write(ADDRESS_TYPE + 16'(4 * 90), schema_rules::type_entry(0, 1, 17, 0), response);
     register_write(ADDRESS_TYPE + 16'(4 * 90), schema_rules::type_entry(0, 1, 0, 0), response);
     register_write(ADDRESS_TYPE + 16'(4 * 90), schema_rules::type_entry(1000, 25, 1, 0), response);
     register_write(ADDRESS_TYPE + 16'(4 * 90), schema_rules::type_entry(0, 1, 1, 0) | 32'h0800_0000, response);
+    register_check(ADDRESS_TYPE + 16'(4 * 90));
     register_write(ADDRESS_TYPE + 16'(4 * limit_leaf), schema_rules::type_entry(1023, 2, 1, 0), response);
     register_check(ADDRESS_TYPE + 16'(4 * limit_leaf));
     register_write(ADDRESS_TYPE + 16'(4 * 91), schema_rules::type_entry(1000, 24, 16, 0), response);
@@ -936,6 +947,8 @@
     drain(10000);
 
     // Refused descriptors
+    register_write_quiet(16'(8 * 1010), 32'h0000_0041);
+    register_write_quiet(16'(8 * 1010 + 4), 32'h0000_0002);
     refused_descriptor(1010, schema_rules::descriptor(29'd0, 4'(KIND_UINT32), 0, NO_PRESENCE, 0));
     refused_descriptor(1010, schema_rules::descriptor(29'd5, 4'd12, 0, NO_PRESENCE, 0));
     refused_descriptor(1010, schema_rules::descriptor(29'd5, 4'd15, 0, NO_PRESENCE, 0));
@@ -1137,16 +1150,31 @@
         if (indices[k] < plan_next) begin
           continue;
         end
-        descriptor = schema_rules::descriptor(29'(rng.range(1, (1 << 29) - 1)), 4'(rng.below(12)), 0,
-                                              rng.below(256), rng.below(256));
+        int number;
+        int kind;
+        int presence;
+        int child;
+        number = rng.range(1, (1 << 29) - 1);
+        kind = rng.below(12);
+        presence = rng.below(256);
+        child = rng.below(256);
+        descriptor = schema_rules::descriptor(29'(number), 4'(kind), 0, presence, child);
         register_write_quiet(16'(8 * indices[k]), descriptor[31:0]);
         register_write_quiet(16'(8 * indices[k] + 4), descriptor[63:32]);
         register_check(16'(8 * indices[k]));
         register_check(16'(8 * indices[k] + 4));
       end
       foreach (types[k]) begin
+        int first_descriptor;
+        int count;
+        int lines;
+        int nested;
+        first_descriptor = rng.below(512);
+        count = rng.below(512);
+        lines = rng.range(1, 16);
+        nested = rng.below(2);
         register_write_quiet(ADDRESS_TYPE + 16'(4 * types[k]),
-                             schema_rules::type_entry(rng.below(512), rng.below(512), rng.range(1, 16), rng.below(2)));
+                             schema_rules::type_entry(first_descriptor, count, lines, nested[0]));
         register_check(ADDRESS_TYPE + 16'(4 * types[k]));
       end
     end
@@ -1213,6 +1241,9 @@
 
     // Every error response
     $display("%0t: ahb: error responses", $realtime);
+    register_write_quiet(16'(8 * 1022), 32'h0000_0051);
+    register_write_quiet(16'(8 * 1022 + 4), 32'h0000_0002);
+    register_write_quiet(ADDRESS_TYPE + 16'(4 * 200), schema_rules::type_entry(3, 3, 3, 0));
     raw_access(16'h0000, 1'b0, 32'd0, 3'd0, ERROR);
     raw_access(16'h0004, 1'b1, 32'd0, 3'd1, ERROR);
     raw_access(ADDRESS_TYPE, 1'b1, 32'd0, 3'd0, ERROR);
@@ -1308,7 +1339,13 @@
     load_plan();
     latency = rng.range(4, 40);
     u_memory.interleave = rng.chance(50);
-    set_traffic(rng.chance(50) ? 100 : rng.range(30, 90), rng.chance(50) ? 100 : rng.range(30, 90), latency);
+    begin
+      int ready;
+      int address_ready;
+      ready = rng.chance(50) ? 100 : rng.range(30, 90);
+      address_ready = rng.chance(50) ? 100 : rng.range(30, 90);
+      set_traffic(ready, address_ready, latency);
+    end
     u_command.valid_percent = rng.chance(50) ? 100 : 50;
     $display("%0t: random: latency %0d, interleave %0d, out_ready %0d%%, arready %0d%%", $realtime, latency,
              u_memory.interleave, u_output.ready_percent, u_memory.arready_percent);
@@ -1327,8 +1364,12 @@
         2: send(root, 100 + types + rng.below(20), "unloaded type");
         3, 4: begin
           longint unsigned line;
+          bit [1:0] response;
+          bit [1:0] passes;
           line = graph_lines[rng.below(graph_lines.size())];
-          memory.inject(line << 5, rng.chance(50) ? 2'b10 : 2'b11, 2'(rng.range(1, 3)));
+          response = rng.chance(50) ? 2'b10 : 2'b11;
+          passes = 2'(rng.range(1, 3));
+          memory.inject(line << 5, response, passes);
           send(root, pick, "injected error");
         end
         default: send(root, pick, "random");
