@@ -1147,13 +1147,13 @@
       types = '{0, 1, 127, 255};
       foreach (indices[k]) begin
         bit [63:0] descriptor;
-        if (indices[k] < plan_next) begin
-          continue;
-        end
         int number;
         int kind;
         int presence;
         int child;
+        if (indices[k] < plan_next) begin
+          continue;
+        end
         number = rng.range(1, (1 << 29) - 1);
         kind = rng.below(12);
         presence = rng.below(256);
