@@ -91,10 +91,7 @@ module schema_loader
   logic entry_ok;
   logic data_ok;
 
-  logic staging_clk;
-  logic held_clk;
   logic core_held_clk;
-  logic read_clk;
 
   // Decode the address phase
   assign take = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11) && ahb_hreadyout;
@@ -174,7 +171,7 @@ module schema_loader
       descriptor_ok = 1'b0;
     end
     entry_ok = entry_reserved == 5'd0;
-    if (entry_lines == 5'd0 || entry_lines > 5'd16) begin
+    if (entry_lines == 5'd0 || entry_lines > 5'(MAX_OBJECT_LINES)) begin
       entry_ok = 1'b0;
     end
     if (11'(entry_first) + entry_count > 11'd1024) begin
@@ -274,32 +271,16 @@ module schema_loader
   end
 
   // Stage the low descriptor word
-  clock_gate u_staging_gate (
-    .clk(fabric_clk),
-    .enable(state == STATE_STAGE),
-    .reset(fabric_rst),
-    .test_enable(test_enable),
-    .gated_clk(staging_clk)
-  );
-
-  always_ff @(posedge staging_clk) begin
+  always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       staging <= '0;
-    end else begin
+    end else if (state == STATE_STAGE) begin
       staging <= ahb_hwdata;
     end
   end
 
   // Hold the request while it crosses
-  clock_gate u_held_gate (
-    .clk(fabric_clk),
-    .enable(state == STATE_CHECK || ((state == STATE_IDLE || state == STATE_STAGE) && take)),
-    .reset(fabric_rst),
-    .test_enable(test_enable),
-    .gated_clk(held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
+  always_ff @(posedge fabric_clk) begin
     if (state == STATE_CHECK) begin
       fabric_held.data <= access_address[13] ? {32'd0, ahb_hwdata} : {ahb_hwdata, staging};
       fabric_held.index <= access_address[13] ? 10'(access_address[9:2]) : access_address[12:3];
@@ -311,31 +292,23 @@ module schema_loader
       end else begin
         fabric_held.op <= SCHEMA_WRITE_DESCRIPTOR;
       end
-    end else begin
+    end else if ((state == STATE_IDLE || state == STATE_STAGE) && take) begin
       fabric_held.data <= '0;
       fabric_held.index <= ahb_haddr[13] ? 10'(ahb_haddr[9:2]) : ahb_haddr[12:3];
       fabric_held.op <= ahb_haddr[13] ? SCHEMA_READ_TYPE : SCHEMA_READ_DESCRIPTOR;
-      fabric_upper <= ahb_haddr[2];
+      fabric_upper <= ahb_haddr[2] && !ahb_haddr[13];
     end
   end
 
   // Return read data
-  clock_gate u_read_gate (
-    .clk(fabric_clk),
-    .enable(take || state == STATE_WAIT || state == STATE_CHECK || state == STATE_LAUNCH),
-    .reset(fabric_rst),
-    .test_enable(test_enable),
-    .gated_clk(read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       ahb_hrdata <= '0;
     end else if (state == STATE_WAIT && acknowledge_synced && !core_rst_fabric && !access_write) begin
       ahb_hrdata <= core_held;
     end else if (take && !refuse_address && !ahb_hwrite && !is_schema) begin
       ahb_hrdata <= local_data;
-    end else begin
+    end else if (take || state == STATE_WAIT || state == STATE_CHECK || state == STATE_LAUNCH) begin
       ahb_hrdata <= '0;
     end
   end

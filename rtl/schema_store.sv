@@ -104,8 +104,8 @@ module schema_store
     end
   end
 
-  // Write once the walker has seen the wait for two cycles
-  assign perform_write = serving && request_valid && !is_read && !response_valid && settled[1] && !commands_active && !command_start;
+  // Write once the walker has seen the wait for two cycles, so no command starts beside it
+  assign perform_write = serving && request_valid && !is_read && !response_valid && settled[1] && !commands_active;
   assign read_now = start && is_read;
   assign access_now = read_now || perform_write;
   assign access_type = access_now && (request.op == SCHEMA_READ_TYPE || request.op == SCHEMA_WRITE_TYPE);
