@@ -346,6 +346,9 @@ module laburnum_ser_tb;
     memory = new();
     history = new();
     board = new(memory, history);
+    if (!$value$plusargs("verbose=%d", board.verbose)) begin
+      board.verbose = 0;
+    end
     plan = new();
     rng = new(64'(seed) * 64'd1000003 + 64'd17);
     u_memory.memory = memory;

@@ -529,6 +529,27 @@
     reload_types();
     send_traffic(12, "after");
     drain(20000);
+
+    // Descriptor reads that meet a core reset at several points of their crossing
+    for (int offset = 0; offset < 6; offset++) begin
+      logic [31:0] expected;
+      tag = u_ahb.post(16'(8 * traffic_flat_first), 1'b0, 32'd0, 2'd2, 3'd2, 3'd0);
+      @(posedge fabric_clk);
+      core_cycles(offset);
+      assert_core_reset();
+      u_ahb.wait_done(tag, response, value);
+      void'(expected_read(16'(8 * traffic_flat_first), expected));
+      if (response == OKAY && value !== expected) begin
+        fail($sformatf("read across the reset gives %h, expected %h", value, expected));
+      end
+      fabric_cycles(6);
+      release_core_reset();
+      fabric_cycles(6);
+      core_in_reset = 0;
+    end
+    reload_types();
+    send_traffic(8, "after");
+    drain(20000);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1350,7 +1371,7 @@
     $display("%0t: random: latency %0d, interleave %0d, out_ready %0d%%, arready %0d%%", $realtime, latency,
              u_memory.interleave, u_output.ready_percent, u_memory.arready_percent);
 
-    for (int m = 0; m < 48; m++) begin
+    for (int m = 0; m < 90; m++) begin
       int pick;
       int budget;
       longint unsigned root;
@@ -1393,6 +1414,7 @@
     int flat_message_type;
     int beyond_type;
     int outer_type;
+    int reverse_type;
     int first;
     longint unsigned object;
     longint unsigned child;
@@ -1410,6 +1432,7 @@
     flat_message_type = 76;
     beyond_type = 77;
     outer_type = 78;
+    reverse_type = 79;
     plan_restart(0);
 
     // Fields and presence bits in one read-data bank, in an order that jumps between lines
@@ -1477,9 +1500,36 @@
     void'(add_field(outer_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
     void'(add_field(outer_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, beyond_type));
     void'(add_field(outer_type, 3, KIND_MESSAGE, 16, NO_PRESENCE, holder_type));
+    // MESSAGE fields whose pointers lie in lines that are already buffered
+    add_type(reverse_type, 3, 1);
+    void'(add_field(reverse_type, 1, KIND_MESSAGE, 72, NO_PRESENCE, empty_type));
+    void'(add_field(reverse_type, 2, KIND_UINT32, 64, NO_PRESENCE, 0));
+    void'(add_field(reverse_type, 3, KIND_MESSAGE, 40, NO_PRESENCE, reverse_type));
+    void'(add_field(reverse_type, 4, KIND_MESSAGE, 8, 0, empty_type));
+    void'(add_field(reverse_type, 5, KIND_MESSAGE, 16, NO_PRESENCE, bank_type));
     plan_limit_types(80);
     load_plan();
     set_traffic(100, 100, 32);
+
+    // Descending pointer offsets take the slower chase
+    first = int'(plan.types[reverse_type][9:0]);
+    child = 0;
+    for (int level = 0; level < 4; level++) begin
+      longint unsigned bank_child;
+      object = new_object(reverse_type);
+      set_field(object, first, new_object(empty_type));
+      set_field(object, first + 1, 64'(level));
+      set_field(object, first + 2, child);
+      if (level % 2 == 0) begin
+        set_field(object, first + 3, new_object(empty_type));
+      end
+      bank_child = new_object(bank_type);
+      set_field(bank_child, int'(plan.types[bank_type][9:0]), 64'd1);
+      set_field(object, first + 4, (level == 1) ? 64'd0 : bank_child);
+      child = object;
+    end
+    send(child, reverse_type, "descending pointers");
+    drain(20000);
 
     // Bank conflicts
     $display("%0t: corner cases: bank conflicts", $realtime);

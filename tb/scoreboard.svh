@@ -166,9 +166,10 @@ class scoreboard;
       end
     end else begin
       last_version = used;
-      if (verbose > 1) begin
-        $display("%0t: command %0d (%s) gave %0d bytes, status %0d, schema version %0d", $realtime,
-                 record.index, record.label, got.size(), got_status, used);
+      if (verbose > 0) begin
+        $display("%0t: command %0d (%s) gave %0d bytes in %0d beats over %0d cycles, status %0d, schema version %0d",
+                 $realtime, record.index, record.label, got.size(), beats, last_cycle - first_cycle + 1, got_status,
+                 used);
       end
 
       // Throughput of the body
