@@ -53,10 +53,12 @@ module walker_pass
   input  logic cache_result_valid,
   input  logic [31:0] cache_result,
 
-  // Emit stream
+  // Emit stream, tied off in the length pass
   output logic slot_valid,
   output emit_slot_t slot,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic slot_ready,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Direct line release
   output logic release_valid,
@@ -170,6 +172,9 @@ module walker_pass
   logic [31:0] request_id;
   logic walking;
   logic [8:0] preorder;
+  logic size_request;
+  logic [7:0] size_index;
+  logic size_visit;
 
   // Visits, indexed by the visit bit of each read's tag
   type_entry_t [1:0] visit_entry;
@@ -560,14 +565,14 @@ module walker_pass
         if (chase && scout_visit == 1'(v)) begin
           chosen[v] <= 1'b1;
         end
-        if (EMIT && cache_result_valid && scout_visit != 1'(v)) begin
+        if (EMIT && cache_result_valid && size_visit == 1'(v)) begin
           size_valid[v] <= 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (EMIT && cache_result_valid && scout_visit != 1'(v)) begin
+      if (EMIT && cache_result_valid && size_visit == 1'(v)) begin
         chosen_size[v] <= cache_result;
       end
     end
@@ -736,7 +741,7 @@ module walker_pass
   end
 
   assign chase_ready = phase == PHASE_RUN && scout_state == SCOUT_READY && selected_found && selected_state == CANDIDATE_PRESENT
-                    && !selection_error && walk_visit == scout_visit && request_free && sequence_remaining == 5'd0;
+                    && !selection_error && walk_visit == scout_visit && !request_valid && sequence_remaining == 5'd0;
   assign chase = chase_ready;
 
   // Step the scout
@@ -979,6 +984,22 @@ module walker_pass
     .write_address(push_address),
     .write_data(push_frame)
   );
+
+  // Ask for the child's size a cycle after the chase
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      size_request <= 1'b0;
+    end else begin
+      size_request <= EMIT && chase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chase) begin
+      size_index <= preorder[7:0];
+      size_visit <= scout_visit;
+    end
+  end
 
   // Count submessages in pre-order
   always_ff @(posedge clk) begin
@@ -1732,8 +1753,8 @@ module walker_pass
     cache_index = visit_number[walk_visit];
     cache_size = total;
     if (EMIT) begin
-      cache_valid = chase;
-      cache_index = preorder[7:0];
+      cache_valid = size_request;
+      cache_index = size_index;
     end else if (phase == PHASE_DESCEND && sizer_idle && visit_depth[walk_visit] != 7'd0) begin
       cache_valid = 1'b1;
       cache_write = 1'b1;
@@ -1759,7 +1780,6 @@ module walker_pass
   end
 
   // Form the emit slots
-  assign slot_free = !slot_valid || slot_ready;
 
   always_comb begin
     slot_send = 1'b0;
@@ -1832,34 +1852,62 @@ module walker_pass
     end
   end
 
+  // A spare slot register keeps slot_ready out of the walk; it is free whenever the spare is empty
   if (EMIT) begin : g_slot
+    logic spare_valid;
+    emit_slot_t spare;
+    logic push;
+    logic pop;
     logic slot_clk;
+    logic spare_clk;
+
+    assign push = slot_send && slot_free;
+    assign pop = slot_valid && slot_ready;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_valid <= 1'b0;
+        spare_valid <= 1'b0;
+      end else if (pop || !slot_valid) begin
+        slot_valid <= spare_valid || push;
+        spare_valid <= 1'b0;
+      end else begin
+        spare_valid <= spare_valid || push;
+      end
+    end
 
     clock_gate u_slot_gate (
       .clk(clk),
-      .enable(slot_send && slot_free),
+      .enable(pop || !slot_valid),
       .reset(rst),
       .test_enable(test_enable),
       .gated_clk(slot_clk)
     );
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        slot_valid <= 1'b0;
-      end else if (slot_free) begin
-        slot_valid <= slot_send;
-      end
+    always_ff @(posedge slot_clk) begin
+      slot <= spare_valid ? spare : slot_next;
     end
 
-    always_ff @(posedge slot_clk) begin
-      slot <= slot_next;
+    clock_gate u_spare_gate (
+      .clk(clk),
+      .enable(push && slot_valid && !pop),
+      .reset(rst),
+      .test_enable(test_enable),
+      .gated_clk(spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare <= slot_next;
     end
+
+    assign slot_free = !spare_valid;
 
     assign release_valid = 1'b0;
     assign release_mask = '0;
   end else begin : g_release
     assign slot_valid = 1'b0;
     assign slot = '0;
+    assign slot_free = 1'b1;
 
     always_ff @(posedge clk) begin
       if (rst) begin
