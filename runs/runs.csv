@@ -4,4 +4,4 @@ placement,2026-12-20,5890518,placement,-380.0,-95386,-36.7,119,,18643,75375,firs
 route,2026-12-20,731f8bd,final,-381.0,-124126,0.9,114,0,20372,95353,first netlist to GDS; trunk with padded leaves; hold repaired on extracted wires; setup miss is the RTL's
 placement_later,2026-12-20,731f8bd,placement,-305.2,-76375,-36.5,,,18632,75296,later netlist of 70538 cells; same schema bank pattern
 route_later,2026-12-20,731f8bd,final,-333.5,-99823,1.5,183,0,20443,96142,later netlist to GDS; 97 clock delay buffers; 3045 nets rerouted after hold repair
-ci_layout,2026-12-20,896a40c,final,-61.7,-4248,6.0,86,0,14090.5,96573,CI from a clean clone in 15 min; sign-off slack and layout checks; 23 clock pins miss pulse width by up to 25 ps
+ci_layout,2026-12-20,896a40c,final,-61.7,-4248,6.0,86,0,20340.4,96573,CI from a clean clone in 15 min; sign-off slack and layout checks; 23 clock pins miss pulse width by up to 25 ps
