@@ -15,6 +15,7 @@ module byte_packer
   output logic head_pop,
 
   // Encode lanes
+  output logic load_input,
   output logic load_first,
   output logic load_second,
   input  lane_bytes_t [LANES-1:0] lane_bytes,
@@ -33,6 +34,8 @@ module byte_packer
   localparam int WINDOW_BITS = 8 * WINDOW_BYTES;
 
   // Control beside the lanes
+  logic input_valid;
+  item_control_t input_control;
   logic first_valid;
   item_control_t first_control;
   logic second_valid;
@@ -83,6 +86,7 @@ module byte_packer
   logic is_start;
   logic is_end;
 
+  logic input_clk;
   logic first_clk;
   logic second_clk;
   logic item_clk;
@@ -93,19 +97,34 @@ module byte_packer
   // Move the lane pipeline when the window takes the item
   assign advance = !item_valid || accept;
   assign head_pop = advance && head_valid;
-  assign load_first = advance && head_valid;
+  assign load_input = advance && head_valid;
+  assign load_first = advance && input_valid;
   assign load_second = advance && first_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      input_valid <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
       item_valid <= 1'b0;
     end else if (advance) begin
-      first_valid <= head_valid;
+      input_valid <= head_valid;
+      first_valid <= input_valid;
       second_valid <= first_valid;
       item_valid <= second_valid;
     end
+  end
+
+  clock_gate u_input_gate (
+    .clk(clk),
+    .enable(load_input),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_control <= head_control;
   end
 
   clock_gate u_first_gate (
@@ -125,7 +144,7 @@ module byte_packer
   );
 
   always_ff @(posedge first_clk) begin
-    first_control <= head_control;
+    first_control <= input_control;
   end
 
   always_ff @(posedge second_clk) begin

@@ -5,11 +5,20 @@ module encode_lane
   input  logic clk,
   input  logic rst,
   input  logic test_enable,
+  input  logic load_input,
   input  logic load_first,
   input  logic load_second,
   input  lane_value_t lane_in,
   output lane_bytes_t lane_out
 );
+
+  // Input stage state
+  logic input_valid;
+  logic input_raw;
+  logic input_varint;
+  logic [31:0] input_tag;
+  logic [63:0] input_value;
+  logic [3:0] input_fixed_length;
 
   // First stage state
   logic first_valid;
@@ -19,15 +28,17 @@ module encode_lane
   logic [63:0] first_value;
   logic [3:0] first_value_length;
 
-  // First stage inputs
+  // Input stage inputs
   logic [31:0] zigzag_32;
   logic [63:0] zigzag_64;
   logic [63:0] encoded_value;
+  logic is_varint;
+  logic [3:0] fixed_length;
+
+  // First stage inputs
   logic [9:0] group_nonzero;
   logic [3:0] varint_length;
   logic [2:0] tag_length;
-  logic [3:0] value_length;
-  logic is_varint;
 
   // Second stage inputs
   logic [4:0][7:0] tag_bytes;
@@ -35,8 +46,17 @@ module encode_lane
   logic [14:0][7:0] packed_bytes;
   logic [3:0] byte_count;
 
+  logic input_clk;
   logic first_clk;
   logic second_clk;
+
+  clock_gate u_input_gate (
+    .clk(clk),
+    .enable(load_input),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(input_clk)
+  );
 
   clock_gate u_first_gate (
     .clk(clk),
@@ -66,12 +86,44 @@ module encode_lane
     endcase
   end
 
+  // Choose the value encoding
+  always_comb begin
+    is_varint = 1'b1;
+    fixed_length = lane_in.raw_count;
+    if (lane_in.raw) begin
+      is_varint = 1'b0;
+    end else if (lane_in.kind == KIND_FIXED32) begin
+      is_varint = 1'b0;
+      fixed_length = 4'd4;
+    end else if (lane_in.kind == KIND_FIXED64) begin
+      is_varint = 1'b0;
+      fixed_length = 4'd8;
+    end
+  end
+
+  // Register the input stage
+  always_ff @(posedge input_clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= lane_in.valid;
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
+    input_raw <= lane_in.raw;
+    input_varint <= is_varint;
+    input_tag <= {lane_in.number, lane_in.wire_type};
+    input_value <= is_varint ? encoded_value : lane_in.value;
+    input_fixed_length <= fixed_length;
+  end
+
   // Count varint groups of seven bits
   always_comb begin
     for (int group = 0; group < 9; group++) begin
-      group_nonzero[group] = |encoded_value[7*group +: 7];
+      group_nonzero[group] = |input_value[7*group +: 7];
     end
-    group_nonzero[9] = encoded_value[63];
+    group_nonzero[9] = input_value[63];
     varint_length = 4'd1;
     for (int group = 1; group < 10; group++) begin
       if (group_nonzero[group]) begin
@@ -82,32 +134,16 @@ module encode_lane
 
   // Size the tag from the field number
   always_comb begin
-    if (lane_in.number[28:25] != 4'd0) begin
+    if (input_tag[31:28] != 4'd0) begin
       tag_length = 3'd5;
-    end else if (lane_in.number[24:18] != 7'd0) begin
+    end else if (input_tag[27:21] != 7'd0) begin
       tag_length = 3'd4;
-    end else if (lane_in.number[17:11] != 7'd0) begin
+    end else if (input_tag[20:14] != 7'd0) begin
       tag_length = 3'd3;
-    end else if (lane_in.number[10:4] != 7'd0) begin
+    end else if (input_tag[13:7] != 7'd0) begin
       tag_length = 3'd2;
     end else begin
       tag_length = 3'd1;
-    end
-  end
-
-  // Choose the value encoding
-  always_comb begin
-    is_varint = 1'b1;
-    value_length = varint_length;
-    if (lane_in.raw) begin
-      is_varint = 1'b0;
-      value_length = lane_in.raw_count;
-    end else if (lane_in.kind == KIND_FIXED32) begin
-      is_varint = 1'b0;
-      value_length = 4'd4;
-    end else if (lane_in.kind == KIND_FIXED64) begin
-      is_varint = 1'b0;
-      value_length = 4'd8;
     end
   end
 
@@ -116,16 +152,16 @@ module encode_lane
     if (rst) begin
       first_valid <= 1'b0;
     end else begin
-      first_valid <= lane_in.valid;
+      first_valid <= input_valid;
     end
   end
 
   always_ff @(posedge first_clk) begin
-    first_varint <= is_varint;
-    first_tag <= {lane_in.number, lane_in.wire_type};
-    first_tag_length <= lane_in.raw ? 3'd0 : tag_length;
-    first_value <= is_varint ? encoded_value : lane_in.value;
-    first_value_length <= value_length;
+    first_varint <= input_varint;
+    first_tag <= input_tag;
+    first_tag_length <= input_raw ? 3'd0 : tag_length;
+    first_value <= input_value;
+    first_value_length <= input_varint ? varint_length : input_fixed_length;
   end
 
   // Form tag bytes

@@ -101,20 +101,15 @@ module field_extractor
 
   // Pick the lanes served in one cycle
   function automatic logic [LANES-1:0] schedule(input logic [LANES-1:0] wanted, input field_slot_t [LANES-1:0] fields);
-    logic [3:0] claimed;
-    logic [3:0][5:0] claimed_line;
-    logic [1:0] bank;
-    schedule = '0;
-    claimed = '0;
-    claimed_line = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      bank = fields[lane].byte_offset[4:3];
-      if (wanted[lane] && !claimed[bank]) begin
-        claimed[bank] = 1'b1;
-        claimed_line[bank] = fields[lane].line;
-        schedule[lane] = 1'b1;
-      end else if (wanted[lane] && claimed_line[bank] == fields[lane].line) begin
-        schedule[lane] = 1'b1;
+    logic decided;
+    schedule = wanted;
+    for (int lane = 1; lane < LANES; lane++) begin
+      decided = 1'b0;
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        if (!decided && wanted[earlier] && fields[earlier].byte_offset[4:3] == fields[lane].byte_offset[4:3]) begin
+          decided = 1'b1;
+          schedule[lane] = wanted[lane] && fields[earlier].line == fields[lane].line;
+        end
       end
     end
   endfunction

@@ -123,6 +123,7 @@ module laburnum_ser
   item_control_t head_control;
   lane_value_t [LANES-1:0] head_lanes;
   logic head_pop;
+  logic load_input;
   logic load_first;
   logic load_second;
   lane_bytes_t [LANES-1:0] lane_bytes;
@@ -311,6 +312,7 @@ module laburnum_ser
       .clk(core_clk),
       .rst(core_rst),
       .test_enable(scan_en),
+      .load_input(load_input),
       .load_first(load_first),
       .load_second(load_second),
       .lane_in(head_lanes[lane]),
@@ -329,6 +331,7 @@ module laburnum_ser
     .head_valid(head_valid),
     .head_control(head_control),
     .head_pop(head_pop),
+    .load_input(load_input),
     .load_first(load_first),
     .load_second(load_second),
     .lane_bytes(lane_bytes),

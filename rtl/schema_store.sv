@@ -65,6 +65,7 @@ module schema_store
   logic type_write;
   logic [7:0] type_address;
   logic type_known;
+  logic [7:0] known_address;
 
   logic flags_clk;
 
@@ -194,13 +195,16 @@ module schema_store
     end
   end
 
+  // Look up the flag in the cycle after the request
   always_ff @(posedge clk) begin
     if (rst) begin
-      type_known <= 1'b0;
+      known_address <= '0;
     end else if (type_enable) begin
-      type_known <= type_valid[type_address];
+      known_address <= type_address;
     end
   end
+
+  assign type_known = type_valid[known_address];
 
   assign emit_type_known = type_known;
   assign length_type_known = type_known;
