@@ -58,11 +58,20 @@ module ar_issue
   assign request_accept[ID_EMIT] = choose_emit;
   assign request_accept[ID_LENGTH] = eligible[ID_LENGTH] && !choose_emit;
 
-  // Reserve the lines in the same cycle
-  assign reserve_valid = accept;
-  assign reserve_id = choose_emit;
-  assign reserve_length = request_length[choose_emit];
-  assign reserve_tag = request_tag[choose_emit];
+  // Reserve the lines a cycle later; the next accept waits for the address register to empty, so it sees the reservation.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserve_valid <= 1'b0;
+    end else begin
+      reserve_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge address_clk) begin
+    reserve_id <= choose_emit;
+    reserve_length <= request_length[choose_emit];
+    reserve_tag <= request_tag[choose_emit];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
