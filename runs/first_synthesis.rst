@@ -62,13 +62,9 @@ Timing
 ------
 
 Synthesis estimates that the core clock is missed by 81 ps with ideal clocks, and by 16 ps once
-the clock trees' skew is counted. Paths under the crossing and reset bounds miss by 62 ps. From
-the log::
-
-    [FLOW-040] 69234 cells, 17675 of them registers, area 16563.6; the clock of 689 ps is missed
-    by 81 ps, at core_clk, ends without a clock by 62 ps
-    [FLOW-046] the latest path runs from u_walker.u_length_pass.phase[3]$_DFFE_PP_/QN to
-    u_schema_store.type_known$_DFFE_PP_/D
+the clock trees' skew is counted. Paths under the crossing and reset bounds miss by 62 ps. The
+latest path runs from ``u_walker.u_length_pass.phase[3]`` to ``u_schema_store.type_known``. The
+log lines behind these figures are kept in ``tools/logs/first_synthesis.txt``.
 
 The table gives the worst path into each unit, timed with ideal clocks and with wire loads by
 fan-out alone. Nets that synthesis leaves to the layout for buffering are timed unbuffered here,
@@ -103,12 +99,11 @@ RTL faults found
 - ``walker`` drives ``command_ready`` from ``length_type_grant``, and ``schema_store`` feeds
   ``command_start`` (the same signal) back into ``perform_write`` and so into that grant. This is
   a combinational loop. The early sign-off run fails ``constrained`` on it (``loops/func`` and
-  ``loops/shift``, at the cell that the timer cuts), and the equivalence check stops with no
-  answer (``INCONCLUSIVE: combinational-loop``). The loop must be broken in the RTL, not hidden
-  by ``set_disable_timing``.
+  ``loops/shift``, at the cell that the timer cuts), and the equivalence check stops without an
+  answer. The loop must be broken in the RTL, not hidden by ``set_disable_timing``.
 - ``out_stream.sv`` line 230 reads ``prefetch`` past its end of ``[2:0]``, so the RTL leaves
-  ``next_beat`` unknown there, and the equivalence check has to take unknown values of the RTL
-  as free (``golden_x: dont_care``).
+  ``next_beat`` unknown there, and the equivalence check has to let such unknown values of the
+  RTL take any value.
 - ``schema_store`` drives ``commands_active`` from a compare of ``active_count`` and sends it
   straight into the synchronizer ``u_active_sync``. A glitch of the compare can be sampled, so it
   should come from a register.
