@@ -54,7 +54,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/ref_model.svh",
   "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
