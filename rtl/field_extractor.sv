@@ -66,6 +66,8 @@ module field_extractor
   logic [2:0] reserve_pointer;
   logic [2:0] commit_pointer;
   logic [2:0] head_pointer;
+  logic [2:0] free_entries;
+  logic space;
 
   // Slot decode
   logic incoming_fields;
@@ -77,7 +79,6 @@ module field_extractor
   logic held_string;
   logic held_release;
   logic needs_entry;
-  logic space;
   logic issue;
   logic leave;
   logic load;
@@ -131,7 +132,6 @@ module field_extractor
   assign held_string = held.kind == SLOT_STRING;
   assign held_release = held.kind == SLOT_RELEASE;
   assign needs_entry = !held_release;
-  assign space = (reserve_pointer - head_pointer) < 3'(ENTRIES);
   assign issue = slot_held && (space || !needs_entry);
   assign leave = issue && issue_final;
   assign slot_ready = !slot_held || leave;
@@ -408,7 +408,11 @@ module field_extractor
       reserve_pointer <= '0;
       commit_pointer <= '0;
       head_pointer <= '0;
+      free_entries <= 3'(ENTRIES);
+      space <= 1'b1;
     end else begin
+      free_entries <= free_entries - 3'(leave && needs_entry) + 3'(head_pop && head_valid);
+      space <= free_entries - 3'(leave && needs_entry) + 3'(head_pop && head_valid) != 3'd0;
       if (leave && needs_entry) begin
         reserve_pointer <= reserve_pointer + 3'd1;
       end

@@ -45,6 +45,7 @@ module schema_store
   logic serving;
   logic [1:0] settled;
   logic [1:0] active_count;
+  logic [1:0] active_next;
   logic read_bank_pending;
   logic read_type_pending;
   logic [1:0] read_bank;
@@ -85,15 +86,18 @@ module schema_store
   end
 
   // Hold writes while a command is active
+  // Register the flag because it crosses into the fabric clock
+  assign active_next = active_count + 2'(command_start) - 2'(message_done);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active_count <= '0;
+      commands_active <= 1'b0;
     end else begin
-      active_count <= active_count + 2'(command_start) - 2'(message_done);
+      active_count <= active_next;
+      commands_active <= active_next != 2'd0;
     end
   end
-
-  assign commands_active = active_count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
