@@ -131,6 +131,13 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Free the trunk's nets for the SRAM clock buffers, keeping its cells
+foreach net [$block getNets] {
+  if {[regexp {^clock_(branch|trunk)} [$net getName]] || [$net getName] eq [$clock_net getName]} {
+    unset_dont_touch [get_nets [$net getName]]
+  }
+}
+
 # Clock arrival at a register pin at the slow corner, midway between early and late
 proc register_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
@@ -188,7 +195,7 @@ proc pad_branches {net target step shift} {
     set count [expr {max(1, int(0.6 * $gap / $step))}]
     for {set index 0} {$index < $count} {incr index} {
       set name clock_pad_[incr padded]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name $name -net_name $name
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$net getName] -buffer_name $name -net_name $name
     }
     set shift [expr {$shift + $count * $step}]
   }
@@ -227,7 +234,8 @@ proc ungated_core_net {net} {
   return 0
 }
 
-# Hang each SRAM clock pin on the nearest ungated leaf of the register tree
+# Clock each SRAM from its own buffer, on the net above the nearest ungated leaf of the register tree
+# The leaf's own driver cannot take an SRAM's clock load, and the buffer stands in for that driver's delay.
 set leaves {}
 foreach net [$block getNets] {
   set flops 0
@@ -241,8 +249,12 @@ foreach net [$block getNets] {
     lappend leaves [list $net $x $y]
   }
 }
+set macro_pins [dict create]
 foreach iterm $macro_clock_pins {
-  lassign [$iterm getAvgXY] ok pin_x pin_y
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+dict for {macro iterms} $macro_pins {
+  lassign [[lindex $iterms 0] getAvgXY] ok pin_x pin_y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -253,9 +265,20 @@ foreach iterm $macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set parent [[[$best getFirstOutput] getInst] findITerm A]
+  set parent_net [$parent getNet]
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $parent_net
+    lappend pins [get_pins $macro/[[$iterm getMTerm] getName]]
+  }
+  set side [expr {[[[lindex $iterms 0] getInst] getOrient] eq "R0" ? -3.0 : 3.0}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$parent_net getName] -load_pins $pins \
+    -location [list [expr {[ord::dbu_to_microns $pin_x] + $side}] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name sram_clock -net_name sram_clock
 }
-puts "Clock: hung [llength $macro_clock_pins] SRAM clock pins on [llength $leaves] register leaves"
+puts "Clock: [dict size $macro_pins] SRAMs clocked from their own buffers off [llength $leaves] register leaves"
+detailed_placement
 estimate_parasitics -placement
 
 # Register arrivals of core_clk at the slow corner, sorted

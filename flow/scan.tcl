@@ -174,7 +174,7 @@ proc stitch_scan_chains {report} {
       set previous [output_net $inst]
     }
 
-    # Drive the scan output from the last flop
+    # Drive the scan output from the last flop through a port buffer
     set out_term [$block findBTerm scan_out\[$index\]]
     set tie_net [$out_term getNet]
     $out_term disconnect
@@ -183,7 +183,11 @@ proc stitch_scan_chains {report} {
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $tie_net
     }
-    $out_term connect $previous
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$index]
+    set port_net [odb::dbNet_create $block scan_out_port_$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out_term connect $port_net
 
     puts "Scan: chain $index on $clock has [llength $chain] flops"
     puts $file "chain $index $clock [llength $chain] scan_in\[$index\] scan_out\[$index\]"
