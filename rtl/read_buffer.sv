@@ -62,6 +62,9 @@ module read_buffer
 
   // Reads in flight, per ID
   read_entry_t reserved_entry;
+  read_entry_t recorded_entry;
+  logic recorded_valid;
+  logic recorded_id;
   logic [1:0] current_valid;
   read_entry_t [1:0] current;
   logic [1:0][1:0] current_beat;
@@ -95,6 +98,7 @@ module read_buffer
   // Line quotas
   logic [1:0][3:0][4:0] freed_quarter;
   logic [1:0][6:0] freed_total;
+  logic [1:0][6:0] freed_sum;
   logic [1:0][BUFFER_LINES-1:0] freed_by;
 
   // Banks
@@ -107,6 +111,7 @@ module read_buffer
   logic [1:0] current_clk;
   logic [1:0][FIFO_DEPTH-1:0] fifo_clk;
   logic pool_clk;
+  logic recorded_clk;
 
   function automatic logic [4:0] count_lines(input logic [15:0] lines);
     count_lines = 5'd0;
@@ -141,11 +146,33 @@ module read_buffer
     end
   end
 
+  // Record the reserved read a cycle later, still before its first beat can be captured
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recorded_valid <= 1'b0;
+    end else begin
+      recorded_valid <= reserve_valid;
+    end
+  end
+
+  clock_gate u_recorded_gate (
+    .clk(clk),
+    .enable(reserve_valid),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(recorded_clk)
+  );
+
+  always_ff @(posedge recorded_clk) begin
+    recorded_entry <= reserved_entry;
+    recorded_id <= reserve_id;
+  end
+
   // Follow the reads of each ID in order
   for (genvar id = 0; id < 2; id++) begin : g_id
     assign consume[id] = capture_valid && capture_id == 1'(id);
     assign finish[id] = consume[id] && current_beat[id] == current[id].length;
-    assign push[id] = reserve_valid && reserve_id == 1'(id);
+    assign push[id] = recorded_valid && recorded_id == 1'(id);
     assign load_reserved[id] = push[id] && (!current_valid[id] || (finish[id] && fifo_count[id] == 5'd0));
     assign load_fifo[id] = finish[id] && fifo_count[id] != 5'd0;
     assign fifo_push[id] = push[id] && !load_reserved[id];
@@ -181,7 +208,7 @@ module read_buffer
     read_entry_t current_entry;
 
     always_ff @(posedge current_clk[id]) begin
-      current_entry <= load_reserved[id] ? reserved_entry : fifo[id][fifo_head[id]];
+      current_entry <= load_reserved[id] ? recorded_entry : fifo[id][fifo_head[id]];
     end
 
     assign current[id] = current_entry;
@@ -198,7 +225,7 @@ module read_buffer
       read_entry_t stored;
 
       always_ff @(posedge fifo_clk[id][entry]) begin
-        stored <= reserved_entry;
+        stored <= recorded_entry;
       end
 
       assign fifo[id][entry] = stored;
@@ -287,7 +314,7 @@ module read_buffer
 
   assign pool_lines = pool_count;
 
-  // Count freed lines in two steps, so a quota lags its releases
+  // Count freed lines in three steps, so a quota lags its releases
   for (genvar id = 0; id < 2; id++) begin : g_quota
     for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
       always_ff @(posedge clk) begin
@@ -299,7 +326,15 @@ module read_buffer
       end
     end
 
-    assign freed_total[id] = 7'(freed_quarter[id][0]) + 7'(freed_quarter[id][1]) + 7'(freed_quarter[id][2]) + 7'(freed_quarter[id][3]);
+    assign freed_sum[id] = 7'(freed_quarter[id][0]) + 7'(freed_quarter[id][1]) + 7'(freed_quarter[id][2]) + 7'(freed_quarter[id][3]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        freed_total[id] <= 7'd0;
+      end else begin
+        freed_total[id] <= freed_sum[id];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -224,6 +224,7 @@ module walker_pass
   // Read requests
   logic request_free;
   logic chase;
+  logic chase_apply;
   logic sequence_issue;
   logic string_issue;
   logic [42:0] sequence_line;
@@ -248,6 +249,8 @@ module walker_pass
   logic [3:0][7:0] candidate_child;
   type_entry_t [3:0] candidate_entry;
   logic [3:0] candidate_known;
+  logic [3:0] candidate_flat;
+  type_entry_t read_type;
   logic [3:0][1:0] candidate_state;
   logic [3:0] candidate_present;
   logic [3:0][42:0] candidate_pointer;
@@ -255,7 +258,9 @@ module walker_pass
   logic [1:0] type_slot;
   logic scout_fast;
   logic slow_pending;
+  logic slow_resolve;
   logic [1:0] slow_candidate;
+  logic scout_limit;
   logic scout_bank_request;
   logic scout_banks_granted;
   logic [3:0] scan_bank_message;
@@ -274,6 +279,7 @@ module walker_pass
   logic [1:0] scan_last;
   logic scan_full;
   logic [9:0] scan_index_next;
+  logic [2:0] scan_count;
   logic [10:0] scan_remaining_next;
   logic scan_error;
   logic snoop;
@@ -460,12 +466,12 @@ module walker_pass
   assign create_root = phase == PHASE_IDLE && start_valid && start_command.status == STATUS_OK && !EMIT
                     || phase == PHASE_OPEN && slot_free && status == STATUS_OK;
   assign create_parent = phase == PHASE_REOPEN;
-  assign create = create_root || create_parent || chase;
+  assign create = create_root || create_parent || chase_apply;
   assign parent_start = 11'(frame.field) + 11'd1;
   assign parent_end = 11'(parent_entry.first) + parent_entry.count;
 
   always_comb begin
-    if (chase) begin
+    if (chase_apply) begin
       create_visit = !scout_visit;
       create_entry = candidate_entry[selected];
       create_type = candidate_child[selected];
@@ -475,6 +481,7 @@ module walker_pass
       create_start = candidate_entry[selected].first;
       create_remaining = candidate_entry[selected].count;
       create_read = 1'b1;
+      create_decided = candidate_flat[selected];
     end else if (create_parent) begin
       create_visit = !walk_visit;
       create_entry = parent_entry;
@@ -485,6 +492,7 @@ module walker_pass
       create_start = parent_start[9:0];
       create_remaining = parent_end - parent_start;
       create_read = parent_end != parent_start;
+      create_decided = !parent_entry.has_messages || parent_end == parent_start;
     end else begin
       create_visit = 1'b0;
       create_entry = EMIT ? visit_entry[1] : start_command.entry;
@@ -495,8 +503,8 @@ module walker_pass
       create_start = create_entry.first;
       create_remaining = create_entry.count;
       create_read = 1'b1;
+      create_decided = !create_entry.has_messages || create_entry.count == 11'd0;
     end
-    create_decided = !create_entry.has_messages || create_remaining == 11'd0;
   end
 
   // Open visits and record their beats
@@ -562,7 +570,7 @@ module walker_pass
         if (scout_state == SCOUT_SCAN_TAKE && scout_visit == 1'(v) && scan_total == 3'd0 && scan_remaining_next == 11'd0) begin
           decided_all[v] <= 1'b1;
         end
-        if (chase && scout_visit == 1'(v)) begin
+        if (chase_apply && scout_visit == 1'(v)) begin
           chosen[v] <= 1'b1;
         end
         if (EMIT && cache_result_valid && size_visit == 1'(v)) begin
@@ -608,18 +616,33 @@ module walker_pass
     assign visit_map[v] = map_word;
   end
 
-  assign resident = visit_arrived[walk_visit] == visit_expected[walk_visit];
+  // Register residency; it is cleared for the cycle after the walk moves to another visit, whose lines it has not yet seen.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resident <= 1'b0;
+    end else begin
+      resident <= visit_arrived[walk_visit] == visit_expected[walk_visit] && !create_root && !create_parent && !descend_switch;
+    end
+  end
 
   // Scan the visit's descriptors for MESSAGE fields
   assign scout_bank_request = scout_state == SCOUT_SCAN;
 
+  // Scan aligned blocks, so that position p of a block is bank p
+  always_comb begin
+    scan_count = 3'd0;
+    for (int p = 0; p < 4; p++) begin
+      scan_valid[p] = 2'(p) >= scan_index[1:0] && 11'(2'(p) - scan_index[1:0]) < scan_remaining;
+      scan_count = scan_count + 3'(scan_valid[p]);
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      scan_word[p] = scan_bank_word[2'(scan_index[1:0] + 2'(p))];
-      scan_presence[p] = scan_bank_presence[2'(scan_index[1:0] + 2'(p))];
-      scan_child[p] = scan_bank_child[2'(scan_index[1:0] + 2'(p))];
-      scan_valid[p] = 11'(p) < scan_remaining;
-      scan_message[p] = scan_valid[p] && scan_bank_message[2'(scan_index[1:0] + 2'(p))];
+      scan_word[p] = scan_bank_word[p];
+      scan_presence[p] = scan_bank_presence[p];
+      scan_child[p] = scan_bank_child[p];
+      scan_message[p] = scan_valid[p] && scan_bank_message[p];
       scan_outside[p] = scan_valid[p] && {1'b0, scan_word[p][5:2]} >= visit_entry[scout_visit].lines;
     end
     scan_total = candidate_count;
@@ -631,16 +654,13 @@ module walker_pass
       end
       scan_total = scan_total + 3'(scan_message[p]);
     end
-    scan_full = scan_total > 3'd4 || scan_total == 3'd4 && scan_remaining > 11'(scan_last) + 11'd1;
+    scan_full = scan_total > 3'd4 || scan_total == 3'd4 && scan_remaining > 11'(scan_last - scan_index[1:0]) + 11'd1;
     if (scan_full) begin
-      scan_index_next = scan_index + 10'(scan_last) + 10'd1;
-      scan_remaining_next = scan_remaining - 11'(scan_last) - 11'd1;
-    end else if (scan_remaining > 11'd4) begin
-      scan_index_next = scan_index + 10'd4;
-      scan_remaining_next = scan_remaining - 11'd4;
+      scan_index_next = {scan_index[9:2], scan_last} + 10'd1;
+      scan_remaining_next = scan_remaining - 11'(scan_last - scan_index[1:0]) - 11'd1;
     end else begin
-      scan_index_next = scan_index;
-      scan_remaining_next = 11'd0;
+      scan_index_next = {scan_index[9:2] + 8'd1, 2'd0};
+      scan_remaining_next = scan_remaining - 11'(scan_count);
     end
     scan_error = scout_state == SCOUT_SCAN_TAKE && scan_outside != 4'd0;
   end
@@ -695,13 +715,12 @@ module walker_pass
         slow_target = 2'(c);
       end
     end
-    if (scout_state == SCOUT_READY && !scout_fast && !slow_pending && !(port_busy && port_owner == OWNER_SCOUT)
+    if (scout_state == SCOUT_READY && !scout_fast && !slow_pending && !slow_resolve && !(port_busy && port_owner == OWNER_SCOUT)
         && 3'(slow_target) < candidate_count
         && candidate_state[slow_target] == CANDIDATE_OPEN
         && visit_arrived[scout_visit] > {1'b0, candidate_line[slow_target]}) begin
       slow_request = 1'b1;
     end
-    slow_word = read_data[64 * candidate_word[slow_candidate] +: 64];
     slow_present = candidate_presence[slow_candidate] == 8'd255 || visit_presence[scout_visit][candidate_presence[slow_candidate]];
     slow_beats = slow_word[6:5] == 2'd0 || candidate_entry[slow_candidate].lines < 5'(3'd4 - {1'b0, slow_word[6:5]})
                ? (candidate_entry[slow_candidate].lines > 5'd4 ? 3'd4 : 3'(candidate_entry[slow_candidate].lines))
@@ -713,6 +732,13 @@ module walker_pass
       slow_state = CANDIDATE_BAD;
     end else begin
       slow_state = CANDIDATE_PRESENT;
+    end
+  end
+
+  // Take the buffered pointer word a cycle before resolving it
+  always_ff @(posedge clk) begin
+    if (slow_pending) begin
+      slow_word <= read_data[64 * candidate_word[slow_candidate] +: 64];
     end
   end
 
@@ -733,7 +759,7 @@ module walker_pass
     if (scout_state == SCOUT_READY && selected_found) begin
       if (selected_state == CANDIDATE_BAD || selected_state == CANDIDATE_PRESENT && !candidate_known[selected]) begin
         selection_error = 1'b1;
-      end else if (selected_state == CANDIDATE_PRESENT && (visit_depth[scout_visit] == 7'(MAX_DEPTH) || preorder == 9'(MAX_SUBMESSAGES))) begin
+      end else if (selected_state == CANDIDATE_PRESENT && scout_limit) begin
         selection_error = 1'b1;
         selection_status = STATUS_LIMIT;
       end
@@ -741,8 +767,19 @@ module walker_pass
   end
 
   assign chase_ready = phase == PHASE_RUN && scout_state == SCOUT_READY && selected_found && selected_state == CANDIDATE_PRESENT
-                    && !selection_error && walk_visit == scout_visit && !request_valid && sequence_remaining == 5'd0;
+                    && !selection_error && walk_visit == scout_visit && !request_valid && sequence_remaining == 5'd0 && !chase_apply;
   assign chase = chase_ready;
+
+  // Apply the chase to the walk a cycle after its read is requested; the selection holds, since only open candidates change.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chase_apply <= 1'b0;
+    end else begin
+      chase_apply <= chase;
+    end
+  end
+
+  assign read_type = type_entry_t'(type_data);
 
   // Step the scout
   always_comb begin
@@ -753,7 +790,7 @@ module walker_pass
       end else if (snoop && snoop_first_line && 3'(c) < candidate_count && !snoop_line_present[c]) begin
         state_next[c] = CANDIDATE_ABSENT;
       end
-      if (slow_pending && slow_candidate == 2'(c)) begin
+      if (slow_resolve && slow_candidate == 2'(c)) begin
         state_next[c] = slow_state;
       end
     end
@@ -770,6 +807,7 @@ module walker_pass
       type_slot <= 2'd0;
       scout_fast <= 1'b0;
       slow_pending <= 1'b0;
+      slow_resolve <= 1'b0;
       slow_candidate <= 2'd0;
     end else if (create) begin
       scout_visit <= create_visit;
@@ -778,9 +816,11 @@ module walker_pass
       scan_remaining <= create_remaining;
       candidate_count <= 3'd0;
       slow_pending <= 1'b0;
+      slow_resolve <= 1'b0;
     end else if (!walking || phase == PHASE_CLOSE) begin
       scout_state <= SCOUT_IDLE;
       slow_pending <= 1'b0;
+      slow_resolve <= 1'b0;
     end else begin
       case (scout_state)
         SCOUT_SCAN: begin
@@ -826,7 +866,10 @@ module walker_pass
         SCOUT_READY: begin
           candidate_state <= state_next;
           slow_pending <= port_done && port_owner == OWNER_SCOUT;
-          slow_candidate <= port_candidate;
+          slow_resolve <= slow_pending;
+          if (port_done && port_owner == OWNER_SCOUT) begin
+            slow_candidate <= port_candidate;
+          end
           if (exhausted) begin
             candidate_count <= 3'd0;
             scout_state <= scan_remaining == 11'd0 ? SCOUT_NONE : SCOUT_SCAN;
@@ -852,7 +895,7 @@ module walker_pass
     if (scout_state == SCOUT_SCAN_TAKE) begin
       for (int p = 0; p < 4; p++) begin
         if (scan_message[p] && scan_slot[p] < 3'd4) begin
-          candidate_index[scan_slot[p][1:0]] <= scan_index + 10'(p);
+          candidate_index[scan_slot[p][1:0]] <= {scan_index[9:2], 2'(p)};
           candidate_line[scan_slot[p][1:0]] <= scan_word[p][5:2];
           candidate_word[scan_slot[p][1:0]] <= scan_word[p][1:0];
           candidate_presence[scan_slot[p][1:0]] <= scan_presence[p];
@@ -861,8 +904,9 @@ module walker_pass
       end
     end
     if (scout_state == SCOUT_TYPE_WAIT) begin
-      candidate_entry[type_slot] <= type_entry_t'(type_data);
+      candidate_entry[type_slot] <= read_type;
       candidate_known[type_slot] <= type_known;
+      candidate_flat[type_slot] <= !read_type.has_messages || read_type.count == 11'd0;
     end
     if (scout_state == SCOUT_READY && snoop && snoop_first_line) begin
       candidate_present <= snoop_line_present;
@@ -871,7 +915,7 @@ module walker_pass
 
   clock_gate u_pointer_gate (
     .clk(clk),
-    .enable(snoop_hit != 4'd0 || slow_pending),
+    .enable(snoop_hit != 4'd0 || slow_resolve),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(pointer_clk)
@@ -882,7 +926,7 @@ module walker_pass
       if (snoop_hit[c]) begin
         candidate_pointer[c] <= snoop_word[c][47:5];
         candidate_beats[c] <= snoop_beats[c];
-      end else if (slow_pending && slow_candidate == 2'(c)) begin
+      end else if (slow_resolve && slow_candidate == 2'(c)) begin
         candidate_pointer[c] <= slow_word[47:5];
         candidate_beats[c] <= slow_beats;
       end
@@ -904,8 +948,7 @@ module walker_pass
     if (rst) begin
       sequence_remaining <= 5'd0;
       sequence_skip <= 1'b0;
-    end else if (chase) begin
-      sequence_line <= candidate_pointer[selected];
+    end else if (chase_apply) begin
       sequence_remaining <= candidate_entry[selected].lines;
       sequence_object_line <= 4'd0;
       sequence_visit <= !scout_visit;
@@ -919,11 +962,15 @@ module walker_pass
     end else if (!walking) begin
       sequence_remaining <= 5'd0;
       sequence_skip <= 1'b0;
-    end else if (sequence_issue || sequence_skip) begin
+    end else if (sequence_skip) begin
+      sequence_line <= request_line + 43'(request_length) + 43'd1;
+      sequence_remaining <= sequence_remaining - 5'(request_length) - 5'd1;
+      sequence_object_line <= 4'(request_length) + 4'd1;
+      sequence_skip <= 1'b0;
+    end else if (sequence_issue) begin
       sequence_line <= sequence_line + 43'(sequence_beats);
       sequence_remaining <= sequence_remaining - 5'(sequence_beats);
       sequence_object_line <= sequence_object_line + 4'(sequence_beats);
-      sequence_skip <= 1'b0;
     end
   end
 
@@ -958,13 +1005,13 @@ module walker_pass
     if (rst) begin
       push_valid <= 1'b0;
     end else begin
-      push_valid <= chase;
+      push_valid <= chase_apply;
     end
   end
 
   clock_gate u_push_gate (
     .clk(clk),
-    .enable(chase),
+    .enable(chase_apply),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(push_clk)
@@ -985,17 +1032,22 @@ module walker_pass
     .write_data(push_frame)
   );
 
-  // Ask for the child's size a cycle after the chase
+  // Compare depth and count with the limits ahead of the chase; a chase is always several cycles after the last one.
+  always_ff @(posedge clk) begin
+    scout_limit <= visit_depth[scout_visit] == 7'(MAX_DEPTH) || preorder == 9'(MAX_SUBMESSAGES);
+  end
+
+  // Ask for the child's size once the chase is applied
   always_ff @(posedge clk) begin
     if (rst) begin
       size_request <= 1'b0;
     end else begin
-      size_request <= EMIT && chase;
+      size_request <= EMIT && chase_apply;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (chase) begin
+    if (chase_apply) begin
       size_index <= preorder[7:0];
       size_visit <= scout_visit;
     end
@@ -1007,7 +1059,7 @@ module walker_pass
       preorder <= 9'd0;
     end else if (phase == PHASE_IDLE) begin
       preorder <= 9'd0;
-    end else if (chase) begin
+    end else if (chase_apply) begin
       preorder <= preorder + 9'd1;
     end
   end
@@ -1026,11 +1078,9 @@ module walker_pass
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic [1:0] scan_position;
-      scan_position = 2'(bank) - scan_index[1:0];
       if (scout_bank_request) begin
-        bank_valid[bank] = 11'(scan_position) < scan_remaining;
-        bank_address[bank] = scan_index[9:2] + 8'(2'(bank) < scan_index[1:0]);
+        bank_valid[bank] = scan_valid[bank];
+        bank_address[bank] = scan_index[9:2];
       end else begin
         bank_valid[bank] = fetch_request && fetch_mask[bank];
         bank_address[bank] = fetch_word;
@@ -1152,10 +1202,8 @@ module walker_pass
   // Compare indices with the scout's decisions a cycle late; they only grow within a visit.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      logic [9:0] index;
-      index = b1_advance ? first_field[p].index : b2_field[p].index;
-      b2_less[p] <= index < decided_limit[walk_visit];
-      b2_equal[p] <= index == decided_limit[walk_visit];
+      b2_less[p] <= b1_advance ? first_field[p].index < decided_limit[walk_visit] : b2_field[p].index < decided_limit[walk_visit];
+      b2_equal[p] <= b1_advance ? first_field[p].index == decided_limit[walk_visit] : b2_field[p].index == decided_limit[walk_visit];
     end
   end
 
@@ -1724,7 +1772,7 @@ module walker_pass
 
     clock_gate u_numbers_gate (
       .clk(clk),
-      .enable(chase),
+      .enable(chase_apply),
       .reset(rst),
       .test_enable(test_enable),
       .gated_clk(numbers_clk)
