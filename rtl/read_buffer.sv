@@ -98,7 +98,6 @@ module read_buffer
   // Line quotas
   logic [1:0][3:0][4:0] freed_quarter;
   logic [1:0][6:0] freed_total;
-  logic [1:0][6:0] freed_sum;
   logic [1:0][BUFFER_LINES-1:0] freed_by;
 
   // Banks
@@ -314,7 +313,7 @@ module read_buffer
 
   assign pool_lines = pool_count;
 
-  // Count freed lines in three steps, so a quota lags its releases
+  // Count freed lines in two steps, so a quota lags its releases
   for (genvar id = 0; id < 2; id++) begin : g_quota
     for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
       always_ff @(posedge clk) begin
@@ -326,15 +325,7 @@ module read_buffer
       end
     end
 
-    assign freed_sum[id] = 7'(freed_quarter[id][0]) + 7'(freed_quarter[id][1]) + 7'(freed_quarter[id][2]) + 7'(freed_quarter[id][3]);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        freed_total[id] <= 7'd0;
-      end else begin
-        freed_total[id] <= freed_sum[id];
-      end
-    end
+    assign freed_total[id] = 7'(freed_quarter[id][0]) + 7'(freed_quarter[id][1]) + 7'(freed_quarter[id][2]) + 7'(freed_quarter[id][3]);
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -379,6 +379,9 @@ module walker_pass
   logic [6:0] string_fill;
   logic string_pop;
   logic string_push;
+  logic string_bypass;
+  logic string_take;
+  logic [5:0] string_line;
 
   logic slot_send;
   emit_slot_t slot_next;
@@ -458,7 +461,7 @@ module walker_pass
       held <= '0;
     end else begin
       outstanding <= outstanding + 5'(request_valid && request_accept) - 5'(own_beat && beat.last);
-      held <= (held & ~held_clear) | (own_beat ? beat_onehot : '0);
+      held <= (held | (own_beat ? beat_onehot : '0)) & ~held_clear;
     end
   end
 
@@ -942,7 +945,8 @@ module walker_pass
   assign string_read_beats = string_read_line[1:0] == 2'd0 || string_read_lines < 28'(3'd4 - {1'b0, string_read_line[1:0]})
                            ? (string_read_lines > 28'd4 ? 3'd4 : 3'(string_read_lines))
                            : 3'd4 - {1'b0, string_read_line[1:0]};
-  assign string_issue = EMIT && walking && string_read_lines != 28'd0 && request_free && !chase && sequence_remaining == 5'd0;
+  // The sequencer takes the chase's first burst from the request register in the cycle after chase_apply, so nothing else may load it before then.
+  assign string_issue = EMIT && walking && string_read_lines != 28'd0 && request_free && !chase && !chase_apply && sequence_remaining == 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1388,8 +1392,12 @@ module walker_pass
 
     assign string_space = string_first_line ? 6'd32 - 6'(string_first) : 6'd32;
     assign string_count = string_left[31:6] != 26'd0 || string_left[5:0] >= string_space ? string_space : string_left[5:0];
+    // Send a line that arrives to an empty queue in the same cycle, to keep the read-ahead within the line quota
     assign string_pop = phase == PHASE_RUN && mode == MODE_STRING_DATA && string_fill != 7'd0 && slot_free;
-    assign string_done = string_pop && string_left == 32'(string_count);
+    assign string_bypass = phase == PHASE_RUN && mode == MODE_STRING_DATA && string_fill == 7'd0 && slot_free && string_push;
+    assign string_take = string_pop || string_bypass;
+    assign string_line = string_bypass ? beat.line : string_fifo[string_head];
+    assign string_done = string_take && string_left == 32'(string_count);
 
     always_ff @(posedge clk) begin
       if (rst || !walking) begin
@@ -1405,7 +1413,7 @@ module walker_pass
           string_read_line <= string_read_line + 43'(string_read_beats);
           string_read_lines <= string_read_lines - 28'(string_read_beats);
         end
-        if (string_pop) begin
+        if (string_take) begin
           string_left <= string_left - 32'(string_count);
           string_first_line <= 1'b0;
         end
@@ -1422,13 +1430,13 @@ module walker_pass
         string_fill <= 7'd0;
       end else begin
         string_head <= string_head + 6'(string_pop);
-        string_tail <= string_tail + 6'(string_push);
-        string_fill <= string_fill + 7'(string_push) - 7'(string_pop);
+        string_tail <= string_tail + 6'(string_push && !string_bypass);
+        string_fill <= string_fill + 7'(string_push && !string_bypass) - 7'(string_pop);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (string_push) begin
+      if (string_push && !string_bypass) begin
         string_fifo[string_tail] <= beat.line;
       end
     end
@@ -1443,6 +1451,9 @@ module walker_pass
     assign string_space = 6'd0;
     assign string_count = 6'd0;
     assign string_pop = 1'b0;
+    assign string_bypass = 1'b0;
+    assign string_take = 1'b0;
+    assign string_line = 6'd0;
     assign string_done = 1'b0;
     assign string_push = 1'b0;
     assign string_head = 6'd0;
@@ -1864,14 +1875,14 @@ module walker_pass
             slot_next.fields[string_position].line = b2_field[string_position].line;
             slot_next.fields[string_position].byte_offset = b2_field[string_position].byte_offset;
             slot_next.fields[string_position].length = string_length;
-          end else if (string_pop) begin
+          end else if (string_take) begin
             slot_send = 1'b1;
             slot_next.kind = SLOT_STRING;
-            slot_next.string_line = string_fifo[string_head];
+            slot_next.string_line = string_line;
             slot_next.string_first = string_first_line ? string_first : 5'd0;
             slot_next.string_count = string_count;
             slot_next.string_release = 1'b1;
-            held_clear[string_fifo[string_head]] = slot_free;
+            held_clear[string_line] = slot_free;
           end
         end
         PHASE_DESCEND, PHASE_CLOSE: begin
