@@ -29,7 +29,10 @@ class expectation;
   endfunction
 
   function string describe();
-    return $sformatf("%0d bytes%s, status %0d", data.size(), exact ? "" : " at most", status);
+    if (exact) begin
+      return $sformatf("%0d bytes, status %0d", data.size(), status);
+    end
+    return $sformatf("at most %0d bytes, status %0d", data.size(), status);
   endfunction
 
 endclass

@@ -162,7 +162,6 @@
     u_memory.latency = latency;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // Sustained workload and its figures
   task automatic test_workload();
     int flat_type;
@@ -278,7 +277,6 @@
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Pointer chase on a deep chain and a right-only tree
   task automatic test_chase();
     int link_type;
@@ -348,7 +346,6 @@
     $display("FIGURE pointer_chase_cycles %0d", longest);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Shared schema for traffic around resets and races
   int traffic_flat;
   int traffic_nested;
@@ -407,7 +404,6 @@
     end
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // Core reset alone in mid-traffic
   task automatic test_reset_core();
     logic [31:0] value;
@@ -552,7 +548,6 @@
     drain(20000);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Fabric reset alone in mid-traffic
   task automatic test_reset_fabric();
     logic [31:0] value;
@@ -648,7 +643,6 @@
     drain(20000);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Memory errors in each pass
   int error_flat;
   int error_parent;
@@ -791,7 +785,6 @@
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Nesting, submessage and size limits, and refused schema entries
   int limit_link;
   int limit_wide;
@@ -985,7 +978,6 @@
     drain(10000);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Schema writes during traffic
   task automatic test_schema_race();
     int flat_count;
@@ -1060,15 +1052,33 @@
              history.latest_number());
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Back-pressure on the output and on read addresses
   task automatic test_backpressure();
     int small_type;
+    int strings_type;
+    int strings_first;
+    int large_type;
+    int large_first;
     int first;
     watchdog_cycles = 150000;
     small_type = 60;
+    strings_type = 61;
+    large_type = 62;
     plan_restart(0);
     plan_traffic_types(20);
+
+    // Thirty string headers in one object
+    add_type(strings_type, 16, 0);
+    strings_first = plan_next;
+    for (int k = 0; k < 30; k++) begin
+      void'(add_field(strings_type, k + 1, KIND_STRING, 16 * k, NO_PRESENCE, 0));
+    end
+
+    // A 16-line root with one child
+    add_type(large_type, 16, 1);
+    large_first = plan_next;
+    void'(add_field(large_type, 1, KIND_UINT32, 500, NO_PRESENCE, 0));
+    void'(add_field(large_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, traffic_child));
 
     // Many small fields in each line
     add_type(small_type, 3, 0);
@@ -1120,9 +1130,43 @@
     send_traffic(10, "address stalls");
     drain(40000);
     u_command.valid_percent = 100;
+
+    // Many short strings at a long latency keep every read slot busy
+    $display("%0t: backpressure: many short strings", $realtime);
+    set_traffic(100, 100, 90);
+    u_memory.interleave = 0;
+    for (int m = 0; m < 6; m++) begin
+      longint unsigned object;
+      object = new_object(strings_type);
+      for (int k = 0; k < 30; k++) begin
+        longint unsigned length;
+        length = rng.range(1, 40);
+        set_string(object, strings_first + k, new_string(length, rng.below(32)), length);
+      end
+      send(object, strings_type, "short strings");
+      send(traffic_object(traffic_nested), traffic_nested, "short strings neighbour");
+    end
+    drain(60000);
+
+    // A long string streams beside the length pass of a 16-line root
+    for (int m = 0; m < 3; m++) begin
+      longint unsigned object;
+      longint unsigned root;
+      object = new_object(strings_type);
+      for (int k = 0; k < 30; k++) begin
+        set_string(object, strings_first + k, 64'd0, 0);
+      end
+      set_string(object, strings_first, new_string(4096, 0), 4096);
+      send(object, strings_type, "long string");
+      root = new_object(large_type);
+      set_field(root, large_first, 64'(m));
+      set_field(root, large_first + 1, traffic_object(traffic_child));
+      send(root, large_type, "large root");
+    end
+    drain(60000);
+    $display("%0t: backpressure: at most %0d reads were outstanding", $realtime, u_memory.most_outstanding);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Register access and every error response
   task automatic raw_access(logic [15:0] address, logic write, logic [31:0] data, logic [2:0] size, int want);
     int tag;
@@ -1346,7 +1390,6 @@
     drain(10000);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Random graphs against the model
   task automatic test_random();
     int latency;
@@ -1402,7 +1445,6 @@
     drain(60000);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Corner cases
   task automatic test_corner_cases();
     int bank_type;

@@ -11,6 +11,7 @@ package laburnum_tb_pkg;
   `include "ref_result.svh"
   `include "ref_model.svh"
   `include "command_record.svh"
+  `include "message_figures.svh"
   `include "scoreboard.svh"
 
   // Build a command word

@@ -91,6 +91,14 @@ module output_monitor (
           out_id !== held_id || out_status !== held_status)) begin
         report("a waiting beat changed");
       end
+      if (checking && waiting && out_valid === 1'b1) begin
+        for (int k = 0; k < 32; k++) begin
+          if (held_keep[k] && out_data[8*k +: 8] !== held_data[8*k +: 8]) begin
+            report($sformatf("byte %0d of a waiting beat changed", k));
+            break;
+          end
+        end
+      end
 
       if (out_valid === 1'b1 && out_ready) begin
         beats++;
