@@ -40,12 +40,13 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Repair hold on extracted wires, then route what the repair changed
+# Repair hold and slew on extracted wires, then route what the repairs changed
 extract_and_annotate $layout_dir/5_route_first.spef
 puts [format "Timing: routed setup WNS %.1f ps, hold WNS %.1f ps before hold repair" [worst_slack -max] [worst_slack -min]]
 set before [net_signatures]
 global_route -start_incremental
 repair_timing -hold -hold_margin 3
+repair_design
 detailed_placement
 set changed 0
 dict for {name pins} [net_signatures] {
