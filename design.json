@@ -26,15 +26,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.689, "target_ns": 0.689},
-    {"port": "fabric_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.689,
+      "target_ns": 0.689
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "laburnum_ser_tb",
-    "files": ["tb/laburnum_tb_pkg.sv", "tb/ahb_manager.sv", "tb/axi_read_memory.sv", "tb/command_driver.sv", "tb/output_monitor.sv", "tb/laburnum_ser_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/laburnum_tb_pkg.sv",
+      "tb/axi_read_memory.sv",
+      "tb/ahb_manager.sv",
+      "tb/command_driver.sv",
+      "tb/output_monitor.sv",
+      "tb/laburnum_ser_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -55,9 +82,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/ref_model.svh",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

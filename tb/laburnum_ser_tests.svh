@@ -55,16 +55,57 @@
     end
   endfunction
 
-  // Fill every field of an object at random; children come from the same plan
-  function automatic longint unsigned random_object(int type_index, int depth, ref int budget, input int max_depth);
+  // Children that random_object may still add to the graph in hand
+  int object_budget;
+
+  // Fill every field of an object at random; children come from the same plan.
+  // The walk keeps its own stack, because the bench's compiler rejects a
+  // recursive function once it splits the generated code.
+  function automatic longint unsigned random_object(int type_index, int depth, int max_depth);
+    int frame_type [$];
+    int frame_depth [$];
+    int frame_next [$];
+    int frame_field [$];
+    longint unsigned frame_object [$];
     longint unsigned object;
     bit [31:0] entry;
+
+    // Open the root
     entry = plan.types[type_index];
     object = new_object(type_index);
     note_lines(object, 32 * longint'(entry[25:21]));
-    for (int i = int'(entry[9:0]); i < int'(entry[9:0]) + int'(entry[20:10]); i++) begin
+    frame_type.push_back(type_index);
+    frame_depth.push_back(depth);
+    frame_next.push_back(int'(entry[9:0]));
+    frame_field.push_back(0);
+    frame_object.push_back(object);
+
+    while (frame_type.size() > 0) begin
+      int top;
+      int i;
       bit [63:0] descriptor;
       int kind;
+      top = frame_type.size() - 1;
+      entry = plan.types[frame_type[top]];
+
+      // Close a finished object and hand it to its parent
+      if (frame_next[top] >= int'(entry[9:0]) + int'(entry[20:10])) begin
+        longint unsigned child;
+        child = frame_object[top];
+        void'(frame_type.pop_back());
+        void'(frame_depth.pop_back());
+        void'(frame_next.pop_back());
+        void'(frame_object.pop_back());
+        void'(frame_field.pop_back());
+        if (frame_type.size() == 0) begin
+          return child;
+        end
+        set_field(frame_object[top - 1], frame_field[top - 1], child);
+        continue;
+      end
+
+      i = frame_next[top];
+      frame_next[top] = i + 1;
       descriptor = plan.descriptors[i];
       kind = int'(descriptor[35:32]);
       if (descriptor[55:48] != 8'd255 && rng.chance(25)) begin
@@ -81,18 +122,27 @@
         endcase
         pointer = new_string(length, rng.below(32));
         note_lines(pointer, length);
-        set_string(object, i, pointer, length);
+        set_string(frame_object[top], i, pointer, length);
       end else if (kind == KIND_MESSAGE) begin
-        if (depth >= max_depth || budget <= 0 || rng.chance(20)) begin
-          set_field(object, i, 64'd0);
+        if (frame_depth[top] >= max_depth || object_budget <= 0 || rng.chance(20)) begin
+          set_field(frame_object[top], i, 64'd0);
         end else begin
+          bit [31:0] child_entry;
           longint unsigned child;
-          budget--;
-          child = random_object(int'(descriptor[63:56]), depth + 1, budget, max_depth);
-          set_field(object, i, child);
+          object_budget--;
+          // Open the child; its pointer is written when it closes
+          frame_field[top] = i;
+          child_entry = plan.types[int'(descriptor[63:56])];
+          child = new_object(int'(descriptor[63:56]));
+          note_lines(child, 32 * longint'(child_entry[25:21]));
+          frame_type.push_back(int'(descriptor[63:56]));
+          frame_depth.push_back(frame_depth[top] + 1);
+          frame_next.push_back(int'(child_entry[9:0]));
+          frame_field.push_back(0);
+          frame_object.push_back(child);
         end
       end else begin
-        set_field(object, i, random_value(kind));
+        set_field(frame_object[top], i, random_value(kind));
       end
     end
     return object;
@@ -386,9 +436,8 @@
   endfunction
 
   function automatic longint unsigned traffic_object(int type_index);
-    int budget;
-    budget = 4;
-    return random_object(type_index, 0, budget, 2);
+    object_budget = 4;
+    return random_object(type_index, 0, 2);
   endfunction
 
   // Commands of the traffic types, with a few of every kind
@@ -1416,12 +1465,11 @@
 
     for (int m = 0; m < 90; m++) begin
       int pick;
-      int budget;
       longint unsigned root;
       pick = 100 + rng.below(types);
-      budget = 20;
+      object_budget = 20;
       graph_lines.delete();
-      root = random_object(pick, 0, budget, 4);
+      root = random_object(pick, 0, 4);
       case (rng.below(20))
         0: send_raw(make_command(root, 8'(pick), 32'(m)) | (128'd1 << (104 + rng.below(24))), "bad command");
         1: send_raw(make_command(root | 64'(1 << rng.below(5)), 8'(pick), 32'(m)), "bad pointer");
