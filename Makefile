@@ -28,6 +28,7 @@ LAYOUT_SDC = constraints/func.sdc
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # Project checks that the sign-off command does not make, and those that CI runs
 OWN_CHECKS = check-scripts check-floorplan check-vt check-port-skew check-scan check-four-state

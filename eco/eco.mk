@@ -1,0 +1,32 @@
+# Kit update ECO
+
+KIT_UPDATE_DIR ?= build/kit_update
+ECO_DIR ?= build/eco
+ECO_START ?= $(LAYOUT_DIR)/6_final.odb
+ECO_THREADS ?= 4
+
+.PHONY: eco-kit eco eco-report
+
+# Write the updated kit views outside the installed kit
+eco-kit: $(KIT_UPDATE_DIR)/banned_cells.txt
+
+$(KIT_UPDATE_DIR)/banned_cells.txt: eco/kit_update scripts/check_vt_mix scripts/layout_reader.py
+	eco/kit_update --out $(KIT_UPDATE_DIR) --platform $(PLATFORM_DIR)
+
+# Swap, repair and reroute the frozen routed database, then merge its GDS
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.odb: PNR_THREADS = $(ECO_THREADS)
+$(ECO_DIR)/final.odb: eco/eco.tcl flow/setup.tcl $(LAYOUT_SDC) $(KIT_UPDATE_DIR)/banned_cells.txt $(ECO_START)
+	@mkdir -p $(ECO_DIR)
+	@echo "ECO: from $(ECO_START)"
+	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) LAYOUT_DIR=$(ECO_DIR) \
+	  LAYOUT_THREADS=$(ECO_THREADS) $(PNR) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -40 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -E "^(ECO|Saved)" $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/final.gds: flow/merge_gds.py $(ECO_DIR)/final.odb
+	$(KLAYOUT) -zz -rd def=$(ECO_DIR)/final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) -r flow/merge_gds.py
+
+# Slack at each step and the cells that changed, then the banned cells and Vt mix of the ECO'd netlist
+eco-report: check-vt-eco
+	@cat $(ECO_DIR)/eco_figures.txt
