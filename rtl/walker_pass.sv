@@ -357,6 +357,7 @@ module walker_pass
   logic descend;
   logic [1:0] string_position;
   logic visit_finished;
+  logic root_finished;
   logic descend_switch;
   logic [1:0] b2_action_position;
 
@@ -1248,6 +1249,7 @@ module walker_pass
   if (EMIT) begin : g_emitter
     logic group;
     logic acts;
+    logic [3:0] after_string;
 
     assign group = lanes != 4'd0;
     assign acts = phase == PHASE_RUN && mode == MODE_FIELDS && b2_valid && (!group || slot_free);
@@ -1259,6 +1261,12 @@ module walker_pass
     assign inject_small = 3'd0;
 
     always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        after_string[p] = b2_field[p].valid && 2'(p) > string_position;
+      end
+    end
+
+    always_comb begin
       b2_done = 1'b0;
       b2_action_position = b2_position;
       if (acts && !stop_found) begin
@@ -1268,7 +1276,7 @@ module walker_pass
       end
       if (phase == PHASE_RUN && mode == MODE_STRING_FIELD && slot_free && !string_bad && string_length == 32'd0
           || phase == PHASE_RUN && mode == MODE_STRING_DATA && string_done) begin
-        if (string_position == 2'd3) begin
+        if (after_string == 4'd0) begin
           b2_done = 1'b1;
         end else begin
           b2_action_position = string_position + 2'd1;
@@ -1325,6 +1333,9 @@ module walker_pass
   assign visit_finished = phase == PHASE_RUN && mode == MODE_FIELDS && fetch_remaining == 11'd0 && !fetch_pending
                        && queue_count == 2'd0 && !b2_valid && resident && (EMIT || sizer_idle);
   assign flush = descend;
+
+  // The emit pass ends the message as soon as the root is done and lets its lines go after SLOT_END, so the last beat leaves early.
+  assign root_finished = EMIT && visit_finished && visit_depth[walk_visit] == 7'd0;
 
   // Read the string header and stream its lines
   assign string_position = b2_position;
@@ -1685,6 +1696,10 @@ module walker_pass
         PHASE_RUN: begin
           if (descend) begin
             phase <= PHASE_DESCEND;
+          end else if (root_finished) begin
+            if (slot_free) begin
+              phase <= PHASE_DRAIN;
+            end
           end else if (visit_finished) begin
             phase <= PHASE_CLOSE;
           end
@@ -1875,6 +1890,9 @@ module walker_pass
             slot_next.fields[string_position].line = b2_field[string_position].line;
             slot_next.fields[string_position].byte_offset = b2_field[string_position].byte_offset;
             slot_next.fields[string_position].length = string_length;
+          end else if (root_finished) begin
+            slot_send = 1'b1;
+            slot_next.kind = SLOT_END;
           end else if (string_take) begin
             slot_send = 1'b1;
             slot_next.kind = SLOT_STRING;
