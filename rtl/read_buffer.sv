@@ -22,8 +22,9 @@ module read_buffer
   output logic [3:0] pool_lines,
   output logic read_done,
 
-  // Captured beat
+  // Captured beat, with a copy of its valid bit for each pass
   output read_beat_t beat,
+  output logic [1:0] beat_own,
   output logic [255:0] beat_data,
 
   // Walker reads, indexed by AXI ID, below the extractor
@@ -68,6 +69,10 @@ module read_buffer
   logic [1:0] current_valid;
   read_entry_t [1:0] current;
   logic [1:0][1:0] current_beat;
+  read_entry_t [1:0] next_entry;
+  logic [1:0][5:0] beat_line_by_id;
+  logic [1:0][3:0] beat_object_by_id;
+  logic [1:0] beat_last_by_id;
   read_entry_t [1:0][FIFO_DEPTH-1:0] fifo;
   logic [1:0][3:0] fifo_head;
   logic [1:0][3:0] fifo_tail;
@@ -85,10 +90,10 @@ module read_buffer
   logic [2:0] pool_head;
   logic [2:0] pool_tail;
   logic [3:0] pool_count;
-  logic [5:0] lowest;
-  logic [5:0] highest;
-  logic any_available;
-  logic two_available;
+  logic [4:0] lower;
+  logic [4:0] upper;
+  logic take_lower;
+  logic take_upper;
   logic refill;
   logic [1:0] refill_count;
   logic [2:0] reserve_count;
@@ -124,9 +129,11 @@ module read_buffer
     if (rst) begin
       m_axi_rready <= 1'b0;
       capture_valid <= 1'b0;
+      beat_own <= 2'b00;
     end else begin
       m_axi_rready <= 1'b1;
       capture_valid <= m_axi_rvalid && m_axi_rready;
+      beat_own <= {m_axi_rvalid && m_axi_rready && m_axi_rid, m_axi_rvalid && m_axi_rready && !m_axi_rid};
     end
   end
 
@@ -169,8 +176,8 @@ module read_buffer
 
   // Follow the reads of each ID in order
   for (genvar id = 0; id < 2; id++) begin : g_id
-    assign consume[id] = capture_valid && capture_id == 1'(id);
-    assign finish[id] = consume[id] && current_beat[id] == current[id].length;
+    assign consume[id] = beat_own[id];
+    assign finish[id] = consume[id] && beat_last_by_id[id];
     assign push[id] = recorded_valid && recorded_id == 1'(id);
     assign load_reserved[id] = push[id] && (!current_valid[id] || (finish[id] && fifo_count[id] == 5'd0));
     assign load_fifo[id] = finish[id] && fifo_count[id] != 5'd0;
@@ -206,11 +213,26 @@ module read_buffer
 
     read_entry_t current_entry;
 
+    assign next_entry[id] = load_reserved[id] ? recorded_entry : fifo[id][fifo_head[id]];
+
     always_ff @(posedge current_clk[id]) begin
-      current_entry <= load_reserved[id] ? recorded_entry : fifo[id][fifo_head[id]];
+      current_entry <= next_entry[id];
     end
 
     assign current[id] = current_entry;
+
+    // Keep the next beat's line, object line and last flag ready in registers
+    always_ff @(posedge clk) begin
+      if (load_reserved[id] || load_fifo[id]) begin
+        beat_line_by_id[id] <= next_entry[id].lines[0];
+        beat_object_by_id[id] <= next_entry[id].tag.object_line;
+        beat_last_by_id[id] <= next_entry[id].length == 2'd0;
+      end else if (consume[id]) begin
+        beat_line_by_id[id] <= current[id].lines[current_beat[id] + 2'd1];
+        beat_object_by_id[id] <= beat_object_by_id[id] + 4'd1;
+        beat_last_by_id[id] <= current_beat[id] + 2'd1 == current[id].length;
+      end
+    end
 
     for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
       clock_gate u_entry_gate (
@@ -232,51 +254,48 @@ module read_buffer
   end
 
   // Describe the captured beat
-  assign beat_line = current[capture_id].lines[current_beat[capture_id]];
+  assign beat_line = beat_line_by_id[capture_id];
 
   always_comb begin
     beat.valid = capture_valid;
     beat.id = capture_id;
     beat.error = capture_error;
-    beat.last = current_beat[capture_id] == current[capture_id].length;
+    beat.last = beat_last_by_id[capture_id];
     beat.line = beat_line;
     beat.tag = current[capture_id].tag;
-    beat.tag.object_line = current[capture_id].tag.object_line + 4'(current_beat[capture_id]);
+    beat.tag.object_line = beat_object_by_id[capture_id];
   end
 
   assign beat_data = capture_data;
   assign read_done = capture_valid && beat.last;
 
-  // Pick the lowest and the highest free line
+  // Pick the lowest free line of each half, so that two picks never meet
   always_comb begin
-    lowest = 6'd0;
-    for (int line = BUFFER_LINES - 1; line >= 0; line--) begin
+    lower = 5'd0;
+    upper = 5'd0;
+    for (int line = 31; line >= 0; line--) begin
       if (available[line]) begin
-        lowest = 6'(line);
+        lower = 5'(line);
+      end
+      if (available[32 + line]) begin
+        upper = 5'(line);
       end
     end
   end
 
-  always_comb begin
-    highest = 6'd0;
-    for (int line = 0; line < BUFFER_LINES; line++) begin
-      if (available[line]) begin
-        highest = 6'(line);
-      end
-    end
-  end
-
-  assign any_available = available != '0;
-  assign two_available = lowest != highest;
-  assign refill = any_available && pool_count <= 4'(POOL_DEPTH - 2);
-  assign refill_count = refill ? (two_available ? 2'd2 : 2'd1) : 2'd0;
+  assign refill = pool_count <= 4'(POOL_DEPTH - 2);
+  assign take_lower = refill && available[31:0] != 32'd0;
+  assign take_upper = refill && available[63:32] != 32'd0;
+  assign refill_count = 2'(take_lower) + 2'(take_upper);
   assign reserve_count = reserve_valid ? 3'(reserve_length) + 3'd1 : 3'd0;
 
   always_comb begin
     picked = '0;
-    if (refill) begin
-      picked[lowest] = 1'b1;
-      picked[highest] = 1'b1;
+    if (take_lower) begin
+      picked[{1'b0, lower}] = 1'b1;
+    end
+    if (take_upper) begin
+      picked[{1'b1, upper}] = 1'b1;
     end
   end
 
@@ -300,15 +319,15 @@ module read_buffer
 
   clock_gate u_pool_gate (
     .clk(clk),
-    .enable(refill),
+    .enable(take_lower || take_upper),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(pool_clk)
   );
 
   always_ff @(posedge pool_clk) begin
-    pool[pool_tail] <= lowest;
-    pool[pool_tail + 3'd1] <= highest;
+    pool[pool_tail] <= take_lower ? {1'b0, lower} : {1'b1, upper};
+    pool[pool_tail + 3'd1] <= {1'b1, upper};
   end
 
   assign pool_lines = pool_count;

@@ -103,6 +103,8 @@ module walker
   read_tag_t [1:0] request_tag;
   logic [1:0] request_accept;
   read_beat_t beat;
+  logic [1:0] beat_own;
+  read_beat_t [1:0] pass_beat;
   logic [255:0] beat_data;
   logic [1:0] read_valid;
   logic [1:0][5:0] read_line;
@@ -241,6 +243,14 @@ module walker
     end
   end
 
+  // Give each pass its own copy of the beat's valid bit
+  always_comb begin
+    for (int id = 0; id < 2; id++) begin
+      pass_beat[id] = beat;
+      pass_beat[id].valid = beat_own[id];
+    end
+  end
+
   // Length pass
   walker_pass #(
     .EMIT(1'b0)
@@ -267,7 +277,7 @@ module walker
     .request_length(request_length[ID_LENGTH]),
     .request_tag(request_tag[ID_LENGTH]),
     .request_accept(request_accept[ID_LENGTH]),
-    .beat(beat),
+    .beat(pass_beat[ID_LENGTH]),
     .beat_data(beat_data),
     .read_valid(read_valid[ID_LENGTH]),
     .read_line(read_line[ID_LENGTH]),
@@ -314,7 +324,7 @@ module walker
     .request_length(request_length[ID_EMIT]),
     .request_tag(request_tag[ID_EMIT]),
     .request_accept(request_accept[ID_EMIT]),
-    .beat(beat),
+    .beat(pass_beat[ID_EMIT]),
     .beat_data(beat_data),
     .read_valid(read_valid[ID_EMIT]),
     .read_line(read_line[ID_EMIT]),
@@ -401,6 +411,7 @@ module walker
     .pool_lines(pool_lines),
     .read_done(read_done),
     .beat(beat),
+    .beat_own(beat_own),
     .beat_data(beat_data),
     .walker_read_valid(read_valid),
     .walker_read_line(read_line),

@@ -195,6 +195,12 @@ module walker_pass
   logic [1:0] size_valid;
   logic [1:0][31:0] chosen_size;
   logic walk_visit;
+  logic walk_decided_all;
+  logic walk_chosen;
+  logic walk_size_valid;
+  logic [9:0] walk_limit;
+  logic [31:0] walk_size;
+  logic walk_nested;
   logic scout_visit;
   logic resident;
 
@@ -220,6 +226,8 @@ module walker_pass
   logic [4:0] outstanding;
   logic [BUFFER_LINES-1:0] held;
   logic [BUFFER_LINES-1:0] held_clear;
+  logic [BUFFER_LINES-1:0] held_arrived;
+  logic [BUFFER_LINES-1:0] held_left;
 
   // Read requests
   logic request_free;
@@ -289,7 +297,6 @@ module walker_pass
   logic [3:0][1:0] snoop_state;
   logic [3:0][2:0] snoop_beats;
   logic snoop_first_line;
-  logic [2:0] open_first;
   logic slow_request;
   logic port_busy;
   logic port_needs_data;
@@ -310,7 +317,11 @@ module walker_pass
   logic [3:0][1:0] state_next;
   logic [1:0] selected;
   logic selected_found;
-  logic [1:0] selected_state;
+  logic [3:0] first_open;
+  logic [3:0] first_usable;
+  logic [3:0] first_bad;
+  logic [42:0] chase_pointer;
+  logic [2:0] chase_beats;
   logic exhausted;
   logic selection_error;
   logic [1:0] selection_status;
@@ -380,7 +391,6 @@ module walker_pass
   logic [6:0] string_fill;
   logic string_pop;
   logic string_push;
-  logic string_bypass;
   logic string_take;
   logic [5:0] string_line;
 
@@ -456,13 +466,18 @@ module walker_pass
     beat_onehot[beat.line] = 1'b1;
   end
 
+  // Update the held lines a cycle late; they are only read after the reads have drained.
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= 5'd0;
       held <= '0;
+      held_arrived <= '0;
+      held_left <= '0;
     end else begin
       outstanding <= outstanding + 5'(request_valid && request_accept) - 5'(own_beat && beat.last);
-      held <= (held | (own_beat ? beat_onehot : '0)) & ~held_clear;
+      held_arrived <= own_beat ? beat_onehot : '0;
+      held_left <= held_clear;
+      held <= (held | held_arrived) & ~held_left;
     end
   end
 
@@ -746,33 +761,39 @@ module walker_pass
     end
   end
 
-  // Select the first candidate that is not absent
+  // Select the first candidate that is not absent, one-hot so that the chase and its address stay shallow
   always_comb begin
-    open_first = 3'd4;
+    logic earlier_absent;
+    earlier_absent = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      first_open[c] = 3'(c) < candidate_count && candidate_state[c] != CANDIDATE_ABSENT && earlier_absent;
+      earlier_absent = earlier_absent && candidate_state[c] == CANDIDATE_ABSENT;
+      first_usable[c] = candidate_state[c] == CANDIDATE_PRESENT && candidate_known[c];
+      first_bad[c] = candidate_state[c] == CANDIDATE_BAD || candidate_state[c] == CANDIDATE_PRESENT && !candidate_known[c];
+    end
+    selected_found = first_open != 4'd0;
+    selected = 2'd0;
     for (int c = 3; c >= 0; c--) begin
-      if (3'(c) < candidate_count && candidate_state[c] != CANDIDATE_ABSENT) begin
-        open_first = 3'(c);
+      if (first_open[c]) begin
+        selected = 2'(c);
       end
     end
-    selected_found = open_first != 3'd4;
-    selected = open_first[1:0];
-    selected_state = candidate_state[selected];
     exhausted = !selected_found;
-    selection_error = 1'b0;
-    selection_status = STATUS_SCHEMA;
-    if (scout_state == SCOUT_READY && selected_found) begin
-      if (selected_state == CANDIDATE_BAD || selected_state == CANDIDATE_PRESENT && !candidate_known[selected]) begin
-        selection_error = 1'b1;
-      end else if (selected_state == CANDIDATE_PRESENT && scout_limit) begin
-        selection_error = 1'b1;
-        selection_status = STATUS_LIMIT;
-      end
+    selection_error = scout_state == SCOUT_READY && (first_open & first_bad) != 4'd0
+                   || scout_state == SCOUT_READY && (first_open & first_usable) != 4'd0 && scout_limit;
+    selection_status = (first_open & first_bad) != 4'd0 ? STATUS_SCHEMA : STATUS_LIMIT;
+    chase_pointer = 43'd0;
+    chase_beats = 3'd0;
+    for (int c = 0; c < 4; c++) begin
+      chase_pointer = chase_pointer | (first_open[c] ? candidate_pointer[c] : 43'd0);
+      chase_beats = chase_beats | (first_open[c] ? candidate_beats[c] : 3'd0);
     end
   end
 
-  assign chase_ready = phase == PHASE_RUN && scout_state == SCOUT_READY && selected_found && selected_state == CANDIDATE_PRESENT
-                    && !selection_error && walk_visit == scout_visit && !request_valid && sequence_remaining == 5'd0 && !chase_apply;
-  assign chase = chase_ready;
+  // A string read takes the request register first; the child's read is only needed once the string is done.
+  assign chase_ready = phase == PHASE_RUN && scout_state == SCOUT_READY && (first_open & first_usable) != 4'd0 && !scout_limit
+                    && walk_visit == scout_visit && !request_valid && sequence_remaining == 5'd0 && !chase_apply;
+  assign chase = chase_ready && !string_issue;
 
   // Apply the chase to the walk a cycle after its read is requested; the selection holds, since only open candidates change.
   always_ff @(posedge clk) begin
@@ -919,7 +940,7 @@ module walker_pass
 
   clock_gate u_pointer_gate (
     .clk(clk),
-    .enable(snoop_hit != 4'd0 || slow_resolve),
+    .enable(snoop || slow_resolve),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(pointer_clk)
@@ -942,12 +963,12 @@ module walker_pass
                         ? (sequence_remaining > 5'd4 ? 3'd4 : 3'(sequence_remaining))
                         : 3'd4 - {1'b0, sequence_line[1:0]};
   assign request_free = !request_valid || request_accept;
-  assign sequence_issue = walking && sequence_remaining != 5'd0 && !sequence_skip && request_free && !chase;
+  assign sequence_issue = walking && sequence_remaining != 5'd0 && !sequence_skip && request_free;
   assign string_read_beats = string_read_line[1:0] == 2'd0 || string_read_lines < 28'(3'd4 - {1'b0, string_read_line[1:0]})
                            ? (string_read_lines > 28'd4 ? 3'd4 : 3'(string_read_lines))
                            : 3'd4 - {1'b0, string_read_line[1:0]};
   // The sequencer takes the chase's first burst from the request register in the cycle after chase_apply, so nothing else may load it before then.
-  assign string_issue = EMIT && walking && string_read_lines != 28'd0 && request_free && !chase && !chase_apply && sequence_remaining == 5'd0;
+  assign string_issue = EMIT && walking && string_read_lines != 28'd0 && request_free && !chase_apply && sequence_remaining == 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -991,8 +1012,8 @@ module walker_pass
 
   always_ff @(posedge clk) begin
     if (chase) begin
-      request_line <= candidate_pointer[selected];
-      request_length <= 2'(candidate_beats[selected] - 3'd1);
+      request_line <= chase_pointer;
+      request_length <= 2'(chase_beats - 3'd1);
       request_tag <= '{string_data: 1'b0, visit: !scout_visit, object_line: 4'd0};
     end else if (sequence_issue) begin
       request_line <= sequence_line;
@@ -1204,11 +1225,22 @@ module walker_pass
     b2_field <= first_field;
   end
 
-  // Compare indices with the scout's decisions a cycle late; they only grow within a visit.
+  // Copy the walked visit's decisions into registers; they only grow within a visit, and a
+  // new visit's first block reaches B2 two cycles after the switch, when the copies are fresh.
+  always_ff @(posedge clk) begin
+    walk_decided_all <= decided_all[walk_visit];
+    walk_chosen <= chosen[walk_visit];
+    walk_size_valid <= size_valid[walk_visit];
+    walk_limit <= decided_limit[walk_visit];
+    walk_size <= chosen_size[walk_visit];
+    walk_nested <= visit_depth[walk_visit] != 7'd0;
+  end
+
+  // Compare indices with the scout's decisions a cycle late
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      b2_less[p] <= b1_advance ? first_field[p].index < decided_limit[walk_visit] : b2_field[p].index < decided_limit[walk_visit];
-      b2_equal[p] <= b1_advance ? first_field[p].index == decided_limit[walk_visit] : b2_field[p].index == decided_limit[walk_visit];
+      b2_less[p] <= b1_advance ? first_field[p].index < walk_limit : b2_field[p].index < walk_limit;
+      b2_equal[p] <= b1_advance ? first_field[p].index == walk_limit : b2_field[p].index == walk_limit;
     end
   end
 
@@ -1216,13 +1248,13 @@ module walker_pass
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       live[p] = b2_valid && b2_field[p].valid && 2'(p) >= b2_position;
-      absent_message[p] = b2_field[p].message && (!b2_field[p].present || decided_all[walk_visit] || b2_less[p]);
-      chosen_message[p] = b2_field[p].message && b2_field[p].present && !decided_all[walk_visit] && chosen[walk_visit] && b2_equal[p];
+      absent_message[p] = b2_field[p].message && (!b2_field[p].present || walk_decided_all || b2_less[p]);
+      chosen_message[p] = b2_field[p].message && b2_field[p].present && !walk_decided_all && walk_chosen && b2_equal[p];
       waiting_message[p] = b2_field[p].message && !absent_message[p] && !chosen_message[p];
       present_string[p] = b2_field[p].text && b2_field[p].present;
       present_scalar[p] = !b2_field[p].message && !b2_field[p].text && b2_field[p].present;
       stop[p] = live[p] && (b2_field[p].error || waiting_message[p] || chosen_message[p] || EMIT && present_string[p]);
-      sizable[p] = live[p] && (present_scalar[p] || present_string[p]) && visit_depth[walk_visit] != 7'd0;
+      sizable[p] = live[p] && (present_scalar[p] || present_string[p]) && walk_nested;
       act[p] = stop[p] || !EMIT && sizable[p];
     end
     stop_found = stop != 4'd0;
@@ -1241,7 +1273,7 @@ module walker_pass
     end
     for (int p = 0; p < 4; p++) begin
       lanes[p] = live[p] && present_scalar[p] && (!stop_found || 2'(p) < stop_position)
-              || live[p] && chosen_message[p] && stop_found && 2'(p) == stop_position && size_valid[walk_visit];
+              || live[p] && chosen_message[p] && stop_found && 2'(p) == stop_position && walk_size_valid;
     end
   end
 
@@ -1254,7 +1286,7 @@ module walker_pass
     assign group = lanes != 4'd0;
     assign acts = phase == PHASE_RUN && mode == MODE_FIELDS && b2_valid && (!group || slot_free);
     assign emitter_error = acts && stop_found && b2_field[stop_position].error;
-    assign descend = acts && stop_found && chosen_message[stop_position] && size_valid[walk_visit] && !b2_field[stop_position].error;
+    assign descend = acts && stop_found && chosen_message[stop_position] && walk_size_valid && !b2_field[stop_position].error;
     assign size_take = 1'b0;
     assign size_read = 1'b0;
     assign inject = 1'b0;
@@ -1294,7 +1326,7 @@ module walker_pass
     assign size_read = needs_read;
     assign size_take = acts && act_found && !stop[act_position] && port_free && !slow_request;
     assign descend = acts && act_found && stop[act_position] && chosen_message[act_position] && !b2_field[act_position].error && sizer_idle;
-    assign inject = descend && visit_depth[walk_visit] != 7'd0;
+    assign inject = descend && walk_nested;
     assign inject_small = b2_field[act_position].tag_size;
 
     always_comb begin
@@ -1384,11 +1416,11 @@ module walker_pass
   if (EMIT) begin : g_string
     logic [1:0] word;
     logic [1:0] length_word;
-    logic [48:0] string_end;
+    logic [32:0] string_end;
 
     assign word = b2_field[string_position].byte_offset[4:3];
     assign length_word = word + 2'd1;
-    assign string_end = {1'b0, string_pointer[47:0]} + 49'(string_length);
+    assign string_end = 33'(string_pointer[31:0]) + 33'(string_length);
 
     always_ff @(posedge clk) begin
       if (mode == MODE_HEADER_WAIT) begin
@@ -1396,18 +1428,17 @@ module walker_pass
         string_length <= read_data[64 * length_word +: 32];
       end
       if (mode == MODE_CHECK) begin
-        string_bad <= string_length != 32'd0 && (string_pointer[63:48] != 16'd0 || string_end[48] && string_end[47:0] != 48'd0);
+        string_bad <= string_length != 32'd0 && (string_pointer[63:48] != 16'd0
+                      || string_pointer[47:32] == 16'hFFFF && string_end[32] && string_end[31:0] != 32'd0);
         string_lines <= 28'((33'(string_length) + 33'(string_pointer[4:0]) + 33'd31) >> 5);
       end
     end
 
     assign string_space = string_first_line ? 6'd32 - 6'(string_first) : 6'd32;
     assign string_count = string_left[31:6] != 26'd0 || string_left[5:0] >= string_space ? string_space : string_left[5:0];
-    // Send a line that arrives to an empty queue in the same cycle, to keep the read-ahead within the line quota
     assign string_pop = phase == PHASE_RUN && mode == MODE_STRING_DATA && string_fill != 7'd0 && slot_free;
-    assign string_bypass = phase == PHASE_RUN && mode == MODE_STRING_DATA && string_fill == 7'd0 && slot_free && string_push;
-    assign string_take = string_pop || string_bypass;
-    assign string_line = string_bypass ? beat.line : string_fifo[string_head];
+    assign string_take = string_pop;
+    assign string_line = string_fifo[string_head];
     assign string_done = string_take && string_left == 32'(string_count);
 
     always_ff @(posedge clk) begin
@@ -1441,13 +1472,13 @@ module walker_pass
         string_fill <= 7'd0;
       end else begin
         string_head <= string_head + 6'(string_pop);
-        string_tail <= string_tail + 6'(string_push && !string_bypass);
-        string_fill <= string_fill + 7'(string_push && !string_bypass) - 7'(string_pop);
+        string_tail <= string_tail + 6'(string_push);
+        string_fill <= string_fill + 7'(string_push) - 7'(string_pop);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (string_push && !string_bypass) begin
+      if (string_push) begin
         string_fifo[string_tail] <= beat.line;
       end
     end
@@ -1462,7 +1493,6 @@ module walker_pass
     assign string_space = 6'd0;
     assign string_count = 6'd0;
     assign string_pop = 1'b0;
-    assign string_bypass = 1'b0;
     assign string_take = 1'b0;
     assign string_line = 6'd0;
     assign string_done = 1'b0;
@@ -1523,7 +1553,7 @@ module walker_pass
     end
   end
 
-  // Size fields in four steps: read, extend, varint size, add
+  // Size fields in five steps: read, extend, varint size, field size, add
   if (!EMIT) begin : g_sizes
     logic s1_valid;
     logic s1_read;
@@ -1546,22 +1576,24 @@ module walker_pass
     logic s4_valid;
     logic [4:0] s4_small;
     logic [31:0] s4_long;
+    logic s5_valid;
+    logic [32:0] s5_size;
     logic [33:0] size_sum;
     logic [63:0] s1_word;
     logic [31:0] s1_length;
     logic [1:0] length_word;
     logic [31:0] half;
     logic [63:0] extended;
-    logic [48:0] s2_end;
+    logic [32:0] s2_end;
     logic [3:0] value_bytes;
 
     assign s1_word = read_data[64 * s1_byte[4:3] +: 64];
     assign length_word = s1_byte[4:3] + 2'd1;
     assign s1_length = read_data[64 * length_word +: 32];
     assign half = s2_upper ? s2_word[63:32] : s2_word[31:0];
-    assign s2_end = {1'b0, s2_word[47:0]} + 49'(s2_length);
+    assign s2_end = 33'(s2_word[31:0]) + 33'(s2_length);
     assign value_bytes = s3_varint ? varint_bytes(s3_value) : s3_constant;
-    assign size_sum = 34'(total) + 34'(s4_small) + 34'(s4_long);
+    assign size_sum = 34'(total) + 34'(s5_size);
 
     always_comb begin
       case (s2_kind)
@@ -1580,11 +1612,13 @@ module walker_pass
         s2_valid <= 1'b0;
         s3_valid <= 1'b0;
         s4_valid <= 1'b0;
+        s5_valid <= 1'b0;
       end else begin
         s1_valid <= port_done && port_owner == OWNER_SIZER;
         s2_valid <= s1_valid;
         s3_valid <= s2_valid;
         s4_valid <= s3_valid || inject || phase == PHASE_RESTORE && cache_result_valid;
+        s5_valid <= s4_valid;
       end
     end
 
@@ -1608,7 +1642,8 @@ module walker_pass
         s3_constant <= s2_kind == KIND_BOOL ? 4'd1 : s2_kind == KIND_FIXED32 ? 4'd4 : 4'd8;
         s3_tag_size <= s2_tag_size;
         s3_long <= s2_kind == KIND_STRING ? s2_length : 32'd0;
-        s3_bad <= s2_kind == KIND_STRING && s2_length != 32'd0 && (s2_word[63:48] != 16'd0 || s2_end[48] && s2_end[47:0] != 48'd0);
+        s3_bad <= s2_kind == KIND_STRING && s2_length != 32'd0 && (s2_word[63:48] != 16'd0
+                  || s2_word[47:32] == 16'hFFFF && s2_end[32] && s2_end[31:0] != 32'd0);
       end
       if (inject) begin
         s4_small <= 5'(inject_small);
@@ -1620,6 +1655,9 @@ module walker_pass
         s4_small <= 5'(s3_tag_size) + 5'(value_bytes);
         s4_long <= s3_long;
       end
+      if (s4_valid) begin
+        s5_size <= 33'(s4_long) + 33'(s4_small);
+      end
     end
 
     // Sum the open submessage
@@ -1628,14 +1666,14 @@ module walker_pass
         total <= 32'd0;
       end else if (phase == PHASE_RESTORE && cache_result_valid) begin
         total <= cache_result;
-      end else if (s4_valid) begin
+      end else if (s5_valid) begin
         total <= size_sum[31:0];
       end
     end
 
     assign sizer_schema_error = s3_valid && s3_bad;
-    assign sizer_limit_error = s4_valid && size_sum[33:32] != 2'b00;
-    assign sizer_idle = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !(port_busy && port_owner == OWNER_SIZER);
+    assign sizer_limit_error = s5_valid && size_sum[33:32] != 2'b00;
+    assign sizer_idle = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !(port_busy && port_owner == OWNER_SIZER);
   end else begin : g_no_sizes
     assign sizer_schema_error = 1'b0;
     assign sizer_limit_error = 1'b0;
@@ -1878,7 +1916,7 @@ module walker_pass
               slot_next.fields[p].kind = b2_field[p].kind;
               slot_next.fields[p].line = b2_field[p].line;
               slot_next.fields[p].byte_offset = b2_field[p].byte_offset;
-              slot_next.fields[p].length = chosen_size[walk_visit];
+              slot_next.fields[p].length = walk_size;
             end
           end else if (mode == MODE_STRING_FIELD && !string_bad) begin
             slot_send = 1'b1;
