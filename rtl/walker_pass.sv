@@ -635,7 +635,7 @@ module walker_pass
     assign visit_map[v] = map_word;
   end
 
-  // Register residency; it is cleared for the cycle after the walk moves to another visit, whose lines it has not yet seen.
+  // Register residency; it reads 0 for the cycle after the walk moves to another visit, whose lines it has not counted yet.
   always_ff @(posedge clk) begin
     if (rst) begin
       resident <= 1'b0;
@@ -761,7 +761,7 @@ module walker_pass
     end
   end
 
-  // Select the first candidate that is not absent, one-hot so that the chase and its address stay shallow
+  // Select the first candidate that is not absent
   always_comb begin
     logic earlier_absent;
     earlier_absent = 1'b1;
@@ -906,8 +906,7 @@ module walker_pass
     end
   end
 
-  // The emit pass reads all four banks for two candidates in one line in the same cycle, so the
-  // scan slots and their states are written here and the types are filled in by SCOUT_TYPE.
+  // Record candidates and their child types
   clock_gate u_candidate_gate (
     .clk(clk),
     .enable(scout_state == SCOUT_SCAN_TAKE || scout_state == SCOUT_TYPE_WAIT || scout_state == SCOUT_READY),
