@@ -50,7 +50,9 @@ On the ECO'd layout, sign-off also passed routing (no open, short or rule violat
 electrical (the one slew miss of the frozen layout is gone), corners (with the updated rules for
 SS, TT and FF) and the frozen check, which found no change of ports, pins, pin order, outline,
 logic or clock tree. It counted 7 cells resized, 6 of them moved by legalization, and 21 nets
-rerouted.
+rerouted. No keep value of that check covers the macros alone, so their placement was compared
+in the two DEFs: the 17 macros stand where they stood, and the project's floorplan check passed
+on the ECO'd DEF.
 
 Banned cells
 ------------
