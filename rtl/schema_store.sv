@@ -44,8 +44,8 @@ module schema_store
   // Access state
   logic serving;
   logic [1:0] settled;
-  logic [1:0] active_count;
-  logic [1:0] active_next;
+  logic [4:0] active_count;
+  logic [4:0] active_next;
   logic read_bank_pending;
   logic read_type_pending;
   logic [1:0] read_bank;
@@ -87,7 +87,10 @@ module schema_store
 
   // Hold writes while a command is active
   // Register the flag because it crosses into the fabric clock
-  assign active_next = active_count + 2'(command_start) - 2'(message_done);
+  // Short messages held by out_ready can leave more than two commands active
+  // at once (passes, extractor queue, lane and packer stages, four buffered
+  // messages), so the count is sized well past that bound.
+  assign active_next = active_count + 5'(command_start) - 5'(message_done);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,7 +98,7 @@ module schema_store
       commands_active <= 1'b0;
     end else begin
       active_count <= active_next;
-      commands_active <= active_next != 2'd0;
+      commands_active <= active_next != 5'd0;
     end
   end
 
