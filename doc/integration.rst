@@ -67,7 +67,8 @@ Budgets
 The budget is the neighbour's share of the cycle, counted from the mean clock
 arrival at the block's registers. An input must arrive within its budget after
 the edge, and an output leaves the neighbour its budget before the next edge.
-The block registers every port on ``core_clk``.
+The block registers every port on ``core_clk``, except the AXI read attributes
+that are constants (see :doc:`interface`).
 
 ===================  ==========  ============  ============
 Interface            Clock       Inputs        Outputs

@@ -23,9 +23,12 @@ budget of an output is the time that the neighbour needs it before the next
 edge. Both are counted from the mean clock arrival at the block's registers. The
 minimum of every budget is 0, so an input can change at the clock edge. Every
 input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 3 fF. Every
-input and output on a ``core_clk`` interface is registered at the port, and the
-AHB-Lite outputs come from registers too. The edge is the side of the block on
-which the pin is placed.
+input on a ``core_clk`` interface is registered at the port. ``m_axi_arready``
+and ``out_ready`` also steer their handshake in the cycle in which they arrive.
+Every output on a ``core_clk`` interface comes from a register at the port,
+except ``m_axi_arsize``, ``m_axi_arburst``, ``m_axi_arcache``, ``m_axi_arprot``
+and ``m_axi_arlen[7:2]``, which are constants. The AHB-Lite outputs come from
+registers too. The edge is the side of the block on which the pin is placed.
 
 =================  =====  ===  ==========  =====  ===============
 Port               Width  Dir  Clock       Edge   Budget
@@ -97,7 +100,7 @@ handshakes. A transfer takes place at a rising edge of ``core_clk`` at which bot
 valid and ready are high. Once the block raises a valid, it keeps the valid and
 its payload unchanged until the transfer. A ready from the block can rise and
 fall without a transfer. No ready of the block depends on a valid in the same
-cycle, because every port is registered.
+cycle, because every ready of the block comes from a register.
 
 You must follow the same rule on the inputs. The block samples ``cmd_data`` only
 at the transfer, so its outcome does not depend on the payload before it.
@@ -256,7 +259,7 @@ Signal            On each beat
 ``out_id``        the request ID of the command
 ``out_status``    0 on every beat before the last, the final status on
                   the last beat
-``out_data``      the bytes, of which those with keep bit 0 are not defined
+``out_data``      the bytes, of which those with keep bit 0 are zero
 ================  ======================================================
 
 A message of zero bytes is one beat with ``out_keep`` = 0 and ``out_last`` = 1.
@@ -300,7 +303,10 @@ in bursts that end at a 128-byte boundary or at the object's last line. Only the
 emit pass reads string data. It reads the lines that hold the string's bytes, in
 bursts of the same kind, and reads nothing for a string of length 0. A pass can
 read a line more than once, because it frees a parent's lines while it is in a
-child and reads them again on return. At most 16 reads are outstanding in total.
+child. On return it reads them again if descriptors remain after the field that
+it entered. At most 16 reads are outstanding in total. ``m_axi_arvalid`` is low
+for at least one cycle after each address transfer, so the block issues at most
+one read every two cycles.
 
 Responses must come in order within each ID and may interleave between the two
 IDs. ``m_axi_rready`` is 1 at all times except while the core domain is in reset.
@@ -364,11 +370,13 @@ Schema writes and wait states
 
 A schema write is a write to DESC_HI, TYPE or TYPE_CLEAR. It crosses into the
 core domain and waits there while any command is active. A command is active
-from its first type-table read to the transfer of its ``out_last`` beat, whether
-or not it has a length pass. While a schema write waits, no command starts, so
-every command uses the schema as it stood when it started. The write is held with
-wait states for as long as it waits. If the output stream is held by
-``out_ready`` low, the write waits for as long.
+from the cycle in which it leaves the command queue, with a read of its type
+entry, to the transfer of its ``out_last`` beat. This holds for every command,
+whether or not it has a length pass and whether or not it is malformed. While a
+schema write waits, no command starts, so every command uses the schema as it
+stood when it started. The write is held with wait states for as long as it
+waits. If the output stream is held by ``out_ready`` low, the write waits for as
+long.
 
 Reads of DESC and TYPE also cross into the core domain and take wait states, but
 they do not wait for commands. Accesses to ID, CONFIG and STATUS and writes to
@@ -490,9 +498,14 @@ pass, give a message of zero bytes with the status. An error found by the emit
 pass ends the message at the next beat, with ``out_last`` and the status. The
 bytes already sent stay sent, and the bytes of the message are then a prefix of
 the encoding that it would have had without the error. The prefix holds no byte
-of the field that failed or of any field after it, and no byte from a beat with
-an error response. Its last beat may carry no bytes. The outstanding reads of
-that command are dropped as they return.
+from a beat with an error response, and no byte of a field whose descriptor or
+pointer failed or of any field after it. A submessage whose object read fails
+may already have sent its tag and length. A string whose data read fails may
+already have sent its tag, its length and the bytes of the lines before the one
+that failed. The block checks descriptors and pointers ahead of the fields that
+it sends, so the prefix can also end before fields that come ahead of the
+failing one. Its last beat may carry no bytes. The outstanding reads of that
+command are dropped as they return.
 
 The length pass examines the root's descriptors and MESSAGE fields, and every
 field of every submessage. It does not examine the root's other fields, and it
@@ -533,36 +546,40 @@ The table gives the outcome wherever two requests can meet on one address or
 resource. Where the outcome is a delay only, the content of every message and
 register is the same as it would be without the other request.
 
-========================================  ================================================================
-Requests                                  Outcome
-========================================  ================================================================
-schema write and a command in either      The write waits until no command is active. No command starts
-pass, flat commands included              while it waits. A message that ends before the write's address
-                                          phase used the old schema, and one that ends after the write's
-                                          response used the new one. A message that ends in between used
-                                          one or the other, never a mix.
-schema write and commands accepted        Commands can still be accepted, but none starts until the write
-while it waits                            completes.
-AHB read and AHB write to one address     AHB-Lite transfers complete in order, so a read after a write
-                                          returns the written value, or the old value if the write was
-                                          refused.
-AHB read and either pass on a schema      AHB access first, then the emit pass, then the length pass. The
-bank or the type table                    read does not wait for commands and takes one bank cycle from
-                                          the passes.
-emit pass and length pass on a schema     The emit pass first. The length pass of the next command uses
-bank or the type table                    the cycles that the emit pass leaves free.
-extractor and walker on a read-data       The extractor first and never refused. Two fields of one slot
-bank                                      in one bank but different lines cost one extra cycle.
-emit pass and length pass on the read     The emit pass may hold 48 lines and the length pass 16, so
-buffer                                    neither blocks the other and ``m_axi_rready`` stays high.
-length pass and emit pass on the          The two caches alternate, one per command in flight. A length
-length caches                             pass starts only when a cache is free, and a cache is freed
-                                          when the emit pass that uses it ends.
-output stream held by ``out_ready``       The block stalls and then stops reading. Nothing is lost.
-R beats of the two IDs                    Any interleaving is accepted.
-reset of either domain and traffic        As given in `Resets`_.
-access in the first cycle after a reset   As given in `Resets`_.
-========================================  ================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - schema write and a command in either pass, flat commands included
+     - The write waits until no command is active. No command starts while it waits. A message that ends before the write's address phase used the old schema, and one that ends after the write's response used the new one. A message that ends in between used one or the other, never a mix.
+   * - schema write and commands accepted while it waits
+     - Commands can still be accepted, but none starts until the write completes.
+   * - AHB read and AHB write to one address
+     - AHB-Lite transfers complete in order, so a read after a write returns the written value, or the old value if the write was refused.
+   * - AHB read and either pass on a schema bank or the type table
+     - AHB access first, then the emit pass, then the length pass. The read does not wait for commands and takes one bank cycle from the passes.
+   * - emit pass and length pass on a schema bank or the type table
+     - The emit pass first. The length pass of the next command uses the cycles that the emit pass leaves free.
+   * - extractor and walker on a read-data bank
+     - The extractor first and never refused, then the emit pass, then the length pass. Fields of one slot whose values lie in one bank but in different lines are read one line a cycle.
+   * - emit pass and length pass on the read buffer
+     - The emit pass may hold 48 lines and the length pass 16, so neither blocks the other and ``m_axi_rready`` stays high.
+   * - length pass and emit pass on the length caches
+     - The two caches alternate with every command, flat and malformed ones included. A command starts only when the previous one has been handed to the emit pass, so its length pass never uses the cache that the emit pass is reading.
+   * - the two passes on the AXI read address channel
+     - The passes take turns, and a read is issued at most every other cycle.
+   * - output stream held by ``out_ready``
+     - The block stalls and then stops reading. Nothing is lost.
+   * - R beats of the two IDs
+     - Any interleaving is accepted.
+   * - reset of either domain and traffic
+     - As given in `Resets`_.
+   * - access in the first cycle after a reset
+     - As given in `Resets`_.
 
 The length pass of one command runs beside the emit pass of the command before
-it. At most two commands are active at once, and they start in command order.
+it. More than two commands can be active at once, because up to four messages
+can wait in the output buffers while ``out_ready`` is low. Commands start in
+command order.

@@ -43,24 +43,28 @@ macro is an estimate. To keep some margin for this, the constraints derate the
 macros' delays and checks by a further 10% at every corner.
 
 The two clocks meet only in the schema loader. A schema access crosses into the
-core domain as a request held in registers, with its request and acknowledge
-passed through two-flop synchronizers (``sync_bit``), and the STATUS bits come
-back through synchronizers of the same kind. The paths between the clocks are bounded by a maximum delay of
-one ``core_clk`` period, without clock latency and without a hold check.
+core domain with a four-phase request and acknowledge, each passed through a
+two-flop synchronizer (``sync_bit``), while the access and its response wait in
+held data registers on either side. There is no FIFO. The STATUS bits come back
+through synchronizers of the same kind. The paths between the clocks are bounded
+by a maximum delay of one ``core_clk`` period, without clock latency and without
+a hold check.
 
 
 Resets
 ------
 
-Every functional register resets synchronously from its domain's synchronized
-reset, because no ASAP7 scan flop has an asynchronous reset. Each raw reset pin
-is synchronized into both clocks by a ``reset_sync``, four in all, so that either
-reset clears both sides of the crossing. A ``reset_sync`` asserts asynchronously
-into two flops and then passes through two further flops without reset, so the
-reset that the logic sees is synchronous to its clock at assertion as well as at
-release. Only the synchronizers see the raw pins. They are not scanned, and
-``test_mode`` bypasses them. Every clock gate ORs its enable with its domain's
-reset, so that gated registers take their reset values.
+Every control register resets synchronously from its domain's synchronized
+reset, because no ASAP7 scan flop has an asynchronous reset. Storage and data
+registers that are always written before they are read (queue entries, captured
+beats, held requests and the port data registers) have no reset. Each raw reset
+pin is synchronized into both clocks by a ``reset_sync``, four in all, so that
+either reset clears both sides of the crossing. A ``reset_sync`` asserts
+asynchronously into two flops and then passes through two further flops without
+reset, so the reset that the logic sees is synchronous to its clock at assertion
+as well as at release. Only the synchronizers see the raw pins. They are not
+scanned, and ``test_mode`` bypasses them. Every clock gate ORs its enable with
+its domain's reset, so that gated registers take their reset values.
 
 A reset of the core domain alone drops all command, walker, buffer and output
 state and every type valid flag, and clears the core side of the crossing. The
@@ -85,7 +89,7 @@ Units and data flow
    * - command input
      - ``cmd_queue``
      - core
-     - registers and queues commands
+     - port register and two queue entries
    * - walker
      - ``walker``, ``walker_pass`` (two), ``ar_issue``, ``length_cache``
      - core
@@ -125,43 +129,148 @@ Units and data flow
 
 ``LANES`` is 4. It is a package constant, and the top module has no parameters.
 
-A command whose type has message fields first runs the length pass, as soon as a
-length cache is free. The root is not length-prefixed, so the length pass uses
-the root's descriptors only to find its message fields, and sizes the subtree
-below each one. It walks depth-first, adds up the encoded size of each field,
-and on leaving a submessage writes the size at the submessage's pre-order
-number. The partial size of an open level stays in its length-cache word while
-the pass is inside a child. A command whose type has no message fields skips the
-length pass.
+A command leaves the queue only while no schema write waits, the length pass is
+idle and the hand-off register to the emit pass is empty. It then reads its type
+entry, with the type taken from bits 71:64 of the command. Every command makes
+this one type-table read, malformed ones included, but a malformed command reads
+no memory. Each command also takes the next of the two length caches, which
+alternate with every command, flat ones included.
 
-The emit pass then walks the same graph in the same order. It sends field slots
-to the extractor and the lanes, takes each submessage's size from the cache for
-its length prefix, and sends lines of string data straight to the packer. The
-length pass of the next command runs beside the emit pass of the current one,
-and messages leave in command order.
+A command whose type has message fields first runs the length pass. The root is
+not length-prefixed, so the length pass uses the root's descriptors only to find
+its message fields, and sizes the subtree below each one. It walks depth-first,
+adds up the encoded size of each field, and on leaving a submessage writes the
+size at the submessage's pre-order number. The partial size of an open level
+stays in its length-cache word while the pass is inside a child. A command whose
+type has no message fields skips the length pass. A command then waits in the
+hand-off register until the emit pass is idle.
+
+The emit pass then walks the same graph in the same order. It sends slots to the
+field extractor, takes each submessage's size from the cache for its length
+prefix, and sends every line of string data as a slot of its own, which the
+extractor aligns and the lanes pass through as raw bytes. The length pass of the
+next command runs beside the emit pass of the current one, and messages leave in
+command order.
 
 The four schema banks are single-port. An AHB access has the first claim on
 them, then the emit pass, then the length pass. The emit pass can read all four
 banks in every cycle, which lets four lanes take one field a cycle each, and the
 length pass uses the cycles that the emit pass leaves free. A schema write waits
-in the crossing while any command is active, from its first type-table read to
-its last output beat, and no command starts while a write waits. This holds for
-flat commands too, so every command uses the schema as it stood when it started.
+in the crossing while any command is active, from its type-table read to its
+last output beat, and no command starts while a write waits. The write is
+performed once its wait has been signalled for two cycles and no command is
+active. The two cycles let a command that started just as the write arrived be
+counted as active first. This holds for flat commands too, so every command uses
+the schema as it stood when it started.
 
-The read buffer reserves arlen + 1 lines for each read when the read is issued,
-so ``m_axi_rready`` can stay high. The emit pass may hold at most 48 lines and
-the length pass 16, so neither pass can starve the other, and at most 16 reads
-are outstanding in total. A line is freed only after the extractor has read the
-last slot that needs it. When a pass descends into a child, it releases its
-parent's lines once the slots that were sent before the descent have been read,
-and it reads those lines again on return. The release waits, the child's read
-does not. The presence bits of the current level are held in a register, loaded
-from the object's first line and loaded again from it on return.
+The read buffer reserves arlen + 1 lines for each read. It records the
+reservation in the cycle after ``ar_issue`` accepts the read, still before the
+read's first beat can be captured, so ``m_axi_rready`` can stay high. The emit
+pass may hold at most 48 lines and the length pass 16, so neither pass can
+starve the other, and at most 16 reads are outstanding in total. A pass's quota
+sees a freed line two cycles after its release, which can only delay a read. A
+line is freed only after the extractor has read the last slot that needs it.
 
-An error found by the emit pass ends the message at the next beat, and the
-outstanding reads of that command are dropped as they return. An error found by
-the length pass gives a message of zero bytes. The walker checks the response
-of every beat it uses, including the beat that the pointer chase snoops.
+
+Walker
+------
+
+Visits
+~~~~~~
+
+Each pass has at most two visits open: the object that the walk is in, and the
+child that the pass has already chased from it. A visit reads all of its
+object's lines, in bursts that end at a 128-byte boundary or at the object's
+last line. Its registers hold the type entry, the line address, the depth, the
+map from object line to buffer line, the mask of buffer lines that it holds, and
+the object's first line, whose leading bytes are the presence bits. The first
+line is copied from the R capture register as it arrives, so presence bits
+never take a read-data bank cycle.
+
+When the pass chases a child, it pushes the parent's frame onto its stack:
+
+=======  ============  ====================================================
+Bits     Field         Content
+=======  ============  ====================================================
+42:0     line          line address of the parent object
+52:43    field         index of the MESSAGE descriptor that was entered
+60:53    type          type of the parent
+63:61    spare         zero
+=======  ============  ====================================================
+
+When the walk reaches the chased field, the pass descends. It releases the
+parent's lines and moves the walk to the child's visit. On return it pops the
+frame and reads the parent's type entry again. It reads the parent's lines again
+only if descriptors remain after the field that was entered, and the parent's
+presence bits come back with its first line. The root takes no frame. The length
+pass keeps the pre-order number of each open level in a 64 by 8-bit register
+array beside its stack, because the number does not fit the frame.
+
+Descriptors and slots
+~~~~~~~~~~~~~~~~~~~~~
+
+A pass fetches descriptors in aligned blocks of four, one from each bank, into a
+three-entry queue. The head block is decoded with presence and placement
+applied, and its fields are classified in the B2 register. Lane k carries the
+descriptor whose index is k mod 4 within the block, so a slot never spans two
+blocks, and a field that is absent leaves its lane invalid.
+
+The emit pass sends the extractor a stream of slots:
+
+================  =========================================================
+Slot              Content
+================  =========================================================
+``SLOT_START``    opens the message and carries its request ID
+``SLOT_FIELDS``   either the present scalar fields of one block, which a
+                  chosen MESSAGE field with its size can close, or one STRING
+                  field with its length
+``SLOT_STRING``   one chunk of string data, which lies within one 32-byte
+                  line, and the release of that line
+``SLOT_RELEASE``  buffer lines to free once the slots before it are read
+``SLOT_END``      ends the message with its status
+================  =========================================================
+
+A STRING field gets a ``SLOT_FIELDS`` of its own, then one ``SLOT_STRING`` for
+each line of its data. A chosen MESSAGE field closes its slot and is followed by
+a ``SLOT_RELEASE`` of the parent's lines. ``SLOT_END`` is sent as soon as the
+root's last slot is out, and the root's lines are released in one
+``SLOT_RELEASE`` after it, so that the last beat leaves early. The slots pass
+through a slot register with one spare entry, so that the extractor's ready
+does not reach the walk.
+
+Reads
+~~~~~
+
+Each pass has one read request register. It takes the object bursts of a visit
+first, then a string read, and a chase only when no string read is ready.
+``ar_issue`` serves the two passes in turn and accepts one read every other
+cycle, when the read fits the pass's quota and the pool of free lines and fewer
+than 16 reads are outstanding.
+
+Sizing
+~~~~~~
+
+The length pass sizes one field a cycle through its read port, in five steps:
+read, extend, varint size, field size and add. On descent from a submessage it
+adds the MESSAGE field's tag to the open level's sum and writes the sum to the
+level's length-cache word. On return it writes the child's size, reads the
+parent's sum back and adds the child's length prefix and size.
+
+Errors and limits
+~~~~~~~~~~~~~~~~~
+
+The first read of a descriptor, by the scout or by the fetch, reports a bad
+placement. The nesting and submessage limits (a 65th level, the 257th
+submessage) are checked at the chase, and the size limit on every partial sum.
+The scout reads descriptors and pointers ahead of the emitter, so an error can
+end the message before fields that lie ahead of the failing one. The message is
+still a prefix of the correct encoding.
+
+On an error the emit pass sends ``SLOT_END`` at once. After the command's
+outstanding reads have returned, every line that the pass still holds is
+released. An error found by the length pass gives a message of zero bytes. The
+walker checks the response of every beat of its pass, including the beat that
+the pointer chase snoops.
 
 
 Emit pipeline
@@ -187,28 +296,62 @@ The SRAM access is the view's 218 ps with the further 10% derate. At SS an LVT
 inverter with a fanout of four takes about 20 ps, so a flop-to-flop stage holds
 about 27 such delays.
 
-=====  ========================  ======================================================
-Stage  Name                      Work
-=====  ========================  ======================================================
-1      walker slot               the walker picks the next descriptor index in each bank
-2      schema read               descriptors leave the banks and the walker forms the
-                                 field slots, with presence applied
-3      buffer read               the extractor reads the value words from the read-data
-                                 banks
-4      byte select               bytes are selected at the field's offset and extended
-                                 to 64 bits by kind
-5      lane, first stage         zigzag, and the varint length of tag and value
-6      lane, second stage        the tag and value bytes are formed, 15 at most
-7      packer, first stage       prefix sum of the lanes' byte counts
-8      packer, second stage      steering into a 64-byte window
-9      packer, third stage       a full 32-byte beat is taken out of the window
-10     output buffer write       the beat is written to the output buffers
-11     output read               the beat is read into the ``out_data`` register
-=====  ========================  ======================================================
+The stages of the emit path, each named with the register or memory that it
+ends in, are these:
 
-String data lines join the packer at its first stage. Where a pipe between units
-runs along a long channel, a register stage is added in the channel, and the
-units are designed to take the extra cycle.
+=====  ==================  ======================  ==========================================
+Stage  Name                Ends in                 Work
+=====  ==================  ======================  ==========================================
+1      descriptor fetch    schema bank address     the pass addresses an aligned block of four
+                                                   descriptors, one in each bank
+2      schema read         descriptor queue        the block leaves the banks into a
+                                                   three-entry queue
+3      field decode        B2 register             presence and placement are applied and
+                                                   object lines are mapped to buffer lines
+4      slot                emit slot register      the block is classified and a slot formed
+5      extractor slot      extractor slot          the extractor takes the slot
+                           register
+6      read issue          read registers          the conflict schedule picks the lanes
+                                                   served and sets their bank addresses
+7      buffer read         read-data bank address  the read-data banks are read
+8      data                item queue              words are selected and extended by kind,
+                                                   and string bytes are aligned to byte 0
+9      lane input          lane input register     zigzag and the choice of encoding
+10     lane lengths        lane length register    varint length of the value and length of
+                                                   the tag
+11     lane bytes          lane output register    the tag and value bytes are formed, 15 at
+                                                   most
+12     packer compaction   item register           the lanes' bytes are compacted by prefix
+                                                   sums of their counts
+13     packer window       92-byte window          the item is appended behind the bytes that
+                                                   the window keeps
+14     packer beat         beat register           a 32-byte beat is taken out of the window
+15     buffer write        output buffers          the beat is written
+16     buffer read         output buffer address   the next beat is read
+17     prefetch            prefetch queue          the beat enters a three-beat queue
+18     port                ``out_data`` register   the keep mask is formed and the bytes
+                                                   beyond it are cleared
+=====  ==================  ======================  ==========================================
+
+The slot bus crosses the macro row between the emit slot register in the north
+band and the extractor's slot register in the south band.
+
+The extractor holds one slot at a time. In each cycle it serves every lane whose
+value word lies in a bank that no earlier lane of the slot needs in another
+line, and leaves the others for the next cycle. Lanes that need the same word of
+one line share its read, and a STRING or MESSAGE lane carries its length instead
+of a read. A ``SLOT_STRING`` reads the banks that hold its chunk and gives each
+lane 8 bytes of it, which the lanes pass through as raw bytes. A slot that
+releases lines frees them after the reads of the slots before it. The item queue
+has four entries.
+
+Each lane has three stages, the third added for timing. The lane and packer
+stages advance together on one signal, which stalls only when the window holds
+more than 32 bytes after the beat that it can send, when a start finds no
+message credit, or when no beat credit is left for a beat that must be sent. The
+packer has 128 beat credits and 4 message credits, so the output buffers hold at
+most 128 beats and 4 messages at once. A credit returns when its beat, or the
+last beat of its message, is read from the buffers.
 
 
 Pointer chase
@@ -217,27 +360,45 @@ Pointer chase
 On a deep graph the time from the arrival of a pointer to the issue of the read
 that it names bounds the throughput. The walker takes at most 5 cycles, without
 contention, from a registered AXI read beat to the registered address of the
-dependent read. The plan is 3:
+dependent read. The chase takes 3 cycles, counted from the cycle in which the
+beat is in the R capture register:
 
-1. The beat is in the R capture register. The chase selects a pointer word from
-   it and checks the response, the alignment and bits 63:48 of the pointer.
-2. The walker pushes the parent's frame and forms the child's first burst.
-3. The address is registered in ``ar_issue`` and ``m_axi_arvalid`` rises.
+=====  ======================================================================
+Cycle  Work
+=====  ======================================================================
+0      Each candidate whose pointer lies in the captured line takes its
+       pointer word, its presence bit and the null and pointer checks into its
+       state register.
+1      The first candidate that is not absent is picked, one-hot, and the
+       child's first burst goes into the pass's read request register.
+2      ``ar_issue`` registers the address, and ``m_axi_arvalid`` rises.
+=====  ======================================================================
 
-The chase never reads the SRAMs. Before each beat arrives, the walker prepares
-the candidate pointers that the beat can hold. These are the MESSAGE fields that
-come next in descriptor order and whose pointers lie in that line, four at most
-because a line holds four 8-byte words, each with its presence bit and its child
-type's line count, read from the type table beforehand. Presence comes from the
-level's presence register, or from the same beat for the first line. The chase
-selects the first candidate that is present and non-null, so a null or absent
-first child costs no cycle. The bound holds when a type's MESSAGE fields lie in
-ascending offset order, as a compiler lays them out. Otherwise a pointer can
-come from a line that is already buffered, and the chase takes a few more
-cycles.
+The parent's frame is pushed in the cycle after the pick, off this path, and
+the path never reads the SRAMs.
 
-A beat with an error response issues no read and ends the pass with a memory
-error.
+Each pass has a scout that prepares the candidates. It runs at most one level
+ahead of the walk, on the walk's own visit or on the child already chased from
+it. Its candidate window is the next four MESSAGE fields from its cursor in
+descriptor order, in whatever lines they lie, each with its presence index, its
+pointer's place in the object and its child type's entry, read from the type
+table. The scout scans descriptors in aligned blocks, ahead of the pass's own
+fetch, and reads one type entry for each candidate. Presence comes from the
+first line, in the same beat for a candidate in that line and from a register
+for the others. An absent or null candidate costs no cycle. When all four are
+absent, the scout moves its window on.
+
+The scout prepares the window while the child's first line is on its way. If a
+line arrives before the window is ready, the pointers are read back from the
+read buffer through the pass's read port, which takes a few more cycles. The
+scout chases only while the walk is at its visit, and once the visit's own
+bursts have been requested. A pointer that arrives while the walk is still in
+the parent is chased when the walk reaches the child's visit.
+
+When the picked candidate's pointer is not 32-byte aligned, has a bit of 63:48
+set or names an object that passes 2\ :sup:`48` - 1, or its child type is not
+valid, the command ends with a schema error. A beat with an error response
+issues no read and ends the pass with a memory error.
 
 
 Throughput
@@ -250,28 +411,37 @@ the measured windows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 42 14 14
+   :widths: 28 36 12 12 12
 
    * - Figure
      - Measured over
      - Printed by
      - Bound
+     - Measured
    * - ``FIGURE field_rate_per_lane``
      - scalar fields per cycle per lane over the bodies of flat messages of 480 bytes of object data, whose fields encode to at most 32 / ``LANES`` bytes on average
      - workload run
      - at least 0.99
+     - 1.0133
    * - ``FIGURE string_bytes_per_cycle``
      - string bytes per cycle over strings of 4 KB
      - workload run
      - at least 31.7
+     - 31.711
    * - ``FIGURE pointer_chase_cycles``
      - the longest uncontended chase on a deep chain and a right-only tree
      - chase run
      - at most 5
+     - 3
    * - ``FIGURE nested_field_rate_per_lane``
      - the field rate over back-to-back nested messages, with both passes sharing the banks
      - workload run
-     - recorded
+     - recorded, not bounded
+     - 0.0497
+
+The measured column gives the figures of the sign-off bench check on the
+current RTL. The field, string and nested figures are those of the workload run,
+and the chase figure is that of the chase run.
 
 A body is measured at the output port from its first beat to its last, both
 counted. The field rate is the number of fields in the body divided by ``LANES``
@@ -285,6 +455,10 @@ which ``m_axi_arvalid`` first carries the dependent read, less the number of the
 cycle in which the pointer's beat was transferred, less one for the capture
 register. The chase run uses a chain 64 levels deep and a tree in which every
 node's first child pointer is null and its second is not.
+
+The nested rate is recorded and not bounded. It is low because every return
+from a child reads the parent's lines again, a full memory round trip, and the
+length pass sizes one field a cycle.
 
 Fields that encode to more than 32 / ``LANES`` bytes on average are limited by
 the 32-byte output beat, to 32 / (``LANES`` times their mean size) fields per
@@ -333,17 +507,14 @@ regfile's write mask is tied to all ones.
      - 2
      - ``fakeregfile_128x64``
      - ``sram_tp_128x64``
-     - one a command in flight, two 32-bit sizes a word, so 256 submessages
+     - alternate with every command, two 32-bit sizes a word, so 256 submessages
    * - output buffers
      - 4
      - ``fakeregfile_128x64``
      - ``sram_tp_128x64``
      - 128 beats of 256 bits, bank = 8-byte word of the beat
 
-A stack frame holds the parent's line address (43 bits) and its next and last
-descriptor indices, 63 bits in all. The root takes no frame. The length pass
-keeps the pre-order number of each open level in a 64 by 8-bit register array
-beside its stack, because the number does not fit the frame.
+The stack frame is given under `Visits`_.
 
 
 Physical plan
@@ -456,7 +627,7 @@ R capture, under their pins. The south band (23.76 um) holds the extractor,
 lanes, packer and output stream, over theirs. Each band offers about 8,000
 um\ :sup:`2`. The band heights are set again from the first synthesis's area by
 unit. The field-slot bus from the walker to the extractor (about 440 bits) and
-the 256-bit read data on its way to the packer cross the row on M5 to M7 over
+the 256-bit read data on its way to the extractor cross the row on M5 to M7 over
 the macros, which use M1 to M4 only. Over groups 3 to 5 (67 um) these layers
 offer about 2,100 vertical tracks after the power straps. The descriptor and
 field-slot pipes run through the channels, with a register stage where a channel
