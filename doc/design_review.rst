@@ -8,11 +8,21 @@ from that review, and the plan was revised for each. Findings S1 to S4 held for
 the revised plan and were closed while this specification was written.
 
 Each finding is covered by a testbench run (``test=NAME``), a run record or a
-sign-off check. None of them has run yet, so every status is "planned".
+sign-off check. The twelve testbench runs pass on the RTL in the sign-off bench
+check, and so does coverage. The mutant check stands at 25 of 30 in every module,
+and its surviving mutants are being answered with tests. A row is marked passed
+when every testbench run that covers it passed. Where a run record or a sign-off
+check covers a row, its status says what the record shows or that the check has
+not run.
+
+The RTL departs from the revised plan in a few points that the specification
+states: the stack frame, presence bits held for two visits, a scout that runs
+one level ahead, and string data that passes through the extractor and the
+lanes. These changes have not had a review of their own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 17 7
+   :widths: 5 27 7 27 16 18
 
    * - ID
      - Failing case
@@ -29,7 +39,7 @@ sign-off check. None of them has run yet, so every status is "planned".
      - ``LANES`` stays at 4 unless synthesis passes about 100,000 cells. A
        design far from 80,000 cells corrects the planned size.
      - first synthesis run record (cell count, ``LANES``), ``test=workload``
-     - planned
+     - passed, 69,234 cells at first synthesis
    * - R2
      - The 32-byte output beat caps the lane rate. 1,024 negative INT32 fields
        take 12 bytes each, 48 bytes a cycle from four lanes, so at most 0.67 a
@@ -40,7 +50,7 @@ sign-off check. None of them has run yet, so every status is "planned".
        32 / (``LANES`` times the mean size) for wider fields is stated.
      - ``test=workload``, ``test=corner_cases`` (wide fields against the
        stated limit)
-     - planned
+     - passed
    * - R3
      - The length pass could not run beside the emit pass, which takes all four
        schema banks every cycle. Back-to-back dense messages ran at 0.5 a lane
@@ -50,7 +60,7 @@ sign-off check. None of them has run yet, so every status is "planned".
        keeps priority on the banks, and the back-to-back nested rate is printed.
      - ``test=workload`` (``nested_field_rate_per_lane``, and no read with ID 0
        for flat commands)
-     - planned
+     - passed, nested rate 0.0497 recorded
    * - R4
      - Read-buffer slots were both the store and the limit on outstanding
        reads, with no quota a pass. A 4 KB object never became resident, two
@@ -63,16 +73,17 @@ sign-off check. None of them has run yet, so every status is "planned".
        and a larger type entry gets an AHB ERROR.
      - ``test=limits`` (two 512-byte objects in both passes, 64-level chain),
        ``test=workload`` (4 KB strings), ``test=ahb`` (refused entry)
-     - planned
+     - passed
    * - R5
      - A length-pass frame needed 71 bits (45-bit pointer, 10-bit index, 8-bit
        type, 8-bit pre-order number) and the stack word has 64.
      - serious
-     - A frame holds a 43-bit line address and the next and last descriptor
-       indices (63 bits). The length pass keeps pre-order numbers in a 64 by
-       8-bit register array.
+     - A frame holds the parent's 43-bit line address, its type (8 bits) and
+       the index of the MESSAGE descriptor entered (10 bits), with 3 bits spare.
+       The parent's type entry is read again on return. The length pass keeps
+       pre-order numbers in a 64 by 8-bit register array.
      - ``test=limits`` (64 and 65 levels in both passes)
-     - planned
+     - passed
    * - R6
      - ``out_status`` could not be valid on every beat. A 4 KB string needs 129
        beats against a 128-beat buffer, so an SLVERR on string line 100 comes
@@ -83,7 +94,7 @@ sign-off check. None of them has run yet, so every status is "planned".
        reads. A length-pass error gives a message of zero bytes.
      - ``test=errors`` (SLVERR mid-string, DECERR on an object line in each
        pass), ``test=backpressure``
-     - planned
+     - passed
    * - R7
      - A schema write between the two passes broke the framing. A field
        renumbered from 15 to 16 after the length pass stored a size of 2 made
@@ -92,7 +103,7 @@ sign-off check. None of them has run yet, so every status is "planned".
      - A schema write waits while any command is active, and no command starts
        while a write waits (completed by S2).
      - ``test=schema_race``
-     - planned
+     - passed
    * - R8
      - Clock gates kept gated registers out of reset. The 256 type valid flags
        and the queue pointers are clocked only on their enables, which are 0 in
@@ -101,7 +112,7 @@ sign-off check. None of them has run yet, so every status is "planned".
      - Every clock gate ORs its enable with its domain's synchronized reset.
      - the four-state reset simulation, ``test=reset_core``,
        ``test=reset_fabric``
-     - planned
+     - testbench runs passed, four-state simulation not recorded
    * - R9
      - The pointer chase ignored RRESP. A DECERR line with zero data read as a
        null pointer and the message left with status 0. With other data the
@@ -110,7 +121,7 @@ sign-off check. None of them has run yet, so every status is "planned".
      - The chase checks the response. An error issues no read and ends the
        pass with a memory error.
      - ``test=errors`` (DECERR on a pointer line, with zero and non-zero data)
-     - planned
+     - passed
    * - R10
      - A clock spine fed from the west adds about 0.4 ps a micron, so the
        command registers near x = 50 um and ``out_data`` near x = 320 um differ
@@ -118,8 +129,8 @@ sign-off check. None of them has run yet, so every status is "planned".
      - serious
      - An M6/M7 trunk to the middle of the strip and a balanced tree to eight
        taps, with the leaves under each tap built to one latency.
-     - sign-off clocks check at every corner
-     - planned
+     - routing run record, sign-off clocks check at every corner
+     - missed by one port register (36 ps), see below
    * - R11
      - Swapping an SLVT flop for an LVT one costs 19 to 25 ps at SS, which uses
        up the 20 ps kept for the kit update before the wire capacitance adds
@@ -128,17 +139,22 @@ sign-off check. None of them has run yet, so every status is "planned".
      - Flops are LVT from the start. The ECO repairs what the update breaks by
        resizing and buffering within the frozen outline.
      - trial ECO run record (banned-cell count, slack after the update)
-     - planned
+     - trial run, closure not shown, see below
    * - R12
      - The root would take a length-cache word, leaving 255 submessages.
        Presence bits and a string's length word can meet a field in one
        read-data bank.
      - minor
-     - The root is not sized. Bank conflicts and their cycle are stated, and
-       presence bits are held in a register for the current level.
+     - The root is not sized. Bank conflicts and their cycle are stated.
+       Presence bits are held in registers for the two open visits, copied from
+       the R capture register as each first line arrives, and a parent gets
+       them back when its first line is read again on return. They are not
+       held for every open level, but they never take a read-data bank cycle,
+       so they cannot meet a field in a bank, which is the case the finding
+       shows.
      - ``test=limits`` (256 and 257 submessages), ``test=corner_cases`` (bank
        conflicts)
-     - planned
+     - passed
    * - R13
      - Whether the root takes a frame, what a 32-bit size overflow does, the
        priority of AHB readback and the number of reset synchronizers were not
@@ -149,21 +165,21 @@ sign-off check. None of them has run yet, so every status is "planned".
        reset synchronizers.
      - ``test=limits`` (size overflow), ``test=ahb`` (readback),
        ``test=reset_core``, ``test=reset_fabric``
-     - planned
+     - passed
    * - R14
      - About 1,300 SRAM inputs need 50 ps of hold at every corner, about 6,500
        buffers at the pin edges.
      - minor
      - Counted in the plan (6,430), and the channels are sized for them.
-     - placement run record
-     - planned
+     - placement and routing run records
+     - hold met with twice the buffers, see below
    * - R15
      - The chip's drop above the M9 pins adds to the block's.
      - minor
      - No change. The block is one level, and the requirements give it 3% a
        rail.
      - sign-off ir check
-     - planned
+     - not run
    * - S1
      - The asynchronous assertion of a reset reached the synchronously reset
        logic and the clock-gate enables at any point in the cycle. A flop or a
@@ -174,7 +190,7 @@ sign-off check. None of them has run yet, so every status is "planned".
        assertion is synchronized as well as release.
      - ``test=reset_core``, ``test=reset_fabric``, the four-state reset
        simulation
-     - planned
+     - testbench runs passed, four-state simulation not recorded
    * - S2
      - Schema writes were not ordered against commands that skip the length
        pass. A write could land while a flat command was being emitted, which
@@ -183,7 +199,7 @@ sign-off check. None of them has run yet, so every status is "planned".
      - Every command, flat ones included, is active from its first type-table
        read to its last output beat. No command starts while a write waits.
      - ``test=schema_race``
-     - planned
+     - passed
    * - S3
      - Read-buffer lines were freed while later field slots still needed them,
        and a parent's lines were released at descent before its earlier slots
@@ -193,14 +209,52 @@ sign-off check. None of them has run yet, so every status is "planned".
        needs it. On descent the release waits, not the child's read.
      - ``test=random`` (seeds 1 and 2), ``test=limits``,
        ``test=corner_cases`` (descent at a line's last slot)
-     - planned
+     - passed
    * - S4
      - The pointer chase missed its 5 cycles when the first child pointer was
        null or absent, because only the first MESSAGE field's pointer was
        prepared.
      - serious
-     - Candidate pointers, at most four a line, are prepared before each beat
-       in descriptor order with their presence bits, and the first present
-       non-null one is selected.
+     - The next four MESSAGE fields from the scout's cursor, with their child
+       types, are prepared before the child's first line arrives, and the first
+       present non-null one is picked.
      - ``test=chase`` (deep chain and right-only tree)
-     - planned
+     - passed, 3 cycles
+
+
+Run records
+-----------
+
+R10 is covered by the routing record. On the routed and extracted layout the
+registers of ``core_clk`` lie between 364 and 452 ps, with the trunk to the
+middle of the strip and the early branches padded. Every register on a port
+path but one lies within 30 ps of the mean.
+``u_walker.u_read_buffer.capture_data[22]`` is 36 ps late, so the 30 ps window
+is missed there by 6 ps. The project's skew script failed on that layout before
+it measured anything, because 47 drivers had no parasitics, and the sign-off
+clocks check has not run.
+
+R11 is covered by the trial ECO record, which ran the ECO on the routed
+database of an earlier commit with the updated kit. That database held no
+banned instance before or after the ECO, because synthesis and the flow's
+repairs already bar the fractional-drive cells and SLVT flops. No flop was
+swapped, so the 19 to 25 ps that the finding expects did not arise. On a scratch
+copy seeded with 100 banned cells, every one went to its allowed twin. The added
+wire capacitance cost 5.3 ps on the worst path at the slow corner and 100 more
+failing endpoints. The repair resized 7 cells, which gained 2.1 ps, and rerouted
+19 nets with no router violation. The frozen database misses setup at the slow
+corner by about 330 ps (-326.2 ps before the ECO and -333.0 ps after it, by
+sign-off), so the trial shows what the update costs but not closure. DRC, LVS,
+equivalence, clocks, power, IR drop and the scan and skew scripts were not run
+on the ECO'd layout.
+
+R14 is covered by the placement and routing records. The placement record
+leaves hold unjudged at -36.7 ps with ideal clocks. The routing record counts
+14,196 hold buffers at 6,977 endpoints, about twice the 6,430 that the plan
+counted. They fitted, since the router finished with no violation and the
+floorplan check passed on the final layout. After the first detailed route the
+extracted fast corner showed -5.8 ps at SRAM inputs, so the flow now repairs
+hold on the extracted wires and reroutes the nets that changed. The final hold
+slack is +0.9 ps.
+
+The sign-off IR check that covers R15 has not run on any layout.
