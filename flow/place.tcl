@@ -41,3 +41,6 @@ report_failing_units $layout_dir/3_place_units.rpt
 puts [format "Timing: placement setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 
 save_stage 3_place
+
+# Judge congestion by a global route, after saving so that the database keeps no routes
+global_route -allow_congestion -congestion_report_file $layout_dir/3_place_congestion.rpt

@@ -97,6 +97,36 @@ worst unit pair            g_bank[1] to  g_bank[1] to
                            schema_store  schema_store
 =========================  ============  ============
 
+Current netlist
+---------------
+
+The RTL then registered the schema reads and split the walker's long paths.
+Its synthesis (70,761 cells, 18,593 registers) was placed at commit 8471410 with
+the same floorplan settings. The core stays 367.2 by 88.6 um (56.4% from the
+netlist), and the worst setup slack at placement came to -38.1 ps, about the
+target. All 45 failing endpoints lie inside the walker or between a lane and
+the packer::
+
+  start unit -> end unit                                    endpoints  worst_ps
+  u_walker.u_read_buffer -> u_walker.u_read_buffer                  4     -38.1
+  u_walker.u_length_pass -> u_walker.u_length_pass                 23     -30.7
+  u_walker.u_emit_pass -> u_walker.u_emit_pass                     17     -27.7
+  g_lane[1].u_encode_lane -> u_byte_packer                          1      -5.4
+  u_walker.u_emit_pass -> u_walker.u_length_pass                    2      -4.6
+
+The worst path counts the read buffer's freed lines into ``line_room`` through
+nine full adders in series (``freed_quarter[25]`` to ``line_room[13]``). A
+carry-save sum or a split across two cycles would remove it. The clock tree and
+routing closed this netlist (see the routing record).
+
+=========================  ============  ============  ============
+figure                     first         later         current
+=========================  ============  ============  ============
+setup WNS, slow            -380.0 ps     -305.2 ps     -38.1 ps
+setup TNS, slow            -95,386 ps    -76,375 ps    -569 ps
+failing endpoints          1,066         1,073         45
+=========================  ============  ============  ============
+
 Congestion and picture
 ----------------------
 

@@ -68,11 +68,53 @@ The floorplan check passed on the final DEF, with signal wires on M7 and below.
 The GDS merge read the cells of all three Vt libraries and left the four SRAM
 masters as their LEF pins.
 
+SRAM clocks, slew and the scan outputs
+--------------------------------------
+
+Sign-off's clocks, electrical, routing and slack checks on the routed later
+netlist (70,538 cells) failed on the tree and two ports::
+
+  fail slew/func/TT: 240.61 ps (at most 60), u_out_stream.prefetch_head[1]$_DFFE_PP_/CLK; 108 of 17465 pins over
+  fail pulse_width/func/SS: -0.00342 ns (at least 0), u_out_stream.prefetch_head[1]$_DFFE_PP_/CLK
+  fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_out[14], scan_out[15], scan_out[7], ...
+
+Every slow pin sat on a leaf that also drove SRAM clock pins, up to 355 ps at
+the slow corner. The flow now clocks each SRAM from its own BUFx12f beside its
+pin edge, driven from the net above the nearest ungated leaf, so that the
+buffer takes the place of the leaf driver's delay. The padding cells are
+BUFx6f, each scan output gets a port buffer when its chain is stitched, and the
+post-route hold repair also repairs slew before the reroute. The next partial
+run left one repair buffer over its slew limit, which the last change cleared.
+
+Current netlist
+---------------
+
+The netlist with registered schema reads (70,761 cells, 18,593 registers) ran
+through the whole flow at commit 8471410, twice with the same figures. The
+clock tree needed 52 delay buffers, and the routed layout met setup and hold.
+Sign-off's placement, grid, electrical, routing, clocks and slack checks then
+passed on it. The slack check reported only two rows of the pending list that
+no longer fail.
+
+=========================  ================  ================  ================
+figure                     flow, placement   flow, final       sign-off
+=========================  ================  ================  ================
+setup WNS, slow            -38.1 ps          +22.8 ps          +22.3 ps
+setup TNS, slow            -569 ps           0                 0
+hold WNS, fast             ideal             +5.3 ps           +5.6 ps
+port register skew         ideal             within 30 ps      18.5 ps
+clock skew, latency        ideal             368 to 414 ps     46 ps, 371 ps
+clock pin slew             ideal             at most 50 ps     30.2 ps (TT)
+global route overflow      41 tracks         50 tracks         not judged
+router violations          not routed        0                 0
+utilization                58%               63%               63.2%
+=========================  ================  ================  ================
+
 Not checked
 -----------
 
-Sign-off was not run. The port skew script failed on the routed design before
-it measured anything: 47 drivers have no parasitics, because unused inputs
+The full sign-off was not run, so the drop, DRC, LVS, antenna and power checks
+are still open on this layout. On the first netlist the project's port skew
+script stopped before it measured anything, because unused inputs
 (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``) and the unused carry outputs
-of some adder cells drive no load. The figures above come from the flow's own
-extraction. KLayout's DRC and the IR drop were not run on this layout.
+of some adder cells drive no load and so carry no parasitics.
