@@ -18,7 +18,9 @@ not run.
 The RTL departs from the revised plan in a few points that the specification
 states: the stack frame, presence bits held for two visits, a scout that runs
 one level ahead, and string data that passes through the extractor and the
-lanes. These changes have not had a review of their own.
+lanes. The specification and interface as built were reviewed again against
+the requirements, and the findings of that review are in `Review of the built
+architecture`_.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +260,188 @@ hold on the extracted wires and reroutes the nets that changed. The final hold
 slack is +0.9 ps.
 
 The sign-off IR check that covers R15 has not run on any layout.
+
+
+Review of the built architecture
+--------------------------------
+
+The specification and interface that describe the design as built were given,
+with the requirements and nothing else, to a reviewer, who worked cases through
+them as before. Findings F1 to F13 come from that review. F1 to F4 hold for the built design and
+have no RTL fix in this revision. Their planned fix is given, and each is
+covered by a figure that the testbench will print as a recorded figure. These
+figures are planned and not yet printed. The other findings are answered in the
+specification or the interface, which now state what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - Strings cannot move 32 bytes a cycle while a large object is buffered.
+       A string line stays reserved for about 38 cycles: one from the read's
+       acceptance to its reservation, 33 + j more until beat j arrives, then
+       the bank read and the release, and two until the quota sees the
+       release. The string alone
+       needs about 38 of the emit pass's 48 lines. A 16-line root holds its
+       lines until after ``SLOT_END``, which leaves 32 lines and about 27 bytes
+       a cycle. If a MESSAGE field after the string was chased before the
+       string's header arrived, its child holds 16 more lines and the rate
+       falls to about 13 bytes a cycle.
+     - serious
+     - No RTL fix in this revision. Planned: handle a long string like a
+       descent (release the visit's lines, stream the string, read the lines
+       again, and chase nothing meanwhile), derive the quota from the memory
+       latency, and put a 16-line root with a chased child in the string run.
+     - ``FIGURE string_bytes_per_cycle_large_root``, workload run (planned)
+     - open
+   * - F2
+     - The length pass's quota of 16 lines holds up the chase below a 16-line
+       parent. The parent's bursts take all 16 lines first, and lines in flight
+       cannot be freed before they arrive, so the child's read comes about 18
+       cycles after the pointer against 5. A 13-line parent with a 4-line
+       child burst does the same.
+     - serious
+     - No RTL fix in this revision. Planned: give the length pass 20 lines (16
+       and one burst) out of the emit pass's quota, or let a chase be issued
+       ahead of the parent's later bursts.
+     - ``FIGURE length_pass_chase_cycles``, chase run (planned)
+     - open
+   * - F3
+     - The 5-cycle chase is missed without contention in three cases. (a) Four
+       null MESSAGE fields come before the present one. Its child type needs a
+       type-table read, ready in cycle 3 at the earliest, when the line has
+       left the capture register, so the pointer is read back, about 7 to 8
+       cycles. (b) A memory with a latency of 1 cycle returns the child's line
+       before its window is ready, and the pointer is read back. (c) The
+       parent's line arrives while the walk is still in the grandparent, behind
+       about 200 scalar fields. The chase waits about 15 cycles for the walk and
+       then reads the pointer back, over 20 cycles in all.
+     - serious
+     - No RTL fix in this revision. Planned: keep the type entries of the next
+       window ready, give the cost of the read-back in cycles, and state the
+       conditions of the bound, with a chase case for each. The specification
+       now limits the bound to graphs like those of the chase run.
+     - ``FIGURE chase_cycles_null_window`` (a),
+       ``FIGURE chase_cycles_fast_memory`` (b) and
+       ``FIGURE chase_cycles_deep_walk`` (c), chase run (planned)
+     - open
+   * - F4
+     - Back-to-back flat messages leave about 38 to 44 idle output cycles
+       between bodies, because the next command's root read starts only when
+       the emit pass is idle. With 480 two-byte fields, a body of about 118
+       cycles, the sustained rate is about 0.75 fields a cycle a lane. The
+       field rate over bodies alone does not show this.
+     - serious
+     - No RTL fix in this revision. Planned: let the emit pass open the next
+       command's root as its second visit once the reads of the current root
+       are issued, and measure over a window of back-to-back messages that
+       includes the gaps.
+     - ``FIGURE sustained_field_rate_per_lane``, workload run (planned)
+     - open
+   * - F5
+     - The length caches hold two 32-bit sizes a word with the write mask tied
+       to all ones, so every size write would overwrite the other half.
+     - serious as stated
+     - Does not hold. ``length_cache`` writes a size by reading its word,
+       merging the size into its half and writing the word back. A write holds
+       the cache for four cycles and a read for three. The specification did
+       not say so and now does.
+     - ``test=limits`` (256 submessages, so both halves of every word)
+     - passed
+   * - F6
+     - The field-rate figure reads above what a lane can do (1.0133), because a
+       body counted from its first beat to its last leaves out the cycles
+       before the first beat.
+     - minor
+     - Holds for the figure's definition, which is kept as the plan gives it:
+       at the output port, from the first beat of each body to its last. The
+       specification says why the figure can pass 1.0. The sustained rate of
+       F4 counts the cycles before and between bodies.
+     - ``FIGURE field_rate_per_lane``, and
+       ``FIGURE sustained_field_rate_per_lane`` (planned)
+     - definition kept, sustained figure open
+   * - F7
+     - A 4 KB string body is 4,099 bytes in 129 beats, not 128, and a bound of
+       31.7 allows no edge cycle in each body.
+     - minor
+     - The specification gives the body as a tag, a 2-byte length and 4,096
+       bytes, 4,099 bytes in 129 beats, and the figure as the aggregate over
+       all six string bodies of the workload run. The bound then allows one
+       cycle beyond 129 a body in the six together.
+     - ``test=workload`` (``string_bytes_per_cycle``)
+     - specification fixed
+   * - F8
+     - The chase figure did not match the pick rule when an earlier null
+       field's pointer lies in a later line, and the chase run's node layout
+       was not given.
+     - minor
+     - The specification gives both graphs of the chase run (object size,
+       fields, pointer line) and counts the figure from the beat that carries
+       the chosen pointer. The case of an earlier pointer in a later line is
+       stated to be outside the chase run and the bound.
+     - ``test=chase``
+     - specification fixed
+   * - F9
+     - The stage budget left out the derates on the launch and clock paths and
+       had no flop-to-SRAM column. At 218 × 1.05 × 1.10 = 252 ps of access and
+       about 10 ps of clock-path OCV, an SRAM-to-flop stage keeps about 357 to
+       367 ps, not 378.
+     - minor
+     - The table is recomputed with the 5% late derate on the launch, 10 ps
+       for the clock paths and a flop-to-SRAM column: 537, 368 and 496 ps, the
+       SRAM columns marked as estimates. The timer takes the macros' 10% in
+       place of the 5%, so the access counts 240 ps. Multiplied, it would leave
+       357 ps.
+     - sign-off setup check at the slow corner
+     - specification fixed, setup still missed (see R11)
+   * - F10
+     - The string rate is 8 × ``LANES`` bytes a cycle, and the lane of a field
+       (index mod 4) is not defined for ``LANES`` other than 4.
+     - minor
+     - The specification states that the RTL is built and verified for
+       ``LANES`` = 4, that strings move 8 × ``LANES`` bytes a cycle, and that
+       other values are not supported by this revision. Synthesis gave about
+       71,000 cells, so the sizing rule keeps 4.
+     - first synthesis and placement run records (cell count)
+     - specification fixed
+   * - F11
+     - The interface did not say how a message whose length is a multiple of
+       32 bytes ends, with a full last beat or with an extra empty one.
+     - minor
+     - Stated from the RTL: it ends with a full beat, ``out_keep`` all ones and
+       ``out_last``, and no empty beat follows. An empty beat is sent only for
+       a message of zero bytes, which also corrects the error section.
+     - a check in the output monitor that a message with bytes has no empty
+       beat (planned)
+     - stated, check open
+   * - F12
+     - The interface did not say what happens to a root object that passes
+       2\ :sup:`48` - 1.
+     - minor
+     - Stated from the RTL: the root's end is not checked, its lines above
+       2\ :sup:`48` - 1 are read from address 0 upward (``m_axi_araddr``
+       wraps), and the message is encoded from them with status 0. Planned:
+       check the root's end when the command starts, as for a child, and end
+       with status 2.
+     - a limits case with such a root (planned)
+     - open
+   * - F13
+     - The interface did not give the type valid flag after a TYPE or
+       TYPE_CLEAR write cut off by a reset, the largest number of wait states
+       of DESC and TYPE reads, or the lag of STATUS bits 1 and 2.
+     - minor
+     - Stated from the RTL. An entry and its flag change at one core edge, so
+       a cut-off write leaves both old or both new, and a core reset clears
+       every flag. A read takes five to eight wait states, at most six with two
+       idle cycles before it. STATUS bits 1 and 2 lag the core domain by two to
+       three ``fabric_clk`` cycles.
+     - ``test=reset_fabric`` with a cut-off TYPE and TYPE_CLEAR write, and
+       ``test=ahb`` with a wait-state bound (planned)
+     - stated, checks open

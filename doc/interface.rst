@@ -203,6 +203,13 @@ byte address and be 0 to 2\ :sup:`32` - 1 bytes long. A submessage field is a
 64-bit pointer. A null pointer means that the submessage is absent. A non-null
 pointer must be 32-byte aligned with bits 63:48 zero.
 
+The root object must end at or below 2\ :sup:`48` - 1, and the block does not
+check this. If a root passes that address, the lines above it are read from
+address 0 upward, because the line address wraps in ``m_axi_araddr``, and the
+message is encoded from those bytes with status 0. Both passes do this. A
+submessage or string data that passes 2\ :sup:`48` - 1 is an error (see
+`Errors`_).
+
 The block reads the graph as a tree. An object that two fields point at is
 encoded once for each field, and a pointer back to an ancestor ends the command
 at the nesting limit. The objects and strings of a command must not change while
@@ -263,6 +270,9 @@ Signal            On each beat
 ================  ======================================================
 
 A message of zero bytes is one beat with ``out_keep`` = 0 and ``out_last`` = 1.
+A message whose length is a multiple of 32 bytes ends with a full beat, with
+``out_keep`` all ones and ``out_last`` = 1, and no empty beat follows it. A beat
+with ``out_keep`` = 0 is sent only as the one beat of a message of zero bytes.
 Two messages never share a beat, and there may be idle cycles within a message
 and between messages.
 
@@ -362,8 +372,16 @@ Bit     Name                       Set while
 31:3                               zero
 ======  =========================  ================================================
 
-STATUS is sampled from the core domain through synchronizers, so it lags that
-domain by a few ``fabric_clk`` cycles.
+Bits 1 and 2 reach the AHB side through two-flop synchronizers, and a read
+returns the value that they hold at the end of its address phase. A change in
+the core domain is returned by every STATUS read whose address phase ends three
+or more ``fabric_clk`` cycles after it, and by none that ends less than two
+cycles after it. In between, either value can be returned. In the core domain,
+bit 2 is set from the cycle after a command leaves the queue and clears one
+``core_clk`` cycle after the transfer of the ``out_last`` beat of the last active
+command. Bit 1 is set one ``core_clk`` cycle after a schema write reaches the
+core domain and clears at the edge at which the write is performed, before the
+write's AHB response.
 
 Schema writes and wait states
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,8 +397,13 @@ waits. If the output stream is held by ``out_ready`` low, the write waits for as
 long.
 
 Reads of DESC and TYPE also cross into the core domain and take wait states, but
-they do not wait for commands. Accesses to ID, CONFIG and STATUS and writes to
-DESC_LO complete with no wait state.
+they do not wait for commands or for the passes, which give the read their bank
+cycle. At the specified clocks a read takes five to eight wait states. It takes
+five or six when at least two idle cycles separate its address phase from the
+end of the previous DESC_HI, TYPE or TYPE_CLEAR write or DESC or TYPE read, and
+up to eight when it follows one directly, because the acknowledge of that access
+must first clear through the synchronizers. Accesses to ID, CONFIG and STATUS
+and writes to DESC_LO complete with no wait state.
 
 The loader checks a descriptor or type entry before the write crosses. A refused
 write ends with ERROR after at most one wait state and does not wait for
@@ -452,6 +475,13 @@ that a reset cuts off, whether it ends with ERROR or is dropped, may or may not
 have been stored. The descriptor or entry then holds either its old or its new
 value, and you should write it again.
 
+A TYPE write stores its entry and sets the type's valid flag at one ``core_clk``
+edge, and a TYPE_CLEAR write clears the flag at one edge. After a fabric reset
+cuts off a TYPE write, the type therefore has either its old entry and old flag
+or its new entry with the flag set. After a fabric reset cuts off a TYPE_CLEAR
+write, the flag is either as it was or clear. A core reset clears every flag,
+whatever the write did.
+
 After a core reset every type is invalid until its TYPE entry is written again,
 so a command for it ends with status 2. ``cmd_ready`` rises no earlier than the
 edge at which the core logic leaves reset, and a command offered from the first
@@ -504,8 +534,8 @@ may already have sent its tag and length. A string whose data read fails may
 already have sent its tag, its length and the bytes of the lines before the one
 that failed. The block checks descriptors and pointers ahead of the fields that
 it sends, so the prefix can also end before fields that come ahead of the
-failing one. Its last beat may carry no bytes. The outstanding reads of that
-command are dropped as they return.
+failing one. An empty prefix is sent as one beat with ``out_keep`` = 0. The
+outstanding reads of that command are dropped as they return.
 
 The length pass examines the root's descriptors and MESSAGE fields, and every
 field of every submessage. It does not examine the root's other fields, and it

@@ -39,8 +39,9 @@ OCV              5% early and late derates on every path
 ===============  ======================================================================
 
 The SRAM views have a typical corner only, so every timing figure that involves a
-macro is an estimate. To keep some margin for this, the constraints derate the
-macros' delays and checks by a further 10% at every corner.
+macro is an estimate. To keep some margin for this, the constraints give the
+macros' delays and setup checks a derate of 10% at every corner. The timer takes
+it in place of the 5%, not on top of it.
 
 The two clocks meet only in the schema loader. A schema access crosses into the
 core domain with a four-phase request and acknowledge, each passed through a
@@ -128,6 +129,12 @@ Units and data flow
      - one kit cell or macro behind each module
 
 ``LANES`` is 4. It is a package constant, and the top module has no parameters.
+The RTL is built and verified for 4 lanes only. The lane of a field is its index
+mod 4 within its block of descriptors and the packer merges exactly four lanes,
+so other values of ``LANES`` are not supported by this revision. The sizing rule
+keeps 4 because synthesis gave about 71,000 cells, well below the 100,000 at
+which fewer lanes would be needed. String data moves at 8 bytes a lane, so at
+8 times ``LANES`` (32) bytes a cycle.
 
 A command leaves the queue only while no schema write waits, the length pass is
 idle and the hand-off register to the emit pass is empty. It then reads its type
@@ -252,9 +259,22 @@ Sizing
 
 The length pass sizes one field a cycle through its read port, in five steps:
 read, extend, varint size, field size and add. On descent from a submessage it
-adds the MESSAGE field's tag to the open level's sum and writes the sum to the
-level's length-cache word. On return it writes the child's size, reads the
+adds the MESSAGE field's tag to the open level's sum and writes the sum at the
+level's pre-order number. On return it writes the child's size, reads the
 parent's sum back and adds the child's length prefix and size.
+
+A length-cache word holds two sizes, that of an even pre-order number in bits
+31:0 and that of the odd one after it in bits 63:32. The write mask of the
+regfile is tied to all ones, so every size write is a read-modify-write of its
+word. The cache reads the word in the cycle after it
+takes the write, keeps the other half and merges the new size in the next cycle,
+and writes the word in the cycle after that. A write therefore holds the length
+pass's cache for four cycles, and the cache takes its next access in the fifth.
+A read holds it for three, with the size in the third. A descent takes the write
+and goes on, but on a return the read of the parent's sum waits for the write of
+the child's size, so a return spends at least seven cycles on the cache. The
+emit pass reads the other cache through that cache's own read port, one size a
+cycle, and never waits for the length pass.
 
 Errors and limits
 ~~~~~~~~~~~~~~~~~
@@ -277,24 +297,35 @@ Emit pipeline
 -------------
 
 The emit path is pipelined for the 689 ps period. A stage between flops has
-about 550 ps for logic and wire, and a stage that starts at an SRAM output has
-about 380 ps:
+about 537 ps for logic and wire, a stage that starts at an SRAM output about
+368 ps, and a stage that ends at an SRAM input about 496 ps. The budget is taken
+at the slow corner with the constraints' derates:
 
-=========================================  ==============  =================
-Item                                       Flop to flop    SRAM to flop
-=========================================  ==============  =================
-period                                     689 ps          689 ps
-setup uncertainty                          20 ps           20 ps
-launch (LVT flop clock to Q, SRAM access)  60 ps           240 ps (estimate)
-capture setup                              12 ps           12 ps
-OCV, 5% of the logic and wire              27 ps           19 ps
-kept for the kit update                    20 ps           20 ps
-left for logic and wire                    550 ps          378 ps
-=========================================  ==============  =================
+=====================================  ============  ============  ============
+Item (ps)                              Flop to flop  SRAM to flop  Flop to SRAM
+=====================================  ============  ============  ============
+period                                 689           689           689
+setup uncertainty                      20            20            20
+clock paths                            10            10            10
+launch                                 63            240           63
+capture setup                          12            12            55
+kept for the kit update                20            20            20
+OCV, 5% of the logic and wire          27            19            25
+left for logic and wire                537           368           496
+=====================================  ============  ============  ============
 
-The SRAM access is the view's 218 ps with the further 10% derate. At SS an LVT
-inverter with a fanout of four takes about 20 ps, so a flop-to-flop stage holds
-about 27 such delays.
+The launch is the LVT flop's clock to Q of 60 ps with the 5% late derate, or the
+SRAM access of 218 ps with the macros' 10%. The capture setup is the flop's 12 ps,
+which the constraints do not derate, or the SRAM input's 50 ps with the macros'
+10%. The clock paths row is the 5% late derate on the launch clock and the 5%
+early derate on the capture clock over the part of each path that the two do
+not share, taken as about 100 ps each. It is an estimate, and so is every
+figure in the two SRAM columns, because the SRAM views have a typical corner
+only. If the two derates on a macro were multiplied, the access would count
+252 ps and an SRAM-to-flop stage would keep about 357 ps.
+
+At SS an LVT inverter with a fanout of four takes about 20 ps, so a
+flop-to-flop stage holds about 27 such delays.
 
 The stages of the emit path, each named with the register or memory that it
 ends in, are these:
@@ -360,8 +391,9 @@ Pointer chase
 On a deep graph the time from the arrival of a pointer to the issue of the read
 that it names bounds the throughput. The walker takes at most 5 cycles, without
 contention, from a registered AXI read beat to the registered address of the
-dependent read. The chase takes 3 cycles, counted from the cycle in which the
-beat is in the R capture register:
+dependent read, on graphs like those of the chase run (see `Throughput`_). The
+chase takes 3 cycles, counted from the cycle in which the beat is in the R
+capture register:
 
 =====  ======================================================================
 Cycle  Work
@@ -395,6 +427,12 @@ scout chases only while the walk is at its visit, and once the visit's own
 bursts have been requested. A pointer that arrives while the walk is still in
 the parent is chased when the walk reaches the child's visit.
 
+The read-back is taken when the chosen MESSAGE field follows four null ones,
+with a memory much faster than the chase run's, and when the walk reaches the
+child's visit long after its line arrived. The length pass's quota can also
+hold the chase below a large parent. These cases exceed 5 cycles. They are open
+in the design review, which names the figures that will measure them.
+
 When the picked candidate's pointer is not 32-byte aligned, has a bit of 63:48
 set or names an object that passes 2\ :sup:`48` - 1, or its child type is not
 valid, the command ends with a schema error. A beat with an error response
@@ -405,9 +443,9 @@ Throughput
 ----------
 
 The testbench prints these figures, and the sign-off limits hold the bounded
-ones. The workload's memory answers every read after a fixed latency of 32
-cycles, with one beat a cycle, and ``m_axi_arready`` and ``out_ready`` are high in
-the measured windows.
+ones. In the workload and chase runs the memory answers every read after a fixed
+latency of 32 cycles, unless a figure names another, with one beat a cycle, and
+``m_axi_arready`` and ``out_ready`` are high in the measured windows.
 
 .. list-table::
    :header-rows: 1
@@ -438,23 +476,84 @@ the measured windows.
      - workload run
      - recorded, not bounded
      - 0.0497
+   * - ``FIGURE sustained_field_rate_per_lane``
+     - scalar fields per cycle per lane over a window of back-to-back flat messages, the gaps between bodies included
+     - workload run
+     - recorded, not bounded
+     - planned
+   * - ``FIGURE string_bytes_per_cycle_large_root``
+     - string bytes per cycle over 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
+     - workload run
+     - recorded, not bounded
+     - planned
+   * - ``FIGURE length_pass_chase_cycles``
+     - the longest chase of the length pass below a 16-line parent, and below a 13-line parent with a 4-line child
+     - chase run
+     - recorded, not bounded
+     - planned
+   * - ``FIGURE chase_cycles_null_window``
+     - the chase when four null MESSAGE fields come before the present one
+     - chase run
+     - recorded, not bounded
+     - planned
+   * - ``FIGURE chase_cycles_fast_memory``
+     - the chase on the deep chain with a memory latency of 1 cycle
+     - chase run
+     - recorded, not bounded
+     - planned
+   * - ``FIGURE chase_cycles_deep_walk``
+     - the chase from a parent whose line arrives while the walk is still in the grandparent, behind about 200 scalar fields
+     - chase run
+     - recorded, not bounded
+     - planned
 
 The measured column gives the figures of the sign-off bench check on the
 current RTL. The field, string and nested figures are those of the workload run,
-and the chase figure is that of the chase run.
+and the chase figure is that of the chase run. The figures marked planned cover
+cases in which the design as built falls short of the first three rows (see
+:doc:`design_review`). The runs do not print them yet.
 
-A body is measured at the output port from its first beat to its last, both
-counted. The field rate is the number of fields in the body divided by ``LANES``
-and by that number of cycles. The bound of 0.99 allows one edge cycle in a body,
-so a body must hold at least 396 fields for it to be met, and the workload's
-flat messages use mostly 1-byte fields. A 4 KB string takes 128 beats, and
-the bound of 31.7 again allows one edge cycle.
+A body is measured at the output port from the cycle of its first beat to that
+of its last, both counted, and every figure over bodies is the sum over all the
+bodies of its kind in the run. The field rate is the number of scalar fields in
+the flat bodies divided by ``LANES`` and by their cycles. The bound of 0.99
+allows one edge cycle in a body, so a body must hold at least 396 fields for it
+to be met, and the workload's flat messages use mostly 1-byte fields. The first
+beat leaves only once more than 32 bytes have been gathered, so the fields
+encoded before it are counted without their cycles, and the figure can pass 1.0.
+The definition is kept as it is. The cycles before each body and between bodies
+are counted by the sustained rate.
+
+The string figure is the string bytes of all six 4 KB string bodies of the
+workload run over the sum of their cycles. A body is a tag, a 2-byte length and
+4,096 bytes, 4,099 bytes in 129 beats. At 129 cycles a body the figure would be
+24,576 / 774 = 31.75. The bound of 31.7 therefore allows one cycle beyond that
+in the six bodies together, not one in each, and the measured 31.711 is 775
+cycles.
 
 The chase is measured at the ports. Its figure is the number of the cycle in
 which ``m_axi_arvalid`` first carries the dependent read, less the number of the
-cycle in which the pointer's beat was transferred, less one for the capture
-register. The chase run uses a chain 64 levels deep and a tree in which every
-node's first child pointer is null and its second is not.
+cycle in which the beat that carries the chosen pointer was transferred, less
+one for the capture register. The longest chase of either pass is printed, and
+each pass must give at least 90 chases. The chase run walks two graphs, both of
+one-line objects without presence bits:
+
+=============  =======  ==========================================================
+Graph          Objects  Layout of each object
+=============  =======  ==========================================================
+deep chain     65       field 1 INT32 at byte 0, field 2 MESSAGE of the same type
+                        at byte 8, null in the last object
+right-only     32       field 1 UINT32 at byte 0, field 2 MESSAGE at byte 8, always
+tree                    null, field 3 MESSAGE of the same type at byte 16, null in
+                        the last object
+=============  =======  ==========================================================
+
+Every pointer of the chase run lies in the parent's only line, so the beat that
+carries the chosen pointer also carries the null pointer before it. When an
+earlier candidate's pointer lies in a later line than the chosen one, the pick
+waits for that line, so the chase counted from the chosen pointer's beat is
+longer. That case is not in the chase run, and the bound of 5 cycles is not
+claimed for it.
 
 The nested rate is recorded and not bounded. It is low because every return
 from a child reads the parent's lines again, a full memory round trip, and the
@@ -472,7 +571,8 @@ Memories
 Each macro sits behind a wrapper of the project, and its read data is valid in
 the cycle after the read. The fakeregfile views ship a model whose ports do not
 match the macro, so the project has its own behavioral models for them. Every
-regfile's write mask is tied to all ones.
+regfile's write mask is tied to all ones, so the length caches write a size by
+reading, merging and writing its word (see `Sizing`_).
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +799,7 @@ them and a swap from an SLVT to an LVT flop costs 19 to 25 ps at SS.
 The update also bans the smallest-drive AOI and OAI cells in every Vt and adds
 10% of wire capacitance on M1 to M3 and 6% on M4 to M7. The frozen design keeps
 about 20 ps of setup slack at SS for it. This margin is an estimate: if a critical
-stage spends about 15% of its 550 ps in M1 to M3 wires and 10% in M4 to M7
+stage spends about 15% of its 537 ps in M1 to M3 wires and 10% in M4 to M7
 wires, the capacitance adds about 8 and 3 ps, and the rest is left for the
 upsized AOI and OAI cells. The ECO repairs whatever the update breaks by resizing
 and local buffering, with the outline, pins and macro placement unchanged. The
