@@ -1505,6 +1505,8 @@
     int beyond_type;
     int outer_type;
     int reverse_type;
+    int flag_type;
+    int wide_holder_type;
     int first;
     longint unsigned object;
     longint unsigned child;
@@ -1523,6 +1525,8 @@
     beyond_type = 77;
     outer_type = 78;
     reverse_type = 79;
+    flag_type = 69;
+    wide_holder_type = 68;
     plan_restart(0);
 
     // Fields and presence bits in one read-data bank, in an order that jumps between lines
@@ -1597,6 +1601,17 @@
     void'(add_field(reverse_type, 3, KIND_MESSAGE, 40, NO_PRESENCE, reverse_type));
     void'(add_field(reverse_type, 4, KIND_MESSAGE, 8, 0, empty_type));
     void'(add_field(reverse_type, 5, KIND_MESSAGE, 16, NO_PRESENCE, bank_type));
+
+    // One BOOL a byte, rotated within each word so that every lane meets every byte position
+    add_type(flag_type, 1, 0);
+    for (int k = 0; k < 32; k++) begin
+      void'(add_field(flag_type, k + 1, KIND_BOOL, 8 * (k / 8) + (k % 8 + k / 8) % 8, NO_PRESENCE, 0));
+    end
+
+    // A submessage with more descriptors than its parent
+    add_type(wide_holder_type, 1, 1);
+    void'(add_field(wide_holder_type, 1, KIND_MESSAGE, 0, NO_PRESENCE, wide_type));
+    void'(add_field(wide_holder_type, 2, KIND_UINT32, 8, NO_PRESENCE, 0));
     plan_limit_types(80);
     load_plan();
     set_traffic(100, 100, 32);
@@ -1636,6 +1651,18 @@
         end
       end
       send(object, bank_type, "bank conflict");
+    end
+    drain(10000);
+
+    // BOOL bytes with a single bit set, each bit once at every byte position of every lane
+    $display("%0t: corner cases: single-bit BOOL bytes", $realtime);
+    first = int'(plan.types[flag_type][9:0]);
+    for (int m = 0; m < 8; m++) begin
+      object = new_object(flag_type);
+      for (int k = 0; k < 32; k++) begin
+        set_field(object, first + k, 64'(8'd1 << ((m + k) % 8)));
+      end
+      send(object, flag_type, "single-bit flags");
     end
     drain(10000);
 
@@ -1725,6 +1752,21 @@
         fail($sformatf("wide fields took %0d body cycles for %0d beats", figure.cycles, figure.beats));
       end
     end
+
+    // Wide fields in a submessage
+    for (int m = 0; m < 2; m++) begin
+      first = int'(plan.types[wide_type][9:0]);
+      child = new_object(wide_type);
+      for (int k = 0; k < 40; k++) begin
+        set_field(child, first + k, 64'(rng.range(0, 3000)));
+      end
+      first = int'(plan.types[wide_holder_type][9:0]);
+      object = new_object(wide_holder_type);
+      set_field(object, first, child);
+      set_field(object, first + 1, 64'(m));
+      send(object, wide_holder_type, "wide child");
+    end
+    drain(10000);
 
     // 256 submessages
     send(limit_fan(0), limit_wide, "256 submessages");
