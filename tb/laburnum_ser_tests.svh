@@ -1101,6 +1101,16 @@
              history.latest_number());
   endtask
 
+  // A child of the traffic type with its first fields present
+  function automatic longint unsigned sized_child(int fields);
+    longint unsigned child;
+    child = new_object(traffic_child);
+    for (int k = 0; k < fields; k++) begin
+      set_field(child, traffic_child_first + k, 64'(1000 * k + 1));
+    end
+    return child;
+  endfunction
+
   // Back-pressure on the output and on read addresses
   task automatic test_backpressure();
     int small_type;
@@ -1179,6 +1189,24 @@
     send_traffic(10, "address stalls");
     drain(40000);
     u_command.valid_percent = 100;
+
+    // The next command's length pass writes its sizes while a long string holds the emit pass
+    $display("%0t: backpressure: sizes written beside a held emit pass", $realtime);
+    set_traffic(30, 100, 32);
+    for (int m = 0; m < 12; m++) begin
+      longint unsigned object;
+      longint unsigned length;
+      object = new_object(traffic_nested);
+      length = 3000 + 7 * m;
+      set_field(object, traffic_nested_first, 64'(m));
+      set_string(object, traffic_nested_first + 1, new_string(length, m), length);
+      set_field(object, traffic_nested_first + 2, sized_child(m % 6 + 1));
+      set_field(object, traffic_nested_first + 3, 64'd1);
+      set_field(object, traffic_nested_first + 4, sized_child((m + 3) % 6 + 1));
+      set_field(object, traffic_nested_first + 5, 64'(-m));
+      send(object, traffic_nested, "sizes beside a held emit");
+    end
+    drain(60000);
 
     // Many short strings at a long latency keep every read slot busy
     $display("%0t: backpressure: many short strings", $realtime);
