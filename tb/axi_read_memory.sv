@@ -40,6 +40,7 @@ module axi_read_memory (
   // Results
   int error_count;
   longint reads_accepted [2];
+  longint lines_accepted [2];
   longint beats_sent;
   int most_outstanding;
   int chase_samples [2];
@@ -71,6 +72,8 @@ module axi_read_memory (
     error_count = 0;
     reads_accepted[0] = 0;
     reads_accepted[1] = 0;
+    lines_accepted[0] = 0;
+    lines_accepted[1] = 0;
     beats_sent = 0;
     most_outstanding = 0;
     chase_samples[0] = 0;
@@ -205,6 +208,7 @@ module axi_read_memory (
         pending[arid].push_back(entry);
         outstanding++;
         reads_accepted[arid]++;
+        lines_accepted[arid] += entry.beats;
         if (outstanding > most_outstanding) begin
           most_outstanding = outstanding;
         end

@@ -724,11 +724,45 @@
     return parent;
   endfunction
 
+  // Lines that the emit pass reads ahead of an output held from the start of a long string
+  task automatic stalled_read_ahead(string label, int error_line, output longint lines);
+    longint unsigned flat;
+    longint unsigned text;
+    longint start;
+    longint seen;
+    u_output.ready_percent = 0;
+    flat = new_object(error_flat);
+    set_field(flat, error_flat_value, 64'd11);
+    text = allocate(8192, 128);
+    for (longint unsigned k = 0; k < 8192; k += 8) begin
+      memory.write_value(text + k, rng.next64(), 8);
+    end
+    set_string(flat, error_flat_text, text, 8192);
+    if (error_line >= 0) begin
+      memory.inject(text + 32 * error_line, 2'b10, 2'b10);
+    end
+    start = u_memory.lines_accepted[1];
+    send(flat, error_flat, label);
+
+    // Reads stop once the output buffer and the line quota are full
+    seen = -1;
+    while (u_memory.lines_accepted[1] != seen || u_command.pending() > 0) begin
+      seen = u_memory.lines_accepted[1];
+      core_cycles(300);
+    end
+    lines = seen - start;
+    u_output.ready_percent = 100;
+    drain(10000);
+  endtask
+
   task automatic test_errors();
     longint unsigned flat;
     longint unsigned parent;
     longint unsigned child;
     longint unsigned text;
+    longint clean_lines;
+    longint later_lines;
+    longint cut_lines;
     watchdog_cycles = 80000;
     error_flat = 30;
     error_parent = 31;
@@ -750,6 +784,8 @@
     error_parent_tail = add_field(error_parent, 4, KIND_UINT32, 40, NO_PRESENCE, 0);
     load_plan();
     set_traffic(100, 100, 32);
+    stalled_read_ahead("read-ahead", -1, clean_lines);
+    $display("%0t: errors: %0d string lines read ahead of a held output", $realtime, clean_lines);
 
     // SLVERR in the middle of a flat message's string
     $display("%0t: errors: SLVERR mid-string", $realtime);
@@ -831,6 +867,15 @@
     drain(20000);
     if (board.status_count[1] < 10) begin
       fail($sformatf("only %0d messages ended with a memory error", board.status_count[1]));
+    end
+
+    // An error cuts a string short while the line quota is full, and every line comes back
+    stalled_read_ahead("slverr read-ahead", int'(clean_lines) - 8, cut_lines);
+    stalled_read_ahead("read-ahead", -1, later_lines);
+    $display("%0t: errors: %0d string lines read ahead after the errors", $realtime, later_lines);
+    if (later_lines != clean_lines) begin
+      fail($sformatf("after the errors the emit pass read %0d lines ahead of a held output, %0d before", later_lines,
+                     clean_lines));
     end
   endtask
 
