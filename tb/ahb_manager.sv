@@ -40,6 +40,7 @@ module ahb_manager (
   } request_t;
 
   // Settings and results
+  laburnum_tb_pkg::random_source noise;
   bit checking;
   int error_count;
   int transfers_done;
@@ -177,11 +178,15 @@ module ahb_manager (
       hprot <= address_phase.protection;
       hmastlock <= address_phase.lock;
     end else begin
+      // Another subordinate's transfer, which this one must ignore
       hsel <= 1'b0;
-      htrans <= IDLE;
-      hwrite <= 1'b0;
-      hburst <= 3'd0;
-      hmastlock <= 1'b0;
+      htrans <= 2'(noise.below(4));
+      haddr <= 16'(noise.next32());
+      hwrite <= noise.chance(50);
+      hsize <= 3'(noise.below(8));
+      hburst <= 3'(noise.below(8));
+      hprot <= 4'(noise.below(16));
+      hmastlock <= noise.chance(50);
     end
   endfunction
 
@@ -254,6 +259,8 @@ module ahb_manager (
           data_phase = address_phase;
           data_valid = 1;
           hwdata <= address_phase.write ? address_phase.data : 32'hDEAD_BEEF;
+        end else begin
+          hwdata <= noise.next32();
         end
         address_valid = 0;
         if (queue.size() > 0) begin

@@ -32,6 +32,7 @@ module axi_read_memory (
   // Settings, written by the test
   host_memory memory;
   random_source rng;
+  random_source noise;
   int latency;
   int arready_percent;
   bit interleave;
@@ -259,6 +260,14 @@ module axi_read_memory (
         end else if (ready[1]) begin
           present(1);
         end
+      end
+
+      // Drive changing data while no beat is offered
+      if (!presenting) begin
+        rid <= noise.chance(50);
+        rdata <= {noise.next64(), noise.next64(), noise.next64(), noise.next64()};
+        rresp <= 2'(noise.below(4));
+        rlast <= noise.chance(50);
       end
 
       // Address back-pressure

@@ -12,6 +12,7 @@ module command_driver (
   // Settings, written by the test
   scoreboard board;
   random_source rng;
+  random_source noise;
   int valid_percent;
   bit hold_in_reset;
   bit checking;
@@ -93,6 +94,9 @@ module command_driver (
       cmd_valid <= presenting;
       if (presenting) begin
         cmd_data <= queue[0];
+      end else begin
+        // The payload before a transfer must not matter
+        cmd_data <= {noise.next64(), noise.next64()};
       end
     end
   end

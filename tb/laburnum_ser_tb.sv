@@ -355,6 +355,9 @@ module laburnum_ser_tb;
     u_memory.rng = new(64'(seed) * 64'd7919 + 64'd3);
     u_command.board = board;
     u_command.rng = new(64'(seed) * 64'd104729 + 64'd5);
+    u_command.noise = new(64'(seed) * 64'd15485863 + 64'd19);
+    u_memory.noise = new(64'(seed) * 64'd32452843 + 64'd23);
+    u_ahb.noise = new(64'(seed) * 64'd49979687 + 64'd29);
     u_output.board = board;
     u_output.rng = new(64'(seed) * 64'd1299709 + 64'd11);
     $display("%0t: test %s, seed %0d, core clock %0.3f ns, fabric clock %0.3f ns", $realtime, test_name, seed,
