@@ -33,7 +33,7 @@ include eco/eco.mk
 # Project checks that the sign-off command does not make, and those that CI runs
 OWN_CHECKS = check-scripts check-floorplan check-vt check-port-skew check-scan check-four-state
 CI_CHECKS = check-floorplan
-CI_FUNCTION_CHECKS = lock,design,bench
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: synth sim early signoff own-checks ci clean
 
