@@ -271,7 +271,8 @@ them as before. Findings F1 to F13 come from that review. F1 to F4 hold for the 
 have no RTL fix in this revision. Their planned fix is given, and each is
 covered by a figure that the testbench will print as a recorded figure. These
 figures are planned and not yet printed. The other findings are answered in the
-specification or the interface, which now state what the RTL does.
+specification or the interface, which now state what the RTL does. F12 is also
+fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -425,13 +426,13 @@ specification or the interface, which now state what the RTL does.
      - The interface did not say what happens to a root object that passes
        2\ :sup:`48` - 1.
      - minor
-     - Stated from the RTL: the root's end is not checked, its lines above
-       2\ :sup:`48` - 1 are read from address 0 upward (``m_axi_araddr``
-       wraps), and the message is encoded from them with status 0. Planned:
-       check the root's end when the command starts, as for a child, and end
-       with status 2.
+     - The walker now checks the root's end when the command starts, as the
+       passes check a child's. The root's last line is compared with the top
+       of the 43-bit line address when the type entry arrives, and a root that
+       passes 2\ :sup:`48` - 1 ends the command with status 2 and a message
+       of zero bytes, with no read of its lines. The interface states this.
      - a limits case with such a root (planned)
-     - open
+     - RTL checks the root, bench case planned
    * - F13
      - The interface did not give the type valid flag after a TYPE or
        TYPE_CLEAR write cut off by a reset, the largest number of wait states

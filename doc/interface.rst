@@ -203,12 +203,9 @@ byte address and be 0 to 2\ :sup:`32` - 1 bytes long. A submessage field is a
 64-bit pointer. A null pointer means that the submessage is absent. A non-null
 pointer must be 32-byte aligned with bits 63:48 zero.
 
-The root object must end at or below 2\ :sup:`48` - 1, and the block does not
-check this. If a root passes that address, the lines above it are read from
-address 0 upward, because the line address wraps in ``m_axi_araddr``, and the
-message is encoded from those bytes with status 0. Both passes do this. A
-submessage or string data that passes 2\ :sup:`48` - 1 is an error (see
-`Errors`_).
+Every object and every string's data must end at or below 2\ :sup:`48` - 1.
+A root, a submessage or string data that passes that address is an error (see
+`Errors`_), and no line of that object or string is read.
 
 The block reads the graph as a tree. An object that two fields point at is
 encoded once for each field, and a pointer back to an ancestor ends the command
@@ -546,6 +543,7 @@ Status  Condition                                                 Found
 ======  ========================================================  ==============================
 2       a must-be-zero bit of ``cmd_data`` is set                 at the start
 2       the command's type is not valid                           at the start
+2       the root object passes 2\ :sup:`48` - 1                   at the start
 2       a field's offset plus its object bytes passes 32 times    by the first pass that reads
         its type's lines                                          the descriptor
 2       a MESSAGE descriptor in a type whose has-messages bit is  by the first pass that reads

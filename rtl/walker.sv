@@ -82,6 +82,8 @@ module walker
   walker_command_t taken;
   logic [127:0] taken_data;
   logic taken_known;
+  logic taken_overrun;
+  type_entry_t arriving_entry;
   logic cache_select;
   logic emit_select;
   logic front_request;
@@ -159,14 +161,19 @@ module walker
     .gated_clk(taken_clk)
   );
 
+  assign arriving_entry = type_entry_t'(length_type_data);
+
+  // Check the root's last line as the entry arrives. The line address wraps in m_axi_araddr, so a root past the top would read from address 0.
   always_ff @(posedge taken_clk) begin
     if (front == FRONT_TYPE) begin
-      taken.entry <= type_entry_t'(length_type_data);
+      taken.entry <= arriving_entry;
       taken_known <= length_type_known;
+      taken_overrun <= taken_data[47:10] == '1 && 6'(taken_data[9:5]) + 6'(arriving_entry.lines) > 6'd32;
     end else begin
       taken_data <= command_data;
       taken.entry <= '0;
       taken_known <= 1'b0;
+      taken_overrun <= 1'b0;
     end
   end
 
@@ -177,7 +184,7 @@ module walker
     taken.line = taken_data[47:5];
     taken.type_index = taken_data[71:64];
     taken.cache_select = cache_select;
-    taken.status = malformed || !taken_known ? STATUS_SCHEMA : STATUS_OK;
+    taken.status = malformed || taken_overrun || !taken_known ? STATUS_SCHEMA : STATUS_OK;
   end
 
   always_ff @(posedge clk) begin
