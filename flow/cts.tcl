@@ -193,11 +193,18 @@ proc pad_branches {net target step shift} {
   set gap [expr {$target - $latest - $shift}]
   if {$gap >= $step && ![string match core_clk [$net getName]]} {
     set count [expr {max(1, int(0.6 * $gap / $step))}]
+    # Skip a branch whose nets the tree builder left untouchable; its children are padded instead
+    set inserted 0
     for {set index 0} {$index < $count} {incr index} {
-      set name clock_pad_[incr padded]
-      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$net getName] -buffer_name $name -net_name $name
+      set name clock_pad_[expr {$padded + 1}]
+      if {[catch {insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$net getName] -buffer_name $name -net_name $name} message]} {
+        puts "Clock: no pad on [$net getName]: $message"
+        break
+      }
+      incr padded
+      incr inserted
     }
-    set shift [expr {$shift + $count * $step}]
+    set shift [expr {$shift + $inserted * $step}]
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
