@@ -90,25 +90,30 @@ Current netlist
 ---------------
 
 The netlist with registered schema reads (70,761 cells, 18,593 registers) ran
-through the whole flow at commit 8471410, twice with the same figures. The
-clock tree needed 52 delay buffers, and the routed layout met setup and hold.
-Sign-off's placement, grid, electrical, routing, clocks and slack checks then
-passed on it. The slack check reported only two rows of the pending list that
-no longer fail.
+through the whole flow at commit 788c279, with CTS_ARGS empty, so that the tree
+builder's own skew limits play no part. A run with a skew limit of 25 ps and no
+useful skew had given +22.8 ps. Without them the registers' arrivals spread
+less (361 to 396 ps against 369 to 414 ps), and the clock tree needed 167 delay
+buffers. The routed layout met setup and hold, and sign-off's placement, grid,
+electrical, routing, clocks and slack checks passed on it. The slack check
+failed only on two rows of the pending list that no longer fail.
 
 =========================  ================  ================  ================
 figure                     flow, placement   flow, final       sign-off
 =========================  ================  ================  ================
-setup WNS, slow            -38.1 ps          +22.8 ps          +22.3 ps
+setup WNS, slow            -38.1 ps          +30.9 ps          +37.0 ps
 setup TNS, slow            -569 ps           0                 0
-hold WNS, fast             ideal             +5.3 ps           +5.6 ps
-port register skew         ideal             within 30 ps      18.5 ps
-clock skew, latency        ideal             368 to 414 ps     46 ps, 371 ps
-clock pin slew             ideal             at most 50 ps     30.2 ps (TT)
-global route overflow      41 tracks         50 tracks         not judged
+hold WNS, fast             ideal             +5.2 ps           +3.2 ps
+port register skew         ideal             within 30 ps      21.6 ps
+clock skew, latency        ideal             361 to 396 ps     42 ps, 357 ps
+clock pin slew             ideal             at most 50 ps     38.4 ps (TT)
+global route overflow      41 tracks         34 tracks         not judged
 router violations          not routed        0                 0
-utilization                58%               63%               63.2%
+utilization                58%               63%               62.9%
 =========================  ================  ================  ================
+
+The trunk and its branches route on M6 over the macro row, with short jogs on
+M7 (183 um of M6 from the west pin to the middle).
 
 Not checked
 -----------

@@ -7,4 +7,4 @@ route_later,2026-12-20,731f8bd,final,-333.5,-99823,1.5,183,0,20443,96142,later n
 ci_layout,2026-12-20,896a40c,final,-61.7,-4248,6.0,86,0,20340.4,96573,CI from a clean clone in 15 min; sign-off slack and layout checks; 23 clock pins miss pulse width by up to 25 ps
 trial_eco,2026-12-20,ccb90db,eco,-333.0,-93810,1.5,,0,20137,96442,trial ECO on the routed database of 37ce7b3 with the updated kit; sign-off slack; 0 banned instances before and after; capacitance costs 5.3 ps and 100 endpoints; 7 cells resized and 19 nets rerouted; the frozen database misses setup
 placement_current,2026-12-20,8471410,placement,-38.1,-569,-36.7,41,,18913,76032,registered schema reads; 45 endpoints fail inside the walker
-route_current,2026-12-20,8471410,final,22.8,0,5.3,50,0,20551,94811,sign-off partial: setup +22.3 ps and hold +5.6 ps; clocks and electrical pass
+route_current,2026-12-20,788c279,final,30.9,0,5.2,34,0,20456,93423,CTS_ARGS empty; sign-off partial: setup +37.0 ps and hold +3.2 ps; clocks and electrical pass
