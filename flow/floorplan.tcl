@@ -37,16 +37,19 @@ set grid 2.16
 set margin $grid
 if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
   lassign $::env(CORE_SIZE) core_width core_height
+  set core_width [expr {round($core_width / $grid) * $grid}]
+  set core_height [expr {round($core_height / $grid) * $grid}]
+  set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
   puts "Floorplan: core size given as $core_width by $core_height um"
 } else {
   set core_area [expr {($cell_area + $macro_area) / $utilization}]
   set die_height [expr {(2 * ($aspect + 1) * $margin + sqrt(pow(2 * ($aspect + 1) * $margin, 2) - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
+  set die_height [expr {round($die_height / $grid) * $grid}]
+  set die_width [expr {$aspect * $die_height}]
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
 }
-set die_height [expr {round($die_height / $grid) * $grid}]
-set die_width [expr {$aspect * $die_height}]
-set core_width [expr {$die_width - 2 * $margin}]
-set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -13,6 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # Floorplan
 CORE_UTILIZATION ?= 56
 CORE_ASPECT_RATIO ?= 4
+# Core width and height in um, to hold the outline once it is frozen
 CORE_SIZE ?=
 MACRO_ROWS_HALO_X ?= 2.16
 MACRO_ROWS_HALO_Y ?= 1.08
