@@ -35,7 +35,7 @@ OWN_CHECKS = check-scripts check-floorplan check-vt check-port-skew check-scan c
 CI_CHECKS = check-floorplan
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: synth sim early signoff own-checks ci clean picture
+.PHONY: synth sim early signoff own-checks ci clean picture wire-cases
 
 synth: $(SYNTH_NETLIST)
 
@@ -89,3 +89,7 @@ clean: clean_layout
 # Draw the small layout picture of the README from the final layout
 picture: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=doc/layout.png IMAGE_RESOLUTION=0.2 IMAGE_CELLS_ONLY=1 $(OPENROAD) -no_init -exit flow/image.tcl
+
+# Cross-check the reference model's encoding against an independent decoder
+wire-cases:
+	python3 tests/check_wire_cases.py
