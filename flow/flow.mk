@@ -13,8 +13,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # Floorplan
 CORE_UTILIZATION ?= 56
 CORE_ASPECT_RATIO ?= 4
-# Core width and height in um, to hold the outline once it is frozen
-CORE_SIZE ?=
+# Core width and height in um, fixed at RTL freeze (commit 3bf5485)
+# Synthesis gave 12,222 um2 of cells with scan flops and 6,250 um2 of macros. At 56% utilization, a 4:1 die and
+# the 2.16 um grid, that sized the core to 367.20 by 88.56 um (die 371.52 by 92.88 um, 56.8% used).
+# Set CORE_SIZE empty to size the core from the netlist again.
+CORE_SIZE ?= 367.2 88.56
 MACRO_ROWS_HALO_X ?= 2.16
 MACRO_ROWS_HALO_Y ?= 1.08
 TAP_DISTANCE ?= 25
