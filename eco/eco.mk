@@ -5,7 +5,7 @@ ECO_DIR ?= build/eco
 ECO_START ?= $(LAYOUT_DIR)/6_final.odb
 ECO_THREADS ?= 4
 
-.PHONY: eco-kit eco eco-report
+.PHONY: eco-kit eco eco-report eco-views
 
 # Write the updated kit views outside the installed kit
 eco-kit: $(KIT_UPDATE_DIR)/banned_cells.txt
@@ -30,3 +30,8 @@ $(ECO_DIR)/final.gds: flow/merge_gds.py $(ECO_DIR)/final.odb
 # Slack at each step and the cells that changed, then the banned cells and Vt mix of the ECO'd netlist
 eco-report: check-vt-eco
 	@cat $(ECO_DIR)/eco_figures.txt
+
+# Hand-off views of the ECO'd database, by the layout's recipe
+ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+eco-views:
+	$(MAKE) views VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_FROM=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)

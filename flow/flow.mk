@@ -42,7 +42,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_A
 
 LAYOUT_SETUP := flow/setup.tcl flow/flow.mk $(LAYOUT_SDC)
 
-.PHONY: floorplan power place cts route final layout clean_layout
+.PHONY: floorplan power place cts route final layout views clean_layout
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power: $(LAYOUT_DIR)/2_power.odb
@@ -85,6 +85,63 @@ $(LAYOUT_DIR)/final.gds: flow/merge_gds.py $(LAYOUT_DIR)/6_final.odb
 # Draw the layout
 $(LAYOUT_DIR)/layout.png: flow/image.tcl $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
+
+# Hand-off views of a final database, from the layout unless told otherwise
+VIEWS_DB ?= $(LAYOUT_DIR)/6_final.odb
+VIEWS_FROM ?= $(LAYOUT_DIR)
+VIEWS_PINS ?= $(LAYOUT_DIR)/pin_order.txt
+VIEWS_DIR ?= build/views
+VIEWS_CORNERS = SS TT FF
+VIEWS_THREADS ?= 1
+VIEWS_TIMING = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/laburnum_ser_$(corner).lib)
+VIEWS_COPIES = $(addprefix $(VIEWS_DIR)/,laburnum_ser.v laburnum_ser.spef laburnum_ser.gds pin_order.txt)
+
+views: $(VIEWS_DIR)/laburnum_ser.lef $(VIEWS_DIR)/laburnum_ser.sdc $(VIEWS_TIMING) $(VIEWS_COPIES)
+	@ls -l $^
+
+# Run one view session, keeping its log
+define views_session
+	@mkdir -p $(VIEWS_DIR)/sessions
+	@echo "Views: $(1)"
+	VIEWS_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_FROM)/final.spef \
+	  VIEWS_MODEL_SDC=$(VIEWS_DIR)/sessions/undriven.sdc LAYOUT_THREADS=$(VIEWS_THREADS) \
+	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/sessions/$(1).log 2>&1 || { tail -40 $(VIEWS_DIR)/sessions/$(1).log; exit 1; }
+	@grep -E "^Saved" $(VIEWS_DIR)/sessions/$(1).log
+endef
+
+$(VIEWS_DIR)/laburnum_ser.lef $(VIEWS_DIR)/laburnum_ser.sdc &: PNR_THREADS = $(VIEWS_THREADS)
+$(VIEWS_DIR)/laburnum_ser.lef $(VIEWS_DIR)/laburnum_ser.sdc &: flow/views.tcl $(LAYOUT_SDC) $(VIEWS_DB)
+	$(call views_session,abstract)
+
+# Drop the port drivers from the constraints of the timing views
+# The timing model adds the driving cell's delay at the clock port to every arc, which the top then counts twice.
+$(VIEWS_DIR)/sessions/undriven.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(VIEWS_DIR)/sessions
+	sed '/^set_driving_cell /d' $< > $@
+	@if grep -n set_driving_cell $@; then echo "Views: $@ still sets a driving cell"; exit 1; fi
+
+# Write each corner's timing view in a session of its own
+# With several corners loaded, every view gets the slow corner's clock to output delay.
+$(VIEWS_DIR)/laburnum_ser_%.lib: PNR_THREADS = $(VIEWS_THREADS)
+$(VIEWS_DIR)/laburnum_ser_%.lib: flow/views.tcl $(VIEWS_DIR)/sessions/undriven.sdc $(VIEWS_DB)
+	$(call views_session,$*)
+
+# Copy the netlist, parasitics, GDS and pin order that the flow wrote
+$(VIEWS_DIR)/laburnum_ser.v: $(VIEWS_DB)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_FROM)/final.v $@
+
+$(VIEWS_DIR)/laburnum_ser.spef: $(VIEWS_DB)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_FROM)/final.spef $@
+
+$(VIEWS_DIR)/laburnum_ser.gds: $(VIEWS_FROM)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/pin_order.txt: $(VIEWS_DB)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_PINS) $@
 
 clean_layout:
 	rm -rf $(LAYOUT_DIR)
