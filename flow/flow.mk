@@ -42,7 +42,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_A
 
 LAYOUT_SETUP := flow/setup.tcl flow/flow.mk $(LAYOUT_SDC)
 
-.PHONY: floorplan power place cts route final layout views clean_layout
+.PHONY: floorplan power place cts route final layout views pin-order clean_layout
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power: $(LAYOUT_DIR)/2_power.odb
@@ -142,6 +142,15 @@ $(VIEWS_DIR)/laburnum_ser.gds: $(VIEWS_FROM)/final.gds
 $(VIEWS_DIR)/pin_order.txt: $(VIEWS_DB)
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_PINS) $@
+
+# Compare the floorplan's pin order with the committed copy that the neighbors build against
+PIN_ORDER ?= doc/pin_order.txt
+pin-order: $(LAYOUT_DIR)/1_floorplan.odb
+	@if tail -n +2 $(PIN_ORDER) | diff - $(LAYOUT_DIR)/pin_order.txt; then \
+	  echo "pin-order: $(LAYOUT_DIR)/pin_order.txt matches $(PIN_ORDER)"; \
+	else \
+	  echo "pin-order: pins moved, copy $(LAYOUT_DIR)/pin_order.txt to $(PIN_ORDER) below its first line"; exit 1; \
+	fi
 
 clean_layout:
 	rm -rf $(LAYOUT_DIR)
