@@ -57,6 +57,10 @@ module ahb_manager (
   int done_response [int];
   logic [31:0] done_data [int];
   int done_waits [int];
+  realtime done_time [int];
+  realtime address_end [int];
+  int idle_before [int];
+  longint last_crossing_end;
   int waits;
   longint cycle;
   event completed;
@@ -72,6 +76,7 @@ module ahb_manager (
     in_reset = 1;
     waits = 0;
     cycle = 0;
+    last_crossing_end = -100;
     hsel = 0;
     haddr = 0;
     htrans = IDLE;
@@ -150,6 +155,40 @@ module ahb_manager (
     count = done_waits.exists(tag) ? done_waits[tag] : 0;
     done_waits.delete(tag);
     return count;
+  endfunction
+
+  // Timing of a transfer that has ended: when its address phase and its response ended
+  function automatic realtime address_end_time(int tag);
+    realtime value;
+    value = address_end.exists(tag) ? address_end[tag] : 0;
+    address_end.delete(tag);
+    return value;
+  endfunction
+
+  function automatic realtime response_time(int tag);
+    realtime value;
+    value = done_time.exists(tag) ? done_time[tag] : 0;
+    done_time.delete(tag);
+    return value;
+  endfunction
+
+  // Idle cycles between the last access that crossed into the core domain and this one, -1 when it follows at once
+  function automatic int idle_cycles(int tag);
+    int value;
+    value = idle_before.exists(tag) ? idle_before[tag] : -1;
+    idle_before.delete(tag);
+    return value;
+  endfunction
+
+  // DESC_HI, TYPE and TYPE_CLEAR writes and DESC and TYPE reads
+  function automatic bit crosses(request_t request);
+    if (request.transfer != NONSEQ && request.transfer != SEQ) begin
+      return 0;
+    end
+    if (request.address < 16'h2400) begin
+      return !(request.write && request.address < 16'h2000 && !request.address[2]);
+    end
+    return request.write && request.address == 16'h300C;
   endfunction
 
   // Single word transfers
@@ -247,7 +286,11 @@ module ahb_manager (
             done_response[data_phase.tag] = hresp ? ERROR : OKAY;
             done_data[data_phase.tag] = hrdata;
             done_waits[data_phase.tag] = waits;
+            done_time[data_phase.tag] = $realtime;
             transfers_done++;
+            if (crosses(data_phase)) begin
+              last_crossing_end = cycle;
+            end
           end
           data_valid = 0;
           ->completed;
@@ -256,6 +299,7 @@ module ahb_manager (
         // Move the address phase on
         waits = 0;
         if (address_valid) begin
+          address_end[address_phase.tag] = $realtime;
           data_phase = address_phase;
           data_valid = 1;
           hwdata <= address_phase.write ? address_phase.data : 32'hDEAD_BEEF;
@@ -266,6 +310,11 @@ module ahb_manager (
         if (queue.size() > 0) begin
           address_phase = queue.pop_front();
           address_valid = 1;
+          if (data_valid && crosses(data_phase)) begin
+            idle_before[address_phase.tag] = -1;
+          end else begin
+            idle_before[address_phase.tag] = int'(cycle - last_crossing_end);
+          end
         end
         drive_address();
       end

@@ -21,6 +21,7 @@ module command_driver (
   int error_count;
   int sent;
   longint cycle;
+  realtime last_accept_time;
 
   bit [127:0] queue [$];
   string labels [$];
@@ -33,6 +34,7 @@ module command_driver (
     error_count = 0;
     sent = 0;
     cycle = 0;
+    last_accept_time = 0;
     presenting = 0;
     cmd_valid = 0;
     cmd_data = 0;
@@ -81,6 +83,7 @@ module command_driver (
       // Handshake
       if (presenting && cmd_ready) begin
         board.accept(queue[0], cycle, labels[0]);
+        last_accept_time = $realtime;
         void'(queue.pop_front());
         void'(labels.pop_front());
         sent++;

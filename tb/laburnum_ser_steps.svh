@@ -176,6 +176,18 @@
     return 0;
   endfunction
 
+  // Wait states of a DESC or TYPE read at the specified clocks
+  function automatic void check_read_waits(logic [15:0] address, int waits, int idle);
+    if (address >= ADDRESS_TYPE + 16'h0400) begin
+      return;
+    end
+    if (waits < 5 || waits > 8) begin
+      fail($sformatf("read of %h took %0d wait states", address, waits));
+    end else if (idle >= 2 && waits > 6) begin
+      fail($sformatf("read of %h took %0d wait states after %0d idle cycles", address, waits, idle));
+    end
+  endfunction
+
   // A register read checked against the model
   task automatic register_read(logic [15:0] address, output logic [31:0] value, output int response);
     int want;
@@ -186,6 +198,9 @@
     tag = u_ahb.post(address, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0);
     u_ahb.wait_done(tag, response, value);
     waits = u_ahb.wait_states(tag);
+    if (response == OKAY) begin
+      check_read_waits(address, waits, u_ahb.idle_cycles(tag));
+    end
     if (response != want) begin
       fail($sformatf("read of %h: response %0d, expected %0d", address, response, want));
     end else if (response == OKAY && expected_read(address, expected) && value !== expected) begin

@@ -212,6 +212,18 @@
     u_memory.latency = latency;
   endfunction
 
+  // A flat workload object with every field set
+  function automatic longint unsigned workload_flat(int flat_type);
+    longint unsigned object;
+    bit [31:0] entry;
+    object = new_object(flat_type);
+    entry = plan.types[flat_type];
+    for (int i = int'(entry[9:0]); i < int'(entry[9:0]) + int'(entry[20:10]); i++) begin
+      set_field(object, i, workload_value(int'(plan.descriptors[i][35:32])));
+    end
+    return object;
+  endfunction
+
   // Sustained workload and its figures
   task automatic test_workload();
     int flat_type;
@@ -221,7 +233,12 @@
     int text_field;
     int order_fields [$];
     int item_first;
+    int root_type;
+    int root_child_type;
+    int root_first;
+    int root_child_first;
     longint length_reads;
+    message_figures window;
     real rate;
     watchdog_cycles = 120000;
     flat_type = 1;
@@ -268,14 +285,7 @@
     $display("%0t: workload: flat messages", $realtime);
     length_reads = u_memory.reads_accepted[0];
     for (int m = 0; m < 12; m++) begin
-      longint unsigned object;
-      bit [31:0] entry;
-      object = new_object(flat_type);
-      entry = plan.types[flat_type];
-      for (int i = int'(entry[9:0]); i < int'(entry[9:0]) + int'(entry[20:10]); i++) begin
-        set_field(object, i, workload_value(int'(plan.descriptors[i][35:32])));
-      end
-      send(object, flat_type, "flat");
+      send(workload_flat(flat_type), flat_type, "flat");
     end
     drain(40000);
     if (u_memory.reads_accepted[0] != length_reads) begin
@@ -322,10 +332,105 @@
     $display("FIGURE field_rate_per_lane %0.4f", rate);
     $display("FIGURE string_bytes_per_cycle %0.3f", string_rate("string"));
     $display("FIGURE nested_field_rate_per_lane %0.4f", field_rate("nested", 1));
+
+    // Back-to-back flat messages over one window, the gaps between bodies included
+    $display("%0t: workload: sustained flat messages", $realtime);
+    for (int m = 0; m < 10; m++) begin
+      send(workload_flat(flat_type), flat_type, "sustained flat");
+    end
+    drain(40000);
+    print_figure("sustained flat");
+    window = board.figures.exists("sustained flat") ? board.figures["sustained flat"] : null;
+    if (window == null || window.messages != 10) begin
+      fail("the sustained flat messages were not all checked");
+    end else begin
+      $display("sustained flat: window of %0d cycles from cycle %0d", window.last_cycle - window.first_cycle + 1,
+               window.first_cycle);
+      $display("FIGURE sustained_field_rate_per_lane %0.4f",
+               real'(window.scalar_fields) / real'(window.last_cycle - window.first_cycle + 1) / real'(lanes));
+    end
+
+    // A 16-line root whose child, named after the string, is chased while the string streams
+    root_type = 5;
+    root_child_type = 6;
+    add_type(root_child_type, 16, 0);
+    root_child_first = plan_next;
+    for (int k = 0; k < 4; k++) begin
+      void'(add_field(root_child_type, k + 1, KIND_UINT32, 160 * k, NO_PRESENCE, 0));
+    end
+    add_type(root_type, 16, 1);
+    root_first = plan_next;
+    void'(add_field(root_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(root_type, 2, KIND_STRING, 16, NO_PRESENCE, 0));
+    void'(add_field(root_type, 3, KIND_MESSAGE, 8, NO_PRESENCE, root_child_type));
+    for (int k = 1; k < 16; k++) begin
+      void'(add_field(root_type, 3 + k, KIND_UINT32, 32 * k, NO_PRESENCE, 0));
+    end
+    load_plan();
+    $display("%0t: workload: strings in a 16-line root", $realtime);
+    for (int m = 0; m < 6; m++) begin
+      longint unsigned root;
+      longint unsigned child;
+      child = new_object(root_child_type);
+      for (int k = 0; k < 4; k++) begin
+        set_field(child, root_child_first + k, workload_value(KIND_UINT32));
+      end
+      root = new_object(root_type);
+      set_field(root, root_first, 64'(m));
+      set_string(root, root_first + 1, new_string(4096, 0), 4096);
+      set_field(root, root_first + 2, child);
+      for (int k = 1; k < 16; k++) begin
+        set_field(root, root_first + 2 + k, workload_value(KIND_UINT32));
+      end
+      send(root, root_type, "large root string");
+    end
+    drain(40000);
+    print_figure("large root string");
+    $display("FIGURE string_bytes_per_cycle_large_root %0.3f", string_rate("large root string"));
     if (board.status_count[1] + board.status_count[2] + board.status_count[3] != 0) begin
       fail("a workload message ended with an error status");
     end
   endtask
+
+  // Start a new chase measurement
+  function automatic void chase_restart();
+    for (int pass = 0; pass < 2; pass++) begin
+      u_memory.chase_samples[pass] = 0;
+      u_memory.chase_longest[pass] = 0;
+    end
+  endfunction
+
+  // Longest chase since the restart, with enough samples in each pass asked for
+  function automatic int chase_result(string name, int length_samples, int emit_samples);
+    $display("%s: length pass %0d samples, longest %0d; emit pass %0d samples, longest %0d", name,
+             u_memory.chase_samples[0], u_memory.chase_longest[0], u_memory.chase_samples[1],
+             u_memory.chase_longest[1]);
+    if (u_memory.chase_samples[0] < length_samples || u_memory.chase_samples[1] < emit_samples) begin
+      fail($sformatf("too few dependent reads were seen to measure %s", name));
+    end
+    return (u_memory.chase_longest[0] > u_memory.chase_longest[1]) ? u_memory.chase_longest[0] :
+           u_memory.chase_longest[1];
+  endfunction
+
+  // A chain of one type through the MESSAGE field at index link, whose pointer lies in line pointer_line
+  function automatic longint unsigned chase_chain(int type_index, int link, int pointer_line, int levels,
+                                                  int value_first, int values);
+    longint unsigned child;
+    child = 0;
+    for (int level = 0; level < levels; level++) begin
+      longint unsigned object;
+      object = new_object(type_index);
+      for (int k = 0; k < values; k++) begin
+        set_field(object, value_first + k, 64'(rng.below(3)));
+      end
+      set_field(object, link, child);
+      if (child != 0) begin
+        u_memory.chase_parent[child] = (object >> 5) + longint'(pointer_line);
+      end
+      child = object;
+    end
+    return child;
+  endfunction
 
   // Pointer chase on a deep chain and a right-only tree
   task automatic test_chase();
@@ -394,6 +499,116 @@
       fail("too few dependent reads were seen to measure the chase");
     end
     $display("FIGURE pointer_chase_cycles %0d", longest);
+    chase_cases(link_type, link_value, link_next);
+  endtask
+
+  // Chases outside the bound's conditions, each measured on its own
+  task automatic chase_cases(int link_type, int link_value, int link_next);
+    int large_type;
+    int large_link;
+    int thirteen_type;
+    int thirteen_link;
+    int four_type;
+    int four_link;
+    int window_type;
+    int window_first;
+    int deep_type;
+    int deep_first;
+    longint unsigned child;
+    watchdog_cycles = 120000;
+    large_type = 12;
+    thirteen_type = 13;
+    four_type = 14;
+    window_type = 15;
+    deep_type = 16;
+
+    // 16-line parents, and 13-line parents of 4-line children, with the pointer in the first burst
+    add_type(large_type, 16, 1);
+    void'(add_field(large_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(large_type, 2, KIND_UINT32, 508, NO_PRESENCE, 0));
+    large_link = add_field(large_type, 3, KIND_MESSAGE, 8, NO_PRESENCE, large_type);
+    add_type(thirteen_type, 13, 1);
+    void'(add_field(thirteen_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    thirteen_link = add_field(thirteen_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, four_type);
+    add_type(four_type, 4, 1);
+    void'(add_field(four_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    four_link = add_field(four_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, thirteen_type);
+
+    // Four null MESSAGE fields in line 0, then the present one in line 1
+    add_type(window_type, 2, 1);
+    window_first = add_field(window_type, 1, KIND_INT32, 40, NO_PRESENCE, 0);
+    for (int k = 0; k < 5; k++) begin
+      void'(add_field(window_type, 2 + k, KIND_MESSAGE, 8 * k, NO_PRESENCE, window_type));
+    end
+
+    // About 200 scalar fields ahead of the MESSAGE field
+    add_type(deep_type, 7, 1);
+    deep_first = plan_next;
+    for (int k = 0; k < 200; k++) begin
+      void'(add_field(deep_type, k + 1, KIND_BOOL, 16 + k, NO_PRESENCE, 0));
+    end
+    void'(add_field(deep_type, 201, KIND_MESSAGE, 8, NO_PRESENCE, deep_type));
+    load_plan();
+
+    // Length pass below large parents
+    $display("%0t: chase: length pass below 16-line and 13-line parents", $realtime);
+    chase_restart();
+    send(chase_chain(large_type, large_link, 0, 8, large_link - 2, 2), large_type, "16-line parents");
+    drain(30000);
+    child = 0;
+    for (int level = 0; level < 8; level++) begin
+      longint unsigned object;
+      bit thirteen;
+      thirteen = (level % 2 == 1);
+      object = new_object(thirteen ? thirteen_type : four_type);
+      set_field(object, thirteen ? thirteen_link - 1 : four_link - 1, 64'(level));
+      set_field(object, thirteen ? thirteen_link : four_link, child);
+      if (child != 0) begin
+        u_memory.chase_parent[child] = object >> 5;
+      end
+      child = object;
+    end
+    send(child, thirteen_type, "13-line parents");
+    drain(30000);
+    void'(chase_result("length pass chase", 12, 0));
+    $display("FIGURE length_pass_chase_cycles %0d", u_memory.chase_longest[0]);
+
+    // Present candidate after four null ones
+    $display("%0t: chase: four null candidates first", $realtime);
+    chase_restart();
+    child = 0;
+    for (int level = 0; level < 16; level++) begin
+      longint unsigned object;
+      object = new_object(window_type);
+      set_field(object, window_first, 64'(level));
+      for (int k = 0; k < 4; k++) begin
+        set_field(object, window_first + 1 + k, 64'd0);
+      end
+      set_field(object, window_first + 5, child);
+      if (child != 0) begin
+        u_memory.chase_parent[child] = (object >> 5) + 1;
+      end
+      child = object;
+    end
+    send(child, window_type, "null window");
+    drain(30000);
+    $display("FIGURE chase_cycles_null_window %0d", chase_result("null window chase", 12, 12));
+
+    // The deep chain with a memory latency of 1 cycle
+    $display("%0t: chase: memory latency of 1 cycle", $realtime);
+    chase_restart();
+    u_memory.latency = 1;
+    send(chase_chain(link_type, link_next, 0, 24, link_value, 1), link_type, "fast memory");
+    drain(30000);
+    u_memory.latency = 32;
+    $display("FIGURE chase_cycles_fast_memory %0d", chase_result("fast memory chase", 20, 20));
+
+    // Child lines that arrive while the walk is still in the parent
+    $display("%0t: chase: behind 200 scalar fields", $realtime);
+    chase_restart();
+    send(chase_chain(deep_type, deep_first + 200, 0, 8, deep_first, 200), deep_type, "deep walk");
+    drain(30000);
+    $display("FIGURE chase_cycles_deep_walk %0d", chase_result("deep walk chase", 6, 6));
   endtask
 
   // Shared schema for traffic around resets and races
@@ -688,8 +903,87 @@
       register_write_quiet(16'(8 * 1003 + 4), replacement[63:32]);
       register_check(16'(8 * 1003 + 4));
     end
+
+    // TYPE and TYPE_CLEAR writes cut off at several points of their crossing
+    for (int round = 0; round < 8; round++) begin
+      cut_off_type_write(210 + round, round % 2 == 1, round < 2, (round < 2) ? 0 : 2 * (round / 2) - 1);
+    end
     send_traffic(10, "after");
     drain(20000);
+  endtask
+
+  // A TYPE or TYPE_CLEAR write cut off by a fabric reset leaves the old or the new entry and flag
+  task automatic cut_off_type_write(int type_index, bit clear, bit held, int delay);
+    logic [15:0] address;
+    logic [31:0] data;
+    bit [31:0] old_entry;
+    bit [31:0] new_entry;
+    logic [31:0] value;
+    logic [31:0] unused;
+    int response;
+    int write_response;
+    int version;
+    int tag;
+    string outcome;
+    old_entry = schema_rules::type_entry(traffic_flat_first, 16, 5, 0);
+    new_entry = schema_rules::type_entry(traffic_flat_first, 9, 5, 0);
+
+    // Start from a valid old entry for a clear, and from a cleared one for a write
+    register_write_quiet(ADDRESS_TYPE + 16'(4 * type_index), old_entry);
+    if (!clear) begin
+      register_write_quiet(ADDRESS_TYPE_CLEAR, 32'(type_index));
+    end
+    address = clear ? ADDRESS_TYPE_CLEAR : ADDRESS_TYPE + 16'(4 * type_index);
+    data = clear ? 32'(type_index) : new_entry;
+
+    // Hold a command at the output so that the write waits in the crossing
+    if (held) begin
+      u_output.ready_percent = 0;
+      send(traffic_object(traffic_flat), traffic_flat, "holds the write");
+      core_cycles(120);
+    end
+    version = open_version(address, data);
+    tag = u_ahb.post(address, 1'b1, data, 2'd2, 3'd2, 3'd0);
+    fabric_cycles(1 + delay);
+    assert_fabric_reset();
+    u_ahb.wait_done(tag, write_response, unused);
+    fabric_cycles(6);
+    release_fabric_reset();
+    fabric_cycles(6);
+    u_output.ready_percent = 60;
+    drain(20000);
+
+    // The entry read back decides the flag a command must see
+    u_ahb.read(ADDRESS_TYPE + 16'(4 * type_index), value, response);
+    if (response != OKAY) begin
+      fail($sformatf("TYPE %0d read after the cut-off write: response %0d", type_index, response));
+    end
+    if (clear) begin
+      outcome = "flag old or clear";
+      if (value !== old_entry) begin
+        fail($sformatf("TYPE %0d holds %h after a cut-off TYPE_CLEAR", type_index, value));
+      end
+    end else if (value === new_entry) begin
+      outcome = "new entry";
+      history.complete(version);
+    end else if (value === old_entry) begin
+      outcome = "old entry";
+      history.withdraw();
+    end else begin
+      outcome = "neither";
+      fail($sformatf("TYPE %0d holds %h after a cut-off write", type_index, value));
+    end
+    if (!clear && write_response == OKAY && value !== new_entry) begin
+      fail($sformatf("TYPE %0d write ended with OKAY but was not stored", type_index));
+    end
+    send(traffic_object(traffic_flat), type_index, $sformatf("after a cut-off %s", clear ? "clear" : "write"));
+    drain(10000);
+    $display("%0t: cut-off %s of type %0d (held %0d, delay %0d): response %0d, %s, command status %0s", $realtime,
+             clear ? "TYPE_CLEAR" : "TYPE write", type_index, held, delay, write_response, outcome,
+             (board.last_version == version) ? "as the new state" : "as the old state");
+
+    // Leave the type valid and known
+    register_write_quiet(ADDRESS_TYPE + 16'(4 * type_index), old_entry);
   endtask
 
   // Memory errors in each pass
@@ -1010,6 +1304,30 @@
     set_string(big, first + 3, new_string(77, 11), 77);
     send(big, limit_big, "512-byte object");
     drain(10000);
+
+    // Roots that pass the top of the 48-bit space read nothing
+    $display("%0t: limits: roots at the top of the address space", $realtime);
+    begin
+      longint reads;
+      longint unsigned top_root;
+      memory.define_range(64'h0000_FFFF_FFFF_FC00, 1024);
+      reads = u_memory.reads_accepted[0] + u_memory.reads_accepted[1];
+      send(64'h0000_FFFF_FFFF_FF00, limit_big, "flat root past the top");
+      send(64'h0000_FFFF_FFFF_FE20, limit_wide, "nested root past the top");
+      send(64'h0000_FFFF_FFFF_FFE0, limit_big, "flat root of one line past the top");
+      drain(10000);
+      if (u_memory.reads_accepted[0] + u_memory.reads_accepted[1] != reads) begin
+        fail($sformatf("roots past the top issued %0d reads",
+                       u_memory.reads_accepted[0] + u_memory.reads_accepted[1] - reads));
+      end
+
+      // A root whose last line is the top one is read as usual
+      top_root = 64'h0000_FFFF_FFFF_FFE0;
+      set_field(top_root, int'(plan.types[limit_link][9:0]), 64'd77);
+      set_field(top_root, int'(plan.types[limit_link][9:0]) + 1, 64'd0);
+      send(top_root, limit_link, "root at the top");
+      drain(10000);
+    end
 
     // Sizes past 2^32 - 1 below the root
     $display("%0t: limits: sizes", $realtime);
@@ -1510,6 +1828,157 @@
     end
     send_traffic(6, "after");
     drain(10000);
+    read_wait_states();
+    status_lag(0);
+    status_lag(1);
+  endtask
+
+  // DESC and TYPE read wait states, alone and right behind other crossing accesses
+  task automatic read_wait_states();
+    int tags [$];
+    logic [15:0] addresses [$];
+    int response;
+    logic [31:0] value;
+    $display("%0t: ahb: read wait states", $realtime);
+    for (int k = 0; k < 6; k++) begin
+      fabric_cycles(2 + k % 3);
+      register_check((k % 2) ? ADDRESS_TYPE + 16'(4 * traffic_nested) : 16'(8 * (traffic_flat_first + k)));
+    end
+    addresses = '{16'(8 * traffic_flat_first + 4), ADDRESS_TYPE + 16'(4 * traffic_flat), 16'(8 * traffic_child_first),
+                  ADDRESS_TYPE + 16'(4 * traffic_child)};
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        register_write_quiet(ADDRESS_TYPE + 16'(4 * traffic_child), plan.types[traffic_child]);
+        void'(open_version(ADDRESS_TYPE + 16'(4 * traffic_nested), plan.types[traffic_nested]));
+        tags.push_back(u_ahb.post(ADDRESS_TYPE + 16'(4 * traffic_nested), 1'b1, plan.types[traffic_nested], 2'd2,
+                                  3'd2, 3'd0));
+      end
+      foreach (addresses[k]) begin
+        tags.push_back(u_ahb.post(addresses[k], 1'b0, 32'd0, 2'd2, 3'd2, 3'd0));
+      end
+      foreach (tags[k]) begin
+        int waits;
+        int idle;
+        logic [15:0] address;
+        address = (round == 1 && k == 0) ? ADDRESS_TYPE + 16'(4 * traffic_nested) : addresses[k - round];
+        u_ahb.wait_done(tags[k], response, value);
+        waits = u_ahb.wait_states(tags[k]);
+        idle = u_ahb.idle_cycles(tags[k]);
+        if (response != OKAY) begin
+          fail($sformatf("pipelined access to %h: response %0d", address, response));
+        end else if (round == 1 && k == 0) begin
+          history.complete(history.latest_number());
+        end else begin
+          $display("read of %h: %0d wait states, %0d idle cycles before it", address, waits, idle);
+          check_read_waits(address, waits, idle);
+        end
+      end
+      tags.delete();
+    end
+  endtask
+
+  // STATUS bits 1 and 2 against the port events of a command and a schema write
+  task automatic status_lag(bit with_write);
+    int tags [$];
+    int write_tag;
+    int response;
+    logic [31:0] value;
+    logic [31:0] unused;
+    realtime accepted;
+    realtime first_read;
+    realtime cleared;
+    realtime answered;
+    realtime ended;
+    int checked [3];
+    if (with_write) begin
+      $display("%0t: ahb: STATUS lag behind a schema write", $realtime);
+    end else begin
+      $display("%0t: ahb: STATUS lag around a command", $realtime);
+    end
+    checked = '{0, 0, 0};
+
+    // Idle reads, then a command; out_ready holds it while a write waits
+    for (int k = 0; k < 8; k++) begin
+      tags.push_back(u_ahb.post(ADDRESS_STATUS, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0));
+    end
+    fabric_cycles(4);
+    u_output.ready_percent = with_write ? 0 : 100;
+    send(traffic_object(traffic_flat), traffic_flat, "status lag");
+    for (int k = 0; k < 40; k++) begin
+      tags.push_back(u_ahb.post(ADDRESS_STATUS, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0));
+    end
+    while (m_axi_arvalid !== 1'b1) begin
+      @(posedge core_clk);
+    end
+    first_read = $realtime;
+    while (u_command.pending() > 0) begin
+      @(posedge core_clk);
+    end
+    accepted = u_command.last_accept_time;
+    write_tag = 0;
+    if (with_write) begin
+      fabric_cycles(30);
+      void'(open_version(ADDRESS_TYPE + 16'(4 * traffic_child), plan.types[traffic_child]));
+      write_tag = u_ahb.post(ADDRESS_TYPE + 16'(4 * traffic_child), 1'b1, plan.types[traffic_child], 2'd2, 3'd2,
+                             3'd0);
+      for (int k = 0; k < 12; k++) begin
+        tags.push_back(u_ahb.post(ADDRESS_STATUS, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0));
+      end
+      core_cycles(200);
+      u_output.ready_percent = 100;
+    end
+    drain(5000);
+    ended = u_output.last_end_time;
+    cleared = ended + core_period;
+    answered = 0;
+    if (with_write) begin
+      u_ahb.wait_done(write_tag, response, unused);
+      answered = u_ahb.response_time(write_tag);
+      void'(u_ahb.address_end_time(write_tag));
+      if (response != OKAY) begin
+        fail($sformatf("schema write behind a command: response %0d", response));
+      end
+      history.complete(history.latest_number());
+    end
+
+    // Each read against the earliest and latest change of each bit
+    foreach (tags[k]) begin
+      realtime sampled;
+      u_ahb.wait_done(tags[k], response, value);
+      sampled = u_ahb.address_end_time(tags[k]);
+      if (response != OKAY) begin
+        fail($sformatf("STATUS read: response %0d", response));
+        continue;
+      end
+      if (sampled - (accepted + core_period) < FABRIC_PERIOD - 0.01) begin
+        checked[0]++;
+        if (value[2] !== 1'b0) begin
+          fail($sformatf("STATUS reads %h at %0t, before the command accepted at %0t can show", value, sampled,
+                         accepted));
+        end
+      end
+      if (sampled - first_read > 2.0 * FABRIC_PERIOD + 0.01 && cleared - sampled > -FABRIC_PERIOD + 0.01) begin
+        checked[1]++;
+        if (value[2] !== 1'b1) begin
+          fail($sformatf("STATUS reads %h at %0t, with the command active from %0t to %0t", value, sampled,
+                         first_read, cleared));
+        end
+      end
+      if (sampled - cleared > 2.0 * FABRIC_PERIOD + 0.01) begin
+        checked[2]++;
+        if (value[2] !== 1'b0) begin
+          fail($sformatf("STATUS reads %h at %0t, after bit 2 cleared at %0t", value, sampled, cleared));
+        end
+      end
+      if (with_write && answered > 0 && sampled - answered > 2.0 * FABRIC_PERIOD + 0.01 && value[1] !== 1'b0) begin
+        fail($sformatf("STATUS reads %h at %0t, after the write's response at %0t", value, sampled, answered));
+      end
+    end
+    $display("%0t: STATUS reads checked: %0d before the command, %0d while active, %0d after", $realtime,
+             checked[0], checked[1], checked[2]);
+    if (checked[0] == 0 || checked[1] == 0 || checked[2] == 0) begin
+      fail("the STATUS reads missed a window of the command");
+    end
   endtask
 
   // Random graphs against the model
@@ -1781,6 +2250,28 @@
       end
     end
     drain(20000);
+
+    // Messages of whole beats: one string and three empty ones, 32 to 4,096 bytes
+    $display("%0t: corner cases: messages of whole beats", $realtime);
+    begin
+      int lengths [7];
+      lengths = '{24, 56, 88, 120, 151, 247, 4087};
+      foreach (lengths[k]) begin
+        object = new_object(text_type);
+        set_string(object, first, new_string(lengths[k], k * 5), lengths[k]);
+        for (int f = 1; f < 4; f++) begin
+          set_string(object, first + f, 64'd0, 0);
+        end
+        send(object, text_type, "whole beats");
+      end
+    end
+    drain(20000);
+    figure = board.figures.exists("whole beats") ? board.figures["whole beats"] : null;
+    if (figure == null || figure.messages != 7) begin
+      fail("the messages of whole beats were not all checked");
+    end else if (figure.bytes % 32 != 0 || figure.beats * 32 != figure.bytes) begin
+      fail($sformatf("messages of whole beats: %0d bytes in %0d beats", figure.bytes, figure.beats));
+    end
 
     // Extreme values and tags
     first = int'(plan.types[extreme_type][9:0]);

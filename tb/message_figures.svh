@@ -7,6 +7,8 @@ class message_figures;
   longint all_fields;
   longint string_bytes;
   longint bytes;
+  longint first_cycle;
+  longint last_cycle;
 
   function new();
     messages = 0;
@@ -16,6 +18,8 @@ class message_figures;
     all_fields = 0;
     string_bytes = 0;
     bytes = 0;
+    first_cycle = 0;
+    last_cycle = 0;
   endfunction
 
 endclass

@@ -26,6 +26,7 @@ module output_monitor (
   int messages;
   longint cycle;
   longint last_progress;
+  realtime last_end_time;
 
   // Message being received
   byte unsigned bytes [$];
@@ -48,6 +49,7 @@ module output_monitor (
     messages = 0;
     cycle = 0;
     last_progress = 0;
+    last_end_time = 0;
     message_beats = 0;
     first_cycle = 0;
     message_id = 0;
@@ -114,6 +116,9 @@ module output_monitor (
         if (!out_last && out_keep != 32'hFFFF_FFFF) begin
           report($sformatf("beat with out_keep %h before the last beat", out_keep));
         end
+        if (out_keep == 32'd0 && message_beats != 0) begin
+          report($sformatf("an empty beat follows %0d beats of a message", message_beats));
+        end
         if (!out_last && out_status != 2'd0) begin
           report($sformatf("out_status %0d before out_last", out_status));
         end
@@ -139,6 +144,7 @@ module output_monitor (
         message_beats++;
         if (out_last) begin
           messages++;
+          last_end_time = $realtime;
           board.complete(bytes, out_status, message_id, first_cycle, cycle, message_beats);
           drop_partial();
         end

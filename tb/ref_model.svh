@@ -402,6 +402,10 @@ class ref_model;
       void'(result.add(2'd2, 1));
       return result;
     end
+    if (pointer + 32 * longint'(schema.types[type_index][25:21]) - 1 > ADDRESS_LIMIT) begin
+      void'(result.add(2'd2, 1));
+      return result;
+    end
     nested = schema.types[type_index][26];
 
     // Length pass

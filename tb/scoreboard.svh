@@ -156,6 +156,10 @@ class scoreboard;
         figures[record.label] = new();
       end
       figure = figures[record.label];
+      if (figure.messages == 0) begin
+        figure.first_cycle = first_cycle;
+      end
+      figure.last_cycle = last_cycle;
       figure.messages++;
       figure.cycles += last_cycle - first_cycle + 1;
       figure.beats += beats;
