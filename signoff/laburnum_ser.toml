@@ -73,6 +73,12 @@ scheme = "qualified"
 from = ["u_schema_loader.core_held*"]
 reason = "held from the acknowledge until the request falls, and taken on the synchronized acknowledge"
 
+# Command-active flag into the STATUS register
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_schema_store.commands_active"]
+reason = "a registered level in the core domain, shown as STATUS bit 2 through a two-flop synchronizer; no data goes with it"
+
 # Activity for power
 [power]
 workload = "test=workload"
@@ -108,3 +114,14 @@ input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
+
+# Ports that the interface fixes or ignores
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
+reason = "every read is 32-byte aligned, at most four beats, of 32-byte beats, INCR, normal non-cacheable bufferable and unprivileged, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hmastlock", "ahb_hprot", "ahb_htrans[0]", "m_axi_rlast"]
+reason = "the AHB-Lite port ignores HBURST, HPROT and HMASTLOCK and tells NONSEQ and SEQ apart from IDLE and BUSY by HTRANS[1] alone; read beats are counted from arlen, so RLAST is not needed"
