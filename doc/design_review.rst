@@ -269,8 +269,8 @@ The specification and interface that describe the design as built were given,
 with the requirements and nothing else, to a reviewer, who worked cases through
 them as before. Findings F1 to F13 come from that review. F1 to F4 hold for the built design and
 have no RTL fix in this revision. Their planned fix is given, and each is
-covered by a figure that the testbench will print as a recorded figure. These
-figures are planned and not yet printed. The other findings are answered in the
+covered by a figure that the testbench prints as a recorded figure, measured
+by the sign-off bench check on commit ``10b875c``. The other findings are answered in the
 specification or the interface, which now state what the RTL does. F12 is also
 fixed in the RTL.
 
@@ -300,7 +300,7 @@ fixed in the RTL.
        descent (release the visit's lines, stream the string, read the lines
        again, and chase nothing meanwhile), derive the quota from the memory
        latency, and put a 16-line root with a chased child in the string run.
-     - ``FIGURE string_bytes_per_cycle_large_root``, workload run (planned)
+     - ``FIGURE string_bytes_per_cycle_large_root``, workload run: 9.574 bytes a cycle
      - open
    * - F2
      - The length pass's quota of 16 lines holds up the chase below a 16-line
@@ -312,7 +312,7 @@ fixed in the RTL.
      - No RTL fix in this revision. Planned: give the length pass 20 lines (16
        and one burst) out of the emit pass's quota, or let a chase be issued
        ahead of the parent's later bursts.
-     - ``FIGURE length_pass_chase_cycles``, chase run (planned)
+     - ``FIGURE length_pass_chase_cycles``, chase run: 33 cycles
      - open
    * - F3
      - The 5-cycle chase is missed without contention in three cases. (a) Four
@@ -331,7 +331,8 @@ fixed in the RTL.
        now limits the bound to graphs like those of the chase run.
      - ``FIGURE chase_cycles_null_window`` (a),
        ``FIGURE chase_cycles_fast_memory`` (b) and
-       ``FIGURE chase_cycles_deep_walk`` (c), chase run (planned)
+       ``FIGURE chase_cycles_deep_walk`` (c), chase run: 12, 12 and 182
+       cycles (length pass; the emit pass gave 12, 9 and 128)
      - open
    * - F4
      - Back-to-back flat messages leave about 38 to 44 idle output cycles
@@ -344,7 +345,7 @@ fixed in the RTL.
        command's root as its second visit once the reads of the current root
        are issued, and measure over a window of back-to-back messages that
        includes the gaps.
-     - ``FIGURE sustained_field_rate_per_lane``, workload run (planned)
+     - ``FIGURE sustained_field_rate_per_lane``, workload run: 0.6582
      - open
    * - F5
      - The length caches hold two 32-bit sizes a word with the write mask tied
@@ -366,7 +367,7 @@ fixed in the RTL.
        specification says why the figure can pass 1.0. The sustained rate of
        F4 counts the cycles before and between bodies.
      - ``FIGURE field_rate_per_lane``, and
-       ``FIGURE sustained_field_rate_per_lane`` (planned)
+       ``FIGURE sustained_field_rate_per_lane`` (0.6582)
      - definition kept, sustained figure open
    * - F7
      - A 4 KB string body is 4,099 bytes in 129 beats, not 128, and a bound of
@@ -419,9 +420,10 @@ fixed in the RTL.
      - Stated from the RTL: it ends with a full beat, ``out_keep`` all ones and
        ``out_last``, and no empty beat follows. An empty beat is sent only for
        a message of zero bytes, which also corrects the error section.
-     - a check in the output monitor that a message with bytes has no empty
-       beat (planned)
-     - stated, check open
+     - a check in the output monitor, in every run, that a message with bytes
+       has no empty beat, and messages of 32 to 4,096 bytes in
+       ``test=corner_cases``
+     - passed
    * - F12
      - The interface did not say what happens to a root object that passes
        2\ :sup:`48` - 1.
@@ -431,8 +433,9 @@ fixed in the RTL.
        of the 43-bit line address when the type entry arrives, and a root that
        passes 2\ :sup:`48` - 1 ends the command with status 2 and a message
        of zero bytes, with no read of its lines. The interface states this.
-     - a limits case with such a root (planned)
-     - RTL checks the root, bench case planned
+     - ``test=limits``: three roots that pass the top give status 2 with no
+       read, and a root that ends exactly at the top is read normally
+     - passed
    * - F13
      - The interface did not give the type valid flag after a TYPE or
        TYPE_CLEAR write cut off by a reset, the largest number of wait states
@@ -443,6 +446,9 @@ fixed in the RTL.
        every flag. A read takes five to eight wait states, at most six with two
        idle cycles before it. STATUS bits 1 and 2 lag the core domain by two to
        three ``fabric_clk`` cycles.
-     - ``test=reset_fabric`` with a cut-off TYPE and TYPE_CLEAR write, and
-       ``test=ahb`` with a wait-state bound (planned)
-     - stated, checks open
+     - ``test=reset_fabric`` with cut-off TYPE and TYPE_CLEAR writes (both
+       outcomes seen), every DESC and TYPE read held to five to eight wait
+       states, and ``test=ahb`` for STATUS bit 2 and the clearing of bit 1.
+       The setting of bit 1 cannot be seen with one AHB manager, because the
+       STATUS read waits behind the write.
+     - passed, except the setting of STATUS bit 1, which is not checked

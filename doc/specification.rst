@@ -480,38 +480,39 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - scalar fields per cycle per lane over a window of back-to-back flat messages, the gaps between bodies included
      - workload run
      - recorded, not bounded
-     - planned
+     - 0.6582
    * - ``FIGURE string_bytes_per_cycle_large_root``
      - string bytes per cycle over 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
      - workload run
      - recorded, not bounded
-     - planned
+     - 9.574
    * - ``FIGURE length_pass_chase_cycles``
      - the longest chase of the length pass below a 16-line parent, and below a 13-line parent with a 4-line child
      - chase run
      - recorded, not bounded
-     - planned
+     - 33
    * - ``FIGURE chase_cycles_null_window``
      - the chase when four null MESSAGE fields come before the present one
      - chase run
      - recorded, not bounded
-     - planned
+     - 12
    * - ``FIGURE chase_cycles_fast_memory``
      - the chase on the deep chain with a memory latency of 1 cycle
      - chase run
      - recorded, not bounded
-     - planned
+     - 12
    * - ``FIGURE chase_cycles_deep_walk``
      - the chase from a parent whose line arrives while the walk is still in the grandparent, behind about 200 scalar fields
      - chase run
      - recorded, not bounded
-     - planned
+     - 182
 
 The measured column gives the figures of the sign-off bench check on the
 current RTL. The field, string and nested figures are those of the workload run,
-and the chase figure is that of the chase run. The figures marked planned cover
-cases in which the design as built falls short of the first three rows (see
-:doc:`design_review`). The runs do not print them yet.
+and the chase figure is that of the chase run. The last six rows cover cases
+in which the design as built falls short of the first three rows (see
+:doc:`design_review`), and are recorded, not bounded. They were measured by
+the sign-off bench check on commit ``10b875c``.
 
 A body is measured at the output port from the cycle of its first beat to that
 of its last, both counted, and every figure over bodies is the sum over all the

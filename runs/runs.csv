@@ -8,3 +8,7 @@ ci_layout,2026-12-20,896a40c,final,-61.7,-4248,6.0,86,0,20340.4,96573,CI from a 
 trial_eco,2026-12-20,ccb90db,eco,-333.0,-93810,1.5,,0,20137,96442,trial ECO on the routed database of 37ce7b3 with the updated kit; sign-off slack; 0 banned instances before and after; capacitance costs 5.3 ps and 100 endpoints; 7 cells resized and 19 nets rerouted; the frozen database misses setup
 placement_current,2026-12-20,8471410,placement,-38.1,-569,-36.7,41,,18913,76032,registered schema reads; 45 endpoints fail inside the walker
 route_current,2026-12-20,788c279,final,30.9,0,5.2,34,0,20456,93423,CTS_ARGS empty; sign-off partial: setup +37.0 ps and hold +3.2 ps; clocks and electrical pass
+release_route_1,2026-12-20,3bf5485,final,6.2,0,6.1,,0,20626,95435,frozen RTL in a clean clone; whole sign-off: 24 checks pass; structure crossings ir record fail; sign-off setup +11.6 ps hold +5.7 ps; IR 9.53%
+ir_trial,2026-12-20,3bf5485,final,12.7,0,5.8,,0,,,M7 M8 10.8 um and M9 21.6 um straps; power and ir only; IR 3.31% VDD 3.45% VSS
+release_route_2,2026-12-20,73c85d9,final,14.6,0,5.9,,0,,,M7 M8 M9 straps at 10.8 um; placement -53.4 ps; second whole sign-off in runs/signoff.rst
+trial_eco_2,2026-12-20,73c85d9,eco,9.3,0,6.1,,0,,,trial ECO on the frozen release database; 0 banned; capacitance costs 5.3 ps; nothing to repair

@@ -99,3 +99,30 @@ Of the sign-off, only routing, parasitics, corners, slack, electrical and frozen
 ECO'd layout. DRC, LVS, equivalence, clocks, power, IR drop and the project's scan and port skew
 scripts were not run on it. The frozen database that this trial started from is not the one
 that the flow builds now.
+
+Second trial, on the frozen release database
+--------------------------------------------
+
+The ECO ran again, with ``make eco-kit eco``, on the routed database of the frozen RTL (layout of
+commit ``73c85d9`` in a clean clone, the one that the second whole sign-off ran on). That
+database meets setup and hold, so this trial shows the update's cost on a closed design. The
+figures are the ECO's own, from the updated extraction rules::
+
+  ECO: frozen         setup slow    14.6 fast   198.9 TNS slow       0.0  hold slow   18.6 fast    5.9  failing 0
+  ECO: 0 banned instances in the frozen database
+  ECO: swapped        setup slow     9.3 fast   195.6 TNS slow       0.0  hold slow   19.7 fast    6.1  failing 0
+  ECO: banned 0 -> 0, swapped 0, resized 0, added 0, removed 0, nets rerouted 0, router violations 0, unrouted 0
+
+==============================  =============  =============
+figure                          frozen         after update
+==============================  =============  =============
+setup slack, slow corner        +14.6 ps       +9.3 ps
+setup slack, fast corner        +198.9 ps      +195.6 ps
+hold slack, slow / fast         +18.6 / +5.9   +19.7 / +6.1
+banned instances                0              0
+cells changed, nets rerouted    -              0, 0
+==============================  =============  =============
+
+The added capacitance costs 5.3 ps at the slow corner and leaves 9.3 ps, which is under the 20 ps
+that the plan keeps for the update but still positive, so the ECO had nothing to repair. The
+sign-off of the ECO'd block (``signoff/laburnum_ser_eco.toml``) was not run in this trial.

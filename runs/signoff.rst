@@ -1,0 +1,78 @@
+Whole sign-off of the frozen RTL
+================================
+
+The frozen RTL (commit ``95b1c61``, unchanged since) was synthesized and laid
+out in a clean clone of the repository, with ``build/`` as a plain folder, and
+``signoff run signoff/laburnum_ser.toml`` ran on the result in both modes
+(``func`` and ``shift``) at SS, TT and FF. The level is flat, so its timing is
+the flat timing of the block. The clone had no copy of the locked limits beside
+it, so ``lock`` read N/A there; it passes in the project's own checkout.
+
+First run
+---------
+
+The first run (layout of commit ``3bf5485``, 33 minutes on the whole machine)
+passed 24 checks and failed four::
+
+  FAIL  structure    fail constant_output: 23 constant outputs not listed under [[allow]] ...
+  FAIL  crossings    fail unlisted/func: u_schema_store.commands_active (core_clk) to
+                     u_schema_loader.u_active_sync.first (fabric_clk)
+  FAIL  ir           fail drop/VDD: 9.3411 % (at most 3), 65.4 mV at u_out_stream.g_bank[3].u_buffer.u_macro
+  ERROR record       (no runs/signoff.csv yet)
+
+The constant outputs are the AXI attributes that the interface fixes
+(``araddr[4:0]``, ``arlen[7:2]``, ``arsize``, ``arburst``, ``arcache``,
+``arprot``) and the unread inputs are the AHB-Lite signals that the interface
+ignores, ``ahb_htrans[0]`` and ``m_axi_rlast``. They are now listed under
+``[[allow]]`` with that reason. The command-active flag was registered before
+this run, so the crossing is a plain two-flop synchronizer of a level, which
+is now listed. A run of the two checks alone then passed (7 of 7 and 9 of 9).
+
+IR drop
+-------
+
+Every one of the worst points was an SRAM pin. The power check gives each
+macro its Liberty internal power at the workload's activity plus the
+specification's 2.5 mW, about 7.9 mW for each 64x64 and 128x64 register file,
+so 158 of the 181 mW of the block flow through the 17 macros' M4 rails. With
+M9 straps at a 43.2 um pitch the current reached the east output buffer along
+13 to 21 um of M6 and M8. The standard cells themselves dropped at most 9.5 mV
+(1.4%).
+
+=======================  ==============  ============  ============================
+M7, M8, M9 strap pitch   VDD drop        worst point   run
+=======================  ==============  ============  ============================
+21.6, 21.6, 43.2 um      9.34% (65 mV)   east output   first whole run, ``3bf5485``
+10.8, 10.8, 21.6 um      3.31% (23 mV)   read data 2   ``--only power,ir`` trial
+10.8, 10.8, 10.8 um      see below       see below     second whole run, ``73c85d9``
+=======================  ==============  ============  ============================
+
+Results of the first run
+------------------------
+
+======================================  ===================
+figure                                  first run
+======================================  ===================
+setup slack, func, SS / TT / FF         +11.6 / +132.6 / +188.3 ps
+hold slack, func, SS / TT / FF          +16.6 / +10.0 / +5.7 ps
+setup slack, shift, SS                  +3,250 ps
+clock latency, skew (SS)                402 ps, 42 ps
+port register skew                      18.0 ps
+clock pin slew (TT)                     33.4 ps
+power at the workload                   181.2 mW (macros 157.8 mW)
+IR drop                                 9.53% (VSS)
+die                                     371.52 x 92.88 um
+utilization                             63.8%
+cells (synthesis / placed)              70,425 / 95,435
+router violations, DRC, LVS             0, pass, pass
+bench, gate simulation, coverage        pass, pass, 98.7% lines / 97.2% branches
+mutants                                 29 of 30, 18 of 20 in control
+equivalence, RTL match                  pass (20 of 59,930 points by random cycles)
+======================================  ===================
+
+Not checked
+-----------
+
+The kit's DRC deck was run by sign-off on its sample of windows. No
+``[[fault]]`` is listed, so the faults check read N/A. The macros have typical
+views only, so every path through them and the macro power are estimates.
