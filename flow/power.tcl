@@ -30,8 +30,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Strap each macro's M4 rails on M5, inside the rows' halo so that the rails beside it keep their vias
+# The straps are 0.216 um wide because each register file draws about 8 mW through them at the workload.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {1.08 0.54 1.08 0.54}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
