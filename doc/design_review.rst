@@ -132,7 +132,7 @@ architecture`_.
      - An M6/M7 trunk to the middle of the strip and a balanced tree to eight
        taps, with the leaves under each tap built to one latency.
      - routing run record, sign-off clocks check at every corner
-     - missed by one port register (36 ps), see below
+     - passed in the whole sign-off (18.0 ps), see below
    * - R11
      - Swapping an SLVT flop for an LVT one costs 19 to 25 ps at SS, which uses
        up the 20 ps kept for the kit update before the wire capacitance adds
@@ -141,7 +141,8 @@ architecture`_.
      - Flops are LVT from the start. The ECO repairs what the update breaks by
        resizing and buffering within the frozen outline.
      - trial ECO run record (banned-cell count, slack after the update)
-     - trial run, closure not shown, see below
+     - trial on the frozen database: no banned cell, +9.3 ps after the update;
+       the ECO'd block's sign-off not run, see below
    * - R12
      - The root would take a length-cache word, leaving 255 submessages.
        Presence bits and a string's length word can meet a field in one
@@ -181,7 +182,7 @@ architecture`_.
      - No change. The block is one level, and the requirements give it 3% a
        rail.
      - sign-off ir check
-     - not run
+     - passed on the layout of 947faf8 (2.11% and 2.62%), see below
    * - S1
      - The asynchronous assertion of a reset reached the synchronously reset
        logic and the clock-gate enables at any point in the cycle. A flop or a
@@ -227,39 +228,39 @@ architecture`_.
 Run records
 -----------
 
-R10 is covered by the routing record. On the routed and extracted layout the
-registers of ``core_clk`` lie between 364 and 452 ps, with the trunk to the
-middle of the strip and the early branches padded. Every register on a port
-path but one lies within 30 ps of the mean.
-``u_walker.u_read_buffer.capture_data[22]`` is 36 ps late, so the 30 ps window
-is missed there by 6 ps. The project's skew script failed on that layout before
-it measured anything, because 47 drivers had no parasitics, and the sign-off
-clocks check has not run.
+R10 is covered by the routing record and the whole sign-off runs. On the
+frozen RTL's layout the sign-off clocks check passed at every corner: the
+registers of ``core_clk`` arrive 402 ps after the pin at the slow corner with
+42 ps of skew, and the registers on port paths lie within 18.0 ps of their mean
+arrival, inside the 30 ps window.
 
-R11 is covered by the trial ECO record, which ran the ECO on the routed
-database of an earlier commit with the updated kit. That database held no
-banned instance before or after the ECO, because synthesis and the flow's
-repairs already bar the fractional-drive cells and SLVT flops. No flop was
-swapped, so the 19 to 25 ps that the finding expects did not arise. On a scratch
-copy seeded with 100 banned cells, every one went to its allowed twin. The added
-wire capacitance cost 5.3 ps on the worst path at the slow corner and 100 more
-failing endpoints. The repair resized 7 cells, which gained 2.1 ps, and rerouted
-19 nets with no router violation. The frozen database misses setup at the slow
-corner by about 330 ps (-326.2 ps before the ECO and -333.0 ps after it, by
-sign-off), so the trial shows what the update costs but not closure. DRC, LVS,
-equivalence, clocks, power, IR drop and the scan and skew scripts were not run
-on the ECO'd layout.
+R11 is covered by the trial ECO record. On the frozen release database, which
+meets setup by 14.6 ps at the slow corner by the ECO's own extraction, the
+updated wire capacitance leaves 9.3 ps, and no banned cell was found, because
+synthesis and the flow's repairs already bar the fractional-drive cells and
+SLVT flops. So no flop was swapped, and the 19 to 25 ps that the finding
+expects did not arise. On a scratch copy seeded with 100 banned cells, every
+one went to its allowed twin. The design keeps about 12 ps at sign-off, not
+the 20 ps that the plan set aside, and the ECO'd block has not been through a
+whole sign-off run.
 
-R14 is covered by the placement and routing records. The placement record
-leaves hold unjudged at -36.7 ps with ideal clocks. The routing record counts
-14,196 hold buffers at 6,977 endpoints, about twice the 6,430 that the plan
-counted. They fitted, since the router finished with no violation and the
-floorplan check passed on the final layout. After the first detailed route the
-extracted fast corner showed -5.8 ps at SRAM inputs, so the flow now repairs
-hold on the extracted wires and reroutes the nets that changed. The final hold
-slack is +0.9 ps.
+R14 is covered by the placement and routing records. Hold repair on the first
+netlist added 14,196 buffers at 6,977 endpoints, about twice the 6,430 that the
+plan counted. They fitted, since the router finished with no violation and the
+floorplan check passed on the final layout. The flow repairs hold again on the
+extracted wires after the first detailed route. On the frozen RTL's layout the
+sign-off hold slack is +5.7 ps at the fast corner.
 
-The sign-off IR check that covers R15 has not run on any layout.
+R15 is covered by the sign-off IR check. With the M9 supply straps at a 43.2 um
+pitch the drop reached 9.3% at the east output buffer, and the standard cells
+alone stayed under 1.4%. The power check gives every macro its Liberty
+internal power at the workload's activity in addition to the specification's
+2.5 mW, about 7.9 mW for each register file, so the macros carry 158 of the
+181 mW. Tightening the upper mesh to a 10.8 um pitch on M7, M8 and M9 brought
+the drop to 3.05% on VDD and 3.17% on VSS, at a read-data bank, just over the
+3% limit. Widening the M5 straps over the macros from 0.12 to 0.216 um then
+brought it to 2.11% and 2.62%, with DRC and routing clean (see the sign-off run
+record).
 
 
 Review of the built architecture

@@ -89,7 +89,7 @@ Power
 -----
 
 VDD and VSS reach the block only on its M9 straps, 1.6 um wide and in pairs at
-a 43.2 um pitch, which run north to south across the strip. The chip grid must
+a 10.8 um pitch, which run north to south across the strip. The chip grid must
 connect to every strap. The block keeps its static IR drop within 3% of the
 supply with an ideal supply at these straps, so the chip's own drop above them
 adds to it. The block routes signals on M1 to M7 and power on M8 and M9, so it

@@ -749,15 +749,20 @@ Layers and power
 ~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2
-rails under the cell rows, M5 and M6 straps at a 5.4 um pitch, M7 straps at
-21.6 um that carry them up, an M8 mesh at 21.6 um, and M9 straps at 43.2 um,
-which are the block's supply pins. Each macro has its own grid of M5 straps at
-2.7 um over its M4 rails, joined to the M6 straps.
+rails under the cell rows, M5 and M6 straps at a 5.4 um pitch, and M7 straps,
+an M8 mesh and M9 straps, all at 10.8 um, which carry them up. The M9 straps are
+the block's supply pins. Each macro has its own grid of M5 straps, 0.216 um
+wide at 2.7 um, over its M4 rails, joined to the M6 straps.
 
 The static IR drop limit is 3% of the supply on each rail, 21 mV at the typical
-0.7 V, and the block takes all of it because it has one level. Each macro counts
-2.5 mW, 42.5 mW in all (61 mA), because the macro views carry no power, so the
-drop is an estimate. The logic's share comes from the workload run's activity.
+0.7 V, and the block takes all of it because it has one level. The
+specification counts 2.5 mW for each macro. Note that the macro views do carry
+internal power in their Liberty tables, and the sign-off power check adds the
+2.5 mW to that, so at the workload each register file counts about 7.9 mW and
+the 17 macros about 158 of the block's 182 mW. The drop is an estimate. The
+upper mesh pitch and the macro strap width were set from the drop that sign-off
+measured (see the sign-off run record): a 43.2 um M9 pitch dropped 9.3%, and
+the present grid 2.1% on VDD and 2.6% on VSS.
 
 
 Clock structure

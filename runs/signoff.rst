@@ -39,13 +39,31 @@ M9 straps at a 43.2 um pitch the current reached the east output buffer along
 13 to 21 um of M6 and M8. The standard cells themselves dropped at most 9.5 mV
 (1.4%).
 
-=======================  ==============  ============  ============================
-M7, M8, M9 strap pitch   VDD drop        worst point   run
-=======================  ==============  ============  ============================
-21.6, 21.6, 43.2 um      9.34% (65 mV)   east output   first whole run, ``3bf5485``
-10.8, 10.8, 21.6 um      3.31% (23 mV)   read data 2   ``--only power,ir`` trial
-10.8, 10.8, 10.8 um      see below       see below     second whole run, ``73c85d9``
-=======================  ==============  ============  ============================
+=======================  ==============  ==============  ============================
+M7, M8, M9 strap pitch   VDD drop        VSS drop        run
+=======================  ==============  ==============  ============================
+21.6, 21.6, 43.2 um      9.34% (65 mV)   9.53% (67 mV)   first whole run, ``3bf5485``
+10.8, 10.8, 21.6 um      3.31% (23 mV)   3.45% (24 mV)   ``--only power,ir`` trial
+10.8, 10.8, 10.8 um      3.05% (21 mV)   3.17% (22 mV)   second whole run, ``73c85d9``
+same, macro M5 0.216 um  2.11% (15 mV)   2.62% (18 mV)   ``--only power,ir,drc,routing``,
+                                                         ``947faf8``
+=======================  ==============  ==============  ============================
+
+After the first change the worst point moved from the east output buffer to
+the third read-data bank, in the middle of the row, where the macro's own
+pin rails and the M5 straps over it carry its current. Over that macro the
+current split about evenly between M4, M5, M6 and M7, so a denser upper mesh
+alone gains little more. Widening the macro grid's M5 straps from 0.12 to
+0.216 um (the next width that the layer allows) took a quarter of the drop off,
+and the partial run on that layout passed power, ir, drc and routing::
+
+  PASS  routing      5 of 5 items passed, 780 s
+  PASS  power        4 of 4 items passed, 862 s
+  PASS  ir           2 of 2 items passed, 1111 s
+  PASS  drc          3 of 3 items passed, 1479 s
+
+The flow's own extracted timing on that layout was +10.9 ps setup and +6.0 ps
+hold.
 
 Results of the first run
 ------------------------
@@ -69,6 +87,39 @@ bench, gate simulation, coverage        pass, pass, 98.7% lines / 97.2% branches
 mutants                                 29 of 30, 18 of 20 in control
 equivalence, RTL match                  pass (20 of 59,930 points by random cycles)
 ======================================  ===================
+
+Second run
+----------
+
+The second run (layout of commit ``73c85d9``, 37 minutes) passed 26 checks and
+failed only ``ir``; ``record`` wrote ``runs/signoff.csv`` from it::
+
+  FAIL  ir           fail drop/VDD: 3.0466 % (at most 3), 21.3 mV at u_walker.u_read_buffer.g_bank[2].u_bank.u_macro
+                     fail drop/VSS: 3.1714 % (at most 3), 22.2 mV at u_walker.u_read_buffer.g_bank[2].u_bank.u_macro
+  SIGNOFF FAIL laburnum_ser (not signed off): 26 passed; failed: ir
+
+======================================  ===================  ===================
+figure                                  first run            second run
+======================================  ===================  ===================
+setup slack, func, SS / TT / FF         +11.6 / +132.6 /     +14.5 / +123.6 /
+                                        +188.3 ps            +186.0 ps
+hold slack, func, SS / TT / FF          +16.6 / +10.0 /      +18.1 / +11.2 /
+                                        +5.7 ps              +3.8 ps
+setup slack, shift, SS                  +3,250 ps            +3,262 ps
+clock latency, skew (SS)                402 ps, 42 ps        398 ps, 41 ps
+port register skew                      18.0 ps              18.1 ps
+clock pin slew (TT)                     33.4 ps              32.9 ps
+power at the workload                   181.2 mW             182.4 mW
+IR drop, VDD / VSS                      9.34 / 9.53%         3.05 / 3.17%
+utilization                             63.8%                63.9%
+placed cells                            95,435               95,773
+coverage, lines / branches              98.7 / 97.2%         99.7 / 98.7%
+======================================  ===================  ===================
+
+The bench of the second run also printed the recorded figures of the review
+of the built architecture (sustained field rate 0.6582, string rate beside a
+16-line root 9.574, length-pass chase 33 cycles, and 12, 12 and 182 cycles
+for the three chase cases).
 
 Not checked
 -----------
