@@ -142,3 +142,34 @@ Not checked
 The clock tree, routing, hold and sign-off checks were not run on this netlist.
 The early sign-off run was not run, since the sign-off configuration for the
 level does not exist yet.
+
+Frozen RTL
+----------
+
+The frozen RTL (``95b1c61``, with the root end check and the chase changes of
+the walker) was placed in a clean clone at commit ``3bf5485`` and again at
+``73c85d9``, with the same figure. It misses the -35 ps that placement was meant
+to reach, by 18 ps, in the walker alone::
+
+  start unit -> end unit                                       endpoints   worst_ps
+  u_walker.u_length_pass -> u_walker.u_length_pass                   32      -53.4
+  u_walker.u_emit_pass -> u_walker.u_emit_pass                       17      -40.7
+  u_walker.u_read_buffer -> u_walker.u_length_pass                    3      -27.0
+  u_walker.u_read_buffer -> u_walker.u_emit_pass                      5      -24.4
+  u_walker.u_read_buffer -> u_walker.u_read_buffer                    2      -23.6
+  u_schema_store.u_types -> u_walker                                  1      -11.4
+  u_schema_store -> u_walker.u_emit_pass                              1       -4.4
+
+=========================  ============
+figure                     frozen RTL
+=========================  ============
+setup WNS, slow            -53.4 ps
+setup TNS, slow            -1,124 ps
+failing endpoints          61
+=========================  ============
+
+The clock tree stage repaired these paths (-0.5 ps after the tree, +14.6 ps on
+the extracted routed layout, +14.5 ps at sign-off), so the routed design meets
+setup. The margin is under the 20 ps that the plan keeps for the kit update,
+and the placement figure stays open until the walker's line-quota and sizer
+sums are split.
