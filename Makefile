@@ -20,6 +20,7 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/laburnum_ser.v
 SIM_DIR = build/sim
 SIGNOFF_CONFIG = signoff/laburnum_ser.toml
+ECO_SIGNOFF_CONFIG = signoff/laburnum_ser_eco.toml
 SIGNOFF = signoff run -j 4
 
 # Layout flow, timed against the functional mode
@@ -73,6 +74,9 @@ signoff: clean
 	$(MAKE) layout
 	status=0; $(SIGNOFF) $(SIGNOFF_CONFIG) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-kit eco || status=1; \
+	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) check-vt-eco || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
