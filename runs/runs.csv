@@ -13,3 +13,4 @@ ir_trial,2026-12-20,3bf5485,final,12.7,0,5.8,,0,,,M7 M8 10.8 um and M9 21.6 um s
 release_route_2,2026-12-20,73c85d9,final,14.6,0,5.9,,0,,,M7 M8 M9 straps at 10.8 um; placement -53.4 ps; second whole sign-off in runs/signoff.rst
 trial_eco_2,2026-12-20,73c85d9,eco,9.3,0,6.1,,0,,,trial ECO on the frozen release database; 0 banned; capacitance costs 5.3 ps; nothing to repair
 ir_trial_2,2026-12-20,947faf8,final,10.9,0,6.0,,0,,,macro M5 straps 0.216 um; power ir drc routing pass; IR 2.11% VDD 2.62% VSS
+signoff_3,2026-12-20,947faf8,signoff,17.0,0,5.5,,0,20626,95457,whole sign-off PASS in a clean clone (lock N/A there); IR 2.62%

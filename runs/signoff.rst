@@ -121,6 +121,19 @@ of the built architecture (sustained field rate 0.6582, string rate beside a
 16-line root 9.574, length-pass chase 33 cycles, and 12, 12 and 182 cycles
 for the three chase cases).
 
+Third run
+---------
+
+The third run, on the layout of commit ``947faf8`` (the macro straps widened),
+took 32 minutes and passed every check that applies::
+
+  PASS  ir           2 of 2 items passed, 1102 s
+  SIGNOFF PASS laburnum_ser: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack is +17.0, +133.0 and +189.9 ps at SS, TT and FF, hold slack +19.4
+and +5.5 ps at SS and FF, port register skew 20.4 ps, and the drop 2.62% on
+the worse rail. ``runs/signoff.csv`` holds the figures that this run recorded.
+
 Not checked
 -----------
 
