@@ -257,8 +257,10 @@ than 16 reads are outstanding.
 Sizing
 ~~~~~~
 
-The length pass sizes one field a cycle through its read port, in five steps:
-read, extend, varint size, field size and add. On descent from a submessage it
+The length pass sizes one field a cycle through its read port, in six steps:
+read, extend, varint size, field size, and the sum into the open level in two
+halves, the lower 16 bits first and the upper 16 bits with the carry a cycle
+later. The walk reads the sum only when the sizer is idle. On descent from a submessage it
 adds the MESSAGE field's tag to the open level's sum and writes the sum at the
 level's pre-order number. On return it writes the child's size, reads the
 parent's sum back and adds the child's length prefix and size.

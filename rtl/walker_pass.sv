@@ -1552,7 +1552,7 @@ module walker_pass
     end
   end
 
-  // Size fields in five steps: read, extend, varint size, field size, add
+  // Size fields in six steps: read, extend, varint size, field size, add lower half, add upper half
   if (!EMIT) begin : g_sizes
     logic s1_valid;
     logic s1_read;
@@ -1577,7 +1577,11 @@ module walker_pass
     logic [31:0] s4_long;
     logic s5_valid;
     logic [32:0] s5_size;
-    logic [33:0] size_sum;
+    logic s6_valid;
+    logic s6_carry;
+    logic [16:0] s6_upper;
+    logic [16:0] lower_sum;
+    logic [17:0] upper_sum;
     logic [63:0] s1_word;
     logic [31:0] s1_length;
     logic [1:0] length_word;
@@ -1592,7 +1596,8 @@ module walker_pass
     assign half = s2_upper ? s2_word[63:32] : s2_word[31:0];
     assign s2_end = 33'(s2_word[31:0]) + 33'(s2_length);
     assign value_bytes = s3_varint ? varint_bytes(s3_value) : s3_constant;
-    assign size_sum = 34'(total) + 34'(s5_size);
+    assign lower_sum = 17'(total[15:0]) + 17'(s5_size[15:0]);
+    assign upper_sum = 18'(total[31:16]) + 18'(s6_upper) + 18'(s6_carry);
 
     always_comb begin
       case (s2_kind)
@@ -1612,12 +1617,14 @@ module walker_pass
         s3_valid <= 1'b0;
         s4_valid <= 1'b0;
         s5_valid <= 1'b0;
+        s6_valid <= 1'b0;
       end else begin
         s1_valid <= port_done && port_owner == OWNER_SIZER;
         s2_valid <= s1_valid;
         s3_valid <= s2_valid;
         s4_valid <= s3_valid || inject || phase == PHASE_RESTORE && cache_result_valid;
         s5_valid <= s4_valid;
+        s6_valid <= s5_valid;
       end
     end
 
@@ -1657,22 +1664,33 @@ module walker_pass
       if (s4_valid) begin
         s5_size <= 33'(s4_long) + 33'(s4_small);
       end
+      if (s5_valid) begin
+        s6_carry <= lower_sum[16];
+        s6_upper <= s5_size[32:16];
+      end
     end
 
-    // Sum the open submessage
+    // Sum the open submessage, the lower half first and the upper half with its carry a cycle later
+    // Each half then has a short carry chain. The walk reads the total only once the sizer is idle.
     always_ff @(posedge clk) begin
       if (phase == PHASE_DESCEND && descend_switch) begin
         total <= 32'd0;
       end else if (phase == PHASE_RESTORE && cache_result_valid) begin
         total <= cache_result;
-      end else if (s5_valid) begin
-        total <= size_sum[31:0];
+      end else begin
+        if (s5_valid) begin
+          total[15:0] <= lower_sum[15:0];
+        end
+        if (s6_valid) begin
+          total[31:16] <= upper_sum[15:0];
+        end
       end
     end
 
     assign sizer_schema_error = s3_valid && s3_bad;
-    assign sizer_limit_error = s5_valid && size_sum[33:32] != 2'b00;
-    assign sizer_idle = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !(port_busy && port_owner == OWNER_SIZER);
+    assign sizer_limit_error = s6_valid && upper_sum[17:16] != 2'b00;
+    assign sizer_idle = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !s6_valid
+                        && !(port_busy && port_owner == OWNER_SIZER);
   end else begin : g_no_sizes
     assign sizer_schema_error = 1'b0;
     assign sizer_limit_error = 1'b0;
@@ -2002,9 +2020,12 @@ module walker_pass
       slot <= spare_valid ? spare : slot_next;
     end
 
+    // Open the spare whenever it is empty behind a held slot, not only on a push
+    // The push comes late from the walk and the gate's enable must settle before the tree below it.
+    // The spare is read only once spare_valid is set, so a capture without a push is never seen.
     clock_gate u_spare_gate (
       .clk(clk),
-      .enable(push && slot_valid && !pop),
+      .enable(slot_valid && !pop && !spare_valid),
       .reset(rst),
       .test_enable(test_enable),
       .gated_clk(spare_clk)
