@@ -24,6 +24,7 @@ TAP_DISTANCE ?= 25
 
 # Placement and scan
 PLACE_DENSITY ?= 0.62
+REPAIR_SETTINGS_TCL ?=
 SCAN_EXCLUDE ?= *release_stage*
 
 # Clock tree, with the tool's own options from the tools include
@@ -37,7 +38,7 @@ ROUTING_LAYER_ADJUSTMENT ?= 0.25
 
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_THREADS PLATFORM_DIR
 export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_DISTANCE
-export PLACE_DENSITY SCAN_EXCLUDE CTS_ARGS
+export PLACE_DENSITY REPAIR_SETTINGS_TCL SCAN_EXCLUDE CTS_ARGS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT
 
 LAYOUT_SETUP := flow/setup.tcl flow/flow.mk $(LAYOUT_SDC)
@@ -66,7 +67,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl $(LAYOUT_SETUP) 
 $(LAYOUT_DIR)/2_power.odb: flow/power.tcl $(LAYOUT_SETUP) $(LAYOUT_DIR)/1_floorplan.odb
 	$(call run_stage,flow/power.tcl,2_power)
 
-$(LAYOUT_DIR)/3_place.odb: flow/place.tcl flow/scan.tcl $(LAYOUT_SETUP) $(LAYOUT_DIR)/2_power.odb
+$(LAYOUT_DIR)/3_place.odb: flow/place.tcl flow/scan.tcl $(REPAIR_SETTINGS_TCL) $(LAYOUT_SETUP) $(LAYOUT_DIR)/2_power.odb
 	$(call run_stage,flow/place.tcl,3_place)
 
 $(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(LAYOUT_SETUP) $(LAYOUT_DIR)/3_place.odb

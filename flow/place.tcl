@@ -29,6 +29,9 @@ puts "Place: second global placement done"
 # Repair slew, load and long wires, then setup
 estimate_parasitics -placement
 repair_design
+if {$::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 repair_timing -setup -setup_margin 10 -max_utilization 75
 detailed_placement
 optimize_mirroring
