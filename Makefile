@@ -41,7 +41,7 @@ CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 synth: $(SYNTH_NETLIST)
 
 # Build the testbench in Verilator
-$(SIM_DIR)/obj/Vbench: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+$(SIM_DIR)/obj/Vbench: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(wildcard tb/*.svh)
 	@mkdir -p $(SIM_DIR)
 	@echo "sim: building $(BENCH_TOP)"
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \

@@ -2049,6 +2049,8 @@
     int reverse_type;
     int flag_type;
     int wide_holder_type;
+    int large_type;
+    int large_holder_type;
     int first;
     longint unsigned object;
     longint unsigned child;
@@ -2069,6 +2071,8 @@
     reverse_type = 79;
     flag_type = 69;
     wide_holder_type = 68;
+    large_type = 66;
+    large_holder_type = 67;
     plan_restart(0);
 
     // Fields and presence bits in one read-data bank, in an order that jumps between lines
@@ -2154,6 +2158,18 @@
     add_type(wide_holder_type, 1, 1);
     void'(add_field(wide_holder_type, 1, KIND_MESSAGE, 0, NO_PRESENCE, wide_type));
     void'(add_field(wide_holder_type, 2, KIND_UINT32, 8, NO_PRESENCE, 0));
+
+    // Strings, then scalars, in a child that can pass 64 KB
+    add_type(large_type, 3, 0);
+    void'(add_field(large_type, 1, KIND_STRING, 16, 0, 0));
+    void'(add_field(large_type, 2, KIND_STRING, 32, 1, 0));
+    void'(add_field(large_type, 3, KIND_STRING, 48, 2, 0));
+    void'(add_field(large_type, 4, KIND_UINT32, 4, 3, 0));
+    void'(add_field(large_type, 5, KIND_INT64, 8, 4, 0));
+    void'(add_field(large_type, 6, KIND_FIXED64, 64, 5, 0));
+    add_type(large_holder_type, 1, 1);
+    void'(add_field(large_holder_type, 1, KIND_MESSAGE, 0, NO_PRESENCE, large_type));
+    void'(add_field(large_holder_type, 2, KIND_UINT32, 8, NO_PRESENCE, 0));
     plan_limit_types(80);
     load_plan();
     set_traffic(100, 100, 32);
@@ -2335,6 +2351,60 @@
     // 256 submessages
     send(limit_fan(0), limit_wide, "256 submessages");
     drain(100000);
+
+    // Submessages past 64 KB, whose running size carries from bit 15 into bit 16
+    // A length of -1 leaves the string absent. The three scalars add 26 bytes, so the last variants end
+    // at 65,537, 65,536, 65,552 and 65,535 bytes, crossing on the last field, exactly, on the middle
+    // scalar, and not at all.
+    $display("%0t: corner cases: submessages past 64 KB", $realtime);
+    begin
+      int lengths [6][3];
+      bit scalars [6];
+      longint unsigned expected_bytes;
+      string sizes;
+      lengths = '{'{40000, 40000, -1}, '{40000, 40001, 39999}, '{30000, 30000, 5500}, '{30000, 30000, 5499},
+                  '{30000, 30000, 5515}, '{30000, 30000, 5498}};
+      scalars = '{0, 1, 1, 1, 1, 1};
+      expected_bytes = 0;
+      sizes = "";
+      for (int variant = 0; variant < 6; variant++) begin
+        longint unsigned size;
+        first = int'(plan.types[large_type][9:0]);
+        child = new_object(large_type);
+        size = 0;
+        for (int f = 0; f < 3; f++) begin
+          if (lengths[variant][f] >= 0) begin
+            longint unsigned length;
+            length = longint'(lengths[variant][f]);
+            set_string(child, first + f, new_string(length, (variant * 11 + f * 7) % 32), length);
+            size += 1 + ref_model::varint_length(length) + length;
+          end
+        end
+        if (scalars[variant]) begin
+          set_field(child, first + 3, 64'hFFFF_FFFF);
+          set_field(child, first + 4, 64'hFFFF_FFFF_FFFF_FFFF);
+          set_field(child, first + 5, rng.next64());
+          size += 26;
+        end
+        first = int'(plan.types[large_holder_type][9:0]);
+        object = new_object(large_holder_type);
+        set_field(object, first, child);
+        set_field(object, first + 1, 64'(variant));
+        send(object, large_holder_type, "large child");
+
+        // Root: tag and 3-byte length of the child, then field 2
+        expected_bytes += 4 + size + 2;
+        sizes = {sizes, (variant == 0) ? "" : ", ", $sformatf("%0d", size)};
+      end
+      drain(40000);
+      $display("large children: %s bytes", sizes);
+      figure = board.figures.exists("large child") ? board.figures["large child"] : null;
+      if (figure == null || figure.messages != 6) begin
+        fail("the messages with large children were not all checked");
+      end else if (figure.bytes != expected_bytes) begin
+        fail($sformatf("messages with large children: %0d bytes, expected %0d", figure.bytes, expected_bytes));
+      end
+    end
 
     // Schema errors at run time
     $display("%0t: corner cases: schema errors", $realtime);
