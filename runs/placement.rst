@@ -173,3 +173,69 @@ the extracted routed layout, +14.5 ps at sign-off), so the routed design meets
 setup. The margin is under the 20 ps that the plan keeps for the kit update,
 and the placement figure stays open until the walker's line-quota and sizer
 sums are split.
+
+Split sizer sum and placement repair settings
+---------------------------------------------
+
+The frozen RTL's worst placed path ran from ``g_sizes.s5_size[0]`` to
+``total[23]`` in the length pass, through eleven full adders of the 34-bit add
+of a field's size into the open level's sum (-53.4 ps). The same carry reached
+``restore_issued`` and ``phase`` through the size limit check (-40.8 ps).
+Commit ``dae3a1d`` adds the sum in two 16-bit halves, the upper half with the
+lower half's carry a cycle later, and reads the limit from the upper half's
+carry. The walk reads the sum only when the sizer is idle, and that now covers
+the sixth step, so the cycle costs nothing on the walk.
+
+Placed alone, that netlist came to -59.3 ps, not better, with some 40 paths
+between -44 and -59 ps in the scout and the walk (``candidate_state``,
+``read_line``, ``s3_bad``, ``walk_visit`` into ``b2_field``). The placement
+log showed why the figure did not move: the setup repair stopped early, having
+judged the clock out of reach from its first steps::
+
+  [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the
+  first steps over 10 % of the period would stay missed. Fewer steps were taken
+
+The repair was then given a higher price on period and told to close every
+end within reach (``tools/repair_settings.tcl``, sourced by ``flow/place.tcl``
+through ``REPAIR_SETTINGS_TCL``). Each setting was tried alone and together on
+the same placed netlist from the same floorplan:
+
+===============================  ==============  ==============  ============
+placement repair                 setup WNS, SS   setup TNS       cell area
+===============================  ==============  ==============  ============
+defaults                         -59.3 ps        -2,342 ps       19,163 um2
+close reachable ends             -58.5 ps        -1,989 ps       19,164 um2
+price on period 10               -80.2 ps        -2,722 ps       19,205 um2
+both                             +7.0 ps         0 ps            19,212 um2
+both, frozen RTL                 -27.8 ps        -51 ps          19,116 um2
+===============================  ==============  ==============  ============
+
+The layout with both settings met after the clock tree except for one end,
+the spare slot's clock gate in the emit pass, whose enable missed by 47.5 ps.
+The gate sits at a clock tap, about 180 ps ahead of its registers, and its
+enable took the push from the walk. The same commit opens that gate whenever
+the spare is empty behind a held slot, which only captures data that
+``spare_valid`` ignores.
+
+With both RTL changes and the settings (commit ``e34f96e``), the layout from
+synthesis to GDS gave:
+
+=========================  ============  ============
+figure                     frozen RTL    e34f96e
+=========================  ============  ============
+setup WNS, placement       -53.4 ps      -22.1 ps
+setup TNS, placement       -1,124 ps     -32.8 ps
+setup WNS, clock tree      -1.0 ps       +4.6 ps
+setup WNS, global route    +1.2 ps       +16.1 ps
+setup WNS, extracted       +10.9 ps      +20.1 ps
+hold WNS, extracted        +6.0 ps       +4.3 ps
+cell area at placement     19,102 um2    19,222 um2
+=========================  ============  ============
+
+The worst placed path is now the pointer chase's snoop of a captured beat into
+``candidate_state`` (-22.1 ps, two endpoints), which is part of the 5-cycle
+chase and is met after the clock tree. Placed timing is within the -35 ps that
+placement was meant to reach. Placement results move by some 20 ps from one
+netlist to the next with the same settings (+7.0 ps and -22.1 ps for two
+netlists that differ only in the spare gate's enable), so the figure is one
+draw, not a bound.
