@@ -22,3 +22,5 @@ repair_both_frozen_rtl,2026-12-20,4148578 with both settings,placement,-27.8,-51
 flow_e34f96e,2026-12-20,e34f96e,final,20.1,0,4.3,,0,19222,,placement -22.1 ps (chase snoop into candidate_state); clock tree +4.6 ps; global route +16.1 ps
 slvt_flops_trial,2026-12-20,e34f96e with SLVT flops allowed in synthesis,final,13.7,0,6.2,,0,,,89 SLVT flops; placement -31.7 ps; clock tree -12.4 ps; not taken
 release_4,2026-12-20,4148578,signoff,17.0,0,5.5,,0,,,whole sign-off of the frozen RTL beside the locked limits: SIGNOFF PASS 29 checks; the ECO changed nothing and its frozen check stopped
+release_5,2026-12-20,71e1145,signoff,24.8,0,4.5,,0,20584,94807,whole sign-off with --record: SIGNOFF PASS 28 checks; placement -22.1 ps; IR 2.61%
+eco_release_5,2026-12-20,71e1145,eco,21.3,0,5.7,,0,20584,94807,ECO on the release database: 0 banned; nothing changed; ECO sign-off OPEN on the frozen check (tool) with 28 passed

@@ -134,6 +134,66 @@ Setup slack is +17.0, +133.0 and +189.9 ps at SS, TT and FF, hold slack +19.4
 and +5.5 ps at SS and FF, port register skew 20.4 ps, and the drop 2.62% on
 the worse rail. ``runs/signoff.csv`` holds the figures that this run recorded.
 
+Fourth run, beside the locked limits
+------------------------------------
+
+The fourth run (commit ``4148578``, the same RTL and layout as the third) ran
+``make signoff`` in a clean clone placed beside the locked limits, so ``lock``
+passed there too::
+
+  SIGNOFF PASS laburnum_ser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the third run's to the last digit (setup +17.0 ps, hold
++5.5 ps, IR drop 2.62%). The ECO that followed found no banned cell and no
+failing path on the new capacitance, and wrote the database back unchanged.
+The ECO's sign-off run then failed ``structure`` and ``crossings``, because its
+configuration lacked the fixed AXI outputs, the unread AHB inputs and the
+command-active crossing that the block's configuration lists, and stopped its
+``frozen`` check with ``frozen.start is the final layout itself``. Both
+configurations now include one shared file, and the frozen check is pending
+with a tool reason (see the ECO record). The run was stopped before its end,
+once the next layout was ready.
+
+Fifth run, split sizer sum and placement repair settings
+--------------------------------------------------------
+
+The fifth run (commit ``71e1145``) rebuilt the design with the sizer's sum in
+two halves, the spare slot gate's new enable and the placement repair
+settings (see the placement record), in a clean clone beside the locked
+limits, with ``--record`` so that ``runs/signoff.csv`` holds its figures. The
+block's own run took 50 minutes::
+
+  PASS  slack        42 of 42 items passed, 746 s
+  PASS  mutants      2 of 2 items passed, 3010 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS laburnum_ser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================================  ===================  ===================
+figure                                  fourth run           fifth run
+======================================  ===================  ===================
+setup slack, func, SS / TT / FF         +17.0 / +133.0 /     +24.8 / +147.9 /
+                                        +189.9 ps            +188.8 ps
+hold slack, func, SS / TT / FF          +19.4 / +10.8 /      +15.1 / +12.6 /
+                                        +5.5 ps              +4.5 ps
+setup slack, shift, SS                  +3,252 ps            +3,255 ps
+clock latency, skew (SS)                391 ps, 43.0 ps      369 ps, 43.5 ps
+port register skew                      20.4 ps              15.3 ps
+power at the workload                   182.4 mW             182.1 mW
+IR drop, worse rail                     2.62%                2.61%
+cells (synthesis / placed)              70,425 / 95,457      71,073 / 94,807
+coverage, lines / branches              99.7 / 98.7%         99.7 / 98.7%
+mutants, all / control                  29 of 30, 18 of 20   29 of 30, 18 of 20
+======================================  ===================  ===================
+
+The setup slack at SS now keeps the 20 ps that the plan sets aside for the kit
+update. The three surviving mutants are listed in the design review table.
+The sixth sizing step costs the length pass a cycle on each return, which the
+recorded chase figures show: the length-pass chase went from 33 to 35 cycles,
+the chase beside a 1-cycle memory from 12 to 14 and the deep walk from 182 to
+184. String data beside a 16-line root moved from 9.574 to 9.555 bytes a cycle.
+The bounded figures (field rate 1.0133, string rate 31.711, chase 3 cycles) are
+unchanged.
+
 Not checked
 -----------
 

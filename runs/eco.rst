@@ -1,0 +1,103 @@
+Kit update ECO of the release database
+======================================
+
+The kit update was applied to the routed database of the fifth whole sign-off
+run (commit ``71e1145``), in the same clean clone, by ``make eco-kit eco``:
+``eco/kit_update`` wrote the updated extraction rules and the cell views
+without the 138 banned cells (the smallest-drive AOI and OAI cells in every Vt
+and the SLVT flops), and ``eco/eco.tcl`` ran on ``build/layout/6_final.odb``.
+The figures below are the ECO's own, from the updated rules::
+
+  ECO: frozen         setup slow    20.1 fast   196.0 TNS slow       0.0  hold slow   11.5 fast    4.3  failing 0
+  ECO: 0 banned instances in the frozen database
+  ECO: swapped        setup slow    16.6 fast   190.9 TNS slow       0.0  hold slow   12.4 fast    6.2  failing 0
+  ECO: hold met at both corners, no hold repair
+  ECO: banned 0 -> 0, swapped 0, resized 0, added 0, removed 0, nets rerouted 0, router violations 0, unrouted 0
+  ECO: repaired       setup slow    16.5 fast   190.9 TNS slow       0.0  hold slow   12.4 fast    6.2  failing 0
+
+The frozen design holds no banned cell, because synthesis and the flow's
+repairs bar the fractional-drive cells and the SLVT flops from the start
+(finding R11 of the design review). The added wire capacitance costs 3.5 ps of
+setup at the slow corner and leaves 16.6 ps, so nothing failed and the ECO
+changed nothing: ``build/eco/final.def`` equals ``build/eco/frozen.def`` byte
+for byte.
+
+ECO'd block's sign-off
+----------------------
+
+``signoff run signoff/laburnum_ser_eco.toml --record`` ran on the ECO'd
+layout with the updated rules at SS, TT and FF and the updated cell views::
+
+  OPEN  frozen       0 of 1 items passed, 16 s
+          error run: frozen.start is the final layout itself [open: tool: ...]
+  PASS  corners      14 of 14 items passed, 1410 s
+  PASS  slack        42 of 42 items passed, 1410 s
+  PASS  mutants      2 of 2 items passed, 3502 s
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN laburnum_ser-eco (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+It took 58 minutes. Every other check passed on the updated kit, DRC, LVS,
+equivalence with the synthesized netlist, the RTL match, the bench on the
+netlist, crossings, power and IR drop among them.
+
+The frozen check compares the ECO'd layout with the database that the ECO
+started from. When the two are the same file content it stops with
+``frozen.start is the final layout itself`` and judges nothing, so it is listed
+in ``signoff/pending`` with a tool reason. ``make check-eco-unchanged`` stands
+in for it: it passes only when the two DEFs are equal byte for byte, which
+holds every item that the frozen table keeps (ports, pins, pin order, outline,
+logic, clock tree), and it was seen to fail on a resized cell, a missing file
+and an empty file::
+
+  check_eco_unchanged: PASS: the ECO'd layout equals the frozen layout byte for byte, so its ports, pins, pin order, outline, logic and clock tree are unchanged
+
+The banned-cell check of the ECO'd netlist (``make check-vt-eco``) found no
+banned instance, with 12.9% SLVT cells.
+
+======================================  ===================  ===================
+figure                                  frozen, kit rules    ECO'd, updated kit
+======================================  ===================  ===================
+setup slack, func, SS / TT / FF         +24.8 / +147.9 /     +21.3 / +141.0 /
+                                        +188.8 ps            +183.5 ps
+hold slack, func, SS / TT / FF          +15.1 / +12.6 /      +16.2 / +12.1 /
+                                        +4.5 ps              +5.7 ps
+setup slack, shift, SS                  +3,255 ps            +3,250 ps
+port register skew                      15.3 ps              14.9 ps
+wire capacitance, SS                    115.4 pF             124.1 pF
+power at the workload                   182.1 mW             182.4 mW
+IR drop, worse rail                     2.61%                2.61%
+banned instances                        0                    0
+verdict                                 SIGNOFF PASS         SIGNOFF OPEN (frozen)
+======================================  ===================  ===================
+
+The left column is the fifth whole sign-off run of the frozen block, the right
+one the ECO's run. The updated rules add 7.5% of wire capacitance over the
+block and cost 3.5 ps of setup at the slow corner.
+
+Trial with SLVT flops
+---------------------
+
+To see what the update costs a design that uses SLVT flops, synthesis was run
+once with them allowed (commit ``e34f96e``, the bar on ``DFF*_ASAP7_75t_SL``
+taken out of a copy of the synthesis script). It took 89 SLVT flops on its
+latest paths, and the layout closed at +13.7 ps, 6.4 ps worse than the same
+RTL with LVT flops. The ECO then found 154 banned instances in the routed
+database, against 89 SLVT flops in the synthesized netlist (where the other 65
+came from was not traced), swapped them for their LVT twins, which cost 22.3 ps at the slow
+corner, inside the 19 to 25 ps that R11 expects, and repaired 4.4 ps of it by
+resizing::
+
+  ECO: frozen         setup slow    24.8 fast   177.3 TNS slow       0.0  hold slow   18.0 fast    6.7  failing 0
+  ECO: swapped        setup slow     2.5 fast   171.1 TNS slow       0.0  hold slow   17.6 fast    6.8  failing 0
+  ECO: banned 154 -> 0, swapped 154, resized 155, added 0, removed 0, nets rerouted 3, router violations 0, unrouted 0
+  ECO: repaired       setup slow     6.9 fast   170.6 TNS slow       0.0  hold slow   17.6 fast    6.8  failing 0
+
+That trial was not taken further: it leaves less margin after the update
+(6.9 ps against 16.5 ps) and would reverse the fix of R11. No sign-off ran on
+it.
+
+Not checked
+-----------
+
+The ECO'd database is the frozen one, so its hand-off views equal the frozen
+views; ``make eco-views`` was not run in the release clone.
