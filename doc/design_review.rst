@@ -9,8 +9,10 @@ the revised plan and were closed while this specification was written.
 
 Each finding is covered by a testbench run (``test=NAME``), a run record or a
 sign-off check. The twelve testbench runs pass on the RTL in the sign-off bench
-check, and so does coverage. The mutant check stands at 25 of 30 in every module,
-and its surviving mutants are being answered with tests. A row is marked passed
+check, and so does coverage. The mutant check caught 29 of 30 mutants in every
+module and 18 of 20 in the control logic in the fifth whole sign-off run. The
+three that survived are listed in `Surviving mutants`_, with the reason that no
+test at the ports can catch them. A row is marked passed
 when every testbench run that covers it passed. Where a run record or a sign-off
 check covers a row, its status says what the record shows or that the check has
 not run.
@@ -140,9 +142,9 @@ architecture`_.
      - serious
      - Flops are LVT from the start. The ECO repairs what the update breaks by
        resizing and buffering within the frozen outline.
-     - trial ECO run record (banned-cell count, slack after the update)
-     - trial on the frozen database: no banned cell, +9.3 ps after the update;
-       the ECO'd block's sign-off not run, see below
+     - ECO run record (banned-cell count, slack after the update, the ECO'd
+       block's sign-off, a trial with SLVT flops)
+     - no banned cell, +16.6 ps after the update, see below
    * - R12
      - The root would take a length-cache word, leaving 255 submessages.
        Presence bits and a string's length word can meet a field in one
@@ -234,15 +236,17 @@ registers of ``core_clk`` arrive 402 ps after the pin at the slow corner with
 42 ps of skew, and the registers on port paths lie within 18.0 ps of their mean
 arrival, inside the 30 ps window.
 
-R11 is covered by the trial ECO record. On the frozen release database, which
-meets setup by 14.6 ps at the slow corner by the ECO's own extraction, the
-updated wire capacitance leaves 9.3 ps, and no banned cell was found, because
-synthesis and the flow's repairs already bar the fractional-drive cells and
-SLVT flops. So no flop was swapped, and the 19 to 25 ps that the finding
-expects did not arise. On a scratch copy seeded with 100 banned cells, every
-one went to its allowed twin. The design keeps about 12 ps at sign-off, not
-the 20 ps that the plan set aside, and the ECO'd block has not been through a
-whole sign-off run.
+R11 is covered by the ECO run record. The release database meets setup by
+24.8 ps at sign-off and by 20.1 ps on the ECO's own extraction, and the updated
+wire capacitance leaves 16.6 ps. No banned cell was found, because synthesis
+and the flow's repairs bar the fractional-drive cells and the SLVT flops, so
+the ECO changed nothing. A trial with SLVT flops allowed in synthesis showed
+the cost that the finding expects: swapping 154 of them back to LVT took
+22.3 ps at the slow corner, and resizing won back 4.4 ps. The ECO'd block's
+sign-off on the updated kit passed every check that it could run (setup
++21.3 ps, hold +5.7 ps at FF), and its frozen check is pending for a fault of
+the command, which refuses to compare a layout with an unchanged copy of
+itself.
 
 R14 is covered by the placement and routing records. Hold repair on the first
 netlist added 14,196 buffers at 6,977 endpoints, about twice the 6,430 that the
@@ -403,7 +407,8 @@ fixed in the RTL.
        place of the 5%, so the access counts 240 ps. Multiplied, it would leave
        357 ps.
      - sign-off setup check at the slow corner
-     - specification fixed, setup still missed (see R11)
+     - specification fixed; setup met by 24.8 ps at the slow corner in the
+       fifth whole sign-off run
    * - F10
      - The string rate is 8 × ``LANES`` bytes a cycle, and the lane of a field
        (index mod 4) is not defined for ``LANES`` other than 4.
@@ -453,3 +458,46 @@ fixed in the RTL.
        The setting of bit 1 cannot be seen with one AHB manager, because the
        STATUS read waits behind the write.
      - passed, except the setting of STATUS bit 1, which is not checked
+
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant check left three mutants alive in the fifth whole run.
+Each was built by hand as a copy of the RTL and run through all twelve
+testbench runs, where each passed. The first two were also run through 72
+further random, corner-case, back-pressure, workload, limit and error runs,
+with every AXI, command and output transfer logged by cycle and compared with
+the RTL. None could be told apart at the ports within the interface, so no
+test was added, and each stays a listed weakness of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why the ports do not show it
+   * - ``clock_gate``: the test enable inverted on the command port's clock
+       gate in ``cmd_queue``
+     - The gate then passes every clock, so the port register loads
+       ``cmd_data`` in every cycle. That register is read only by the queue
+       entries, at the edge after a transfer, and at that edge both designs
+       hold the transferred command. Only clock activity and power differ, and
+       in shift mode the chains see the register clocked, which the functional
+       testbench does not run.
+   * - ``walker_pass``: in the length pass, the scout's state term stuck at 1
+       in the condition of its read of a buffered pointer
+     - The read can then start before the scout's candidates are ready. Its
+       result is taken only in that state and for the same window, so the
+       walk is unchanged. It takes a read-port cycle from the sizer earlier,
+       which moved the deep-walk chase figure from 184 to 185 cycles and
+       nothing else in any run. That figure is recorded, not bounded.
+   * - ``out_stream``: the first-beat condition of a message entry's ID
+       stuck at 1
+     - The entry then also takes the ID on the message's last beat. The
+       packer loads the next message's ID only when it accepts that message's
+       start, after the last beat of the one before is formed, so every beat
+       of a message carries the same ID and the entry holds the same value.
+       This rests on reading the packer and on the twelve runs; it was not
+       proved.
+

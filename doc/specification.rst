@@ -810,5 +810,10 @@ about 20 ps of setup slack at SS for it. This margin is an estimate: if a critic
 stage spends about 15% of its 537 ps in M1 to M3 wires and 10% in M4 to M7
 wires, the capacitance adds about 8 and 3 ps, and the rest is left for the
 upsized AOI and OAI cells. The ECO repairs whatever the update breaks by resizing
-and local buffering, with the outline, pins and macro placement unchanged. The
-trial ECO run record gives the banned-cell count and the slack after the update.
+and local buffering, with the outline, pins and macro placement unchanged.
+
+As built, the frozen design meets setup at SS by 24.8 ps at sign-off and holds
+no banned cell. On the ECO's own extraction the update takes its 20.1 ps to
+16.6 ps, so the ECO has nothing to change (see the ECO run record). In a trial
+with SLVT flops allowed in synthesis, swapping them back to LVT cost 22.3 ps, as
+estimated above.
