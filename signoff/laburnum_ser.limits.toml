@@ -72,16 +72,38 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 against = "mean"
 
-# Throughput: one scalar field per cycle per lane, 32 B per cycle of string data
+# Outline fixed at RTL freeze: 4:1 strip from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34507
+
+# Throughput: one scalar field per cycle per lane, sustained across back-to-back messages
 [[goal]]
 figure = "bench_field_rate_per_lane"
 min = 0.99
 
 [[goal]]
+figure = "bench_sustained_field_rate_per_lane"
+min = 0.99
+
+# String data at 32 B per cycle, also while a large object is buffered
+[[goal]]
 figure = "bench_string_bytes_per_cycle"
 min = 31.7
 
-# Pointer chase: registered read beat to registered dependent address
+[[goal]]
+figure = "bench_string_bytes_per_cycle_large_root"
+min = 31.7
+
+# Pointer chase: registered read beat to registered dependent address, without contention
 [[goal]]
 figure = "bench_pointer_chase_cycles"
+max = 5
+
+[[goal]]
+figure = "bench_chase_cycles_null_window"
+max = 5
+
+[[goal]]
+figure = "bench_chase_cycles_fast_memory"
 max = 5
