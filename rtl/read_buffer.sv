@@ -41,7 +41,9 @@ module read_buffer
   input  logic release_valid,
   input  logic [BUFFER_LINES-1:0] release_mask,
 
-  // Length pass releases
+  // Lines that the passes free directly
+  input  logic emit_release_valid,
+  input  logic [BUFFER_LINES-1:0] emit_release_mask,
   input  logic length_release_valid,
   input  logic [BUFFER_LINES-1:0] length_release_mask
 );
@@ -299,7 +301,7 @@ module read_buffer
     end
   end
 
-  assign freed_by[ID_EMIT] = release_valid ? release_mask : '0;
+  assign freed_by[ID_EMIT] = (release_valid ? release_mask : '0) | (emit_release_valid ? emit_release_mask : '0);
   assign freed_by[ID_LENGTH] = length_release_valid ? length_release_mask : '0;
   assign freed = freed_by[ID_EMIT] | freed_by[ID_LENGTH];
 

@@ -430,6 +430,8 @@ module walker
     .buffer_read_data(buffer_read_data),
     .release_valid(release_valid),
     .release_mask(release_mask),
+    .emit_release_valid(emit_release_valid),
+    .emit_release_mask(emit_release_mask),
     .length_release_valid(length_release_valid),
     .length_release_mask(length_release_mask)
   );

@@ -69,6 +69,9 @@ module walker_pass
   localparam int QUEUE_DEPTH = 3;
   localparam int STRING_DEPTH = 64;
 
+  // A string line is held for 41 cycles plus its place in the burst, so a line a cycle needs eleven four-line bursts.
+  localparam int STRING_FLIGHT_LINES = 44;
+
   typedef enum logic [3:0] {
     PHASE_IDLE,
     PHASE_OPEN,
@@ -106,7 +109,8 @@ module walker_pass
     MODE_HEADER_WAIT,
     MODE_CHECK,
     MODE_STRING_FIELD,
-    MODE_STRING_DATA
+    MODE_STRING_DATA,
+    MODE_REFETCH
   } mode_e;
 
   localparam logic [1:0] OWNER_SCOUT = 2'd0;
@@ -394,6 +398,22 @@ module walker_pass
   logic string_take;
   logic [5:0] string_line;
 
+  // Visits released around a long string
+  logic [5:0] visit_lines;
+  logic [5:0] string_spare;
+  logic string_crowded;
+  logic string_release_due;
+  logic string_released;
+  logic release_send;
+  logic [1:0] release_visits;
+  logic [BUFFER_LINES-1:0] release_lines;
+  logic [1:0] reread_due;
+  logic reread_visit;
+  logic reread_load;
+  logic drop_beat;
+  logic [9:0] refetch_index;
+  logic [10:0] refetch_count;
+
   logic slot_send;
   emit_slot_t slot_next;
   logic [3:0] sizable;
@@ -580,7 +600,15 @@ module walker_pass
       end else begin
         if (arriving) begin
           visit_arrived[v] <= visit_arrived[v] + 5'd1;
+        end
+        if (arriving && !drop_beat) begin
           visit_mask[v] <= visit_mask[v] | beat_onehot;
+        end
+        if (release_visits[v]) begin
+          visit_mask[v] <= '0;
+        end
+        if (reread_load && reread_visit == 1'(v)) begin
+          visit_arrived[v] <= 5'd0;
         end
         if (scout_state == SCOUT_READY && scout_visit == 1'(v)) begin
           decided_limit[v] <= selected_found ? candidate_index[selected] : scan_index;
@@ -735,6 +763,7 @@ module walker_pass
       end
     end
     if (scout_state == SCOUT_READY && !scout_fast && !slow_pending && !slow_resolve && !(port_busy && port_owner == OWNER_SCOUT)
+        && !reread_due[scout_visit]
         && 3'(slow_target) < candidate_count
         && candidate_state[slow_target] == CANDIDATE_OPEN
         && visit_arrived[scout_visit] > {1'b0, candidate_line[slow_target]}) begin
@@ -792,7 +821,8 @@ module walker_pass
 
   // A string read takes the request register first; the child's read is only needed once the string is done.
   assign chase_ready = phase == PHASE_RUN && scout_state == SCOUT_READY && (first_open & first_usable) != 4'd0 && !scout_limit
-                    && walk_visit == scout_visit && !request_valid && sequence_remaining == 5'd0 && !chase_apply;
+                    && walk_visit == scout_visit && !request_valid && sequence_remaining == 5'd0 && !chase_apply
+                    && reread_due == 2'b00;
   assign chase = chase_ready && !string_issue;
 
   // Apply the chase to the walk a cycle after its read is requested; the selection holds, since only open candidates change.
@@ -984,6 +1014,12 @@ module walker_pass
       sequence_object_line <= 4'd0;
       sequence_visit <= create_visit;
       sequence_skip <= 1'b0;
+    end else if (reread_load) begin
+      sequence_line <= visit_line[reread_visit];
+      sequence_remaining <= visit_expected[reread_visit];
+      sequence_object_line <= 4'd0;
+      sequence_visit <= reread_visit;
+      sequence_skip <= 1'b0;
     end else if (!walking) begin
       sequence_remaining <= 5'd0;
       sequence_skip <= 1'b0;
@@ -1129,6 +1165,11 @@ module walker_pass
       fetch_word <= visit_start[!walk_visit][9:2];
       fetch_first <= visit_start[!walk_visit][1:0];
       fetch_remaining <= visit_remaining[!walk_visit];
+      fetch_pending <= 1'b0;
+    end else if (mode == MODE_REFETCH) begin
+      fetch_word <= refetch_index[9:2];
+      fetch_first <= refetch_index[1:0];
+      fetch_remaining <= refetch_count;
       fetch_pending <= 1'b0;
     end else if (flush || !walking) begin
       fetch_remaining <= 11'd0;
@@ -1363,7 +1404,7 @@ module walker_pass
   // A visit ends when every descriptor has been taken and every line has arrived
   assign visit_finished = phase == PHASE_RUN && mode == MODE_FIELDS && fetch_remaining == 11'd0 && !fetch_pending
                        && queue_count == 2'd0 && !b2_valid && resident && (EMIT || sizer_idle);
-  assign flush = descend;
+  assign flush = descend || mode == MODE_REFETCH;
 
   // The emit pass ends the message as soon as the root is done and lets its lines go after SLOT_END, so the last beat leaves early.
   assign root_finished = EMIT && visit_finished && visit_depth[walk_visit] == 7'd0;
@@ -1403,8 +1444,13 @@ module walker_pass
             mode <= string_length == 32'd0 ? MODE_FIELDS : MODE_STRING_DATA;
           end
         end
-        default: begin
+        MODE_STRING_DATA: begin
           if (string_done) begin
+            mode <= string_released ? MODE_REFETCH : MODE_FIELDS;
+          end
+        end
+        default: begin
+          if (!reread_due[walk_visit]) begin
             mode <= MODE_FIELDS;
           end
         end
@@ -1435,7 +1481,7 @@ module walker_pass
 
     assign string_space = string_first_line ? 6'd32 - 6'(string_first) : 6'd32;
     assign string_count = string_left[31:6] != 26'd0 || string_left[5:0] >= string_space ? string_space : string_left[5:0];
-    assign string_pop = phase == PHASE_RUN && mode == MODE_STRING_DATA && string_fill != 7'd0 && slot_free;
+    assign string_pop = phase == PHASE_RUN && mode == MODE_STRING_DATA && string_fill != 7'd0 && slot_free && !string_release_due;
     assign string_take = string_pop;
     assign string_line = string_fifo[string_head];
     assign string_done = string_take && string_left == 32'(string_count);
@@ -1502,6 +1548,84 @@ module walker_pass
     assign string_fifo = '0;
     assign string_read_line = 43'd0;
     assign string_read_lines = 28'd0;
+  end
+
+  // Release the visits' lines around a long string and read them again after its last read
+  if (EMIT) begin : g_string_release
+    always_ff @(posedge clk) begin
+      if (mode == MODE_HEADER_WAIT) begin
+        visit_lines <= 6'(visit_expected[walk_visit]) + (chosen[walk_visit] ? 6'(visit_expected[!walk_visit]) : 6'd0);
+      end
+      if (mode == MODE_CHECK) begin
+        string_spare <= 6'(EMIT_LINE_QUOTA) - visit_lines;
+        string_crowded <= visit_lines > 6'(EMIT_LINE_QUOTA - STRING_FLIGHT_LINES);
+        refetch_index <= b2_field[string_position].index + 10'd1;
+        refetch_count <= 11'(visit_entry[walk_visit].first) + visit_entry[walk_visit].count
+                       - 11'(b2_field[string_position].index) - 11'd1;
+      end
+    end
+
+    // Decide the release once the string's line count is known
+    always_ff @(posedge clk) begin
+      if (rst || !walking) begin
+        string_release_due <= 1'b0;
+        string_released <= 1'b0;
+      end else if (mode == MODE_STRING_FIELD) begin
+        string_release_due <= string_crowded && string_lines > 28'(string_spare);
+        string_released <= 1'b0;
+      end else if (release_send) begin
+        string_release_due <= 1'b0;
+        string_released <= 1'b1;
+      end
+    end
+
+    assign release_send = phase == PHASE_RUN && mode == MODE_STRING_DATA && string_release_due && slot_free;
+
+    always_comb begin
+      release_visits = 2'b00;
+      release_visits[walk_visit] = release_send;
+      release_visits[!walk_visit] = release_send && chosen[walk_visit];
+    end
+
+    assign release_lines = (release_visits[0] ? visit_mask[0] : '0) | (release_visits[1] ? visit_mask[1] : '0);
+
+    // Free a released visit's late lines directly; no slot refers to them.
+    assign drop_beat = object_beat && (reread_due[beat.tag.visit] || release_visits[beat.tag.visit]);
+
+    // Mark released visits to be read again; the walk's object only if descriptors follow the string
+    always_ff @(posedge clk) begin
+      if (rst || !walking) begin
+        reread_due <= 2'b00;
+      end else begin
+        for (int v = 0; v < 2; v++) begin
+          if (release_visits[v]) begin
+            reread_due[v] <= 1'(v) != walk_visit || refetch_count != 11'd0;
+          end else if (reread_load && reread_visit == 1'(v) || create && create_visit == 1'(v)) begin
+            reread_due[v] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    // Read a visit again once the string's reads are requested and its earlier beats are in
+    assign reread_visit = reread_due[walk_visit] ? walk_visit : !walk_visit;
+    assign reread_load = phase == PHASE_RUN && reread_due != 2'b00 && visit_arrived[reread_visit] == visit_expected[reread_visit]
+                      && string_read_lines == 28'd0 && sequence_remaining == 5'd0 && !sequence_skip && !chase_apply && !create;
+  end else begin : g_no_string_release
+    assign visit_lines = 6'd0;
+    assign string_spare = 6'd0;
+    assign string_crowded = 1'b0;
+    assign string_release_due = 1'b0;
+    assign string_released = 1'b0;
+    assign release_send = 1'b0;
+    assign release_visits = 2'b00;
+    assign release_lines = '0;
+    assign drop_beat = 1'b0;
+    assign reread_due = 2'b00;
+    assign reread_visit = 1'b0;
+    assign reread_load = 1'b0;
+    assign refetch_index = 10'd0;
+    assign refetch_count = 11'd0;
   end
 
   // Hold one request for the pass's read port: scout first
@@ -1948,6 +2072,11 @@ module walker_pass
           end else if (root_finished) begin
             slot_send = 1'b1;
             slot_next.kind = SLOT_END;
+          end else if (release_send) begin
+            slot_send = 1'b1;
+            slot_next.kind = SLOT_RELEASE;
+            slot_next.release_mask = release_lines;
+            held_clear = release_lines;
           end else if (string_take) begin
             slot_send = 1'b1;
             slot_next.kind = SLOT_STRING;
@@ -1977,6 +2106,9 @@ module walker_pass
         default: begin
         end
       endcase
+      if (drop_beat) begin
+        held_clear = held_clear | beat_onehot;
+      end
     end else begin
       if (release_now) begin
         held_clear = release_next;
@@ -2037,8 +2169,20 @@ module walker_pass
 
     assign slot_free = !spare_valid;
 
-    assign release_valid = 1'b0;
-    assign release_mask = '0;
+    // Free dropped lines directly
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        release_valid <= 1'b0;
+      end else begin
+        release_valid <= drop_beat;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (drop_beat) begin
+        release_mask <= beat_onehot;
+      end
+    end
   end else begin : g_release
     assign slot_valid = 1'b0;
     assign slot = '0;
