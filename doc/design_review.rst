@@ -272,8 +272,8 @@ Review of the built architecture
 
 The specification and interface that describe the design as built were given,
 with the requirements and nothing else, to a reviewer, who worked cases through
-them as before. Findings F1 to F13 come from that review. F1 to F4 hold for the built design and
-have no RTL fix in this revision. Their planned fix is given, and each is
+them as before. Findings F1 to F13 come from that review. F2 to F4 hold for the built design and
+have no RTL fix in this revision, and F1 has an RTL fix whose figure is still open. Their planned fix is given, and each is
 covered by a figure that the testbench prints as a recorded figure, measured
 by the sign-off bench check on commit ``10b875c``. The other findings are answered in the
 specification or the interface, which now state what the RTL does. F12 is also
@@ -301,12 +301,14 @@ fixed in the RTL.
        string's header arrived, its child holds 16 more lines and the rate
        falls to about 13 bytes a cycle.
      - serious
-     - No RTL fix in this revision. Planned: handle a long string like a
-       descent (release the visit's lines, stream the string, read the lines
-       again, and chase nothing meanwhile), derive the quota from the memory
-       latency, and put a 16-line root with a chased child in the string run.
-     - ``FIGURE string_bytes_per_cycle_large_root``, workload run: 9.574 bytes a cycle
-     - open
+     - The quota that a string needs is derived from the memory latency: 44
+       lines (see `Review of the string line release`_). Around a string that
+       does not fit beside its visits, the emit pass releases the lines of the
+       walk's object and of the chased child, streams the string, and reads
+       both again after the string's last read, chasing nothing meanwhile.
+     - ``FIGURE string_bytes_per_cycle_large_root``, workload run: 16.275 over
+       whole bodies (9.555 before)
+     - RTL fixed, figure open (see L2)
    * - F2
      - The length pass's quota of 16 lines holds up the chase below a 16-line
        parent. The parent's bursts take all 16 lines first, and lines in flight
@@ -501,3 +503,83 @@ test was added, and each stays a listed weakness of the testbench.
        This rests on reading the packer and on the twelve runs; it was not
        proved.
 
+
+Review of the string line release
+---------------------------------
+
+The release of a visit's lines around a long string changed the architecture,
+so its specification text was reviewed before its RTL was written, in the same
+way. The findings L1 to L6 come from that review. The quota of 44 lines was
+also checked in the simulator, in the workload run on commit ``835461b`` with
+the emit pass's quota changed in a copy: with 45 lines, so
+that a string beside a one-line root keeps 44, the string figure stayed at
+31.711 (775 cycles), and at 44 lines, 43 for the string, it fell to 30.991 (793
+cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - L1
+     - The release waited until every line of the chased child had arrived.
+       The child is chased from the root's line 0, so its lines arrive about
+       35 cycles after the root's, after the string's reads have started with
+       16 lines. The string then had no data for about 25 cycles.
+     - high
+     - The root's lines are released right after the string's
+       ``SLOT_FIELDS``, and each line of the child that arrives later is freed
+       directly in the read buffer, through the emit pass's own release port.
+     - ``test=workload`` (large-root strings, child pointer in the root's
+       line 0)
+     - RTL fixed
+   * - L2
+     - The large-root figure cannot reach 31.7 over whole bodies. The six
+       messages take 782 beats (at most 31.43), the root, the child and the
+       string need 76 lines against 64, and the string's last partial beat
+       waits for the fields after it.
+     - medium
+     - The figure is defined over each string's full beats, 127 a string.
+       The testbench still counts whole bodies.
+     - ``FIGURE string_bytes_per_cycle_large_root``
+     - open until the testbench counts full beats
+   * - L3
+     - A pointer read back by the scout through a released visit's line map
+       could load string data.
+     - high
+     - The scout reads no pointer back from a visit that waits to be read
+       again, and its count of arrived lines starts from zero when it is read
+       again, so a candidate stays open until its line is captured again.
+     - no run: the large-root strings have a child without message fields
+     - RTL fixed, not covered
+   * - L4
+     - The text said that the length pass frees its parent's lines once its
+       chase is placed, which would let the child's read overwrite lines that
+       the walk still sizes.
+     - high
+     - The text now says what the RTL does: the length pass frees its
+       parent's lines when its walk descends at the chosen field.
+     - ``test=chase`` (length pass below 16-line parents)
+     - specification fixed
+   * - L5
+     - A next root opened early would meet a release around a string of the
+       current message.
+     - high
+     - A root is opened early only once no string read of the current message
+       is left to request and no visit waits to be read again. This revision
+       opens no root early.
+     - none in this revision
+     - condition stated for the early root
+   * - L6
+     - The rule that the walk decodes only resident visits looked new and
+       adds to the chase's wait with a fast memory.
+     - medium
+     - The rule is the built design's and is not changed here. The chase with
+       a fast memory is F3's case.
+     - ``FIGURE chase_cycles_fast_memory``
+     - no change

@@ -311,7 +311,13 @@ emit pass reads string data. It reads the lines that hold the string's bytes, in
 bursts of the same kind, and reads nothing for a string of length 0. A pass can
 read a line more than once, because it frees a parent's lines while it is in a
 child. On return it reads them again if descriptors remain after the field that
-it entered. At most 16 reads are outstanding in total. ``m_axi_arvalid`` is low
+it entered. Around a long string the emit pass also frees the lines of the
+object that it is in and of a child that it has chased from it, when together
+they hold more than 4 lines and the string's lines do not fit beside them in
+its 48. Once the string's last read is issued, it reads that object again if
+descriptors follow the string, and then the child, even where every beat of the
+child's earlier read arrived after the release and was never used. At most 16
+reads are outstanding in total. ``m_axi_arvalid`` is low
 for at least one cycle after each address transfer, so the block issues at most
 one read every two cycles.
 

@@ -174,9 +174,37 @@ The read buffer reserves arlen + 1 lines for each read. It records the
 reservation in the cycle after ``ar_issue`` accepts the read, still before the
 read's first beat can be captured, so ``m_axi_rready`` can stay high. The emit
 pass may hold at most 48 lines and the length pass 16, so neither pass can
-starve the other, and at most 16 reads are outstanding in total. A pass's quota
-sees a freed line two cycles after its release, which can only delay a read. A
-line is freed only after the extractor has read the last slot that needs it.
+starve the other, and at most 16 reads are outstanding in total. A line is
+freed only after the extractor has read the last slot that needs it, and a
+pass's quota sees a freed line two cycles after its release, which can only
+delay a read.
+
+A string needs enough lines in flight to cover the memory latency. A line of
+string data returns to the emit pass's quota 41 cycles after ``ar_issue``
+accepts its read, plus its place in the burst:
+
+=====================================================  ======
+Step                                                   Cycles
+=====================================================  ======
+accept to the address transfer                         1
+memory latency, to the transfer of the first beat      32
+R capture register                                     1
+string line queue                                      1
+emit slot register                                     1
+extractor slot register                                1
+extractor read issue                                   1
+release register                                       1
+quota count                                            2
+total                                                  41
+=====================================================  ======
+
+To move one line a cycle, the pass accepts a burst of four lines every four
+cycles. When it accepts one, the ten bursts accepted 4 to 40 cycles earlier
+still hold their lines, so a string needs 4 x ceil(41 / 4) = 44 lines. With a
+latency of L cycles and bursts of B lines this is B x ceil((L + 9) / B). The
+emit pass's quota of 48 leaves 4 lines beside a string for the visits, which is
+enough for a one-line object. When the visits hold more, the pass releases
+their lines around the string (see `Visits`_).
 
 
 Walker
@@ -189,10 +217,12 @@ Each pass has at most two visits open: the object that the walk is in, and the
 child that the pass has already chased from it. A visit reads all of its
 object's lines, in bursts that end at a 128-byte boundary or at the object's
 last line. Its registers hold the type entry, the line address, the depth, the
-map from object line to buffer line, the mask of buffer lines that it holds, and
-the object's first line, whose leading bytes are the presence bits. The first
-line is copied from the R capture register as it arrives, so presence bits
-never take a read-data bank cycle.
+map from object line to buffer line, the mask of buffer lines that it holds, the
+count of lines that have arrived, and the object's first line, whose leading
+bytes are the presence bits. The first line is copied from the R capture
+register as it arrives, so presence bits never take a read-data bank cycle. A
+visit is resident once all of its lines have arrived, and the walk decodes a
+block of descriptors only while its visit is resident.
 
 When the pass chases a child, it pushes the parent's frame onto its stack:
 
@@ -212,6 +242,34 @@ only if descriptors remain after the field that was entered, and the parent's
 presence bits come back with its first line. The root takes no frame. The length
 pass keeps the pre-order number of each open level in a 64 by 8-bit register
 array beside its stack, because the number does not fit the frame.
+
+The emit pass also releases its visits' lines around a long string. It does so
+when its open visits hold more than the 4 lines that a string leaves (see `Read
+buffer and line quotas`_), and the string's lines do not fit in the rest of the
+quota beside them. The visits are the walk's object, which is resident, and the
+child chased from it, if any, whose lines may still be arriving. The string's
+reads start at once, and right after the string's ``SLOT_FIELDS``, ahead of
+its first chunk, the pass sends one ``SLOT_RELEASE`` of the lines that both
+visits hold. The extractor frees them after the string's
+``SLOT_FIELDS`` and every slot before it. Each released visit keeps its type
+entry, line address, depth, decisions and presence bits, and its mask is
+cleared. A line of the chased child that arrives after the release is not
+recorded in the visit. The pass frees it directly in the read buffer in the
+cycle after its capture, because no slot refers to it. A released visit is marked to
+be read again, except the walk's object when no descriptor follows the string.
+
+Once the string's last read has been requested, the pass reads the marked
+visits again, the walk's object first and then the child. A visit is read again
+only once every beat of its earlier reads has arrived, and its count of arrived
+lines then starts again from zero, through the same bursts as when it was
+opened. The new beats refill its line map, mask and presence bits. After the
+string's last chunk, the pass clears the descriptor queue and the B2 register
+and fetches the walk's descriptors again from the field after the string. As
+before, the walk decodes a block only while its visit is resident, so every
+field of these blocks takes its line from the new map. While a visit is marked,
+the scout reads no pointer back from its lines, and a candidate in it stays open
+until its line is captured again. The length pass never reads string data,
+since it sizes a string from its header, so it never releases lines around one.
 
 Descriptors and slots
 ~~~~~~~~~~~~~~~~~~~~~
@@ -248,11 +306,30 @@ does not reach the walk.
 Reads
 ~~~~~
 
-Each pass has one read request register. It takes the object bursts of a visit
-first, then a string read, and a chase only when no string read is ready.
-``ar_issue`` serves the two passes in turn and accepts one read every other
-cycle, when the read fits the pass's quota and the pool of free lines and fewer
-than 16 reads are outstanding.
+Each pass has one read request register. It takes the bursts of a visit first,
+whether the visit is being opened or read again, then a string read, and a chase
+only when no string read is ready and no released visit waits to be read again.
+A released visit is read again only once the string's last read has been
+requested, so that its bursts do not take lines from the string. ``ar_issue``
+serves the two passes in turn and accepts one read every other cycle, when the
+read fits the pass's quota and the pool of free lines and fewer than 16 reads
+are outstanding.
+
+The emit pass frees lines in two ways. Lines that a slot may need are freed by
+the extractor, after the slot's reads (``SLOT_STRING``, ``SLOT_RELEASE``). Lines
+of a released child that arrive after the release are freed by the pass itself,
+through its own release port into the read buffer, like the length pass's
+lines.
+
+The lines that a pass holds until its walk moves on are those of its two visits,
+at most 32. The emit pass's other lines carry string data, which the extractor
+frees without waiting for the walk, so at least 16 of its 48 lines always come
+free for the next burst of a visit, a string or a chase, and the pass cannot
+hold up its own reads. The length pass frees its parent's lines when its walk
+descends at the chosen field, and the descent does not wait for the child's read
+to be accepted, so the child's read then fits the quota. The two quotas add up
+to the 64 lines of the buffer, so a read that fits its pass's quota always finds
+free lines in the pool.
 
 Sizing
 ~~~~~~
@@ -484,10 +561,10 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - recorded, not bounded
      - 0.6582
    * - ``FIGURE string_bytes_per_cycle_large_root``
-     - string bytes per cycle over 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
+     - string bytes per cycle over the beats that carry only string data, of 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
      - workload run
-     - recorded, not bounded
-     - 9.574
+     - at least 31.7
+     - 16.275 over whole bodies (see below)
    * - ``FIGURE length_pass_chase_cycles``
      - the longest chase of the length pass below a 16-line parent, and below a 13-line parent with a 4-line child
      - chase run
@@ -511,7 +588,8 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
 
 The measured column gives the figures of the sign-off bench check on the
 current RTL. The field, string and nested figures are those of the workload run,
-and the chase figure is that of the chase run. The last six rows cover cases
+and the chase figure is that of the chase run. The last six rows, except the
+large-root string row, cover cases
 in which the design as built falls short of the first three rows (see
 :doc:`design_review`), and are recorded, not bounded. They were measured by
 the sign-off bench check on commit ``10b875c``.
@@ -532,7 +610,28 @@ workload run over the sum of their cycles. A body is a tag, a 2-byte length and
 4,096 bytes, 4,099 bytes in 129 beats. At 129 cycles a body the figure would be
 24,576 / 774 = 31.75. The bound of 31.7 therefore allows one cycle beyond that
 in the six bodies together, not one in each, and the measured 31.711 is 775
-cycles.
+cycles. Each of these strings lies in a one-line root, so it streams with 47
+lines against the 44 that it needs, and no lines are released.
+
+The large-root figure is taken over each string's full beats, the beats whose
+32 bytes are all string data. For each of the six strings the testbench counts
+the cycles from the first full beat to the last, both counted, and the figure is
+their string bytes over the sum of those cycles. A string of this run starts at
+byte 5 of its message, so it has 127 full beats, and at one beat a cycle the
+figure is 32. The bound of 31.7 allows seven cycles beyond that in the six
+strings together. The root and the child release their 32 lines around the
+string, which then streams with 48 lines.
+
+The figure is not taken over whole bodies, because no design with this buffer
+can meet the bound that way. The six messages take 782 beats, so a body figure
+is at most 24,576 / 782 = 31.43. Besides, the root, the child and the string
+need 16 + 16 + 44 = 76 lines, more than the 64 of the buffer, so at least 28
+lines must be read again within each body. The string's last partial beat also
+leaves only with the child's and the root's later fields, after those lines are
+read again and after the root is read once more on the return from the child.
+The testbench of this revision still counts whole bodies. Over them the
+workload run on commit ``27b18d9`` gives 16.275, 1,510 cycles for the six
+bodies, against 9.555 (2,572 cycles) before the release.
 
 The chase is measured at the ports. Its figure is the number of the cycle in
 which ``m_axi_arvalid`` first carries the dependent read, less the number of the
