@@ -313,7 +313,12 @@ A released visit is read again only once the string's last read has been
 requested, so that its bursts do not take lines from the string. ``ar_issue``
 serves the two passes in turn and accepts one read every other cycle, when the
 read fits the pass's quota and the pool of free lines and fewer than 16 reads
-are outstanding.
+are outstanding. A string read is the exception. While one waits in the emit
+pass's request register, the length pass's reads wait too, because a string
+moves a line a cycle and every other beat on the R channel takes a cycle from
+it. The emit pass's current message never waits for the length pass, which works
+on the next command, so this wait cannot deadlock. A length pass that runs
+beside a long string therefore reads its lines after the string's last read.
 
 The emit pass frees lines in two ways. Lines that a slot may need are freed by
 the extractor, after the slot's reads (``SLOT_STRING``, ``SLOT_RELEASE``). Lines
@@ -564,7 +569,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - string bytes per cycle over the beats that carry only string data, of 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
      - workload run
      - at least 31.7
-     - 16.275 over whole bodies (see below)
+     - 15.958 over whole bodies (see below)
    * - ``FIGURE length_pass_chase_cycles``
      - the longest chase of the length pass below a 16-line parent, and below a 13-line parent with a 4-line child
      - chase run
@@ -630,8 +635,10 @@ lines must be read again within each body. The string's last partial beat also
 leaves only with the child's and the root's later fields, after those lines are
 read again and after the root is read once more on the return from the child.
 The testbench of this revision still counts whole bodies. Over them the
-workload run on commit ``27b18d9`` gives 16.275, 1,510 cycles for the six
-bodies, against 9.555 (2,572 cycles) before the release.
+workload run gives 15.958, 1,540 cycles for the six bodies, against 9.555
+(2,572 cycles) before the release. A copy of the testbench that also prints the
+cycle of each string's first and last full beat gives 762 cycles for the six
+strings' full beats, 32.0 bytes a cycle.
 
 The chase is measured at the ports. Its figure is the number of the cycle in
 which ``m_axi_arvalid`` first carries the dependent read, less the number of the
