@@ -90,14 +90,14 @@ $(LAYOUT_DIR)/layout.png: flow/image.tcl $(LAYOUT_DIR)/6_final.odb
 # Hand-off views of a final database, from the layout unless told otherwise
 VIEWS_DB ?= $(LAYOUT_DIR)/6_final.odb
 VIEWS_FROM ?= $(LAYOUT_DIR)
-VIEWS_PINS ?= $(LAYOUT_DIR)/pin_order.txt
 VIEWS_DIR ?= build/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_THREADS ?= 1
 VIEWS_TIMING = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/laburnum_ser_$(corner).lib)
-VIEWS_COPIES = $(addprefix $(VIEWS_DIR)/,laburnum_ser.v laburnum_ser.spef laburnum_ser.gds pin_order.txt)
+VIEWS_ABSTRACT = $(addprefix $(VIEWS_DIR)/,laburnum_ser.lef laburnum_ser.sdc pin_order.txt)
+VIEWS_COPIES = $(addprefix $(VIEWS_DIR)/,laburnum_ser.v laburnum_ser.spef laburnum_ser.gds)
 
-views: $(VIEWS_DIR)/laburnum_ser.lef $(VIEWS_DIR)/laburnum_ser.sdc $(VIEWS_TIMING) $(VIEWS_COPIES)
+views: $(VIEWS_ABSTRACT) $(VIEWS_TIMING) $(VIEWS_COPIES)
 	@ls -l $^
 
 # Run one view session, keeping its log
@@ -110,8 +110,9 @@ define views_session
 	@grep -E "^Saved" $(VIEWS_DIR)/sessions/$(1).log
 endef
 
-$(VIEWS_DIR)/laburnum_ser.lef $(VIEWS_DIR)/laburnum_ser.sdc &: PNR_THREADS = $(VIEWS_THREADS)
-$(VIEWS_DIR)/laburnum_ser.lef $(VIEWS_DIR)/laburnum_ser.sdc &: flow/views.tcl $(LAYOUT_SDC) $(VIEWS_DB)
+# Write the abstract, the constraints and the pin order from the database
+$(VIEWS_ABSTRACT) &: PNR_THREADS = $(VIEWS_THREADS)
+$(VIEWS_ABSTRACT) &: flow/views.tcl $(LAYOUT_SDC) $(VIEWS_DB)
 	$(call views_session,abstract)
 
 # Drop the port drivers from the constraints of the timing views
@@ -127,7 +128,7 @@ $(VIEWS_DIR)/laburnum_ser_%.lib: PNR_THREADS = $(VIEWS_THREADS)
 $(VIEWS_DIR)/laburnum_ser_%.lib: flow/views.tcl $(VIEWS_DIR)/sessions/undriven.sdc $(VIEWS_DB)
 	$(call views_session,$*)
 
-# Copy the netlist, parasitics, GDS and pin order that the flow wrote
+# Copy the netlist, parasitics and GDS that the flow wrote
 $(VIEWS_DIR)/laburnum_ser.v: $(VIEWS_DB)
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_FROM)/final.v $@
@@ -139,10 +140,6 @@ $(VIEWS_DIR)/laburnum_ser.spef: $(VIEWS_DB)
 $(VIEWS_DIR)/laburnum_ser.gds: $(VIEWS_FROM)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
-
-$(VIEWS_DIR)/pin_order.txt: $(VIEWS_DB)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(VIEWS_PINS) $@
 
 # Compare the floorplan's pin order with the committed copy that the neighbors build against
 PIN_ORDER ?= doc/pin_order.txt

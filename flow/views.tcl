@@ -42,6 +42,87 @@ if {$step eq "abstract"} {
   puts "Saved $views_dir/$design.sdc"
   write_abstract_lef $views_dir/$design.lef
   puts "Saved $views_dir/$design.lef"
+
+  # Find each signal pin's edge and its place along it
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $boxes] != 1} {
+      error "port $name has [llength $boxes] pin shapes"
+    }
+    set box [lindex $boxes 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box yMax] == [$die yMax]} {
+      lappend pins [list north $name $x $x [expr {[$die yMax] / double($dbu)}] $box]
+    } elseif {[$box yMin] == [$die yMin]} {
+      lappend pins [list south $name $x $x [expr {[$die yMin] / double($dbu)}] $box]
+    } elseif {[$box xMin] == [$die xMin]} {
+      lappend pins [list west $name $y [expr {[$die xMin] / double($dbu)}] $y $box]
+    } elseif {[$box xMax] == [$die xMax]} {
+      lappend pins [list east $name $y [expr {[$die xMax] / double($dbu)}] $y $box]
+    } else {
+      error "port $name does not lie on the die edge"
+    }
+  }
+
+  # Write the pin order in the floorplan's groups, each counted from 0 along its edge
+  # The groups repeat the floorplan's own, so that the frozen database gives back its floorplan file line for line.
+  # The last groups take any pin that no group of its edge holds, so that a moved pin still shows.
+  set pin_groups {
+    north {m_axi_r*}
+    north {cmd_* m_axi_ar*}
+    south {out_*}
+    west {*}
+    north {*}
+    south {*}
+    east {*}
+  }
+  set pin_file [open $views_dir/pin_order.txt w]
+  puts $pin_file "# edge index port layer x_um y_um"
+  set written 0
+  set left $pins
+  foreach {edge patterns} $pin_groups {
+    set members {}
+    set others {}
+    foreach pin $left {
+      set matched 0
+      if {[lindex $pin 0] eq $edge} {
+        foreach pattern $patterns {
+          if {[string match $pattern [lindex $pin 1]]} {
+            set matched 1
+          }
+        }
+      }
+      if {$matched} {
+        lappend members $pin
+      } else {
+        lappend others $pin
+      }
+    }
+    set left $others
+    set index 0
+    foreach pin [lsort -real -index 2 $members] {
+      lassign $pin edge name along x y box
+      puts $pin_file [format "%s %d %s %s %.3f %.3f" $edge $index $name [[$box getTechLayer] getName] $x $y]
+      incr index
+      incr written
+    }
+  }
+  close $pin_file
+  if {$written != [llength $pins]} {
+    error "wrote $written of [llength $pins] signal pins"
+  }
+  puts "Saved $views_dir/pin_order.txt"
   exit
 }
 
