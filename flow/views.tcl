@@ -40,7 +40,9 @@ if {$step eq "abstract"} {
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $views_dir/$design.sdc
   puts "Saved $views_dir/$design.sdc"
-  write_abstract_lef $views_dir/$design.lef
+  # Cover each layer that the block uses with one obstruction over the whole outline
+  # The block leaves no layer for routes over it, and a detailed obstruction would change with every wire that an ECO moves.
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   puts "Saved $views_dir/$design.lef"
 
   # Find each signal pin's edge and its place along it
