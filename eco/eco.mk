@@ -32,6 +32,8 @@ eco-report: check-vt-eco
 	@cat $(ECO_DIR)/eco_figures.txt
 
 # Hand-off views of the ECO'd database, by the layout's recipe
+# The inner make takes the ECO as this one left it, because options such as -o do not reach it.
 ECO_VIEWS_DIR ?= $(ECO_DIR)/views
-eco-views:
-	$(MAKE) views VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_FROM=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
+eco-views: $(ECO_DIR)/final.gds
+	$(MAKE) views VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_FROM=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	  -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds
