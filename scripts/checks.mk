@@ -20,7 +20,8 @@ CHECK_TIMEOUT ?= 1800
 FINAL_SPEF ?= $(LAYOUT_DIR)/final.spef
 PORT_SKEW_PARASITICS ?= $(if $(wildcard $(FINAL_SPEF)),$(FINAL_SPEF),extract)
 
-.PHONY: check-floorplan check-vt check-vt-eco check-eco-unchanged check-port-skew check-scan check-four-state check-scripts
+.PHONY: check-floorplan check-vt check-vt-eco check-eco-unchanged check-views-equal check-port-skew check-scan check-four-state \
+  check-scripts
 
 # Floorplan and scan targets on the placed design, and on the routed one once it exists
 check-floorplan:
@@ -47,6 +48,10 @@ check-vt-eco:
 # The ECO'd layout equal to the frozen one, which sign-off's frozen check refuses to compare
 check-eco-unchanged:
 	scripts/check_eco_unchanged --start $(ECO_START_DEF) --final $(ECO_FINAL_DEF)
+
+# The ECO'd abstract and pin order equal to the frozen ones that the neighbors build against
+check-views-equal:
+	scripts/check_views_equal --frozen $(VIEWS_DIR) --eco $(ECO_VIEWS_DIR)
 
 # Port register arrival against the mean, one session a corner
 check-port-skew: PNR_THREADS = 2
@@ -92,6 +97,7 @@ PORT_SKEW_CASE = PORT_SKEW_CORNER=SS PORT_SKEW_DEF=$(CASES)/port_skew/design.def
 SCAN_CASE = scripts/scan_shift_sim --def $(CASES)/scan/design.def --timeout $(CHECK_TIMEOUT)
 FOUR_STATE_CASE = FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/four_state_sim --models
 ECO_UNCHANGED_CASE = scripts/check_eco_unchanged --start $(CASES)/eco_unchanged/frozen.def --final $(CASES)/eco_unchanged
+VIEWS_EQUAL_CASE = scripts/check_views_equal --frozen $(CASES)/views_equal/frozen --eco $(CASES)/views_equal
 
 check-scripts: PNR_THREADS = 2
 check-scripts:
@@ -139,5 +145,12 @@ check-scripts:
 	$(call expect_case,$(ECO_UNCHANGED_CASE)/same.def,pass,eco_unchanged_same) \
 	$(call expect_case,$(ECO_UNCHANGED_CASE)/resized.def,fail,eco_unchanged_resized) \
 	$(call expect_case,$(ECO_UNCHANGED_CASE)/missing.def,fail,eco_unchanged_missing) \
+	$(call expect_case,$(VIEWS_EQUAL_CASE)/same,pass,views_equal_same) \
+	$(call expect_case,$(VIEWS_EQUAL_CASE)/moved_pin,fail,views_equal_moved_pin) \
+	$(call expect_case,$(VIEWS_EQUAL_CASE)/swapped_pins,fail,views_equal_swapped_pins) \
+	$(call expect_case,$(VIEWS_EQUAL_CASE)/bad_line,fail,views_equal_bad_line) \
+	$(call expect_case,$(VIEWS_EQUAL_CASE)/lef_pin,fail,views_equal_lef_pin) \
+	$(call expect_case,$(VIEWS_EQUAL_CASE)/lef_cut,fail,views_equal_lef_cut) \
+	$(call expect_case,$(VIEWS_EQUAL_CASE)/missing,fail,views_equal_missing) \
 	echo "check-scripts: $$failed cases gave an unexpected outcome"; \
 	test $$failed -eq 0
