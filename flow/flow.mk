@@ -43,7 +43,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_A
 
 LAYOUT_SETUP := flow/setup.tcl flow/flow.mk $(LAYOUT_SDC)
 
-.PHONY: floorplan power place cts route final layout views pin-order clean_layout
+.PHONY: floorplan power place cts route final layout views views-figures pin-order clean_layout
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power: $(LAYOUT_DIR)/2_power.odb
@@ -140,6 +140,10 @@ $(VIEWS_DIR)/laburnum_ser.spef: $(VIEWS_DB)
 $(VIEWS_DIR)/laburnum_ser.gds: $(VIEWS_FROM)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Print the clock insertion delay and port timing of the timing views as they stand
+views-figures:
+	scripts/liberty_figures $(VIEWS_TIMING)
 
 # Compare the floorplan's pin order with the committed copy that the neighbors build against
 PIN_ORDER ?= doc/pin_order.txt
