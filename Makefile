@@ -68,7 +68,7 @@ sim: $(SIM_DIR)/obj/Vbench
 early: $(SYNTH_NETLIST)
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $$(if [ -f $(PLACED_DEF) ]; then echo $(PLACED_DEF); else echo $(SYNTH_NETLIST); fi)
 
-# Rebuild everything, then run the sign-off command and the project's own checks
+# Rebuild everything, then run the sign-off command and the project's own checks, and build the hand-off views
 signoff: clean
 	$(MAKE) synth
 	$(MAKE) layout
@@ -77,6 +77,7 @@ signoff: clean
 	$(MAKE) eco-kit eco || status=1; \
 	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) check-vt-eco check-eco-unchanged || status=1; \
+	$(MAKE) views eco-views check-views-equal || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
