@@ -2,10 +2,15 @@ Integration notes
 =================
 
 Laburnum-SER is delivered as one hard block, ``laburnum_ser``, and the chip uses
-eight instances of it, one per host queue group. Each instance is a 4:1 strip
-that lies between the fabric on its north edge and the transport engine, which
-abuts it, on its south edge. The ports and registers are specified in
-:doc:`interface` and the block's own plan in :doc:`specification`.
+eight instances of it, one per host queue group. Each instance is a 4:1 strip,
+371.52 by 92.88 um, that lies between the fabric on its north edge and the
+transport engine, which abuts it, on its south edge. The ports and registers are
+specified in :doc:`interface` and the block's own plan in :doc:`specification`.
+
+The figures in this guide that come from the hand-off views were read from the
+views that ``make views`` and ``make eco-views`` built from the trial databases
+of run ``try_c`` (a routed layout and its ECO, neither signed off), with
+``make views-figures``. They will be renewed from the release run.
 
 
 Hand-off views
@@ -13,62 +18,106 @@ Hand-off views
 
 The block is handed off twice: as the frozen design, signed off on the kit as
 installed, and as the ECO'd design, signed off on the updated kit. Each hand-off
-holds the routed database and GDS, with the LEF, Liberty at the slow and fast
-corners, the netlist, SPEF and SDC that the Makefile builds from them. The ECO
-changes neither the outline nor the pins nor the macro placement, so the
-neighbours' layouts built against the frozen views still fit.
+holds the routed database and the views below, which ``make views`` builds for
+the frozen layout and ``make eco-views`` for the ECO'd one.
+
+=========================  ===================================================
+File                       Contents
+=========================  ===================================================
+``laburnum_ser.gds``       merged layout; the SRAMs stand in it as their LEF
+                           pins, because the kit has no layout for them
+``laburnum_ser.lef``       abstract: outline, signal and supply pins, and one
+                           obstruction over the whole outline on each layer
+                           that the block uses (M1 to M9 and the Vt implants)
+``laburnum_ser_SS.lib``    timing model at SS (0.63 V, 100 C), functional mode
+``laburnum_ser_TT.lib``    timing model at TT, functional mode
+``laburnum_ser_FF.lib``    timing model at FF, functional mode
+``laburnum_ser.v``         routed netlist
+``laburnum_ser.spef``      extracted parasitics (for the ECO'd design, from the
+                           updated extraction rules)
+``laburnum_ser.sdc``       the block's functional constraints, as the timer
+                           read them
+``pin_order.txt``          pin order, written from the database (see below)
+=========================  ===================================================
+
+Each timing model is written in a session of its own that reads only that
+corner's cell views. Its constraints leave out the driving cells of the ports,
+because the model would otherwise add the driver's delay at the clock pin to
+every arc, and your timer would count it twice. The models cover the functional
+mode only. They carry no arcs on the scan ports, since ``scan_en`` and
+``test_mode`` are held at 0 there, and no shift-mode model is built. The SDC
+counts the port budgets from a register clock pin inside the block (see
+below), so it applies to the block's own netlist and not to the chip.
+
+The ECO must leave the abstract and the pin order exactly as they were, so that
+a chip floorplan built against the frozen views still fits.
+``make check-views-equal`` compares the ECO'd ``laburnum_ser.lef`` and
+``pin_order.txt`` with the frozen ones, line for line. It leaves out only the
+comment lines at the head of the LEF, where the writer stamps its own name and
+version. On the ``try_c`` databases both files are equal. The Liberty views,
+netlist, SPEF and GDS do change (see `The kit update ECO`_).
 
 
 Pin order
 ---------
 
-The flow places every pin at the floorplan stage and writes the pin order next
-to the layout database (``pin_order.txt``). Each line gives the edge, the index
-along it, the port, the layer and the position in microns. This file is the pin
-order that the neighbours build against. Take it from the frozen hand-off, and
-do not derive it from the port list of the RTL, because the flow orders pins by
-placement.
+Every pin is placed at the floorplan stage, and the abstract session of each
+view set writes ``pin_order.txt`` from its own database. Each line gives the
+edge, the index, the port, the layer and the pin's centre on the die edge in
+microns. Pins are listed in the floorplan's groups, and each group counts from 0
+along its edge, west to east on the long edges and south to north on the west
+edge. For the frozen ``try_c`` database the file equals the floorplan's own,
+line for line, and the committed copy ``doc/pin_order.txt`` below its first
+line. Take the pin order from this file, not from the port list of the RTL.
 
-======  ====================================================  ======
-Edge    Ports                                                 Layer
-======  ====================================================  ======
-north   command stream, AXI read address, then the R          M5
-        channel centred over the read-data macros
-south   output stream, ending at the east corner              M5
-west    AHB-Lite, clocks, resets, ``scan_en``, ``test_mode``  M4
-        and the scan chains
-======  ====================================================  ======
+======  ====================================  =====  =====  =======================
+Edge    Group, in file order                  Pins   Layer  Span of centres (um)
+======  ====================================  =====  =====  =======================
+north   R channel, over the read-data SRAMs   262    M5     x 205.068 to 305.292
+north   command stream and AR channel         201    M5     x 24.060 to 204.060
+south   output stream, ending at the east     325    M5     x 244.380 to 368.796
+west    AHB-Lite, clocks, resets and scan     136    M4     y 2.508 to 90.396
+======  ====================================  =====  =====  =======================
+
+Pins on M5 are 0.024 um wide and reach 0.240 um into the block. Pins on M4 are
+0.024 um high and reach 0.240 um in. The R channel and output pins are 0.384 um
+apart. On the west edge you find, from south to north, scan chains 15 to 8,
+the AHB read data and address, ``core_rst_n``, ``core_clk`` (y 46.092),
+``test_mode``, ``scan_en``, chain 0, ``fabric_rst_n``, ``fabric_clk``
+(y 50.028), the AHB controls and write data, and scan chains 7 to 1.
 
 
-Clocks and resets
------------------
+Clocks and port timing
+----------------------
 
 ``core_clk`` (1.45 GHz) and ``fabric_clk`` (500 MHz) enter on the west edge and
 are asynchronous to each other. The chip need not balance one against the
-other. The block has no generated or divided clock. Every budget counts from the
-mean arrival of the clock at the block's registers, so the chip's clock tree
-must drive the ``core_clk`` pin early by the block's insertion delay, which the
-hand-off Liberty gives, to line the block's registers up with those of the
-neighbours.
+other. The block has no generated or divided clock.
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and can be asserted and
-released at any time, because the block synchronizes both. Each must be held
-for at least four ``fabric_clk`` cycles with both clocks running. The command
-source, the AXI port of the fabric and the transport's input must be reset
-with ``core_rst_n``, because the block drops its traffic on that reset and
-expects them to drop theirs. The AHB-Lite manager must start its first transfer
-no earlier than the sixth ``fabric_clk`` cycle after ``fabric_rst_n`` is
-released.
+Every budget counts from the mean arrival of the clock at the block's
+registers, so the chip's clock tree must drive the ``core_clk`` pin early by the
+block's insertion delay, to line the block's registers up with those of the
+neighbours. The Liberty views carry that delay as their clock tree paths:
 
+==============  ======  ===============  ===============
+Clock           Corner  Frozen (ps)      ECO'd (ps)
+==============  ======  ===============  ===============
+``core_clk``    SS      334.1 to 403.4   340.5 to 410.6
+``core_clk``    TT      252.1 to 312.8   257.2 to 319.3
+``core_clk``    FF      204.1 to 261.7   208.3 to 267.5
+``fabric_clk``  SS      93.5 to 104.6    95.3 to 106.3
+``fabric_clk``  TT      71.8 to 81.2     73.1 to 82.6
+``fabric_clk``  FF      58.9 to 67.4     59.9 to 68.5
+==============  ======  ===============  ===============
 
-Budgets
--------
+These are the minimum and maximum clock tree paths at a 20 ps transition at the
+clock pin, with the 5% OCV derates of the constraints.
 
-The budget is the neighbour's share of the cycle, counted from the mean clock
-arrival at the block's registers. An input must arrive within its budget after
-the edge, and an output leaves the neighbour its budget before the next edge.
-The block registers every port on ``core_clk``, except the AXI read attributes
-that are constants (see :doc:`interface`).
+The budget is the neighbour's share of the cycle. An input must arrive within
+its budget after the edge, and an output leaves the neighbour its budget before
+the next edge. Every ``-min`` budget is 0. The block registers every port on
+``core_clk``, except the AXI read attributes that are constants (see
+:doc:`interface`).
 
 ===================  ==========  ============  ============
 Interface            Clock       Inputs        Outputs
@@ -84,16 +133,76 @@ The block assumes that each input is driven by a ``BUFx2_ASAP7_75t_L`` and that
 each output sees 3 fF, as with an abutting neighbour. A longer route at the chip
 level must be buffered so that these hold.
 
+The Liberty views give the same ports counted from the edge at the block's
+clock pin. The table gives the worst pin of each group in the ECO'd views, at a
+20 ps transition and at the lightest load that each table holds. An input may arrive
+after the edge at the pin (a negative setup time) and must be held for about the
+insertion delay after it, because the registers see the edge that much later.
+
+==========================  =======  =========  ========  ===========  ===========
+Ports                       Corner   Setup      Hold      Clock to     Clock to
+                                                          output, max  output, min
+==========================  =======  =========  ========  ===========  ===========
+command stream inputs       SS       -136.1     288.1
+\                           FF       -97.8      184.7
+``cmd_ready``               SS                            581.0        542.2
+\                           FF                            351.4        338.3
+AXI R channel, ``arready``  SS       -164.7     307.4
+\                           FF       -101.0     184.9
+AXI AR channel, ``rready``  SS                            617.3        506.8
+\                           FF                            351.5        306.1
+output stream               SS       -47.5      282.6     566.6        525.7
+\                           FF       -46.6      181.4     335.6        320.7
+AHB-Lite                    SS       399.4      -40.0     295.7        252.8
+\                           FF       197.6      -10.1     157.1        138.7
+==========================  =======  =========  ========  ===========  ===========
+
+All figures are in ps. The TT view lies between the two. The frozen views differ
+from these by at most 17 ps, in the AR channel's clock to output at SS (600.4 ps
+there).
+
 
 Power
 -----
 
-VDD and VSS reach the block only on its M9 straps, 1.6 um wide and in pairs at
-a 10.8 um pitch, which run north to south across the strip. The chip grid must
-connect to every strap. The block keeps its static IR drop within 3% of the
-supply with an ideal supply at these straps, so the chip's own drop above them
-adds to it. The block routes signals on M1 to M7 and power on M8 and M9, so it
-leaves no layer for chip routing over it.
+VDD and VSS reach the block only on its M9 straps, which are the supply pins of
+the abstract. They run north to south from y 2.151 to 90.729 um, 1.6 um wide, in
+VSS and VDD pairs at a 10.8 um pitch (VSS from x 9.36 um, VDD from x 12.56 um):
+34 VSS and 33 VDD straps. The chip grid must connect to every strap. The block
+routes signals on M1 to M7 and power on M8 and M9, so it leaves no layer for
+chip routing over it.
+
+=========  ========  =======  ==============================================
+Layer      Width     Pitch    Use
+=========  ========  =======  ==============================================
+M9         1.6 um    10.8 um  supply pins
+M8         1.6 um    10.8 um  mesh
+M7         0.544 um  10.8 um  straps
+M6         0.288 um  5.4 um   straps
+M5         0.12 um   5.4 um   straps down to the M1 and M2 rails
+M5         0.216 um  2.7 um   each SRAM's own straps over its M4 rails
+=========  ========  =======  ==============================================
+
+The block's own static IR drop limit is 3% of the supply on each rail (21 mV at
+the typical 0.7 V), with an ideal supply at the M9 straps and each SRAM counted
+at its Liberty power plus 2.5 mW. The fifth whole sign-off run measured 2.61% on
+the worse rail, an estimate (see below). The chip's own drop down to the straps
+adds to the block's, so the chip grid must hold its static drop at the M9
+straps within the chip's allowance less these 3%.
+
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and can be asserted and
+released at any time, because the block synchronizes both. Each must be held
+for at least four ``fabric_clk`` cycles with both clocks running. The command
+source, the AXI port of the fabric and the transport's input must be reset
+with ``core_rst_n``, because the block drops its traffic on that reset and
+expects them to drop theirs. The AHB-Lite manager must start its first transfer
+no earlier than the sixth ``fabric_clk`` cycle after ``fabric_rst_n`` is
+released. Each raw reset is bounded to one ``core_clk`` period from its pin to
+the reset synchronizers.
 
 
 Scan
@@ -101,11 +210,14 @@ Scan
 
 The block has 16 scan chains, stitched by placement, with ``scan_in[k]`` and
 ``scan_out[k]`` for chain k. Chain 0 holds the ``fabric_clk`` flops and chains 1
-to 15 the ``core_clk`` flops. The lengths are given in the placement run record.
-To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at up to
-200 MHz. ``test_mode`` bypasses the reset synchronizers, so the tester then
-drives the resets directly and must hold them released while it shifts. In
-functional operation both pins must be held at 0.
+to 15 the ``core_clk`` flops. In the ``try_c`` database chain 0 holds 171 flops
+and chains 1 to 15 hold 1,264 or 1,265 each. The order of the flops changes with
+every placement, so take it from the chain report of the release database
+(``scan_chains.txt`` beside the layout). To shift, hold
+``scan_en`` and ``test_mode`` at 1 and run both clocks at up to 200 MHz.
+``test_mode`` bypasses the reset synchronizers, so the tester then drives the
+resets directly and must hold them released while it shifts. In functional
+operation both pins must be held at 0.
 
 
 What the neighbours must do
@@ -126,3 +238,45 @@ What the neighbours must do
   beat. STATUS bit 2 shows whether a command is active.
 - After a core reset, software writes every TYPE entry again before it sends a
   command for that type, because the reset clears the type valid flags.
+
+
+The kit update ECO
+------------------
+
+The kit update arrived after the frozen database signed off. It bans the
+smallest-drive AOI and OAI cells in every Vt and all SLVT flops, and it raises
+wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7. The ECO swaps every
+banned instance for an allowed cell of the same function, repairs the timing
+that the swaps and the extra capacitance break by resizing and buffering, and
+reroutes the nets that it touched. It leaves the outline, the pins, the pin
+order and the macros as they were.
+
+On the ``try_c`` database the ECO reported 154 banned instances swapped, 155
+cells resized, no buffer added and 3 nets rerouted. The setup slack at SS went
+from 24.8 ps on the frozen database with the installed rules to 2.5 ps after the
+swaps with the updated rules, and to 6.9 ps after the repair. On the release database of the fifth whole sign-off run it
+found no banned instance and changed nothing (see the ECO run record).
+
+For you, the ECO'd abstract and pin order equal the frozen ones, so your
+floorplan and your routes to the block stay as they are. The netlist, SPEF,
+GDS and Liberty views change, so time the chip with the ECO'd views. Their
+``core_clk`` insertion delay is about 7 ps longer at SS, and their clock to
+output up to 17 ps longer.
+
+
+Figures that rest on the SRAM models
+------------------------------------
+
+The SRAMs have typical-only timing views, which every corner uses with a 10%
+derate, and abstract layouts. No power is given for them beyond their Liberty
+tables, so 2.5 mW is added for each one. The following are therefore
+estimates:
+
+- the static IR drop and the block's power
+- the setup and hold slack of every path into or out of an SRAM, at SS and FF
+- DRC and LVS over the SRAMs, which the GDS holds as their LEF pins only
+
+The port timing and the insertion delays above do not pass through an SRAM,
+because every port is registered on its own side of the block. They rest on
+the SRAM views only through the load of the 17 SRAM clock pins on the clock
+tree.
