@@ -41,7 +41,7 @@ File                       Contents
 =========================  ===================================================
 
 Each timing model is written in a session of its own that reads only that
-corner's cell views. Its constraints leave out the driving cells of the ports,
+corner's cell views, beside the SRAMs' single typical view. Its constraints leave out the driving cells of the ports,
 because the model would otherwise add the driver's delay at the clock pin to
 every arc, and your timer would count it twice. The models cover the functional
 mode only. They carry no arcs on the scan ports, since ``scan_en`` and
