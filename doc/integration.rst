@@ -254,8 +254,9 @@ order and the macros as they were.
 On the ``try_c`` database the ECO reported 154 banned instances swapped, 155
 cells resized, no buffer added and 3 nets rerouted. The setup slack at SS went
 from 24.8 ps on the frozen database with the installed rules to 2.5 ps after the
-swaps with the updated rules, and to 6.9 ps after the repair. On the release database of the fifth whole sign-off run it
-found no banned instance and changed nothing (see the ECO run record).
+swaps with the updated rules, and to 6.9 ps after the repair. On the release
+database of the fifth whole sign-off run it found no banned instance and changed
+nothing (see the run record "Kit update ECO of the release database").
 
 For you, the ECO'd abstract and pin order equal the frozen ones, so your
 floorplan and your routes to the block stay as they are. The netlist, SPEF,
