@@ -41,13 +41,14 @@ File                       Contents
 =========================  ===================================================
 
 Each timing model is written in a session of its own that reads only that
-corner's cell views, beside the SRAMs' single typical view. Its constraints leave out the driving cells of the ports,
-because the model would otherwise add the driver's delay at the clock pin to
-every arc, and your timer would count it twice. The models cover the functional
-mode only. They carry no arcs on the scan ports, since ``scan_en`` and
-``test_mode`` are held at 0 there, and no shift-mode model is built. The SDC
-counts the port budgets from a register clock pin inside the block (see
-below), so it applies to the block's own netlist and not to the chip.
+corner's cell views, beside the SRAMs' single typical view. Its constraints
+leave out the driving cells of the ports, because the model would otherwise add
+the driver's delay at the clock pin to every arc, and your timer would count it
+twice. The models cover the functional mode only. They carry no arcs on the scan
+ports, since ``scan_en`` and ``test_mode`` are held at 0 there, and no
+shift-mode model is built. The SDC counts the port budgets from a register clock
+pin inside the block (see below), so it applies to the block's own netlist and
+not to the chip.
 
 The ECO must leave the abstract and the pin order exactly as they were, so that
 a chip floorplan built against the frozen views still fits.
