@@ -56,8 +56,9 @@ proc read_layout_constraints {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
-# Keep repairs off weak, scan and SLVT sequential cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_SL DHL*_SL DLL*_SL}
+# Keep repairs off clock gates, flops without a scan twin and physical cells
+# The clock gates stay the RTL's own cells, and DFFHQx4 has no scan twin in the kit.
+set_dont_use {ICG* DFFHQx4*}
 set_dont_use {TAPCELL* FILLER* DECAP*}
 
 # Save a stage database with its DEF
