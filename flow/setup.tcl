@@ -44,6 +44,14 @@ proc load_stage {stage} {
   global layout_dir
   read_db $layout_dir/$stage.odb
   read_layout_constraints
+  pad_cells
+}
+
+# Keep a free site beside each OAI31xp67
+# Its A1 and A3 pins lie on the cell's edges, and two abutting ones left the only router violations
+# (end-of-line spacing on M2) of the run fractional_drives.
+proc pad_cells {} {
+  set_placement_padding -masters [lmap vt {L R SL} {string cat OAI31xp67_ASAP7_75t_ $vt}] -left 1 -right 1
 }
 
 proc read_layout_constraints {} {
