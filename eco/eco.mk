@@ -17,7 +17,12 @@ $(KIT_UPDATE_DIR)/banned_cells.txt: eco/kit_update scripts/check_vt_mix scripts/
 eco: $(ECO_DIR)/final.gds
 
 $(ECO_DIR)/final.odb: PNR_THREADS = $(ECO_THREADS)
-$(ECO_DIR)/final.odb: eco/eco.tcl flow/setup.tcl $(LAYOUT_SDC) $(KIT_UPDATE_DIR)/banned_cells.txt $(ECO_START)
+# Find an allowed replacement for each banned logic cell by its function
+$(ECO_DIR)/swaps.txt: eco/swap_table scripts/layout_reader.py $(KIT_UPDATE_DIR)/banned_cells.txt
+	@mkdir -p $(ECO_DIR)
+	eco/swap_table --banned $(KIT_UPDATE_DIR)/banned_cells.txt --out $@
+
+$(ECO_DIR)/final.odb: eco/eco.tcl flow/setup.tcl $(LAYOUT_SDC) $(KIT_UPDATE_DIR)/banned_cells.txt $(ECO_DIR)/swaps.txt $(ECO_START)
 	@mkdir -p $(ECO_DIR)
 	@echo "ECO: from $(ECO_START)"
 	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) LAYOUT_DIR=$(ECO_DIR) \

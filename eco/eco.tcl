@@ -10,6 +10,7 @@ set figures_file [open $eco_dir/eco_figures.txt w]
 # Read the frozen database and its constraints
 set ::clock_tree_built 1
 read_db $::env(ECO_START)
+pad_cells
 set ::scan_enable_free 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
@@ -104,50 +105,119 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Read an AOI or OAI drive as a number
-proc drive_value {drive} {
-  if {[string index $drive 0] eq "p"} {
-    return [expr {double("0.[string range $drive 1 end]")}]
+# Read the replacements for the banned logic cells, found by function
+set swap_rules [dict create]
+set stream [open $eco_dir/swaps.txt]
+foreach line [split [string trim [read $stream]] "\n"] {
+  dict set swap_rules [lindex $line 0] [lrange $line 1 end]
+}
+close $stream
+puts "ECO: [dict size $swap_rules] replacement rules for banned logic cells"
+
+# Find the LVT twin of an SLVT flop or latch
+proc flop_twin {master_name} {
+  if {[regexp {^((?:DFF|SDF|DHL|DLL)\w*)_ASAP7_75t_SL$} $master_name -> base]
+      && [[ord::get_db] findMaster ${base}_ASAP7_75t_L] ne "NULL"} {
+    return ${base}_ASAP7_75t_L
   }
-  return [expr {double([string map {p .} $drive])}]
+  return ""
 }
 
-# Find the allowed cell of the same function: the LVT flop for an SLVT flop, else the next drive up in the same flavor
-proc allowed_twin {master_name} {
-  global banned
-  set db [ord::get_db]
-  if {[regexp {^(.*)_ASAP7_75t_SL$} $master_name -> base] && [$db findMaster ${base}_ASAP7_75t_L] ne "NULL"} {
-    if {[regexp {^(DFF|SDF|DHL|DLL)} $base]} {
-      return ${base}_ASAP7_75t_L
+# Tell whether a pin map keeps every name
+proc same_pins {map} {
+  foreach {old new} $map {
+    if {$old ne $new} {
+      return 0
     }
   }
-  if {![regexp {^((?:AOI|OAI)\d+)x(p?\d+(?:p\d+)?)_ASAP7_75t_([A-Z]+)$} $master_name -> family drive flavor]} {
-    return ""
-  }
-  set best ""
-  set best_drive 0
-  foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-      set name [$master getName]
-      if {[dict exists $banned $name]} {
-        continue
-      }
-      if {[regexp {^((?:AOI|OAI)\d+)x(p?\d+(?:p\d+)?)_ASAP7_75t_([A-Z]+)$} $name -> other_family other_drive other_flavor]
-          && $other_family eq $family && $other_flavor eq $flavor
-          && [drive_value $other_drive] > [drive_value $drive]
-          && ($best eq "" || [drive_value $other_drive] < $best_drive)} {
-        set best $name
-        set best_drive [drive_value $other_drive]
-      }
+  return 1
+}
+
+# Place a new cell of a master beside a location
+proc new_cell {master_name name x y orient} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Connect a cell's pins to the nets of the banned cell's pins, by a pin map
+proc connect_by_map {inst nets map} {
+  foreach {old new} $map {
+    if {[dict exists $nets $old]} {
+      [$inst findITerm $new] connect [dict get $nets $old]
     }
   }
-  return $best
+}
+
+# Rebuild a banned cell as one or two allowed cells under its name
+# Kinds: size (one cell, pins renamed by the map), invert (the complement's cell and an inverter), split
+# (an inner cell feeding one pin of an outer cell).
+proc rebuild_cell {inst kind rule} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ne "" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  switch $kind {
+    size {
+      lassign $rule master map
+      connect_by_map [new_cell $master $name $x $y $orient] $nets $map
+      return 0
+    }
+    invert {
+      lassign $rule main inverter output
+      lassign $main master map main_output
+      lassign $inverter inverter_master inverter_input inverter_output
+      set middle [odb::dbNet_create $block ${name}_eco_net]
+      set cell [new_cell $master $name $x $y $orient]
+      connect_by_map $cell $nets $map
+      [$cell findITerm $main_output] connect $middle
+      set added [new_cell $inverter_master ${name}_eco_inv $x $y $orient]
+      [$added findITerm $inverter_input] connect $middle
+      if {[dict exists $nets $output]} {
+        [$added findITerm $inverter_output] connect [dict get $nets $output]
+      }
+      return 1
+    }
+    split {
+      lassign $rule inner outer output
+      lassign $inner inner_master inner_map inner_output
+      lassign $outer outer_master outer_map join_pin outer_output
+      set middle [odb::dbNet_create $block ${name}_eco_net]
+      set added [new_cell $inner_master ${name}_eco_inner $x $y $orient]
+      connect_by_map $added $nets $inner_map
+      [$added findITerm $inner_output] connect $middle
+      set cell [new_cell $outer_master $name $x $y $orient]
+      connect_by_map $cell $nets $outer_map
+      [$cell findITerm $join_pin] connect $middle
+      if {[dict exists $nets $output]} {
+        [$cell findITerm $outer_output] connect [dict get $nets $output]
+      }
+      return 1
+    }
+  }
+  error "unknown replacement kind $kind for $name"
 }
 
 # Time the frozen layout on the kit's rules
 set start_masters [logic_masters]
 extract_with $block_rules $eco_dir/frozen.spef
 report_figures frozen
+
+# Time the frozen layout on the updated rules
+# The swapped cells' pins no longer match the routed wires, so the swaps and repairs are timed on
+# these parasitics, and the layout is extracted again only once it is routed.
+extract_with $updated_rules $eco_dir/updated.spef
+report_figures updated
 set banned_before [llength [banned_instances]]
 puts "ECO: $banned_before banned instances in the frozen database"
 
@@ -155,73 +225,167 @@ puts "ECO: $banned_before banned instances in the frozen database"
 set signatures_before [net_signatures]
 remove_fillers
 
-# Swap every banned instance for its allowed twin
+# Swap every banned instance for an allowed cell of the same function
+# Flops go to their LVT twin. Logic cells go to the nearest allowed drive, else to two cells, since
+# several AOI and OAI families have no drive but the banned one.
 set swapped 0
+set added_cells 0
+set kinds [dict create flop 0 size 0 invert 0 split 0]
+set sized [dict create]
 foreach inst [banned_instances] {
+  set name [$inst getName]
   set master_name [[$inst getMaster] getName]
-  set twin [allowed_twin $master_name]
-  if {$twin eq ""} {
-    error "no allowed cell of the same function for [$inst getName] ($master_name)"
+  set twin [flop_twin $master_name]
+  if {$twin ne ""} {
+    replace_cell $name $twin
+    dict incr kinds flop
+  } elseif {[dict exists $swap_rules $master_name]} {
+    set rule [dict get $swap_rules $master_name]
+    set kind [lindex $rule 0]
+    if {$kind eq "size"} {
+      set candidates [lindex $rule 1]
+      lassign [lindex $candidates 0] master map
+      if {[same_pins $map]} {
+        replace_cell $name $master
+      } else {
+        rebuild_cell $inst size [lindex $candidates 0]
+      }
+      dict set sized $name [lrange $candidates 1 end]
+    } else {
+      incr added_cells [rebuild_cell $inst $kind [lrange $rule 1 end]]
+    }
+    dict incr kinds $kind
+  } else {
+    error "no allowed cell of the same function for $name ($master_name)"
   }
-  replace_cell [$inst getName] $twin
   incr swapped
 }
-puts "ECO: swapped $swapped banned instances"
+puts "ECO: swapped $swapped banned instances ([join [lmap {kind count} $kinds {list $kind $count}] {, }]), $added_cells cells added"
 
-# Time the swapped layout on the updated rules
-extract_with $updated_rules $eco_dir/swapped.spef
+# Connect the new cells to the supplies
+global_connect
+
+# Time the swapped layout on the wires as they were
 report_figures swapped
 
-# Repair slew and load, then setup, by sizing and buffering alone
-# The last pass of setup repair may change the clock tree, so it is left out.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 3 -sequence "sizeup,buffer" -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-  -skip_last_gasp
+# Time the swaps on placement estimates, since the swapped pins no longer match the wires
+estimate_parasitics -placement
+report_figures estimated
 
-# Repair hold only where it fails
-# A margin on ends that already meet hold pads hundreds of them and costs setup on the paths beside them.
-if {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
-  repair_timing -hold -hold_margin 3
-} else {
-  puts "ECO: hold met at both corners, no hold repair"
-}
-
-# Legalize the new and resized cells, with every other cell locked
-set repaired_masters [logic_masters]
-set locked {}
-dict for {name master} $repaired_masters {
-  if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq $master} {
-    set inst [$block findInst $name]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# Step a swapped cell up through its family's drives where a path through it fails
+# A step is kept only where it raises the worst slack at the cell's pins and at the pins of the cells
+# that drive it, since a larger input slows the cell ahead of it.
+proc cell_slack {name} {
+  set pins [get_pins -quiet $name/*]
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] eq "input"} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          lappend pins $driver
+        }
+      }
     }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Reroute the nets whose pins changed or moved
-set rerouted 0
-dict for {name pins} [net_signatures] {
-  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
-      odb::dbWire_destroy [$net getWire]
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
     }
-    incr rerouted
+  }
+  return $worst
+}
+set stepped 0
+dict for {name candidates} $sized {
+  set best_slack [cell_slack $name]
+  if {[llength $candidates] == 0 || $best_slack >= 0} {
+    continue
+  }
+  set best_master [[[$block findInst $name] getMaster] getName]
+  set start_master $best_master
+  foreach candidate $candidates {
+    lassign $candidate master map
+    if {![same_pins $map]} {
+      break
+    }
+    replace_cell $name $master
+    set slack [cell_slack $name]
+    if {$slack > $best_slack} {
+      set best_slack $slack
+      set best_master $master
+    }
+  }
+  if {[[[$block findInst $name] getMaster] getName] ne $best_master} {
+    replace_cell $name $best_master
+  }
+  if {$best_master ne $start_master} {
+    incr stepped
   }
 }
-global_route -end_incremental
-puts "ECO: rerouting $rerouted nets"
-detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-set violations [detailed_route_num_drvs]
-puts "ECO: $violations router violations"
+puts "ECO: stepped $stepped swapped cells up a drive"
+report_figures stepped
+
+# Repair, legalize the changed cells with every other cell locked, and reroute the changed nets
+# Setup is repaired by sizing, Vt swaps and buffering alone, without the last pass, which may change the clock tree.
+# Hold is repaired only where it fails: a margin on ends that already meet hold pads hundreds of them.
+proc repair_round {label margin masters_before signatures_before} {
+  global block eco_dir updated_rules
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $margin -sequence "sizeup,vt_swap,buffer" -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp
+  if {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+    repair_timing -hold -hold_margin 3
+  }
+
+  set locked {}
+  dict for {name master} [logic_masters] {
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $master} {
+      set inst [$block findInst $name]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set rerouted 0
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  global_route -end_incremental
+  puts "ECO: $label rerouting $rerouted nets"
+  detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  set violations [detailed_route_num_drvs]
+  puts "ECO: $label $violations router violations"
+  extract_with $updated_rules $eco_dir/$label.spef
+  report_figures $label
+  return [list $rerouted $violations]
+}
+
+# Repair the swaps, then repair again on the extracted wires while setup or hold fails
+# The first round aims further, since the placement estimate misses the new wires.
+lassign [repair_round round_1 10 $start_masters $signatures_before] rerouted violations
+for {set round 2} {$round <= 4} {incr round} {
+  if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0} {
+    break
+  }
+  lassign [repair_round round_$round 5 [logic_masters] [net_signatures]] round_rerouted violations
+  incr rerouted $round_rerouted
+}
 
 # Count signal nets left without wires
 set unrouted 0
