@@ -24,3 +24,7 @@ slvt_flops_trial,2026-12-20,e34f96e with SLVT flops allowed in synthesis,final,1
 release_4,2026-12-20,4148578,signoff,17.0,0,5.5,,0,,,whole sign-off of the frozen RTL beside the locked limits: SIGNOFF PASS 29 checks; the ECO changed nothing and its frozen check stopped
 release_5,2026-12-20,71e1145,signoff,24.8,0,4.5,,0,20584,94807,whole sign-off with --record: SIGNOFF PASS 28 checks; placement -22.1 ps; IR 2.61%
 eco_release_5,2026-12-20,71e1145,eco,21.3,0,5.7,,0,20584,94807,ECO on the release database: 0 banned; nothing changed; ECO sign-off OPEN on the frozen check (tool) with 28 passed
+fractional_drives,2026-12-20,ebdd10e,final,16.4,0,6.4,37,3,18962,88185,fractional drives and SLVT flops allowed; placement +12.5 ps; 3 router violations between two abutting OAI31xp67; sign-off slack +32.0 ps hold +3.3 ps
+installed_kit,2026-12-20,f3245e2,final,25.2,0,6.4,19,0,19004,88132,OAI31xp67 padded; placement +12.5 ps; sign-off slack and electrical pass: setup +32.4 ps hold +2.4 ps; 16.6% SLVT; 24567 instances that the update bans
+eco_one_round,2026-12-20,f3245e2 with the ECO's swap by function,eco,-43.4,-785.0,6.4,,0,,,ECO on installed_kit with one repair round on placement estimates; 83 ends fail after routing; not taken
+eco_installed_kit,2026-12-20,a926b13,eco,2.6,0,7.9,,0,20100,93905,ECO on installed_kit: 24567 banned -> 0; 4280 cells added by swaps; two repair rounds; sign-off slack and electrical pass on the updated kit: setup +8.6 ps hold +6.0 ps; 12.8% SLVT; netlist equivalent to the RTL
