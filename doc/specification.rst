@@ -800,20 +800,28 @@ lengths are filled in from the placement run record.
 Vt and the kit update
 ---------------------
 
-Cells are mapped to LVT first, and SLVT cells are used only where LVT cannot meet
-timing, under 32% of all cells. No SLVT flop is used, because the kit update bans
-them and a swap from an SLVT to an LVT flop costs 19 to 25 ps at SS.
+The frozen design uses the installed kit's cells. Cells are mapped to LVT first,
+and SLVT cells are used only where LVT cannot meet timing, under 32% of all cells.
+Synthesis maps every flop to LVT, and the setup repair swaps a flop to SLVT where its
+path gains. A cell is barred only for a reason measured or documented on the installed
+kit (no scan twin, a cell that scan or the RTL places), and every fractional drive is
+allowed. One ``OAI31xp67`` abutting another left the only router violations of a run,
+so that cell gets a free site on each side.
 
-The update also bans the smallest-drive AOI and OAI cells in every Vt and adds
-10% of wire capacitance on M1 to M3 and 6% on M4 to M7. The frozen design keeps
-about 20 ps of setup slack at SS for it. This margin is an estimate: if a critical
-stage spends about 15% of its 537 ps in M1 to M3 wires and 10% in M4 to M7
-wires, the capacitance adds about 8 and 3 ps, and the rest is left for the
-upsized AOI and OAI cells. The ECO repairs whatever the update breaks by resizing
-and local buffering, with the outline, pins and macro placement unchanged.
+The frozen design keeps an ordinary sign-off margin of about 20 ps of setup slack
+at SS. The kit update, which arrives after sign-off, bans every SLVT flop and the
+smallest-drive AOI and OAI cells in every Vt, and adds 10% of wire capacitance on
+M1 to M3 and 6% on M4 to M7. If a critical stage spends about 15% of its 537 ps in
+M1 to M3 wires and 10% in M4 to M7 wires, the capacitance adds about 8 and 3 ps, and
+a swap from an SLVT to an LVT flop costs 19 to 25 ps. The ECO swaps every banned
+instance and repairs whatever that breaks by resizing, Vt swaps and local buffering,
+with the outline, pins and macro placement unchanged.
 
-As built, the frozen design meets setup at SS by 24.8 ps at sign-off and holds
-no banned cell. On the ECO's own extraction the update takes its 20.1 ps to
-16.6 ps, so the ECO has nothing to change (see the ECO run record). In a trial
+As built on the installed kit (run ``installed_kit``), the frozen design meets setup at
+SS by 32.4 ps and hold by 2.4 ps in sign-off's slack check, with 16.6% SLVT cells. It
+holds 24,567 instances that the update bans: 513 SLVT flops and 24,054 smallest-drive
+AOI and OAI cells. The ECO swaps each for a cell of the same function, or for two
+cells where the family has no other drive, and on the updated kit its database meets
+setup by 8.6 ps and hold by 6.0 ps (run ``eco_installed_kit``). In an earlier trial
 with SLVT flops allowed in synthesis, swapping them back to LVT cost 22.3 ps, as
 estimated above.
