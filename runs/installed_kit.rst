@@ -114,6 +114,10 @@ with a setup slack of +8.6 ps and a hold slack of +6.0 ps. The Vt check found no
 banned instance and 11,986 SLVT cells of 93,905 (12.8%), and the equivalence check
 proved the ECO'd netlist equal to the RTL.
 
+On installed_kit the floorplan check and sign-off's early check on the placed DEF
+passed, and the scan shift simulation passed on both the frozen and the ECO'd
+netlists (16 chains of 171 to 1,265 flops).
+
 Not run
 -------
 
