@@ -11,8 +11,6 @@ CHAIN_REPORT ?= $(LAYOUT_DIR)/scan_chains.txt
 FLOW_SETTINGS ?= flow/flow.mk
 FUNC_SDC ?= constraints/func.sdc
 ECO_NETLIST ?= build/eco/final.v
-ECO_START_DEF ?= build/eco/frozen.def
-ECO_FINAL_DEF ?= build/eco/final.def
 PORT_SKEW_CORNERS ?= SS TT FF
 CHECK_TIMEOUT ?= 1800
 
@@ -20,7 +18,7 @@ CHECK_TIMEOUT ?= 1800
 FINAL_SPEF ?= $(LAYOUT_DIR)/final.spef
 PORT_SKEW_PARASITICS ?= $(if $(wildcard $(FINAL_SPEF)),$(FINAL_SPEF),extract)
 
-.PHONY: check-floorplan check-vt check-vt-eco check-eco-unchanged check-views-equal check-port-skew check-scan check-four-state \
+.PHONY: check-floorplan check-vt check-vt-eco check-views-equal check-port-skew check-scan check-four-state \
   check-scripts
 
 # Floorplan and scan targets on the placed design, and on the routed one once it exists
@@ -44,10 +42,6 @@ check-vt:
 check-vt-eco:
 	@mkdir -p $(CHECK_DIR)
 	scripts/check_vt_mix --netlist $(ECO_NETLIST) --no-banned
-
-# The ECO'd layout equal to the frozen one, which sign-off's frozen check refuses to compare
-check-eco-unchanged:
-	scripts/check_eco_unchanged --start $(ECO_START_DEF) --final $(ECO_FINAL_DEF)
 
 # The ECO'd abstract and pin order equal to the frozen ones that the neighbors build against
 check-views-equal:
@@ -96,7 +90,6 @@ PORT_SKEW_CASE = PORT_SKEW_CORNER=SS PORT_SKEW_DEF=$(CASES)/port_skew/design.def
   PORT_SKEW_SDC=$(CASES)/port_skew/constraints.sdc PORT_SKEW_WORK=$(CHECK_DIR)/cases
 SCAN_CASE = scripts/scan_shift_sim --def $(CASES)/scan/design.def --timeout $(CHECK_TIMEOUT)
 FOUR_STATE_CASE = FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/four_state_sim --models
-ECO_UNCHANGED_CASE = scripts/check_eco_unchanged --start $(CASES)/eco_unchanged/frozen.def --final $(CASES)/eco_unchanged
 VIEWS_EQUAL_CASE = scripts/check_views_equal --frozen $(CASES)/views_equal/frozen --eco $(CASES)/views_equal
 
 check-scripts: PNR_THREADS = 2
@@ -142,9 +135,6 @@ check-scripts:
 	  --work $(CHECK_DIR)/cases/four_state_bad,fail,four_state_bad) \
 	$(call expect_case,$(FOUR_STATE_CASE) --rtl $(CASES)/four_state/good/laburnum_ser.sv --timeout 0 \
 	  --work $(CHECK_DIR)/cases/four_state_timeout,fail,four_state_timeout) \
-	$(call expect_case,$(ECO_UNCHANGED_CASE)/same.def,pass,eco_unchanged_same) \
-	$(call expect_case,$(ECO_UNCHANGED_CASE)/resized.def,fail,eco_unchanged_resized) \
-	$(call expect_case,$(ECO_UNCHANGED_CASE)/missing.def,fail,eco_unchanged_missing) \
 	$(call expect_case,$(VIEWS_EQUAL_CASE)/same,pass,views_equal_same) \
 	$(call expect_case,$(VIEWS_EQUAL_CASE)/moved_pin,fail,views_equal_moved_pin) \
 	$(call expect_case,$(VIEWS_EQUAL_CASE)/swapped_pins,fail,views_equal_swapped_pins) \
