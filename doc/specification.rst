@@ -459,7 +459,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - Bound
      - Measured
    * - ``FIGURE field_rate_per_lane``
-     - scalar fields per cycle per lane over the bodies of flat messages of 480 bytes of object data, whose fields encode to at most 32 / ``LANES`` bytes on average
+     - scalar fields per cycle per lane over the bodies of flat messages of 480 bytes of object data, whose fields encode to at most 32 / ``LANES`` bytes on average, each body counted over a window that holds every cycle in which its fields are encoded
      - workload run
      - at least 0.99
      - 1.0133
@@ -479,7 +479,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - recorded, not bounded
      - 0.0497
    * - ``FIGURE sustained_field_rate_per_lane``
-     - scalar fields per cycle per lane over a window of back-to-back flat messages, the gaps between bodies included
+     - scalar fields per cycle per lane over 12 back-to-back flat messages of the field-rate kind, from the start of the first body's window to the last beat of the last body, the gaps between bodies included
      - workload run
      - recorded, not bounded
      - 0.6582
@@ -516,16 +516,34 @@ in which the design as built falls short of the first three rows (see
 :doc:`design_review`), and are recorded, not bounded. They were measured by
 the sign-off bench check on commit ``10b875c``.
 
-A body is measured at the output port from the cycle of its first beat to that
-of its last, both counted, and every figure over bodies is the sum over all the
-bodies of its kind in the run. The field rate is the number of scalar fields in
-the flat bodies divided by ``LANES`` and by their cycles. The bound of 0.99
-allows one edge cycle in a body, so a body must hold at least 396 fields for it
-to be met, and the workload's flat messages use mostly 1-byte fields. The first
-beat leaves only once more than 32 bytes have been gathered, so the fields
-encoded before it are counted without their cycles, and the figure can pass 1.0.
-The definition is kept as it is. The cycles before each body and between bodies
-are counted by the sustained rate.
+A body is measured at the output port, from the cycle of its first beat to that
+of its last, both counted. The first beat cannot leave before the fields that
+lie wholly inside its 32 bytes have been encoded, and the lanes take at most
+``LANES`` of them a cycle, so a flat body's window is extended back by that many
+fields divided by ``LANES``, rounded up. The reference model gives the count
+for each message. The window then holds every cycle in which the body's fields
+are encoded, and neither field rate can pass 1.0, provided that the last beat
+of a body leaves no sooner after its last field is encoded than the first beat
+does after the fields that it waits for. The field rate is the number of scalar
+fields in the flat bodies divided by ``LANES`` and by the sum of their windows.
+The flat type has 408 fields, which encode to 3 bytes or fewer, so a body needs
+at least 102 cycles in the lanes, and the bound of 0.99 allows one cycle more in
+each window (408 / (4 x 103) = 0.990). The sustained rate divides the fields of
+its 12 bodies by ``LANES`` and by the cycles from the extended start of the
+first body to the last beat of the last, so the cycles between bodies count,
+and the bound allows 12 cycles beyond the lanes' 1,224, one a message. Every
+other figure over bodies is the sum over all the bodies of its kind in the run,
+without the extension.
+
+The testbench does not reach inside the design, as the sign-off bench rules
+require, so that the same runs serve netlists. A separate build under ``tests/probes`` binds a probe into every
+``encode_lane`` instance and a check into every clock gate cell, and runs the
+testbench with ``+probes``. The probes note each cycle in which a lane's input
+stage loads a valid field, and the fields are given to the messages in command
+order by the model's count. That build prints the two rates at the lanes as
+``field_rate_per_lane_at_lanes`` and ``sustained_field_rate_per_lane_at_lanes``
+and fails a run in which the probes see other than the model's number of fields
+or in which a body's port window is shorter than its lane window.
 
 The string figure is the string bytes of all six 4 KB string bodies of the
 workload run over the sum of their cycles. A body is a tag, a 2-byte length and

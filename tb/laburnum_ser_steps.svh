@@ -36,6 +36,7 @@
     u_command.checking = 1;
     u_output.checking = 1;
     reset_checking = 1;
+    laburnum_tb_pkg::gate_checking = (scan_en === 1'b0 && test_mode === 1'b0);
 
     u_ahb.read(ADDRESS_ID, value, response);
     if (response != OKAY || value != ID_VALUE) begin
@@ -485,4 +486,162 @@
     $display("%s: %0d messages, %0d body cycles, %0d beats, %0d bytes, %0d scalar fields, %0d fields, %0d string bytes",
              label, figure.messages, figure.cycles, figure.beats, figure.bytes, figure.scalar_fields,
              figure.all_fields, figure.string_bytes);
+  endfunction
+
+  // Cycles of each body of one kind of message at the output port. A body runs from its first beat to its
+  // last, both counted, and is extended back by the lane cycles that the fields wholly inside its first beat
+  // need at LANES fields a cycle, since that beat cannot leave before they are encoded. So long as the
+  // last beat leaves no sooner after its fields than the first beat does, the window holds every cycle
+  // in which the body's fields are encoded.
+  function automatic bit port_windows(string label, output longint starts [$], output longint ends [$]);
+    message_figures figure;
+    starts.delete();
+    ends.delete();
+    if (!board.figures.exists(label)) begin
+      fail($sformatf("no %s messages were checked", label));
+      return 0;
+    end
+    figure = board.figures[label];
+    foreach (figure.first_cycles[m]) begin
+      starts.push_back(figure.first_cycles[m] - longint'((figure.head_fields[m] + lanes - 1) / lanes));
+      ends.push_back(figure.last_cycles[m]);
+    end
+    return 1;
+  endfunction
+
+  // Forget the lane loads seen so far
+  function automatic void lane_restart();
+    laburnum_tb_pkg::lane_loads.delete();
+  endfunction
+
+  // Split the lane loads since the restart into the bodies of one kind of message, in command order, by
+  // the model's count of scalar fields in each. A body runs from the cycle in which its first field
+  // enters the lanes to that of its last. Returns 0 when no lane probe is bound.
+  function automatic bit lane_windows(string label, output longint starts [$], output longint ends [$]);
+    message_figures figure;
+    int body;
+    int remaining;
+    longint start;
+    longint loads;
+    longint fields;
+    starts.delete();
+    ends.delete();
+    if (laburnum_tb_pkg::lane_probes == 0) begin
+      if (probes_expected) begin
+        fail("no lane probe is bound");
+      end
+      return 0;
+    end
+    if (laburnum_tb_pkg::lane_probes != lanes) begin
+      fail($sformatf("%0d lane probes are bound for %0d lanes", laburnum_tb_pkg::lane_probes, lanes));
+      return 0;
+    end
+    if (!board.figures.exists(label)) begin
+      fail($sformatf("no %s messages were checked", label));
+      return 0;
+    end
+    figure = board.figures[label];
+    fields = 0;
+    foreach (figure.message_fields[m]) begin
+      fields += figure.message_fields[m];
+      if (figure.message_fields[m] == 0) begin
+        fail($sformatf("%s message %0d has no scalar field to time", label, m));
+        return 0;
+      end
+    end
+    loads = 0;
+    foreach (laburnum_tb_pkg::lane_loads[cycle]) begin
+      loads += laburnum_tb_pkg::lane_loads[cycle];
+    end
+    if (loads != fields) begin
+      fail($sformatf("%s: %0d fields entered the lanes, the model has %0d", label, loads, fields));
+      return 0;
+    end
+
+    // Walk the cycles in order and close each body on its last field
+    body = 0;
+    remaining = figure.message_fields[0];
+    start = -1;
+    foreach (laburnum_tb_pkg::lane_loads[cycle]) begin
+      int count;
+      count = laburnum_tb_pkg::lane_loads[cycle];
+      while (count > 0) begin
+        int taken;
+        if (start < 0) begin
+          start = cycle;
+        end
+        taken = (count < remaining) ? count : remaining;
+        count -= taken;
+        remaining -= taken;
+        if (remaining == 0) begin
+          starts.push_back(start);
+          ends.push_back(cycle);
+          start = -1;
+          body++;
+          if (body < figure.message_fields.size()) begin
+            remaining = figure.message_fields[body];
+          end else if (count > 0) begin
+            fail($sformatf("%s: lane loads after the last body", label));
+            return 0;
+          end
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  // Sum of the windows of all bodies
+  function automatic longint window_cycles(const ref longint starts [$], const ref longint ends [$]);
+    longint cycles;
+    cycles = 0;
+    foreach (starts[m]) begin
+      cycles += ends[m] - starts[m] + 1;
+    end
+    return cycles;
+  endfunction
+
+  // Field rates of one kind of flat message, over its bodies and over its whole window. The port
+  // figures are printed under the given names; the lanes' own figures, where probes are bound, under
+  // the same names with _at_lanes added, and each port window must then hold its body's lane window.
+  function automatic void flat_rates(string label, string body_figure, string window_figure);
+    message_figures figure;
+    longint port_starts [$];
+    longint port_ends [$];
+    longint lane_starts [$];
+    longint lane_ends [$];
+    longint cycles;
+    real fields;
+    if (!port_windows(label, port_starts, port_ends) || port_starts.size() == 0) begin
+      return;
+    end
+    figure = board.figures[label];
+    fields = real'(figure.scalar_fields);
+    cycles = window_cycles(port_starts, port_ends);
+    $display("%s: %0d bodies over %0d port cycles, window of %0d cycles", label, port_starts.size(), cycles,
+             port_ends[$] - port_starts[0] + 1);
+    if (body_figure != "") begin
+      $display("FIGURE %s %0.4f", body_figure, fields / real'(cycles) / real'(lanes));
+    end
+    if (window_figure != "") begin
+      $display("FIGURE %s %0.4f", window_figure, fields / real'(port_ends[$] - port_starts[0] + 1) / real'(lanes));
+    end
+    if (!lane_windows(label, lane_starts, lane_ends)) begin
+      return;
+    end
+    cycles = window_cycles(lane_starts, lane_ends);
+    $display("%s: %0d bodies over %0d lane cycles, window of %0d cycles", label, lane_starts.size(), cycles,
+             lane_ends[$] - lane_starts[0] + 1);
+    if (body_figure != "") begin
+      $display("FIGURE %s_at_lanes %0.4f", body_figure, fields / real'(cycles) / real'(lanes));
+    end
+    if (window_figure != "") begin
+      $display("FIGURE %s_at_lanes %0.4f", window_figure,
+               fields / real'(lane_ends[$] - lane_starts[0] + 1) / real'(lanes));
+    end
+    foreach (lane_starts[m]) begin
+      if (port_ends[m] - port_starts[m] < lane_ends[m] - lane_starts[m]) begin
+        fail($sformatf("%s body %0d: the port window of %0d cycles is shorter than the %0d lane cycles", label, m,
+                       port_ends[m] - port_starts[m] + 1, lane_ends[m] - lane_starts[m] + 1));
+      end
+    end
   endfunction

@@ -211,6 +211,7 @@ module laburnum_ser_tb;
   int core_reset_edges;
   int fabric_reset_edges;
   bit reset_checking;
+  bit probes_expected;
   int request_counter;
 
   // Clocks
@@ -289,12 +290,19 @@ module laburnum_ser_tb;
 
   function automatic int total_errors();
     return error_count + u_memory.error_count + u_ahb.error_count + u_command.error_count +
-           u_output.error_count + board.error_count;
+           u_output.error_count + board.error_count + laburnum_tb_pkg::gate_errors;
   endfunction
 
   // End the run with its verdict
   task automatic finish_run(bit forced);
     int errors;
+    if (probes_expected) begin
+      $display("clock gates: %0d checked, %0d gated pulses in functional mode, %0d with the enable low",
+               laburnum_tb_pkg::gate_probes, laburnum_tb_pkg::gate_pulses, laburnum_tb_pkg::gate_errors);
+      if (laburnum_tb_pkg::gate_probes == 0 || laburnum_tb_pkg::gate_pulses == 0) begin
+        fail("no clock gate pulse was checked");
+      end
+    end
     errors = total_errors();
     $display("%0t: %s ran %0d core cycles, %0d commands, %0d messages, %0d output beats, %0d reads",
              $realtime, test_name, core_cycle, board.accepted, board.completed, u_output.beats,
@@ -339,6 +347,7 @@ module laburnum_ser_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    probes_expected = $test$plusargs("probes");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end

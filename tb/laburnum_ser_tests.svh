@@ -224,6 +224,23 @@
     return object;
   endfunction
 
+  // Flat type of the workload: 480 bytes of object data and 408 fields. A multiple of four fields lets
+  // the field-rate bound allow one edge cycle a body.
+  function automatic void add_workload_flat(int flat_type);
+    add_type(flat_type, 15, 0);
+    for (int k = 0; k < 22; k++) begin
+      int kinds [5];
+      kinds = '{KIND_INT32, KIND_UINT32, KIND_SINT32, KIND_ENUM, KIND_FIXED32};
+      void'(add_field(flat_type, k + 1, kinds[k % 5], 8 + 4 * k, NO_PRESENCE, 0));
+    end
+    for (int k = 0; k < 384; k++) begin
+      void'(add_field(flat_type, 23 + k, KIND_BOOL, 96 + k, (k < 32) ? k : NO_PRESENCE, 0));
+    end
+    for (int k = 0; k < 2; k++) begin
+      void'(add_field(flat_type, 407 + k, KIND_BOOL, 4 + k, NO_PRESENCE, 0));
+    end
+  endfunction
+
   // Sustained workload and its figures
   task automatic test_workload();
     int flat_type;
@@ -239,7 +256,6 @@
     int root_child_first;
     longint length_reads;
     message_figures window;
-    real rate;
     watchdog_cycles = 120000;
     flat_type = 1;
     text_type = 2;
@@ -247,16 +263,7 @@
     item_type = 4;
     plan_restart(0);
 
-    // Flat type: 480 bytes of object data, 406 fields
-    add_type(flat_type, 15, 0);
-    for (int k = 0; k < 22; k++) begin
-      int kinds [5];
-      kinds = '{KIND_INT32, KIND_UINT32, KIND_SINT32, KIND_ENUM, KIND_FIXED32};
-      void'(add_field(flat_type, k + 1, kinds[k % 5], 8 + 4 * k, NO_PRESENCE, 0));
-    end
-    for (int k = 0; k < 384; k++) begin
-      void'(add_field(flat_type, 23 + k, KIND_BOOL, 96 + k, (k < 64) ? k : NO_PRESENCE, 0));
-    end
+    add_workload_flat(flat_type);
 
     // String type
     add_type(text_type, 1, 0);
@@ -284,6 +291,7 @@
     // Flat messages, which must not start a length pass
     $display("%0t: workload: flat messages", $realtime);
     length_reads = u_memory.reads_accepted[0];
+    lane_restart();
     for (int m = 0; m < 12; m++) begin
       send(workload_flat(flat_type), flat_type, "flat");
     end
@@ -291,6 +299,7 @@
     if (u_memory.reads_accepted[0] != length_reads) begin
       fail($sformatf("flat commands issued %0d length-pass reads", u_memory.reads_accepted[0] - length_reads));
     end
+    flat_rates("flat", "field_rate_per_lane", "");
 
     // Strings of 4 KB
     $display("%0t: workload: strings", $realtime);
@@ -328,26 +337,22 @@
     print_figure("flat");
     print_figure("string");
     print_figure("nested");
-    rate = field_rate("flat", 0);
-    $display("FIGURE field_rate_per_lane %0.4f", rate);
     $display("FIGURE string_bytes_per_cycle %0.3f", string_rate("string"));
     $display("FIGURE nested_field_rate_per_lane %0.4f", field_rate("nested", 1));
 
     // Back-to-back flat messages over one window, the gaps between bodies included
     $display("%0t: workload: sustained flat messages", $realtime);
-    for (int m = 0; m < 10; m++) begin
+    lane_restart();
+    for (int m = 0; m < 12; m++) begin
       send(workload_flat(flat_type), flat_type, "sustained flat");
     end
     drain(40000);
     print_figure("sustained flat");
     window = board.figures.exists("sustained flat") ? board.figures["sustained flat"] : null;
-    if (window == null || window.messages != 10) begin
+    if (window == null || window.messages != 12) begin
       fail("the sustained flat messages were not all checked");
     end else begin
-      $display("sustained flat: window of %0d cycles from cycle %0d", window.last_cycle - window.first_cycle + 1,
-               window.first_cycle);
-      $display("FIGURE sustained_field_rate_per_lane %0.4f",
-               real'(window.scalar_fields) / real'(window.last_cycle - window.first_cycle + 1) / real'(lanes));
+      flat_rates("sustained flat", "", "sustained_field_rate_per_lane");
     end
 
     // A 16-line root whose child, named after the string, is chased while the string streams

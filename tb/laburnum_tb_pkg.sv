@@ -14,6 +14,16 @@ package laburnum_tb_pkg;
   `include "message_figures.svh"
   `include "scoreboard.svh"
 
+  // Fields entering the lanes' input stage by core cycle, from the lane probes
+  int lane_probes;
+  int lane_loads [longint];
+
+  // Clock gate pulses checked against their enables
+  int gate_probes;
+  bit gate_checking;
+  longint gate_pulses;
+  int gate_errors;
+
   // Build a command word
   function automatic bit [127:0] make_command(bit [63:0] pointer, bit [7:0] type_index, bit [31:0] request_id);
     bit [127:0] command;

@@ -9,6 +9,11 @@ class message_figures;
   longint bytes;
   longint first_cycle;
   longint last_cycle;
+  int message_fields [$];
+  int head_fields [$];
+  longint first_cycles [$];
+  longint last_cycles [$];
+  int versions [$];
 
   function new();
     messages = 0;

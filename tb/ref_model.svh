@@ -10,6 +10,7 @@ class ref_model;
   bit padding_error;
   bit fault;
   int scalar_fields;
+  int head_fields;
   int string_fields;
   longint string_bytes;
   int message_fields;
@@ -371,6 +372,9 @@ class ref_model;
           put_varint(out, scalar_varint(kind, raw));
         end
         scalar_fields++;
+        if (out.size() <= 32) begin
+          head_fields++;
+        end
       end
     end
 
@@ -425,6 +429,7 @@ class ref_model;
     padding_error = 0;
     fault = 0;
     scalar_fields = 0;
+    head_fields = 0;
     string_fields = 0;
     string_bytes = 0;
     message_fields = 0;
@@ -438,6 +443,7 @@ class ref_model;
     end
     outcome.data = bytes;
     result.scalar_fields = scalar_fields;
+    result.head_fields = head_fields;
     result.string_fields = string_fields;
     result.string_bytes = string_bytes;
     result.message_fields = message_fields;

@@ -2,6 +2,7 @@
 class ref_result;
   expectation outcomes [$];
   int scalar_fields;
+  int head_fields;
   int string_fields;
   longint string_bytes;
   int message_fields;
@@ -9,6 +10,7 @@ class ref_result;
 
   function new();
     scalar_fields = 0;
+    head_fields = 0;
     string_fields = 0;
     string_bytes = 0;
     message_fields = 0;
