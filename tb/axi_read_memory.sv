@@ -46,7 +46,9 @@ module axi_read_memory (
   int most_outstanding;
   int chase_samples [2];
   int chase_longest [2];
-  longint chase_parent [longint unsigned];
+  longint unsigned chase_lines [longint unsigned][$];
+  longint unsigned watch_address;
+  longint watch_cycle;
 
   // Cycles that the reset synchronizer may hold the port after release
   localparam int RELEASE_CYCLES = 8;
@@ -81,6 +83,8 @@ module axi_read_memory (
     chase_samples[1] = 0;
     chase_longest[0] = 0;
     chase_longest[1] = 0;
+    watch_address = '1;
+    watch_cycle = -1;
     cycle = 0;
     released = 0;
     outstanding = 0;
@@ -97,6 +101,17 @@ module axi_read_memory (
     rresp = 0;
     rlast = 0;
   end
+
+  // Note the first cycle in which a read of this address is offered
+  function automatic void watch(longint unsigned address);
+    watch_address = address;
+    watch_cycle = -1;
+  endfunction
+
+  // Name a line of the parent on which the pick of a child depends
+  function automatic void chase_depends(longint unsigned child, longint unsigned line);
+    chase_lines[child].push_back(line);
+  endfunction
 
   function automatic void report(string text);
     error_count++;
@@ -182,13 +197,30 @@ module axi_read_memory (
       if (ar_waiting && arvalid && (araddr !== held_address || arid !== held_id || arlen !== held_length)) begin
         report("read address changed before its handshake");
       end
-      if (arvalid && !ar_waiting && chase_parent.exists(longint'(araddr)) && !chase_seen[arid].exists(longint'(araddr))) begin
-        longint unsigned parent;
-        parent = chase_parent[longint'(araddr)];
+      if (arvalid === 1'b1 && watch_cycle < 0 && longint'(araddr) == watch_address) begin
+        watch_cycle = cycle;
+      end
+
+      // Time a dependent read from the last beat on which its pick depends
+      if (arvalid && !ar_waiting && chase_lines.exists(longint'(araddr)) &&
+          !chase_seen[arid].exists(longint'(araddr))) begin
+        longint last_beat;
+        bit all_seen;
         chase_seen[arid][longint'(araddr)] = 1;
-        if (beat_cycle[arid].exists(parent)) begin
+        last_beat = -1;
+        all_seen = 1;
+        foreach (chase_lines[longint'(araddr)][k]) begin
+          longint unsigned line;
+          line = chase_lines[longint'(araddr)][k];
+          if (!beat_cycle[arid].exists(line)) begin
+            all_seen = 0;
+          end else if (beat_cycle[arid][line] > last_beat) begin
+            last_beat = beat_cycle[arid][line];
+          end
+        end
+        if (all_seen) begin
           int chase;
-          chase = int'(cycle - beat_cycle[arid][parent]) - 1;
+          chase = int'(cycle - last_beat) - 1;
           chase_samples[arid]++;
           if (chase > chase_longest[arid]) begin
             chase_longest[arid] = chase;

@@ -430,7 +430,7 @@
       end
       set_field(object, link, child);
       if (child != 0) begin
-        u_memory.chase_parent[child] = (object >> 5) + longint'(pointer_line);
+        u_memory.chase_depends(child, (object >> 5) + longint'(pointer_line));
       end
       child = object;
     end
@@ -446,11 +446,17 @@
     int node_value;
     int node_left;
     int node_right;
+    int later_type;
+    int later_value;
+    int later_left;
+    int later_right;
     longint unsigned child;
     int longest;
+    int later_longest;
     watchdog_cycles = 60000;
     link_type = 10;
     node_type = 11;
+    later_type = 17;
     plan_restart(0);
     add_type(link_type, 1, 1);
     link_value = add_field(link_type, 1, KIND_INT32, 0, NO_PRESENCE, 0);
@@ -459,6 +465,12 @@
     node_value = add_field(node_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0);
     node_left = add_field(node_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, node_type);
     node_right = add_field(node_type, 3, KIND_MESSAGE, 16, NO_PRESENCE, node_type);
+
+    // Two-line node whose left candidate comes first but lies in the later line
+    add_type(later_type, 2, 1);
+    later_value = add_field(later_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0);
+    later_left = add_field(later_type, 2, KIND_MESSAGE, 40, NO_PRESENCE, later_type);
+    later_right = add_field(later_type, 3, KIND_MESSAGE, 8, NO_PRESENCE, later_type);
     load_plan();
     set_traffic(100, 100, 32);
 
@@ -470,7 +482,7 @@
       set_field(object, link_value, 64'(level * 3 + 1));
       set_field(object, link_next, child);
       if (child != 0) begin
-        u_memory.chase_parent[child] = object >> 5;
+        u_memory.chase_depends(child, object >> 5);
       end
       child = object;
     end
@@ -487,7 +499,7 @@
       set_field(object, node_left, 64'd0);
       set_field(object, node_right, child);
       if (child != 0) begin
-        u_memory.chase_parent[child] = object >> 5;
+        u_memory.chase_depends(child, object >> 5);
       end
       child = object;
     end
@@ -502,6 +514,31 @@
              u_memory.chase_longest[1]);
     if (u_memory.chase_samples[0] < 90 || u_memory.chase_samples[1] < 90) begin
       fail("too few dependent reads were seen to measure the chase");
+    end
+
+    // Right-only tree of depth 16 whose null left pointer lies in the line after the right one, so each
+    // pick waits for the later line
+    chase_restart();
+    child = 0;
+    for (int level = 0; level < 16; level++) begin
+      longint unsigned object;
+      object = new_object(later_type);
+      set_field(object, later_value, 64'(level + 500));
+      set_field(object, later_left, 64'd0);
+      set_field(object, later_right, child);
+      if (child != 0) begin
+        u_memory.chase_depends(child, object >> 5);
+        u_memory.chase_depends(child, (object >> 5) + 1);
+      end
+      child = object;
+    end
+    $display("%0t: chase: right-only tree of 16 with the left pointer in the later line", $realtime);
+    send(child, later_type, "later line");
+    drain(30000);
+    later_longest = chase_result("later line chase", 15, 15);
+    $display("FIGURE chase_cycles_later_line %0d", later_longest);
+    if (later_longest > longest) begin
+      longest = later_longest;
     end
     $display("FIGURE pointer_chase_cycles %0d", longest);
     chase_cases(link_type, link_value, link_next);
@@ -569,7 +606,7 @@
       set_field(object, thirteen ? thirteen_link - 1 : four_link - 1, 64'(level));
       set_field(object, thirteen ? thirteen_link : four_link, child);
       if (child != 0) begin
-        u_memory.chase_parent[child] = object >> 5;
+        u_memory.chase_depends(child, object >> 5);
       end
       child = object;
     end
@@ -591,7 +628,8 @@
       end
       set_field(object, window_first + 5, child);
       if (child != 0) begin
-        u_memory.chase_parent[child] = (object >> 5) + 1;
+        u_memory.chase_depends(child, object >> 5);
+        u_memory.chase_depends(child, (object >> 5) + 1);
       end
       child = object;
     end
