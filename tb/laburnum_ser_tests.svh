@@ -711,6 +711,75 @@
     end
   endfunction
 
+  // Send workload flat messages back to back and wait until the root of the third is offered for
+  // reading while the second has not yet left the port. Fails when the case cannot be reached.
+  task automatic await_next_root(int flat_type, int count, string label);
+    longint unsigned roots [$];
+    int done_before;
+    int done_at_root;
+    longint start;
+    done_before = board.completed;
+    for (int m = 0; m < count; m++) begin
+      longint unsigned object;
+      object = workload_flat(flat_type);
+      roots.push_back(object);
+      send(object, flat_type, label);
+    end
+    u_memory.watch(roots[2]);
+    start = core_cycle;
+    done_at_root = 0;
+    while (u_memory.watch_cycle < 0 && core_cycle - start < 20000) begin
+      @(posedge core_clk);
+      done_at_root = board.completed - done_before;
+    end
+    if (u_memory.watch_cycle < 0) begin
+      fail($sformatf("%s: the third root was never read", label));
+    end else if (done_at_root >= 2) begin
+      fail($sformatf("%s: the third root was read only after the second message had left", label));
+    end else begin
+      $display("%0t: %s: the third root is read at cycle %0d with %0d messages out", $realtime, label,
+               u_memory.watch_cycle, done_at_root);
+    end
+  endtask
+
+  // Reset one domain while the next command's root is being read, with commands back to back
+  task automatic reset_at_next_root(bit core, int flat_type, int delay);
+    string label;
+    label = core ? "dropped at a root read" : "through a fabric reset";
+    $display("%0t: %s reset %0d cycles after the next root's address", $realtime, core ? "core" : "fabric", delay);
+    set_traffic(100, 100, 32);
+    await_next_root(flat_type, 6, label);
+    core_cycles(delay);
+    if (core) begin
+      // Offer a command through the reset; it is taken in the first cycle after the release
+      u_command.hold_in_reset = 1;
+      assert_core_reset();
+      u_command.drop_all();
+      send_raw(make_command(workload_flat(flat_type), 8'(flat_type), new_request_id()), "first after a root read");
+      core_cycles(20);
+      release_core_reset();
+      core_cycles(1);
+      u_command.hold_in_reset = 0;
+      fabric_cycles(6);
+      core_in_reset = 0;
+      drain(4000);
+      reload_types();
+    end else begin
+      assert_fabric_reset();
+      fabric_cycles(8);
+      release_fabric_reset();
+      fabric_cycles(6);
+      register_check(ADDRESS_ID);
+    end
+
+    // Back-to-back traffic after the reset
+    for (int m = 0; m < 4; m++) begin
+      send(workload_flat(flat_type), flat_type, "after a root read");
+    end
+    send_traffic(4, "after a root read");
+    drain(30000);
+  endtask
+
   // Core reset alone in mid-traffic
   task automatic test_reset_core();
     logic [31:0] value;
@@ -723,6 +792,7 @@
     watchdog_cycles = 80000;
     plan_restart(0);
     plan_traffic_types(20);
+    add_workload_flat(23);
     load_plan();
     set_traffic(70, 80, 32);
 
@@ -853,6 +923,10 @@
     reload_types();
     send_traffic(8, "after");
     drain(20000);
+
+    // Resets while the next command's root is being read
+    reset_at_next_root(1, 23, 2);
+    reset_at_next_root(1, 23, 20);
   endtask
 
   // Fabric reset alone in mid-traffic
@@ -870,6 +944,7 @@
     watchdog_cycles = 80000;
     plan_restart(0);
     plan_traffic_types(20);
+    add_workload_flat(23);
     load_plan();
     set_traffic(60, 80, 32);
     register_write_quiet(16'(8 * 1003), 32'h0000_0031);
@@ -953,6 +1028,10 @@
     end
     send_traffic(10, "after");
     drain(20000);
+
+    // Resets while the next command's root is being read
+    reset_at_next_root(0, 23, 2);
+    reset_at_next_root(0, 23, 20);
   endtask
 
   // A TYPE or TYPE_CLEAR write cut off by a fabric reset leaves the old or the new entry and flag
@@ -1439,6 +1518,7 @@
     watchdog_cycles = 120000;
     plan_restart(0);
     plan_traffic_types(50);
+    add_workload_flat(53);
     load_plan();
     set_traffic(75, 90, 32);
     flat_count = int'(plan.types[traffic_flat][20:10]);
@@ -1505,6 +1585,58 @@
     join
     $display("%0t: schema race: %0d messages checked against %0d schema versions", $realtime, board.completed,
              history.latest_number());
+    schema_write_at_next_root(53);
+  endtask
+
+  // A schema write that arrives while a command waits with its root already read. That command and
+  // those before it are active, so the write waits for their last beats and they use the old schema.
+  task automatic schema_write_at_next_root(int flat_type);
+    int first;
+    int old_version;
+    int done_before;
+    int done_at_response;
+    int response;
+    bit [63:0] descriptor;
+    message_figures figure;
+    string label;
+    label = "write at a root read";
+    $display("%0t: schema write while a command waits with its root read", $realtime);
+    set_traffic(40, 100, 32);
+    first = int'(plan.types[flat_type][9:0]);
+    old_version = history.latest_number();
+    done_before = board.completed;
+    await_next_root(flat_type, 5, label);
+
+    // Give the first field a two-byte tag
+    descriptor = history.latest().descriptors[first];
+    descriptor[28:0] = 29'd2000;
+    register_write_quiet(16'(8 * first), descriptor[31:0]);
+    register_write(16'(8 * first + 4), descriptor[63:32], response);
+    done_at_response = board.completed - done_before;
+    $display("%0t: the write ended with response %0d after %0d messages", $realtime, response, done_at_response);
+    if (response != OKAY || done_at_response < 3) begin
+      fail($sformatf("the schema write ended with response %0d after %0d messages, before the command with its root read",
+                     response, done_at_response));
+    end
+    drain(30000);
+    figure = board.figures.exists(label) ? board.figures[label] : null;
+    if (figure == null || figure.messages != 5) begin
+      fail("the messages around the schema write were not all checked");
+    end else begin
+      for (int m = 0; m < 3; m++) begin
+        if (figure.versions[m] != old_version) begin
+          fail($sformatf("message %0d, active when the write came, used schema version %0d, not %0d", m,
+                         figure.versions[m], old_version));
+        end
+      end
+    end
+
+    // Restore the field number
+    descriptor[28:0] = 29'd1;
+    register_write_quiet(16'(8 * first), descriptor[31:0]);
+    register_write_quiet(16'(8 * first + 4), descriptor[63:32]);
+    send(workload_flat(flat_type), flat_type, "after the write");
+    drain(10000);
   endtask
 
   // A child of the traffic type with its first fields present
@@ -1525,6 +1657,7 @@
     int large_type;
     int large_first;
     int first;
+    int tiny_first;
     watchdog_cycles = 150000;
     small_type = 60;
     strings_type = 61;
@@ -1551,7 +1684,61 @@
     for (int k = 0; k < 96; k++) begin
       void'(add_field(small_type, k + 1, KIND_BOOL, k, NO_PRESENCE, 0));
     end
+    add_workload_flat(63);
+
+    // One-beat messages
+    add_type(64, 1, 0);
+    tiny_first = plan_next;
+    void'(add_field(64, 1, KIND_UINT32, 4, 0, 0));
+    void'(add_field(64, 2, KIND_SINT32, 8, 1, 0));
     load_plan();
+
+    // Flat messages of 480 bytes back to back while the output stalls, checked in order and content
+    $display("%0t: backpressure: back-to-back flat messages", $realtime);
+    set_traffic(0, 100, 32);
+    for (int m = 0; m < 12; m++) begin
+      send(workload_flat(63), 63, "flat under back-pressure");
+    end
+    core_cycles(800);
+    u_output.ready_percent = 30;
+    core_cycles(400);
+    u_output.ready_percent = 0;
+    core_cycles(300);
+    u_output.ready_percent = 60;
+    drain(40000);
+    if (!board.figures.exists("flat under back-pressure") || board.figures["flat under back-pressure"].messages != 12) begin
+      fail("the flat messages under back-pressure were not all checked");
+    end
+
+    // Short messages queue whole behind a stalled port, so the next ID is held while the current message
+    // leaves a beat at a time; every beat's ID is checked
+    $display("%0t: backpressure: IDs behind a stalled port", $realtime);
+    set_traffic(0, 100, 32);
+    for (int m = 0; m < 24; m++) begin
+      longint unsigned object;
+      if (m % 4 == 3) begin
+        object = new_object(small_type);
+        for (int k = 0; k < 96; k++) begin
+          set_field(object, first + k, 64'(rng.below(3)));
+        end
+        send(object, small_type, "IDs behind a stalled port");
+      end else begin
+        object = new_object(64);
+        for (int k = 0; k < 2; k++) begin
+          if (rng.chance(60)) begin
+            set_field(object, tiny_first + k, 64'(rng.next32()));
+          end
+        end
+        send(object, 64, "IDs behind a stalled port");
+      end
+    end
+    core_cycles(1500);
+    u_output.ready_percent = 35;
+    core_cycles(300);
+    u_output.ready_percent = 0;
+    core_cycles(200);
+    u_output.ready_percent = 50;
+    drain(40000);
 
     // Output buffer full while later fields wait
     $display("%0t: backpressure: output stalled", $realtime);
