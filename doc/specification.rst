@@ -531,24 +531,26 @@ are encoded, and neither field rate can pass 1.0, provided that the last beat
 of a body leaves no sooner after its last field is encoded than the first beat
 does after the fields that it waits for. The field rate is the number of scalar
 fields in the flat bodies divided by ``LANES`` and by the sum of their windows.
-The flat type has 408 fields, which encode to 3 bytes or fewer, so a body needs
-at least 102 cycles in the lanes, and the bound of 0.99 allows one cycle more in
-each window (408 / (4 x 103) = 0.990). The sustained rate divides the fields of
-its 12 bodies by ``LANES`` and by the cycles from the extended start of the
-first body to the last beat of the last, so the cycles between bodies count,
-and the bound allows 12 cycles beyond the lanes' 1,224, one a message. Every
-other figure over bodies is the sum over all the bodies of its kind in the run,
-without the extension.
+The flat type has 408 fields, which encode to about 3 bytes each on average,
+so a body needs at least 102 cycles in the lanes, and the bound of 0.99 allows
+one cycle more in each window (408 / (4 x 103) = 0.990). The sustained rate
+divides the fields of its 12 bodies by ``LANES`` and by the cycles from the
+extended start of the first body to the last beat of the last, so the cycles
+between bodies count, and the bound allows 12 cycles beyond the lanes' 1,224,
+one a message. Every other figure over bodies is the sum over all the bodies of
+its kind in the run, without the extension.
 
 The testbench does not reach inside the design, as the sign-off bench rules
-require, so that the same runs serve netlists. A separate build under ``tests/probes`` binds a probe into every
-``encode_lane`` instance and a check into every clock gate cell, and runs the
-testbench with ``+probes``. The probes note each cycle in which a lane's input
-stage loads a valid field, and the fields are given to the messages in command
-order by the model's count. That build prints the two rates at the lanes as
-``field_rate_per_lane_at_lanes`` and ``sustained_field_rate_per_lane_at_lanes``
-and fails a run in which the probes see other than the model's number of fields
-or in which a body's port window is shorter than its lane window.
+require, so that the same runs serve netlists. ``tests/probes/run_probed_bench``
+builds it with a probe bound into every ``encode_lane`` instance and a check
+bound into every clock gate cell, and runs it with ``+probes``. The probes note
+each cycle in which a lane's input stage loads a valid field, and the fields are
+given to the messages in command order by the model's count. That build prints
+the two rates at the lanes as ``field_rate_per_lane_at_lanes`` and
+``sustained_field_rate_per_lane_at_lanes``, and fails a run in which the probes
+see other than the model's number of fields, in which a body's port window is
+shorter than its lane window, or in which a gated clock pulses in functional
+mode while its enable is low.
 
 The string figure is the string bytes of all six 4 KB string bodies of the
 workload run over the sum of their cycles. A body is a tag, a 2-byte length and
