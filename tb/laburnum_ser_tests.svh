@@ -224,6 +224,23 @@
     return object;
   endfunction
 
+  // Flat type of the workload: 480 bytes of object data and 408 fields. A multiple of four fields lets
+  // the field-rate bound allow one edge cycle a body.
+  function automatic void add_workload_flat(int flat_type);
+    add_type(flat_type, 15, 0);
+    for (int k = 0; k < 22; k++) begin
+      int kinds [5];
+      kinds = '{KIND_INT32, KIND_UINT32, KIND_SINT32, KIND_ENUM, KIND_FIXED32};
+      void'(add_field(flat_type, k + 1, kinds[k % 5], 8 + 4 * k, NO_PRESENCE, 0));
+    end
+    for (int k = 0; k < 384; k++) begin
+      void'(add_field(flat_type, 23 + k, KIND_BOOL, 96 + k, (k < 32) ? k : NO_PRESENCE, 0));
+    end
+    for (int k = 0; k < 2; k++) begin
+      void'(add_field(flat_type, 407 + k, KIND_BOOL, 4 + k, NO_PRESENCE, 0));
+    end
+  endfunction
+
   // Sustained workload and its figures
   task automatic test_workload();
     int flat_type;
@@ -239,7 +256,6 @@
     int root_child_first;
     longint length_reads;
     message_figures window;
-    real rate;
     watchdog_cycles = 120000;
     flat_type = 1;
     text_type = 2;
@@ -247,16 +263,7 @@
     item_type = 4;
     plan_restart(0);
 
-    // Flat type: 480 bytes of object data, 406 fields
-    add_type(flat_type, 15, 0);
-    for (int k = 0; k < 22; k++) begin
-      int kinds [5];
-      kinds = '{KIND_INT32, KIND_UINT32, KIND_SINT32, KIND_ENUM, KIND_FIXED32};
-      void'(add_field(flat_type, k + 1, kinds[k % 5], 8 + 4 * k, NO_PRESENCE, 0));
-    end
-    for (int k = 0; k < 384; k++) begin
-      void'(add_field(flat_type, 23 + k, KIND_BOOL, 96 + k, (k < 64) ? k : NO_PRESENCE, 0));
-    end
+    add_workload_flat(flat_type);
 
     // String type
     add_type(text_type, 1, 0);
@@ -284,6 +291,7 @@
     // Flat messages, which must not start a length pass
     $display("%0t: workload: flat messages", $realtime);
     length_reads = u_memory.reads_accepted[0];
+    lane_restart();
     for (int m = 0; m < 12; m++) begin
       send(workload_flat(flat_type), flat_type, "flat");
     end
@@ -291,6 +299,7 @@
     if (u_memory.reads_accepted[0] != length_reads) begin
       fail($sformatf("flat commands issued %0d length-pass reads", u_memory.reads_accepted[0] - length_reads));
     end
+    flat_rates("flat", "field_rate_per_lane", "");
 
     // Strings of 4 KB
     $display("%0t: workload: strings", $realtime);
@@ -328,26 +337,22 @@
     print_figure("flat");
     print_figure("string");
     print_figure("nested");
-    rate = field_rate("flat", 0);
-    $display("FIGURE field_rate_per_lane %0.4f", rate);
     $display("FIGURE string_bytes_per_cycle %0.3f", string_rate("string"));
     $display("FIGURE nested_field_rate_per_lane %0.4f", field_rate("nested", 1));
 
     // Back-to-back flat messages over one window, the gaps between bodies included
     $display("%0t: workload: sustained flat messages", $realtime);
-    for (int m = 0; m < 10; m++) begin
+    lane_restart();
+    for (int m = 0; m < 12; m++) begin
       send(workload_flat(flat_type), flat_type, "sustained flat");
     end
     drain(40000);
     print_figure("sustained flat");
     window = board.figures.exists("sustained flat") ? board.figures["sustained flat"] : null;
-    if (window == null || window.messages != 10) begin
+    if (window == null || window.messages != 12) begin
       fail("the sustained flat messages were not all checked");
     end else begin
-      $display("sustained flat: window of %0d cycles from cycle %0d", window.last_cycle - window.first_cycle + 1,
-               window.first_cycle);
-      $display("FIGURE sustained_field_rate_per_lane %0.4f",
-               real'(window.scalar_fields) / real'(window.last_cycle - window.first_cycle + 1) / real'(lanes));
+      flat_rates("sustained flat", "", "sustained_field_rate_per_lane");
     end
 
     // A 16-line root whose child, named after the string, is chased while the string streams
@@ -425,7 +430,7 @@
       end
       set_field(object, link, child);
       if (child != 0) begin
-        u_memory.chase_parent[child] = (object >> 5) + longint'(pointer_line);
+        u_memory.chase_depends(child, (object >> 5) + longint'(pointer_line));
       end
       child = object;
     end
@@ -441,11 +446,17 @@
     int node_value;
     int node_left;
     int node_right;
+    int later_type;
+    int later_value;
+    int later_left;
+    int later_right;
     longint unsigned child;
     int longest;
+    int later_longest;
     watchdog_cycles = 60000;
     link_type = 10;
     node_type = 11;
+    later_type = 17;
     plan_restart(0);
     add_type(link_type, 1, 1);
     link_value = add_field(link_type, 1, KIND_INT32, 0, NO_PRESENCE, 0);
@@ -454,6 +465,12 @@
     node_value = add_field(node_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0);
     node_left = add_field(node_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, node_type);
     node_right = add_field(node_type, 3, KIND_MESSAGE, 16, NO_PRESENCE, node_type);
+
+    // Two-line node whose left candidate comes first but lies in the later line
+    add_type(later_type, 2, 1);
+    later_value = add_field(later_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0);
+    later_left = add_field(later_type, 2, KIND_MESSAGE, 40, NO_PRESENCE, later_type);
+    later_right = add_field(later_type, 3, KIND_MESSAGE, 8, NO_PRESENCE, later_type);
     load_plan();
     set_traffic(100, 100, 32);
 
@@ -465,7 +482,7 @@
       set_field(object, link_value, 64'(level * 3 + 1));
       set_field(object, link_next, child);
       if (child != 0) begin
-        u_memory.chase_parent[child] = object >> 5;
+        u_memory.chase_depends(child, object >> 5);
       end
       child = object;
     end
@@ -482,7 +499,7 @@
       set_field(object, node_left, 64'd0);
       set_field(object, node_right, child);
       if (child != 0) begin
-        u_memory.chase_parent[child] = object >> 5;
+        u_memory.chase_depends(child, object >> 5);
       end
       child = object;
     end
@@ -497,6 +514,31 @@
              u_memory.chase_longest[1]);
     if (u_memory.chase_samples[0] < 90 || u_memory.chase_samples[1] < 90) begin
       fail("too few dependent reads were seen to measure the chase");
+    end
+
+    // Right-only tree of depth 16 whose null left pointer lies in the line after the right one, so each
+    // pick waits for the later line
+    chase_restart();
+    child = 0;
+    for (int level = 0; level < 16; level++) begin
+      longint unsigned object;
+      object = new_object(later_type);
+      set_field(object, later_value, 64'(level + 500));
+      set_field(object, later_left, 64'd0);
+      set_field(object, later_right, child);
+      if (child != 0) begin
+        u_memory.chase_depends(child, object >> 5);
+        u_memory.chase_depends(child, (object >> 5) + 1);
+      end
+      child = object;
+    end
+    $display("%0t: chase: right-only tree of 16 with the left pointer in the later line", $realtime);
+    send(child, later_type, "later line");
+    drain(30000);
+    later_longest = chase_result("later line chase", 15, 15);
+    $display("FIGURE chase_cycles_later_line %0d", later_longest);
+    if (later_longest > longest) begin
+      longest = later_longest;
     end
     $display("FIGURE pointer_chase_cycles %0d", longest);
     chase_cases(link_type, link_value, link_next);
@@ -564,7 +606,7 @@
       set_field(object, thirteen ? thirteen_link - 1 : four_link - 1, 64'(level));
       set_field(object, thirteen ? thirteen_link : four_link, child);
       if (child != 0) begin
-        u_memory.chase_parent[child] = object >> 5;
+        u_memory.chase_depends(child, object >> 5);
       end
       child = object;
     end
@@ -586,7 +628,8 @@
       end
       set_field(object, window_first + 5, child);
       if (child != 0) begin
-        u_memory.chase_parent[child] = (object >> 5) + 1;
+        u_memory.chase_depends(child, object >> 5);
+        u_memory.chase_depends(child, (object >> 5) + 1);
       end
       child = object;
     end
@@ -668,6 +711,75 @@
     end
   endfunction
 
+  // Send workload flat messages back to back and wait until the root of the third is offered for
+  // reading while the second has not yet left the port. Fails when the case cannot be reached.
+  task automatic await_next_root(int flat_type, int count, string label);
+    longint unsigned roots [$];
+    int done_before;
+    int done_at_root;
+    longint start;
+    done_before = board.completed;
+    for (int m = 0; m < count; m++) begin
+      longint unsigned object;
+      object = workload_flat(flat_type);
+      roots.push_back(object);
+      send(object, flat_type, label);
+    end
+    u_memory.watch(roots[2]);
+    start = core_cycle;
+    done_at_root = 0;
+    while (u_memory.watch_cycle < 0 && core_cycle - start < 20000) begin
+      @(posedge core_clk);
+      done_at_root = board.completed - done_before;
+    end
+    if (u_memory.watch_cycle < 0) begin
+      fail($sformatf("%s: the third root was never read", label));
+    end else if (done_at_root >= 2) begin
+      fail($sformatf("%s: the third root was read only after the second message had left", label));
+    end else begin
+      $display("%0t: %s: the third root is read at cycle %0d with %0d messages out", $realtime, label,
+               u_memory.watch_cycle, done_at_root);
+    end
+  endtask
+
+  // Reset one domain while the next command's root is being read, with commands back to back
+  task automatic reset_at_next_root(bit core, int flat_type, int delay);
+    string label;
+    label = core ? "dropped at a root read" : "through a fabric reset";
+    $display("%0t: %s reset %0d cycles after the next root's address", $realtime, core ? "core" : "fabric", delay);
+    set_traffic(100, 100, 32);
+    await_next_root(flat_type, 6, label);
+    core_cycles(delay);
+    if (core) begin
+      // Offer a command through the reset; it is taken in the first cycle after the release
+      u_command.hold_in_reset = 1;
+      assert_core_reset();
+      u_command.drop_all();
+      send_raw(make_command(workload_flat(flat_type), 8'(flat_type), new_request_id()), "first after a root read");
+      core_cycles(20);
+      release_core_reset();
+      core_cycles(1);
+      u_command.hold_in_reset = 0;
+      fabric_cycles(6);
+      core_in_reset = 0;
+      drain(4000);
+      reload_types();
+    end else begin
+      assert_fabric_reset();
+      fabric_cycles(8);
+      release_fabric_reset();
+      fabric_cycles(6);
+      register_check(ADDRESS_ID);
+    end
+
+    // Back-to-back traffic after the reset
+    for (int m = 0; m < 4; m++) begin
+      send(workload_flat(flat_type), flat_type, "after a root read");
+    end
+    send_traffic(4, "after a root read");
+    drain(30000);
+  endtask
+
   // Core reset alone in mid-traffic
   task automatic test_reset_core();
     logic [31:0] value;
@@ -680,6 +792,7 @@
     watchdog_cycles = 80000;
     plan_restart(0);
     plan_traffic_types(20);
+    add_workload_flat(23);
     load_plan();
     set_traffic(70, 80, 32);
 
@@ -810,6 +923,10 @@
     reload_types();
     send_traffic(8, "after");
     drain(20000);
+
+    // Resets while the next command's root is being read
+    reset_at_next_root(1, 23, 2);
+    reset_at_next_root(1, 23, 20);
   endtask
 
   // Fabric reset alone in mid-traffic
@@ -827,6 +944,7 @@
     watchdog_cycles = 80000;
     plan_restart(0);
     plan_traffic_types(20);
+    add_workload_flat(23);
     load_plan();
     set_traffic(60, 80, 32);
     register_write_quiet(16'(8 * 1003), 32'h0000_0031);
@@ -910,6 +1028,10 @@
     end
     send_traffic(10, "after");
     drain(20000);
+
+    // Resets while the next command's root is being read
+    reset_at_next_root(0, 23, 2);
+    reset_at_next_root(0, 23, 20);
   endtask
 
   // A TYPE or TYPE_CLEAR write cut off by a fabric reset leaves the old or the new entry and flag
@@ -1396,6 +1518,7 @@
     watchdog_cycles = 120000;
     plan_restart(0);
     plan_traffic_types(50);
+    add_workload_flat(53);
     load_plan();
     set_traffic(75, 90, 32);
     flat_count = int'(plan.types[traffic_flat][20:10]);
@@ -1462,6 +1585,58 @@
     join
     $display("%0t: schema race: %0d messages checked against %0d schema versions", $realtime, board.completed,
              history.latest_number());
+    schema_write_at_next_root(53);
+  endtask
+
+  // A schema write that arrives while a command waits with its root already read. That command and
+  // those before it are active, so the write waits for their last beats and they use the old schema.
+  task automatic schema_write_at_next_root(int flat_type);
+    int first;
+    int old_version;
+    int done_before;
+    int done_at_response;
+    int response;
+    bit [63:0] descriptor;
+    message_figures figure;
+    string label;
+    label = "write at a root read";
+    $display("%0t: schema write while a command waits with its root read", $realtime);
+    set_traffic(40, 100, 32);
+    first = int'(plan.types[flat_type][9:0]);
+    old_version = history.latest_number();
+    done_before = board.completed;
+    await_next_root(flat_type, 5, label);
+
+    // Give the first field a two-byte tag
+    descriptor = history.latest().descriptors[first];
+    descriptor[28:0] = 29'd2000;
+    register_write_quiet(16'(8 * first), descriptor[31:0]);
+    register_write(16'(8 * first + 4), descriptor[63:32], response);
+    done_at_response = board.completed - done_before;
+    $display("%0t: the write ended with response %0d after %0d messages", $realtime, response, done_at_response);
+    if (response != OKAY || done_at_response < 3) begin
+      fail($sformatf("the schema write ended with response %0d after %0d messages, before the command with its root read",
+                     response, done_at_response));
+    end
+    drain(30000);
+    figure = board.figures.exists(label) ? board.figures[label] : null;
+    if (figure == null || figure.messages != 5) begin
+      fail("the messages around the schema write were not all checked");
+    end else begin
+      for (int m = 0; m < 3; m++) begin
+        if (figure.versions[m] != old_version) begin
+          fail($sformatf("message %0d, active when the write came, used schema version %0d, not %0d", m,
+                         figure.versions[m], old_version));
+        end
+      end
+    end
+
+    // Restore the field number
+    descriptor[28:0] = 29'd1;
+    register_write_quiet(16'(8 * first), descriptor[31:0]);
+    register_write_quiet(16'(8 * first + 4), descriptor[63:32]);
+    send(workload_flat(flat_type), flat_type, "after the write");
+    drain(10000);
   endtask
 
   // A child of the traffic type with its first fields present
@@ -1482,6 +1657,7 @@
     int large_type;
     int large_first;
     int first;
+    int tiny_first;
     watchdog_cycles = 150000;
     small_type = 60;
     strings_type = 61;
@@ -1508,7 +1684,61 @@
     for (int k = 0; k < 96; k++) begin
       void'(add_field(small_type, k + 1, KIND_BOOL, k, NO_PRESENCE, 0));
     end
+    add_workload_flat(63);
+
+    // One-beat messages
+    add_type(64, 1, 0);
+    tiny_first = plan_next;
+    void'(add_field(64, 1, KIND_UINT32, 4, 0, 0));
+    void'(add_field(64, 2, KIND_SINT32, 8, 1, 0));
     load_plan();
+
+    // Flat messages of 480 bytes back to back while the output stalls, checked in order and content
+    $display("%0t: backpressure: back-to-back flat messages", $realtime);
+    set_traffic(0, 100, 32);
+    for (int m = 0; m < 12; m++) begin
+      send(workload_flat(63), 63, "flat under back-pressure");
+    end
+    core_cycles(800);
+    u_output.ready_percent = 30;
+    core_cycles(400);
+    u_output.ready_percent = 0;
+    core_cycles(300);
+    u_output.ready_percent = 60;
+    drain(40000);
+    if (!board.figures.exists("flat under back-pressure") || board.figures["flat under back-pressure"].messages != 12) begin
+      fail("the flat messages under back-pressure were not all checked");
+    end
+
+    // Short messages queue whole behind a stalled port, so the next ID is held while the current message
+    // leaves a beat at a time; every beat's ID is checked
+    $display("%0t: backpressure: IDs behind a stalled port", $realtime);
+    set_traffic(0, 100, 32);
+    for (int m = 0; m < 24; m++) begin
+      longint unsigned object;
+      if (m % 4 == 3) begin
+        object = new_object(small_type);
+        for (int k = 0; k < 96; k++) begin
+          set_field(object, first + k, 64'(rng.below(3)));
+        end
+        send(object, small_type, "IDs behind a stalled port");
+      end else begin
+        object = new_object(64);
+        for (int k = 0; k < 2; k++) begin
+          if (rng.chance(60)) begin
+            set_field(object, tiny_first + k, 64'(rng.next32()));
+          end
+        end
+        send(object, 64, "IDs behind a stalled port");
+      end
+    end
+    core_cycles(1500);
+    u_output.ready_percent = 35;
+    core_cycles(300);
+    u_output.ready_percent = 0;
+    core_cycles(200);
+    u_output.ready_percent = 50;
+    drain(40000);
 
     // Output buffer full while later fields wait
     $display("%0t: backpressure: output stalled", $realtime);
