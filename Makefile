@@ -32,7 +32,7 @@ include scripts/checks.mk
 include eco/eco.mk
 
 # Project checks that the sign-off command does not make, and those that CI runs
-OWN_CHECKS = check-scripts check-floorplan check-vt check-port-skew check-scan check-four-state
+OWN_CHECKS = check-scripts check-floorplan check-vt check-probes check-port-skew check-scan check-four-state
 CI_CHECKS = check-floorplan
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 

@@ -18,7 +18,7 @@ CHECK_TIMEOUT ?= 1800
 FINAL_SPEF ?= $(LAYOUT_DIR)/final.spef
 PORT_SKEW_PARASITICS ?= $(if $(wildcard $(FINAL_SPEF)),$(FINAL_SPEF),extract)
 
-.PHONY: check-floorplan check-vt check-vt-eco check-views-equal check-port-skew check-scan check-four-state \
+.PHONY: check-floorplan check-vt check-vt-eco check-views-equal check-probes check-port-skew check-scan check-four-state \
   check-scripts
 
 # Floorplan and scan targets on the placed design, and on the routed one once it exists
@@ -46,6 +46,10 @@ check-vt-eco:
 # The ECO'd abstract and pin order equal to the frozen ones that the neighbors build against
 check-views-equal:
 	scripts/check_views_equal --frozen $(VIEWS_DIR) --eco $(ECO_VIEWS_DIR)
+
+# Bench runs with probes bound into the design: lane windows and clock gates held closed in functional mode
+check-probes:
+	tests/probes/run_probed_bench --work $(CHECK_DIR)/probes
 
 # Port register arrival against the mean, one session a corner
 check-port-skew: PNR_THREADS = 2
