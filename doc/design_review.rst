@@ -306,7 +306,7 @@ fixed in the RTL.
        does not fit beside its visits, the emit pass releases the lines of the
        walk's object and of the chased child, streams the string, and reads
        both again after the string's last read, chasing nothing meanwhile.
-     - ``FIGURE string_bytes_per_cycle_large_root``, workload run: 15.958 over
+     - ``FIGURE string_bytes_per_cycle_large_root``, workload run: 16.179 over
        whole bodies (9.555 before)
      - RTL fixed, figure open (see L2)
    * - F2

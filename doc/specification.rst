@@ -569,7 +569,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - string bytes per cycle over the beats that carry only string data, of 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
      - workload run
      - at least 31.7
-     - 15.958 over whole bodies (see below)
+     - 16.179 over whole bodies (see below)
    * - ``FIGURE length_pass_chase_cycles``
      - the longest chase of the length pass below a 16-line parent, and below a 13-line parent with a 4-line child
      - chase run
@@ -660,10 +660,11 @@ lines must be read again within each body. The string's last partial beat also
 leaves only with the child's and the root's later fields, after those lines are
 read again and after the root is read once more on the return from the child.
 The testbench of this revision still counts whole bodies. Over them the
-workload run gives 15.958, 1,540 cycles for the six bodies, against 9.555
-(2,572 cycles) before the release. A copy of the testbench that also prints the
-cycle of each string's first and last full beat gives 762 cycles for the six
-strings' full beats, 32.0 bytes a cycle.
+workload run gives 16.179 on commit ``653171b``, against 9.555 (2,572 cycles)
+on ``835461b`` before the release. On commit ``18f4841``, whose RTL is the same,
+a copy of the testbench that also prints the cycle of each string's first and
+last full beat gave 762 cycles for the six strings' full beats, 32.0 bytes a
+cycle.
 
 The chase is measured at the ports. Its figure is the number of the cycle in
 which ``m_axi_arvalid`` first carries the dependent read, less the number of the
