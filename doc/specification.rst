@@ -244,8 +244,8 @@ pass keeps the pre-order number of each open level in a 64 by 8-bit register
 array beside its stack, because the number does not fit the frame.
 
 The emit pass also releases its visits' lines around a long string. It does so
-when its open visits hold more than the 4 lines that a string leaves (see `Read
-buffer and line quotas`_), and the string's lines do not fit in the rest of the
+when its open visits hold more than the 4 lines that a string leaves (see `Units and
+data flow`_), and the string's lines do not fit in the rest of the
 quota beside them. The visits are the walk's object, which is resident, and the
 child chased from it, if any, whose lines may still be arriving. The string's
 reads start at once, and right after the string's ``SLOT_FIELDS``, ahead of
