@@ -307,7 +307,7 @@ fixed in the RTL.
        walk's object and of the chased child, streams the string, and reads
        both again after the string's last read, chasing nothing meanwhile.
      - ``FIGURE string_bytes_per_cycle_large_root``, workload run: 16.179 over
-       whole bodies (9.555 before)
+       whole bodies (9.596 before)
      - RTL fixed, figure open (see L2)
    * - F2
      - The length pass's quota of 16 lines holds up the chase below a 16-line

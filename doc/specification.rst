@@ -660,8 +660,8 @@ lines must be read again within each body. The string's last partial beat also
 leaves only with the child's and the root's later fields, after those lines are
 read again and after the root is read once more on the return from the child.
 The testbench of this revision still counts whole bodies. Over them the
-workload run gives 16.179 on commit ``653171b``, against 9.555 (2,572 cycles)
-on ``835461b`` before the release. On commit ``18f4841``, whose RTL is the same,
+workload run gives 16.179 on commit ``653171b``, against 9.596 on commit
+``2f4a551``, which has the same testbench and no release. On commit ``18f4841``, whose RTL is the same,
 a copy of the testbench that also prints the cycle of each string's first and
 last full beat gave 762 cycles for the six strings' full beats, 32.0 bytes a
 cycle.
