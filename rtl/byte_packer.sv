@@ -76,6 +76,7 @@ module byte_packer
   logic accept;
   logic advance;
   logic [6:0] kept;
+  logic [6:0] place;
   logic [WINDOW_BYTES-1:0][7:0] drained;
   logic [WINDOW_BYTES-1:0][7:0] base;
   logic [WINDOW_BYTES-1:0][7:0] placed_low;
@@ -85,6 +86,9 @@ module byte_packer
   logic is_data;
   logic is_start;
   logic is_end;
+  logic is_next;
+  logic opens;
+  logic appends;
 
   logic input_clk;
   logic first_clk;
@@ -218,8 +222,10 @@ module byte_packer
   assign is_data = item_valid && item_control.kind == ITEM_DATA;
   assign is_start = item_valid && item_control.kind == ITEM_START;
   assign is_end = item_valid && item_control.kind == ITEM_END;
+  assign is_next = item_valid && item_control.kind == ITEM_NEXT;
   assign drain = fill > 7'd32 && beat_credit;
-  assign emit_last = is_end && fill <= 7'd32 && beat_credit;
+  // A next item sends the open message's last beat and opens its own message in one cycle, so it needs both credits.
+  assign emit_last = (is_end || is_next && message_credit) && fill <= 7'd32 && beat_credit;
   assign emit = drain || emit_last;
   assign kept = drain ? fill - 7'd32 : fill;
 
@@ -229,27 +235,31 @@ module byte_packer
       accept = kept <= 7'd32;
     end else if (is_start) begin
       accept = message_credit;
-    end else if (is_end) begin
+    end else if (is_end || is_next) begin
       accept = emit_last;
     end
   end
 
-  // Append the item behind the kept bytes
+  assign opens = (is_start || is_next) && accept;
+  assign appends = (is_data || is_next) && accept;
+
+  // Append the item behind the kept bytes; a next item starts a fresh window
+  assign place = is_next ? 7'd0 : kept;
   assign drained = {256'd0, window[WINDOW_BYTES-1:32]};
   assign base = drain ? drained : window;
-  assign placed_low = WINDOW_BITS'(item_bytes) << {kept[4:0], 3'b000};
-  assign placed = kept[5] ? placed_low << 256 : placed_low;
+  assign placed_low = WINDOW_BITS'(item_bytes) << {place[4:0], 3'b000};
+  assign placed = place[5] ? placed_low << 256 : placed_low;
 
   always_comb begin
     for (int index = 0; index < WINDOW_BYTES; index++) begin
-      appended[index] = 7'(index) < kept ? base[index] : placed[index];
+      appended[index] = 7'(index) < place ? base[index] : placed[index];
     end
   end
 
   always_comb begin
     next_fill = kept;
-    if (is_data && accept) begin
-      next_fill = kept + item_count;
+    if (appends) begin
+      next_fill = place + item_count;
     end else if (emit_last) begin
       next_fill = 7'd0;
     end
@@ -257,14 +267,14 @@ module byte_packer
 
   clock_gate u_window_gate (
     .clk(clk),
-    .enable(drain || (is_data && accept)),
+    .enable(drain || appends),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(window_clk)
   );
 
   always_ff @(posedge window_clk) begin
-    window <= is_data && accept ? appended : base;
+    window <= appends ? appended : base;
   end
 
   always_ff @(posedge clk) begin
@@ -278,7 +288,7 @@ module byte_packer
   // Track the open message
   clock_gate u_message_gate (
     .clk(clk),
-    .enable(is_start && accept),
+    .enable(opens),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(message_clk)
@@ -291,7 +301,7 @@ module byte_packer
   always_ff @(posedge clk) begin
     if (rst) begin
       message_has_beat <= 1'b0;
-    end else if (is_start && accept) begin
+    end else if (opens) begin
       message_has_beat <= 1'b0;
     end else if (emit) begin
       message_has_beat <= 1'b1;
@@ -321,7 +331,7 @@ module byte_packer
     beat.first <= !message_has_beat;
     beat.last <= emit_last;
     beat.id <= message_id;
-    beat.status <= emit_last ? item_control.literal[1:0] : STATUS_OK;
+    beat.status <= emit_last && is_end ? item_control.literal[1:0] : STATUS_OK;
   end
 
   // Count free output buffer beats and message entries
@@ -331,7 +341,7 @@ module byte_packer
       message_credits <= 3'(MESSAGE_CREDITS);
     end else begin
       beat_credits <= beat_credits - 8'(emit) + 8'(beat_free);
-      message_credits <= message_credits - 3'(is_start && accept) + 3'(message_free);
+      message_credits <= message_credits - 3'(opens) + 3'(message_free);
     end
   end
 

@@ -255,14 +255,14 @@ module field_extractor
     issue_write <= held_string ? '1 : issue_mask | (issue_final ? literal_lanes : '0);
     issue_literal <= literal_lanes;
     issue_first <= held.string_first;
-    issue_release <= held_release || (held_string && held.string_release);
+    issue_release <= held_release || (held_string && held.string_release) || (held.next && issue_final);
     for (int lane = 0; lane < LANES; lane++) begin
       issue_offset[lane] <= held.fields[lane].byte_offset;
       issue_kind[lane] <= held.fields[lane].kind;
       issue_length[lane] <= held.fields[lane].length;
     end
     for (int line = 0; line < BUFFER_LINES; line++) begin
-      issue_release_mask[line] <= held_release ? held.release_mask[line] : 6'(line) == held.string_line;
+      issue_release_mask[line] <= held_release || held.next ? held.release_mask[line] : 6'(line) == held.string_line;
     end
   end
 
@@ -357,7 +357,10 @@ module field_extractor
       SLOT_END: held_control.kind = ITEM_END;
       default: held_control.kind = ITEM_DATA;
     endcase
-    held_control.literal = held.kind == SLOT_START ? held.request_id : {30'd0, held.status};
+    if (held.next) begin
+      held_control.kind = ITEM_NEXT;
+    end
+    held_control.literal = held.kind == SLOT_START || held.next ? held.request_id : {30'd0, held.status};
   end
 
   // Write item queue entries

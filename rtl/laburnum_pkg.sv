@@ -80,9 +80,10 @@ package laburnum_pkg;
     SLOT_END = 3'd4
   } slot_kind_e;
 
-  // Emit stream from the walker to the field extractor
+  // Emit stream from the walker to the field extractor; next ends the open message with status OK and opens this one
   typedef struct packed {
     slot_kind_e kind;
+    logic next;
     field_slot_t [LANES-1:0] fields;
     logic [5:0] string_line;
     logic [4:0] string_first;
@@ -114,10 +115,11 @@ package laburnum_pkg;
   typedef enum logic [1:0] {
     ITEM_DATA = 2'd0,
     ITEM_START = 2'd1,
-    ITEM_END = 2'd2
+    ITEM_END = 2'd2,
+    ITEM_NEXT = 2'd3
   } item_kind_e;
 
-  // Per-item control beside the lanes (request ID of a start, status of an end)
+  // Per-item control beside the lanes (request ID of a start or next item, status of an end)
   typedef struct packed {
     item_kind_e kind;
     logic [31:0] literal;

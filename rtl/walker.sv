@@ -95,6 +95,7 @@ module walker
 
   // Pass ports
   logic [1:0] pass_idle;
+  logic [1:0] pass_ready;
   logic [1:0] pass_done;
   logic [1:0][1:0] pass_status;
   logic length_pass_type_valid;
@@ -216,8 +217,8 @@ module walker
 
   assign length_start = front == FRONT_DECIDE && taken.status == STATUS_OK && taken.entry.has_messages;
 
-  // Hand the command to the emit pass in order
-  assign emit_start = handoff_valid && pass_idle[ID_EMIT];
+  // Hand the command to the emit pass in order, when it is idle or moves to the root that it opened early
+  assign emit_start = handoff_valid && pass_ready[ID_EMIT];
 
   always_ff @(posedge clk) begin
     if (emit_start) begin
@@ -267,6 +268,8 @@ module walker
     .test_enable(test_enable),
     .start_valid(length_start),
     .start_command(taken),
+    .start_ready(pass_ready[ID_LENGTH]),
+    .schema_changing(1'b0),
     .idle(pass_idle[ID_LENGTH]),
     .done_valid(pass_done[ID_LENGTH]),
     .done_status(pass_status[ID_LENGTH]),
@@ -312,8 +315,10 @@ module walker
     .clk(clk),
     .rst(rst),
     .test_enable(test_enable),
-    .start_valid(emit_start),
+    .start_valid(handoff_valid),
     .start_command(handoff),
+    .start_ready(pass_ready[ID_EMIT]),
+    .schema_changing(schema_write_waiting),
     .idle(pass_idle[ID_EMIT]),
     .done_valid(pass_done[ID_EMIT]),
     .done_status(pass_status[ID_EMIT]),

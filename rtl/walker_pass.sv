@@ -13,6 +13,11 @@ module walker_pass
   /* verilator lint_off UNUSEDSIGNAL */
   input  walker_command_t start_command,
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic start_ready,
+  // Only the emit pass keeps the flags that a schema write clears
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic schema_changing,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic idle,
   output logic done_valid,
   output logic [1:0] done_status,
@@ -120,6 +125,7 @@ module walker_pass
 
   // Aligned block of four descriptors, one from each bank
   typedef struct packed {
+    logic visit;
     logic [7:0] word;
     logic [3:0] mask;
     logic [3:0][63:0] banks;
@@ -203,6 +209,31 @@ module walker_pass
   logic walk_nested;
   logic scout_visit;
   logic resident;
+  logic resident_other;
+  logic walk_lines;
+  logic other_lines;
+
+  // Next root, opened early in the emit pass's second visit
+  logic park;
+  logic parked;
+  logic parked_error;
+  logic parked_beat_error;
+  logic parked_fault;
+  logic walk_blocks_done;
+  logic move_ready;
+  logic move;
+  logic move_commit;
+  logic open_pending;
+  logic [BUFFER_LINES-1:0] open_release;
+  logic root_string_free;
+  logic saw_string;
+  logic block_string;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic root_clean;
+  logic [7:0] root_type;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic b2_leaving;
+  logic release_clk;
 
   // Visit creation
   logic create;
@@ -337,6 +368,9 @@ module walker_pass
   logic fetch_request;
   logic fetch_granted;
   logic fetch_pending;
+  logic fetch_visit;
+  logic fetch_pending_visit;
+  logic fetch_next;
   logic [7:0] fetch_pending_word;
   logic [3:0] fetch_pending_mask;
   block_t [QUEUE_DEPTH-1:0] queue;
@@ -452,6 +486,7 @@ module walker_pass
 
   assign walking = phase != PHASE_IDLE && phase != PHASE_END && phase != PHASE_DRAIN && phase != PHASE_FREE && phase != PHASE_DONE;
   assign idle = phase == PHASE_IDLE;
+  assign start_ready = phase == PHASE_IDLE || move_commit;
   assign done_valid = phase == PHASE_DONE;
   assign done_status = status;
   assign parent_depth = 6'(visit_depth[walk_visit] - 7'd1);
@@ -485,7 +520,7 @@ module walker_pass
   assign create_root = phase == PHASE_IDLE && start_valid && start_command.status == STATUS_OK && !EMIT
                     || phase == PHASE_OPEN && slot_free && status == STATUS_OK;
   assign create_parent = phase == PHASE_REOPEN;
-  assign create = create_root || create_parent || chase_apply;
+  assign create = create_root || create_parent || chase_apply || park;
   assign parent_start = 11'(frame.field) + 11'd1;
   assign parent_end = 11'(parent_entry.first) + parent_entry.count;
 
@@ -512,6 +547,17 @@ module walker_pass
       create_remaining = parent_end - parent_start;
       create_read = parent_end != parent_start;
       create_decided = !parent_entry.has_messages || parent_end == parent_start;
+    end else if (park) begin
+      create_visit = !walk_visit;
+      create_entry = start_command.entry;
+      create_type = start_command.type_index;
+      create_line = start_command.line;
+      create_depth = 7'd0;
+      create_number = 8'd0;
+      create_start = start_command.entry.first;
+      create_remaining = start_command.entry.count;
+      create_read = 1'b1;
+      create_decided = 1'b1;
     end else begin
       create_visit = 1'b0;
       create_entry = EMIT ? visit_entry[1] : start_command.entry;
@@ -580,6 +626,10 @@ module walker_pass
       end else begin
         if (arriving) begin
           visit_arrived[v] <= visit_arrived[v] + 5'd1;
+        end
+        if (move_commit && walk_visit == 1'(v)) begin
+          visit_mask[v] <= '0;
+        end else if (arriving) begin
           visit_mask[v] <= visit_mask[v] | beat_onehot;
         end
         if (scout_state == SCOUT_READY && scout_visit == 1'(v)) begin
@@ -636,12 +686,136 @@ module walker_pass
   end
 
   // Register residency; it reads 0 for the cycle after the walk moves to another visit, whose lines it has not counted yet.
+  // A move to an early root takes that root's residency along, so its second block is not held back.
+  assign walk_lines = visit_arrived[walk_visit] == visit_expected[walk_visit];
+  assign other_lines = visit_arrived[!walk_visit] == visit_expected[!walk_visit];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       resident <= 1'b0;
+      resident_other <= 1'b0;
     end else begin
-      resident <= visit_arrived[walk_visit] == visit_expected[walk_visit] && !create_root && !create_parent && !descend_switch;
+      resident <= (move ? other_lines : walk_lines) && !create_root && !create_parent && !descend_switch;
+      resident_other <= other_lines && !create;
     end
+  end
+
+  // Open the next root early, when it is flat and no string of this root can start
+  assign park = EMIT && phase == PHASE_RUN && start_valid && start_command.status == STATUS_OK && !start_command.entry.has_messages
+             && !parked && root_string_free && visit_depth[walk_visit] == 7'd0 && decided_all[walk_visit] && !chosen[walk_visit]
+             && sequence_remaining == 5'd0 && !sequence_skip && string_read_lines == 28'd0 && !chase && !chase_apply;
+
+  // Keep an error beat of the early root for that root
+  assign parked_beat_error = parked && object_beat && beat.error && beat.tag.visit != walk_visit;
+  assign parked_fault = parked_error || parked_beat_error;
+
+  always_ff @(posedge clk) begin
+    if (rst || !walking || move_commit) begin
+      parked <= 1'b0;
+    end else if (park) begin
+      parked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || park) begin
+      parked_error <= 1'b0;
+    end else if (parked_beat_error) begin
+      parked_error <= 1'b1;
+    end
+  end
+
+  // Move to the early root as the walk's last block of this root leaves B2
+  assign walk_blocks_done = (fetch_visit != walk_visit || fetch_remaining == 11'd0) && !(fetch_pending && fetch_pending_visit == walk_visit)
+                         && (queue_count == 2'd0 || head.visit != walk_visit);
+  assign move_ready = EMIT && parked && !open_pending && phase == PHASE_RUN && mode == MODE_FIELDS && visit_depth[walk_visit] == 7'd0
+                   && resident && walk_blocks_done;
+  assign move = move_ready && (!b2_valid || b2_leaving);
+  assign move_commit = move && !error;
+
+  // Open the new message with its first slot, which also frees the old root's lines
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_pending <= 1'b0;
+    end else if (move_commit) begin
+      open_pending <= 1'b1;
+    end else if (slot_send && slot_free) begin
+      open_pending <= 1'b0;
+    end
+  end
+
+  clock_gate u_release_gate (
+    .clk(clk),
+    .enable(move_commit),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    open_release <= visit_mask[walk_visit];
+  end
+
+  // Note the root's STRING descriptors as its blocks are decoded
+  always_comb begin
+    block_string = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      block_string = block_string || first_field[p].valid && first_field[p].text;
+    end
+    block_string = block_string && b1_advance && visit_depth[head.visit] == 7'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || phase == PHASE_IDLE) begin
+      saw_string <= 1'b0;
+    end else if (move) begin
+      saw_string <= block_string;
+    end else if (block_string) begin
+      saw_string <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_IDLE) begin
+      root_type <= start_command.type_index;
+    end else if (move_commit) begin
+      root_type <= start_command.type_index;
+    end
+  end
+
+  assign root_clean = (move_commit || root_finished && slot_free) && !saw_string;
+
+  // Flag each type whose root was walked to its end without a STRING descriptor; a waiting schema write clears them all
+  if (EMIT) begin : g_string_free
+    logic [TYPES-1:0] string_free;
+    logic free_clk;
+
+    clock_gate u_free_gate (
+      .clk(clk),
+      .enable(schema_changing || root_clean),
+      .reset(rst),
+      .test_enable(test_enable),
+      .gated_clk(free_clk)
+    );
+
+    always_ff @(posedge free_clk) begin
+      if (rst || schema_changing) begin
+        string_free <= '0;
+      end else begin
+        string_free[root_type] <= 1'b1;
+      end
+    end
+
+    // Read the flag a cycle after the root changes, so a stale flag is never used
+    always_ff @(posedge clk) begin
+      if (rst || phase == PHASE_IDLE || move_commit || schema_changing) begin
+        root_string_free <= 1'b0;
+      end else begin
+        root_string_free <= string_free[root_type];
+      end
+    end
+  end else begin : g_no_string_free
+    assign root_string_free = 1'b0;
   end
 
   // Scan the visit's descriptors for MESSAGE fields
@@ -1082,7 +1256,7 @@ module walker_pass
   always_ff @(posedge clk) begin
     if (rst) begin
       preorder <= 9'd0;
-    end else if (phase == PHASE_IDLE) begin
+    end else if (phase == PHASE_IDLE || move_commit) begin
       preorder <= 9'd0;
     end else if (chase_apply) begin
       preorder <= preorder + 9'd1;
@@ -1116,6 +1290,10 @@ module walker_pass
   assign scout_banks_granted = scout_bank_request && (bank_valid & ~bank_grant) == 4'd0;
   assign fetch_granted = fetch_request && (bank_valid & ~bank_grant) == 4'd0;
 
+  // Go on to the early root's descriptors from the cycle after this root's last block is granted
+  assign fetch_next = EMIT && parked && fetch_visit == walk_visit && phase == PHASE_RUN
+                   && (fetch_remaining == 11'd0 || fetch_granted && fetch_remaining == 11'(fetch_count));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_remaining <= 11'd0;
@@ -1125,11 +1303,13 @@ module walker_pass
       fetch_first <= create_start[1:0];
       fetch_remaining <= create_remaining;
       fetch_pending <= 1'b0;
+      fetch_visit <= create_visit;
     end else if (phase == PHASE_DESCEND && descend_switch) begin
       fetch_word <= visit_start[!walk_visit][9:2];
       fetch_first <= visit_start[!walk_visit][1:0];
       fetch_remaining <= visit_remaining[!walk_visit];
       fetch_pending <= 1'b0;
+      fetch_visit <= !walk_visit;
     end else if (flush || !walking) begin
       fetch_remaining <= 11'd0;
       fetch_pending <= 1'b0;
@@ -1141,6 +1321,13 @@ module walker_pass
         fetch_remaining <= fetch_remaining - 11'(fetch_count);
         fetch_pending_word <= fetch_word;
         fetch_pending_mask <= fetch_mask;
+        fetch_pending_visit <= fetch_visit;
+      end
+      if (fetch_next) begin
+        fetch_word <= visit_start[!walk_visit][9:2];
+        fetch_first <= visit_start[!walk_visit][1:0];
+        fetch_remaining <= visit_remaining[!walk_visit];
+        fetch_visit <= !walk_visit;
       end
     end
   end
@@ -1166,11 +1353,11 @@ module walker_pass
 
     if (entry + 1 < QUEUE_DEPTH) begin : g_shift
       always_ff @(posedge queue_clk[entry]) begin
-        stored <= write ? '{word: fetch_pending_word, mask: fetch_pending_mask, banks: bank_data} : queue[entry + 1];
+        stored <= write ? '{visit: fetch_pending_visit, word: fetch_pending_word, mask: fetch_pending_mask, banks: bank_data} : queue[entry + 1];
       end
     end else begin : g_last
       always_ff @(posedge queue_clk[entry]) begin
-        stored <= '{word: fetch_pending_word, mask: fetch_pending_mask, banks: bank_data};
+        stored <= '{visit: fetch_pending_visit, word: fetch_pending_word, mask: fetch_pending_mask, banks: bank_data};
       end
     end
 
@@ -1198,19 +1385,21 @@ module walker_pass
       first_field[p].number = descriptor.number;
       first_field[p].wire_type = descriptor.wire_type;
       first_field[p].kind = descriptor.kind;
-      first_field[p].line = visit_map[walk_visit][descriptor.offset[8:5]];
+      first_field[p].line = visit_map[head.visit][descriptor.offset[8:5]];
       first_field[p].byte_offset = descriptor.offset[4:0];
-      first_field[p].present = descriptor.presence == 8'd255 || visit_presence[walk_visit][descriptor.presence];
+      first_field[p].present = descriptor.presence == 8'd255 || visit_presence[head.visit][descriptor.presence];
       first_field[p].message = descriptor.kind == KIND_MESSAGE;
       first_field[p].text = descriptor.kind == KIND_STRING;
-      first_field[p].error = {1'b0, descriptor.offset[8:5]} >= visit_entry[walk_visit].lines
-                          || descriptor.kind == KIND_MESSAGE && !visit_entry[walk_visit].has_messages;
+      first_field[p].error = {1'b0, descriptor.offset[8:5]} >= visit_entry[head.visit].lines
+                          || descriptor.kind == KIND_MESSAGE && !visit_entry[head.visit].has_messages;
       first_field[p].tag_size = tag_bytes(descriptor.number[28:4]);
     end
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign b1_advance = phase == PHASE_RUN && queue_count != 2'd0 && resident && (!b2_valid || b2_done) && !flush;
+  // A block of the early root enters B2 only as the walk moves to it
+  assign b1_advance = phase == PHASE_RUN && queue_count != 2'd0 && !flush
+                   && (head.visit == walk_visit ? resident && (!b2_valid || b2_done) : resident_other && move && !parked_fault);
 
   clock_gate u_b2_gate (
     .clk(clk),
@@ -1286,6 +1475,7 @@ module walker_pass
     assign acts = phase == PHASE_RUN && mode == MODE_FIELDS && b2_valid && (!group || slot_free);
     assign emitter_error = acts && stop_found && b2_field[stop_position].error;
     assign descend = acts && stop_found && chosen_message[stop_position] && walk_size_valid && !b2_field[stop_position].error;
+    assign b2_leaving = acts && !stop_found;
     assign size_take = 1'b0;
     assign size_read = 1'b0;
     assign inject = 1'b0;
@@ -1327,6 +1517,7 @@ module walker_pass
     assign descend = acts && act_found && stop[act_position] && chosen_message[act_position] && !b2_field[act_position].error && sizer_idle;
     assign inject = descend && walk_nested;
     assign inject_small = b2_field[act_position].tag_size;
+    assign b2_leaving = 1'b0;
 
     always_comb begin
       b2_done = 1'b0;
@@ -1366,7 +1557,7 @@ module walker_pass
   assign flush = descend;
 
   // The emit pass ends the message as soon as the root is done and lets its lines go after SLOT_END, so the last beat leaves early.
-  assign root_finished = EMIT && visit_finished && visit_depth[walk_visit] == 7'd0;
+  assign root_finished = EMIT && visit_finished && visit_depth[walk_visit] == 7'd0 && !parked && !open_pending;
 
   // Read the string header and stream its lines
   assign string_position = b2_position;
@@ -1711,7 +1902,7 @@ module walker_pass
   end
 
   // Errors of this pass
-  assign memory_error = walking && own_beat && beat.error;
+  assign memory_error = walking && own_beat && beat.error && !parked_beat_error;
   assign schema_error = walking && (scan_error || selection_error && selection_status == STATUS_SCHEMA || emitter_error
                                     || EMIT && phase == PHASE_RUN && mode == MODE_STRING_FIELD && string_bad
                                     || sizer_schema_error);
@@ -1751,11 +1942,18 @@ module walker_pass
         PHASE_RUN: begin
           if (descend) begin
             phase <= PHASE_DESCEND;
+          end else if (move) begin
+            walk_visit <= !walk_visit;
+            request_id <= start_command.request_id;
+            if (parked_fault) begin
+              status <= STATUS_MEMORY;
+              phase <= PHASE_END;
+            end
           end else if (root_finished) begin
             if (slot_free) begin
               phase <= PHASE_DRAIN;
             end
-          end else if (visit_finished) begin
+          end else if (visit_finished && !(EMIT && visit_depth[walk_visit] == 7'd0)) begin
             phase <= PHASE_CLOSE;
           end
         end
@@ -1807,7 +2005,7 @@ module walker_pass
           phase <= PHASE_RUN;
         end
         PHASE_END: begin
-          if (slot_free) begin
+          if (slot_free && !open_pending) begin
             phase <= PHASE_DRAIN;
           end
         end
@@ -1965,7 +2163,7 @@ module walker_pass
           held_clear = slot_free ? visit_mask[walk_visit] : '0;
         end
         PHASE_END: begin
-          slot_send = 1'b1;
+          slot_send = !open_pending;
           slot_next.kind = SLOT_END;
         end
         PHASE_FREE: begin
@@ -1977,6 +2175,17 @@ module walker_pass
         default: begin
         end
       endcase
+
+      // Carry the opening of a new message on its first slot, or send it alone in a cycle with no other slot
+      if (open_pending) begin
+        if (!slot_send) begin
+          slot_send = 1'b1;
+          slot_next.kind = SLOT_START;
+        end
+        slot_next.next = 1'b1;
+        slot_next.release_mask = open_release;
+        held_clear = held_clear | (slot_free ? open_release : '0);
+      end
     end else begin
       if (release_now) begin
         held_clear = release_next;
