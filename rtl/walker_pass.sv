@@ -627,7 +627,7 @@ module walker_pass
         if (arriving) begin
           visit_arrived[v] <= visit_arrived[v] + 5'd1;
         end
-        if (move_commit && walk_visit == 1'(v)) begin
+        if (move && walk_visit == 1'(v)) begin
           visit_mask[v] <= '0;
         end else if (arriving) begin
           visit_mask[v] <= visit_mask[v] | beat_onehot;
@@ -703,7 +703,7 @@ module walker_pass
   // Open the next root early, when it is flat and no string of this root can start
   assign park = EMIT && phase == PHASE_RUN && start_valid && start_command.status == STATUS_OK && !start_command.entry.has_messages
              && !parked && root_string_free && visit_depth[walk_visit] == 7'd0 && decided_all[walk_visit] && !chosen[walk_visit]
-             && sequence_remaining == 5'd0 && !sequence_skip && string_read_lines == 28'd0 && !chase && !chase_apply;
+             && sequence_remaining == 5'd0 && !sequence_skip && string_read_lines == 28'd0 && !chase_apply;
 
   // Keep an error beat of the early root for that root
   assign parked_beat_error = parked && object_beat && beat.error && beat.tag.visit != walk_visit;
@@ -744,9 +744,10 @@ module walker_pass
     end
   end
 
+  // Capture on every move, also one that an error cancels, to keep the error out of the gate's enable
   clock_gate u_release_gate (
     .clk(clk),
-    .enable(move_commit),
+    .enable(move),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(release_clk)
@@ -778,12 +779,12 @@ module walker_pass
   always_ff @(posedge clk) begin
     if (phase == PHASE_IDLE) begin
       root_type <= start_command.type_index;
-    end else if (move_commit) begin
+    end else if (move) begin
       root_type <= start_command.type_index;
     end
   end
 
-  assign root_clean = (move_commit || root_finished && slot_free) && !saw_string;
+  assign root_clean = (move || root_finished && slot_free) && !saw_string;
 
   // Flag each type whose root was walked to its end without a STRING descriptor; a waiting schema write clears them all
   if (EMIT) begin : g_string_free
@@ -808,7 +809,7 @@ module walker_pass
 
     // Read the flag a cycle after the root changes, so a stale flag is never used
     always_ff @(posedge clk) begin
-      if (rst || phase == PHASE_IDLE || move_commit || schema_changing) begin
+      if (rst || phase == PHASE_IDLE || move || schema_changing) begin
         root_string_free <= 1'b0;
       end else begin
         root_string_free <= string_free[root_type];
@@ -1256,7 +1257,7 @@ module walker_pass
   always_ff @(posedge clk) begin
     if (rst) begin
       preorder <= 9'd0;
-    end else if (phase == PHASE_IDLE || move_commit) begin
+    end else if (phase == PHASE_IDLE || move) begin
       preorder <= 9'd0;
     end else if (chase_apply) begin
       preorder <= preorder + 9'd1;
