@@ -272,8 +272,9 @@ Review of the built architecture
 
 The specification and interface that describe the design as built were given,
 with the requirements and nothing else, to a reviewer, who worked cases through
-them as before. Findings F1 to F13 come from that review. F1 to F4 hold for the built design and
-have no RTL fix in this revision. Their planned fix is given, and each is
+them as before. Findings F1 to F13 come from that review. F1 to F3 hold for the built design and
+have no RTL fix in this revision. F4 is fixed in the RTL by the throughput
+revision. Their planned fix is given, and each is
 covered by a figure that the testbench prints as a recorded figure, measured
 by the sign-off bench check on commit ``10b875c``. The other findings are answered in the
 specification or the interface, which now state what the RTL does. F12 is also
@@ -346,12 +347,13 @@ fixed in the RTL.
        cycles, the sustained rate is about 0.75 fields a cycle a lane. The
        field rate over bodies alone does not show this.
      - serious
-     - No RTL fix in this revision. Planned: let the emit pass open the next
-       command's root as its second visit once the reads of the current root
-       are issued, and measure over a window of back-to-back messages that
-       includes the gaps.
-     - ``FIGURE sustained_field_rate_per_lane``, workload run: 0.6582
-     - open
+     - Fixed. The emit pass opens the next flat command's root in its second
+       visit once the current root's bursts are requested, fetches its
+       descriptors behind the current root's, and moves to it with no slot
+       cycle, the first slot of the new message ending the old one (see
+       `Review of the throughput revision`_).
+     - ``FIGURE sustained_field_rate_per_lane``, workload run
+     - passed (0.9984)
    * - F5
      - The length caches hold two 32-bit sizes a word with the write mask tied
        to all ones, so every size write would overwrite the other half.
@@ -458,6 +460,88 @@ fixed in the RTL.
        The setting of bit 1 cannot be seen with one AHB manager, because the
        STATUS read waits behind the write.
      - passed, except the setting of STATUS bit 1, which is not checked
+
+
+Review of the throughput revision
+---------------------------------
+
+The revision that opens the next root early was given, as replacement text for
+the specification, with the requirements and the specification before it, to a
+reviewer who had no part in it, before its RTL was written. Findings T1 to T7
+concern it. Other findings of that review concern the pointer chase and the
+string lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - T1
+     - The field rate was counted over the cycles in which a body's fields are
+       encoded, which are not seen at the ports.
+     - medium
+     - The testbench's window is defined at the output port, extended back by
+       the fields wholly inside the first beat, from the reference model.
+     - ``FIGURE field_rate_per_lane``, workload run
+     - passed (0.9903)
+   * - T2
+     - The 0.99 bound holds only when the flat type starts on a block boundary,
+       and the packer's share of the moves was stated, not derived.
+     - medium
+     - The specification states the type's 408 fields in 102 blocks, the
+       packer's cost of at most one cycle a move, the measured cost of 2
+       cycles over 11 moves and the window's ends, and the margin of 10
+       cycles. A move that always found a full window would exceed the
+       margin by one cycle.
+     - ``FIGURE sustained_field_rate_per_lane``, workload run
+     - passed (0.9984)
+   * - T3
+     - A message's last beat waits for the next root's opening item, which
+       might wait for the next root's lines.
+     - low
+     - The move does not wait for the next root's lines, and the opening goes
+       out as ``SLOT_START`` with the next bit when no fields are ready, so
+       the last beat is not held by the next root's reads.
+     - ``test=backpressure``, ``test=random``
+     - passed
+   * - T4
+     - The worked reset cases named registers that were not defined, and the
+       fabric-reset case claimed more than the interface does for a write that
+       the reset cuts off.
+     - low
+     - The registers are named in the specification, and the interface's
+       wording on cut-off writes is kept.
+     - ``test=reset_core``, ``test=reset_fabric``
+     - passed
+   * - T5
+     - A next root with message fields, opened early, would have its chases
+       wait for the end of the current message, beyond the chase bound.
+     - high
+     - Only a root whose type has no message fields is opened early.
+     - ``test=chase``, workload run (nested messages)
+     - passed
+   * - T6
+     - An error beat of the next root would end the current message, whose
+       reads were all OKAY.
+     - high
+     - The error is recorded against the next root, whose message ends with a
+       memory error and zero bytes, and the current message ends as usual.
+     - ``test=errors``, ``test=random``
+     - passed, but no run is known to place an error beat in a root read ahead
+   * - T7
+     - A string of the current root that starts after the next root was opened
+       meets the release of lines at a string, and runs short of lines.
+     - high
+     - The next root is opened only when the current root's type is known to
+       have no STRING field, from a flag per type that a complete walk sets and
+       a waiting schema write clears.
+     - workload run (string messages), ``test=random``
+     - passed
 
 
 Surviving mutants

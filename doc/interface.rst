@@ -311,7 +311,12 @@ emit pass reads string data. It reads the lines that hold the string's bytes, in
 bursts of the same kind, and reads nothing for a string of length 0. A pass can
 read a line more than once, because it frees a parent's lines while it is in a
 child. On return it reads them again if descriptors remain after the field that
-it entered. At most 16 reads are outstanding in total. ``m_axi_arvalid`` is low
+it entered. While the emit pass emits a message, it can read the root of the
+next command, once every burst of the current root has been requested, when the
+next command's type has no message fields, and the current root's type has no
+STRING field and has been emitted to its end since the last core reset or
+schema write. If the current message then ends with an error, that root is read
+again when its command starts. At most 16 reads are outstanding in total. ``m_axi_arvalid`` is low
 for at least one cycle after each address transfer, so the block issues at most
 one read every two cycles.
 
@@ -319,8 +324,11 @@ Responses must come in order within each ID and may interleave between the two
 IDs. ``m_axi_rready`` is 1 at all times except while the core domain is in reset.
 The block counts the beats of each read from its ``m_axi_arlen`` and does not use
 ``m_axi_rlast``. ``m_axi_rresp`` is checked on every beat, and any response other
-than OKAY, EXOKAY included, is a memory error. The beats of a command that has
-ended with an error are accepted and dropped.
+than OKAY, EXOKAY included, is a memory error. An error on a beat of a root
+that is read ahead ends that root's message, with zero bytes, and not the
+message being emitted. The beats of a command that has ended with an error are
+accepted and dropped, and so are those of a root that was read ahead while it
+ran.
 
 
 Register map

@@ -150,7 +150,14 @@ adds up the encoded size of each field, and on leaving a submessage writes the
 size at the submessage's pre-order number. The partial size of an open level
 stays in its length-cache word while the pass is inside a child. A command whose
 type has no message fields skips the length pass. A command then waits in the
-hand-off register until the emit pass is idle.
+hand-off register, and the emit pass takes it from there in one of two ways.
+When the emit pass is idle, it takes the command at once, sends ``SLOT_START``
+and opens the root. While it emits the message before, it can open the root of
+a flat command early and move to it as that message ends (see `Next root`_).
+The command then leaves the hand-off register in the cycle of the move, so the
+front never holds more than one command beyond the one being emitted, and the
+length caches still alternate in command order. The emit pass switches to the
+command's length cache in the same cycle.
 
 The emit pass then walks the same graph in the same order. It sends slots to the
 field extractor, takes each submessage's size from the cache for its length
@@ -168,7 +175,10 @@ last output beat, and no command starts while a write waits. The write is
 performed once its wait has been signalled for two cycles and no command is
 active. The two cycles let a command that started just as the write arrived be
 counted as active first. This holds for flat commands too, so every command uses
-the schema as it stood when it started.
+the schema as it stood when it started. A root that is opened early belongs to a
+command that has already left the queue and read its type entry, so it is
+active, and opening the root starts no command. A write that arrives while such
+a root is open waits for that command's last beat like any other.
 
 The read buffer reserves arlen + 1 lines for each read. It records the
 reservation in the cycle after ``ar_issue`` accepts the read, still before the
@@ -185,14 +195,16 @@ Walker
 Visits
 ~~~~~~
 
-Each pass has at most two visits open: the object that the walk is in, and the
-child that the pass has already chased from it. A visit reads all of its
+Each pass has at most two visits open: the object that the walk is in, and
+either the child that the pass has already chased from it or, in the emit pass
+only, the root of the next command (see `Next root`_). A visit reads all of its
 object's lines, in bursts that end at a 128-byte boundary or at the object's
 last line. Its registers hold the type entry, the line address, the depth, the
 map from object line to buffer line, the mask of buffer lines that it holds, and
 the object's first line, whose leading bytes are the presence bits. The first
 line is copied from the R capture register as it arrives, so presence bits
-never take a read-data bank cycle.
+never take a read-data bank cycle. A visit counts as resident from the cycle
+after its last line has arrived until it is opened again.
 
 When the pass chases a child, it pushes the parent's frame onto its stack:
 
@@ -237,13 +249,79 @@ Slot              Content
 ``SLOT_END``      ends the message with its status
 ================  =========================================================
 
+Every slot also carries a next bit. A ``SLOT_FIELDS`` or ``SLOT_START`` with
+the next bit ends the open message with status OK, frees the lines of its
+release mask after the reads of the slots before it, and opens the message whose
+request ID it carries. After a move, the first ``SLOT_FIELDS`` of the new
+message carries the next bit, with the old root's lines as its release mask. If
+the pass has no ``SLOT_FIELDS`` ready, it sends a ``SLOT_START`` with the next
+bit instead, in the first cycle in which it sends no other slot, and its
+``SLOT_END`` waits for it. The message before the move sends neither
+``SLOT_END`` nor the ``SLOT_RELEASE`` of its root, so the walk goes from one
+body to the next with no slot cycle between them. A message that follows an
+idle emit pass still starts with ``SLOT_START``, and one that ends with an error
+still ends with ``SLOT_END``.
+
 A STRING field gets a ``SLOT_FIELDS`` of its own, then one ``SLOT_STRING`` for
 each line of its data. A chosen MESSAGE field closes its slot and is followed by
-a ``SLOT_RELEASE`` of the parent's lines. ``SLOT_END`` is sent as soon as the
-root's last slot is out, and the root's lines are released in one
-``SLOT_RELEASE`` after it, so that the last beat leaves early. The slots pass
+a ``SLOT_RELEASE`` of the parent's lines. When no next root is open,
+``SLOT_END`` is sent as soon as the root's last slot is out, and the root's
+lines are released in one ``SLOT_RELEASE`` after it, so that the last beat
+leaves early. The slots pass
 through a slot register with one spare entry, so that the extractor's ready
 does not reach the walk.
+
+Next root
+~~~~~~~~~
+
+The emit pass opens the root of the command in the hand-off register in its
+second visit while it still emits the message before, when all of these hold:
+
+* the command's status is OK and its type has no message fields,
+* the type of the current root is known to have no STRING field,
+* the walk is in the current root, the scout has decided every MESSAGE field of
+  the root and no child is chased, so the second visit stays free,
+* every burst of the current root has been requested.
+
+The open takes the type entry from the hand-off register, so it needs no
+type-table cycle, and requests the root's bursts through the pass's read
+request register. A root with message fields is opened only from idle, so that
+its chases never wait for the end of the message before it.
+
+No string of the current message may start while the next root is open, so
+that the next root's lines and blocks never meet the release of lines at a
+string. The pass keeps a flag for each of the 256 types. A flag is set when a
+root of its type has been walked to its end with status OK and without a STRING
+descriptor among the root's descriptors, and every flag is cleared at a core
+reset and in every cycle in which a schema write waits. A write is performed
+only after it has waited for two cycles, so no flag set before the write
+survives it. The first message of a type after a reset or a schema write
+therefore ends without an early root.
+
+Once every block of the current root has been granted, the fetch goes on to the
+next root's descriptors. Each queued block records its visit and is decoded with
+that visit's presence bits and line map. A block of the next root enters the B2
+register only in the cycle in which the walk moves to it. Both roots are at
+depth 0 and neither has a MESSAGE field left to decide, so the block is
+classified as it would be after the move.
+
+The walk moves to the next root in the cycle in which the current root's last
+block leaves B2 with its slot, or in the first cycle after that in which no
+block of the current root remains, provided that the opening of the previous
+move has been sent (see `Descriptors and slots`_). The move does not wait for
+the next root's lines. In that cycle the pass takes the command from the
+hand-off register, the walk moves to the second visit, the pre-order count is
+cleared, and the mask of the current root's lines moves from its visit into the
+release register, so the first visit holds no line and becomes free for the
+root after the next one.
+
+An error response on a beat of the open next root is recorded against that
+root and does not end the current message. The walk then moves to the root as
+usual and ends its message at once with a memory error and zero bytes. When the
+current message ends with an error, the open root is dropped with it: the pass
+drains every outstanding read, its own and the next root's, releases every line
+that it holds and goes idle. The command is still in the hand-off register, and
+the pass then takes it as from idle, so it reads the root's lines a second time.
 
 Reads
 ~~~~~
@@ -288,11 +366,12 @@ The scout reads descriptors and pointers ahead of the emitter, so an error can
 end the message before fields that lie ahead of the failing one. The message is
 still a prefix of the correct encoding.
 
-On an error the emit pass sends ``SLOT_END`` at once. After the command's
-outstanding reads have returned, every line that the pass still holds is
-released. An error found by the length pass gives a message of zero bytes. The
+On an error the emit pass sends ``SLOT_END`` at once, after the opening of a
+move that is still to be sent. After the command's outstanding reads have
+returned, every line that the pass still holds is released. An error found by the length pass gives a message of zero bytes. The
 walker checks the response of every beat of its pass, including the beat that
-the pointer chase snoops.
+the pointer chase snoops. A beat of an early next root ends the next message,
+not the current one (see `Next root`_).
 
 
 Emit pipeline
@@ -386,6 +465,15 @@ packer has 128 beat credits and 4 message credits, so the output buffers hold at
 most 128 beats and 4 messages at once. A credit returns when its beat, or the
 last beat of its message, is read from the buffers.
 
+A slot with the next bit becomes an item that ends the open message and opens
+its own. The packer takes it in a cycle in which the window holds at most 32
+bytes and a beat credit and a message credit are free. The window's bytes then
+leave as the last beat of the ending message with status OK, the new request ID
+is taken, and the item's bytes are placed at byte 0 of the window, all in one
+cycle. When the window holds more than 32 bytes, the item waits one cycle while
+a full beat leaves. Under ``out_ready`` backpressure the item waits with its
+bytes for its credits, so messages still leave whole and in order.
+
 
 Pointer chase
 -------------
@@ -462,7 +550,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - scalar fields per cycle per lane over the bodies of flat messages of 480 bytes of object data, whose fields encode to at most 32 / ``LANES`` bytes on average, each body counted over a window that holds every cycle in which its fields are encoded
      - workload run
      - at least 0.99
-     - 1.0133
+     - 0.9903
    * - ``FIGURE string_bytes_per_cycle``
      - string bytes per cycle over strings of 4 KB
      - workload run
@@ -477,12 +565,12 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - the field rate over back-to-back nested messages, with both passes sharing the banks
      - workload run
      - recorded, not bounded
-     - 0.0497
+     - 0.0498
    * - ``FIGURE sustained_field_rate_per_lane``
      - scalar fields per cycle per lane over 12 back-to-back flat messages of the field-rate kind, from the start of the first body's window to the last beat of the last body, the gaps between bodies included
      - workload run
-     - recorded, not bounded
-     - 0.6582
+     - at least 0.99
+     - 0.9984
    * - ``FIGURE string_bytes_per_cycle_large_root``
      - string bytes per cycle over 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
      - workload run
@@ -519,7 +607,10 @@ current RTL. The field, string and nested figures are those of the workload run,
 and the chase figure is that of the chase run. The last six rows cover cases
 in which the design as built falls short of the first three rows (see
 :doc:`design_review`), and are recorded, not bounded. They were measured by
-the sign-off bench check on commit ``10b875c``.
+the sign-off bench check on commit ``10b875c``. The field-rate, sustained and
+nested rows were measured by the workload run of the testbench on commit
+``6045cfc``, which gave 0.6582 for the sustained rate before the next root was
+opened early.
 
 A body is measured at the output port, from the cycle of its first beat to that
 of its last, both counted. The first beat cannot leave before the fields that
@@ -587,9 +678,29 @@ pick depends on that line. It is a right-only tree, so its chases count towards
 ``pointer_chase_cycles`` and are also printed alone as
 ``chase_cycles_later_line``.
 
-The nested rate is recorded and not bounded. It is low because every return
-from a child reads the parent's lines again, a full memory round trip, and the
-length pass sizes one field a cycle.
+In a run of back-to-back flat messages, the walk moves to the next root as the
+current root's last block leaves B2, and the new message's first block follows
+in the next cycle with the next bit, so a move costs no cycle in the walker, the
+extractor or the lanes. It costs one packer cycle when more than 32 bytes wait
+in the window as the next message's first item arrives, since the last full
+beat of the ending message must leave first. The workload's items are mostly
+12 bytes (four BOOL values with 2-byte tags). The sustained window measured
+1,226 cycles against the lanes' 1,224, so the 11 moves and the window's two
+ends cost 2 cycles in all, and the bound of 1,236 cycles leaves 10 cycles of
+margin. A workload whose every move found more than 32 bytes in the window
+would lose 11 cycles, one more than that margin. What remains is the first
+message of a type after a core reset or a schema write, which ends without an
+early root, and any message whose next command has message fields or whose own
+type has a STRING field. Those moves still go through ``SLOT_END``, the drain and
+an idle emit pass, and cost about 60 cycles each with the workload's memory.
+
+The nested rate is recorded and not bounded. It is bound by the memory latency,
+because every return from a child reads the parent's lines again, a full memory
+round trip of at least 32 cycles, and every chased child waits for its own
+lines. The pointer chase adds its cycles for each child, and both passes share
+the schema banks, with the length pass sizing one field a cycle in the cycles
+that the emit pass leaves free. A nested root is not opened early, so the moves
+between nested messages still cost the idle emit pass and the root's read.
 
 Fields that encode to more than 32 / ``LANES`` bytes on average are limited by
 the 32-byte output beat, to 32 / (``LANES`` times their mean size) fields per
