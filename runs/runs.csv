@@ -28,3 +28,4 @@ fractional_drives,2026-12-20,ebdd10e,final,16.4,0,6.4,37,3,18962,88185,fractiona
 installed_kit,2026-12-20,f3245e2,final,25.2,0,6.4,19,0,19004,88132,OAI31xp67 padded; placement +12.5 ps; sign-off slack and electrical pass: setup +32.4 ps hold +2.4 ps; 16.6% SLVT; 24567 instances that the update bans
 eco_one_round,2026-12-20,f3245e2 with the ECO's swap by function,eco,-43.4,-785.0,6.4,,0,,,ECO on installed_kit with one repair round on placement estimates; 83 ends fail after routing; not taken
 eco_installed_kit,2026-12-20,a926b13,eco,2.6,0,7.9,,0,20100,93905,ECO on installed_kit: 24567 banned -> 0; 4280 cells added by swaps; two repair rounds; sign-off slack and electrical pass on the updated kit: setup +8.6 ps hold +6.0 ps; 12.8% SLVT; netlist equivalent to the RTL
+early_root_placement,2026-12-20,6045cfc,placement,1.4,0,,,,19454,73371,next root opened early; make synth and make place with 4 threads and ideal clocks; 349 registers and 2281 cells more than 835461b by the same flow (-22.1 ps TNS -32.8 ps 71090 cells)
