@@ -532,7 +532,9 @@ string lines.
      - The error is recorded against the next root, whose message ends with a
        memory error and zero bytes, and the current message ends as usual.
      - ``test=errors``, ``test=random``
-     - passed, but no run is known to place an error beat in a root read ahead
+     - open: the runs pass, but none places an error beat in a root read
+       ahead. ``test=random`` with seed 1 ends three messages with an error
+       while the next root is open, and that path passes.
    * - T7
      - A string of the current root that starts after the next root was opened
        meets the release of lines at a string, and runs short of lines.
