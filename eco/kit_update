@@ -105,8 +105,8 @@ def update_extraction_rules(source, target):
         step(f"{layer}: {count} extraction rows scaled by {CAPACITANCE_SCALE[layer]:.2f}")
 
 
-# Copy a LEF without the banned cells' MACRO blocks
-def update_cell_lef(source, target, banned):
+# Copy a LEF without the banned cells' MACRO blocks, keeping those blocks apart
+def update_cell_lef(source, target, banned, retired):
     macro_start = re.compile(r"^MACRO\s+(\S+)")
     kept = 0
     dropped = []
@@ -118,12 +118,16 @@ def update_cell_lef(source, target, banned):
             if match and match.group(1) in banned:
                 skipping = match.group(1)
                 dropped.append(skipping)
+                retired.append(line)
                 continue
             if match:
                 kept += 1
             written.append(line)
-        elif re.match(rf"^END\s+{re.escape(skipping)}\s*$", line):
-            skipping = None
+        else:
+            retired.append(line)
+            if re.match(rf"^END\s+{re.escape(skipping)}\s*$", line):
+                skipping = None
+                retired.append("")
     if skipping is not None:
         raise CheckError(f"{source}: MACRO {skipping} has no END")
     with open(target, "w") as stream:
@@ -159,9 +163,20 @@ def main():
 
         # Cell views without the banned cells
         dropped = []
+        retired = []
         for name in CELL_LEFS:
-            dropped += update_cell_lef(os.path.join(platform, "lef", name), os.path.join(args.out, "lef", name), banned)
+            dropped += update_cell_lef(os.path.join(platform, "lef", name), os.path.join(args.out, "lef", name), banned,
+                                       retired)
         step(f"{len(dropped)} banned cells left out of the cell views")
+
+        # Keep the withdrawn cells' abstracts apart, so that the frozen database can still be read
+        # Sign-off's frozen check reads the ECO's start with the updated views; the start still holds these cells.
+        if not dropped:
+            raise CheckError("no banned cell was found in the cell views")
+        with open(os.path.join(args.out, "lef", "retired_cells.lef"), "w") as stream:
+            stream.write('VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n\n')
+            stream.write("\n".join(retired) + "\nEND LIBRARY\n")
+        step(f"retired_cells.lef: {len(dropped)} withdrawn cells, read only for the frozen database")
     except CheckError as error:
         print(f"kit_update: FAIL {error}", flush=True)
         return 1

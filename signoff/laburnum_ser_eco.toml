@@ -9,9 +9,9 @@ def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # The ECO starts from the frozen routed database, which it writes as DEF before any change
-# Resizing and buffering change no port, pin, outline or clock tree, and leave the logic as the frozen netlist's.
-# Placement is not kept, because legalization moves resized cells and the fill is placed anew. The macros stay fixed,
-# and the ECO locks every cell that it does not change.
+# Swaps, resizing and buffering change no port, pin, outline or clock tree. Placement is not kept, because
+# legalization moves resized cells and the fill is placed anew. The macros stay fixed, and the ECO locks every cell
+# that it does not change.
 [frozen]
 start = "build/eco/frozen.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
@@ -33,10 +33,13 @@ role = "fast"
 rcx = "build/kit_update/rcx_patterns.rules"
 
 # Cell views of the updated kit, which leave out the banned cells
+# The withdrawn cells' abstracts are read too, because the frozen check reads the start database with these views and
+# the start still holds them. The project's banned-cell check fails on any instance of them in the ECO'd netlist.
 [platform]
 lef = [
   "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef",
   "build/kit_update/lef/asap7sc7p5t_28_L_1x_220121a.lef",
   "build/kit_update/lef/asap7sc7p5t_28_R_1x_220121a.lef",
   "build/kit_update/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+  "build/kit_update/lef/retired_cells.lef",
 ]
