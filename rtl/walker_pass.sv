@@ -68,6 +68,7 @@ module walker_pass
   localparam logic ID = EMIT;
   localparam int QUEUE_DEPTH = 3;
   localparam int STRING_DEPTH = 64;
+  localparam int CANDIDATES = 8;
 
   typedef enum logic [3:0] {
     PHASE_IDLE,
@@ -93,8 +94,6 @@ module walker_pass
     SCOUT_SCAN,
     SCOUT_SCAN_WAIT,
     SCOUT_SCAN_TAKE,
-    SCOUT_TYPE,
-    SCOUT_TYPE_WAIT,
     SCOUT_READY,
     SCOUT_NONE
   } scout_e;
@@ -247,27 +246,33 @@ module walker_pass
 
   // Scout
   scout_e scout_state;
+  logic scout_active;
   logic [9:0] scan_index;
   logic [10:0] scan_remaining;
-  logic [2:0] candidate_count;
-  logic [3:0][9:0] candidate_index;
-  logic [3:0][3:0] candidate_line;
-  logic [3:0][1:0] candidate_word;
-  logic [3:0][7:0] candidate_presence;
-  logic [3:0][7:0] candidate_child;
-  type_entry_t [3:0] candidate_entry;
-  logic [3:0] candidate_known;
-  logic [3:0] candidate_flat;
+  logic [3:0] candidate_count;
+  logic [CANDIDATES-1:0][9:0] candidate_index;
+  logic [CANDIDATES-1:0][3:0] candidate_line;
+  logic [CANDIDATES-1:0][1:0] candidate_word;
+  logic [CANDIDATES-1:0][7:0] candidate_presence;
+  logic [CANDIDATES-1:0][7:0] candidate_child;
+  type_entry_t [CANDIDATES-1:0] candidate_entry;
+  logic [CANDIDATES-1:0] candidate_known;
+  logic [CANDIDATES-1:0] candidate_flat;
+  logic [CANDIDATES-1:0] candidate_typed;
+  logic [CANDIDATES-1:0][63:0] candidate_value;
+  logic [CANDIDATES-1:0] candidate_held;
+  logic [CANDIDATES-1:0] candidate_top;
+  logic [CANDIDATES-1:0][1:0] candidate_state;
+  logic [CANDIDATES-1:0] candidate_valid;
   type_entry_t read_type;
-  logic [3:0][1:0] candidate_state;
-  logic [3:0] candidate_present;
-  logic [3:0][42:0] candidate_pointer;
-  logic [3:0][2:0] candidate_beats;
-  logic [1:0] type_slot;
-  logic scout_fast;
+  logic [3:0] type_slot;
+  logic type_request;
+  logic type_skip;
+  logic type_pending;
+  logic [2:0] type_pending_slot;
+  logic slow_issued;
   logic slow_pending;
-  logic slow_resolve;
-  logic [1:0] slow_candidate;
+  logic [2:0] slow_candidate;
   logic scout_limit;
   logic scout_bank_request;
   logic scout_banks_granted;
@@ -282,8 +287,8 @@ module walker_pass
   logic [3:0] scan_valid;
   logic [3:0] scan_message;
   logic [3:0] scan_outside;
-  logic [3:0][2:0] scan_slot;
-  logic [2:0] scan_total;
+  logic [3:0][3:0] scan_slot;
+  logic [3:0] scan_total;
   logic [1:0] scan_last;
   logic scan_full;
   logic [9:0] scan_index_next;
@@ -291,17 +296,20 @@ module walker_pass
   logic [10:0] scan_remaining_next;
   logic scan_error;
   logic snoop;
-  logic [3:0] snoop_hit;
-  logic [3:0][63:0] snoop_word;
-  logic [3:0] snoop_line_present;
-  logic [3:0][1:0] snoop_state;
-  logic [3:0][2:0] snoop_beats;
-  logic snoop_first_line;
+  logic first_arrived;
+  logic [CANDIDATES-1:0] snoop_hit;
+  logic [CANDIDATES-1:0] first_line_hit;
+  logic [CANDIDATES-1:0] readback_hit;
+  logic [CANDIDATES-1:0] value_load;
+  logic [CANDIDATES-1:0][63:0] value_next;
+  logic [CANDIDATES-1:0] line_present;
+  logic [CANDIDATES-1:0][1:0] state_next;
+  logic slow_found;
   logic slow_request;
   logic port_busy;
   logic port_needs_data;
   logic [1:0] port_owner;
-  logic [1:0] port_candidate;
+  logic [2:0] port_candidate;
   logic port_done;
   logic port_free;
   logic port_load;
@@ -309,17 +317,14 @@ module walker_pass
   logic [1:0] port_load_owner;
   logic [5:0] port_load_line;
   logic [3:0] port_load_banks;
-  logic [1:0] slow_target;
-  logic [63:0] slow_word;
-  logic slow_present;
-  logic [1:0] slow_state;
-  logic [2:0] slow_beats;
-  logic [3:0][1:0] state_next;
-  logic [1:0] selected;
+  logic [2:0] slow_target;
+  logic [2:0] selected;
   logic selected_found;
-  logic [3:0] first_open;
-  logic [3:0] first_usable;
-  logic [3:0] first_bad;
+  logic [CANDIDATES-1:0] first_open;
+  logic [CANDIDATES-1:0] first_usable;
+  logic [CANDIDATES-1:0] first_bad;
+  logic [CANDIDATES-1:0] overflow;
+  logic [CANDIDATES-1:0][2:0] candidate_beats;
   logic [42:0] chase_pointer;
   logic [2:0] chase_beats;
   logic exhausted;
@@ -444,7 +449,8 @@ module walker_pass
   logic [1:0] presence_clk;
   logic [1:0] map_clk;
   logic candidate_clk;
-  logic pointer_clk;
+  logic entry_clk;
+  logic [CANDIDATES-1:0] value_clk;
   logic [QUEUE_DEPTH-1:0] queue_clk;
   logic b2_clk;
   logic push_clk;
@@ -494,7 +500,7 @@ module walker_pass
       create_visit = !scout_visit;
       create_entry = candidate_entry[selected];
       create_type = candidate_child[selected];
-      create_line = candidate_pointer[selected];
+      create_line = candidate_value[selected][47:5];
       create_depth = visit_depth[scout_visit] + 7'd1;
       create_number = preorder[7:0];
       create_start = candidate_entry[selected].first;
@@ -582,11 +588,11 @@ module walker_pass
           visit_arrived[v] <= visit_arrived[v] + 5'd1;
           visit_mask[v] <= visit_mask[v] | beat_onehot;
         end
-        if (scout_state == SCOUT_READY && scout_visit == 1'(v)) begin
+        if (scout_active && scout_visit == 1'(v)) begin
           decided_limit[v] <= selected_found ? candidate_index[selected] : scan_index;
-          decided_all[v] <= exhausted && scan_remaining == 11'd0;
+          decided_all[v] <= exhausted && scout_state == SCOUT_READY && scan_remaining == 11'd0;
         end
-        if (scout_state == SCOUT_SCAN_TAKE && scout_visit == 1'(v) && scan_total == 3'd0 && scan_remaining_next == 11'd0) begin
+        if (scout_state == SCOUT_SCAN_TAKE && scout_visit == 1'(v) && scan_total == 4'd0 && scan_remaining_next == 11'd0) begin
           decided_all[v] <= 1'b1;
         end
         if (chase_apply && scout_visit == 1'(v)) begin
@@ -645,6 +651,8 @@ module walker_pass
   end
 
   // Scan the visit's descriptors for MESSAGE fields
+  assign scout_active = scout_state == SCOUT_SCAN || scout_state == SCOUT_SCAN_WAIT || scout_state == SCOUT_SCAN_TAKE
+                     || scout_state == SCOUT_READY;
   assign scout_bank_request = scout_state == SCOUT_SCAN;
 
   // Scan aligned blocks, so that position p of a block is bank p
@@ -668,12 +676,13 @@ module walker_pass
     scan_last = 2'd0;
     for (int p = 0; p < 4; p++) begin
       scan_slot[p] = scan_total;
-      if (scan_message[p] && scan_total < 3'd4) begin
+      if (scan_message[p] && scan_total < 4'(CANDIDATES)) begin
         scan_last = 2'(p);
       end
-      scan_total = scan_total + 3'(scan_message[p]);
+      scan_total = scan_total + 4'(scan_message[p]);
     end
-    scan_full = scan_total > 3'd4 || scan_total == 3'd4 && scan_remaining > 11'(scan_last - scan_index[1:0]) + 11'd1;
+    scan_full = scan_total > 4'(CANDIDATES)
+             || scan_total == 4'(CANDIDATES) && scan_remaining > 11'(scan_last - scan_index[1:0]) + 11'd1;
     if (scan_full) begin
       scan_index_next = {scan_index[9:2], scan_last} + 10'd1;
       scan_remaining_next = scan_remaining - 11'(scan_last - scan_index[1:0]) - 11'd1;
@@ -702,96 +711,119 @@ module walker_pass
     end
   end
 
-  // Resolve candidates from the captured beat
-  assign snoop = object_beat && !beat.error && beat.tag.visit == scout_visit && scout_state == SCOUT_READY && scout_fast;
-  assign snoop_first_line = beat.tag.object_line == 4'd0;
+  // Take pointer words: from the captured beat, the held first line, or a read-back
+  // The word is only copied here; it is resolved a cycle later, so that the capture register feeds no compare.
+  assign snoop = object_beat && !beat.error && beat.tag.visit == scout_visit && scout_active;
+  assign first_arrived = visit_arrived[scout_visit] != 5'd0;
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      snoop_word[c] = beat_data[64 * candidate_word[c] +: 64];
-      snoop_line_present[c] = candidate_presence[c] == 8'd255 || beat_data[candidate_presence[c]];
-      snoop_hit[c] = snoop && 3'(c) < candidate_count && candidate_line[c] == beat.tag.object_line && candidate_state[c] == CANDIDATE_OPEN;
-      snoop_beats[c] = snoop_word[c][6:5] == 2'd0 || candidate_entry[c].lines < 5'(3'd4 - {1'b0, snoop_word[c][6:5]})
-                     ? (candidate_entry[c].lines > 5'd4 ? 3'd4 : 3'(candidate_entry[c].lines))
-                     : 3'd4 - {1'b0, snoop_word[c][6:5]};
-      if (snoop_word[c] == 64'd0 || !(snoop_first_line ? snoop_line_present[c] : candidate_present[c])) begin
-        snoop_state[c] = CANDIDATE_ABSENT;
-      end else if (snoop_word[c][63:48] != 16'd0 || snoop_word[c][4:0] != 5'd0
-                   || snoop_word[c][47:9] == '1 && 6'(snoop_word[c][8:5]) + 6'(candidate_entry[c].lines) > 6'd16) begin
-        snoop_state[c] = CANDIDATE_BAD;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      logic waiting;
+      candidate_valid[c] = 4'(c) < candidate_count;
+      waiting = candidate_valid[c] && candidate_state[c] == CANDIDATE_OPEN && !candidate_held[c];
+      snoop_hit[c] = snoop && waiting && candidate_line[c] == beat.tag.object_line;
+      first_line_hit[c] = scout_active && waiting && candidate_line[c] == 4'd0 && first_arrived;
+      readback_hit[c] = slow_pending && slow_candidate == 3'(c) && waiting;
+      value_load[c] = snoop_hit[c] || first_line_hit[c] || readback_hit[c];
+      if (snoop_hit[c]) begin
+        value_next[c] = beat_data[64 * candidate_word[c] +: 64];
+      end else if (first_line_hit[c]) begin
+        value_next[c] = visit_presence[scout_visit][64 * candidate_word[c] +: 64];
       end else begin
-        snoop_state[c] = CANDIDATE_PRESENT;
+        value_next[c] = read_data[64 * candidate_word[c] +: 64];
       end
     end
   end
 
-  // Resolve candidates from buffered lines when the beat came before them
+  for (genvar c = 0; c < CANDIDATES; c++) begin : g_value
+    clock_gate u_value_gate (
+      .clk(clk),
+      .enable(value_load[c]),
+      .reset(rst),
+      .test_enable(test_enable),
+      .gated_clk(value_clk[c])
+    );
+
+    logic [63:0] stored;
+
+    always_ff @(posedge value_clk[c]) begin
+      stored <= value_next[c];
+    end
+
+    assign candidate_value[c] = stored;
+  end
+
+  // Read back a pointer whose later line arrived before its candidate was scanned
   always_comb begin
-    slow_target = 2'd0;
-    slow_request = 1'b0;
-    for (int c = 3; c >= 0; c--) begin
-      if (3'(c) < candidate_count && candidate_state[c] == CANDIDATE_OPEN) begin
-        slow_target = 2'(c);
+    slow_target = 3'd0;
+    slow_found = 1'b0;
+    for (int c = CANDIDATES - 1; c >= 0; c--) begin
+      if (candidate_valid[c] && candidate_state[c] == CANDIDATE_OPEN && !candidate_held[c] && candidate_line[c] != 4'd0
+          && visit_arrived[scout_visit] > {1'b0, candidate_line[c]}) begin
+        slow_target = 3'(c);
+        slow_found = 1'b1;
       end
     end
-    if (scout_state == SCOUT_READY && !scout_fast && !slow_pending && !slow_resolve && !(port_busy && port_owner == OWNER_SCOUT)
-        && 3'(slow_target) < candidate_count
-        && candidate_state[slow_target] == CANDIDATE_OPEN
-        && visit_arrived[scout_visit] > {1'b0, candidate_line[slow_target]}) begin
-      slow_request = 1'b1;
-    end
-    slow_present = candidate_presence[slow_candidate] == 8'd255 || visit_presence[scout_visit][candidate_presence[slow_candidate]];
-    slow_beats = slow_word[6:5] == 2'd0 || candidate_entry[slow_candidate].lines < 5'(3'd4 - {1'b0, slow_word[6:5]})
-               ? (candidate_entry[slow_candidate].lines > 5'd4 ? 3'd4 : 3'(candidate_entry[slow_candidate].lines))
-               : 3'd4 - {1'b0, slow_word[6:5]};
-    if (slow_word == 64'd0 || !slow_present) begin
-      slow_state = CANDIDATE_ABSENT;
-    end else if (slow_word[63:48] != 16'd0 || slow_word[4:0] != 5'd0
-                 || slow_word[47:9] == '1 && 6'(slow_word[8:5]) + 6'(candidate_entry[slow_candidate].lines) > 6'd16) begin
-      slow_state = CANDIDATE_BAD;
-    end else begin
-      slow_state = CANDIDATE_PRESENT;
+    slow_request = scout_active && slow_found && !slow_issued && !slow_pending;
+  end
+
+  // Resolve each held word; the presence bit decides a candidate as soon as the first line is in
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      line_present[c] = candidate_presence[c] == 8'd255 || visit_presence[scout_visit][candidate_presence[c]];
+      state_next[c] = candidate_state[c];
+      if (candidate_valid[c] && candidate_state[c] == CANDIDATE_OPEN) begin
+        if (first_arrived && !line_present[c]) begin
+          state_next[c] = CANDIDATE_ABSENT;
+        end else if (candidate_held[c]) begin
+          if (candidate_value[c] == 64'd0) begin
+            state_next[c] = CANDIDATE_ABSENT;
+          end else if (candidate_value[c][63:48] != 16'd0 || candidate_value[c][4:0] != 5'd0) begin
+            state_next[c] = CANDIDATE_BAD;
+          end else begin
+            state_next[c] = CANDIDATE_PRESENT;
+          end
+        end
+      end
     end
   end
 
-  // Take the buffered pointer word a cycle before resolving it
-  always_ff @(posedge clk) begin
-    if (slow_pending) begin
-      slow_word <= read_data[64 * candidate_word[slow_candidate] +: 64];
-    end
-  end
-
-  // Select the first candidate that is not absent
+  // Pick the first candidate that is not absent
   always_comb begin
     logic earlier_absent;
     earlier_absent = 1'b1;
-    for (int c = 0; c < 4; c++) begin
-      first_open[c] = 3'(c) < candidate_count && candidate_state[c] != CANDIDATE_ABSENT && earlier_absent;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      first_open[c] = candidate_valid[c] && candidate_state[c] != CANDIDATE_ABSENT && earlier_absent;
       earlier_absent = earlier_absent && candidate_state[c] == CANDIDATE_ABSENT;
-      first_usable[c] = candidate_state[c] == CANDIDATE_PRESENT && candidate_known[c];
-      first_bad[c] = candidate_state[c] == CANDIDATE_BAD || candidate_state[c] == CANDIDATE_PRESENT && !candidate_known[c];
+      overflow[c] = candidate_top[c] && 6'(candidate_value[c][8:5]) + 6'(candidate_entry[c].lines) > 6'd16;
+      first_usable[c] = candidate_state[c] == CANDIDATE_PRESENT && candidate_typed[c] && candidate_known[c] && !overflow[c];
+      first_bad[c] = candidate_state[c] == CANDIDATE_BAD
+                  || candidate_state[c] == CANDIDATE_PRESENT && candidate_typed[c] && (!candidate_known[c] || overflow[c]);
+      candidate_beats[c] = candidate_value[c][6:5] == 2'd0 || candidate_entry[c].lines < 5'(3'd4 - {1'b0, candidate_value[c][6:5]})
+                         ? (candidate_entry[c].lines > 5'd4 ? 3'd4 : 3'(candidate_entry[c].lines))
+                         : 3'd4 - {1'b0, candidate_value[c][6:5]};
     end
-    selected_found = first_open != 4'd0;
-    selected = 2'd0;
-    for (int c = 3; c >= 0; c--) begin
+    selected_found = first_open != '0;
+    selected = 3'd0;
+    for (int c = CANDIDATES - 1; c >= 0; c--) begin
       if (first_open[c]) begin
-        selected = 2'(c);
+        selected = 3'(c);
       end
     end
     exhausted = !selected_found;
-    selection_error = scout_state == SCOUT_READY && (first_open & first_bad) != 4'd0
-                   || scout_state == SCOUT_READY && (first_open & first_usable) != 4'd0 && scout_limit;
-    selection_status = (first_open & first_bad) != 4'd0 ? STATUS_SCHEMA : STATUS_LIMIT;
+    selection_error = scout_active && (first_open & first_bad) != '0
+                   || scout_active && (first_open & first_usable) != '0 && scout_limit;
+    selection_status = (first_open & first_bad) != '0 ? STATUS_SCHEMA : STATUS_LIMIT;
     chase_pointer = 43'd0;
     chase_beats = 3'd0;
-    for (int c = 0; c < 4; c++) begin
-      chase_pointer = chase_pointer | (first_open[c] ? candidate_pointer[c] : 43'd0);
+    for (int c = 0; c < CANDIDATES; c++) begin
+      chase_pointer = chase_pointer | (first_open[c] ? candidate_value[c][47:5] : 43'd0);
       chase_beats = chase_beats | (first_open[c] ? candidate_beats[c] : 3'd0);
     end
   end
 
   // A string read takes the request register first; the child's read is only needed once the string is done.
-  assign chase_ready = phase == PHASE_RUN && scout_state == SCOUT_READY && (first_open & first_usable) != 4'd0 && !scout_limit
+  assign chase_ready = phase == PHASE_RUN && scout_active && (first_open & first_usable) != '0 && !scout_limit
                     && walk_visit == scout_visit && !request_valid && sequence_remaining == 5'd0 && !chase_apply;
   assign chase = chase_ready && !string_issue;
 
@@ -806,47 +838,63 @@ module walker_pass
 
   assign read_type = type_entry_t'(type_data);
 
-  // Step the scout
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      state_next[c] = candidate_state[c];
-      if (snoop_hit[c]) begin
-        state_next[c] = snoop_state[c];
-      end else if (snoop && snoop_first_line && 3'(c) < candidate_count && !snoop_line_present[c]) begin
-        state_next[c] = CANDIDATE_ABSENT;
-      end
-      if (slow_resolve && slow_candidate == 2'(c)) begin
-        state_next[c] = slow_state;
-      end
-    end
-  end
+  // Read child type entries one a cycle in window order, passing over absent candidates
+  assign type_request = walking && scout_active && type_slot < candidate_count && phase != PHASE_PARENT;
+  assign type_skip = candidate_state[type_slot[2:0]] == CANDIDATE_ABSENT;
 
+  // Step the scout
   always_ff @(posedge clk) begin
     if (rst) begin
       scout_state <= SCOUT_IDLE;
       scout_visit <= 1'b0;
       scan_index <= 10'd0;
       scan_remaining <= 11'd0;
-      candidate_count <= 3'd0;
+      candidate_count <= 4'd0;
       candidate_state <= '0;
-      type_slot <= 2'd0;
-      scout_fast <= 1'b0;
+      candidate_held <= '0;
+      candidate_typed <= '0;
+      type_slot <= 4'd0;
+      type_pending <= 1'b0;
+      slow_issued <= 1'b0;
       slow_pending <= 1'b0;
-      slow_resolve <= 1'b0;
-      slow_candidate <= 2'd0;
+      slow_candidate <= 3'd0;
     end else if (create) begin
       scout_visit <= create_visit;
       scout_state <= create_decided ? SCOUT_NONE : SCOUT_SCAN;
       scan_index <= create_start;
       scan_remaining <= create_remaining;
-      candidate_count <= 3'd0;
+      candidate_count <= 4'd0;
+      candidate_held <= '0;
+      candidate_typed <= '0;
+      type_slot <= 4'd0;
+      type_pending <= 1'b0;
+      slow_issued <= 1'b0;
       slow_pending <= 1'b0;
-      slow_resolve <= 1'b0;
     end else if (!walking || phase == PHASE_CLOSE) begin
       scout_state <= SCOUT_IDLE;
+      type_pending <= 1'b0;
+      slow_issued <= 1'b0;
       slow_pending <= 1'b0;
-      slow_resolve <= 1'b0;
     end else begin
+      candidate_state <= state_next;
+      candidate_held <= candidate_held | value_load;
+      type_pending <= type_request && !type_skip && type_grant;
+      type_pending_slot <= type_slot[2:0];
+      if (type_request && (type_skip || type_grant)) begin
+        type_slot <= type_slot + 4'd1;
+      end
+      if (type_pending) begin
+        candidate_typed[type_pending_slot] <= 1'b1;
+      end
+      if (slow_request && port_free) begin
+        slow_issued <= 1'b1;
+      end else if (port_done && port_owner == OWNER_SCOUT) begin
+        slow_issued <= 1'b0;
+      end
+      slow_pending <= port_done && port_owner == OWNER_SCOUT && slow_issued;
+      if (port_done && port_owner == OWNER_SCOUT) begin
+        slow_candidate <= port_candidate;
+      end
       case (scout_state)
         SCOUT_SCAN: begin
           if (scout_banks_granted) begin
@@ -857,46 +905,33 @@ module walker_pass
           scout_state <= SCOUT_SCAN_TAKE;
         end
         SCOUT_SCAN_TAKE: begin
-          candidate_count <= scan_total > 3'd4 ? 3'd4 : scan_total;
+          candidate_count <= scan_total > 4'(CANDIDATES) ? 4'(CANDIDATES) : scan_total;
           scan_index <= scan_index_next;
           scan_remaining <= scan_remaining_next;
-          type_slot <= 2'd0;
           for (int p = 0; p < 4; p++) begin
-            if (scan_message[p] && scan_slot[p] < 3'd4) begin
-              candidate_state[scan_slot[p][1:0]] <= CANDIDATE_OPEN;
+            if (scan_message[p] && scan_slot[p] < 4'(CANDIDATES)) begin
+              candidate_state[scan_slot[p][2:0]] <= CANDIDATE_OPEN;
+              candidate_held[scan_slot[p][2:0]] <= 1'b0;
+              candidate_typed[scan_slot[p][2:0]] <= 1'b0;
             end
           end
-          if (scan_total != 3'd0 && (scan_full || scan_remaining_next == 11'd0)) begin
-            scout_state <= SCOUT_TYPE;
+          if (scan_total != 4'd0 && (scan_full || scan_remaining_next == 11'd0)) begin
+            scout_state <= SCOUT_READY;
           end else if (scan_remaining_next == 11'd0) begin
             scout_state <= SCOUT_NONE;
           end else begin
             scout_state <= SCOUT_SCAN;
           end
         end
-        SCOUT_TYPE: begin
-          if (type_grant && type_valid) begin
-            scout_state <= SCOUT_TYPE_WAIT;
-          end
-        end
-        SCOUT_TYPE_WAIT: begin
-          type_slot <= type_slot + 2'd1;
-          if (3'(type_slot) + 3'd1 == candidate_count) begin
-            scout_state <= SCOUT_READY;
-            scout_fast <= visit_arrived[scout_visit] == 5'd0 && !(object_beat && beat.tag.visit == scout_visit);
-          end else begin
-            scout_state <= SCOUT_TYPE;
-          end
-        end
         SCOUT_READY: begin
-          candidate_state <= state_next;
-          slow_pending <= port_done && port_owner == OWNER_SCOUT;
-          slow_resolve <= slow_pending;
-          if (port_done && port_owner == OWNER_SCOUT) begin
-            slow_candidate <= port_candidate;
-          end
           if (exhausted) begin
-            candidate_count <= 3'd0;
+            candidate_count <= 4'd0;
+            candidate_held <= '0;
+            candidate_typed <= '0;
+            type_slot <= 4'd0;
+            type_pending <= 1'b0;
+            slow_issued <= 1'b0;
+            slow_pending <= 1'b0;
             scout_state <= scan_remaining == 11'd0 ? SCOUT_NONE : SCOUT_SCAN;
           end
         end
@@ -906,54 +941,46 @@ module walker_pass
     end
   end
 
-  // Record candidates and their child types
+  // Record candidates as they are scanned
   clock_gate u_candidate_gate (
     .clk(clk),
-    .enable(scout_state == SCOUT_SCAN_TAKE || scout_state == SCOUT_TYPE_WAIT || scout_state == SCOUT_READY),
+    .enable(scout_state == SCOUT_SCAN_TAKE),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(candidate_clk)
   );
 
   always_ff @(posedge candidate_clk) begin
-    if (scout_state == SCOUT_SCAN_TAKE) begin
-      for (int p = 0; p < 4; p++) begin
-        if (scan_message[p] && scan_slot[p] < 3'd4) begin
-          candidate_index[scan_slot[p][1:0]] <= {scan_index[9:2], 2'(p)};
-          candidate_line[scan_slot[p][1:0]] <= scan_word[p][5:2];
-          candidate_word[scan_slot[p][1:0]] <= scan_word[p][1:0];
-          candidate_presence[scan_slot[p][1:0]] <= scan_presence[p];
-          candidate_child[scan_slot[p][1:0]] <= scan_child[p];
-        end
+    for (int p = 0; p < 4; p++) begin
+      if (scan_message[p] && scan_slot[p] < 4'(CANDIDATES)) begin
+        candidate_index[scan_slot[p][2:0]] <= {scan_index[9:2], 2'(p)};
+        candidate_line[scan_slot[p][2:0]] <= scan_word[p][5:2];
+        candidate_word[scan_slot[p][2:0]] <= scan_word[p][1:0];
+        candidate_presence[scan_slot[p][2:0]] <= scan_presence[p];
+        candidate_child[scan_slot[p][2:0]] <= scan_child[p];
       end
-    end
-    if (scout_state == SCOUT_TYPE_WAIT) begin
-      candidate_entry[type_slot] <= read_type;
-      candidate_known[type_slot] <= type_known;
-      candidate_flat[type_slot] <= !read_type.has_messages || read_type.count == 11'd0;
-    end
-    if (scout_state == SCOUT_READY && snoop && snoop_first_line) begin
-      candidate_present <= snoop_line_present;
     end
   end
 
-  clock_gate u_pointer_gate (
+  // Record the child type entries as they are read
+  clock_gate u_entry_gate (
     .clk(clk),
-    .enable(snoop || slow_resolve),
+    .enable(type_pending),
     .reset(rst),
     .test_enable(test_enable),
-    .gated_clk(pointer_clk)
+    .gated_clk(entry_clk)
   );
 
-  always_ff @(posedge pointer_clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (snoop_hit[c]) begin
-        candidate_pointer[c] <= snoop_word[c][47:5];
-        candidate_beats[c] <= snoop_beats[c];
-      end else if (slow_resolve && slow_candidate == 2'(c)) begin
-        candidate_pointer[c] <= slow_word[47:5];
-        candidate_beats[c] <= slow_beats;
-      end
+  always_ff @(posedge entry_clk) begin
+    candidate_entry[type_pending_slot] <= read_type;
+    candidate_known[type_pending_slot] <= type_known;
+    candidate_flat[type_pending_slot] <= !read_type.has_messages || read_type.count == 11'd0;
+  end
+
+  // Note bits 47:9 of each pointer a cycle ahead of the pick
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_top[c] <= candidate_value[c][47:9] == '1;
     end
   end
 
@@ -1903,8 +1930,8 @@ module walker_pass
       type_valid = 1'b1;
       type_address = frame.type_index;
     end else begin
-      type_valid = scout_state == SCOUT_TYPE && walking;
-      type_address = candidate_child[type_slot];
+      type_valid = type_request && !type_skip;
+      type_address = candidate_child[type_slot[2:0]];
     end
   end
 
