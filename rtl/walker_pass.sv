@@ -410,7 +410,6 @@ module walker_pass
   logic [4:2] port_byte;
   logic [2:0] port_tag_size;
   logic inject;
-  logic [2:0] inject_small;
   /* verilator lint_on UNUSEDSIGNAL */
   logic slot_free;
   logic size_read;
@@ -419,6 +418,16 @@ module walker_pass
   logic sizer_schema_error;
   logic sizer_limit_error;
   logic [31:0] closed_size;
+  logic walk_parity;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic port_level;
+  logic partial_parity;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic partial_pending;
+  logic [7:0] partial_index;
+  logic partial_drained;
+  logic partial_issue;
+  logic [31:0] partial_sum;
   logic release_now;
   logic [BUFFER_LINES-1:0] release_next;
   logic [7:0] parent_number;
@@ -1316,7 +1325,6 @@ module walker_pass
     assign size_take = 1'b0;
     assign size_read = 1'b0;
     assign inject = 1'b0;
-    assign inject_small = 3'd0;
 
     always_comb begin
       for (int p = 0; p < 4; p++) begin
@@ -1351,9 +1359,9 @@ module walker_pass
     assign emitter_error = acts && act_found && stop[act_position] && b2_field[act_position].error;
     assign size_read = needs_read;
     assign size_take = acts && act_found && !stop[act_position] && port_free && !slow_request;
-    assign descend = acts && act_found && stop[act_position] && chosen_message[act_position] && !b2_field[act_position].error && sizer_idle;
+    assign descend = acts && act_found && stop[act_position] && chosen_message[act_position] && !b2_field[act_position].error
+                  && (!walk_nested || port_free && !slow_request);
     assign inject = descend && walk_nested;
-    assign inject_small = b2_field[act_position].tag_size;
 
     always_comb begin
       b2_done = 1'b0;
@@ -1545,7 +1553,7 @@ module walker_pass
       port_load_owner = OWNER_HEADER;
       port_load_line = b2_field[string_position].line;
       port_load_banks = 4'd3 << b2_field[string_position].byte_offset[4:3];
-    end else if (size_take) begin
+    end else if (size_take || inject) begin
       port_load = 1'b1;
       port_load_needs_data = size_read;
       port_load_owner = OWNER_SIZER;
@@ -1576,12 +1584,22 @@ module walker_pass
       port_kind <= b2_field[act_position].kind;
       port_byte <= b2_field[act_position].byte_offset[4:2];
       port_tag_size <= b2_field[act_position].tag_size;
+      port_level <= walk_parity;
     end
   end
 
+  assign walk_parity = visit_depth[walk_visit][0];
+
   // Size fields in six steps: read, extend, varint size, field size, add lower half, add upper half
   if (!EMIT) begin : g_sizes
+    logic [1:0][31:0] sums;
     logic s1_valid;
+    logic s1_level;
+    logic s2_level;
+    logic s3_level;
+    logic s4_level;
+    logic s5_level;
+    logic s6_level;
     logic s1_read;
     logic [3:0] s1_kind;
     logic [4:2] s1_byte;
@@ -1623,8 +1641,8 @@ module walker_pass
     assign half = s2_upper ? s2_word[63:32] : s2_word[31:0];
     assign s2_end = 33'(s2_word[31:0]) + 33'(s2_length);
     assign value_bytes = s3_varint ? varint_bytes(s3_value) : s3_constant;
-    assign lower_sum = 17'(total[15:0]) + 17'(s5_size[15:0]);
-    assign upper_sum = 18'(total[31:16]) + 18'(s6_upper) + 18'(s6_carry);
+    assign lower_sum = 17'(sums[s5_level][15:0]) + 17'(s5_size[15:0]);
+    assign upper_sum = 18'(sums[s6_level][31:16]) + 18'(s6_upper) + 18'(s6_carry);
 
     always_comb begin
       case (s2_kind)
@@ -1649,7 +1667,7 @@ module walker_pass
         s1_valid <= port_done && port_owner == OWNER_SIZER;
         s2_valid <= s1_valid;
         s3_valid <= s2_valid;
-        s4_valid <= s3_valid || inject || phase == PHASE_RESTORE && cache_result_valid;
+        s4_valid <= s3_valid || phase == PHASE_RESTORE && cache_result_valid;
         s5_valid <= s4_valid;
         s6_valid <= s5_valid;
       end
@@ -1657,12 +1675,14 @@ module walker_pass
 
     always_ff @(posedge clk) begin
       if (port_done) begin
+        s1_level <= port_level;
         s1_read <= port_needs_data;
         s1_kind <= port_kind;
         s1_byte <= port_byte;
         s1_tag_size <= port_tag_size;
       end
       if (s1_valid) begin
+        s2_level <= s1_level;
         s2_kind <= s1_kind;
         s2_upper <= s1_byte[2];
         s2_tag_size <= s1_tag_size;
@@ -1670,49 +1690,59 @@ module walker_pass
         s2_length <= s1_read ? s1_length : 32'd0;
       end
       if (s2_valid) begin
+        s3_level <= s2_level;
         s3_value <= extended;
         s3_varint <= s2_kind <= KIND_SINT64 || s2_kind == KIND_ENUM || s2_kind == KIND_STRING;
-        s3_constant <= s2_kind == KIND_BOOL ? 4'd1 : s2_kind == KIND_FIXED32 ? 4'd4 : 4'd8;
+        s3_constant <= s2_kind == KIND_MESSAGE ? 4'd0 : s2_kind == KIND_BOOL ? 4'd1 : s2_kind == KIND_FIXED32 ? 4'd4 : 4'd8;
         s3_tag_size <= s2_tag_size;
         s3_long <= s2_kind == KIND_STRING ? s2_length : 32'd0;
         s3_bad <= s2_kind == KIND_STRING && s2_length != 32'd0 && (s2_word[63:48] != 16'd0
                   || s2_word[47:32] == 16'hFFFF && s2_end[32] && s2_end[31:0] != 32'd0);
       end
-      if (inject) begin
-        s4_small <= 5'(inject_small);
-        s4_long <= 32'd0;
-      end else if (phase == PHASE_RESTORE) begin
+      if (phase == PHASE_RESTORE) begin
+        s4_level <= !walk_parity;
         s4_small <= 5'(varint_bytes({32'd0, closed_size}));
         s4_long <= closed_size;
       end else if (s3_valid) begin
+        s4_level <= s3_level;
         s4_small <= 5'(s3_tag_size) + 5'(value_bytes);
         s4_long <= s3_long;
       end
       if (s4_valid) begin
+        s5_level <= s4_level;
         s5_size <= 33'(s4_long) + 33'(s4_small);
       end
       if (s5_valid) begin
+        s6_level <= s5_level;
         s6_carry <= lower_sum[16];
         s6_upper <= s5_size[32:16];
       end
     end
 
-    // Sum the open submessage, the lower half first and the upper half with its carry a cycle later
-    // Each half then has a short carry chain. The walk reads the total only once the sizer is idle.
+    // Sum each level into the register of its depth's parity, the lower half first and the upper half with its carry a cycle later
+    // A descent clears the child's register while the parent's last fields may still be on their way into the other one.
     always_ff @(posedge clk) begin
       if (phase == PHASE_DESCEND && descend_switch) begin
-        total <= 32'd0;
+        sums[!walk_parity] <= 32'd0;
       end else if (phase == PHASE_RESTORE && cache_result_valid) begin
-        total <= cache_result;
-      end else begin
-        if (s5_valid) begin
-          total[15:0] <= lower_sum[15:0];
-        end
-        if (s6_valid) begin
-          total[31:16] <= upper_sum[15:0];
-        end
+        sums[!walk_parity] <= cache_result;
+      end
+      if (s5_valid) begin
+        sums[s5_level][15:0] <= lower_sum[15:0];
+      end
+      if (s6_valid) begin
+        sums[s6_level][31:16] <= upper_sum[15:0];
       end
     end
+
+    assign total = sums[walk_parity];
+    assign partial_sum = sums[partial_parity];
+
+    // Write a parent's partial size once no field of its parity is left in the sizer
+    assign partial_drained = !(port_busy && port_owner == OWNER_SIZER && port_level == partial_parity)
+                          && !(s1_valid && s1_level == partial_parity) && !(s2_valid && s2_level == partial_parity)
+                          && !(s3_valid && s3_level == partial_parity) && !(s4_valid && s4_level == partial_parity)
+                          && !(s5_valid && s5_level == partial_parity) && !(s6_valid && s6_level == partial_parity);
 
     assign sizer_schema_error = s3_valid && s3_bad;
     assign sizer_limit_error = s6_valid && upper_sum[17:16] != 2'b00;
@@ -1723,6 +1753,28 @@ module walker_pass
     assign sizer_limit_error = 1'b0;
     assign sizer_idle = 1'b1;
     assign total = 32'd0;
+    assign partial_sum = 32'd0;
+    assign partial_drained = 1'b1;
+  end
+
+  // Hold the parent's partial size from the descent until it is written
+  assign partial_issue = !EMIT && partial_pending && partial_drained && cache_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || !walking) begin
+      partial_pending <= 1'b0;
+    end else if (!EMIT && phase == PHASE_DESCEND && descend_switch && visit_depth[walk_visit] != 7'd0) begin
+      partial_pending <= 1'b1;
+    end else if (partial_issue) begin
+      partial_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_DESCEND && descend_switch) begin
+      partial_parity <= walk_parity;
+      partial_index <= visit_number[walk_visit];
+    end
   end
 
   // Switch the walk to the child once the parent is let go
@@ -1732,7 +1784,7 @@ module walker_pass
       if (EMIT) begin
         descend_switch = slot_free;
       end else begin
-        descend_switch = sizer_idle && (visit_depth[walk_visit] == 7'd0 || cache_ready);
+        descend_switch = !(port_busy && port_needs_data) && !partial_pending;
       end
     end
   end
@@ -1802,7 +1854,7 @@ module walker_pass
           end
         end
         PHASE_SAVE: begin
-          if (cache_ready) begin
+          if (cache_ready && !partial_pending) begin
             phase <= PHASE_POP;
           end
         end
@@ -1814,7 +1866,7 @@ module walker_pass
           phase <= !EMIT && parent_depth != 6'd0 ? PHASE_RESTORE : PHASE_PARENT;
         end
         PHASE_RESTORE: begin
-          if (cache_ready && !restore_issued) begin
+          if (cache_ready && !partial_pending && !restore_issued) begin
             restore_issued <= 1'b1;
           end
           if (cache_result_valid) begin
@@ -1911,9 +1963,11 @@ module walker_pass
     if (EMIT) begin
       cache_valid = size_request;
       cache_index = size_index;
-    end else if (phase == PHASE_DESCEND && sizer_idle && visit_depth[walk_visit] != 7'd0) begin
-      cache_valid = 1'b1;
+    end else if (partial_pending) begin
+      cache_valid = partial_drained;
       cache_write = 1'b1;
+      cache_index = partial_index;
+      cache_size = partial_sum;
     end else if (phase == PHASE_SAVE) begin
       cache_valid = 1'b1;
       cache_write = 1'b1;
