@@ -192,7 +192,8 @@ last line. Its registers hold the type entry, the line address, the depth, the
 map from object line to buffer line, the mask of buffer lines that it holds, and
 the object's first line, whose leading bytes are the presence bits. The first
 line is copied from the R capture register as it arrives, so presence bits
-never take a read-data bank cycle.
+never take a read-data bank cycle, and a pointer in the first line stays in
+place for the chase.
 
 When the pass chases a child, it pushes the parent's frame onto its stack:
 
@@ -260,10 +261,18 @@ Sizing
 The length pass sizes one field a cycle through its read port, in six steps:
 read, extend, varint size, field size, and the sum into the open level in two
 halves, the lower 16 bits first and the upper 16 bits with the carry a cycle
-later. The walk reads the sum only when the sizer is idle. On descent from a submessage it
-adds the MESSAGE field's tag to the open level's sum and writes the sum at the
-level's pre-order number. On return it writes the child's size, reads the
-parent's sum back and adds the child's length prefix and size.
+later. Each field carries the parity of its level's depth through the steps,
+and its size goes into the partial-size register of that parity, one of two.
+The chosen MESSAGE field's tag is sized like a field without a value, so a
+descent does not wait for the sizer. The walk moves to the child as soon as the
+sizer has read the parent's last field from its line, so that the parent's
+lines can be released. It clears the child's register and leaves the parent's
+partial size pending, to be written at the parent's pre-order number once no
+field of the parent's parity is left in the sizer. Only one size can be
+pending, so a descent waits while the one before it is still pending, and
+writes to the cache take the pending size first. On return the walk waits until
+the sizer is idle, writes the child's size, reads the parent's sum back into the
+parent's register and adds the child's length prefix and size.
 
 A length-cache word holds two sizes, that of an even pre-order number in bits
 31:0 and that of the odd one after it in bits 63:32. The write mask of the
@@ -272,9 +281,9 @@ word. The cache reads the word in the cycle after it
 takes the write, keeps the other half and merges the new size in the next cycle,
 and writes the word in the cycle after that. A write therefore holds the length
 pass's cache for four cycles, and the cache takes its next access in the fifth.
-A read holds it for three, with the size in the third. A descent takes the write
-and goes on, but on a return the read of the parent's sum waits for the write of
-the child's size, so a return spends at least seven cycles on the cache. The
+A read holds it for three, with the size in the third. A descent leaves its write
+pending and goes on, but on a return the read of the parent's sum waits for the
+write of the child's size, so a return spends at least seven cycles on the cache. The
 emit pass reads the other cache through that cache's own read port, one size a
 cycle, and never waits for the length pass.
 
@@ -391,54 +400,153 @@ Pointer chase
 -------------
 
 On a deep graph the time from the arrival of a pointer to the issue of the read
-that it names bounds the throughput. The walker takes at most 5 cycles, without
-contention, from a registered AXI read beat to the registered address of the
-dependent read, on graphs like those of the chase run (see `Throughput`_). The
-chase takes 3 cycles, counted from the cycle in which the beat is in the R
-capture register:
+that it names bounds the throughput. Without contention, the walker takes at
+most 5 cycles from a registered AXI read beat to the registered address of the
+dependent read. The count starts at the last beat on which the pick depends,
+which is the latest of the lines that hold the chosen pointer and the pointers
+of the candidates before it. It ends with the cycle at whose end ``ar_issue``
+registers the address and ``m_axi_arvalid``. The chase takes 4 cycles, counted
+from the cycle in which that beat is in the R capture register:
 
 =====  ======================================================================
 Cycle  Work
 =====  ======================================================================
-0      Each candidate whose pointer lies in the captured line takes its
-       pointer word, its presence bit and the null and pointer checks into its
-       state register.
-1      The first candidate that is not absent is picked, one-hot, and the
-       child's first burst goes into the pass's read request register.
-2      ``ar_issue`` registers the address, and ``m_axi_arvalid`` rises.
+0      Each open candidate whose pointer lies in the captured line copies its
+       64-bit pointer word into its word register.
+1      Each candidate with a word is resolved into its state register:
+       absent (null pointer or presence bit clear), bad (bits 63:48 or 4:0
+       set) or present.
+2      The first candidate that is not absent is picked, one-hot. When it is
+       present, its child type entry has been read, the object ends below
+       2\ :sup:`48` and the depth and submessage counts are below their limits,
+       the child's first burst goes into the pass's read request register.
+3      ``ar_issue`` registers the address and ``m_axi_arvalid``.
 =====  ======================================================================
 
-The parent's frame is pushed in the cycle after the pick, off this path, and
-the path never reads the SRAMs.
+Each cycle ends in registers and holds one level of candidate logic: a word
+select, a compare, or a pick. The path never reads the SRAMs. The parent's frame
+is pushed in the cycle after the pick, off this path. The depth and submessage
+counts are compared a cycle ahead, since a chase always comes several cycles
+after the one before it.
+
+Candidates
+~~~~~~~~~~
 
 Each pass has a scout that prepares the candidates. It runs at most one level
 ahead of the walk, on the walk's own visit or on the child already chased from
-it. Its candidate window is the next four MESSAGE fields from its cursor in
-descriptor order, in whatever lines they lie, each with its presence index, its
-pointer's place in the object and its child type's entry, read from the type
-table. The scout scans descriptors in aligned blocks, ahead of the pass's own
-fetch, and reads one type entry for each candidate. Presence comes from the
-first line, in the same beat for a candidate in that line and from a register
-for the others. An absent or null candidate costs no cycle. When all four are
-absent, the scout moves its window on.
+it. Its window is the next eight MESSAGE fields from its cursor, in descriptor
+order and in whatever lines they lie. The scout scans descriptors in aligned
+blocks of four, ahead of the pass's own fetch, in three cycles a block: the bank
+read, the register at the bank outputs, and the step that places the block's
+MESSAGE fields in the window. It then reads the child type's entry of each
+candidate from the type table, one a cycle in window order, and passes over a
+candidate that is already absent.
 
-The scout prepares the window while the child's first line is on its way. If a
-line arrives before the window is ready, the pointers are read back from the
-read buffer through the pass's read port, which takes a few more cycles. The
-scout chases only while the walk is at its visit, and once the visit's own
-bursts have been requested. A pointer that arrives while the walk is still in
-the parent is chased when the walk reaches the child's visit.
+==========================  ====  =============================================
+Register (each candidate)   Bits  Content
+==========================  ====  =============================================
+``candidate_index``         10    descriptor index of the MESSAGE field
+``candidate_line``          4     object line that holds the pointer
+``candidate_word``          2     8-byte word of that line
+``candidate_presence``      8     presence bit index, all ones for none
+``candidate_child``         8     child type
+``candidate_entry``         32    the child type's entry
+``candidate_known``         1     the child type is valid
+``candidate_typed``         1     ``candidate_entry`` has been read
+``candidate_value``         64    the pointer word
+``candidate_held``          1     ``candidate_value`` is loaded
+``candidate_top``           1     bits 47:9 of the pointer are all ones
+``candidate_state``         2     open, absent, present or bad
+==========================  ====  =============================================
 
-The read-back is taken when the chosen MESSAGE field follows four null ones,
-with a memory much faster than the chase run's, and when the walk reaches the
-child's visit long after its line arrived. The length pass's quota can also
-hold the chase below a large parent. These cases exceed 5 cycles. They are open
-in the design review, which names the figures that will measure them.
+A candidate takes part in the chase as soon as it is placed in the window. Its
+type entry is needed only by the pick, and only when it is the candidate
+picked, so the pick can be made while later candidates are still being scanned
+or typed. A candidate is decided absent from its presence bit as soon as the
+visit's first line has arrived, whatever line its pointer lies in, so the pick
+never waits for a line that it does not depend on. When all eight candidates
+are absent, the scout moves its cursor past them and scans the next window. An
+absent or null candidate costs no cycle.
+
+The scout starts on a child in the cycle after the pick. Without contention,
+and with P the cycle of the pick, the scout reads the child's first block in
+P + 2, places its MESSAGE fields in P + 4, and reads the first candidate's
+type entry in P + 5, which is registered at the end of P + 6.
+
+Pointer words
+~~~~~~~~~~~~~
+
+A candidate's word register is loaded from one of three places:
+
+* The R capture register, when the candidate's line is captured after the
+  candidate was placed in the window. This is the normal case and the one in
+  the table above.
+* The visit's first-line register, when the pointer lies in the object's first
+  line and that line arrived before the candidate was placed. The register
+  keeps the first line for the presence bits, so the word is still in place.
+  The chase takes 5 cycles when the line arrived one cycle before the candidate
+  was placed, and one more for each cycle earlier.
+* The read-data banks, through the pass's read port, when the pointer lies in a
+  later line that arrived before the candidate was placed. The read-back adds
+  three cycles, or more while the extractor holds the bank, and the chase
+  exceeds the bound.
+
+A word is taken from the first-line register or read back only while the
+visit's count of arrived lines covers its line. A candidate whose line the visit
+no longer holds stays open until the line is captured again.
+
+With the 32-cycle memory of the testbench, a child's first line is captured in
+P + 35, which leaves the scout time for about ten descriptor blocks. With a
+memory of 1 cycle, the fastest that AXI allows because RVALID follows the
+address handshake, the child's first line is captured in P + 4, a cycle before
+the scout places the first block's candidates, and every later line a cycle
+after the one before it. The chosen pointer is then taken from the first-line
+register when it lies in the first line.
+
+Contention and the design's own waits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chase waits, and exceeds 5 cycles, while one of these shared resources is
+held by other work:
+
+* the AR channel, which takes one read every other cycle, serves the two passes
+  in turn and allows 16 reads outstanding. Within the emit pass a string read
+  takes the read request register ahead of the chase, because the walk must
+  finish the string before it can leave the visit.
+* a schema bank or the type table, while an AHB access or the emit pass holds
+  it, or the command input reads the type table. The emit pass is never held
+  back by the length pass.
+* read-buffer lines, while the pass holds its quota (48 lines in the emit pass,
+  16 in the length pass) or the pool of free lines is short.
+
+The design also makes waits of its own. These are not contention, and the bound
+is missed while one of them lasts:
+
+* The walk's visit. Each pass has two visits, so the scout chases from a visit
+  only while the walk is at that visit. A pointer that arrives while the walk is
+  still in the parent is resolved as it arrives, but its read is requested only
+  in the cycle after the walk reaches the child's visit. The emit pass reaches
+  it about 6 cycles after the pick that named the child, once the child's size
+  has come from the length cache, and the length pass two cycles after it has
+  taken the last field before the chosen MESSAGE field (see `Sizing`_).
+* The visit's bursts. The pick waits until every burst of the walk's visit has
+  left the pass's read request register, because the chase opens the child's
+  visit, which takes over the pass's one burst sequencer. With a fast memory
+  and objects of more than four lines, the chase waits for the parent's last
+  burst.
+* The scan. The scout reads a descriptor block every three cycles, so a MESSAGE
+  field behind many scalar fields is placed late. With the 32-cycle memory, a
+  candidate after the first ten blocks of its object misses its line, and its
+  word comes from the first-line register or from a read-back.
+* The window. A window that follows eight absent candidates is scanned only
+  once they are all absent, and its pointers in lines that have already arrived
+  are read back.
 
 When the picked candidate's pointer is not 32-byte aligned, has a bit of 63:48
 set or names an object that passes 2\ :sup:`48` - 1, or its child type is not
 valid, the command ends with a schema error. A beat with an error response
-issues no read and ends the pass with a memory error.
+issues no read, and the command that the beat was read for ends with a memory
+error.
 
 
 Throughput
@@ -472,7 +580,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - the longest uncontended chase on a deep chain and on two right-only trees, one of them with the null pointer in the line after the chosen one
      - chase run
      - at most 5
-     - 3
+     - 4
    * - ``FIGURE nested_field_rate_per_lane``
      - the field rate over back-to-back nested messages, with both passes sharing the banks
      - workload run
@@ -491,35 +599,37 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
    * - ``FIGURE length_pass_chase_cycles``
      - the longest chase of the length pass below a 16-line parent, and below a 13-line parent with a 4-line child
      - chase run
-     - recorded, not bounded
-     - 33
+     - at most 5 below the pass's quota of lines, recorded
+     - 25
    * - ``FIGURE chase_cycles_later_line``
      - the chase on the right-only tree whose null pointer lies in the line after the chosen one, part of ``pointer_chase_cycles``
      - chase run
      - at most 5
-     - not yet recorded by the sign-off bench check
+     - 4
    * - ``FIGURE chase_cycles_null_window``
      - the chase when four null MESSAGE fields come before the present one
      - chase run
-     - recorded, not bounded
-     - 12
+     - at most 5
+     - 4
    * - ``FIGURE chase_cycles_fast_memory``
      - the chase on the deep chain with a memory latency of 1 cycle
      - chase run
-     - recorded, not bounded
-     - 12
+     - at most 5
+     - 5
    * - ``FIGURE chase_cycles_deep_walk``
      - the chase from a parent whose line arrives while the walk is still in the grandparent, behind about 200 scalar fields
      - chase run
-     - recorded, not bounded
-     - 182
+     - missed by the design's own waits, recorded
+     - 173
 
 The measured column gives the figures of the sign-off bench check on the
 current RTL. The field, string and nested figures are those of the workload run,
-and the chase figure is that of the chase run. The last six rows cover cases
-in which the design as built falls short of the first three rows (see
-:doc:`design_review`), and are recorded, not bounded. They were measured by
-the sign-off bench check on commit ``10b875c``.
+and the chase figures are those of the chase run. The sustained-rate and
+large-root rows cover cases in which the design as built falls short of the
+first rows (see :doc:`design_review`), and are recorded, not bounded. They were
+measured by the sign-off bench check on commit ``10b875c``. The chase rows were
+measured by the chase run of the testbench on commit ``c371fea``, not by the
+sign-off bench check.
 
 A body is measured at the output port, from the cycle of its first beat to that
 of its last, both counted. The first beat cannot leave before the fields that
@@ -586,6 +696,19 @@ candidate comes first in descriptor order but lies in the later line, so each
 pick depends on that line. It is a right-only tree, so its chases count towards
 ``pointer_chase_cycles`` and are also printed alone as
 ``chase_cycles_later_line``.
+
+The length-pass chase row is bounded only below the pass's quota. A 16-line
+parent takes the length pass's whole quota of 16 lines, and its lines are freed
+only when the walk leaves it, so the child's first read waits for them. A 4-line
+child burst below a 13-line parent waits in the same way. Every cycle of those
+chases beyond 4 is a wait for read-buffer lines at the quota.
+
+The deep-walk row misses the bound through the design's own waits (see
+`Pointer chase`_). In the length pass, which sizes one field a cycle, the chase
+waits for the walk to pass the grandparent's 200 fields. In the emit pass the
+walk is faster, and the chase waits for the scout, which reads the parent's 51
+descriptor blocks at one every three cycles and places the MESSAGE field about
+120 cycles after its line has arrived.
 
 The nested rate is recorded and not bounded. It is low because every return
 from a child reads the parent's lines again, a full memory round trip, and the
