@@ -297,8 +297,9 @@ module walker_pass
   logic scan_error;
   logic snoop;
   logic first_arrived;
-  logic [CANDIDATES-1:0] snoop_hit;
-  logic [CANDIDATES-1:0] first_line_hit;
+  logic [255:0] scout_line;
+  logic [63:0] readback_word;
+  logic [CANDIDATES-1:0] line_hit;
   logic [CANDIDATES-1:0] readback_hit;
   logic [CANDIDATES-1:0] value_load;
   logic [CANDIDATES-1:0][63:0] value_next;
@@ -722,25 +723,25 @@ module walker_pass
 
   // Take pointer words: from the captured beat, the held first line, or a read-back
   // The word is only copied here; it is resolved a cycle later, so that the capture register feeds no compare.
+  // The held first line shares the beat's word selects, so it is replayed only in a cycle without a beat of the visit.
   assign snoop = object_beat && !beat.error && beat.tag.visit == scout_visit && scout_active;
   assign first_arrived = visit_arrived[scout_visit] != 5'd0;
+  assign scout_line = snoop ? beat_data : visit_presence[scout_visit];
+  assign readback_word = read_data[64 * candidate_word[slow_candidate] +: 64];
 
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
       logic waiting;
       candidate_valid[c] = 4'(c) < candidate_count;
       waiting = candidate_valid[c] && candidate_state[c] == CANDIDATE_OPEN && !candidate_held[c];
-      snoop_hit[c] = snoop && waiting && candidate_line[c] == beat.tag.object_line;
-      first_line_hit[c] = scout_active && waiting && candidate_line[c] == 4'd0 && first_arrived;
-      readback_hit[c] = slow_pending && slow_candidate == 3'(c) && waiting;
-      value_load[c] = snoop_hit[c] || first_line_hit[c] || readback_hit[c];
-      if (snoop_hit[c]) begin
-        value_next[c] = beat_data[64 * candidate_word[c] +: 64];
-      end else if (first_line_hit[c]) begin
-        value_next[c] = visit_presence[scout_visit][64 * candidate_word[c] +: 64];
+      if (snoop) begin
+        line_hit[c] = waiting && candidate_line[c] == beat.tag.object_line;
       end else begin
-        value_next[c] = read_data[64 * candidate_word[c] +: 64];
+        line_hit[c] = scout_active && waiting && candidate_line[c] == 4'd0 && first_arrived;
       end
+      readback_hit[c] = slow_pending && slow_candidate == 3'(c) && waiting;
+      value_load[c] = line_hit[c] || readback_hit[c];
+      value_next[c] = line_hit[c] ? scout_line[64 * candidate_word[c] +: 64] : readback_word;
     end
   end
 
