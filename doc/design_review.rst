@@ -314,11 +314,13 @@ fixed in the RTL.
        cycles after the pointer against 5. A 13-line parent with a 4-line
        child burst does the same.
      - serious
-     - No RTL fix in this revision. Planned: give the length pass 20 lines (16
-       and one burst) out of the emit pass's quota, or let a chase be issued
-       ahead of the parent's later bursts.
-     - ``FIGURE length_pass_chase_cycles``, chase run: 33 cycles
-     - open
+     - The wait is for read-buffer lines at the pass's quota, which the
+       specification counts as contention. A chase ahead of the parent's later
+       bursts would deadlock at the quota, because the parent must be resident
+       before the walk leaves it. The length pass's descent no longer waits for
+       its sizer, which shortens the wait.
+     - ``FIGURE length_pass_chase_cycles``, chase run on ``c371fea``: 25 cycles
+     - answered, contention
    * - F3
      - The 5-cycle chase is missed without contention in three cases. (a) Four
        null MESSAGE fields come before the present one. Its child type needs a
@@ -330,15 +332,17 @@ fixed in the RTL.
        about 200 scalar fields. The chase waits about 15 cycles for the walk and
        then reads the pointer back, over 20 cycles in all.
      - serious
-     - No RTL fix in this revision. Planned: keep the type entries of the next
-       window ready, give the cost of the read-back in cycles, and state the
-       conditions of the bound, with a chase case for each. The specification
-       now limits the bound to graphs like those of the chase run.
+     - (a) and (b) are fixed: the window holds eight candidates, a pointer
+       word is copied from the capture register and resolved a cycle later,
+       a word of the first line is taken from the visit's first-line register,
+       and only the picked candidate's type entry is needed. The length pass
+       descends without draining its sizer, so its walk keeps pace with a
+       1-cycle memory. (c) stays a wait of the design (see C1).
      - ``FIGURE chase_cycles_null_window`` (a),
        ``FIGURE chase_cycles_fast_memory`` (b) and
-       ``FIGURE chase_cycles_deep_walk`` (c), chase run: 12, 12 and 182
-       cycles (length pass; the emit pass gave 12, 9 and 128)
-     - open
+       ``FIGURE chase_cycles_deep_walk`` (c), chase run on ``c371fea``: 4, 5
+       and 173 cycles (length pass; the emit pass gave 4, 5 and 124)
+     - (a) and (b) passed, (c) open
    * - F4
      - Back-to-back flat messages leave about 38 to 44 idle output cycles
        between bodies, because the next command's root read starts only when
@@ -389,12 +393,12 @@ fixed in the RTL.
        field's pointer lies in a later line, and the chase run's node layout
        was not given.
      - minor
-     - The specification gives both graphs of the chase run (object size,
-       fields, pointer line) and counts the figure from the beat that carries
-       the chosen pointer. The case of an earlier pointer in a later line is
-       stated to be outside the chase run and the bound.
-     - ``test=chase``
-     - specification fixed
+     - The specification gives the graphs of the chase run and counts every
+       chase from the last beat on which the pick depends. A right-only tree
+       with the null pointer in the line after the chosen one is in the chase
+       run.
+     - ``test=chase`` (``FIGURE chase_cycles_later_line``: 4 cycles)
+     - passed
    * - F9
      - The stage budget left out the derates on the launch and clock paths and
        had no flop-to-SRAM column. At 218 × 1.05 × 1.10 = 252 ps of access and
@@ -458,6 +462,89 @@ fixed in the RTL.
        The setting of bit 1 cannot be seen with one AHB manager, because the
        STATUS read waits behind the write.
      - passed, except the setting of STATUS bit 1, which is not checked
+
+
+Review of the revised pointer chase
+-----------------------------------
+
+The revised pointer chase was reviewed in the same way, from its specification
+text and the requirements. Findings C1 to C5 and X1 to X2 come from that review.
+The chase rows of the specification now list the waits that the design keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - C1
+     - The scout reads a descriptor block every three cycles, so a deep chain
+       whose MESSAGE field follows 48 BOOL fields gives a chase of 9 cycles
+       with the 32-cycle memory, and 200 BOOL fields set the emit pass's
+       deep-walk figure.
+     - serious
+     - No RTL fix in this revision. Planned: a register of the MESSAGE kind of
+       every descriptor, kept by the schema loader, from which the scout finds
+       the next eight MESSAGE fields without reading the blocks between them.
+       The specification lists the scan as a wait of the design.
+     - ``FIGURE chase_cycles_deep_walk`` (emit pass 124 cycles); the 48-field
+       chain is not in the chase run
+     - open
+   * - C2
+     - A window that follows eight absent candidates is scanned only then, so
+       a pointer in a line that has already arrived is read back (about 11
+       cycles with the 32-cycle memory).
+     - serious
+     - No RTL fix in this revision. Absent candidates no longer take a
+       type-table read. The specification lists the window as a wait of the
+       design.
+     - not in the chase run
+     - open
+   * - C3
+     - The scout's schedule was given two ways, and the fast-memory count of 5
+       held under only one of them.
+     - medium
+     - The specification gives one schedule: block read in P + 2, placed in
+       P + 4, first type entry registered at the end of P + 6.
+     - ``test=chase`` (``FIGURE chase_cycles_fast_memory``: 5 cycles)
+     - passed
+   * - C4
+     - The pick waits until the visit's last burst has left the read request
+       register, so with a 1-cycle memory a chain of 16-line objects gives 6
+       or 7 cycles.
+     - medium
+     - No RTL fix in this revision. The pass has one burst sequencer, which
+       the chase takes over. The specification lists this as a wait of the
+       design.
+     - not in the chase run
+     - open
+   * - C5
+     - The cycle table did not name the depth and submessage limit checks.
+     - low
+     - The pick's row names them, and the text says that they are compared a
+       cycle ahead.
+     - ``test=limits``
+     - passed
+   * - X1
+     - A beat with an error response was said to end the pass, which would end
+       the wrong message once a pass reads ahead for the next command.
+     - serious
+     - The specification ends the command that the beat was read for.
+     - no run: no pass reads for a second command in this revision
+     - specification fixed
+   * - X2
+     - A pointer read back through the visit's map could come from a line
+       that the visit no longer holds.
+     - serious
+     - A word is taken from the first-line register or read back only while
+       the visit's count of arrived lines covers its line, and the candidate
+       otherwise stays open until the line is captured again.
+     - no run: no visit gives up its lines early in this revision
+     - specification fixed
 
 
 Surviving mutants

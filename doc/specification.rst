@@ -484,8 +484,11 @@ A candidate's word register is loaded from one of three places:
 * The visit's first-line register, when the pointer lies in the object's first
   line and that line arrived before the candidate was placed. The register
   keeps the first line for the presence bits, so the word is still in place.
-  The chase takes 5 cycles when the line arrived one cycle before the candidate
-  was placed, and one more for each cycle earlier.
+  It shares the word selects of the capture register, so it is read only in a
+  cycle in which no beat of the visit is captured. The chase takes 5 cycles
+  when the line arrived one cycle before the candidate was placed and the next
+  cycle has no beat of the visit. It takes a cycle more for every cycle by
+  which the line came earlier or the read waits.
 * The read-data banks, through the pass's read port, when the pointer lies in a
   later line that arrived before the candidate was placed. The read-back adds
   three cycles, or more while the extractor holds the bank, and the chase
