@@ -285,6 +285,9 @@ module walker_pass
   logic [3:0][7:0] scan_child;
   logic scan_clk;
   logic [3:0] scan_valid;
+  logic [3:0] scan_bank_valid;
+  logic [3:0] scan_bank_more;
+  logic [2:0] scan_bank_count;
   logic [3:0] scan_message;
   logic [3:0] scan_outside;
   logic [3:0][3:0] scan_slot;
@@ -679,8 +682,8 @@ module walker_pass
       scan_word[p] = scan_bank_word[p];
       scan_presence[p] = scan_bank_presence[p];
       scan_child[p] = scan_bank_child[p];
-      scan_message[p] = scan_valid[p] && scan_bank_message[p];
-      scan_outside[p] = scan_valid[p] && {1'b0, scan_word[p][5:2]} >= visit_entry[scout_visit].lines;
+      scan_message[p] = scan_bank_valid[p] && scan_bank_message[p];
+      scan_outside[p] = scan_bank_valid[p] && {1'b0, scan_word[p][5:2]} >= visit_entry[scout_visit].lines;
     end
     scan_total = candidate_count;
     scan_last = 2'd0;
@@ -691,19 +694,18 @@ module walker_pass
       end
       scan_total = scan_total + 4'(scan_message[p]);
     end
-    scan_full = scan_total > 4'(CANDIDATES)
-             || scan_total == 4'(CANDIDATES) && scan_remaining > 11'(scan_last - scan_index[1:0]) + 11'd1;
+    scan_full = scan_total > 4'(CANDIDATES) || scan_total == 4'(CANDIDATES) && scan_bank_more[scan_last];
     if (scan_full) begin
       scan_index_next = {scan_index[9:2], scan_last} + 10'd1;
       scan_remaining_next = scan_remaining - 11'(scan_last - scan_index[1:0]) - 11'd1;
     end else begin
       scan_index_next = {scan_index[9:2] + 8'd1, 2'd0};
-      scan_remaining_next = scan_remaining - 11'(scan_count);
+      scan_remaining_next = scan_remaining - 11'(scan_bank_count);
     end
     scan_error = scout_state == SCOUT_SCAN_TAKE && scan_outside != 4'd0;
   end
 
-  // Register the scanned block at the bank outputs
+  // Register the scanned block at the bank outputs, with its valid positions and whether descriptors remain after each
   clock_gate u_scan_gate (
     .clk(clk),
     .enable(scout_state == SCOUT_SCAN_WAIT),
@@ -718,7 +720,10 @@ module walker_pass
       scan_bank_word[bank] <= bank_data[bank][44:39];
       scan_bank_presence[bank] <= bank_data[bank][55:48];
       scan_bank_child[bank] <= bank_data[bank][63:56];
+      scan_bank_valid[bank] <= scan_valid[bank];
+      scan_bank_more[bank] <= scan_remaining > 11'(2'(bank) - scan_index[1:0]) + 11'd1;
     end
+    scan_bank_count <= scan_count;
   end
 
   // Take pointer words: from the captured beat, the held first line, or a read-back
