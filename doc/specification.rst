@@ -644,24 +644,26 @@ are encoded, and neither field rate can pass 1.0, provided that the last beat
 of a body leaves no sooner after its last field is encoded than the first beat
 does after the fields that it waits for. The field rate is the number of scalar
 fields in the flat bodies divided by ``LANES`` and by the sum of their windows.
-The flat type has 408 fields, which encode to 3 bytes or fewer, so a body needs
-at least 102 cycles in the lanes, and the bound of 0.99 allows one cycle more in
-each window (408 / (4 x 103) = 0.990). The sustained rate divides the fields of
-its 12 bodies by ``LANES`` and by the cycles from the extended start of the
-first body to the last beat of the last, so the cycles between bodies count,
-and the bound allows 12 cycles beyond the lanes' 1,224, one a message. Every
-other figure over bodies is the sum over all the bodies of its kind in the run,
-without the extension.
+The flat type has 408 fields, which encode to about 3 bytes each on average,
+so a body needs at least 102 cycles in the lanes, and the bound of 0.99 allows
+one cycle more in each window (408 / (4 x 103) = 0.990). The sustained rate
+divides the fields of its 12 bodies by ``LANES`` and by the cycles from the
+extended start of the first body to the last beat of the last, so the cycles
+between bodies count, and the bound allows 12 cycles beyond the lanes' 1,224,
+one a message. Every other figure over bodies is the sum over all the bodies of
+its kind in the run, without the extension.
 
 The testbench does not reach inside the design, as the sign-off bench rules
-require, so that the same runs serve netlists. A separate build under ``tests/probes`` binds a probe into every
-``encode_lane`` instance and a check into every clock gate cell, and runs the
-testbench with ``+probes``. The probes note each cycle in which a lane's input
-stage loads a valid field, and the fields are given to the messages in command
-order by the model's count. That build prints the two rates at the lanes as
-``field_rate_per_lane_at_lanes`` and ``sustained_field_rate_per_lane_at_lanes``
-and fails a run in which the probes see other than the model's number of fields
-or in which a body's port window is shorter than its lane window.
+require, so that the same runs serve netlists. ``tests/probes/run_probed_bench``
+builds it with a probe bound into every ``encode_lane`` instance and a check
+bound into every clock gate cell, and runs it with ``+probes``. The probes note
+each cycle in which a lane's input stage loads a valid field, and the fields are
+given to the messages in command order by the model's count. That build prints
+the two rates at the lanes as ``field_rate_per_lane_at_lanes`` and
+``sustained_field_rate_per_lane_at_lanes``, and fails a run in which the probes
+see other than the model's number of fields, in which a body's port window is
+shorter than its lane window, or in which a gated clock pulses in functional
+mode while its enable is low.
 
 The string figure is the string bytes of all six 4 KB string bodies of the
 workload run over the sum of their cycles. A body is a tag, a 2-byte length and
@@ -955,20 +957,28 @@ lengths are filled in from the placement run record.
 Vt and the kit update
 ---------------------
 
-Cells are mapped to LVT first, and SLVT cells are used only where LVT cannot meet
-timing, under 32% of all cells. No SLVT flop is used, because the kit update bans
-them and a swap from an SLVT to an LVT flop costs 19 to 25 ps at SS.
+The frozen design uses the installed kit's cells. Cells are mapped to LVT first,
+and SLVT cells are used only where LVT cannot meet timing, under 32% of all cells.
+Synthesis maps every flop to LVT, and the setup repair swaps a flop to SLVT where its
+path gains. A cell is barred only for a reason measured or documented on the installed
+kit (no scan twin, a cell that scan or the RTL places), and every fractional drive is
+allowed. One ``OAI31xp67`` abutting another left the only router violations of a run,
+so that cell gets a free site on each side.
 
-The update also bans the smallest-drive AOI and OAI cells in every Vt and adds
-10% of wire capacitance on M1 to M3 and 6% on M4 to M7. The frozen design keeps
-about 20 ps of setup slack at SS for it. This margin is an estimate: if a critical
-stage spends about 15% of its 537 ps in M1 to M3 wires and 10% in M4 to M7
-wires, the capacitance adds about 8 and 3 ps, and the rest is left for the
-upsized AOI and OAI cells. The ECO repairs whatever the update breaks by resizing
-and local buffering, with the outline, pins and macro placement unchanged.
+The frozen design keeps an ordinary sign-off margin of about 20 ps of setup slack
+at SS. The kit update, which arrives after sign-off, bans every SLVT flop and the
+smallest-drive AOI and OAI cells in every Vt, and adds 10% of wire capacitance on
+M1 to M3 and 6% on M4 to M7. If a critical stage spends about 15% of its 537 ps in
+M1 to M3 wires and 10% in M4 to M7 wires, the capacitance adds about 8 and 3 ps, and
+a swap from an SLVT to an LVT flop costs 19 to 25 ps. The ECO swaps every banned
+instance and repairs whatever that breaks by resizing, Vt swaps and local buffering,
+with the outline, pins and macro placement unchanged.
 
-As built, the frozen design meets setup at SS by 24.8 ps at sign-off and holds
-no banned cell. On the ECO's own extraction the update takes its 20.1 ps to
-16.6 ps, so the ECO has nothing to change (see the ECO run record). In a trial
+As built on the installed kit (run ``installed_kit``), the frozen design meets setup at
+SS by 32.4 ps and hold by 2.4 ps in sign-off's slack check, with 16.6% SLVT cells. It
+holds 24,567 instances that the update bans: 513 SLVT flops and 24,054 smallest-drive
+AOI and OAI cells. The ECO swaps each for a cell of the same function, or for two
+cells where the family has no other drive, and on the updated kit its database meets
+setup by 8.6 ps and hold by 6.0 ps (run ``eco_installed_kit``). In an earlier trial
 with SLVT flops allowed in synthesis, swapping them back to LVT cost 22.3 ps, as
 estimated above.

@@ -44,6 +44,14 @@ proc load_stage {stage} {
   global layout_dir
   read_db $layout_dir/$stage.odb
   read_layout_constraints
+  pad_cells
+}
+
+# Keep a free site beside each OAI31xp67
+# Its A1 and A3 pins lie on the cell's edges, and two abutting ones left the only router violations
+# (end-of-line spacing on M2) of the run fractional_drives.
+proc pad_cells {} {
+  set_placement_padding -masters [lmap vt {L R SL} {string cat OAI31xp67_ASAP7_75t_ $vt}] -left 1 -right 1
 }
 
 proc read_layout_constraints {} {
@@ -56,8 +64,9 @@ proc read_layout_constraints {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
-# Keep repairs off weak, scan and SLVT sequential cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_SL DHL*_SL DLL*_SL}
+# Keep repairs off clock gates, flops without a scan twin and physical cells
+# The clock gates stay the RTL's own cells, and DFFHQx4 has no scan twin in the kit.
+set_dont_use {ICG* DFFHQx4*}
 set_dont_use {TAPCELL* FILLER* DECAP*}
 
 # Save a stage database with its DEF
