@@ -309,6 +309,8 @@ module walker_pass
   logic [CANDIDATES-1:0] line_present;
   logic [CANDIDATES-1:0][1:0] state_next;
   logic slow_found;
+  logic slow_chosen;
+  logic [2:0] slow_choice;
   logic slow_request;
   logic port_busy;
   logic port_needs_data;
@@ -769,6 +771,7 @@ module walker_pass
   end
 
   // Read back a pointer whose later line arrived before its candidate was scanned
+  // The candidate to read is chosen a cycle ahead, off the path to the read port, and checked again when it is read.
   always_comb begin
     slow_target = 3'd0;
     slow_found = 1'b0;
@@ -779,7 +782,20 @@ module walker_pass
         slow_found = 1'b1;
       end
     end
-    slow_request = scout_active && slow_found && !slow_issued && !slow_pending;
+    slow_request = scout_active && slow_chosen && candidate_valid[slow_choice] && candidate_state[slow_choice] == CANDIDATE_OPEN
+                && !candidate_held[slow_choice] && !slow_issued && !slow_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || create) begin
+      slow_chosen <= 1'b0;
+    end else begin
+      slow_chosen <= slow_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slow_choice <= slow_target;
   end
 
   // Resolve each held word; the presence bit decides a candidate as soon as the first line is in
@@ -1550,8 +1566,8 @@ module walker_pass
     port_load = 1'b0;
     port_load_needs_data = 1'b1;
     port_load_owner = OWNER_SCOUT;
-    port_load_line = visit_map[scout_visit][candidate_line[slow_target]];
-    port_load_banks = 4'd1 << candidate_word[slow_target];
+    port_load_line = visit_map[scout_visit][candidate_line[slow_choice]];
+    port_load_banks = 4'd1 << candidate_word[slow_choice];
     if (slow_request) begin
       port_load = 1'b1;
     end else if (EMIT && phase == PHASE_RUN && mode == MODE_HEADER) begin
@@ -1584,7 +1600,7 @@ module walker_pass
     if (port_free && port_load) begin
       port_needs_data <= port_load_needs_data;
       port_owner <= port_load_owner;
-      port_candidate <= slow_target;
+      port_candidate <= slow_choice;
       read_line <= port_load_line;
       read_banks <= port_load_banks;
       port_kind <= b2_field[act_position].kind;
