@@ -73,6 +73,7 @@ module walker_pass
   localparam logic ID = EMIT;
   localparam int QUEUE_DEPTH = 3;
   localparam int STRING_DEPTH = 64;
+  localparam int CANDIDATES = 8;
 
   // A string line is held for 41 cycles plus its place in the burst, so a line a cycle needs eleven four-line bursts.
   localparam int STRING_FLIGHT_LINES = 44;
@@ -101,8 +102,6 @@ module walker_pass
     SCOUT_SCAN,
     SCOUT_SCAN_WAIT,
     SCOUT_SCAN_TAKE,
-    SCOUT_TYPE,
-    SCOUT_TYPE_WAIT,
     SCOUT_READY,
     SCOUT_NONE
   } scout_e;
@@ -282,27 +281,33 @@ module walker_pass
 
   // Scout
   scout_e scout_state;
+  logic scout_active;
   logic [9:0] scan_index;
   logic [10:0] scan_remaining;
-  logic [2:0] candidate_count;
-  logic [3:0][9:0] candidate_index;
-  logic [3:0][3:0] candidate_line;
-  logic [3:0][1:0] candidate_word;
-  logic [3:0][7:0] candidate_presence;
-  logic [3:0][7:0] candidate_child;
-  type_entry_t [3:0] candidate_entry;
-  logic [3:0] candidate_known;
-  logic [3:0] candidate_flat;
+  logic [3:0] candidate_count;
+  logic [CANDIDATES-1:0][9:0] candidate_index;
+  logic [CANDIDATES-1:0][3:0] candidate_line;
+  logic [CANDIDATES-1:0][1:0] candidate_word;
+  logic [CANDIDATES-1:0][7:0] candidate_presence;
+  logic [CANDIDATES-1:0][7:0] candidate_child;
+  type_entry_t [CANDIDATES-1:0] candidate_entry;
+  logic [CANDIDATES-1:0] candidate_known;
+  logic [CANDIDATES-1:0] candidate_flat;
+  logic [CANDIDATES-1:0] candidate_typed;
+  logic [CANDIDATES-1:0][63:0] candidate_value;
+  logic [CANDIDATES-1:0] candidate_held;
+  logic [CANDIDATES-1:0] candidate_top;
+  logic [CANDIDATES-1:0][1:0] candidate_state;
+  logic [CANDIDATES-1:0] candidate_valid;
   type_entry_t read_type;
-  logic [3:0][1:0] candidate_state;
-  logic [3:0] candidate_present;
-  logic [3:0][42:0] candidate_pointer;
-  logic [3:0][2:0] candidate_beats;
-  logic [1:0] type_slot;
-  logic scout_fast;
+  logic [3:0] type_slot;
+  logic type_request;
+  logic type_skip;
+  logic type_pending;
+  logic [2:0] type_pending_slot;
+  logic slow_issued;
   logic slow_pending;
-  logic slow_resolve;
-  logic [1:0] slow_candidate;
+  logic [2:0] slow_candidate;
   logic scout_limit;
   logic scout_bank_request;
   logic scout_banks_granted;
@@ -315,10 +320,13 @@ module walker_pass
   logic [3:0][7:0] scan_child;
   logic scan_clk;
   logic [3:0] scan_valid;
+  logic [3:0] scan_bank_valid;
+  logic [3:0] scan_bank_more;
+  logic [2:0] scan_bank_count;
   logic [3:0] scan_message;
   logic [3:0] scan_outside;
-  logic [3:0][2:0] scan_slot;
-  logic [2:0] scan_total;
+  logic [3:0][3:0] scan_slot;
+  logic [3:0] scan_total;
   logic [1:0] scan_last;
   logic scan_full;
   logic [9:0] scan_index_next;
@@ -326,17 +334,23 @@ module walker_pass
   logic [10:0] scan_remaining_next;
   logic scan_error;
   logic snoop;
-  logic [3:0] snoop_hit;
-  logic [3:0][63:0] snoop_word;
-  logic [3:0] snoop_line_present;
-  logic [3:0][1:0] snoop_state;
-  logic [3:0][2:0] snoop_beats;
-  logic snoop_first_line;
+  logic first_arrived;
+  logic [255:0] scout_line;
+  logic [63:0] readback_word;
+  logic [CANDIDATES-1:0] line_hit;
+  logic [CANDIDATES-1:0] readback_hit;
+  logic [CANDIDATES-1:0] value_load;
+  logic [CANDIDATES-1:0][63:0] value_next;
+  logic [CANDIDATES-1:0] line_present;
+  logic [CANDIDATES-1:0][1:0] state_next;
+  logic slow_found;
+  logic slow_chosen;
+  logic [2:0] slow_choice;
   logic slow_request;
   logic port_busy;
   logic port_needs_data;
   logic [1:0] port_owner;
-  logic [1:0] port_candidate;
+  logic [2:0] port_candidate;
   logic port_done;
   logic port_free;
   logic port_load;
@@ -344,17 +358,14 @@ module walker_pass
   logic [1:0] port_load_owner;
   logic [5:0] port_load_line;
   logic [3:0] port_load_banks;
-  logic [1:0] slow_target;
-  logic [63:0] slow_word;
-  logic slow_present;
-  logic [1:0] slow_state;
-  logic [2:0] slow_beats;
-  logic [3:0][1:0] state_next;
-  logic [1:0] selected;
+  logic [2:0] slow_target;
+  logic [2:0] selected;
   logic selected_found;
-  logic [3:0] first_open;
-  logic [3:0] first_usable;
-  logic [3:0] first_bad;
+  logic [CANDIDATES-1:0] first_open;
+  logic [CANDIDATES-1:0] first_usable;
+  logic [CANDIDATES-1:0] first_bad;
+  logic [CANDIDATES-1:0] overflow;
+  logic [CANDIDATES-1:0][2:0] candidate_beats;
   logic [42:0] chase_pointer;
   logic [2:0] chase_beats;
   logic exhausted;
@@ -459,7 +470,6 @@ module walker_pass
   logic [4:2] port_byte;
   logic [2:0] port_tag_size;
   logic inject;
-  logic [2:0] inject_small;
   /* verilator lint_on UNUSEDSIGNAL */
   logic slot_free;
   logic size_read;
@@ -468,6 +478,16 @@ module walker_pass
   logic sizer_schema_error;
   logic sizer_limit_error;
   logic [31:0] closed_size;
+  logic walk_parity;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic port_level;
+  logic partial_parity;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic partial_pending;
+  logic [7:0] partial_index;
+  logic partial_drained;
+  logic partial_issue;
+  logic [31:0] partial_sum;
   logic release_now;
   logic [BUFFER_LINES-1:0] release_next;
   logic [7:0] parent_number;
@@ -498,7 +518,8 @@ module walker_pass
   logic [1:0] presence_clk;
   logic [1:0] map_clk;
   logic candidate_clk;
-  logic pointer_clk;
+  logic entry_clk;
+  logic [CANDIDATES-1:0] value_clk;
   logic [QUEUE_DEPTH-1:0] queue_clk;
   logic b2_clk;
   logic push_clk;
@@ -549,7 +570,7 @@ module walker_pass
       create_visit = !scout_visit;
       create_entry = candidate_entry[selected];
       create_type = candidate_child[selected];
-      create_line = candidate_pointer[selected];
+      create_line = candidate_value[selected][47:5];
       create_depth = visit_depth[scout_visit] + 7'd1;
       create_number = preorder[7:0];
       create_start = candidate_entry[selected].first;
@@ -658,11 +679,11 @@ module walker_pass
         if (reread_load && reread_visit == 1'(v)) begin
           visit_arrived[v] <= 5'd0;
         end
-        if (scout_state == SCOUT_READY && scout_visit == 1'(v)) begin
+        if (scout_active && scout_visit == 1'(v)) begin
           decided_limit[v] <= selected_found ? candidate_index[selected] : scan_index;
-          decided_all[v] <= exhausted && scan_remaining == 11'd0;
+          decided_all[v] <= exhausted && scout_state == SCOUT_READY && scan_remaining == 11'd0;
         end
-        if (scout_state == SCOUT_SCAN_TAKE && scout_visit == 1'(v) && scan_total == 3'd0 && scan_remaining_next == 11'd0) begin
+        if (scout_state == SCOUT_SCAN_TAKE && scout_visit == 1'(v) && scan_total == 4'd0 && scan_remaining_next == 11'd0) begin
           decided_all[v] <= 1'b1;
         end
         if (chase_apply && scout_visit == 1'(v)) begin
@@ -846,6 +867,8 @@ module walker_pass
   end
 
   // Scan the visit's descriptors for MESSAGE fields
+  assign scout_active = scout_state == SCOUT_SCAN || scout_state == SCOUT_SCAN_WAIT || scout_state == SCOUT_SCAN_TAKE
+                     || scout_state == SCOUT_READY;
   assign scout_bank_request = scout_state == SCOUT_SCAN;
 
   // Scan aligned blocks, so that position p of a block is bank p
@@ -862,30 +885,30 @@ module walker_pass
       scan_word[p] = scan_bank_word[p];
       scan_presence[p] = scan_bank_presence[p];
       scan_child[p] = scan_bank_child[p];
-      scan_message[p] = scan_valid[p] && scan_bank_message[p];
-      scan_outside[p] = scan_valid[p] && {1'b0, scan_word[p][5:2]} >= visit_entry[scout_visit].lines;
+      scan_message[p] = scan_bank_valid[p] && scan_bank_message[p];
+      scan_outside[p] = scan_bank_valid[p] && {1'b0, scan_word[p][5:2]} >= visit_entry[scout_visit].lines;
     end
     scan_total = candidate_count;
     scan_last = 2'd0;
     for (int p = 0; p < 4; p++) begin
       scan_slot[p] = scan_total;
-      if (scan_message[p] && scan_total < 3'd4) begin
+      if (scan_message[p] && scan_total < 4'(CANDIDATES)) begin
         scan_last = 2'(p);
       end
-      scan_total = scan_total + 3'(scan_message[p]);
+      scan_total = scan_total + 4'(scan_message[p]);
     end
-    scan_full = scan_total > 3'd4 || scan_total == 3'd4 && scan_remaining > 11'(scan_last - scan_index[1:0]) + 11'd1;
+    scan_full = scan_total > 4'(CANDIDATES) || scan_total == 4'(CANDIDATES) && scan_bank_more[scan_last];
     if (scan_full) begin
       scan_index_next = {scan_index[9:2], scan_last} + 10'd1;
       scan_remaining_next = scan_remaining - 11'(scan_last - scan_index[1:0]) - 11'd1;
     end else begin
       scan_index_next = {scan_index[9:2] + 8'd1, 2'd0};
-      scan_remaining_next = scan_remaining - 11'(scan_count);
+      scan_remaining_next = scan_remaining - 11'(scan_bank_count);
     end
     scan_error = scout_state == SCOUT_SCAN_TAKE && scan_outside != 4'd0;
   end
 
-  // Register the scanned block at the bank outputs
+  // Register the scanned block at the bank outputs, with its valid positions and whether descriptors remain after each
   clock_gate u_scan_gate (
     .clk(clk),
     .enable(scout_state == SCOUT_SCAN_WAIT),
@@ -900,100 +923,139 @@ module walker_pass
       scan_bank_word[bank] <= bank_data[bank][44:39];
       scan_bank_presence[bank] <= bank_data[bank][55:48];
       scan_bank_child[bank] <= bank_data[bank][63:56];
+      scan_bank_valid[bank] <= scan_valid[bank];
+      scan_bank_more[bank] <= scan_remaining > 11'(2'(bank) - scan_index[1:0]) + 11'd1;
     end
+    scan_bank_count <= scan_count;
   end
 
-  // Resolve candidates from the captured beat
-  assign snoop = object_beat && !beat.error && beat.tag.visit == scout_visit && scout_state == SCOUT_READY && scout_fast;
-  assign snoop_first_line = beat.tag.object_line == 4'd0;
+  // Take pointer words: from the captured beat, the held first line, or a read-back
+  // The word is only copied here; it is resolved a cycle later, so that the capture register feeds no compare.
+  // The held first line shares the beat's word selects, so it is replayed only in a cycle without a beat of the visit.
+  assign snoop = object_beat && !beat.error && beat.tag.visit == scout_visit && scout_active;
+  assign first_arrived = visit_arrived[scout_visit] != 5'd0;
+  assign scout_line = snoop ? beat_data : visit_presence[scout_visit];
+  assign readback_word = read_data[64 * candidate_word[slow_candidate] +: 64];
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      snoop_word[c] = beat_data[64 * candidate_word[c] +: 64];
-      snoop_line_present[c] = candidate_presence[c] == 8'd255 || beat_data[candidate_presence[c]];
-      snoop_hit[c] = snoop && 3'(c) < candidate_count && candidate_line[c] == beat.tag.object_line && candidate_state[c] == CANDIDATE_OPEN;
-      snoop_beats[c] = snoop_word[c][6:5] == 2'd0 || candidate_entry[c].lines < 5'(3'd4 - {1'b0, snoop_word[c][6:5]})
-                     ? (candidate_entry[c].lines > 5'd4 ? 3'd4 : 3'(candidate_entry[c].lines))
-                     : 3'd4 - {1'b0, snoop_word[c][6:5]};
-      if (snoop_word[c] == 64'd0 || !(snoop_first_line ? snoop_line_present[c] : candidate_present[c])) begin
-        snoop_state[c] = CANDIDATE_ABSENT;
-      end else if (snoop_word[c][63:48] != 16'd0 || snoop_word[c][4:0] != 5'd0
-                   || snoop_word[c][47:9] == '1 && 6'(snoop_word[c][8:5]) + 6'(candidate_entry[c].lines) > 6'd16) begin
-        snoop_state[c] = CANDIDATE_BAD;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      logic waiting;
+      candidate_valid[c] = 4'(c) < candidate_count;
+      waiting = candidate_valid[c] && candidate_state[c] == CANDIDATE_OPEN && !candidate_held[c];
+      if (snoop) begin
+        line_hit[c] = waiting && candidate_line[c] == beat.tag.object_line;
       end else begin
-        snoop_state[c] = CANDIDATE_PRESENT;
+        line_hit[c] = scout_active && waiting && candidate_line[c] == 4'd0 && first_arrived;
       end
+      readback_hit[c] = slow_pending && slow_candidate == 3'(c) && waiting;
+      value_load[c] = line_hit[c] || readback_hit[c];
+      value_next[c] = line_hit[c] ? scout_line[64 * candidate_word[c] +: 64] : readback_word;
     end
   end
 
-  // Resolve candidates from buffered lines when the beat came before them
+  for (genvar c = 0; c < CANDIDATES; c++) begin : g_value
+    clock_gate u_value_gate (
+      .clk(clk),
+      .enable(value_load[c]),
+      .reset(rst),
+      .test_enable(test_enable),
+      .gated_clk(value_clk[c])
+    );
+
+    logic [63:0] stored;
+
+    always_ff @(posedge value_clk[c]) begin
+      stored <= value_next[c];
+    end
+
+    assign candidate_value[c] = stored;
+  end
+
+  // Read back a pointer whose later line arrived before its candidate was scanned
+  // The candidate to read is chosen a cycle ahead, off the path to the read port, and checked again when it is read.
   always_comb begin
-    slow_target = 2'd0;
-    slow_request = 1'b0;
-    for (int c = 3; c >= 0; c--) begin
-      if (3'(c) < candidate_count && candidate_state[c] == CANDIDATE_OPEN) begin
-        slow_target = 2'(c);
+    slow_target = 3'd0;
+    slow_found = 1'b0;
+    for (int c = CANDIDATES - 1; c >= 0; c--) begin
+      if (candidate_valid[c] && candidate_state[c] == CANDIDATE_OPEN && !candidate_held[c] && candidate_line[c] != 4'd0
+          && visit_arrived[scout_visit] > {1'b0, candidate_line[c]}) begin
+        slow_target = 3'(c);
+        slow_found = 1'b1;
       end
     end
-    if (scout_state == SCOUT_READY && !scout_fast && !slow_pending && !slow_resolve && !(port_busy && port_owner == OWNER_SCOUT)
-        && !reread_due[scout_visit]
-        && 3'(slow_target) < candidate_count
-        && candidate_state[slow_target] == CANDIDATE_OPEN
-        && visit_arrived[scout_visit] > {1'b0, candidate_line[slow_target]}) begin
-      slow_request = 1'b1;
-    end
-    slow_present = candidate_presence[slow_candidate] == 8'd255 || visit_presence[scout_visit][candidate_presence[slow_candidate]];
-    slow_beats = slow_word[6:5] == 2'd0 || candidate_entry[slow_candidate].lines < 5'(3'd4 - {1'b0, slow_word[6:5]})
-               ? (candidate_entry[slow_candidate].lines > 5'd4 ? 3'd4 : 3'(candidate_entry[slow_candidate].lines))
-               : 3'd4 - {1'b0, slow_word[6:5]};
-    if (slow_word == 64'd0 || !slow_present) begin
-      slow_state = CANDIDATE_ABSENT;
-    end else if (slow_word[63:48] != 16'd0 || slow_word[4:0] != 5'd0
-                 || slow_word[47:9] == '1 && 6'(slow_word[8:5]) + 6'(candidate_entry[slow_candidate].lines) > 6'd16) begin
-      slow_state = CANDIDATE_BAD;
-    end else begin
-      slow_state = CANDIDATE_PRESENT;
-    end
+    slow_request = scout_active && slow_chosen && candidate_valid[slow_choice] && candidate_state[slow_choice] == CANDIDATE_OPEN
+                && !candidate_held[slow_choice] && !slow_issued && !slow_pending && !reread_due[scout_visit];
   end
 
-  // Take the buffered pointer word a cycle before resolving it
   always_ff @(posedge clk) begin
-    if (slow_pending) begin
-      slow_word <= read_data[64 * candidate_word[slow_candidate] +: 64];
+    if (rst || create) begin
+      slow_chosen <= 1'b0;
+    end else begin
+      slow_chosen <= slow_found;
     end
   end
 
-  // Select the first candidate that is not absent
+  always_ff @(posedge clk) begin
+    slow_choice <= slow_target;
+  end
+
+  // Resolve each held word; the presence bit decides a candidate as soon as the first line is in
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      line_present[c] = candidate_presence[c] == 8'd255 || visit_presence[scout_visit][candidate_presence[c]];
+      state_next[c] = candidate_state[c];
+      if (candidate_valid[c] && candidate_state[c] == CANDIDATE_OPEN) begin
+        if (first_arrived && !line_present[c]) begin
+          state_next[c] = CANDIDATE_ABSENT;
+        end else if (candidate_held[c]) begin
+          if (candidate_value[c] == 64'd0) begin
+            state_next[c] = CANDIDATE_ABSENT;
+          end else if (candidate_value[c][63:48] != 16'd0 || candidate_value[c][4:0] != 5'd0) begin
+            state_next[c] = CANDIDATE_BAD;
+          end else begin
+            state_next[c] = CANDIDATE_PRESENT;
+          end
+        end
+      end
+    end
+  end
+
+  // Pick the first candidate that is not absent
   always_comb begin
     logic earlier_absent;
     earlier_absent = 1'b1;
-    for (int c = 0; c < 4; c++) begin
-      first_open[c] = 3'(c) < candidate_count && candidate_state[c] != CANDIDATE_ABSENT && earlier_absent;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      first_open[c] = candidate_valid[c] && candidate_state[c] != CANDIDATE_ABSENT && earlier_absent;
       earlier_absent = earlier_absent && candidate_state[c] == CANDIDATE_ABSENT;
-      first_usable[c] = candidate_state[c] == CANDIDATE_PRESENT && candidate_known[c];
-      first_bad[c] = candidate_state[c] == CANDIDATE_BAD || candidate_state[c] == CANDIDATE_PRESENT && !candidate_known[c];
+      overflow[c] = candidate_top[c] && 6'(candidate_value[c][8:5]) + 6'(candidate_entry[c].lines) > 6'd16;
+      first_usable[c] = candidate_state[c] == CANDIDATE_PRESENT && candidate_typed[c] && candidate_known[c] && !overflow[c];
+      first_bad[c] = candidate_state[c] == CANDIDATE_BAD
+                  || candidate_state[c] == CANDIDATE_PRESENT && candidate_typed[c] && (!candidate_known[c] || overflow[c]);
+      candidate_beats[c] = candidate_value[c][6:5] == 2'd0 || candidate_entry[c].lines < 5'(3'd4 - {1'b0, candidate_value[c][6:5]})
+                         ? (candidate_entry[c].lines > 5'd4 ? 3'd4 : 3'(candidate_entry[c].lines))
+                         : 3'd4 - {1'b0, candidate_value[c][6:5]};
     end
-    selected_found = first_open != 4'd0;
-    selected = 2'd0;
-    for (int c = 3; c >= 0; c--) begin
+    selected_found = first_open != '0;
+    selected = 3'd0;
+    for (int c = CANDIDATES - 1; c >= 0; c--) begin
       if (first_open[c]) begin
-        selected = 2'(c);
+        selected = 3'(c);
       end
     end
     exhausted = !selected_found;
-    selection_error = scout_state == SCOUT_READY && (first_open & first_bad) != 4'd0
-                   || scout_state == SCOUT_READY && (first_open & first_usable) != 4'd0 && scout_limit;
-    selection_status = (first_open & first_bad) != 4'd0 ? STATUS_SCHEMA : STATUS_LIMIT;
+    selection_error = scout_active && (first_open & first_bad) != '0
+                   || scout_active && (first_open & first_usable) != '0 && scout_limit;
+    selection_status = (first_open & first_bad) != '0 ? STATUS_SCHEMA : STATUS_LIMIT;
     chase_pointer = 43'd0;
     chase_beats = 3'd0;
-    for (int c = 0; c < 4; c++) begin
-      chase_pointer = chase_pointer | (first_open[c] ? candidate_pointer[c] : 43'd0);
+    for (int c = 0; c < CANDIDATES; c++) begin
+      chase_pointer = chase_pointer | (first_open[c] ? candidate_value[c][47:5] : 43'd0);
       chase_beats = chase_beats | (first_open[c] ? candidate_beats[c] : 3'd0);
     end
   end
 
   // A string read takes the request register first; the child's read is only needed once the string is done.
-  assign chase_ready = phase == PHASE_RUN && scout_state == SCOUT_READY && (first_open & first_usable) != 4'd0 && !scout_limit
+  assign chase_ready = phase == PHASE_RUN && scout_active && (first_open & first_usable) != '0 && !scout_limit
                     && walk_visit == scout_visit && !request_valid && sequence_remaining == 5'd0 && !chase_apply
                     && reread_due == 2'b00;
   assign chase = chase_ready && !string_issue;
@@ -1009,47 +1071,63 @@ module walker_pass
 
   assign read_type = type_entry_t'(type_data);
 
-  // Step the scout
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      state_next[c] = candidate_state[c];
-      if (snoop_hit[c]) begin
-        state_next[c] = snoop_state[c];
-      end else if (snoop && snoop_first_line && 3'(c) < candidate_count && !snoop_line_present[c]) begin
-        state_next[c] = CANDIDATE_ABSENT;
-      end
-      if (slow_resolve && slow_candidate == 2'(c)) begin
-        state_next[c] = slow_state;
-      end
-    end
-  end
+  // Read child type entries one a cycle in window order, passing over absent candidates
+  assign type_request = walking && scout_active && type_slot < candidate_count && phase != PHASE_PARENT;
+  assign type_skip = candidate_state[type_slot[2:0]] == CANDIDATE_ABSENT;
 
+  // Step the scout
   always_ff @(posedge clk) begin
     if (rst) begin
       scout_state <= SCOUT_IDLE;
       scout_visit <= 1'b0;
       scan_index <= 10'd0;
       scan_remaining <= 11'd0;
-      candidate_count <= 3'd0;
+      candidate_count <= 4'd0;
       candidate_state <= '0;
-      type_slot <= 2'd0;
-      scout_fast <= 1'b0;
+      candidate_held <= '0;
+      candidate_typed <= '0;
+      type_slot <= 4'd0;
+      type_pending <= 1'b0;
+      slow_issued <= 1'b0;
       slow_pending <= 1'b0;
-      slow_resolve <= 1'b0;
-      slow_candidate <= 2'd0;
+      slow_candidate <= 3'd0;
     end else if (create) begin
       scout_visit <= create_visit;
       scout_state <= create_decided ? SCOUT_NONE : SCOUT_SCAN;
       scan_index <= create_start;
       scan_remaining <= create_remaining;
-      candidate_count <= 3'd0;
+      candidate_count <= 4'd0;
+      candidate_held <= '0;
+      candidate_typed <= '0;
+      type_slot <= 4'd0;
+      type_pending <= 1'b0;
+      slow_issued <= 1'b0;
       slow_pending <= 1'b0;
-      slow_resolve <= 1'b0;
     end else if (!walking || phase == PHASE_CLOSE) begin
       scout_state <= SCOUT_IDLE;
+      type_pending <= 1'b0;
+      slow_issued <= 1'b0;
       slow_pending <= 1'b0;
-      slow_resolve <= 1'b0;
     end else begin
+      candidate_state <= state_next;
+      candidate_held <= candidate_held | value_load;
+      type_pending <= type_request && !type_skip && type_grant;
+      type_pending_slot <= type_slot[2:0];
+      if (type_request && (type_skip || type_grant)) begin
+        type_slot <= type_slot + 4'd1;
+      end
+      if (type_pending) begin
+        candidate_typed[type_pending_slot] <= 1'b1;
+      end
+      if (slow_request && port_free) begin
+        slow_issued <= 1'b1;
+      end else if (port_done && port_owner == OWNER_SCOUT) begin
+        slow_issued <= 1'b0;
+      end
+      slow_pending <= port_done && port_owner == OWNER_SCOUT && slow_issued;
+      if (port_done && port_owner == OWNER_SCOUT) begin
+        slow_candidate <= port_candidate;
+      end
       case (scout_state)
         SCOUT_SCAN: begin
           if (scout_banks_granted) begin
@@ -1060,46 +1138,33 @@ module walker_pass
           scout_state <= SCOUT_SCAN_TAKE;
         end
         SCOUT_SCAN_TAKE: begin
-          candidate_count <= scan_total > 3'd4 ? 3'd4 : scan_total;
+          candidate_count <= scan_total > 4'(CANDIDATES) ? 4'(CANDIDATES) : scan_total;
           scan_index <= scan_index_next;
           scan_remaining <= scan_remaining_next;
-          type_slot <= 2'd0;
           for (int p = 0; p < 4; p++) begin
-            if (scan_message[p] && scan_slot[p] < 3'd4) begin
-              candidate_state[scan_slot[p][1:0]] <= CANDIDATE_OPEN;
+            if (scan_message[p] && scan_slot[p] < 4'(CANDIDATES)) begin
+              candidate_state[scan_slot[p][2:0]] <= CANDIDATE_OPEN;
+              candidate_held[scan_slot[p][2:0]] <= 1'b0;
+              candidate_typed[scan_slot[p][2:0]] <= 1'b0;
             end
           end
-          if (scan_total != 3'd0 && (scan_full || scan_remaining_next == 11'd0)) begin
-            scout_state <= SCOUT_TYPE;
+          if (scan_total != 4'd0 && (scan_full || scan_remaining_next == 11'd0)) begin
+            scout_state <= SCOUT_READY;
           end else if (scan_remaining_next == 11'd0) begin
             scout_state <= SCOUT_NONE;
           end else begin
             scout_state <= SCOUT_SCAN;
           end
         end
-        SCOUT_TYPE: begin
-          if (type_grant && type_valid) begin
-            scout_state <= SCOUT_TYPE_WAIT;
-          end
-        end
-        SCOUT_TYPE_WAIT: begin
-          type_slot <= type_slot + 2'd1;
-          if (3'(type_slot) + 3'd1 == candidate_count) begin
-            scout_state <= SCOUT_READY;
-            scout_fast <= visit_arrived[scout_visit] == 5'd0 && !(object_beat && beat.tag.visit == scout_visit);
-          end else begin
-            scout_state <= SCOUT_TYPE;
-          end
-        end
         SCOUT_READY: begin
-          candidate_state <= state_next;
-          slow_pending <= port_done && port_owner == OWNER_SCOUT;
-          slow_resolve <= slow_pending;
-          if (port_done && port_owner == OWNER_SCOUT) begin
-            slow_candidate <= port_candidate;
-          end
           if (exhausted) begin
-            candidate_count <= 3'd0;
+            candidate_count <= 4'd0;
+            candidate_held <= '0;
+            candidate_typed <= '0;
+            type_slot <= 4'd0;
+            type_pending <= 1'b0;
+            slow_issued <= 1'b0;
+            slow_pending <= 1'b0;
             scout_state <= scan_remaining == 11'd0 ? SCOUT_NONE : SCOUT_SCAN;
           end
         end
@@ -1109,54 +1174,46 @@ module walker_pass
     end
   end
 
-  // Record candidates and their child types
+  // Record candidates as they are scanned
   clock_gate u_candidate_gate (
     .clk(clk),
-    .enable(scout_state == SCOUT_SCAN_TAKE || scout_state == SCOUT_TYPE_WAIT || scout_state == SCOUT_READY),
+    .enable(scout_state == SCOUT_SCAN_TAKE),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(candidate_clk)
   );
 
   always_ff @(posedge candidate_clk) begin
-    if (scout_state == SCOUT_SCAN_TAKE) begin
-      for (int p = 0; p < 4; p++) begin
-        if (scan_message[p] && scan_slot[p] < 3'd4) begin
-          candidate_index[scan_slot[p][1:0]] <= {scan_index[9:2], 2'(p)};
-          candidate_line[scan_slot[p][1:0]] <= scan_word[p][5:2];
-          candidate_word[scan_slot[p][1:0]] <= scan_word[p][1:0];
-          candidate_presence[scan_slot[p][1:0]] <= scan_presence[p];
-          candidate_child[scan_slot[p][1:0]] <= scan_child[p];
-        end
+    for (int p = 0; p < 4; p++) begin
+      if (scan_message[p] && scan_slot[p] < 4'(CANDIDATES)) begin
+        candidate_index[scan_slot[p][2:0]] <= {scan_index[9:2], 2'(p)};
+        candidate_line[scan_slot[p][2:0]] <= scan_word[p][5:2];
+        candidate_word[scan_slot[p][2:0]] <= scan_word[p][1:0];
+        candidate_presence[scan_slot[p][2:0]] <= scan_presence[p];
+        candidate_child[scan_slot[p][2:0]] <= scan_child[p];
       end
-    end
-    if (scout_state == SCOUT_TYPE_WAIT) begin
-      candidate_entry[type_slot] <= read_type;
-      candidate_known[type_slot] <= type_known;
-      candidate_flat[type_slot] <= !read_type.has_messages || read_type.count == 11'd0;
-    end
-    if (scout_state == SCOUT_READY && snoop && snoop_first_line) begin
-      candidate_present <= snoop_line_present;
     end
   end
 
-  clock_gate u_pointer_gate (
+  // Record the child type entries as they are read
+  clock_gate u_entry_gate (
     .clk(clk),
-    .enable(snoop || slow_resolve),
+    .enable(type_pending),
     .reset(rst),
     .test_enable(test_enable),
-    .gated_clk(pointer_clk)
+    .gated_clk(entry_clk)
   );
 
-  always_ff @(posedge pointer_clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (snoop_hit[c]) begin
-        candidate_pointer[c] <= snoop_word[c][47:5];
-        candidate_beats[c] <= snoop_beats[c];
-      end else if (slow_resolve && slow_candidate == 2'(c)) begin
-        candidate_pointer[c] <= slow_word[47:5];
-        candidate_beats[c] <= slow_beats;
-      end
+  always_ff @(posedge entry_clk) begin
+    candidate_entry[type_pending_slot] <= read_type;
+    candidate_known[type_pending_slot] <= type_known;
+    candidate_flat[type_pending_slot] <= !read_type.has_messages || read_type.count == 11'd0;
+  end
+
+  // Note bits 47:9 of each pointer a cycle ahead of the pick
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_top[c] <= candidate_value[c][47:9] == '1;
     end
   end
 
@@ -1520,7 +1577,6 @@ module walker_pass
     assign size_take = 1'b0;
     assign size_read = 1'b0;
     assign inject = 1'b0;
-    assign inject_small = 3'd0;
 
     always_comb begin
       for (int p = 0; p < 4; p++) begin
@@ -1555,9 +1611,9 @@ module walker_pass
     assign emitter_error = acts && act_found && stop[act_position] && b2_field[act_position].error;
     assign size_read = needs_read;
     assign size_take = acts && act_found && !stop[act_position] && port_free && !slow_request;
-    assign descend = acts && act_found && stop[act_position] && chosen_message[act_position] && !b2_field[act_position].error && sizer_idle;
+    assign descend = acts && act_found && stop[act_position] && chosen_message[act_position] && !b2_field[act_position].error
+                  && (!walk_nested || port_free && !slow_request);
     assign inject = descend && walk_nested;
-    assign inject_small = b2_field[act_position].tag_size;
     assign b2_leaving = 1'b0;
 
     always_comb begin
@@ -1824,8 +1880,8 @@ module walker_pass
     port_load = 1'b0;
     port_load_needs_data = 1'b1;
     port_load_owner = OWNER_SCOUT;
-    port_load_line = visit_map[scout_visit][candidate_line[slow_target]];
-    port_load_banks = 4'd1 << candidate_word[slow_target];
+    port_load_line = visit_map[scout_visit][candidate_line[slow_choice]];
+    port_load_banks = 4'd1 << candidate_word[slow_choice];
     if (slow_request) begin
       port_load = 1'b1;
     end else if (EMIT && phase == PHASE_RUN && mode == MODE_HEADER) begin
@@ -1833,7 +1889,7 @@ module walker_pass
       port_load_owner = OWNER_HEADER;
       port_load_line = b2_field[string_position].line;
       port_load_banks = 4'd3 << b2_field[string_position].byte_offset[4:3];
-    end else if (size_take) begin
+    end else if (size_take || inject) begin
       port_load = 1'b1;
       port_load_needs_data = size_read;
       port_load_owner = OWNER_SIZER;
@@ -1858,18 +1914,28 @@ module walker_pass
     if (port_free && port_load) begin
       port_needs_data <= port_load_needs_data;
       port_owner <= port_load_owner;
-      port_candidate <= slow_target;
+      port_candidate <= slow_choice;
       read_line <= port_load_line;
       read_banks <= port_load_banks;
       port_kind <= b2_field[act_position].kind;
       port_byte <= b2_field[act_position].byte_offset[4:2];
       port_tag_size <= b2_field[act_position].tag_size;
+      port_level <= walk_parity;
     end
   end
 
+  assign walk_parity = visit_depth[walk_visit][0];
+
   // Size fields in six steps: read, extend, varint size, field size, add lower half, add upper half
   if (!EMIT) begin : g_sizes
+    logic [1:0][31:0] sums;
     logic s1_valid;
+    logic s1_level;
+    logic s2_level;
+    logic s3_level;
+    logic s4_level;
+    logic s5_level;
+    logic s6_level;
     logic s1_read;
     logic [3:0] s1_kind;
     logic [4:2] s1_byte;
@@ -1911,8 +1977,8 @@ module walker_pass
     assign half = s2_upper ? s2_word[63:32] : s2_word[31:0];
     assign s2_end = 33'(s2_word[31:0]) + 33'(s2_length);
     assign value_bytes = s3_varint ? varint_bytes(s3_value) : s3_constant;
-    assign lower_sum = 17'(total[15:0]) + 17'(s5_size[15:0]);
-    assign upper_sum = 18'(total[31:16]) + 18'(s6_upper) + 18'(s6_carry);
+    assign lower_sum = 17'(sums[s5_level][15:0]) + 17'(s5_size[15:0]);
+    assign upper_sum = 18'(sums[s6_level][31:16]) + 18'(s6_upper) + 18'(s6_carry);
 
     always_comb begin
       case (s2_kind)
@@ -1937,7 +2003,7 @@ module walker_pass
         s1_valid <= port_done && port_owner == OWNER_SIZER;
         s2_valid <= s1_valid;
         s3_valid <= s2_valid;
-        s4_valid <= s3_valid || inject || phase == PHASE_RESTORE && cache_result_valid;
+        s4_valid <= s3_valid || phase == PHASE_RESTORE && cache_result_valid;
         s5_valid <= s4_valid;
         s6_valid <= s5_valid;
       end
@@ -1945,12 +2011,14 @@ module walker_pass
 
     always_ff @(posedge clk) begin
       if (port_done) begin
+        s1_level <= port_level;
         s1_read <= port_needs_data;
         s1_kind <= port_kind;
         s1_byte <= port_byte;
         s1_tag_size <= port_tag_size;
       end
       if (s1_valid) begin
+        s2_level <= s1_level;
         s2_kind <= s1_kind;
         s2_upper <= s1_byte[2];
         s2_tag_size <= s1_tag_size;
@@ -1958,49 +2026,59 @@ module walker_pass
         s2_length <= s1_read ? s1_length : 32'd0;
       end
       if (s2_valid) begin
+        s3_level <= s2_level;
         s3_value <= extended;
         s3_varint <= s2_kind <= KIND_SINT64 || s2_kind == KIND_ENUM || s2_kind == KIND_STRING;
-        s3_constant <= s2_kind == KIND_BOOL ? 4'd1 : s2_kind == KIND_FIXED32 ? 4'd4 : 4'd8;
+        s3_constant <= s2_kind == KIND_MESSAGE ? 4'd0 : s2_kind == KIND_BOOL ? 4'd1 : s2_kind == KIND_FIXED32 ? 4'd4 : 4'd8;
         s3_tag_size <= s2_tag_size;
         s3_long <= s2_kind == KIND_STRING ? s2_length : 32'd0;
         s3_bad <= s2_kind == KIND_STRING && s2_length != 32'd0 && (s2_word[63:48] != 16'd0
                   || s2_word[47:32] == 16'hFFFF && s2_end[32] && s2_end[31:0] != 32'd0);
       end
-      if (inject) begin
-        s4_small <= 5'(inject_small);
-        s4_long <= 32'd0;
-      end else if (phase == PHASE_RESTORE) begin
+      if (phase == PHASE_RESTORE) begin
+        s4_level <= !walk_parity;
         s4_small <= 5'(varint_bytes({32'd0, closed_size}));
         s4_long <= closed_size;
       end else if (s3_valid) begin
+        s4_level <= s3_level;
         s4_small <= 5'(s3_tag_size) + 5'(value_bytes);
         s4_long <= s3_long;
       end
       if (s4_valid) begin
+        s5_level <= s4_level;
         s5_size <= 33'(s4_long) + 33'(s4_small);
       end
       if (s5_valid) begin
+        s6_level <= s5_level;
         s6_carry <= lower_sum[16];
         s6_upper <= s5_size[32:16];
       end
     end
 
-    // Sum the open submessage, the lower half first and the upper half with its carry a cycle later
-    // Each half then has a short carry chain. The walk reads the total only once the sizer is idle.
+    // Sum each level into the register of its depth's parity, the lower half first and the upper half with its carry a cycle later
+    // A descent clears the child's register while the parent's last fields may still be on their way into the other one.
     always_ff @(posedge clk) begin
       if (phase == PHASE_DESCEND && descend_switch) begin
-        total <= 32'd0;
+        sums[!walk_parity] <= 32'd0;
       end else if (phase == PHASE_RESTORE && cache_result_valid) begin
-        total <= cache_result;
-      end else begin
-        if (s5_valid) begin
-          total[15:0] <= lower_sum[15:0];
-        end
-        if (s6_valid) begin
-          total[31:16] <= upper_sum[15:0];
-        end
+        sums[!walk_parity] <= cache_result;
+      end
+      if (s5_valid) begin
+        sums[s5_level][15:0] <= lower_sum[15:0];
+      end
+      if (s6_valid) begin
+        sums[s6_level][31:16] <= upper_sum[15:0];
       end
     end
+
+    assign total = sums[walk_parity];
+    assign partial_sum = sums[partial_parity];
+
+    // Write a parent's partial size once no field of its parity is left in the sizer
+    assign partial_drained = !(port_busy && port_owner == OWNER_SIZER && port_level == partial_parity)
+                          && !(s1_valid && s1_level == partial_parity) && !(s2_valid && s2_level == partial_parity)
+                          && !(s3_valid && s3_level == partial_parity) && !(s4_valid && s4_level == partial_parity)
+                          && !(s5_valid && s5_level == partial_parity) && !(s6_valid && s6_level == partial_parity);
 
     assign sizer_schema_error = s3_valid && s3_bad;
     assign sizer_limit_error = s6_valid && upper_sum[17:16] != 2'b00;
@@ -2011,6 +2089,28 @@ module walker_pass
     assign sizer_limit_error = 1'b0;
     assign sizer_idle = 1'b1;
     assign total = 32'd0;
+    assign partial_sum = 32'd0;
+    assign partial_drained = 1'b1;
+  end
+
+  // Hold the parent's partial size from the descent until it is written
+  assign partial_issue = !EMIT && partial_pending && partial_drained && cache_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || !walking) begin
+      partial_pending <= 1'b0;
+    end else if (!EMIT && phase == PHASE_DESCEND && descend_switch && visit_depth[walk_visit] != 7'd0) begin
+      partial_pending <= 1'b1;
+    end else if (partial_issue) begin
+      partial_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_DESCEND && descend_switch) begin
+      partial_parity <= walk_parity;
+      partial_index <= visit_number[walk_visit];
+    end
   end
 
   // Switch the walk to the child once the parent is let go
@@ -2020,7 +2120,7 @@ module walker_pass
       if (EMIT) begin
         descend_switch = slot_free;
       end else begin
-        descend_switch = sizer_idle && (visit_depth[walk_visit] == 7'd0 || cache_ready);
+        descend_switch = !(port_busy && port_needs_data) && !partial_pending;
       end
     end
   end
@@ -2097,7 +2197,7 @@ module walker_pass
           end
         end
         PHASE_SAVE: begin
-          if (cache_ready) begin
+          if (cache_ready && !partial_pending) begin
             phase <= PHASE_POP;
           end
         end
@@ -2109,7 +2209,7 @@ module walker_pass
           phase <= !EMIT && parent_depth != 6'd0 ? PHASE_RESTORE : PHASE_PARENT;
         end
         PHASE_RESTORE: begin
-          if (cache_ready && !restore_issued) begin
+          if (cache_ready && !partial_pending && !restore_issued) begin
             restore_issued <= 1'b1;
           end
           if (cache_result_valid) begin
@@ -2206,9 +2306,11 @@ module walker_pass
     if (EMIT) begin
       cache_valid = size_request;
       cache_index = size_index;
-    end else if (phase == PHASE_DESCEND && sizer_idle && visit_depth[walk_visit] != 7'd0) begin
-      cache_valid = 1'b1;
+    end else if (partial_pending) begin
+      cache_valid = partial_drained;
       cache_write = 1'b1;
+      cache_index = partial_index;
+      cache_size = partial_sum;
     end else if (phase == PHASE_SAVE) begin
       cache_valid = 1'b1;
       cache_write = 1'b1;
@@ -2225,8 +2327,8 @@ module walker_pass
       type_valid = 1'b1;
       type_address = frame.type_index;
     end else begin
-      type_valid = scout_state == SCOUT_TYPE && walking;
-      type_address = candidate_child[type_slot];
+      type_valid = type_request && !type_skip;
+      type_address = candidate_child[type_slot[2:0]];
     end
   end
 
