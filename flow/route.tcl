@@ -41,28 +41,39 @@ proc net_signatures {} {
 }
 
 # Repair hold and slew on extracted wires, then route what the repairs changed
-extract_and_annotate $layout_dir/5_route_first.spef
-puts [format "Timing: routed setup WNS %.1f ps, hold WNS %.1f ps before hold repair" [worst_slack -max] [worst_slack -min]]
-set before [net_signatures]
-global_route -start_incremental
-repair_timing -hold -hold_margin 3
-repair_design
-detailed_placement
-set changed 0
-dict for {name pins} [net_signatures] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+proc repair_and_reroute {spef only_on_miss} {
+  global layout_dir
+  extract_and_annotate $spef
+  puts [format "Timing: routed setup WNS %.1f ps, hold WNS %.1f ps before hold repair" [worst_slack -max] [worst_slack -min]]
+  if {$only_on_miss && [worst_slack -min] >= 0} {
+    return 0
   }
+  set before [net_signatures]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 3
+  repair_design
+  detailed_placement
+  set changed 0
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  global_route -end_incremental
+  puts "Route: hold repair changed $changed nets"
+  detailed_route -output_drc $layout_dir/route_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  puts "Route: [detailed_route_num_drvs] violations after detailed routing"
+  return $changed
 }
-global_route -end_incremental
-puts "Route: hold repair changed $changed nets"
-detailed_route -output_drc $layout_dir/route_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-set violations [detailed_route_num_drvs]
-puts "Route: $violations violations after detailed routing"
+
+# Repeat once, because the rerouted nets of a hold buffer can come out longer than the repair estimated
+if {[repair_and_reroute $layout_dir/5_route_first.spef 0] > 0} {
+  repair_and_reroute $layout_dir/5_route_second.spef 1
+}
 
 save_stage 5_route

@@ -361,6 +361,7 @@ module walker_pass
   logic [2:0] slow_target;
   logic [2:0] selected;
   logic selected_found;
+  logic [9:0] selected_index;
   logic [CANDIDATES-1:0] first_open;
   logic [CANDIDATES-1:0] first_usable;
   logic [CANDIDATES-1:0] first_bad;
@@ -680,7 +681,7 @@ module walker_pass
           visit_arrived[v] <= 5'd0;
         end
         if (scout_active && scout_visit == 1'(v)) begin
-          decided_limit[v] <= selected_found ? candidate_index[selected] : scan_index;
+          decided_limit[v] <= selected_found ? selected_index : scan_index;
           decided_all[v] <= exhausted && scout_state == SCOUT_READY && scan_remaining == 11'd0;
         end
         if (scout_state == SCOUT_SCAN_TAKE && scout_visit == 1'(v) && scan_total == 4'd0 && scan_remaining_next == 11'd0) begin
@@ -1036,6 +1037,12 @@ module walker_pass
                          : 3'd4 - {1'b0, candidate_value[c][6:5]};
     end
     selected_found = first_open != '0;
+
+    // Select the index by the one-hot pick rather than its encoding, which is on a long path
+    selected_index = 10'd0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      selected_index = selected_index | (first_open[c] ? candidate_index[c] : 10'd0);
+    end
     selected = 3'd0;
     for (int c = CANDIDATES - 1; c >= 0; c--) begin
       if (first_open[c]) begin
