@@ -654,7 +654,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - at least 0.99
      - 0.9984
    * - ``FIGURE string_bytes_per_cycle_large_root``
-     - string bytes per cycle over the beats that carry only string data, of 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
+     - string bytes per cycle from each string's first output beat to its last, of 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
      - workload run
      - at least 31.7
      - 16.179 over whole bodies (see below)
@@ -734,14 +734,17 @@ in the six bodies together, not one in each, and the measured 31.711 is 775
 cycles. Each of these strings lies in a one-line root, so it streams with 47
 lines against the 44 that it needs, and no lines are released.
 
-The large-root figure is taken over each string's full beats, the beats whose
-32 bytes are all string data. For each of the six strings the testbench counts
-the cycles from the first full beat to the last, both counted, and the figure is
-their string bytes over the sum of those cycles. A string of this run starts at
-byte 5 of its message, so it has 127 full beats, and at one beat a cycle the
-figure is 32. The bound of 31.7 allows seven cycles beyond that in the six
-strings together. The root and the child release their 32 lines around the
-string, which then streams with 48 lines.
+The large-root figure is taken over the beats that carry the string. For each
+of the six strings the testbench finds, from the byte offsets that the
+reference model gives for the string in its message, the output beat that
+carries the string's first byte and the one that carries its last. It counts
+the cycles from the first of these beats to the last, both counted, and the
+figure is the six strings' bytes over the sum of those cycles. A string of this
+run lies in bytes 5 to 4,100 of its message, so it spans 129 beats, and at one
+beat a cycle the figure is 24,576 / 774 = 31.75. The bound of 31.7 therefore
+allows one cycle beyond that in the six strings together. The root and the
+child release their 32 lines around the string, which then streams with 48
+lines. The run fails when a string of the case is not seen whole at the port.
 
 The figure is not taken over whole bodies, because no design with this buffer
 can meet the bound that way. The six messages take 782 beats, so a body figure
@@ -750,8 +753,9 @@ need 16 + 16 + 44 = 76 lines, more than the 64 of the buffer, so at least 28
 lines must be read again within each body. The string's last partial beat also
 leaves only with the child's and the root's later fields, after those lines are
 read again and after the root is read once more on the return from the child.
-The testbench of this revision still counts whole bodies. Over them the
-workload run gives 16.179 on commit ``653171b``, against 9.596 on commit
+The workload run also prints the figure over whole bodies, as
+``large_root_body_bytes_per_cycle``, which is recorded, not bounded. Over whole
+bodies the workload run gives 16.179 on commit ``653171b``, against 9.596 on commit
 ``2f4a551``, which has the same testbench and no release. On commit ``18f4841``, whose RTL is the same,
 a copy of the testbench that also prints the cycle of each string's first and
 last full beat gave 762 cycles for the six strings' full beats, 32.0 bytes a

@@ -476,6 +476,29 @@
     return real'(figure.string_bytes) / real'(figure.cycles);
   endfunction
 
+  // String bytes over the cycles from the beat of each string's first byte to the beat of its last
+  function automatic real string_window_rate(string label);
+    message_figures figure;
+    if (!board.figures.exists(label)) begin
+      return 0.0;
+    end
+    figure = board.figures[label];
+    if (figure.string_window_cycles == 0) begin
+      return 0.0;
+    end
+    return real'(figure.string_window_bytes) / real'(figure.string_window_cycles);
+  endfunction
+
+  // Fail a string figure that did not see every string of its case
+  function automatic void check_string_window(string label, int strings);
+    message_figures figure;
+    figure = board.figures.exists(label) ? board.figures[label] : null;
+    if (figure == null || figure.string_window_bytes != figure.string_bytes ||
+        figure.string_window_bytes != longint'(strings) * 4096) begin
+      fail($sformatf("the string windows of %s did not hold all %0d strings", label, strings));
+    end
+  endfunction
+
   function automatic void print_figure(string label);
     message_figures figure;
     if (!board.figures.exists(label)) begin
@@ -483,9 +506,9 @@
       return;
     end
     figure = board.figures[label];
-    $display("%s: %0d messages, %0d body cycles, %0d beats, %0d bytes, %0d scalar fields, %0d fields, %0d string bytes",
+    $display("%s: %0d messages, %0d body cycles, %0d beats, %0d bytes, %0d scalar fields, %0d fields, %0d string bytes, %0d string cycles",
              label, figure.messages, figure.cycles, figure.beats, figure.bytes, figure.scalar_fields,
-             figure.all_fields, figure.string_bytes);
+             figure.all_fields, figure.string_bytes, figure.string_window_cycles);
   endfunction
 
   // Cycles of each body of one kind of message at the output port. A body runs from its first beat to its

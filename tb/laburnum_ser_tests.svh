@@ -391,7 +391,9 @@
     end
     drain(40000);
     print_figure("large root string");
-    $display("FIGURE string_bytes_per_cycle_large_root %0.3f", string_rate("large root string"));
+    $display("FIGURE string_bytes_per_cycle_large_root %0.3f", string_window_rate("large root string"));
+    $display("FIGURE large_root_body_bytes_per_cycle %0.3f", string_rate("large root string"));
+    check_string_window("large root string", 6);
     if (board.status_count[1] + board.status_count[2] + board.status_count[3] != 0) begin
       fail("a workload message ended with an error status");
     end

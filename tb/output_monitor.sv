@@ -30,6 +30,7 @@ module output_monitor (
 
   // Message being received
   byte unsigned bytes [$];
+  longint beat_cycles [$];
   int message_beats;
   longint first_cycle;
   logic [31:0] message_id;
@@ -67,6 +68,7 @@ module output_monitor (
   // Forget a partial message
   function automatic void drop_partial();
     bytes.delete();
+    beat_cycles.delete();
     message_beats = 0;
     waiting = 0;
   endfunction
@@ -141,11 +143,12 @@ module output_monitor (
             bytes.push_back(out_data[8*k +: 8]);
           end
         end
+        beat_cycles.push_back(cycle);
         message_beats++;
         if (out_last) begin
           messages++;
           last_end_time = $realtime;
-          board.complete(bytes, out_status, message_id, first_cycle, cycle, message_beats);
+          board.complete(bytes, out_status, message_id, first_cycle, cycle, message_beats, beat_cycles);
           drop_partial();
         end
       end else if (out_valid === 1'b1) begin

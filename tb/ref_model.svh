@@ -13,6 +13,8 @@ class ref_model;
   int head_fields;
   int string_fields;
   longint string_bytes;
+  longint string_firsts [$];
+  longint string_lasts [$];
   int message_fields;
 
   localparam longint unsigned SIZE_LIMIT = 64'hFFFF_FFFF;
@@ -327,6 +329,10 @@ class ref_model;
         put_varint(out, tag_value(descriptor));
         put_varint(out, length);
         string_fields++;
+        if (length > 0) begin
+          string_firsts.push_back(out.size());
+          string_lasts.push_back(out.size() + length - 1);
+        end
         for (longint unsigned k = 0; k < length; k++) begin
           if (line_error((pointer + k) >> 5, 1'b1)) begin
             emit_status = 2'd1;
@@ -432,6 +438,8 @@ class ref_model;
     head_fields = 0;
     string_fields = 0;
     string_bytes = 0;
+    string_firsts.delete();
+    string_lasts.delete();
     message_fields = 0;
     stopped = emit(pointer, type_index, 0, bytes);
     if (stopped) begin
@@ -446,6 +454,8 @@ class ref_model;
     result.head_fields = head_fields;
     result.string_fields = string_fields;
     result.string_bytes = string_bytes;
+    result.string_firsts = string_firsts;
+    result.string_lasts = string_lasts;
     result.message_fields = message_fields;
     result.fault = fault;
     return result;

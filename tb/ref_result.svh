@@ -5,6 +5,8 @@ class ref_result;
   int head_fields;
   int string_fields;
   longint string_bytes;
+  longint string_firsts [$];
+  longint string_lasts [$];
   int message_fields;
   bit fault;
 

@@ -90,7 +90,8 @@ class scoreboard;
 
   // Check a whole message against the schema versions it may have used
   function void complete(const ref byte unsigned got [$], input bit [1:0] got_status, input bit [31:0] got_id,
-                         input longint first_cycle, input longint last_cycle, input int beats);
+                         input longint first_cycle, input longint last_cycle, input int beats,
+                         const ref longint beat_cycles [$]);
     command_record record;
     ref_result result;
     ref_result first_result;
@@ -171,6 +172,18 @@ class scoreboard;
       figure.versions.push_back(used);
       figure.all_fields += result.scalar_fields + result.string_fields + result.message_fields;
       figure.string_bytes += result.string_bytes;
+
+      // Count each string from the beat of its first byte to the beat of its last
+      foreach (result.string_firsts[k]) begin
+        longint first_beat;
+        longint last_beat;
+        first_beat = result.string_firsts[k] / 32;
+        last_beat = result.string_lasts[k] / 32;
+        if (last_beat < beat_cycles.size()) begin
+          figure.string_window_bytes += result.string_lasts[k] - result.string_firsts[k] + 1;
+          figure.string_window_cycles += beat_cycles[last_beat] - beat_cycles[first_beat] + 1;
+        end
+      end
       figure.bytes += got.size();
     end
     status_count[got_status]++;
