@@ -1118,6 +1118,7 @@
   int error_flat_text;
   int error_parent_value;
   int error_parent_text;
+  int error_early;
   int error_parent_child;
   int error_parent_tail;
   int error_child_first;
@@ -1173,6 +1174,64 @@
     drain(10000);
   endtask
 
+  // An error beat on a root opened early, while the message before it is still leaving. The early
+  // message must end with a memory error and no bytes, and the one before it with status OK.
+  task automatic early_root_error(int flat_type, int line, bit [1:0] response, string label);
+    longint unsigned roots [3];
+    int done_before;
+    int done_at_root;
+    int done_now;
+    longint beats_at_root;
+    longint beats_after;
+    longint start;
+    message_figures figure;
+    $display("%0t: errors: %s on line %0d of an early root", $realtime, (response == 2'b10) ? "SLVERR" : "DECERR",
+             line);
+    done_before = board.completed;
+    for (int m = 0; m < 3; m++) begin
+      roots[m] = workload_flat(flat_type);
+    end
+    memory.inject(roots[2] + 32 * line, response, 2'b10);
+    u_memory.watch(roots[2]);
+    send(roots[0], flat_type, "ahead of an early root");
+    send(roots[1], flat_type, "beside an early root");
+    send(roots[2], flat_type, label);
+
+    // Wait for the read of the early root, then for the message before it to leave
+    start = core_cycle;
+    done_at_root = 0;
+    beats_at_root = 0;
+    while (u_memory.watch_cycle < 0 && core_cycle - start < 20000) begin
+      @(posedge core_clk);
+      done_at_root = board.completed - done_before;
+      beats_at_root = u_output.beats;
+    end
+    done_now = done_at_root;
+    while (done_now < 2 && core_cycle - start < 20000) begin
+      @(posedge core_clk);
+      done_now = board.completed - done_before;
+    end
+    beats_after = u_output.beats - beats_at_root;
+    drain(20000);
+
+    // The root must have been opened while the message before it was leaving
+    if (u_memory.watch_cycle < 0) begin
+      fail($sformatf("%s: the root was never read", label));
+    end else if (done_at_root >= 2 || beats_after < 4) begin
+      fail($sformatf("%s: the root was read with %0d messages out and only %0d beats left before it", label,
+                     done_at_root, beats_after));
+    end else begin
+      $display("%0t: %s: the root is read with %0d beats of the message before it still to leave", $realtime,
+               label, beats_after);
+    end
+    figure = board.figures.exists(label) ? board.figures[label] : null;
+    if (figure == null || figure.messages != 1) begin
+      fail($sformatf("%s: the early message was not checked", label));
+    end else if (figure.bytes != 0) begin
+      fail($sformatf("%s: the early message ended with %0d bytes, expected none", label, figure.bytes));
+    end
+  endtask
+
   task automatic test_errors();
     longint unsigned flat;
     longint unsigned parent;
@@ -1185,6 +1244,7 @@
     error_flat = 30;
     error_parent = 31;
     error_child = 32;
+    error_early = 33;
     plan_restart(0);
     add_type(error_flat, 1, 0);
     error_flat_value = add_field(error_flat, 1, KIND_UINT32, 0, NO_PRESENCE, 0);
@@ -1200,6 +1260,7 @@
     error_parent_text = add_field(error_parent, 2, KIND_STRING, 16, NO_PRESENCE, 0);
     error_parent_child = add_field(error_parent, 3, KIND_MESSAGE, 32, NO_PRESENCE, error_child);
     error_parent_tail = add_field(error_parent, 4, KIND_UINT32, 40, NO_PRESENCE, 0);
+    add_workload_flat(error_early);
     load_plan();
     set_traffic(100, 100, 32);
     stalled_read_ahead("read-ahead", -1, clean_lines);
@@ -1286,6 +1347,15 @@
     if (board.status_count[1] < 10) begin
       fail($sformatf("only %0d messages ended with a memory error", board.status_count[1]));
     end
+
+    // Error beats of a root opened early; the first message of the type lets the next roots open early
+    send(workload_flat(error_early), error_early, "early root type");
+    drain(10000);
+    early_root_error(error_early, 0, 2'b10, "slverr early root");
+    early_root_error(error_early, 9, 2'b11, "decerr early root");
+    send(workload_flat(error_early), error_early, "after an early root error");
+    send(error_parent_object(error_child_object()), error_parent, "good");
+    drain(10000);
 
     // An error cuts a string short while the line quota is full, and every line comes back
     stalled_read_ahead("slverr read-ahead", int'(clean_lines) - 8, cut_lines);
@@ -1836,7 +1906,131 @@
       send(root, large_type, "large root");
     end
     drain(60000);
+    string_stall_cases(56);
+    string_read_waits(strings_type, strings_first);
     $display("%0t: backpressure: at most %0d reads were outstanding", $realtime, u_memory.most_outstanding);
+  endtask
+
+  // The output stalls in the middle of a long string whose root has fields after it and a chased child
+  task automatic string_stall_cases(int first_type);
+    int child_type;
+    int root_type;
+    int child_first;
+    int root_first;
+    child_type = first_type;
+    root_type = first_type + 1;
+    add_type(child_type, 16, 0);
+    child_first = plan_next;
+    for (int k = 0; k < 4; k++) begin
+      void'(add_field(child_type, k + 1, KIND_UINT32, 160 * k, NO_PRESENCE, 0));
+    end
+    add_type(root_type, 16, 1);
+    root_first = plan_next;
+    void'(add_field(root_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(root_type, 2, KIND_STRING, 16, NO_PRESENCE, 0));
+    void'(add_field(root_type, 3, KIND_MESSAGE, 8, NO_PRESENCE, child_type));
+    for (int k = 1; k < 16; k++) begin
+      void'(add_field(root_type, 3 + k, KIND_UINT32, 32 * k, NO_PRESENCE, 0));
+    end
+    load_plan();
+    $display("%0t: backpressure: output stalls in the middle of a released string", $realtime);
+    set_traffic(100, 100, 32);
+    for (int m = 0; m < 2; m++) begin
+      longint unsigned root;
+      longint unsigned child;
+      longint beats;
+      longint start;
+      child = new_object(child_type);
+      for (int k = 0; k < 4; k++) begin
+        set_field(child, child_first + k, 64'(77 * k + m));
+      end
+      root = new_object(root_type);
+      set_field(root, root_first, 64'(m));
+      set_string(root, root_first + 1, new_string(4096, 9 * m), 4096);
+      set_field(root, root_first + 2, child);
+      for (int k = 1; k < 16; k++) begin
+        set_field(root, root_first + 2 + k, workload_value(KIND_UINT32));
+      end
+      beats = u_output.beats;
+      send(root, root_type, "stall in a released string");
+
+      // Stall once 40 beats of the string have left, then let it go a beat at a time
+      start = core_cycle;
+      while (u_output.beats - beats < 40 && core_cycle - start < 5000) begin
+        @(posedge core_clk);
+      end
+      u_output.ready_percent = 0;
+      core_cycles(400);
+      u_output.ready_percent = 30 + 30 * m;
+      core_cycles(200);
+      u_output.ready_percent = 0;
+      core_cycles(100);
+      u_output.ready_percent = 100;
+      drain(20000);
+    end
+    check_messages("stall in a released string", 2);
+  endtask
+
+  // A string read waits for room in the emit pass's quota while the next command's length pass has
+  // reads to make. The length pass must not read until the string's last read has been made.
+  task automatic string_read_waits(int strings_type, int strings_first);
+    longint unsigned object;
+    longint unsigned nested;
+    longint emit_start;
+    longint emit_lines;
+    longint length_start;
+    longint length_during_wait;
+    longint lines_at_first_length_read;
+    longint start;
+    longint seen;
+    $display("%0t: backpressure: a string read waits for room beside a length pass", $realtime);
+    set_traffic(0, 100, 32);
+    u_memory.interleave = 1;
+    object = new_object(strings_type);
+    for (int k = 0; k < 30; k++) begin
+      set_string(object, strings_first + k, 64'd0, 0);
+    end
+    set_string(object, strings_first, new_string(8192, 0), 8192);
+    emit_start = u_memory.lines_accepted[1];
+    send(object, strings_type, "string waiting for room");
+
+    // Wait until the emit pass stops reading, with its quota full
+    seen = -1;
+    while (u_memory.lines_accepted[1] != seen || u_command.pending() > 0) begin
+      seen = u_memory.lines_accepted[1];
+      core_cycles(300);
+    end
+    emit_lines = seen - emit_start;
+
+    // The next command has message fields, so its length pass starts at once
+    length_start = u_memory.reads_accepted[0];
+    nested = traffic_object(traffic_nested);
+    send(nested, traffic_nested, "length pass beside a waiting string");
+    core_cycles(600);
+    length_during_wait = u_memory.reads_accepted[0] - length_start;
+    $display("%0t: %0d string lines read before the wait, %0d length-pass reads during it", $realtime, emit_lines,
+             length_during_wait);
+    if (length_during_wait != 0) begin
+      fail($sformatf("the length pass made %0d reads while a string read waited for room", length_during_wait));
+    end
+
+    // Let the string go and note how far it had read at the length pass's first read
+    u_output.ready_percent = 100;
+    start = core_cycle;
+    lines_at_first_length_read = -1;
+    while (u_memory.reads_accepted[0] == length_start && core_cycle - start < 20000) begin
+      @(posedge core_clk);
+    end
+    lines_at_first_length_read = u_memory.lines_accepted[1] - emit_start;
+    drain(20000);
+    $display("%0t: the length pass read first with %0d string and root lines read", $realtime,
+             lines_at_first_length_read);
+    if (lines_at_first_length_read < 16 + 256) begin
+      fail($sformatf("the length pass read before the string's last read, after %0d of %0d lines",
+                     lines_at_first_length_read, 16 + 256));
+    end
+    check_messages("string waiting for room", 1);
+    check_messages("length pass beside a waiting string", 1);
   endtask
 
   // Register access and every error response
@@ -2760,4 +2954,107 @@
     set_field(object, int'(plan.types[holder_type][9:0]) + 3, 64'd0);
     send(object, holder_type, "cleared child type");
     drain(10000);
+    string_release_cases(90);
   endtask
+
+  // Long strings that make the emit pass release its visits' lines with nothing, or only a chased
+  // MESSAGE field, after the string
+  task automatic string_release_cases(int first_type);
+    int child_type;
+    int chased_type;
+    int walked_type;
+    int leaf_type;
+    int holder_type;
+    int child_first;
+    int chased_first;
+    int walked_first;
+    int leaf_first;
+    int holder_first;
+    child_type = first_type;
+    chased_type = first_type + 1;
+    walked_type = first_type + 2;
+    leaf_type = first_type + 3;
+    holder_type = first_type + 4;
+    $display("%0t: corner cases: long strings with no field after them", $realtime);
+
+    // A 16-line child
+    add_type(child_type, 16, 0);
+    child_first = plan_next;
+    for (int k = 0; k < 4; k++) begin
+      void'(add_field(child_type, k + 1, KIND_UINT32, 8 + 160 * k, NO_PRESENCE, 0));
+    end
+
+    // The string followed only by the chased child
+    add_type(chased_type, 16, 1);
+    chased_first = plan_next;
+    void'(add_field(chased_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(chased_type, 2, KIND_STRING, 16, NO_PRESENCE, 0));
+    void'(add_field(chased_type, 3, KIND_MESSAGE, 8, NO_PRESENCE, child_type));
+
+    // The string as the root's last field, after the child
+    add_type(walked_type, 16, 1);
+    walked_first = plan_next;
+    void'(add_field(walked_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(walked_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, child_type));
+    void'(add_field(walked_type, 3, KIND_STRING, 16, NO_PRESENCE, 0));
+
+    // The string as a chased child's last field, with root fields after the child
+    add_type(leaf_type, 16, 0);
+    leaf_first = plan_next;
+    void'(add_field(leaf_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(leaf_type, 2, KIND_STRING, 16, NO_PRESENCE, 0));
+    add_type(holder_type, 16, 1);
+    holder_first = plan_next;
+    void'(add_field(holder_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(holder_type, 2, KIND_MESSAGE, 8, NO_PRESENCE, leaf_type));
+    void'(add_field(holder_type, 3, KIND_UINT32, 480, NO_PRESENCE, 0));
+    load_plan();
+
+    for (int m = 0; m < 2; m++) begin
+      longint unsigned root;
+      longint unsigned child;
+      longint unsigned length;
+      length = 2048 + 37 * m;
+
+      child = new_object(child_type);
+      for (int k = 0; k < 4; k++) begin
+        set_field(child, child_first + k, 64'(1000 * m + k + 1));
+      end
+      root = new_object(chased_type);
+      set_field(root, chased_first, 64'(m + 1));
+      set_string(root, chased_first + 1, new_string(length, 3 * m), length);
+      set_field(root, chased_first + 2, child);
+      send(root, chased_type, "string before a chased child");
+
+      child = new_object(child_type);
+      for (int k = 0; k < 4; k++) begin
+        set_field(child, child_first + k, 64'(2000 * m + k + 1));
+      end
+      root = new_object(walked_type);
+      set_field(root, walked_first, 64'(m + 5));
+      set_field(root, walked_first + 1, child);
+      set_string(root, walked_first + 2, new_string(length, 5 + m), length);
+      send(root, walked_type, "string last in the root");
+
+      child = new_object(leaf_type);
+      set_field(child, leaf_first, 64'(m + 9));
+      set_string(child, leaf_first + 1, new_string(length, 11 * m), length);
+      root = new_object(holder_type);
+      set_field(root, holder_first, 64'(m + 13));
+      set_field(root, holder_first + 1, child);
+      set_field(root, holder_first + 2, 64'(300 + m));
+      send(root, holder_type, "string last in a child");
+    end
+    drain(30000);
+    check_messages("string before a chased child", 2);
+    check_messages("string last in the root", 2);
+    check_messages("string last in a child", 2);
+  endtask
+
+  // Fail when fewer messages of a label passed their check than were sent
+  function automatic void check_messages(string label, int count);
+    if (!board.figures.exists(label) || board.figures[label].messages != count) begin
+      fail($sformatf("%s: %0d of %0d messages passed their check", label,
+                     board.figures.exists(label) ? board.figures[label].messages : 0, count));
+    end
+  endfunction
