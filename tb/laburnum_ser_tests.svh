@@ -1935,11 +1935,16 @@
     load_plan();
     $display("%0t: backpressure: output stalls in the middle of a released string", $realtime);
     set_traffic(100, 100, 32);
-    for (int m = 0; m < 2; m++) begin
+    for (int m = 0; m < 3; m++) begin
       longint unsigned root;
       longint unsigned child;
       longint beats;
       longint start;
+
+      // The last one also stalls read addresses, so the root is read again late
+      if (m == 2) begin
+        set_traffic(100, 15, 32);
+      end
       child = new_object(child_type);
       for (int k = 0; k < 4; k++) begin
         set_field(child, child_first + k, 64'(77 * k + m));
@@ -1968,7 +1973,8 @@
       u_output.ready_percent = 100;
       drain(20000);
     end
-    check_messages("stall in a released string", 2);
+    set_traffic(100, 100, 32);
+    check_messages("stall in a released string", 3);
   endtask
 
   // A string read waits for room in the emit pass's quota while the next command's length pass has
@@ -2031,6 +2037,26 @@
     end
     check_messages("string waiting for room", 1);
     check_messages("length pass beside a waiting string", 1);
+
+    // Messages with strings open from idle, and children close, while the port is stalled
+    $display("%0t: backpressure: messages open behind a stalled port", $realtime);
+    set_traffic(0, 100, 32);
+    for (int m = 0; m < 4; m++) begin
+      object = new_object(strings_type);
+      for (int k = 0; k < 30; k++) begin
+        set_string(object, strings_first + k, 64'd0, 0);
+      end
+      set_string(object, strings_first + m, new_string(20 + m, m), 20 + m);
+      send(object, strings_type, "opened behind a stalled port");
+      send(traffic_object(traffic_nested), traffic_nested, "closed behind a stalled port");
+    end
+    core_cycles(1500);
+    u_output.ready_percent = 20;
+    core_cycles(300);
+    u_output.ready_percent = 100;
+    drain(20000);
+    check_messages("opened behind a stalled port", 4);
+    check_messages("closed behind a stalled port", 4);
   endtask
 
   // Register access and every error response
@@ -3049,6 +3075,72 @@
     check_messages("string before a chased child", 2);
     check_messages("string last in the root", 2);
     check_messages("string last in a child", 2);
+    read_back_cases(first_type + 5, child_type);
+  endtask
+
+  // Empty children reached right after a descent, and bad pointers that the scout reads back from the
+  // read buffer behind four null MESSAGE fields
+  task automatic read_back_cases(int first_type, int child_type);
+    int empty_type;
+    int sizes_type;
+    int window_type;
+    int sizes_first;
+    int window_first;
+    empty_type = first_type;
+    sizes_type = first_type + 1;
+    window_type = first_type + 2;
+    $display("%0t: corner cases: empty children and pointers read back", $realtime);
+    add_type(empty_type, 1, 0);
+    add_type(sizes_type, 2, 1);
+    sizes_first = plan_next;
+    for (int k = 0; k < 48; k++) begin
+      void'(add_field(sizes_type, k + 1, KIND_UINT32, 16 + k, NO_PRESENCE, 0));
+    end
+    void'(add_field(sizes_type, 49, KIND_MESSAGE, 0, NO_PRESENCE, empty_type));
+    void'(add_field(sizes_type, 50, KIND_MESSAGE, 8, NO_PRESENCE, empty_type));
+    add_type(window_type, 2, 1);
+    window_first = plan_next;
+    for (int k = 0; k < 5; k++) begin
+      void'(add_field(window_type, k + 1, KIND_MESSAGE, 8 * k, NO_PRESENCE, child_type));
+    end
+    void'(add_field(window_type, 6, KIND_UINT32, 48, NO_PRESENCE, 0));
+    load_plan();
+
+    // Two empty children after 48 one-byte fields
+    for (int m = 0; m < 2; m++) begin
+      longint unsigned object;
+      object = new_object(sizes_type);
+      for (int k = 0; k < 48; k++) begin
+        set_field(object, sizes_first + k, 64'(k + m));
+      end
+      set_field(object, sizes_first + 48, new_object(empty_type));
+      set_field(object, sizes_first + 49, new_object(empty_type));
+      send(object, sizes_type, "empty children after fields");
+    end
+    drain(10000);
+    check_messages("empty children after fields", 2);
+
+    // A good pointer, then a misaligned one, one above 48 bits and one whose child runs past the top
+    for (int variant = 0; variant < 4; variant++) begin
+      longint unsigned object;
+      longint unsigned pointer;
+      object = new_object(window_type);
+      for (int k = 0; k < 4; k++) begin
+        set_field(object, window_first + k, 64'd0);
+      end
+      pointer = new_object(child_type);
+      case (variant)
+        1: pointer = pointer + 8;
+        2: pointer = pointer | 64'h0001_0000_0000_0000;
+        3: pointer = 64'h0000_FFFF_FFFF_FF00;
+        default: ;
+      endcase
+      set_field(object, window_first + 4, pointer);
+      set_field(object, window_first + 5, 64'(variant));
+      send(object, window_type, $sformatf("pointer read back %0d", variant));
+      drain(10000);
+      check_messages($sformatf("pointer read back %0d", variant), 1);
+    end
   endtask
 
   // Fail when fewer messages of a label passed their check than were sent
