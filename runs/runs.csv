@@ -29,3 +29,5 @@ installed_kit,2026-12-20,f3245e2,final,25.2,0,6.4,19,0,19004,88132,OAI31xp67 pad
 eco_one_round,2026-12-20,f3245e2 with the ECO's swap by function,eco,-43.4,-785.0,6.4,,0,,,ECO on installed_kit with one repair round on placement estimates; 83 ends fail after routing; not taken
 eco_installed_kit,2026-12-20,a926b13,eco,2.6,0,7.9,,0,20100,93905,ECO on installed_kit: 24567 banned -> 0; 4280 cells added by swaps; two repair rounds; sign-off slack and electrical pass on the updated kit: setup +8.6 ps hold +6.0 ps; 12.8% SLVT; netlist equivalent to the RTL
 early_root_placement,2026-12-20,6045cfc,placement,1.4,0,,,,19454,73371,next root opened early; make synth and make place with 4 threads and ideal clocks; 349 registers and 2281 cells more than 835461b by the same flow (-22.1 ps TNS -32.8 ps 71090 cells)
+merged_revision,2026-12-20,b56102f,final,19.4,0,-12.8,,0,20565,81548,early root + string release + chase of eight merged; 8 threads; placement -38.4 ps (candidate_count to decided_limit through the encoded pick); extracted hold -12.8 ps at FF on a length-cache SRAM input after the routed hold repair's reroute
+one_hot_pick,2026-12-20,2b2cd8a,final,23.3,0,6.5,,0,,81548,decided limit selected by the one-hot pick; placement +17.8 ps; clock tree +7.0 ps; routed hold -6.0 then +6.5 ps after the hold repair; second hold round not needed

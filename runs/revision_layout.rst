@@ -1,0 +1,41 @@
+Layout of the throughput and chase revision
+===========================================
+
+The early next root, the string line release and the chase of eight
+candidates were merged at ``b56102f`` and laid out with ``make layout`` at 8
+threads on the installed kit's cells. Synthesis gave 81,548 cells (17,184 um\
+:sup:`2`), against 71,037 for the frozen RTL, most of them the chase's eight
+64-bit pointer-word registers and their selects in each pass.
+
+Placement missed by 38.4 ps, on a path that the merge created::
+
+  Startpoint: u_walker.u_emit_pass.candidate_count[2]$_DFFE_PP_
+  Endpoint: u_walker.u_emit_pass.decided_limit[7]$_DFFE_PP_
+   ... NAND5xp2 OR2x2 (fanout 22) NOR2xp33 (252 ps slew) AOI21xp5 OAI322xp33
+                             -38.4   slack (VIOLATED)
+
+The scout's decided limit took the picked candidate's index through the pick's
+binary encoding and an 8-way select. The pick is already one-hot, so the index
+is now formed as an AND-OR of the one-hot pick, which removes the encoder and
+the select's decode from the path (``2b2cd8a``). The bench passed unchanged.
+
+The merged run also ended with one hold miss at FF after extraction, on a
+length-cache SRAM input (``merged[34]`` to ``wdata_in[34]``, -12.8 ps). The
+routed hold repair had met hold on the first route's parasitics, but the nets
+that it rerouted came out longer than it estimated. The route stage now
+extracts again after that reroute and repeats the repair once when hold is
+missed.
+
+=====================================  ==============  ==============
+Figure                                 ``b56102f``     ``2b2cd8a``
+=====================================  ==============  ==============
+placement setup WNS                    -38.4 ps        +17.8 ps
+clock tree setup / hold                -14.2 / 5.5 ps  +7.0 / 5.4 ps
+global route setup / hold              -33.9 / -0.7    +15.4 / 3.8 ps
+routed setup, before hold repair       +19.9 ps        +23.3 ps
+extracted setup / hold                 +19.4 / -12.8   +23.3 / +6.5 ps
+router violations                      0               0
+=====================================  ==============  ==============
+
+In the second run the reroute left hold met (+6.5 ps), so the repeated repair
+did not run. It has not yet been seen to act on a layout.
