@@ -24,6 +24,9 @@ module reset_sync (
   end
 
   // Bypass in test mode
-  assign reset_out = test_mode ? ~reset_n_in : release_stage[1];
+  // Synthesis keeps the bypass term as a net of its own, so that test_mode = 0 blocks the raw reset at one cell.
+  logic reset_bypass;
+  assign reset_bypass = test_mode & ~reset_n_in;
+  assign reset_out = reset_bypass | ~test_mode & release_stage[1];
 
 endmodule
