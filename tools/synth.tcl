@@ -52,6 +52,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Keep the clock gates that the RTL places
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
+# Keep each reset synchronizer's test-mode bypass term and output as nets of their own
+# Merged into the logic that it resets, the bypass left no cell at which test_mode = 0 blocks the raw reset pin,
+# and the crossing check then traced core_rst_n into 1,480 clock gate enables and flops (release run of 1ff3e70).
+set_dont_touch [get_nets -hierarchical *.reset_bypass]
+set_dont_touch [get_nets {core_rst fabric_rst core_rst_fabric fabric_rst_core}]
+
 # Synthesize with stages for the equivalence check
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
