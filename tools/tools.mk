@@ -58,3 +58,10 @@ EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(EQUIVALENCE_RUN) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages build/equivalence $(RTL_FILES)
 eqcheck: equivalence
+
+# Prove an RTL mutant sequentially equal to the RTL: the whole top, or the packer and output stream
+MUTANT_PATCH ?= tests/cases/mutants/out_stream_entry_id_first_1.patch
+MUTANT_SCOPE ?= top
+.PHONY: prove-mutant
+prove-mutant:
+	tools/eqcheck/prove_mutant $(MUTANT_PATCH) build/mutant/$(basename $(notdir $(MUTANT_PATCH)))_$(MUTANT_SCOPE) $(MUTANT_SCOPE)
