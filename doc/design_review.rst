@@ -9,10 +9,11 @@ the revised plan and were closed while this specification was written.
 
 Each finding is covered by a testbench run (``test=NAME``), a run record or a
 sign-off check. The twelve testbench runs pass on the RTL in the sign-off bench
-check, and so does coverage. The mutant check caught 29 of 30 mutants in every
-module and 18 of 20 in the control logic in the fifth whole sign-off run. The
-three that survived are listed in `Surviving mutants`_, with the reason that no
-test at the ports can catch them. A row is marked passed
+check, and so does coverage. In the sixth whole sign-off run the gate-level
+runs failed the corner-case run, because the RTL depends on a register that
+reset does not set (see the run record). The mutant check caught 26 of 30
+mutants in every module and 16 of 20 in the control logic in that run, and the
+survivors are listed in `Surviving mutants`_. A row is marked passed
 when every testbench run that covers it passed. Where a run record or a sign-off
 check covers a row, its status says what the record shows or that the check has
 not run.
@@ -272,13 +273,14 @@ Review of the built architecture
 
 The specification and interface that describe the design as built were given,
 with the requirements and nothing else, to a reviewer, who worked cases through
-them as before. Findings F1 to F13 come from that review. F2 and F3 hold for the built design and
-have no RTL fix in this revision. F4 is fixed in the RTL by the throughput
-revision, and F1 by the string line release, whose figure is still open. Their planned fix is given, and each is
-covered by a figure that the testbench prints as a recorded figure, measured
-by the sign-off bench check on commit ``10b875c``. The other findings are answered in the
-specification or the interface, which now state what the RTL does. F12 is also
-fixed in the RTL.
+them as before. Findings F1 to F13 come from that review. F4 is fixed in the
+RTL by the early next root, F3 (a) and (b) by the chase of eight candidates,
+and F1 in part by the string line release, whose figure is still missed. F2 is
+a wait at the length pass's quota, which the specification counts as
+contention, and F3 (c) is a wait of the design that stays open. Each is
+covered by a figure that the testbench prints. The other findings are answered
+in the specification or the interface, which now state what the RTL does. F12
+is also fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +309,11 @@ fixed in the RTL.
        does not fit beside its visits, the emit pass releases the lines of the
        walk's object and of the chased child, streams the string, and reads
        both again after the string's last read, chasing nothing meanwhile.
-     - ``FIGURE string_bytes_per_cycle_large_root``, workload run: 16.179 over
-       whole bodies (9.596 before)
-     - RTL fixed, figure open (see L2)
+     - ``FIGURE string_bytes_per_cycle_large_root``, workload run: 16.718
+       from each string's first output beat to its last (16.179 over whole
+       bodies, against 9.596 before the release)
+     - open: the string streams at a line a cycle, but its last beat waits
+       for the fields after it, whose lines are read again (see L2)
    * - F2
      - The length pass's quota of 16 lines holds up the chase below a 16-line
        parent. The parent's bursts take all 16 lines first, and lines in flight
@@ -375,13 +379,14 @@ fixed in the RTL.
        body counted from its first beat to its last leaves out the cycles
        before the first beat.
      - minor
-     - Holds for the figure's definition, which is kept as the plan gives it:
-       at the output port, from the first beat of each body to its last. The
-       specification says why the figure can pass 1.0. The sustained rate of
-       F4 counts the cycles before and between bodies.
-     - ``FIGURE field_rate_per_lane``, and
-       ``FIGURE sustained_field_rate_per_lane`` (0.6582)
-     - definition kept, sustained figure open
+     - The body's window at the output port is extended back by the fields
+       that lie wholly inside its first beat, so that it holds every cycle in
+       which the body's fields are encoded and the figure cannot pass 1.0
+       (see T1). The sustained rate of F4 counts the cycles before and between
+       bodies.
+     - ``FIGURE field_rate_per_lane`` (0.9903), and
+       ``FIGURE sustained_field_rate_per_lane`` (0.9984), workload run
+     - passed
    * - F7
      - A 4 KB string body is 4,099 bytes in 129 beats, not 128, and a bound of
        31.7 allows no edge cycle in each body.
@@ -639,43 +644,55 @@ waits that the design keeps.
 Surviving mutants
 -----------------
 
-The sign-off's mutant check left three mutants alive in the fifth whole run.
-Each was built by hand as a copy of the RTL and run through all twelve
-testbench runs, where each passed. The first two were also run through 72
-further random, corner-case, back-pressure, workload, limit and error runs,
-with every AXI, command and output transfer logged by cycle and compared with
-the RTL. None could be told apart at the ports within the interface, so no
-test was added, and each stays a listed weakness of the testbench.
+The sign-off's mutant check left four of 30 mutants in every module and four
+of 20 in the control logic alive in the sixth whole sign-off run (commit
+``17ffa69``), within the check's bars. Each survivor is a weakness of the
+testbench, and none was answered by a change to the design.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Mutant
-     - Why the ports do not show it
+     - Why the testbench does not catch it, and what does
    * - ``clock_gate``: the test enable inverted on the command port's clock
        gate in ``cmd_queue``
-     - The gate then passes every clock, so the port register loads
-       ``cmd_data`` in every cycle. That register is read only by the queue
-       entries, at the edge after a transfer, and at that edge both designs
-       hold the transferred command. Only clock activity and power differ, and
-       in shift mode the chains see the register clocked, which the functional
-       testbench does not run.
-   * - ``walker_pass``: in the length pass, the scout's state term stuck at 1
-       in the condition of its read of a buffered pointer
-     - The read can then start before the scout's candidates are ready. Its
-       result is taken only in that state and for the same window, so the
-       walk is unchanged. It takes a read-port cycle from the sizer earlier,
-       which moved the deep-walk chase figure from 184 to 185 cycles and
-       nothing else in any run. That figure is recorded, not bounded.
-   * - ``out_stream``: the first-beat condition of a message entry's ID
-       stuck at 1
-     - The entry then also takes the ID on the message's last beat. The
-       packer loads the next message's ID only when it accepts that message's
-       start, after the last beat of the one before is formed, so every beat
-       of a message carries the same ID and the entry holds the same value.
-       This rests on reading the packer and on the twelve runs; it was not
-       proved.
+     - The gate then passes every clock and only clock activity changes, which
+       no port shows. The probed build (``make check-probes``, among the
+       project's own checks) checks at every clock gate that the gated clock
+       does not pulse in functional mode while the enable is low, and fails
+       on this mutant (9,612 pulses in the workload run). The sign-off's
+       mutant check runs only the port-level bench, so it still counts the
+       mutant as a survivor.
+   * - ``reset_sync``: ``~test_mode`` stuck at 1 in the synchronized reset
+       of ``u_fabric_reset_core``
+     - It changes the reset only in test mode, for the few cycles until the
+       release stages have shifted the released reset through. The functional
+       runs hold ``test_mode`` at 0. Not answered yet.
+   * - ``walker_pass``: the read-back hit of the eighth candidate stuck at 0
+       in the length pass
+     - No run gives the length pass a window of eight candidates whose last
+       pointer is read back from the read buffer. A chase-run graph with
+       seven absent MESSAGE fields before a present one whose pointer lies in
+       a line that arrives before its candidate is scanned would reach it. Not
+       written yet.
+   * - ``walker_pass``: ``!chosen[walk_visit]`` stuck at 1 in the condition
+       that opens the next root early
+     - The next flat root could then be opened while the current root has a
+       chased child. No run sends a flat command right behind a nested one
+       at the moment that the other conditions hold. Not written yet.
+   * - ``out_stream``: the first-beat condition of a message entry's ID stuck
+       at 1
+     - Every valid beat of a message carries the ID of the entry that holds
+       it, so the mutant loads the same ID in functional operation. The
+       equivalence checker did not prove this (``make prove-mutant``, see
+       ``tools/README.rst``): on the whole block it stopped at its time budget
+       without an answer, and on the packer and output stream with free
+       inputs it found a difference for items outside any message, which the
+       extractor does not send. A core reset shorter than a cycle after a
+       non-first beat also leaves the entries' stored IDs different, seen on
+       ``out_id`` while ``out_valid`` is low, where the interface defines no
+       value. It stays a listed survivor.
 
 
 Review of the string line release

@@ -39,3 +39,32 @@ router violations                      0               0
 
 In the second run the reroute left hold met (+6.5 ps), so the repeated repair
 did not run. It has not yet been seen to act on a layout.
+
+Setup on the input port paths
+-----------------------------
+
+The sixth whole sign-off run (``17ffa69``) missed setup by 1.2 ps at SS on
+``cmd_data`` into ``u_cmd_queue.port_data``, paths that carry up to five hold
+buffers. In that layout the second hold round did act: the reroute left hold
+at -7.2 ps, and the repeated repair brought it to +7.0 ps. Two trials followed,
+each from a clean layout of the same netlist at 8 threads, with sign-off's
+slack check on the first:
+
+=====================================  ==============  ==============  ==============
+Figure                                 ``17ffa69``     setup margin    HB cells barred
+                                                       20 ps in hold   outside the
+                                                       repair          hold repair
+=====================================  ==============  ==============  ==============
+placement setup WNS                    -26.5 ps        -26.5 ps        -15.0 ps
+extracted setup / hold (flow)          +11.8 / +7.0    +17.8 / +7.4    -5.8 / +6.7
+sign-off setup, func, SS               -1.2 ps         -3.5 ps         not run
+=====================================  ==============  ==============  ==============
+
+In the third layout the worst path took three hold buffers (``HB2xp67``,
+``HB3xp67``, ``HB4xp67``, 247 ps at SS), two of them from the clock tree
+stage. After routing, its hold slack at FF was +53.4 ps, so most of that delay
+was no longer needed: the command port register's clock had moved against the
+reference register from which the port budgets are counted. Neither trial was
+committed. The fix that this points to is a scripted step on the routed
+database that takes out hold buffers on setup-failing paths whose hold slack
+allows it, and routes the touched nets again.

@@ -200,3 +200,72 @@ Not checked
 The kit's DRC deck was run by sign-off on its sample of windows. No
 ``[[fault]]`` is listed, so the faults check read N/A. The macros have typical
 views only, so every path through them and the macro power are estimates.
+
+
+Sixth run: the throughput and chase revision on the installed kit
+-----------------------------------------------------------------
+
+The sixth run (commit ``17ffa69``) rebuilt the design from a clean clone beside
+the locked limits, with the early next root, the string line release, the
+chase of eight candidates and the frozen design built on the installed kit's
+cells alone, and ran ``make signoff SIGNOFF='signoff run -j 8 --record'``. An
+earlier start of the same run on ``1ff3e70`` was stopped once its crossing
+check had failed: the reset bypass had been merged into the logic that it
+resets, and ``core_rst_n`` was traced into 1,480 clock gate enables and flops.
+Synthesis now keeps the bypass terms as nets of their own, and the crossing
+check passed in the sixth run. The block's run ended::
+
+  FAIL  slack        41 of 42 items passed, 657 s
+          fail setup/func/SS: -0.001204 ns (at least 0), cmd_data[123] to u_cmd_queue.port_data[123]$_DFF_P_/D; 2 of 42981 endpoints miss, by 0.001408 ns in all
+  FAIL  gatesim      22 of 24 items passed, 1913 s
+          fail synth/test=corner_cases: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: 52877.805 ns: corner cases: schema errors
+          fail final/test=corner_cases: fails from seed1, seed2, seed3, ones: BENCH FAIL, ...
+  PASS  mutants      2 of 2 items passed, 2268 s
+  SIGNOFF FAIL laburnum_ser (not signed off): 25 passed; failed: gatesim, slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================================  ===================  ===================
+figure                                  fifth run            sixth run
+======================================  ===================  ===================
+setup slack, func, SS / TT / FF         +24.8 / +147.9 /     -1.2 / +129.2 /
+                                        +188.8 ps            +182.2 ps
+hold slack, func, SS / TT / FF          +15.1 / +12.6 /      +20.5 / +13.3 /
+                                        +4.5 ps              +4.4 ps
+setup slack, shift, SS                  +3,255 ps            +3,152 ps
+clock latency, skew (SS)                369 ps, 43.5 ps      377 ps, 37.4 ps
+port register skew                      15.3 ps              18.8 ps
+power at the workload                   182.1 mW             180.2 mW
+IR drop, worse rail                     2.61%                2.62%
+cells (synthesis / placed)              71,073 / 94,807      80,331 / 102,404
+coverage, lines / branches              99.7 / 98.7%         99.85 / 98.84%
+mutants, all / control                  29 of 30, 18 of 20   26 of 30, 16 of 20
+field rate, sustained rate              1.0133 (old          0.9903, 0.9984
+                                        window), 0.6582
+large-root string, chase figures        9.555; 3, 12, 14     16.718; 4, 4, 5
+                                                             (later line 4)
+======================================  ===================  ===================
+
+Two checks failed, neither of them listed.
+
+The setup miss is on input port paths into the command port register, which
+carry up to five hold buffers, about 290 ps of delay against an input budget of
+310 ps. The repairs may use the HB delay cells: one ``HB1xp67`` drove 7.8 fF
+with a 180 ps slew into the register, whose setup time then rose to 63 ps. The
+flow's own extraction read the design at +11.8 ps. Two trials after the run
+did not close it (see the layout record of the revision): keeping 20 ps of
+setup in every hold repair gave -3.5 ps at sign-off, and also barring the HB
+cells from every repair but the hold repair gave -5.8 ps in the flow, on the
+same kind of path. There the hold buffers were put in at the clock tree stage,
+and after routing the path had 53 ps more hold slack at FF than it needed,
+because the port register's clock had moved against the reference register of
+the port budgets. Neither trial was taken. The miss stands in the pending list.
+
+The gate-level failure is a dependence of the RTL on a register that reset
+does not set. The corner-case run's empty children, added to reach uncovered
+branches, end with a schema error when the registers start random. The RTL
+bench shows it too with ``+verilator+rand+reset+2`` and seeds 1 to 3, while
+the sign-off bench check on the RTL passed.
+
+The goals check is open on the large-root string figure alone, which stands in
+the pending list. The remaining chase waits stand there too, under keys of the
+project's own. Four mutants of 30 and four of the 20 in the control logic
+survived; they are listed in the design review.
