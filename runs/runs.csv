@@ -31,6 +31,6 @@ eco_installed_kit,2026-12-20,a926b13,eco,2.6,0,7.9,,0,20100,93905,ECO on install
 early_root_placement,2026-12-20,6045cfc,placement,1.4,0,,,,19454,73371,next root opened early; make synth and make place with 4 threads and ideal clocks; 349 registers and 2281 cells more than 835461b by the same flow (-22.1 ps TNS -32.8 ps 71090 cells)
 merged_revision,2026-12-20,b56102f,final,19.4,0,-12.8,,0,20565,81548,early root + string release + chase of eight merged; 8 threads; placement -38.4 ps (candidate_count to decided_limit through the encoded pick); extracted hold -12.8 ps at FF on a length-cache SRAM input after the routed hold repair's reroute
 one_hot_pick,2026-12-20,2b2cd8a,final,23.3,0,6.5,,0,,81548,decided limit selected by the one-hot pick; placement +17.8 ps; clock tree +7.0 ps; routed hold -6.0 then +6.5 ps after the hold repair; second hold round not needed
-release_6,2026-12-20,17ffa69,signoff,-1.2,-1.4,4.4,,0,14253,102404,whole sign-off: SIGNOFF FAIL 25 passed; slack (input port paths with hold buffers) and gatesim (corner_cases; RTL depends on an unreset register) failed; goals open on the large-root string; mutants 26/30 and 16/20
+release_6,2026-12-20,17ffa69,signoff,-1.2,-1.4,4.4,,0,20502,102404,whole sign-off: SIGNOFF FAIL 25 passed; slack (input port paths with hold buffers) and gatesim (corner_cases; RTL depends on an unreset register) failed; goals open on the large-root string; mutants 26/30 and 16/20
 hold_setup_margin,2026-12-20,17ffa69 with 20 ps of setup kept in the hold repairs,final,17.8,0,7.4,,0,,,sign-off slack check -3.5 ps at SS on cmd_data[33]; not taken
 hb_outside_hold,2026-12-20,17ffa69 with the HB cells barred outside the hold repair,final,-5.8,-5.8,6.7,,0,,,cmd_data[127] with 247 ps of hold buffers and +53.4 ps of hold at FF after routing; not taken
