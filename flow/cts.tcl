@@ -326,6 +326,7 @@ set ::clock_tree_built 1
 read_layout_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+refresh_port_budgets
 report_clock_skew -digits 1
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5

@@ -9,6 +9,7 @@ set_layout_layers
 # Route globally and repair on the routes
 global_route -congestion_report_file $layout_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+refresh_port_budgets
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
 detailed_placement

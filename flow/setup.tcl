@@ -120,6 +120,14 @@ proc report_failing_units {file_name {limit 5000}} {
   puts "Timing: failing endpoints by unit in $file_name"
 }
 
+# Read the constraints again on the wires that are in place
+# The port budgets count from the register whose clock arrives nearest the mean, chosen as the constraints are
+# read. Chosen before the wires were in, it arrived 15 ps early against sign-off's at SS (release run of 17ffa69).
+proc refresh_port_budgets {} {
+  read_layout_constraints
+  set_propagated_clock [all_clocks]
+}
+
 # Extract the routed wires and time both corners on them
 proc extract_and_annotate {spef} {
   global platform
@@ -129,4 +137,5 @@ proc extract_and_annotate {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  refresh_port_budgets
 }
