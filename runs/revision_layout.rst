@@ -65,6 +65,25 @@ In the third layout the worst path took three hold buffers (``HB2xp67``,
 stage. After routing, its hold slack at FF was +53.4 ps, so most of that delay
 was no longer needed: the command port register's clock had moved against the
 reference register from which the port budgets are counted. Neither trial was
-committed. The fix that this points to is a scripted step on the routed
-database that takes out hold buffers on setup-failing paths whose hold slack
-allows it, and routes the touched nets again.
+committed.
+
+The cause was in the port budgets. The constraints count each port's budget
+from the register whose clock arrives nearest the mean, and pick it as they
+are read. The flow read them before any wires were estimated, so its
+reference register's clock arrived at 392.8 ps at SS in the routed layout,
+against 407.6 ps for the register that sign-off picks on the extracted
+wires. Every input port path therefore had about 15 ps less setup slack at
+sign-off than in the flow, and the hold repair padded those paths against the
+wrong edge. The flow now reads the constraints again after each estimate or
+extraction of the wires (``refresh_port_budgets`` in ``flow/setup.tcl``). In a
+clean layout of the same netlist, sign-off's slack and electrical checks
+passed::
+
+  Timing: global route setup WNS 19.2 ps, TNS 0.0 ps, hold WNS 1.9 ps
+  Timing: routed setup WNS 39.8 ps, hold WNS -3.9 ps before hold repair
+  Timing: routed setup WNS 39.8 ps, hold WNS -7.2 ps before hold repair
+  Timing: extracted setup WNS 39.3 ps, TNS 0.0 ps, hold WNS 7.2 ps
+  PASS  electrical   13 of 13 items passed, 587 s
+  figures: period_ns=0.689 setup_slack_ns=0.035716 hold_slack_ns=0.0058
+
+The other checks of sign-off were not run on this layout.
