@@ -257,7 +257,12 @@ cells from every repair but the hold repair gave -5.8 ps in the flow, on the
 same kind of path. There the hold buffers were put in at the clock tree stage,
 and after routing the path had 53 ps more hold slack at FF than it needed,
 because the port register's clock had moved against the reference register of
-the port budgets. Neither trial was taken. The miss stands in the pending list.
+the port budgets. Neither trial was taken. The cause was that the flow picked
+that reference register before any wires were in, 15 ps early against the one
+that sign-off picks. The flow now reads the constraints again after each
+estimate or extraction of the wires, and a clean layout of the same netlist
+then passed sign-off's slack check with +35.7 ps at SS (slack and electrical
+checks only, not a whole run).
 
 The gate-level failure is a dependence of the RTL on a register that reset
 does not set. The corner-case run's empty children, added to reach uncovered
