@@ -768,7 +768,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - string bytes per cycle from each string's first output beat to its last, of 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
      - workload run
      - at least 31.7
-     - 16.179 over whole bodies (see below)
+     - 16.718 (missed, see below)
    * - ``FIGURE length_pass_chase_cycles``
      - the longest chase of the length pass below a 16-line parent, and below a 13-line parent with a 4-line child
      - chase run
@@ -795,16 +795,13 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - missed by the design's own waits, recorded
      - 173
 
-The measured column gives the figures of the sign-off bench check on the
-current RTL. The field, string and nested figures are those of the workload run,
-and the chase figures are those of the chase run. Rows marked recorded cover cases
-in which the design as built falls short of the bound (see
-:doc:`design_review`). The large-root string row was measured by
-the sign-off bench check on commit ``10b875c``. The field-rate, sustained and
-nested rows were measured by the workload run of the testbench on commit
-``6045cfc``, which gave 0.6582 for the sustained rate before the next root was
-opened early. The chase rows were measured by the chase run of the testbench on
-commit ``c371fea``, not by the sign-off bench check.
+The measured column gives the figures of the sign-off bench check of the sixth
+whole sign-off run, on commit ``17ffa69``. The field, string and nested figures
+are those of the workload run, and the chase figures are those of the chase
+run. Rows marked recorded cover cases in which the design as built falls short
+of the bound (see :doc:`design_review`). Before the next root was opened early
+the sustained rate was 0.6582, and before the chase of eight candidates the
+null-window and fast-memory chases took 12 and 14 cycles.
 
 A body is measured at the output port, from the cycle of its first beat to that
 of its last, both counted. The first beat cannot leave before the fields that
@@ -865,12 +862,16 @@ lines must be read again within each body. The string's last partial beat also
 leaves only with the child's and the root's later fields, after those lines are
 read again and after the root is read once more on the return from the child.
 The workload run also prints the figure over whole bodies, as
-``large_root_body_bytes_per_cycle``, which is recorded, not bounded. Over whole
-bodies the workload run gives 16.179 on commit ``653171b``, against 9.596 on commit
-``2f4a551``, which has the same testbench and no release. On commit ``18f4841``, whose RTL is the same,
-a copy of the testbench that also prints the cycle of each string's first and
-last full beat gave 762 cycles for the six strings' full beats, 32.0 bytes a
-cycle.
+``large_root_body_bytes_per_cycle``, which is recorded, not bounded.
+
+The design misses the bound. In the sixth whole sign-off run the six strings
+took 1,470 cycles from first to last beat, 16.718 bytes a cycle, and 16.179
+over whole bodies, against 9.596 over whole bodies before the release. The
+string's lines stream at a line a cycle: on commit ``18f4841`` a copy of the
+testbench that printed the cycles of each string's full beats gave 762 cycles
+for the six, 32.0 bytes a cycle. The string's last beat is the one that waits,
+for the fields after the string, whose lines are read again only after the
+string's last read.
 
 The chase is measured at the ports. Its figure is the number of the cycle in
 which ``m_axi_arvalid`` first carries the dependent read, less the number of the

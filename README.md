@@ -12,72 +12,77 @@ is one flat level, `laburnum_ser`, on ASAP7 at 1.45 GHz, with four encode lanes 
 ![Layout of the frozen block: the macro row at mid-height between the fabric (north) and transport (south) bands](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/image.tcl`) from the routed layout
-of the fifth release run, at commit 71e1145.
+of the sixth whole sign-off run, at commit 17ffa69.
 
 ## Status
 
-The block signs off: the fifth whole sign-off run (`make signoff` in a clean clone of commit
-71e1145, running `signoff run signoff/laburnum_ser.toml --record`) ended in SIGNOFF PASS with 28
-checks passed. Figures are from that run, except where a row names another run. The run records
-are in `runs/` (`runs/signoff.rst` for the sign-off runs, `runs/placement.rst` for placement).
+The block is not signed off. The sixth whole sign-off run (`make signoff` in a clean clone of
+commit 17ffa69 beside the locked limits, with `signoff run -j 8 --record`) ended in SIGNOFF FAIL:
+25 checks passed, the setup check and the gate-level runs failed, and the goals check was open
+on the large-root string figure. The setup miss was mended after that run (commit e9b4ac8) and
+checked by sign-off's slack and electrical checks alone; the gate-level failure is open. Figures
+are from the sixth run unless a row names another. The run records are in `runs/`
+(`runs/signoff.rst` for the sign-off runs, `runs/revision_layout.rst` for the layouts of this
+revision, `runs/installed_kit.rst` for the frozen design's cell set and its ECO trial).
 
 | Target (specification) | Measured | Run | Status |
 |---|---|---|---|
-| Core clock 1.45 GHz at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup slack +24.8 ps (TT +147.9, FF +188.8) | whole sign-off | met, with the 20 ps kept for the kit update |
-| Hold, 8 ps uncertainty, at SS and FF | hold slack +15.1 ps (SS), +4.5 ps (FF) | whole sign-off | met |
-| Fabric clock 500 MHz, asynchronous, 60 ps | timed in both modes; 9 crossings listed and checked | whole sign-off | met |
-| Modes: functional and scan shift at 200 MHz | both timed at SS, TT, FF; shift setup slack +3,255 ps | whole sign-off | met |
-| Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | met at every corner; port registers within 15.3 ps of the mean (the project's skew script: 15.5, 11.6 and 12.9 ps at SS, TT, FF) | whole sign-off | met |
-| Field rate at least 0.99 a lane | 1.0133 | bench, workload run | met |
+| Core clock 1.45 GHz at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup slack -1.2 ps at SS (TT +129.2, FF +182.2); +35.7 ps at SS after the port-budget fix | sixth run; fix: slack check on a clean layout of e9b4ac8 | met after the fix, not by a whole run |
+| Hold, 8 ps uncertainty, at SS and FF | +20.5 ps (SS), +4.4 ps (FF); +5.8 ps after the fix | sixth run; fix as above | met |
+| Fabric clock 500 MHz, asynchronous, 60 ps | timed in both modes; crossings checked | sixth run | met |
+| Modes: functional and scan shift at 200 MHz | both timed at SS, TT, FF; shift setup slack +3,152 ps | sixth run | met |
+| Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | port registers within 18.8 ps of the mean; the input port miss above | sixth run | met after the fix |
+| Field rate at least 0.99 a lane | 0.9903, over windows that hold every encoding cycle | bench, workload run | met, thin margin |
+| Sustained field rate at least 0.99 a lane | 0.9984 over 12 back-to-back flat messages | bench, workload run | met |
 | String data at least 31.7 bytes a cycle | 31.711 | bench, workload run | met, thin margin |
-| Pointer chase at most 5 cycles | 3 | bench, chase run | met on the chase run's graphs; see review findings F2, F3 |
-| Outline 4:1 strip from 56% starting utilization | die 371.52 x 92.88 um, core 367.20 x 88.56 um, 57.0% at the floorplan | floorplan | met, frozen |
-| Pins by edge (fabric north, output south, AHB, clocks, resets, scan west) | all 924 signal pins on their edges | floorplan check | met |
-| Signals on M1 to M7, M8 and M9 power only | no signal above M7 | whole sign-off, floorplan check | met |
-| SLVT at most 32% of cells | 12.9% (12,196 of 94,807 cells) | Vt check | met |
-| Static IR drop at most 3% a rail | 2.61% (worse rail), with each macro at its Liberty power plus 2.5 mW | whole sign-off | met |
-| Full scan, 16 chains | 16 chains holding 19,142 flops (the 16 reset synchronizer flops stay out) | floorplan and scan shift checks | met: every chain shifts, every flop in its place |
-| Control outputs known after reset | none unknown from all X | four-state reset run | met |
-| DRC, LVS, routing | 0 router violations, DRC and LVS pass | whole sign-off | met |
-| Bench, gate simulation, coverage, mutants | pass; 99.7% lines, 98.7% branches; 29 of 30 and 18 of 20 mutants | whole sign-off | met; three survivors listed in the design review |
-| Placed timing within about 5% of the period at SS | -22.1 ps, two ends of the pointer chase | placement of 71e1145 | met |
-| Kit update: no banned cell, every target on the new capacitance | 0 banned; on the updated kit setup +21.3 ps (TT +141.0, FF +183.5), hold +16.2 ps (SS), +5.7 ps (FF) | ECO'd block's sign-off | met; sign-off OPEN on the frozen check alone (tool, see below) |
+| Strings beside a 16-line root and a chased child, at least 31.7 bytes a cycle | 16.718 (9.555 before this revision) | bench, workload run | missed, pending |
+| Pointer chase at most 5 cycles without contention | deep chain and trees 4, later line 4, null window 4, 1-cycle memory 5 | bench, chase run | met |
+| Chase in the length pass below a full quota | 25 cycles, a wait at the pass's quota of read-buffer lines | bench, chase run | contention, as the specification counts it |
+| Chase from a parent while the walk is still in the grandparent | 173 cycles (emit pass 124) | bench, chase run | missed, pending (a wait of the design) |
+| Outline 4:1 strip from 56% starting utilization | die 371.52 x 92.88 um (34,507 um2), core 367.20 x 88.56 um | floorplan, goals check | met, frozen |
+| Pins by edge (fabric north, output south, AHB, clocks, resets, scan west) | all 924 signal pins on their edges, pin order unchanged | floorplan check | met |
+| Signals on M1 to M7, M8 and M9 power only | no signal above M7 | sixth run, floorplan check | met |
+| SLVT at most 32% of cells | 16.9% (17,263 of 102,404 cells); the frozen design holds 29,386 instances that the kit update bans | Vt check, sixth run | met |
+| Static IR drop at most 3% a rail | 2.62% (worse rail), with each macro at its Liberty power plus 2.5 mW | sixth run | met |
+| Full scan, 16 chains | 16 chains; every chain shifts in the project's scan check | scan shift check | see `runs/signoff.rst` |
+| DRC, LVS, routing | 0 router violations, DRC and LVS pass | sixth run | met |
+| Bench, gate simulation, coverage, mutants | RTL bench passes; gate-level corner-case run fails; 99.85% lines, 98.84% branches; 26 of 30 and 16 of 20 mutants | sixth run | gate-level runs failed, pending |
+| Placed timing within about 5% of the period at SS | -26.5 ps | sixth run's layout | met |
 
-The RTL was frozen at commit 95b1c61, and the outline was fixed from its synthesis: 12,222 um2
-of cells with scan flops and 6,250 um2 of macros at 56% give a core of 32,520 um2, which a 4:1
-strip on the 2.16 um grid makes 367.20 by 88.56 um, inside a die of 371.52 by 92.88 um
-(34,507 um2). `CORE_SIZE` in `flow/flow.mk` holds it, and `doc/pin_order.txt` is the pin order
-that the neighbors build against. The RTL changed once after the freeze, at dae3a1d, where the
-length pass adds its sums in two halves and the spare slot's clock gate no longer waits for the
-push; together with the placement repair settings in `tools/repair_settings.tcl` this brought
-placed timing from -53.4 ps to -22.1 ps and sign-off setup slack from +17.0 ps to +24.8 ps. The
-outline, pins and macro placement did not change.
+The frozen design is now built on the installed kit's cells alone: synthesis maps flops to LVT,
+the repairs may move a flop to SLVT where its path gains, and the fractional drives and SLVT
+flops are allowed (`tools/synth.tcl`, `flow/setup.tcl`, each remaining bar with its measured
+reason). It therefore holds cells that the kit update bans, and the ECO (`make eco-kit eco`)
+has real work: in a trial on the RTL before this revision it replaced 24,567 banned instances
+and met timing on the updated kit (`runs/installed_kit.rst`). That ECO replaces 4,280 instances
+of AOI and OAI families that have no allowed drive by two cells, which sign-off's frozen check
+does not allow under its logic rule; this stands in the pending list. The ECO'd block has not
+been through a whole sign-off run in this revision.
 
-The kit update's ECO ran on the release database in the same clone (`make eco-kit eco`). The
-frozen design holds no banned cell, and the added capacitance took setup from 20.1 to 16.6 ps on
-the ECO's own extraction, so the ECO changed nothing and the ECO'd database equals the frozen one.
-The ECO's sign-off (`signoff run signoff/laburnum_ser_eco.toml --record`, with the updated rules
-and cell views) passed 28 checks and ended in SIGNOFF OPEN on one item: its frozen check stops
-with `frozen.start is the final layout itself` when the ECO leaves the layout unchanged, and judges
-nothing. That item stands in `signoff/pending` with a reason that starts with `tool:`, and the
-project's `make check-eco-unchanged` stands in for it and passes (the two DEFs are equal byte for
-byte). The ECO'd block is therefore not signed off by the command's verdict, although every check
-that the command could run on it passed. The record is `runs/eco.rst`.
+This revision of the RTL opens the next flat command's root while the current body is emitted
+and moves between messages with no slot cycle, chases from a window of eight candidates in four
+registered cycles, and releases a visit's read-buffer lines around a long string and reads them
+again after it. Its specification was reviewed before the RTL was written, and the findings are
+in `doc/design_review.rst`.
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of 71e1145 in 28.5 minutes: 8 passed, 0 failed.
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 1ff3e70 in 34.5
+minutes (8 passed, 0 failed), over the 30 minutes aimed at; the function step with mutants took
+12.6 minutes of it.
 
-Open items:
+Open items, each in `signoff/pending` where a check reports it:
 
-- The built design misses the review's harder cases, each printed by the bench as a recorded
-  figure: back-to-back flat messages sustain 0.66 fields a cycle a lane (F4), strings beside a
-  16-line root and a chased child move 9.6 bytes a cycle (F1), and the chase takes 12 to 184
-  cycles when a window of null fields, a 1-cycle memory, a deep walk or the length pass's quota
-  gets in the way (F2, F3). Nested messages run at 0.05 fields a cycle a lane. These are
-  findings F1 to F4 of `doc/design_review.rst`.
-- Three mutants survive the sign-off's mutant check. None can be told apart at the ports (one
-  changes only clock activity, one only the cycle of a recorded chase figure, one holds the same
-  ID), so they are listed in `doc/design_review.rst` and not answered with a test.
-- The ECO'd block's frozen check is pending for the tool reason above.
+- Gate-level runs: the corner-case run's empty children end with a schema error when registers
+  start random, in the netlists and in the RTL bench with random initial values, so the RTL
+  depends on a register that reset does not set.
+- Strings beside a 16-line root with a chased child: 16.718 bytes a cycle against 31.7. The
+  string's lines stream at a line a cycle, but its last beat waits for the fields after it, whose
+  lines are read again.
+- The chase misses the bound where the design waits by its own choice: the deep walk (173
+  cycles), the scout's scan of one descriptor block in three cycles, the read-back after eight
+  absent candidates, and the wait for a visit's last burst with a fast memory (the last three
+  worked by hand, not in the chase run).
+- The ECO's replacements of single-drive AOI and OAI cells fail the frozen check's logic rule.
+- Five mutants survive the sign-off's mutant check; they are listed in the design review.
 
 ## Using the repository
 
