@@ -31,7 +31,7 @@ revision, `runs/installed_kit.rst` for the frozen design's cell set and its ECO 
 | Hold, 8 ps uncertainty, at SS and FF | +20.5 ps (SS), +4.4 ps (FF); +5.8 ps after the fix | sixth run; fix as above | met |
 | Fabric clock 500 MHz, asynchronous, 60 ps | timed in both modes; crossings checked | sixth run | met |
 | Modes: functional and scan shift at 200 MHz | both timed at SS, TT, FF; shift setup slack +3,152 ps | sixth run | met |
-| Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | port registers within 18.8 ps of the mean; the input port miss above | sixth run | met after the fix |
+| Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | port registers within 18.8 ps of the mean (the project's skew script: 18.2, 17.2 and 17.2 ps at SS, TT, FF); the input port miss above | sixth run | met after the fix |
 | Field rate at least 0.99 a lane | 0.9903, over windows that hold every encoding cycle | bench, workload run | met, thin margin |
 | Sustained field rate at least 0.99 a lane | 0.9984 over 12 back-to-back flat messages | bench, workload run | met |
 | String data at least 31.7 bytes a cycle | 31.711 | bench, workload run | met, thin margin |
@@ -44,7 +44,8 @@ revision, `runs/installed_kit.rst` for the frozen design's cell set and its ECO 
 | Signals on M1 to M7, M8 and M9 power only | no signal above M7 | sixth run, floorplan check | met |
 | SLVT at most 32% of cells | 16.9% (17,263 of 102,404 cells); the frozen design holds 29,386 instances that the kit update bans | Vt check, sixth run | met |
 | Static IR drop at most 3% a rail | 2.62% (worse rail), with each macro at its Liberty power plus 2.5 mW | sixth run | met |
-| Full scan, 16 chains | 16 chains; every chain shifts in the project's scan check | scan shift check | see `runs/signoff.rst` |
+| Full scan, 16 chains | 16 chains holding 20,791 flops, every chain shifts | scan shift check, sixth run | met |
+| Control outputs known after reset | none unknown from all X | four-state reset run, sixth run | met |
 | DRC, LVS, routing | 0 router violations, DRC and LVS pass | sixth run | met |
 | Bench, gate simulation, coverage, mutants | RTL bench passes; gate-level corner-case run fails; 99.85% lines, 98.84% branches; 26 of 30 and 16 of 20 mutants | sixth run | gate-level runs failed, pending |
 | Placed timing within about 5% of the period at SS | -26.5 ps | sixth run's layout | met |
