@@ -101,3 +101,43 @@ Not checked
 
 The ECO'd database is the frozen one, so its hand-off views equal the frozen
 views; ``make eco-views`` was not run in the release clone.
+
+
+ECO on the sixth run's database
+-------------------------------
+
+The sixth whole sign-off run (commit ``17ffa69``) built the frozen design on
+the installed kit alone, so its database holds cells that the update bans.
+``eco/kit_update`` found the banned cells by query on the Liberty views: for
+each AOI and OAI family and Vt, the cell of the smallest drive strength, and
+every SLVT flop, 138 masters in all (112 AOI and OAI, 26 SLVT flops), of which
+101 have a view in the kit's three cell LEFs. It now also writes the withdrawn
+cells' abstracts apart, so that sign-off's frozen check can read the start
+database. ``eco/eco.tcl`` then ran on ``build/layout/6_final.odb``::
+
+  ECO: frozen         setup slow    11.8 fast   180.9 TNS slow       0.0  hold slow   22.5 fast    7.0  failing 0
+  ECO: updated        setup slow    11.6 fast   171.3 TNS slow       0.0  hold slow   23.4 fast    7.1  failing 0
+  ECO: 29386 banned instances in the frozen database
+  ECO: swapped 29386 banned instances (flop 446, size 22088, invert 4186, split 2666), 6852 cells added
+  ECO: swapped        setup slow   -68.4 fast   168.2 TNS slow   -5981.2  hold slow   29.8 fast    6.6  failing 454
+  ECO: round_1        setup slow  -106.8 fast   163.9 TNS slow    -373.8  hold slow   21.1 fast    2.8  failing 11
+  ECO: round_2        setup slow    -1.6 fast   162.9 TNS slow      -6.7  hold slow   22.6 fast    2.3  failing 8
+  ECO: round_3        setup slow     0.5 fast   162.6 TNS slow       0.0  hold slow   22.5 fast    2.2  failing 0
+  ECO: banned 29386 -> 0, swapped 29386, resized 44745, added 11355, removed 0, nets rerouted 96273, router violations 0, unrouted 0
+  ECO: repaired       setup slow     0.4 fast   162.6 TNS slow       0.0  hold slow   22.6 fast    2.3  failing 0
+
+The added wire capacitance alone cost 0.2 ps at SS. The swaps cost about 80
+ps: 22,088 banned cells took the next drive of their family, 4,186 of families
+with no allowed drive became the complementary cell with an inverter, 2,666
+became two cells, and 446 SLVT flops became their LVT twins. Three repair
+rounds of sizing, Vt swaps and buffering, each with its reroute, met setup by
+0.4 ps and hold by 2.3 ps at FF on the ECO's own extraction, with no router
+violation. The rounds rerouted 96,273 nets, nearly all of the design.
+
+The ECO'd block's own sign-off run was stopped before it ended, to leave the
+machine to the CI check of the final commit, so nothing is known of it from
+this revision beyond the ECO's figures above. The trial on the installed-kit
+design before this revision ran sign-off's frozen check on its ECO: ports,
+pins, pin order, outline and clock tree were kept, and the logic rule failed
+on 6,724 registers, whose fan-in holds the replacements of single-drive AOI and
+OAI cells by two cells. That is listed in the pending list.

@@ -35,3 +35,4 @@ release_6,2026-12-20,17ffa69,signoff,-1.2,-1.4,4.4,,0,20502,102404,whole sign-of
 hold_setup_margin,2026-12-20,17ffa69 with 20 ps of setup kept in the hold repairs,final,17.8,0,7.4,,0,,,sign-off slack check -3.5 ps at SS on cmd_data[33]; not taken
 hb_outside_hold,2026-12-20,17ffa69 with the HB cells barred outside the hold repair,final,-5.8,-5.8,6.7,,0,,,cmd_data[127] with 247 ps of hold buffers and +53.4 ps of hold at FF after routing; not taken
 port_budgets_refreshed,2026-12-20,17ffa69 with the constraints read again after each wire estimate,signoff slack,35.7,0,5.8,,0,,,sign-off slack and electrical checks only: setup +35.7 ps hold +5.8 ps; flow extracted +39.3 ps hold +7.2 ps; the second hold round acted
+eco_release_6,2026-12-20,17ffa69,eco,0.4,0,2.3,,0,,,ECO on the sixth run's database: 29386 banned -> 0; 11355 cells added; three repair rounds; 96273 nets rerouted; ECO sign-off stopped before its end
