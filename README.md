@@ -54,11 +54,13 @@ The frozen design is now built on the installed kit's cells alone: synthesis map
 the repairs may move a flop to SLVT where its path gains, and the fractional drives and SLVT
 flops are allowed (`tools/synth.tcl`, `flow/setup.tcl`, each remaining bar with its measured
 reason). It therefore holds cells that the kit update bans, and the ECO (`make eco-kit eco`)
-has real work: in a trial on the RTL before this revision it replaced 24,567 banned instances
-and met timing on the updated kit (`runs/installed_kit.rst`). That ECO replaces 4,280 instances
-of AOI and OAI families that have no allowed drive by two cells, which sign-off's frozen check
-does not allow under its logic rule; this stands in the pending list. The ECO'd block has not
-been through a whole sign-off run in this revision.
+has real work. On the sixth run's database it replaced all 29,386 banned instances, added
+11,355 cells in three repair rounds and met setup by 0.4 ps and hold by 2.3 ps on the updated
+kit's extraction, with no router violation (`runs/eco.rst`). The ECO'd block's own sign-off run
+was stopped before it ended, so it is not judged in this revision. In the trial before this
+revision (`runs/installed_kit.rst`), sign-off's frozen check kept ports, pins, pin order, outline
+and clock tree, and failed its logic rule on the replacements of AOI and OAI families that have
+no allowed drive by two cells; this stands in the pending list.
 
 This revision of the RTL opens the next flat command's root while the current body is emitted
 and moves between messages with no slot cycle, chases from a window of eight candidates in four
