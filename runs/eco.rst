@@ -134,10 +134,32 @@ rounds of sizing, Vt swaps and buffering, each with its reroute, met setup by
 0.4 ps and hold by 2.3 ps at FF on the ECO's own extraction, with no router
 violation. The rounds rerouted 96,273 nets, nearly all of the design.
 
-The ECO'd block's own sign-off run was stopped before it ended, to leave the
-machine to the CI check of the final commit, so nothing is known of it from
-this revision beyond the ECO's figures above. The trial on the installed-kit
-design before this revision ran sign-off's frozen check on its ECO: ports,
-pins, pin order, outline and clock tree were kept, and the logic rule failed
-on 6,724 registers, whose fan-in holds the replacements of single-drive AOI and
-OAI cells by two cells. That is listed in the pending list.
+The ECO'd block's own sign-off run (``signoff run signoff/laburnum_ser_eco.toml``
+with the updated rules and views) was stopped before it ended, to leave the
+machine to the CI check of the final commit. The checks that had ended by
+then::
+
+  PASS  equiv        6 of 6 items passed, 418 s
+  PASS  electrical   13 of 13 items passed, 514 s
+  PASS  bench        16 of 16 items passed, 526 s
+  PASS  slack        42 of 42 items passed, 528 s
+  FAIL  frozen       4 of 6 items passed, 537 s
+          fail clock_tree: 8 changes: clkbuf_1_0__f_clock_tap_214562 (was ... at 189.432 26.46 R0, is ... at 189.378 26.46 R0), ...
+          fail logic: 5988 changes: g_lane[0].u_encode_lane.first_tag_length[0] (its logic differs from _091941__eco_inner.Y on), ...
+  PASS  corners      14 of 14 items passed, 544 s
+
+Placement, size, grid, design, structure, crossings and parasitics passed as
+well. Setup and hold were met on the updated kit at every corner. The frozen
+check kept ports, pins, pin order and outline. It failed on two items:
+
+- ``clock_tree``: the ECO's legalization moved eight clock buffers by one
+  placement site (0.054 um). The ECO locks the cells that it does not change,
+  but not the clock buffers beside the cells that it resizes. Not mended in
+  this revision.
+- ``logic``: 5,988 registers, whose fan-in holds the replacements of AOI and
+  OAI cells of families with no allowed drive by two cells (the inner cell
+  named ``*_eco_inner``). The frozen check's logic rule allows sizes, buffers,
+  inverter pairs, cloned gates and swaps of like pins only. This stands in the
+  pending list.
+
+DRC, LVS, IR, the gate-level runs and the mutants did not run to their end.
