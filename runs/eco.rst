@@ -147,6 +147,7 @@ then::
           fail clock_tree: 8 changes: clkbuf_1_0__f_clock_tap_214562 (was ... at 189.432 26.46 R0, is ... at 189.378 26.46 R0), ...
           fail logic: 5988 changes: g_lane[0].u_encode_lane.first_tag_length[0] (its logic differs from _091941__eco_inner.Y on), ...
   PASS  corners      14 of 14 items passed, 544 s
+  PASS  lvs          7 of 7 items passed, 680 s
 
 Placement, size, grid, design, structure, crossings and parasitics passed as
 well. Setup and hold were met on the updated kit at every corner. The frozen
@@ -162,4 +163,4 @@ check kept ports, pins, pin order and outline. It failed on two items:
   inverter pairs, cloned gates and swaps of like pins only. This stands in the
   pending list.
 
-DRC, LVS, IR, the gate-level runs and the mutants did not run to their end.
+DRC, IR, the gate-level runs and the mutants did not run to their end.
