@@ -3094,7 +3094,7 @@
     add_type(sizes_type, 2, 1);
     sizes_first = plan_next;
     for (int k = 0; k < 48; k++) begin
-      void'(add_field(sizes_type, k + 1, KIND_UINT32, 16 + k, NO_PRESENCE, 0));
+      void'(add_field(sizes_type, k + 1, KIND_BOOL, 16 + k, NO_PRESENCE, 0));
     end
     void'(add_field(sizes_type, 49, KIND_MESSAGE, 0, NO_PRESENCE, empty_type));
     void'(add_field(sizes_type, 50, KIND_MESSAGE, 8, NO_PRESENCE, empty_type));
