@@ -10,8 +10,9 @@ the revised plan and were closed while this specification was written.
 Each finding is covered by a testbench run (``test=NAME``), a run record or a
 sign-off check. The twelve testbench runs pass on the RTL in the sign-off bench
 check, and so does coverage. In the sixth whole sign-off run the gate-level
-runs failed the corner-case run, because the RTL depends on a register that
-reset does not set (see the run record). The mutant check caught 26 of 30
+runs failed the corner-case run, because one of its cases read descriptor
+slots that the loader had refused to write, and so the banks' start-up
+content (see the run record). The case was corrected after that run. The mutant check caught 26 of 30
 mutants in every module and 16 of 20 in the control logic in that run, and the
 survivors are listed in `Surviving mutants`_. A row is marked passed
 when every testbench run that covers it passed. Where a run record or a sign-off

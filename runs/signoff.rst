@@ -264,11 +264,17 @@ estimate or extraction of the wires, and a clean layout of the same netlist
 then passed sign-off's slack check with +35.7 ps at SS (slack and electrical
 checks only, not a whole run).
 
-The gate-level failure is a dependence of the RTL on a register that reset
-does not set. The corner-case run's empty children, added to reach uncovered
-branches, end with a schema error when the registers start random. The RTL
-bench shows it too with ``+verilator+rand+reset+2`` and seeds 1 to 3, while
-the sign-off bench check on the RTL passed.
+The gate-level failure was a fault of the testbench. The corner-case run's
+empty children, added to reach uncovered branches, were built behind 48
+UINT32 fields at byte offsets 16 + k, and the loader refused the 36 of them
+that were not 4-byte aligned, as the testbench expected. The type still
+counted them, so the walker read those descriptor slots as the schema banks
+held them at start-up, and a slot of random content placed a field outside
+the object: a schema error, correctly. With zeroed banks the RTL bench passed;
+with ``+verilator+rand+reset+2`` (seeds 1 to 3) it failed like the gate-level
+runs. The case now builds one-byte BOOL fields as intended (``433e623``), and
+the corner-case run passes in the RTL bench with seeds 1, 2 and 3 and with all
+ones at start-up. The gate-level runs were not run again.
 
 The goals check is open on the large-root string figure alone, which stands in
 the pending list. The remaining chase waits stand there too, under keys of the

@@ -20,7 +20,8 @@ The block is not signed off. The sixth whole sign-off run (`make signoff` in a c
 commit 17ffa69 beside the locked limits, with `signoff run -j 8 --record`) ended in SIGNOFF FAIL:
 25 checks passed, the setup check and the gate-level runs failed, and the goals check was open
 on the large-root string figure. The setup miss was mended after that run (commit e9b4ac8) and
-checked by sign-off's slack and electrical checks alone; the gate-level failure is open. Figures
+checked by sign-off's slack and electrical checks alone. The gate-level failure came from a
+testbench case, corrected at 433e623 and checked in the RTL bench alone. Figures
 are from the sixth run unless a row names another. The run records are in `runs/`
 (`runs/signoff.rst` for the sign-off runs, `runs/revision_layout.rst` for the layouts of this
 revision, `runs/installed_kit.rst` for the frozen design's cell set and its ECO trial).
@@ -47,7 +48,7 @@ revision, `runs/installed_kit.rst` for the frozen design's cell set and its ECO 
 | Full scan, 16 chains | 16 chains holding 20,791 flops, every chain shifts | scan shift check, sixth run | met |
 | Control outputs known after reset | none unknown from all X | four-state reset run, sixth run | met |
 | DRC, LVS, routing | 0 router violations, DRC and LVS pass | sixth run | met |
-| Bench, gate simulation, coverage, mutants | RTL bench passes; gate-level corner-case run fails; 99.85% lines, 98.84% branches; 26 of 30 and 16 of 20 mutants | sixth run | gate-level runs failed, pending |
+| Bench, gate simulation, coverage, mutants | RTL bench passes; the gate-level corner-case run failed on a testbench case that read unwritten descriptors, since corrected (433e623; the RTL bench passes with random start-up values, the gate-level runs were not run again); 99.85% lines, 98.84% branches; 26 of 30 and 16 of 20 mutants | sixth run | gate-level runs open, pending |
 | Placed timing within about 5% of the period at SS | -26.5 ps | sixth run's layout | met |
 
 The frozen design is now built on the installed kit's cells alone: synthesis maps flops to LVT,
@@ -74,9 +75,10 @@ minutes (8 passed, 0 failed), over the 30 minutes aimed at; the function step wi
 
 Open items, each in `signoff/pending` where a check reports it:
 
-- Gate-level runs: the corner-case run's empty children end with a schema error when registers
-  start random, in the netlists and in the RTL bench with random initial values, so the RTL
-  depends on a register that reset does not set.
+- Gate-level runs: the corner-case run failed in the sixth run because one of its cases built a
+  type over descriptor writes that the loader refused, and so read the banks' start-up content.
+  The case is corrected (433e623) and passes in the RTL bench with random and all-ones start-up
+  values; the gate-level runs have not been run again.
 - Strings beside a 16-line root with a chased child: 16.718 bytes a cycle against 31.7. The
   string's lines stream at a line a cycle, but its last beat waits for the fields after it, whose
   lines are read again.
@@ -84,7 +86,10 @@ Open items, each in `signoff/pending` where a check reports it:
   cycles), the scout's scan of one descriptor block in three cycles, the read-back after eight
   absent candidates, and the wait for a visit's last burst with a fast memory (the last three
   worked by hand, not in the chase run).
-- The ECO's replacements of single-drive AOI and OAI cells fail the frozen check's logic rule.
+- The ECO'd block: the frozen check's logic rule fails on the replacements of single-drive AOI and
+  OAI cells by two cells (5,988 registers), and its clock tree item on eight clock buffers that
+  the ECO's legalization moved by one site. Its slack, equivalence, bench and LVS checks passed on
+  the updated kit before its run was stopped.
 - Five mutants survive the sign-off's mutant check; they are listed in the design review.
 
 ## Using the repository
