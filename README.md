@@ -101,9 +101,10 @@ Open items, each in `signoff/pending` where a check reports it:
 | `make layout` | Floorplan, power grid, scan, placement, clock tree, routing, fill and GDS into `build/layout/` (one database per stage) |
 | `make views` | Hand-off views under `build/views/`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the pin order |
 | `make eco-kit eco` | The kit update written outside the kit, then the ECO on the routed database, into `build/eco/` |
-| `make signoff` | Rebuilds everything from a clean checkout, runs `signoff run signoff/laburnum_ser.toml` and the project's own checks, then the kit update, the ECO, `signoff run signoff/laburnum_ser_eco.toml` and the ECO's banned-cell and unchanged-layout checks. After a change that moves the figures, `make signoff SIGNOFF='signoff run -j 4 --record'` renews `runs/signoff.csv`, which is then committed |
+| `make eco-views check-views-equal` | The ECO'd database's hand-off views, and the check that its LEF and pin order equal the frozen ones |
+| `make signoff` | Rebuilds everything from a clean checkout, runs `signoff run signoff/laburnum_ser.toml` and the project's own checks, then the kit update, the ECO, `signoff run signoff/laburnum_ser_eco.toml`, the ECO's banned-cell check, and both sets of hand-off views with their comparison. After a change that moves the figures, `make signoff SIGNOFF='signoff run -j 4 --record'` renews `runs/signoff.csv`, which is then committed |
 | `make sim` | The testbench in Verilator, all twelve runs |
-| `make own-checks` | The project's own checks: floorplan and scan targets, Vt mix, port register skew, scan shift through every chain, four-state reset run |
+| `make own-checks` | The project's own checks: floorplan and scan targets, Vt mix, the probed testbench (lane windows and clock gates), port register skew, scan shift through every chain, four-state reset run |
 
 `build/` is best made a link to a folder outside the checkout. Every result is
 rebuilt from committed files.
