@@ -421,8 +421,9 @@ is also fixed in the RTL.
        place of the 5%, so the access counts 240 ps. Multiplied, it would leave
        357 ps.
      - sign-off setup check at the slow corner
-     - specification fixed; setup met by 24.8 ps at the slow corner in the
-       fifth whole sign-off run
+     - specification fixed; setup missed by 1.2 ps at the slow corner in the
+       sixth whole sign-off run, on input port paths, and met by 35.7 ps after
+       the port-budget fix (sign-off's slack check alone)
    * - F10
      - The string rate is 8 × ``LANES`` bytes a cycle, and the lane of a field
        (index mod 4) is not defined for ``LANES`` other than 4.

@@ -186,7 +186,7 @@ M5         0.216 um  2.7 um   each SRAM's own straps over its M4 rails
 
 The block's own static IR drop limit is 3% of the supply on each rail (21 mV at
 the typical 0.7 V), with an ideal supply at the M9 straps and each SRAM counted
-at its Liberty power plus 2.5 mW. The fifth whole sign-off run measured 2.61% on
+at its Liberty power plus 2.5 mW. The sixth whole sign-off run measured 2.62% on
 the worse rail, an estimate (see below). The chip's own drop down to the straps
 adds to the block's, so the chip grid must hold its static drop at the M9
 straps within the chip's allowance less these 3%.
@@ -252,12 +252,15 @@ that the swaps and the extra capacitance break by resizing and buffering, and
 reroutes the nets that it touched. It leaves the outline, the pins, the pin
 order and the macros as they were.
 
-On the ``try_c`` database the ECO reported 154 banned instances swapped, 155
-cells resized, no buffer added and 3 nets rerouted. The setup slack at SS went
-from 24.8 ps on the frozen database with the installed rules to 2.5 ps after the
-swaps with the updated rules, and to 6.9 ps after the repair. On the release
-database of the fifth whole sign-off run it found no banned instance and changed
-nothing (see the run record "Kit update ECO of the release database").
+On the database of the sixth whole sign-off run, which was built on the
+installed kit's cells alone, the ECO swapped all 29,386 banned instances,
+added 11,355 cells and rerouted 96,273 nets in three repair rounds, and met
+setup by 0.4 ps and hold by 2.3 ps at FF on the updated kit's extraction (see
+the run record "ECO on the sixth run's database"). Its own sign-off run was
+stopped before it ended: slack, equivalence, LVS and the bench passed on the
+updated kit, and the frozen check failed on its logic and clock tree items.
+The views figures below come from an earlier trial database (``try_c``) and
+will be renewed from the release run.
 
 For you, the ECO'd abstract and pin order equal the frozen ones, so your
 floorplan and your routes to the block stay as they are. The netlist, SPEF,
