@@ -58,10 +58,11 @@ reason). It therefore holds cells that the kit update bans, and the ECO (`make e
 has real work. On the sixth run's database it replaced all 29,386 banned instances, added
 11,355 cells in three repair rounds and met setup by 0.4 ps and hold by 2.3 ps on the updated
 kit's extraction, with no router violation (`runs/eco.rst`). The ECO'd block's own sign-off run
-was stopped before it ended, so it is not judged in this revision. In the trial before this
-revision (`runs/installed_kit.rst`), sign-off's frozen check kept ports, pins, pin order, outline
-and clock tree, and failed its logic rule on the replacements of AOI and OAI families that have
-no allowed drive by two cells; this stands in the pending list.
+(`signoff/laburnum_ser_eco.toml`, updated rules and views) was stopped before it ended, to leave
+the machine to the CI check: by then setup and hold, equivalence, the bench and LVS had passed on
+the updated kit, and the frozen check had kept ports, pins, pin order and outline but failed on
+its logic and clock tree items (see the open items). DRC, IR, the gate-level runs and the mutants
+of the ECO'd block did not run to their end.
 
 This revision of the RTL opens the next flat command's root while the current body is emitted
 and moves between messages with no slot cycle, chases from a window of eight candidates in four
