@@ -70,9 +70,10 @@ registered cycles, and releases a visit's read-buffer lines around a long string
 again after it. Its specification was reviewed before the RTL was written, and the findings are
 in `doc/design_review.rst`.
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 1ff3e70 in 34.5
-minutes (8 passed, 0 failed), over the 30 minutes aimed at; the function step with mutants took
-12.6 minutes of it.
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 222dfdb in 37.6
+minutes (8 passed, 0 failed), over the 30 minutes aimed at: the function step with mutants took
+13.8 minutes and sign-off's layout and slack checks 14.1. Later commits change only records,
+documents, the README and the pending list.
 
 Open items, each in `signoff/pending` where a check reports it:
 
