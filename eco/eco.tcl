@@ -105,6 +105,25 @@ proc net_signatures {} {
   return $signatures
 }
 
+# Find the clock tree's cells: buffers and inverters on clock nets, and the clock gates
+proc clock_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend found $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && $net ne "" && [$net getSigType] eq "CLOCK"} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # Read the replacements for the banned logic cells, found by function
 set swap_rules [dict create]
 set stream [open $eco_dir/swaps.txt]
@@ -221,13 +240,23 @@ report_figures updated
 set banned_before [llength [banned_instances]]
 puts "ECO: $banned_before banned instances in the frozen database"
 
+# Keep the clock tree as it was built
+# Repairs leave its cells alone, and each legalization holds them in place, since a buffer beside a resized
+# cell would otherwise move by a site.
+set clock_cells [clock_instances]
+foreach inst $clock_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+puts "ECO: [llength $clock_cells] clock tree cells kept in place"
+
 # Take the fill out, so that resized and new cells find room
 set signatures_before [net_signatures]
 remove_fillers
 
 # Swap every banned instance for an allowed cell of the same function
-# Flops go to their LVT twin. Logic cells go to the nearest allowed drive, else to two cells, since
-# several AOI and OAI families have no drive but the banned one.
+# Flops go to their LVT twin. Logic cells go to the nearest allowed drive, else to the complement's cell
+# and an inverter, since several AOI and OAI families have no drive but the banned one. Two cells in series
+# are the last resort, since the frozen check takes them as a change of logic.
 set swapped 0
 set added_cells 0
 set kinds [dict create flop 0 size 0 invert 0 split 0]
@@ -330,7 +359,7 @@ report_figures stepped
 # Setup is repaired by sizing, Vt swaps and buffering alone, without the last pass, which may change the clock tree.
 # Hold is repaired only where it fails: a margin on ends that already meet hold pads hundreds of them.
 proc repair_round {label margin masters_before signatures_before} {
-  global block eco_dir updated_rules
+  global block eco_dir updated_rules clock_cells
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $margin -sequence "sizeup,vt_swap,buffer" -skip_pin_swap -skip_gate_cloning \
@@ -347,6 +376,12 @@ proc repair_round {label margin masters_before signatures_before} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
+    }
+  }
+  foreach inst $clock_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
@@ -375,6 +410,10 @@ proc repair_round {label margin masters_before signatures_before} {
   report_figures $label
   return [list $rerouted $violations]
 }
+
+# Let repairs pay more area for slack than the flow does
+# At the flow's rate a near miss of a few picoseconds was left as not worth its cells, and an ECO touches few cells.
+set_opt_config -area_per_period 30
 
 # Repair the swaps, then repair again on the extracted wires while setup or hold fails
 # The first round aims further, since the placement estimate misses the new wires.

@@ -148,6 +148,25 @@ def pin_maps(cell, signals, values, mask, wanted):
     return found
 
 
+# Pin maps as above on a cell with more pins in a group, the extra pins repeating the group's last signal
+def repeated_maps(cell, signals, values, mask, wanted):
+    own = groups(cell["inputs"])
+    if own is None or len(own) != len(signals) or len(cell["inputs"]) == sum(len(group) for group in signals):
+        return []
+    found = []
+    for order in itertools.permutations(range(len(own))):
+        if any(len(own[index]) < len(signals[slot]) for slot, index in enumerate(order)):
+            continue
+        mapping = {}
+        for slot, index in enumerate(order):
+            for position, pin in enumerate(own[index]):
+                mapping[pin] = signals[slot][min(position, len(signals[slot]) - 1)]
+        table = evaluate(cell["function"], {pin: values[signal] for pin, signal in mapping.items()}, mask)
+        if table == wanted:
+            found.append(mapping)
+    return found
+
+
 # Write a map as banned pin, new pin pairs
 def tcl_map(mapping, output=None):
     pairs = sorted((signal, pin) for pin, signal in mapping.items())
@@ -170,7 +189,7 @@ def main():
         step(f"{len(cells)} one-output cells read, {len(banned)} banned names")
         allowed = {name: cell for name, cell in cells.items() if name not in banned}
         lines = []
-        counts = {"size": 0, "invert": 0, "split": 0}
+        counts = {"size": 0, "invert": 0, "repeated": 0, "split": 0}
         for name in sorted(banned):
             match = CELL_PATTERN.match(name)
             if name not in cells or match is None or match.group(2) not in FLAVORS:
@@ -203,6 +222,15 @@ def main():
                 if maps:
                     found = (other, maps[0])
                     break
+
+            # Else the complement's cell with an input repeated, which keeps the banned cell's one-cell structure
+            if found is None:
+                for other in same_flavor:
+                    maps = repeated_maps(allowed[other], signals, values, mask, complement)
+                    if maps:
+                        found = (other, maps[0])
+                        counts["repeated"] += 1
+                        break
             if found and inverter in allowed:
                 other, mapping = found
                 lines.append(f"{name} invert {{{other} {tcl_map(mapping)} {allowed[other]['output']}}} "
@@ -247,7 +275,7 @@ def main():
         with open(args.out, "w") as stream:
             stream.write("\n".join(lines) + "\n")
         step(f"{counts['size']} by size, {counts['invert']} by complement and inverter, "
-             f"{counts['split']} split in two, written to {args.out}")
+             f"{counts['split']} split in two, written to {args.out}; {counts['repeated']} of the complements repeat an input")
         return 0
     except CheckError as error:
         print(f"swap_table: FAILED: {error}", file=sys.stderr)
