@@ -164,3 +164,54 @@ check kept ports, pins, pin order and outline. It failed on two items:
   pending list.
 
 DRC, IR, the gate-level runs and the mutants did not run to their end.
+
+Trials that mended the frozen check
+-----------------------------------
+
+Four trial ECOs ran on the same database of the sixth run (``build/layout/6_final.odb``
+of the clone of ``17ffa69``), each with the scripts of main at the time, into folders
+outside the checkout, and sign-off's frozen check alone
+(``signoff run ... --only frozen`` on a copy of ``signoff/laburnum_ser_eco.toml`` that
+points at the trial's files) judged each of them.
+
+The clock tree item failed because a clock buffer beside a resized cell was moved
+by the legalization of that round. The buffers kept their masters, so the ECO's
+lock of unchanged cells should have held them; the router's setup repair also
+changes the clock tree a little where a miss is small, and the round's lock
+compares masters only. The ECO now marks every cell that drives a clock net, and
+every clock gate, as untouchable before the repairs and locks them in every
+legalization (trial 1).
+
+The logic item failed on the registers behind the 2,666 cells of six families
+(AOI311, AOI321, OAI311, OAI321, OAI322 and OAI32) that had no allowed complement
+of the same inputs, and were split into two cells. Trial 2 left those cells
+unchanged, which left them banned, to see whether the complement with an
+inverter passes the logic rule: it does. ``eco/swap_table`` now also looks for a
+complement with more inputs in a group, the extra pins tied to the group's last
+signal (AOI311 becomes AO331 with its three B pins on one net, and an inverter),
+which covers all six families, so no cell is split (trial 3).
+
+Trial 3 stopped 2.4 ps short at SS on the enable of a clock gate, which is now
+untouchable, after four rounds. The router's repair reported that further steps
+gained less than they cost in area (RSZ-9933). The ECO now lets its repairs pay
+more area for slack (``set_opt_config -area_per_period 30``), since it changes
+few cells (trial 4).
+
+==============================  ==========  ==========  ==========  ==========
+trial                           1           2           3           4
+==============================  ==========  ==========  ==========  ==========
+clock cells locked              yes         yes         yes         yes
+replacement of the six          two cells   none        complement  complement
+families                                    (banned)    repeated    repeated
+setup slack at SS, ps           +0.1        +4.2        -2.4        +0.9
+hold slack at FF, ps            +5.7        +1.1        +6.2        +6.8
+repair rounds                   4           4           4           2
+cells added                     7,562       4,783       7,663       7,832
+nets rerouted                   76,619      68,605      76,261      76,947
+router violations               0           0           0           0
+frozen check                    logic       all six     all six     all six
+                                fails       pass        pass        pass
+==============================  ==========  ==========  ==========  ==========
+
+Slack and hold are the ECO's own figures on the updated rules. Trial 2 is not a
+usable ECO, since it leaves 2,666 banned instances.
