@@ -444,7 +444,10 @@ Each reset pin is synchronized into both clocks. The logic of a domain enters
 reset at the second rising edge of its clock after the pin is asserted, and
 leaves it at the fourth or fifth rising edge after the pin is released. You must
 keep a reset asserted for at least four ``fabric_clk`` cycles, with both clocks
-running. With ``test_mode`` = 1 the pins drive the resets directly.
+running. With ``test_mode`` = 1 the pins drive the resets directly. The logic of
+each domain is then in reset at every rising edge at which the pin is low, and
+leaves it at the first rising edge after the pin is released, so a transfer can
+start in the first cycle after the release.
 
 A core reset and a fabric reset each clear their own domain, and either one
 clears both sides of the crossing between them. No port accepts a transfer while

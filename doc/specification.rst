@@ -64,8 +64,10 @@ either reset clears both sides of the crossing. A ``reset_sync`` asserts
 asynchronously into two flops and then passes through two further flops without
 reset, so the reset that the logic sees is synchronous to its clock at assertion
 as well as at release. Only the synchronizers see the raw pins. They are not
-scanned, and ``test_mode`` bypasses them. Every clock gate ORs its enable with
-its domain's reset, so that gated registers take their reset values.
+scanned, and ``test_mode`` bypasses them, so that in test mode the logic
+leaves reset at the first rising edge of its own clock after the pin is
+released. Every clock gate ORs its enable with its domain's reset, so that gated
+registers take their reset values.
 
 A reset of the core domain alone drops all command, walker, buffer and output
 state and every type valid flag, and clears the core side of the crossing. The

@@ -23,7 +23,7 @@
     end
     core_cycles(20);
     @(posedge fabric_clk);
-    #(FABRIC_PERIOD * 0.4);
+    #(fabric_period * 0.4);
     fabric_rst_n = 1;
     @(posedge core_clk);
     #(core_period * 0.4);
@@ -425,7 +425,7 @@
   endtask
 
   task automatic assert_fabric_reset();
-    #(FABRIC_PERIOD * 0.3);
+    #(fabric_period * 0.3);
     fabric_rst_n = 0;
     staging = 0;
     $display("%0t: fabric reset asserted", $realtime);
@@ -433,7 +433,7 @@
 
   task automatic release_fabric_reset();
     @(posedge fabric_clk);
-    #(FABRIC_PERIOD - 0.05);
+    #(fabric_period - 0.05);
     fabric_rst_n = 1;
     $display("%0t: fabric reset released", $realtime);
   endtask

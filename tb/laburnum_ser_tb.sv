@@ -19,14 +19,13 @@ module laburnum_ser_tb;
   // Core edges after a reset assertion before the ports must show it
   localparam int RESET_GRACE = 3;
 
-  localparam real FABRIC_PERIOD = 2.0;
-
   // Clocks and resets
   logic core_clk;
   logic fabric_clk;
   logic core_rst_n;
   logic fabric_rst_n;
   real core_period;
+  real fabric_period = 2.0;
 
   // Command stream
   logic cmd_valid;
@@ -229,7 +228,7 @@ module laburnum_ser_tb;
     fabric_clk = 0;
     #0.37;
     forever begin
-      #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
+      #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
     end
   end
 
@@ -370,7 +369,7 @@ module laburnum_ser_tb;
     u_output.board = board;
     u_output.rng = new(64'(seed) * 64'd1299709 + 64'd11);
     $display("%0t: test %s, seed %0d, core clock %0.3f ns, fabric clock %0.3f ns", $realtime, test_name, seed,
-             core_period, FABRIC_PERIOD);
+             core_period, fabric_period);
 
     start_up();
     case (test_name)

@@ -1034,6 +1034,74 @@
     // Resets while the next command's root is being read
     reset_at_next_root(0, 23, 2);
     reset_at_next_root(0, 23, 20);
+    test_mode_release();
+  endtask
+
+  // Read a descriptor and report its wait states
+  task automatic timed_read(logic [15:0] address, string label, output int waits, output realtime address_end);
+    int tag;
+    int response;
+    logic [31:0] value;
+    logic [31:0] expected;
+    tag = u_ahb.post(address, 1'b0, 32'd0, 2'd2, 3'd2, 3'd0);
+    u_ahb.wait_done(tag, response, value);
+    waits = u_ahb.wait_states(tag);
+    address_end = u_ahb.address_end_time(tag);
+    void'(expected_read(address, expected));
+    $display("%0t: %s: read of %h took %0d wait states", $realtime, label, address, waits);
+    if (response != OKAY || value !== expected) begin
+      fail($sformatf("%s: read of %h gives %h with response %0d, expected %h", label, address, value, response,
+                     expected));
+    end
+  endtask
+
+  // A fabric reset in test mode ends at the first edge after the pin is released
+  task automatic test_mode_release();
+    real functional_period;
+    bit gate_checking_before;
+    logic [15:0] address;
+    int clear_waits;
+    int first_waits;
+    realtime released;
+    realtime address_end;
+    drain(20000);
+    functional_period = core_period;
+    gate_checking_before = laburnum_tb_pkg::gate_checking;
+    laburnum_tb_pkg::gate_checking = 0;
+    address = 16'(8 * traffic_flat_first);
+
+    // Run both clocks at the scan frequency, so that both reads see the clocks in the same phase
+    @(posedge fabric_clk);
+    core_period = 5.0;
+    fabric_period = 5.0;
+    test_mode = 1;
+    fabric_cycles(6);
+    $display("%0t: test mode, both clocks at 5.0 ns", $realtime);
+    timed_read(address, "test mode", clear_waits, address_end);
+
+    // Start the same read in the first cycle after a fabric reset
+    assert_fabric_reset();
+    fabric_cycles(4);
+    release_fabric_reset();
+    released = $realtime;
+    timed_read(address, "first cycle after the fabric reset", first_waits, address_end);
+    if (address_end - released > fabric_period + 0.1) begin
+      fail($sformatf("the read after the test-mode reset was taken %0.3f ns after the release",
+                     address_end - released));
+    end
+    if (first_waits != clear_waits) begin
+      fail($sformatf("test mode: a read in the first cycle after the fabric reset took %0d wait states, not %0d",
+                     first_waits, clear_waits));
+    end
+
+    // Return to the functional mode
+    @(posedge fabric_clk);
+    test_mode = 0;
+    core_period = functional_period;
+    fabric_period = 2.0;
+    fabric_cycles(6);
+    laburnum_tb_pkg::gate_checking = gate_checking_before;
+    register_check(address);
   endtask
 
   // A TYPE or TYPE_CLEAR write cut off by a fabric reset leaves the old or the new entry and flag
@@ -2402,27 +2470,27 @@
         fail($sformatf("STATUS read: response %0d", response));
         continue;
       end
-      if (sampled - (accepted + core_period) < FABRIC_PERIOD - 0.01) begin
+      if (sampled - (accepted + core_period) < fabric_period - 0.01) begin
         checked[0]++;
         if (value[2] !== 1'b0) begin
           fail($sformatf("STATUS reads %h at %0t, before the command accepted at %0t can show", value, sampled,
                          accepted));
         end
       end
-      if (sampled - first_read > 2.0 * FABRIC_PERIOD + 0.01 && cleared - sampled > -FABRIC_PERIOD + 0.01) begin
+      if (sampled - first_read > 2.0 * fabric_period + 0.01 && cleared - sampled > -fabric_period + 0.01) begin
         checked[1]++;
         if (value[2] !== 1'b1) begin
           fail($sformatf("STATUS reads %h at %0t, with the command active from %0t to %0t", value, sampled,
                          first_read, cleared));
         end
       end
-      if (sampled - cleared > 2.0 * FABRIC_PERIOD + 0.01) begin
+      if (sampled - cleared > 2.0 * fabric_period + 0.01) begin
         checked[2]++;
         if (value[2] !== 1'b0) begin
           fail($sformatf("STATUS reads %h at %0t, after bit 2 cleared at %0t", value, sampled, cleared));
         end
       end
-      if (with_write && answered > 0 && sampled - answered > 2.0 * FABRIC_PERIOD + 0.01 && value[1] !== 1'b0) begin
+      if (with_write && answered > 0 && sampled - answered > 2.0 * fabric_period + 0.01 && value[1] !== 1'b0) begin
         fail($sformatf("STATUS reads %h at %0t, after the write's response at %0t", value, sampled, answered));
       end
     end
