@@ -558,6 +558,8 @@
     int window_first;
     int deep_type;
     int deep_first;
+    int eight_type;
+    int eight_first;
     longint unsigned child;
     watchdog_cycles = 120000;
     large_type = 12;
@@ -592,6 +594,14 @@
       void'(add_field(deep_type, k + 1, KIND_BOOL, 16 + k, NO_PRESENCE, 0));
     end
     void'(add_field(deep_type, 201, KIND_MESSAGE, 8, NO_PRESENCE, deep_type));
+
+    // Eight MESSAGE fields, the last four in line 1
+    eight_type = 18;
+    add_type(eight_type, 2, 1);
+    eight_first = plan_next;
+    for (int k = 0; k < 8; k++) begin
+      void'(add_field(eight_type, k + 1, KIND_MESSAGE, 8 * k, NO_PRESENCE, eight_type));
+    end
     load_plan();
 
     // Length pass below large parents
@@ -654,6 +664,33 @@
     send(chase_chain(deep_type, deep_first + 200, 0, 8, deep_first, 200), deep_type, "deep walk");
     drain(30000);
     $display("FIGURE chase_cycles_deep_walk %0d", chase_result("deep walk chase", 6, 6));
+    eight_candidate_chase(eight_type, eight_first);
+  endtask
+
+  // Present candidate after seven null ones, its pointer in line 1, which arrives before the scan reaches it
+  task automatic eight_candidate_chase(int eight_type, int eight_first);
+    longint unsigned child;
+    $display("%0t: chase: seven null candidates first, memory latency of 1 cycle", $realtime);
+    chase_restart();
+    u_memory.latency = 1;
+    child = 0;
+    for (int level = 0; level < 6; level++) begin
+      longint unsigned object;
+      object = new_object(eight_type);
+      for (int k = 0; k < 7; k++) begin
+        set_field(object, eight_first + k, 64'd0);
+      end
+      set_field(object, eight_first + 7, child);
+      if (child != 0) begin
+        u_memory.chase_depends(child, (object >> 5) + 1);
+      end
+      child = object;
+    end
+    send(child, eight_type, "eight candidates");
+    drain(20000);
+    u_memory.latency = 32;
+    check_messages("eight candidates", 1);
+    void'(chase_result("eight candidates chase", 5, 5));
   endtask
 
   // Shared schema for traffic around resets and races
