@@ -648,8 +648,11 @@ Surviving mutants
 
 The sign-off's mutant check left four of 30 mutants in every module and four
 of 20 in the control logic alive in the sixth whole sign-off run (commit
-``17ffa69``), within the check's bars. Each survivor is a weakness of the
-testbench, and none was answered by a change to the design.
+``17ffa69``), within the check's bars. Each survivor was answered by a case in
+the testbench or by the reason that no port can show it, and none by a change
+to the design. Each case named below was seen to fail on a copy of the RTL with
+the mutant applied and to pass on the design. The sign-off's mutant check has
+not been run again since.
 
 .. list-table::
    :header-rows: 1
@@ -668,25 +671,43 @@ testbench, and none was answered by a change to the design.
        mutant as a survivor.
    * - ``reset_sync``: ``~test_mode`` stuck at 1 in the synchronized reset
        of ``u_fabric_reset_core``
-     - It changes the reset only in test mode, for the few cycles until the
-       release stages have shifted the released reset through. The functional
-       runs hold ``test_mode`` at 0. Not answered yet.
+     - Caught by ``test=reset_fabric`` from commit ``d24520b``. The run ends
+       in test mode with both clocks at 5.0 ns and reads a descriptor in the
+       first cycle after a fabric reset. The design takes 9 wait states, as
+       for the same read well clear of the reset. The mutant holds the core
+       side of the crossing in reset for four more core edges, so the read
+       takes 11 and the run fails.
    * - ``walker_pass``: the read-back hit of the eighth candidate stuck at 0
        in the length pass
-     - No run gives the length pass a window of eight candidates whose last
-       pointer is read back from the read buffer. A chase-run graph with
-       seven absent MESSAGE fields before a present one whose pointer lies in
-       a line that arrives before its candidate is scanned would reach it. Not
-       written yet.
+     - Caught by ``test=chase`` from commit ``da48251``. A chain of a type
+       with eight MESSAGE fields in two lines, the first seven null, is read
+       with a memory latency of 1 cycle. Line 1 then arrives before the scout
+       has scanned the last four candidates, and the length pass reads the
+       eighth pointer back. The mutant never takes it, so the length pass
+       stops and the run fails on the message that never leaves. On the
+       design the chase of this case is 22 cycles in both passes, above the
+       bound of 5. No limit holds it.
    * - ``walker_pass``: ``!chosen[walk_visit]`` stuck at 1 in the condition
        that opens the next root early
-     - The next flat root could then be opened while the current root has a
-       chased child. No run sends a flat command right behind a nested one
-       at the moment that the other conditions hold. Not written yet.
+     - No port can show it, because the term never changes the condition. A
+       visit's chosen flag is set only by a chase applied from that visit.
+       The chase needs a present candidate, so at the same edge the scout
+       writes 0 to the visit's flag for all candidates decided. Neither flag
+       changes again until the visit is created anew, which clears the chosen
+       flag. ``decided_all[walk_visit]`` therefore implies
+       ``!chosen[walk_visit]``. A copy of the RTL that printed every cycle in
+       which both flags were set printed none in the twelve bench runs, and
+       the mutant passed all twelve. It stays a listed survivor.
    * - ``out_stream``: the first-beat condition of a message entry's ID stuck
        at 1
      - Every valid beat of a message carries the ID of the entry that holds
-       it, so the mutant loads the same ID in functional operation. The
+       it, so the mutant loads the same ID in functional operation. The byte
+       packer takes a new ID only when it opens a message, and it takes an end
+       item only in the cycle in which it sends the last beat, so the last
+       beat carries the ID of the first. ``out_ready`` acts only on the reads
+       from the output buffers, never on the entries, so backpressure with the
+       next message already in the buffer cannot change this. The mutant
+       passed all twelve bench runs, the backpressure run among them. The
        equivalence checker did not prove this (``make prove-mutant``, see
        ``tools/README.rst``): on the whole block it stopped at its time budget
        without an answer, and on the packer and output stream with free
