@@ -46,11 +46,16 @@ proc repair_and_reroute {spef only_on_miss} {
   global layout_dir
   extract_and_annotate $spef
   puts [format "Timing: routed setup WNS %.1f ps, hold WNS %.1f ps before hold repair" [worst_slack -max] [worst_slack -min]]
-  if {$only_on_miss && [worst_slack -min] >= 0} {
+  if {$only_on_miss && [worst_slack -min] >= 0 && [worst_slack -max] >= 0} {
     return 0
   }
   set before [net_signatures]
   global_route -start_incremental
+
+  # Repair setup first where the routed wires miss it, since global routing's estimate can leave a near miss
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 3
+  }
   repair_timing -hold -hold_margin 3
   repair_design
   detailed_placement
