@@ -252,6 +252,12 @@ module walker_pass
   logic create_decided;
   logic create_root;
   logic create_parent;
+  logic create_keep;
+
+  // Parent lines kept below a flat child
+  logic child_flat;
+  logic keep_lines;
+  logic parent_kept;
 
   // Beats of this pass
   logic own_beat;
@@ -562,6 +568,7 @@ module walker_pass
   assign create_root = phase == PHASE_IDLE && start_valid && start_command.status == STATUS_OK && !EMIT
                     || phase == PHASE_OPEN && slot_free && status == STATUS_OK;
   assign create_parent = phase == PHASE_REOPEN;
+  assign create_keep = create_parent && parent_kept;
   assign create = create_root || create_parent || chase_apply || park;
   assign parent_start = 11'(frame.field) + 11'd1;
   assign parent_end = 11'(parent_entry.first) + parent_entry.count;
@@ -587,7 +594,7 @@ module walker_pass
       create_number = parent_number;
       create_start = parent_start[9:0];
       create_remaining = parent_end - parent_start;
-      create_read = parent_end != parent_start;
+      create_read = parent_end != parent_start && !parent_kept;
       create_decided = !parent_entry.has_messages || parent_end == parent_start;
     end else if (park) begin
       create_visit = !walk_visit;
@@ -637,7 +644,7 @@ module walker_pass
       visit_number[create_visit] <= create_number;
       visit_start[create_visit] <= create_start;
       visit_remaining[create_visit] <= create_remaining;
-      visit_expected[create_visit] <= create_read ? create_entry.lines : 5'd0;
+      visit_expected[create_visit] <= create_read || create_keep ? create_entry.lines : 5'd0;
     end
   end
 
@@ -659,8 +666,10 @@ module walker_pass
         chosen[v] <= 1'b0;
         size_valid[v] <= 1'b0;
       end else if (created) begin
-        visit_arrived[v] <= 5'd0;
-        visit_mask[v] <= '0;
+        if (!create_keep) begin
+          visit_arrived[v] <= 5'd0;
+          visit_mask[v] <= '0;
+        end
         decided_limit[v] <= create_start;
         decided_all[v] <= create_decided;
         chosen[v] <= 1'b0;
@@ -1298,6 +1307,26 @@ module walker_pass
     end
   end
 
+  // Keep the parent's lines below a flat child, from which nothing is chased, so the parent's visit stays intact
+  always_ff @(posedge clk) begin
+    if (chase_apply) begin
+      child_flat <= EMIT && candidate_flat[selected];
+    end
+  end
+
+  assign keep_lines = phase == PHASE_DESCEND && child_flat;
+
+  // Reuse the kept lines on return, unless a string in the child released them
+  always_ff @(posedge clk) begin
+    if (rst || !walking) begin
+      parent_kept <= 1'b0;
+    end else if (keep_lines && descend_switch) begin
+      parent_kept <= 1'b1;
+    end else if (create_parent || release_visits[!walk_visit]) begin
+      parent_kept <= 1'b0;
+    end
+  end
+
   // Push the parent's frame on a chase
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1808,7 +1837,7 @@ module walker_pass
   if (EMIT) begin : g_string_release
     always_ff @(posedge clk) begin
       if (mode == MODE_HEADER_WAIT) begin
-        visit_lines <= 6'(visit_expected[walk_visit]) + (chosen[walk_visit] ? 6'(visit_expected[!walk_visit]) : 6'd0);
+        visit_lines <= 6'(visit_expected[walk_visit]) + (chosen[walk_visit] || parent_kept ? 6'(visit_expected[!walk_visit]) : 6'd0);
       end
       if (mode == MODE_CHECK) begin
         string_spare <= 6'(EMIT_LINE_QUOTA) - visit_lines;
@@ -1838,7 +1867,7 @@ module walker_pass
     always_comb begin
       release_visits = 2'b00;
       release_visits[walk_visit] = release_send;
-      release_visits[!walk_visit] = release_send && chosen[walk_visit];
+      release_visits[!walk_visit] = release_send && (chosen[walk_visit] || parent_kept);
     end
 
     assign release_lines = (release_visits[0] ? visit_mask[0] : '0) | (release_visits[1] ? visit_mask[1] : '0);
@@ -1846,14 +1875,14 @@ module walker_pass
     // Free a released visit's late lines directly; no slot refers to them.
     assign drop_beat = object_beat && (reread_due[beat.tag.visit] || release_visits[beat.tag.visit]);
 
-    // Mark released visits to be read again; the walk's object only if descriptors follow the string
+    // Mark released visits to be read again: the walk's object only if descriptors follow the string, the other visit only if it is the chased child
     always_ff @(posedge clk) begin
       if (rst || !walking) begin
         reread_due <= 2'b00;
       end else begin
         for (int v = 0; v < 2; v++) begin
           if (release_visits[v]) begin
-            reread_due[v] <= 1'(v) != walk_visit || refetch_count != 11'd0;
+            reread_due[v] <= 1'(v) != walk_visit ? chosen[walk_visit] : refetch_count != 11'd0;
           end else if (reread_load && reread_visit == 1'(v) || create && create_visit == 1'(v)) begin
             reread_due[v] <= 1'b0;
           end
@@ -2395,10 +2424,10 @@ module walker_pass
           end
         end
         PHASE_DESCEND, PHASE_CLOSE: begin
-          slot_send = visit_mask[walk_visit] != '0;
+          slot_send = visit_mask[walk_visit] != '0 && !keep_lines;
           slot_next.kind = SLOT_RELEASE;
           slot_next.release_mask = visit_mask[walk_visit];
-          held_clear = slot_free ? visit_mask[walk_visit] : '0;
+          held_clear = slot_free && !keep_lines ? visit_mask[walk_visit] : '0;
         end
         PHASE_END: begin
           slot_send = !open_pending;
