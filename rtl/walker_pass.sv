@@ -39,6 +39,7 @@ module walker_pass
   output logic [1:0] request_length,
   output read_tag_t request_tag,
   input  logic request_accept,
+  output logic request_first,
   input  read_beat_t beat,
   input  logic [255:0] beat_data,
 
@@ -1890,11 +1891,27 @@ module walker_pass
       end
     end
 
+    // Put these reads ahead of the length pass's; the string's lines free the room that they wait for
+    logic reread_active;
+
+    always_ff @(posedge clk) begin
+      if (rst || !walking) begin
+        reread_active <= 1'b0;
+      end else if (reread_load) begin
+        reread_active <= 1'b1;
+      end else if (reread_due == 2'b00 && sequence_remaining == 5'd0 && !request_valid) begin
+        reread_active <= 1'b0;
+      end
+    end
+
+    assign request_first = reread_active;
+
     // Read a visit again once the string's reads are requested and its earlier beats are in
     assign reread_visit = reread_due[walk_visit] ? walk_visit : !walk_visit;
     assign reread_load = phase == PHASE_RUN && reread_due != 2'b00 && visit_arrived[reread_visit] == visit_expected[reread_visit]
                       && string_read_lines == 28'd0 && sequence_remaining == 5'd0 && !sequence_skip && !chase_apply && !create;
   end else begin : g_no_string_release
+    assign request_first = 1'b0;
     assign visit_lines = 6'd0;
     assign string_spare = 6'd0;
     assign string_crowded = 1'b0;
