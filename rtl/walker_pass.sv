@@ -198,6 +198,8 @@ module walker_pass
   logic [1:0][4:0] visit_arrived;
   logic [1:0][15:0][5:0] visit_map;
   logic [1:0][BUFFER_LINES-1:0] visit_mask;
+  logic [1:0][15:0] visit_in;
+  logic [1:0] visit_again;
   logic [1:0][255:0] visit_presence;
   logic [1:0][9:0] decided_limit;
   logic [1:0] decided_all;
@@ -403,6 +405,8 @@ module walker_pass
 
   // Descriptor stages
   block_t head;
+  logic [15:0] head_lines;
+  logic head_ready;
   field_t [3:0] first_field;
   logic b1_advance;
   logic b2_valid;
@@ -662,6 +666,8 @@ module walker_pass
       if (rst) begin
         visit_arrived[v] <= 5'd0;
         visit_mask[v] <= '0;
+        visit_in[v] <= '0;
+        visit_again[v] <= 1'b0;
         decided_limit[v] <= 10'd0;
         decided_all[v] <= 1'b1;
         chosen[v] <= 1'b0;
@@ -670,6 +676,17 @@ module walker_pass
         if (!create_keep) begin
           visit_arrived[v] <= 5'd0;
           visit_mask[v] <= '0;
+          visit_in[v] <= '0;
+          visit_again[v] <= 1'b0;
+        end
+
+        // Count a beat of a kept parent that is still being read again
+        if (create_keep && arriving) begin
+          visit_arrived[v] <= visit_arrived[v] + 5'd1;
+        end
+        if (create_keep && arriving && !drop_beat) begin
+          visit_mask[v] <= visit_mask[v] | beat_onehot;
+          visit_in[v][beat.tag.object_line] <= 1'b1;
         end
         decided_limit[v] <= create_start;
         decided_all[v] <= create_decided;
@@ -684,11 +701,17 @@ module walker_pass
         end else if (arriving && !drop_beat) begin
           visit_mask[v] <= visit_mask[v] | beat_onehot;
         end
+        if (arriving && !drop_beat) begin
+          visit_in[v][beat.tag.object_line] <= 1'b1;
+        end
         if (release_visits[v]) begin
           visit_mask[v] <= '0;
+          visit_in[v] <= '0;
         end
         if (reread_load && reread_visit == 1'(v)) begin
           visit_arrived[v] <= 5'd0;
+          visit_in[v] <= '0;
+          visit_again[v] <= 1'b1;
         end
         if (scout_active && scout_visit == 1'(v)) begin
           decided_limit[v] <= selected_found ? selected_index : scan_index;
@@ -1532,9 +1555,28 @@ module walker_pass
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Find the object lines that the head block's fields read; a MESSAGE field reads none in the emit pass
+  always_comb begin
+    head_lines = '0;
+    for (int p = 0; p < 4; p++) begin
+      descriptor_t descriptor;
+      descriptor = descriptor_t'(head.banks[p]);
+      if (head.mask[p] && descriptor.kind != KIND_MESSAGE) begin
+        head_lines[descriptor.offset[8:5]] = 1'b1;
+      end
+      if (head.mask[p] && descriptor.presence != 8'd255) begin
+        head_lines[0] = 1'b1;
+      end
+    end
+  end
+
+  // A visit read again after a string goes on as the lines of each block arrive, so its later lines overlap the walk
+  assign head_ready = EMIT && visit_again[walk_visit] && (head_lines & ~visit_in[walk_visit]) == 16'd0;
+
   // A block of the early root enters B2 only as the walk moves to it
   assign b1_advance = phase == PHASE_RUN && queue_count != 2'd0 && !flush
-                   && (head.visit == walk_visit ? resident && (!b2_valid || b2_done) : resident_other && move && !parked_fault);
+                   && (head.visit == walk_visit ? (resident || head_ready) && (!b2_valid || b2_done)
+                                                : resident_other && move && !parked_fault);
 
   clock_gate u_b2_gate (
     .clk(clk),
@@ -1907,7 +1949,7 @@ module walker_pass
     assign request_first = reread_active;
 
     // Read a visit again once the string's reads are requested and its earlier beats are in
-    assign reread_visit = reread_due[walk_visit] ? walk_visit : !walk_visit;
+    assign reread_visit = reread_due[!walk_visit] ? !walk_visit : walk_visit;
     assign reread_load = phase == PHASE_RUN && reread_due != 2'b00 && visit_arrived[reread_visit] == visit_expected[reread_visit]
                       && string_read_lines == 28'd0 && sequence_remaining == 5'd0 && !sequence_skip && !chase_apply && !create;
   end else begin : g_no_string_release
