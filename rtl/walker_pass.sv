@@ -2287,7 +2287,7 @@ module walker_pass
             if (visit_depth[walk_visit] == 7'd0) begin
               phase <= EMIT ? PHASE_END : PHASE_DRAIN;
             end else begin
-              phase <= EMIT ? PHASE_POP : PHASE_SAVE;
+              phase <= !EMIT ? PHASE_SAVE : parent_kept ? PHASE_REOPEN : PHASE_POP;
             end
           end
         end
@@ -2345,10 +2345,10 @@ module walker_pass
     end
   end
 
-  // Hold the popped frame and the parent's entry
+  // Hold the popped frame and the parent's entry; a kept parent still has its entry, and its frame is the last one pushed
   clock_gate u_frame_gate (
     .clk(clk),
-    .enable(phase == PHASE_FRAME || phase == PHASE_PARENT_WAIT),
+    .enable(phase == PHASE_FRAME || phase == PHASE_PARENT_WAIT || phase == PHASE_CLOSE && parent_kept),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(frame_clk)
@@ -2358,6 +2358,10 @@ module walker_pass
     if (phase == PHASE_FRAME) begin
       frame <= stack_frame_t'(stack_read_data);
       parent_number <= parent_number_read;
+    end else if (phase == PHASE_CLOSE) begin
+      frame <= push_frame;
+      parent_number <= parent_number_read;
+      parent_entry <= visit_entry[!walk_visit];
     end else begin
       parent_entry <= type_entry_t'(type_data);
     end
