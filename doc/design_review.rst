@@ -823,8 +823,10 @@ testbench on ``fbb9696`` that was not committed.
        decoded against the visit's map of arrived object lines.
      - ``test=workload``, ``test=backpressure``, ``test=random``,
        ``test=corner_cases`` (blocks decoded before their visit was resident:
-       42, 15, 3 and 4, 8)
-     - RTL fixed
+       42, 15, 3 and 4, 8). The refetch's wait for the load is never taken in
+       these runs, as the branch coverage of the sign-off run on ``d445456``
+       shows, because the load always comes before the string's last chunk.
+     - RTL fixed, the wait not covered
    * - L10
      - Holding the length pass's reads behind the emit pass's reads again
        could deadlock if those reads waited for lines that only the length
