@@ -37,3 +37,4 @@ hb_outside_hold,2026-12-20,17ffa69 with the HB cells barred outside the hold rep
 port_budgets_refreshed,2026-12-20,17ffa69 with the constraints read again after each wire estimate,signoff slack,35.7,0,5.8,,0,,,sign-off slack and electrical checks only: setup +35.7 ps hold +5.8 ps; flow extracted +39.3 ps hold +7.2 ps; the second hold round acted
 eco_release_6,2026-12-20,17ffa69,eco,0.4,0,2.3,,0,,,ECO on the sixth run's database: 29386 banned -> 0; 11355 cells added; three repair rounds; 96273 nets rerouted; ECO sign-off stopped before its end
 try_c,2026-12-20,not recorded (an earlier revision with SLVT flops allowed),views,,,,,,,,trial layout and its ECO (154 banned instances swapped) kept in the build folder; used only to build and compare the hand-off views and read the integration notes' view figures; not signed off
+seventh_run_stopped,2026-12-21,d40aaaf,signoff block,35.7,0,5.8,,0,14370.3,102597,block SIGNOFF OPEN 27 passed (goals: large root 16.718); stopped in the own checks before the ECO

@@ -280,3 +280,29 @@ The goals check is open on the large-root string figure alone, which stands in
 the pending list. The remaining chase waits stand there too, under keys of the
 project's own. Four mutants of 30 and four of the 20 in the control logic
 survived; they are listed in the design review.
+
+Seventh run, stopped after the block's check
+--------------------------------------------
+
+The seventh run (commit ``d40aaaf``: the sixth run's RTL with the port-budget
+refresh, the corrected corner-case run and the ECO's clock lock) was started
+from a clean clone with ``make signoff SIGNOFF='signoff run -j 8 --record'``.
+The block's run ended::
+
+  PASS  slack        42 of 42 items passed, 440 s
+  PASS  gatesim      24 of 24 items passed, 2241 s
+  PASS  mutants      2 of 2 items passed, 2445 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack was +35.7, +147.1 and +196.1 ps at SS, TT and FF, hold slack +16.0,
++12.3 and +5.8 ps, the port registers within 18.9 ps, IR drop 2.62% and the
+bench figures those of the sixth run. Both failures of the sixth run were gone:
+the input ports met setup, and the corner-case run passed at gate level from
+every start state. Only the large-root string figure (16.718) stayed open.
+
+The run was stopped during the project's own checks (the Vt mix had passed,
+the probed bench was building), before the ECO, once a layout of the large-root
+revision (below) had passed sign-off's slack check, so that the whole run could
+start again on that revision. Its figures were not recorded in
+``runs/signoff.csv``.
