@@ -5,7 +5,7 @@ ECO_DIR ?= build/eco
 ECO_START ?= $(LAYOUT_DIR)/6_final.odb
 ECO_THREADS ?= 4
 
-.PHONY: eco-kit eco eco-report eco-views
+.PHONY: eco-kit eco eco-report eco-views eco-picture
 
 # Write the updated kit views outside the installed kit
 eco-kit: $(KIT_UPDATE_DIR)/banned_cells.txt
@@ -42,3 +42,8 @@ ECO_VIEWS_DIR ?= $(ECO_DIR)/views
 eco-views: $(ECO_DIR)/final.gds
 	$(MAKE) views VIEWS_DB=$(ECO_DIR)/final.odb VIEWS_FROM=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
 	  -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds
+
+# Draw the ECO'd layout's picture for the README
+eco-picture: $(ECO_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=doc/layout_eco.png IMAGE_RESOLUTION=0.2 IMAGE_CELLS_ONLY=1 LAYOUT_DIR=$(ECO_DIR) \
+	  $(OPENROAD) -no_init -exit flow/image.tcl
