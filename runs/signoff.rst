@@ -306,3 +306,49 @@ the probed bench was building), before the ECO, once a layout of the large-root
 revision (below) had passed sign-off's slack check, so that the whole run could
 start again on that revision. Its figures were not recorded in
 ``runs/signoff.csv``.
+
+Eighth run: the large-root revision, with the ECO
+-------------------------------------------------
+
+The eighth run (commit ``65b6913``: the seventh run's design with the kept
+parent and the earlier reads again after a long string, the routed setup
+repair and the new testbench cases) was made from a clean clone with
+``make signoff SIGNOFF='signoff run -j 8 --record'``. The layout matched the
+trial of the revision to the last digit (flow +8.0 ps setup, +6.3 ps hold).
+The block's run ended::
+
+  PASS  slack        42 of 42 items passed, 289 s
+  PASS  gatesim      24 of 24 items passed, 1799 s
+  PASS  mutants      2 of 2 items passed, 2267 s
+  OPEN  goals        7 of 8 items passed, 0 s
+          fail bench_string_bytes_per_cycle_large_root: 25.707 (at least 31.7) [open: ...]
+  SIGNOFF OPEN laburnum_ser (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================================  ===================  ===================
+figure                                  seventh run          eighth run
+======================================  ===================  ===================
+setup slack, func, SS / TT / FF         +35.7 / +147.1 /     +5.7 / +116.4 /
+                                        +196.1 ps            +174.5 ps
+hold slack, func, SS / TT / FF          +16.0 / +12.3 /      +19.3 / +12.6 /
+                                        +5.8 ps              +5.4 ps
+setup slack, shift, SS                  +3,150 ps            +3,209 ps
+clock latency, skew (SS)                377 ps, 37.5 ps      394 ps, 51.7 ps
+port register skew                      18.9 ps              19.1 ps
+power at the workload                   180.3 mW             180.4 mW
+IR drop, worse rail                     2.62%                2.62%
+cells (synthesis / placed)              80,331 / 102,597     81,609 / 103,777
+coverage, lines / branches              99.85 / 98.84%       99.85 / 98.98%
+mutants, all / control                  26 of 30, 16 of 20   28 of 30, 16 of 20
+large-root string, over bodies          16.718, 16.179       25.707, 24.454
+nested rate                             0.0493               0.0787
+======================================  ===================  ===================
+
+Every other bench figure was unchanged: field rate 0.9903, sustained rate
+0.9984, string 31.711, chase 4 (deep chain, trees, later line), null window 4,
+1-cycle memory 5, length pass 25, deep walk 173. The setup slack at SS is thin:
+the worst path is again an input port path into the command port register,
+which the routed setup repair brought from -3.9 to +8.0 ps in the flow's
+timing. The mutant check drew a new set for the changed RTL. Of the four
+control-logic survivors, the out_stream ID mutant is the one already listed,
+and three are new (line 982, 1250 and 774 of ``walker_pass.sv``); together with
+the two survivors of the whole draw they are answered in the design review.
