@@ -73,7 +73,7 @@ signoff: clean
 	$(MAKE) synth
 	$(MAKE) layout
 	status=0; $(SIGNOFF) $(SIGNOFF_CONFIG) || status=$$?; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-kit eco || status=1; \
 	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) check-vt-eco || status=1; \
