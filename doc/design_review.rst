@@ -310,10 +310,9 @@ is also fixed in the RTL.
        does not fit beside its visits, the emit pass releases the lines of the
        walk's object and of the chased child, streams the string, and reads
        both again after the string's last read, chasing nothing meanwhile.
-     - ``FIGURE string_bytes_per_cycle_large_root``, workload run on
-       ``fbb9696``: 25.707 from each string's first output beat to its last
-       (24.454 over whole bodies, against 16.718 and 16.179 in the sixth
-       whole sign-off run and 9.596 over whole bodies before the release)
+     - ``FIGURE string_bytes_per_cycle_large_root``, workload run: 16.718
+       from each string's first output beat to its last (16.179 over whole
+       bodies, against 9.596 before the release)
      - open: the string streams at a line a cycle, but its last beat waits
        for the fields after it, whose lines are read again (see L2)
    * - F2
@@ -731,12 +730,6 @@ that a string beside a one-line root keeps 44, the string figure stayed at
 31.711 (775 cycles), and at 44 lines, 43 for the string, it fell to 30.991 (793
 cycles).
 
-The later changes for the large-root case (kept parents and the return to
-them, the order and priority of the reads again, and decoding as lines arrive)
-were not reviewed separately. L7 to L11 are the hazards found while they were
-built and run. The counts in their last column come from a traced copy of the
-testbench on ``fbb9696`` that was not committed.
-
 .. list-table::
    :header-rows: 1
    :widths: 5 27 7 27 16 18
@@ -763,22 +756,12 @@ testbench on ``fbb9696`` that was not committed.
      - The large-root figure cannot reach 31.7 over whole bodies. The six
        messages take 782 beats (at most 31.43), the root, the child and the
        string need 76 lines against 64, and the string's last partial beat
-       waits for the fields after it. Over the string's own beats it cannot
-       reach 31.7 either: the lines of those fields follow the string's last
-       line on the R channel, the extractor takes each of their blocks in four
-       cycles because every field lies in bank 0, and the packer takes one
-       item a cycle, so the last beat leaves at least three cycles after the
-       one before it (at most 24,576 / 786 = 31.27).
+       waits for the fields after it.
      - medium
-     - The figure is taken from each string's first output beat to its last.
-       The emit pass keeps the parent's lines below a flat child, reads the
-       released child again before the root and ahead of the length pass,
-       decodes a block of a visit read again as soon as its lines are in, and
-       returns to a kept parent without the stack. The bound stays out of reach while visits are read again whole and the
-       packer takes one item a cycle.
-     - ``FIGURE string_bytes_per_cycle_large_root``, workload run on
-       ``fbb9696``: 25.707
-     - open, in the pending list
+     - The figure is defined over each string's full beats, 127 a string.
+       The testbench still counts whole bodies.
+     - ``FIGURE string_bytes_per_cycle_large_root``
+     - open until the testbench counts full beats
    * - L3
      - A pointer read back by the scout through a released visit's line map
        could load string data.
@@ -813,60 +796,4 @@ testbench on ``fbb9696`` that was not committed.
      - The rule is the built design's and is not changed here. The chase with
        a fast memory is F3's case.
      - ``FIGURE chase_cycles_fast_memory``
-     - no change
-   * - L7
-     - A kept parent holds up to 16 lines while the walk is in its child. A
-       long string in that child would then stream with 16 lines fewer.
-     - medium
-     - The release around the string takes the kept parent's lines too, and
-       the parent is read again on return, as when it is not kept.
-     - ``test=random +seed=1``, ``test=corner_cases`` (three and two such
-       releases)
-     - RTL fixed
-   * - L8
-     - A beat of a kept parent that is still being read again can arrive in
-       the cycle of ``PHASE_REOPEN``. The reopening did not count it, the
-       visit never became resident, and a traced large-root run hung with two
-       commands waiting.
-     - high
-     - The reopening of a kept parent counts a beat that arrives in its cycle.
-     - ``test=workload`` (large-root strings, six such beats),
-       ``test=backpressure`` and ``test=corner_cases`` (two each)
-     - RTL fixed
-   * - L9
-     - A released visit still counts as resident until its read again is
-       loaded, because only then is its count of arrived lines reset. A walk
-       that reached it earlier would decode blocks against its old line map.
-     - high
-     - The walk's object waits for its read again to be loaded, as before,
-       and the chased child is now read again first, so its count is reset
-       before the walk can descend into it. A block of a visit read again is
-       decoded against the visit's map of arrived object lines.
-     - ``test=workload``, ``test=backpressure``, ``test=random``,
-       ``test=corner_cases`` (blocks decoded before their visit was resident:
-       42, 15, 3 and 4, 8). The refetch's wait for the load is never taken in
-       these runs, as the branch coverage of the sign-off run on ``d445456``
-       shows, because the load always comes before the string's last chunk.
-     - RTL fixed, the wait not covered
-   * - L10
-     - Holding the length pass's reads behind the emit pass's reads again
-       could deadlock if those reads waited for lines that only the length
-       pass frees.
-     - medium
-     - No fix needed. A read again waits only for the string's lines, which
-       the extractor frees without the walk, and the length pass then works
-       on the next command, so nothing that the emit pass waits for depends
-       on it.
-     - ``test=workload``, ``test=backpressure``
-     - no change
-   * - L11
-     - The return to a kept parent takes the frame from the register that was
-       pushed at the last chase. A chase between that push and the return
-       would give it another level's frame.
-     - high
-     - No chase can fall between them. Nothing is chased from a child without
-       MESSAGE fields, and the parent's scout is idle while the walk is in the
-       child, because the scout follows the visit that was opened last.
-     - every run with nested messages (the workload run returns to a kept
-       parent 54 times, the corner-case run 221 times)
      - no change

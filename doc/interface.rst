@@ -311,16 +311,12 @@ emit pass reads string data. It reads the lines that hold the string's bytes, in
 bursts of the same kind, and reads nothing for a string of length 0. A pass can
 read a line more than once, because it frees a parent's lines while it is in a
 child. On return it reads them again if descriptors remain after the field that
-it entered. The emit pass keeps the parent's lines instead when the child's type
-has no MESSAGE fields, and then reads nothing again on return. Around a long
-string the emit pass also frees the lines of the object that it is in and of a
-child that it has chased from it, or of the parent that it kept, when together
+it entered. Around a long string the emit pass also frees the lines of the
+object that it is in and of a child that it has chased from it, when together
 they hold more than 4 lines and the string's lines do not fit beside them in
-its 48. Once the string's last read is issued, it reads the child again, even
-where every beat of the child's earlier read arrived after the release and was
-never used, and then the object if descriptors follow the string. A kept parent
-that was freed is read again on return. While these reads wait for lines, the
-length pass issues no read. While the
+its 48. Once the string's last read is issued, it reads that object again if
+descriptors follow the string, and then the child, even where every beat of the
+child's earlier read arrived after the release and was never used. While the
 emit pass emits a message, it can read the root of the
 next command, once every burst of the current root has been requested, when the
 next command's type has no message fields, and the current root's type has no

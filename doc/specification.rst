@@ -237,8 +237,7 @@ register as it arrives, so presence bits never take a read-data bank cycle, and
 a pointer in the first line stays in place for the chase. A visit counts as
 resident from the cycle after its last line has arrived until it is opened
 again or read again after a string, and the walk decodes a block of
-descriptors only while its visit is resident. A visit of the emit pass that is
-read again after a string is the exception (see below).
+descriptors only while its visit is resident.
 
 When the pass chases a child, it pushes the parent's frame onto its stack:
 
@@ -259,24 +258,11 @@ presence bits come back with its first line. The root takes no frame. The length
 pass keeps the pre-order number of each open level in a 64 by 8-bit register
 array beside its stack, because the number does not fit the frame.
 
-The emit pass keeps the parent's lines instead when the child's type has no
-MESSAGE fields. Nothing can be chased from such a child, so the parent's visit
-is never opened again while the walk is in the child. On return the pass
-reopens the parent with its line map, mask, count of arrived lines and presence
-bits as they stand, and reads nothing again. It takes the parent's type entry
-from the parent's visit and the frame from the register that was pushed at
-the chase, so it goes from ``PHASE_CLOSE`` straight to ``PHASE_REOPEN``
-without reading the stack or the type table. The parent and the child held the
-same lines together before the descent, so keeping them takes no more of the
-quota.
-
 The emit pass also releases its visits' lines around a long string. It does so
 when its open visits hold more than the 4 lines that a string leaves (see `Units and
 data flow`_), and the string's lines do not fit in the rest of the
-quota beside them. The visits are the walk's object, which is resident, and
-either the child chased from it, if any, whose lines may still be arriving, or
-the parent whose lines the walk kept when it entered a child without MESSAGE
-fields. The string's
+quota beside them. The visits are the walk's object, which is resident, and the
+child chased from it, if any, whose lines may still be arriving. The string's
 reads start at once, and right after the string's ``SLOT_FIELDS``, ahead of
 its first chunk, the pass sends one ``SLOT_RELEASE`` of the lines that both
 visits hold. The extractor frees them after the string's
@@ -284,32 +270,21 @@ visits hold. The extractor frees them after the string's
 entry, line address, depth, decisions and presence bits, and its mask is
 cleared. A line of the chased child that arrives after the release is not
 recorded in the visit. The pass frees it directly in the read buffer in the
-cycle after its capture, because no slot refers to it. A released chased child
-is marked to be read again, and so is the walk's object unless no descriptor
-follows the string. A released kept parent is not marked. It is read again on
-return, as when it is not kept.
+cycle after its capture, because no slot refers to it. A released visit is marked to
+be read again, except the walk's object when no descriptor follows the string.
 
 Once the string's last read has been requested, the pass reads the marked
-visits again, the chased child first and then the walk's object, because the
-child's fields are the first that the walk emits after the descent. A visit is
-read again only once every beat of its earlier reads has arrived, and its count
-of arrived lines then starts again from zero, through the same bursts as when it
-was opened. The new beats refill its line map, mask and presence bits. After the
+visits again, the walk's object first and then the child. A visit is read again
+only once every beat of its earlier reads has arrived, and its count of arrived
+lines then starts again from zero, through the same bursts as when it was
+opened. The new beats refill its line map, mask and presence bits. After the
 string's last chunk, the pass clears the descriptor queue and the B2 register
-and fetches the walk's descriptors again from the field after the string.
-
-A visit that is read again also records which of its object lines have arrived
-since. The walk decodes a block of such a visit as soon as the lines that the
-block's fields read have arrived, without waiting for the rest. These are the
-line of every field other than a MESSAGE field, whose pointer the scout has
-already taken, and line 0 when a field has a presence bit. Every field of
-these blocks therefore takes its line from the new map. The visit still ends
-only once all its lines have arrived. The chased child is read again before
-the walk's object, so its count is reset before the walk can descend into it.
-While a visit is marked, the scout reads no pointer back from its lines, and a
-candidate in it stays open until its line is captured again. The length pass
-never reads string data, since it sizes a string from its header, so it never
-releases lines around one.
+and fetches the walk's descriptors again from the field after the string. As
+before, the walk decodes a block only while its visit is resident, so every
+field of these blocks takes its line from the new map. While a visit is marked,
+the scout reads no pointer back from its lines, and a candidate in it stays open
+until its line is captured again. The length pass never reads string data,
+since it sizes a string from its header, so it never releases lines around one.
 
 Descriptors and slots
 ~~~~~~~~~~~~~~~~~~~~~
@@ -350,8 +325,7 @@ still ends with ``SLOT_END``.
 
 A STRING field gets a ``SLOT_FIELDS`` of its own, then one ``SLOT_STRING`` for
 each line of its data. A chosen MESSAGE field closes its slot and is followed by
-a ``SLOT_RELEASE`` of the parent's lines, unless the parent's lines are kept
-below a child without MESSAGE fields. When no next root is open,
+a ``SLOT_RELEASE`` of the parent's lines. When no next root is open,
 ``SLOT_END`` is sent as soon as the root's last slot is out, and the root's
 lines are released in one ``SLOT_RELEASE`` after it, so that the last beat
 leaves early. The slots pass
@@ -423,11 +397,8 @@ read fits the pass's quota and the pool of free lines and fewer than 16 reads
 are outstanding. A string read is the exception. While one waits in the emit
 pass's request register, the length pass's reads wait too, because a string
 moves a line a cycle and every other beat on the R channel takes a cycle from
-it. The same holds while the emit pass reads its released visits again, so
-that their beats follow the string's last beat without a gap. Such a read
-waits only for the string's own lines to drain. The emit pass's current message
-never waits for the length pass, which works on the next command, so this wait
-cannot deadlock. A length pass that runs
+it. The emit pass's current message never waits for the length pass, which works
+on the next command, so this wait cannot deadlock. A length pass that runs
 beside a long string therefore reads its lines after the string's last read.
 
 The emit pass frees lines in two ways. Lines that a slot may need are freed by
@@ -799,7 +770,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - string bytes per cycle from each string's first output beat to its last, of 4 KB strings in a 16-line root whose child, named by a MESSAGE field after the string, has been chased
      - workload run
      - at least 31.7
-     - 25.707 on ``fbb9696`` (missed, see below)
+     - 16.718 (missed, see below)
    * - ``FIGURE length_pass_chase_cycles``
      - the longest chase of the length pass below a 16-line parent, and below a 13-line parent with a 4-line child
      - chase run
@@ -890,54 +861,19 @@ can meet the bound that way. The six messages take 782 beats, so a body figure
 is at most 24,576 / 782 = 31.43. Besides, the root, the child and the string
 need 16 + 16 + 44 = 76 lines, more than the 64 of the buffer, so at least 28
 lines must be read again within each body. The string's last partial beat also
-leaves only with the child's fields and the root's next fields, after those
-lines are read again. The workload run also prints the figure over whole bodies,
-as ``large_root_body_bytes_per_cycle``, which is recorded, not bounded.
+leaves only with the child's and the root's later fields, after those lines are
+read again and after the root is read once more on the return from the child.
+The workload run also prints the figure over whole bodies, as
+``large_root_body_bytes_per_cycle``, which is recorded, not bounded.
 
-The design misses the bound. In the workload run on commit ``fbb9696`` the six
-strings took 956 cycles from first to last beat, 25.707 bytes a cycle, and
-24.454 over whole bodies. In the sixth whole sign-off run they took 1,470
-cycles, 16.718 bytes a cycle. The string's 127 full beats leave at one a cycle,
-and the cycles beyond 774 are the wait of each string's last beat. A traced copy
-of the testbench, which ran the large-root case alone, gave these cycles for
-its third string, counted from the string's last beat on the R channel:
-
-=============================================  ===============  ===============
-Event                                          ``bbc56c5``      ``fbb9696``
-=============================================  ===============  ===============
-string's last read on the AR channel           -40              -40
-string's full beat 127 at the port             16               16
-lines read again on the R channel              3 to 48          1 to 32
-descent into the child                         35               20
-child's fields sent to the extractor           51               25
-return to the root (``PHASE_REOPEN``)          58               28
-root read a third time on the R channel        101 to 116       none
-root's next fields sent to the extractor       119              33
-string's last beat at the port                 142              56
-=============================================  ===============  ===============
-
-Before the change the root was read again first, with the length pass's reads
-of the next command between its bursts, then the child, and the root was read a
-third time on the return from the child. Now the parent's lines are kept below
-the child, the child is read again first and ahead of the length pass, the
-walk decodes each block as soon as its lines are in, and the return to a kept
-parent skips the stack and the type table.
-
-What remains cannot be removed by the walk alone. The string holds the R
-channel at a beat a cycle up to its last line, so the child's 16 lines and the
-root's line 1 are in 18 cycles after it at the earliest, while the string's
-last full beat leaves 16 cycles after it. The child's four fields and the
-root's fields all lie at byte 0 of their lines, in read-data bank 0, so the
-extractor takes a block of them in four cycles. The byte packer takes one item
-a cycle and sends a full beat only when more than 32 bytes wait. After the
-string's last chunk, the last beat needs three items (the child's tag and
-length, the child's block, and the root's block that holds field 4 and the
-field after it), so it leaves at least three cycles after the beat before it,
-and the figure is at most 24,576 / 786 = 31.27 even with every line in place.
-In the run above the walk adds 5 cycles from the descent to the child's fields
-and 5 from ``PHASE_REOPEN`` to the root's next fields, and the root's block
-reaches the port 22 cycles after it is sent, against 16 for the string's last
-chunk.
+The design misses the bound. In the sixth whole sign-off run the six strings
+took 1,470 cycles from first to last beat, 16.718 bytes a cycle, and 16.179
+over whole bodies, against 9.596 over whole bodies before the release. The
+string's lines stream at a line a cycle: on commit ``18f4841`` a copy of the
+testbench that printed the cycles of each string's full beats gave 762 cycles
+for the six, 32.0 bytes a cycle. The string's last beat is the one that waits,
+for the fields after the string, whose lines are read again only after the
+string's last read.
 
 The chase is measured at the ports. Its figure is the number of the cycle in
 which ``m_axi_arvalid`` first carries the dependent read, less the number of the
@@ -999,13 +935,10 @@ type has a STRING field. Those moves still go through ``SLOT_END``, the drain an
 an idle emit pass, and cost about 60 cycles each with the workload's memory.
 
 The nested rate is recorded and not bounded. It is bound by the memory latency,
-because every return from a child with MESSAGE fields of its own reads the
-parent's lines again, a full memory round trip of at least 32 cycles, and every
-chased child waits for its own lines. A child without MESSAGE fields keeps its
-parent's lines and returns to it without the stack, which raised the rate in
-the workload run from 0.0493 on ``bbc56c5`` to 0.0787 on ``fbb9696``. The
-pointer chase adds its cycles for each child, and both passes share the schema
-banks, with the length pass sizing one field a cycle in the cycles
+because every return from a child reads the parent's lines again, a full memory
+round trip of at least 32 cycles, and every chased child waits for its own
+lines. The pointer chase adds its cycles for each child, and both passes share
+the schema banks, with the length pass sizing one field a cycle in the cycles
 that the emit pass leaves free. A nested root is not opened early, so the moves
 between nested messages still cost the idle emit pass and the root's read.
 

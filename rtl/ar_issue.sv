@@ -12,7 +12,6 @@ module ar_issue
   input  logic [1:0][1:0] request_length,
   input  read_tag_t [1:0] request_tag,
   output logic [1:0] request_accept,
-  input  logic emit_first,
 
   // Line reservation in the read buffer
   input  logic [1:0][6:0] line_room,
@@ -38,7 +37,7 @@ module ar_issue
   logic [4:0] outstanding;
   logic last_emit;
   logic [1:0] fits;
-  logic emit_waiting;
+  logic string_waiting;
   logic [1:0] eligible;
   logic choose_emit;
   logic accept;
@@ -53,12 +52,12 @@ module ar_issue
     assign fits[id] = line_room[id] > 7'(request_length[id]) && pool_lines > 4'(request_length[id]);
   end
 
-  // Hold the length pass while a string read or a read of a released visit waits for room
-  assign emit_waiting = request_valid[ID_EMIT] && (request_tag[ID_EMIT].string_data || emit_first);
+  // Hold the length pass while a string read waits for room
+  assign string_waiting = request_valid[ID_EMIT] && request_tag[ID_EMIT].string_data;
 
   // Take one request when the address register is empty
   assign eligible = request_valid & fits & {2{!m_axi_arvalid && outstanding < 5'(MAX_OUTSTANDING)}}
-                  & {1'b1, !emit_waiting};
+                  & {1'b1, !string_waiting};
   assign choose_emit = eligible[ID_EMIT] && (!eligible[ID_LENGTH] || !last_emit);
   assign accept = eligible != 2'b00;
   assign request_accept[ID_EMIT] = choose_emit;

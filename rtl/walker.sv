@@ -105,7 +105,6 @@ module walker
   logic [1:0][1:0] request_length;
   read_tag_t [1:0] request_tag;
   logic [1:0] request_accept;
-  logic emit_request_first;
   read_beat_t beat;
   logic [1:0] beat_own;
   read_beat_t [1:0] pass_beat;
@@ -288,7 +287,6 @@ module walker
     .request_length(request_length[ID_LENGTH]),
     .request_tag(request_tag[ID_LENGTH]),
     .request_accept(request_accept[ID_LENGTH]),
-    .request_first(),
     .beat(pass_beat[ID_LENGTH]),
     .beat_data(beat_data),
     .read_valid(read_valid[ID_LENGTH]),
@@ -338,7 +336,6 @@ module walker
     .request_length(request_length[ID_EMIT]),
     .request_tag(request_tag[ID_EMIT]),
     .request_accept(request_accept[ID_EMIT]),
-    .request_first(emit_request_first),
     .beat(pass_beat[ID_EMIT]),
     .beat_data(beat_data),
     .read_valid(read_valid[ID_EMIT]),
@@ -390,7 +387,6 @@ module walker
     .request_length(request_length),
     .request_tag(request_tag),
     .request_accept(request_accept),
-    .emit_first(emit_request_first),
     .line_room(line_room),
     .pool_lines(pool_lines),
     .reserve_valid(reserve_valid),

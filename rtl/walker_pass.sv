@@ -39,7 +39,6 @@ module walker_pass
   output logic [1:0] request_length,
   output read_tag_t request_tag,
   input  logic request_accept,
-  output logic request_first,
   input  read_beat_t beat,
   input  logic [255:0] beat_data,
 
@@ -198,8 +197,6 @@ module walker_pass
   logic [1:0][4:0] visit_arrived;
   logic [1:0][15:0][5:0] visit_map;
   logic [1:0][BUFFER_LINES-1:0] visit_mask;
-  logic [1:0][15:0] visit_in;
-  logic [1:0] visit_again;
   logic [1:0][255:0] visit_presence;
   logic [1:0][9:0] decided_limit;
   logic [1:0] decided_all;
@@ -255,12 +252,6 @@ module walker_pass
   logic create_decided;
   logic create_root;
   logic create_parent;
-  logic create_keep;
-
-  // Parent lines kept below a flat child
-  logic child_flat;
-  logic keep_lines;
-  logic parent_kept;
 
   // Beats of this pass
   logic own_beat;
@@ -405,8 +396,6 @@ module walker_pass
 
   // Descriptor stages
   block_t head;
-  logic [15:0] head_lines;
-  logic head_ready;
   field_t [3:0] first_field;
   logic b1_advance;
   logic b2_valid;
@@ -573,7 +562,6 @@ module walker_pass
   assign create_root = phase == PHASE_IDLE && start_valid && start_command.status == STATUS_OK && !EMIT
                     || phase == PHASE_OPEN && slot_free && status == STATUS_OK;
   assign create_parent = phase == PHASE_REOPEN;
-  assign create_keep = create_parent && parent_kept;
   assign create = create_root || create_parent || chase_apply || park;
   assign parent_start = 11'(frame.field) + 11'd1;
   assign parent_end = 11'(parent_entry.first) + parent_entry.count;
@@ -599,7 +587,7 @@ module walker_pass
       create_number = parent_number;
       create_start = parent_start[9:0];
       create_remaining = parent_end - parent_start;
-      create_read = parent_end != parent_start && !parent_kept;
+      create_read = parent_end != parent_start;
       create_decided = !parent_entry.has_messages || parent_end == parent_start;
     end else if (park) begin
       create_visit = !walk_visit;
@@ -649,7 +637,7 @@ module walker_pass
       visit_number[create_visit] <= create_number;
       visit_start[create_visit] <= create_start;
       visit_remaining[create_visit] <= create_remaining;
-      visit_expected[create_visit] <= create_read || create_keep ? create_entry.lines : 5'd0;
+      visit_expected[create_visit] <= create_read ? create_entry.lines : 5'd0;
     end
   end
 
@@ -666,28 +654,13 @@ module walker_pass
       if (rst) begin
         visit_arrived[v] <= 5'd0;
         visit_mask[v] <= '0;
-        visit_in[v] <= '0;
-        visit_again[v] <= 1'b0;
         decided_limit[v] <= 10'd0;
         decided_all[v] <= 1'b1;
         chosen[v] <= 1'b0;
         size_valid[v] <= 1'b0;
       end else if (created) begin
-        if (!create_keep) begin
-          visit_arrived[v] <= 5'd0;
-          visit_mask[v] <= '0;
-          visit_in[v] <= '0;
-          visit_again[v] <= 1'b0;
-        end
-
-        // Count a beat of a kept parent that is still being read again
-        if (create_keep && arriving) begin
-          visit_arrived[v] <= visit_arrived[v] + 5'd1;
-        end
-        if (create_keep && arriving && !drop_beat) begin
-          visit_mask[v] <= visit_mask[v] | beat_onehot;
-          visit_in[v][beat.tag.object_line] <= 1'b1;
-        end
+        visit_arrived[v] <= 5'd0;
+        visit_mask[v] <= '0;
         decided_limit[v] <= create_start;
         decided_all[v] <= create_decided;
         chosen[v] <= 1'b0;
@@ -701,17 +674,11 @@ module walker_pass
         end else if (arriving && !drop_beat) begin
           visit_mask[v] <= visit_mask[v] | beat_onehot;
         end
-        if (arriving && !drop_beat) begin
-          visit_in[v][beat.tag.object_line] <= 1'b1;
-        end
         if (release_visits[v]) begin
           visit_mask[v] <= '0;
-          visit_in[v] <= '0;
         end
         if (reread_load && reread_visit == 1'(v)) begin
           visit_arrived[v] <= 5'd0;
-          visit_in[v] <= '0;
-          visit_again[v] <= 1'b1;
         end
         if (scout_active && scout_visit == 1'(v)) begin
           decided_limit[v] <= selected_found ? selected_index : scan_index;
@@ -1331,26 +1298,6 @@ module walker_pass
     end
   end
 
-  // Keep the parent's lines below a flat child, from which nothing is chased, so the parent's visit stays intact
-  always_ff @(posedge clk) begin
-    if (chase_apply) begin
-      child_flat <= EMIT && candidate_flat[selected];
-    end
-  end
-
-  assign keep_lines = phase == PHASE_DESCEND && child_flat;
-
-  // Reuse the kept lines on return, unless a string in the child released them
-  always_ff @(posedge clk) begin
-    if (rst || !walking) begin
-      parent_kept <= 1'b0;
-    end else if (keep_lines && descend_switch) begin
-      parent_kept <= 1'b1;
-    end else if (create_parent || release_visits[!walk_visit]) begin
-      parent_kept <= 1'b0;
-    end
-  end
-
   // Push the parent's frame on a chase
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1555,28 +1502,9 @@ module walker_pass
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Find the object lines that the head block's fields read; a MESSAGE field reads none in the emit pass
-  always_comb begin
-    head_lines = '0;
-    for (int p = 0; p < 4; p++) begin
-      descriptor_t descriptor;
-      descriptor = descriptor_t'(head.banks[p]);
-      if (head.mask[p] && descriptor.kind != KIND_MESSAGE) begin
-        head_lines[descriptor.offset[8:5]] = 1'b1;
-      end
-      if (head.mask[p] && descriptor.presence != 8'd255) begin
-        head_lines[0] = 1'b1;
-      end
-    end
-  end
-
-  // A visit read again after a string goes on as the lines of each block arrive, so its later lines overlap the walk
-  assign head_ready = EMIT && visit_again[walk_visit] && (head_lines & ~visit_in[walk_visit]) == 16'd0;
-
   // A block of the early root enters B2 only as the walk moves to it
   assign b1_advance = phase == PHASE_RUN && queue_count != 2'd0 && !flush
-                   && (head.visit == walk_visit ? (resident || head_ready) && (!b2_valid || b2_done)
-                                                : resident_other && move && !parked_fault);
+                   && (head.visit == walk_visit ? resident && (!b2_valid || b2_done) : resident_other && move && !parked_fault);
 
   clock_gate u_b2_gate (
     .clk(clk),
@@ -1880,7 +1808,7 @@ module walker_pass
   if (EMIT) begin : g_string_release
     always_ff @(posedge clk) begin
       if (mode == MODE_HEADER_WAIT) begin
-        visit_lines <= 6'(visit_expected[walk_visit]) + (chosen[walk_visit] || parent_kept ? 6'(visit_expected[!walk_visit]) : 6'd0);
+        visit_lines <= 6'(visit_expected[walk_visit]) + (chosen[walk_visit] ? 6'(visit_expected[!walk_visit]) : 6'd0);
       end
       if (mode == MODE_CHECK) begin
         string_spare <= 6'(EMIT_LINE_QUOTA) - visit_lines;
@@ -1910,7 +1838,7 @@ module walker_pass
     always_comb begin
       release_visits = 2'b00;
       release_visits[walk_visit] = release_send;
-      release_visits[!walk_visit] = release_send && (chosen[walk_visit] || parent_kept);
+      release_visits[!walk_visit] = release_send && chosen[walk_visit];
     end
 
     assign release_lines = (release_visits[0] ? visit_mask[0] : '0) | (release_visits[1] ? visit_mask[1] : '0);
@@ -1918,14 +1846,14 @@ module walker_pass
     // Free a released visit's late lines directly; no slot refers to them.
     assign drop_beat = object_beat && (reread_due[beat.tag.visit] || release_visits[beat.tag.visit]);
 
-    // Mark released visits to be read again: the walk's object only if descriptors follow the string, the other visit only if it is the chased child
+    // Mark released visits to be read again; the walk's object only if descriptors follow the string
     always_ff @(posedge clk) begin
       if (rst || !walking) begin
         reread_due <= 2'b00;
       end else begin
         for (int v = 0; v < 2; v++) begin
           if (release_visits[v]) begin
-            reread_due[v] <= 1'(v) != walk_visit ? chosen[walk_visit] : refetch_count != 11'd0;
+            reread_due[v] <= 1'(v) != walk_visit || refetch_count != 11'd0;
           end else if (reread_load && reread_visit == 1'(v) || create && create_visit == 1'(v)) begin
             reread_due[v] <= 1'b0;
           end
@@ -1933,27 +1861,11 @@ module walker_pass
       end
     end
 
-    // Put these reads ahead of the length pass's; the string's lines free the room that they wait for
-    logic reread_active;
-
-    always_ff @(posedge clk) begin
-      if (rst || !walking) begin
-        reread_active <= 1'b0;
-      end else if (reread_load) begin
-        reread_active <= 1'b1;
-      end else if (reread_due == 2'b00 && sequence_remaining == 5'd0 && !request_valid) begin
-        reread_active <= 1'b0;
-      end
-    end
-
-    assign request_first = reread_active;
-
     // Read a visit again once the string's reads are requested and its earlier beats are in
-    assign reread_visit = reread_due[!walk_visit] ? !walk_visit : walk_visit;
+    assign reread_visit = reread_due[walk_visit] ? walk_visit : !walk_visit;
     assign reread_load = phase == PHASE_RUN && reread_due != 2'b00 && visit_arrived[reread_visit] == visit_expected[reread_visit]
                       && string_read_lines == 28'd0 && sequence_remaining == 5'd0 && !sequence_skip && !chase_apply && !create;
   end else begin : g_no_string_release
-    assign request_first = 1'b0;
     assign visit_lines = 6'd0;
     assign string_spare = 6'd0;
     assign string_crowded = 1'b0;
@@ -2287,7 +2199,7 @@ module walker_pass
             if (visit_depth[walk_visit] == 7'd0) begin
               phase <= EMIT ? PHASE_END : PHASE_DRAIN;
             end else begin
-              phase <= !EMIT ? PHASE_SAVE : parent_kept ? PHASE_REOPEN : PHASE_POP;
+              phase <= EMIT ? PHASE_POP : PHASE_SAVE;
             end
           end
         end
@@ -2345,10 +2257,10 @@ module walker_pass
     end
   end
 
-  // Hold the popped frame and the parent's entry; a kept parent still has its entry, and its frame is the last one pushed
+  // Hold the popped frame and the parent's entry
   clock_gate u_frame_gate (
     .clk(clk),
-    .enable(phase == PHASE_FRAME || phase == PHASE_PARENT_WAIT || phase == PHASE_CLOSE && parent_kept),
+    .enable(phase == PHASE_FRAME || phase == PHASE_PARENT_WAIT),
     .reset(rst),
     .test_enable(test_enable),
     .gated_clk(frame_clk)
@@ -2358,10 +2270,6 @@ module walker_pass
     if (phase == PHASE_FRAME) begin
       frame <= stack_frame_t'(stack_read_data);
       parent_number <= parent_number_read;
-    end else if (phase == PHASE_CLOSE) begin
-      frame <= push_frame;
-      parent_number <= parent_number_read;
-      parent_entry <= visit_entry[!walk_visit];
     end else begin
       parent_entry <= type_entry_t'(type_data);
     end
@@ -2487,10 +2395,10 @@ module walker_pass
           end
         end
         PHASE_DESCEND, PHASE_CLOSE: begin
-          slot_send = visit_mask[walk_visit] != '0 && !keep_lines;
+          slot_send = visit_mask[walk_visit] != '0;
           slot_next.kind = SLOT_RELEASE;
           slot_next.release_mask = visit_mask[walk_visit];
-          held_clear = slot_free && !keep_lines ? visit_mask[walk_visit] : '0;
+          held_clear = slot_free ? visit_mask[walk_visit] : '0;
         end
         PHASE_END: begin
           slot_send = !open_pending;

@@ -36,7 +36,7 @@ revision, `runs/installed_kit.rst` for the frozen design's cell set and its ECO 
 | Field rate at least 0.99 a lane | 0.9903, over windows that hold every encoding cycle | bench, workload run | met, thin margin |
 | Sustained field rate at least 0.99 a lane | 0.9984 over 12 back-to-back flat messages | bench, workload run | met |
 | String data at least 31.7 bytes a cycle | 31.711 | bench, workload run | met, thin margin |
-| Strings beside a 16-line root and a chased child, at least 31.7 bytes a cycle | 25.707 on fbb9696 (16.718 in the sixth run) | bench, workload run | missed, pending |
+| Strings beside a 16-line root and a chased child, at least 31.7 bytes a cycle | 16.718 (9.555 before this revision) | bench, workload run | missed, pending |
 | Pointer chase at most 5 cycles without contention | deep chain and trees 4, later line 4, null window 4, 1-cycle memory 5 | bench, chase run | met |
 | Chase in the length pass below a full quota | 25 cycles, a wait at the pass's quota of read-buffer lines | bench, chase run | contention, as the specification counts it |
 | Chase from a parent while the walk is still in the grandparent | 173 cycles (emit pass 124) | bench, chase run | missed, pending (a wait of the design) |
@@ -81,10 +81,9 @@ Open items, each in `signoff/pending` where a check reports it:
   type over descriptor writes that the loader refused, and so read the banks' start-up content.
   The case is corrected (433e623) and passes in the RTL bench with random and all-ones start-up
   values; the gate-level runs have not been run again.
-- Strings beside a 16-line root with a chased child: 25.707 bytes a cycle against 31.7 (workload
-  run on fbb9696). The string's lines stream at a line a cycle, but its last beat waits for the
-  fields after it, whose lines follow the string on the R channel. With every line in place the
-  packer's one item a cycle still limits the figure to 31.27.
+- Strings beside a 16-line root with a chased child: 16.718 bytes a cycle against 31.7. The
+  string's lines stream at a line a cycle, but its last beat waits for the fields after it, whose
+  lines are read again.
 - The chase misses the bound where the design waits by its own choice: the deep walk (173
   cycles), the scout's scan of one descriptor block in three cycles, the read-back after eight
   absent candidates, and the wait for a visit's last burst with a fast memory (the last three
