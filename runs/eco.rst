@@ -215,3 +215,32 @@ frozen check                    logic       all six     all six     all six
 
 Slack and hold are the ECO's own figures on the updated rules. Trial 2 is not a
 usable ECO, since it leaves 2,666 banned instances.
+
+ECO on the eighth run's database
+--------------------------------
+
+``make signoff`` of the eighth run (commit ``65b6913``) went on to the kit update
+and the ECO on its routed database. ``eco/kit_update`` again found 138 banned
+masters, and the frozen database held 29,516 banned instances::
+
+  ECO: frozen         setup slow     8.0 fast   188.2 TNS slow       0.0  hold slow   19.4 fast    6.3  failing 0
+  ECO: updated        setup slow     0.5 fast   185.5 TNS slow       0.0  hold slow   19.2 fast    6.3  failing 0
+  ECO: 1886 clock tree cells kept in place
+  ECO: swapped 29516 banned instances (flop 457, size 22203, invert 6856, split 0), 6856 cells added
+  ECO: swapped        setup slow   -94.6 fast   158.0 TNS slow  -13481.2  hold slow   21.6 fast    6.3  failing 918
+  ECO: round_1        setup slow   -50.1 fast   171.4 TNS slow    -359.9  hold slow   -0.9 fast   -8.3  failing 46
+  ECO: round_2        setup slow   -50.2 fast   171.0 TNS slow    -363.0  hold slow   15.6 fast    4.0  failing 50
+  ECO: repaired       setup slow   -50.2 fast   171.1 TNS slow    -363.7  hold slow   15.6 fast    4.0  failing 50
+
+No cell was split, but setup failed by 50.2 ps at SS on 50 endpoints after four
+rounds, the last two of which changed nothing. The frozen design had 8.0 ps in
+the ECO's own timing, against 11.8 ps in the sixth run's, and the added wire
+capacitance took 7.5 ps of it. The worst paths run from the string length
+registers of the emit pass (``string_first``) to the enables of the descriptor
+queue's clock gates, whose setup time is 67 ps (``ICGx1`` at RVT), through
+fourteen cells, two of them complements with an inverter (``AO322x2`` and
+``OA211x2``) that took the place of single-drive ``AOI322`` and ``OAI211``
+cells. The launching register's clock arrives 207 ps after the clock gate's.
+The repair stopped with RSZ-9933, further steps gaining less than they cost in
+area, and the clock gates, as cells of the clock tree, are kept untouched. The
+ECO's sign-off run was stopped, since its slack check could not pass.
