@@ -10,8 +10,22 @@ the testbench showed that the string's full beats leave at one a cycle and
 that each string's last beat, which leaves only with the child's fields and
 root field 4, waited about 118 cycles behind three memory latencies in series:
 the root read again, then the child, then the root a third time on the return
-from the child (see the specification, "Throughput and its figures", for the
-trace table).
+from the child. The trace of the third string, in cycles from the string's
+last beat on the R channel, before and after the changes below:
+
+=============================================  ===============  ===============
+Event                                          ``bbc56c5``      ``fbb9696``
+=============================================  ===============  ===============
+string's last read on the AR channel           -40              -40
+string's full beat 127 at the port             16               16
+lines read again on the R channel              3 to 48          1 to 32
+descent into the child                         35               20
+child's fields sent to the extractor           51               25
+return to the root (``PHASE_REOPEN``)          58               28
+root read a third time on the R channel        101 to 116       none
+root's next fields sent to the extractor       119              33
+string's last beat at the port                 142              56
+=============================================  ===============  ===============
 
 Changes
 -------
@@ -62,7 +76,27 @@ run's layout is the same with it. With that step the same netlist closed::
 
 and sign-off's slack and electrical checks on that layout passed with +5.7 ps
 of setup and +5.4 ps of hold. The revision was then merged (``65b6913``) and
-the whole sign-off started again on it.
+taken through a whole ``make signoff`` (the eighth run in the sign-off
+record). The block's run ended in SIGNOFF OPEN with 27 checks passed, open
+on this figure alone (25.707). Two other targets then failed:
+
+- The ECO on the updated kit stopped 50.2 ps short at SS (see the ECO record).
+  Its worst paths end at the enables of the descriptor queue's clock gates,
+  which follow ``b1_advance``, and the revision's new ``head_ready`` term
+  lengthens ``b1_advance``. The frozen layout met these paths by 8 ps, and the
+  swaps of single-drive AOI and OAI cells on them cost more than sizing and
+  buffering could win back. Two further trial ECOs on that database, with
+  swaps of like pins and a higher repair effort, and then also with a routed
+  repair, reached -48.2 and -48.7 ps.
+- The floorplan check measured a placed utilization of 60.4% against the
+  target of 56% within 4 points: the revision added about 1,300 cells to the
+  outline that was fixed at RTL freeze (59.8% before).
+
+The revision was therefore taken out of main again (``519b746``), so that the
+release keeps an ECO that closes and the floorplan target. The branch with its
+commits stays in the repository (``fbb9696`` and its documentation commits).
+Registering ``head_ready`` would shorten the clock-gate paths at the cost of a
+cycle on each block of a visit read again; it was not tried for lack of time.
 
 What limits the figure
 ----------------------
