@@ -38,3 +38,13 @@ port_budgets_refreshed,2026-12-20,17ffa69 with the constraints read again after 
 eco_release_6,2026-12-20,17ffa69,eco,0.4,0,2.3,,0,,,ECO on the sixth run's database: 29386 banned -> 0; 11355 cells added; three repair rounds; 96273 nets rerouted; ECO sign-off stopped before its end
 try_c,2026-12-20,not recorded (an earlier revision with SLVT flops allowed),views,,,,,,,,trial layout and its ECO (154 banned instances swapped) kept in the build folder; used only to build and compare the hand-off views and read the integration notes' view figures; not signed off
 seventh_run_stopped,2026-12-21,d40aaaf,signoff block,35.7,0,5.8,,0,14370.3,102597,block SIGNOFF OPEN 27 passed (goals: large root 16.718); stopped in the own checks before the ECO
+eco_trial_1,2026-12-20,the sixth run's database with the clock tree locked,eco,0.1,0,5.7,,0,,,frozen check: clock tree passed; logic failed on the two-cell replacements
+eco_trial_2,2026-12-20,the sixth run's database without the two-cell replacements,eco,4.2,0,1.1,,0,,,frozen check passed all six items; leaves 2666 banned instances; not usable
+eco_trial_3,2026-12-20,the sixth run's database with complements that repeat an input,eco,-2.4,-2.4,6.2,,0,,,frozen check passed all six items; one clock gate enable 2.4 ps short
+eco_trial_4,2026-12-20,the sixth run's database with the repairs' area rate at 30,eco,0.9,0,6.8,,0,,,frozen check passed all six items; two repair rounds
+large_root_layout,2026-12-21,fbb9696 with the testbench cases of da48251,final,-4.2,-4.2,6.3,,0,,,input port path cmd_data[67] short after routing; no setup repair on routed wires
+large_root_layout_2,2026-12-21,the same with the routed setup repair of eb95456,signoff slack,5.7,0,5.4,,0,,,flow extracted +8.0 ps; sign-off slack and electrical checks only
+eighth_run,2026-12-21,65b6913,signoff block,5.7,0,5.4,,0,14413.4,103777,block SIGNOFF OPEN 27 passed (goals: large root 25.707); floorplan check failed at 60.4% utilization; revision taken out of main
+eco_eighth,2026-12-21,65b6913,eco,-50.2,-363.7,4.0,,0,,,29516 banned -> 0; 9235 cells added; 50 endpoints short into the descriptor queue's clock gates; ECO sign-off stopped
+eco_eighth_trial_a,2026-12-21,65b6913 with swaps of like pins and high effort,eco,-48.2,-314.2,4.5,,0,,,26 endpoints short
+eco_eighth_trial_b,2026-12-21,65b6913 as trial a with a routed repair after the rounds,eco,-48.7,-290.9,4.5,,0,,,20 endpoints short
