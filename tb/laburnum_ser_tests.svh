@@ -397,6 +397,54 @@
     if (board.status_count[1] + board.status_count[2] + board.status_count[3] != 0) begin
       fail("a workload message ended with an error status");
     end
+    aligned_moves();
+  endtask
+
+  // Back-to-back flat messages in which every block of four fields encodes to exactly one 32-byte beat, so
+  // the port sends a beat in every cycle of a body. A move to an early root costs no lane cycle and at
+  // most one packer cycle, so each message's first beat must come at most one idle cycle after the last
+  // beat of the one before. The first message after the schema write ends without an early root, so its
+  // move is not checked. A memory latency of 1 cycle keeps each root's 15 lines ahead of the walk.
+  task automatic aligned_moves();
+    int aligned_type;
+    int aligned_first;
+    int messages;
+    message_figures figure;
+    aligned_type = 7;
+    messages = 8;
+    plan_next = (plan_next + 3) / 4 * 4;
+    add_type(aligned_type, 15, 0);
+    aligned_first = plan_next;
+    for (int k = 0; k < 120; k++) begin
+      void'(add_field(aligned_type, 2048 + k, KIND_UINT32, 4 * k, NO_PRESENCE, 0));
+    end
+    load_plan();
+    $display("%0t: workload: flat messages of whole beats, memory latency of 1 cycle", $realtime);
+    u_memory.latency = 1;
+    for (int m = 0; m < messages; m++) begin
+      longint unsigned object;
+      object = new_object(aligned_type);
+      for (int k = 0; k < 120; k++) begin
+        set_field(object, aligned_first + k, 64'(32'h1000_0000 + rng.next32() % 32'hF000_0000));
+      end
+      send(object, aligned_type, "whole beats");
+    end
+    drain(10000);
+    u_memory.latency = 32;
+    check_messages("whole beats", messages);
+    if (!board.figures.exists("whole beats")) begin
+      return;
+    end
+    figure = board.figures["whole beats"];
+    for (int m = 1; m < figure.first_cycles.size(); m++) begin
+      longint gap;
+      gap = figure.first_cycles[m] - figure.last_cycles[m - 1] - 1;
+      $display("whole beats: message %0d, %0d beats, first beat %0d idle cycles after the last of message %0d",
+               m, figure.last_cycles[m] - figure.first_cycles[m] + 1, gap, m - 1);
+      if (m >= 2 && gap > 1) begin
+        fail($sformatf("whole beats: the move to message %0d cost %0d idle cycles at the port", m, gap));
+      end
+    end
   endtask
 
   // Start a new chase measurement
@@ -665,6 +713,7 @@
     drain(30000);
     $display("FIGURE chase_cycles_deep_walk %0d", chase_result("deep walk chase", 6, 6));
     eight_candidate_chase(eight_type, eight_first);
+    flat_sixth_candidate();
   endtask
 
   // Present candidate after seven null ones, its pointer in line 1, which arrives before the scan reaches it
@@ -691,6 +740,78 @@
     u_memory.latency = 32;
     check_messages("eight candidates", 1);
     void'(chase_result("eight candidates chase", 5, 5));
+    first_line_late_candidates();
+  endtask
+
+  // Eight MESSAGE fields whose last four point into line 0, the present one last. With a memory latency of
+  // 1 cycle line 0 has arrived before the scout scans the second four, which must take their pointers
+  // from the held first line.
+  task automatic first_line_late_candidates();
+    int late_type;
+    int late_first;
+    longint unsigned child;
+    late_type = 21;
+    add_type(late_type, 2, 1);
+    late_first = plan_next;
+    for (int k = 0; k < 8; k++) begin
+      void'(add_field(late_type, k + 1, KIND_MESSAGE, (k < 4) ? 32 + 8 * k : 8 * (k - 4), NO_PRESENCE, late_type));
+    end
+    load_plan();
+    $display("%0t: chase: seven null candidates first, the last four in line 0, memory latency of 1 cycle",
+             $realtime);
+    u_memory.latency = 1;
+    child = 0;
+    for (int level = 0; level < 6; level++) begin
+      longint unsigned object;
+      object = new_object(late_type);
+      for (int k = 0; k < 7; k++) begin
+        set_field(object, late_first + k, 64'd0);
+      end
+      set_field(object, late_first + 7, child);
+      child = object;
+    end
+    send(child, late_type, "late first-line candidates");
+    drain(20000);
+    u_memory.latency = 32;
+    check_messages("late first-line candidates", 1);
+  endtask
+
+  // Present fifth candidate with MESSAGE fields of its own, followed by a null sixth of a flat type.
+  // The sixth candidate's type entry is read after the fifth's and must not change what the walk
+  // takes from the fifth, whose child still has a candidate to chase.
+  task automatic flat_sixth_candidate();
+    int sixth_type;
+    int sixth_flat;
+    int sixth_first;
+    longint unsigned child;
+    sixth_type = 19;
+    sixth_flat = 20;
+    add_type(sixth_flat, 1, 0);
+    void'(add_field(sixth_flat, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    add_type(sixth_type, 2, 1);
+    sixth_first = add_field(sixth_type, 1, KIND_INT32, 48, NO_PRESENCE, 0);
+    for (int k = 0; k < 6; k++) begin
+      void'(add_field(sixth_type, 2 + k, KIND_MESSAGE, 8 * k, NO_PRESENCE, (k == 5) ? sixth_flat : sixth_type));
+    end
+    load_plan();
+
+    // Chain through the fifth candidate, the sixth left null
+    $display("%0t: chase: four null candidates, the chosen fifth and a flat sixth", $realtime);
+    child = 0;
+    for (int level = 0; level < 4; level++) begin
+      longint unsigned object;
+      object = new_object(sixth_type);
+      set_field(object, sixth_first, 64'(level + 700));
+      for (int k = 0; k < 4; k++) begin
+        set_field(object, sixth_first + 1 + k, 64'd0);
+      end
+      set_field(object, sixth_first + 5, child);
+      set_field(object, sixth_first + 6, 64'd0);
+      child = object;
+    end
+    send(child, sixth_type, "flat sixth candidate");
+    drain(10000);
+    check_messages("flat sixth candidate", 1);
   endtask
 
   // Shared schema for traffic around resets and races
