@@ -648,11 +648,16 @@ Surviving mutants
 
 The sign-off's mutant check left four of 30 mutants in every module and four
 of 20 in the control logic alive in the sixth whole sign-off run (commit
-``17ffa69``), within the check's bars. Each survivor was answered by a case in
-the testbench or by the reason that no port can show it, and none by a change
-to the design. Each case named below was seen to fail on a copy of the RTL with
-the mutant applied and to pass on the design. The sign-off's mutant check has
-not been run again since.
+``17ffa69``), within the check's bars. In the eighth whole sign-off run (commit
+``65b6913``) it left two of 30 and four of 20 alive. Three of these were new,
+all in the emit pass's walker: the held first line's pointer for one candidate,
+the fifth candidate's flat flag, and the early root's residency. The others are
+the clock gate, the early next root and the output stream rows below. Each
+survivor was answered by a case in the testbench or by the reason that no port
+can show it, and none by a change to the design. Each case named below was seen
+to fail on a copy of the RTL with the mutant applied and to pass on the design.
+The sign-off's mutant check has not been run since the eighth run, so the three
+new cases are not yet counted by it.
 
 .. list-table::
    :header-rows: 1
@@ -716,6 +721,49 @@ not been run again since.
        non-first beat also leaves the entries' stored IDs different, seen on
        ``out_id`` while ``out_valid`` is low, where the interface defines no
        value. It stays a listed survivor.
+   * - ``walker_pass``: ``scout_active && waiting`` stuck at 0 where the emit
+       pass takes a candidate's pointer from the held first line
+     - The term is unrolled once for each of the eight candidates, and the
+       mutant list does not say which one was changed. In a copy of the RTL
+       with the term stuck at 0 for one candidate at a time, candidate 0 hangs
+       the fast-memory chain and candidates 1 to 3 hang the case with seven
+       null candidates, in ``test=chase`` as it stood. No case had candidates
+       4 to 7 in line 0, so the survivor is one of these. Caught by
+       ``test=chase`` from commit ``33d8d45``. A chain of a type with eight
+       MESSAGE fields, the first four pointing into line 1 and the last four
+       into line 0, the first seven null, is read with a memory latency of 1
+       cycle. Line 0 has then arrived before the scout scans the last four,
+       which take their pointers from the held first line. The mutant never
+       decides its candidate, so the emit pass stops, and for each of
+       candidates 4 to 7 the run fails with ``0 commands waiting and 1
+       messages outstanding after 20000 cycles; the oldest is late first-line
+       candidates``.
+   * - ``walker_pass``: bit 4 of the write enable of the emit pass's flat
+       flags stuck at 1
+     - The fifth candidate's flag then takes the value of every child type
+       entry that is read, so the last one read decides it. Caught by
+       ``test=chase`` from commit ``33d8d45``. A chain runs through the fifth
+       of six MESSAGE fields, after four null ones. The sixth is null and
+       names a flat type, whose entry is read after the fifth's. The mutant
+       marks the fifth child flat, so the emit pass does not scan it and
+       leaves out its child, while the length pass sized it. The run fails
+       with ``expected 18 bytes, status 0, got 8 bytes, status 0`` on that
+       message.
+   * - ``walker_pass``: ``resident_other`` stuck at 0 in the emit pass
+     - The early root's first block then enters B2 a cycle after the move
+       instead of with it, so every move between flat messages costs a lane
+       cycle, which the specification's Throughput section rules out. In the
+       workload run it widened the sustained window from 1,226 to 1,237
+       cycles, and the sustained figure fell from 0.9984 to 0.9895, below the
+       bound of 0.99. The bench prints that figure without judging it, so the
+       run passed. Caught by ``test=workload`` from commit ``33d8d45``. Eight
+       back-to-back flat messages of 120 UINT32 fields, each encoded to a
+       3-byte tag and a 5-byte value, are read with a memory latency of 1
+       cycle. Each block of four fields then fills one output beat, and a move
+       may cost at most one packer cycle, so a message's first beat must come
+       at most one idle cycle after the last beat of the one before. The
+       design leaves one idle cycle at each move, and the mutant two. The run
+       fails with ``the move to message 2 cost 2 idle cycles at the port``.
 
 
 Review of the string line release
