@@ -648,16 +648,18 @@ Surviving mutants
 
 The sign-off's mutant check left four of 30 mutants in every module and four
 of 20 in the control logic alive in the sixth whole sign-off run (commit
-``17ffa69``), within the check's bars. In the eighth whole sign-off run (commit
-``65b6913``) it left two of 30 and four of 20 alive. Three of these were new,
-all in the emit pass's walker: the held first line's pointer for one candidate,
-the fifth candidate's flat flag, and the early root's residency. The others are
-the clock gate, the early next root and the output stream rows below. Each
-survivor was answered by a case in the testbench or by the reason that no port
-can show it, and none by a change to the design. Each case named below was seen
-to fail on a copy of the RTL with the mutant applied and to pass on the design.
-The sign-off's mutant check has not been run since the eighth run, so the three
-new cases are not yet counted by it.
+``17ffa69``), within the check's bars. In the ninth whole sign-off run (commit
+``427d84c``), with the cases for the reset and read-back mutants added, it
+left two of 30 and four of 20 alive. Three of these were new to the draw, all
+in the emit pass's walker: the held first line's pointer for one candidate
+(line 949 of ``walker_pass.sv``), the fifth candidate's flat flag (line 1217)
+and the early root's residency (line 741). The others are the clock gate, the
+early next root and the output stream rows below. Each survivor was answered
+by a case in the testbench or by the reason that no port can show it, and none
+by a change to the design. Each case named below was seen to fail on a copy of
+the RTL with the mutant applied and to pass on the design. The cases for the
+three new survivors came after the ninth run, so its mutant check did not
+count them.
 
 .. list-table::
    :header-rows: 1
@@ -729,7 +731,7 @@ new cases are not yet counted by it.
        the fast-memory chain and candidates 1 to 3 hang the case with seven
        null candidates, in ``test=chase`` as it stood. No case had candidates
        4 to 7 in line 0, so the survivor is one of these. Caught by
-       ``test=chase`` from commit ``33d8d45``. A chain of a type with eight
+       ``test=chase`` from commit ``7a4f185``. A chain of a type with eight
        MESSAGE fields, the first four pointing into line 1 and the last four
        into line 0, the first seven null, is read with a memory latency of 1
        cycle. Line 0 has then arrived before the scout scans the last four,
@@ -742,7 +744,7 @@ new cases are not yet counted by it.
        flags stuck at 1
      - The fifth candidate's flag then takes the value of every child type
        entry that is read, so the last one read decides it. Caught by
-       ``test=chase`` from commit ``33d8d45``. A chain runs through the fifth
+       ``test=chase`` from commit ``7a4f185``. A chain runs through the fifth
        of six MESSAGE fields, after four null ones. The sixth is null and
        names a flat type, whose entry is read after the fifth's. The mutant
        marks the fifth child flat, so the emit pass does not scan it and
@@ -756,7 +758,7 @@ new cases are not yet counted by it.
        workload run it widened the sustained window from 1,226 to 1,237
        cycles, and the sustained figure fell from 0.9984 to 0.9895, below the
        bound of 0.99. The bench prints that figure without judging it, so the
-       run passed. Caught by ``test=workload`` from commit ``33d8d45``. Eight
+       run passed. Caught by ``test=workload`` from commit ``7a4f185``. Eight
        back-to-back flat messages of 120 UINT32 fields, each encoded to a
        3-byte tag and a 5-byte value, are read with a memory latency of 1
        cycle. Each block of four fields then fills one output beat, and a move
@@ -765,6 +767,14 @@ new cases are not yet counted by it.
        design leaves one idle cycle at each move, and the mutant two. The run
        fails with ``the move to message 2 cost 2 idle cycles at the port``.
 
+
+The bench prints its throughput and chase figures but does not judge them
+against their bounds; sign-off's goals check does that on the printed figures.
+A mutant that only moves a figure past its bound therefore passes the bench,
+and the mutant check counts it as a survivor unless a case checks that figure
+or the behaviour behind it, as the whole-beat case above does for the move
+between messages. The early root's residency mutant took the sustained figure
+from 0.9984 to 0.9895, under the bound of 0.99, with every run passing.
 
 Review of the string line release
 ---------------------------------
