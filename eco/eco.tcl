@@ -426,6 +426,29 @@ for {set round 2} {$round <= 4} {incr round} {
   incr rerouted $round_rerouted
 }
 
+# Take a clock gate whose enable still misses setup to its LVT twin
+# Sizing and buffering could not win back what the swaps cost on some enable paths, and the gate's own setup
+# time is the largest step on them (66 ps at RVT, about 13 ps less at LVT). The twin has the same footprint,
+# pins and place, so no wire changes; sign-off's frozen table lists these gates under except.
+set gates_swapped {}
+if {[worst_slack -max -corner slow] < 0} {
+  foreach inst $clock_cells {
+    set name [$inst getName]
+    if {![regexp {^(ICG\w*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set slack [get_property [get_pins $name/ENA] slack_max]
+    if {[string is double -strict $slack] && $slack < 0} {
+      unset_dont_touch [get_cells $name]
+      replace_cell $name ${base}_ASAP7_75t_L
+      set_dont_touch [get_cells $name]
+      lappend gates_swapped $name
+    }
+  }
+  puts "ECO: [llength $gates_swapped] clock gates taken to LVT: [join $gates_swapped {, }]"
+  report_figures gates
+}
+
 # Count signal nets left without wires
 set unrouted 0
 foreach net [$block getNets] {
