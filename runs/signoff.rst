@@ -352,3 +352,27 @@ timing. The mutant check drew a new set for the changed RTL. Of the four
 control-logic survivors, the out_stream ID mutant is the one already listed,
 and three are new (line 982, 1250 and 774 of ``walker_pass.sv``); together with
 the two survivors of the whole draw they are answered in the design review.
+
+Ninth run: release 1.0
+----------------------
+
+The ninth run (commit ``427d84c``: the seventh run's RTL, with the ECO's
+clock-tree lock and complements, the routed setup repair, the testbench cases
+for the surviving mutants, and ``make -k own-checks``) was made from a clean
+clone with ``make signoff SIGNOFF='signoff run -j 8 --record'``. The layout
+equalled the seventh run's to the last digit (flow +39.3 ps setup, +7.2 ps
+hold), because the routed setup repair only acts on a miss. The block's run
+ended::
+
+  PASS  slack        42 of 42 items passed
+  PASS  gatesim      24 of 24 items passed, 2241 s
+  PASS  mutants      2 of 2 items passed, 2449 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals the seventh run's but the mutant score: the new testbench
+cases caught two more of the 30 mutants drawn from every module (28 of 30,
+93.3%), and 16 of the 20 in the control logic (80%) as before, with three more
+proved equivalent by the check. The large-root string figure (16.718) is the
+only open item. A CI run from a clean clone of the same commit went beside the
+block's run, which then took 53 minutes against the seventh run's 41.
