@@ -412,41 +412,44 @@ proc repair_round {label margin masters_before signatures_before} {
 }
 
 # Let repairs pay more area for slack than the flow does
-# At the flow's rate a near miss of a few picoseconds was left as not worth its cells, and an ECO touches few cells.
-set_opt_config -area_per_period 30
+# At the flow's rate, and still at 30, near misses of a few picoseconds were left as not worth their cells, and
+# an ECO touches few cells.
+set_opt_config -area_per_period 100
 
-# Repair the swaps, then repair again on the extracted wires while setup or hold fails
-# The first round aims further, since the placement estimate misses the new wires.
+# Repair the swaps once on the extracted wires
+# The round aims further, since the placement estimate misses the new wires.
 lassign [repair_round round_1 10 $start_masters $signatures_before] rerouted violations
-for {set round 2} {$round <= 4} {incr round} {
-  if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0} {
-    break
-  }
-  lassign [repair_round round_$round 5 [logic_masters] [net_signatures]] round_rerouted violations
-  incr rerouted $round_rerouted
-}
 
 # Take a clock gate whose enable still misses setup to its LVT twin
 # Sizing and buffering could not win back what the swaps cost on some enable paths, and the gate's own setup
 # time is the largest step on them (66 ps at RVT, about 13 ps less at LVT). The twin has the same footprint,
 # pins and place, so no wire changes; sign-off's frozen table lists these gates under except.
 set gates_swapped {}
-if {[worst_slack -max -corner slow] < 0} {
-  foreach inst $clock_cells {
-    set name [$inst getName]
-    if {![regexp {^(ICG\w*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
-      continue
-    }
-    set slack [get_property [get_pins $name/ENA] slack_max]
-    if {[string is double -strict $slack] && $slack < 0} {
-      unset_dont_touch [get_cells $name]
-      replace_cell $name ${base}_ASAP7_75t_L
-      set_dont_touch [get_cells $name]
-      lappend gates_swapped $name
-    }
+foreach inst $clock_cells {
+  set name [$inst getName]
+  if {![regexp {^(ICG\w*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+    continue
   }
-  puts "ECO: [llength $gates_swapped] clock gates taken to LVT: [join $gates_swapped {, }]"
-  report_figures gates
+  set slack [get_property [get_pins $name/ENA] slack_max]
+  if {[string is double -strict $slack] && $slack < 0} {
+    unset_dont_touch [get_cells $name]
+    replace_cell $name ${base}_ASAP7_75t_L
+    set_dont_touch [get_cells $name]
+    lappend gates_swapped $name
+  }
+}
+puts "ECO: [llength $gates_swapped] clock gates taken to LVT: [join $gates_swapped {, }]"
+report_figures gates
+
+# Repair again while setup is under the aim or hold fails
+# The aim allows for sign-off's extraction, which read the frozen layout 3.6 ps slower than the ECO's own.
+set setup_aim 5
+for {set round 2} {$round <= 4} {incr round} {
+  if {[worst_slack -max -corner slow] >= $setup_aim && [worst_slack -min -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0} {
+    break
+  }
+  lassign [repair_round round_$round 8 [logic_masters] [net_signatures]] round_rerouted violations
+  incr rerouted $round_rerouted
 }
 
 # Count signal nets left without wires
