@@ -15,8 +15,8 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/eco/frozen.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-except = ["u_walker.u_emit_pass.g_queue*.u_queue_gate.u_icg"]
-reason = "The descriptor queue's clock gates may go from RVT to their LVT twin, in the same place and with the same sinks: the swaps of single-drive AOI and OAI cells on their enable paths cost more than sizing and buffering win back, and the gate's setup time is the largest step left on them"
+except = ["u_walker.u_emit_pass.g_queue*.u_queue_gate.u_icg", "u_walker.u_emit_pass.u_b2_gate.u_icg"]
+reason = "The clock gates of the emit pass's descriptor queue and B2 stage may go from RVT to their LVT twin, in the same place and with the same sinks: the swaps of single-drive AOI and OAI cells on their enable paths cost more than sizing and buffering win back, and the gate's setup time is the largest step left on them"
 
 # Corners of the updated kit: its extraction rules carry the added wire capacitance
 [[corner]]
