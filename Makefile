@@ -76,7 +76,7 @@ signoff: clean
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-kit eco || status=1; \
 	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) check-vt-eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	$(MAKE) views eco-views check-views-equal || status=1; \
 	exit $$status
 

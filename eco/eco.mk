@@ -5,7 +5,7 @@ ECO_DIR ?= build/eco
 ECO_START ?= $(LAYOUT_DIR)/6_final.odb
 ECO_THREADS ?= 4
 
-.PHONY: eco-kit eco eco-report eco-views eco-picture
+.PHONY: eco-kit eco eco-report eco-views eco-picture eco-checks
 
 # Write the updated kit views outside the installed kit
 eco-kit: $(KIT_UPDATE_DIR)/banned_cells.txt
@@ -47,3 +47,8 @@ eco-views: $(ECO_DIR)/final.gds
 eco-picture: $(ECO_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=doc/layout_eco.png IMAGE_RESOLUTION=0.2 IMAGE_CELLS_ONLY=1 LAYOUT_DIR=$(ECO_DIR) \
 	  $(OPENROAD) -no_init -exit flow/image.tcl
+
+# Hold the ECO'd layout to the floorplan, port skew and scan targets; the chains are those of the frozen layout
+eco-checks: check-vt-eco
+	$(MAKE) -k check-floorplan check-port-skew check-scan PLACED_DEF=$(ECO_DIR)/final.def FINAL_DEF=$(ECO_DIR)/final.def \
+	  FINAL_NETLIST=$(ECO_DIR)/final.v FINAL_SPEF=$(ECO_DIR)/final.spef CHAIN_REPORT=$(LAYOUT_DIR)/scan_chains.txt
