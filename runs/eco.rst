@@ -244,3 +244,39 @@ cells. The launching register's clock arrives 207 ps after the clock gate's.
 The repair stopped with RSZ-9933, further steps gaining less than they cost in
 area, and the clock gates, as cells of the clock tree, are kept untouched. The
 ECO's sign-off run was stopped, since its slack check could not pass.
+
+ECO on the ninth run's database (release 1.0)
+---------------------------------------------
+
+The ninth run rebuilt the seventh run's frozen design and applied the kit
+update to it. The frozen database held 28,185 banned instances (27,640 AOI and
+OAI cells, 545 SLVT flops). A first ECO with the scripts of ``0ecee12`` ended
+8.2 ps short at SS on the enable of one descriptor queue clock gate and was
+stopped. Its repair could not size the path further, and the gate's RVT setup
+time (66 ps) was the largest step on it. The ECO now takes a clock gate whose
+enable still misses after the first round to its LVT twin (same footprint,
+pins, place and sinks), repairs at a higher area rate, and repairs again until
+setup reaches 5 ps in its own timing, since sign-off's extraction read the
+frozen layout 3.6 ps slower than the ECO's. The ECO of the release
+(``4e03dde``), as ``make eco`` printed it::
+
+  ECO: frozen         setup slow    39.3 fast   199.9 TNS slow       0.0  hold slow   16.9 fast    7.2  failing 0
+  ECO: updated        setup slow    32.4 fast   193.9 TNS slow       0.0  hold slow   17.5 fast    7.6  failing 0
+  ECO: swapped 28185 banned instances (flop 545, size 20788, invert 6852, split 0), 6852 cells added
+  ECO: swapped        setup slow   -45.5 fast   174.1 TNS slow   -2576.4  hold slow   20.6 fast    7.1  failing 184
+  ECO: round_1        setup slow   -13.0 fast   156.0 TNS slow     -14.4  hold slow   19.0 fast    4.5  failing 3
+  ECO: 2 clock gates taken to LVT: u_walker.u_emit_pass.g_queue\[2\].u_queue_gate.u_icg, u_walker.u_emit_pass.u_b2_gate.u_icg
+  ECO: gates          setup slow    -1.4 fast   156.0 TNS slow      -1.4  hold slow   19.0 fast    4.5  failing 1
+  ECO: round_2        setup slow     4.3 fast   158.2 TNS slow       0.0  hold slow   19.1 fast    4.6  failing 0
+  ECO: banned 28185 -> 0, swapped 28185, resized 44891, added 8310, removed 0, nets rerouted 78324, router violations 0, unrouted 0
+  ECO: repaired       setup slow     4.2 fast   158.1 TNS slow       0.0  hold slow   19.2 fast    4.0  failing 0
+
+The added wire capacitance alone cost 6.9 ps at SS, and the swaps about 78 ps
+before repair. 20,788 banned cells took the next drive of their family, 6,852
+of families with no allowed drive became their complement with an inverter
+(the six families without a same-input complement with a repeated input), and
+545 SLVT flops became their LVT twins. Rounds 3 and 4 changed nothing. The
+frozen table's ``except`` names the two clock gates that went to LVT, with
+its reason; the ECO had taken the B2 stage's gate too, which the first form of
+that list left out, so the ECO's sign-off run was started again with both
+(``fcc95dc``).
