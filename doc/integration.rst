@@ -7,10 +7,9 @@ eight instances of it, one per host queue group. Each instance is a 4:1 strip,
 transport engine, which abuts it, on its south edge. The ports and registers are
 specified in :doc:`interface` and the block's own plan in :doc:`specification`.
 
-The figures in this guide that come from the hand-off views were read from the
-views that ``make views`` and ``make eco-views`` built from the trial databases
-of run ``try_c`` (a routed layout and its ECO, neither signed off), with
-``make views-figures``. They will be renewed from the release run.
+The figures in this guide that come from the hand-off views were read with
+``make views-figures`` from the views that ``make views`` and ``make eco-views``
+built from the databases of the ninth whole sign-off run (release 1.0).
 
 
 Hand-off views
@@ -55,7 +54,7 @@ a chip floorplan built against the frozen views still fits.
 ``make check-views-equal`` compares the ECO'd ``laburnum_ser.lef`` and
 ``pin_order.txt`` with the frozen ones, line for line. It leaves out only the
 comment lines at the head of the LEF, where the writer stamps its own name and
-version. On the ``try_c`` databases both files are equal. The Liberty views,
+version. On the release databases both files are equal. The Liberty views,
 netlist, SPEF and GDS do change (see `The kit update ECO`_).
 
 
@@ -67,7 +66,7 @@ view set writes ``pin_order.txt`` from its own database. Each line gives the
 edge, the index, the port, the layer and the pin's centre on the die edge in
 microns. Pins are listed in the floorplan's groups, and each group counts from 0
 along its edge, west to east on the long edges and south to north on the west
-edge. For the frozen ``try_c`` database the file equals the floorplan's own,
+edge. For the frozen release database the file equals the floorplan's own,
 line for line, and the committed copy ``doc/pin_order.txt`` below its first
 line. Take the pin order from this file, not from the port list of the RTL.
 
@@ -103,12 +102,12 @@ neighbours. The Liberty views carry that delay as their clock tree paths:
 ==============  ======  ===============  ===============
 Clock           Corner  Frozen (ps)      ECO'd (ps)
 ==============  ======  ===============  ===============
-``core_clk``    SS      334.1 to 403.4   340.5 to 410.6
-``core_clk``    TT      252.1 to 312.8   257.2 to 319.3
-``core_clk``    FF      204.1 to 261.7   208.3 to 267.5
-``fabric_clk``  SS      93.5 to 104.6    95.3 to 106.3
-``fabric_clk``  TT      71.8 to 81.2     73.1 to 82.6
-``fabric_clk``  FF      58.9 to 67.4     59.9 to 68.5
+``core_clk``    SS      342.1 to 415.9   350.9 to 424.0
+``core_clk``    TT      259.5 to 316.1   265.7 to 324.2
+``core_clk``    FF      209.2 to 263.5   214.1 to 270.7
+``fabric_clk``  SS      87.6 to 98.4     89.2 to 99.8
+``fabric_clk``  TT      67.3 to 76.5     68.4 to 77.6
+``fabric_clk``  FF      55.2 to 63.6     56.1 to 64.5
 ==============  ======  ===============  ===============
 
 These are the minimum and maximum clock tree paths at a 20 ps transition at the
@@ -144,23 +143,25 @@ insertion delay after it, because the registers see the edge that much later.
 Ports                       Corner   Setup      Hold      Clock to     Clock to
                                                           output, max  output, min
 ==========================  =======  =========  ========  ===========  ===========
-command stream inputs       SS       -136.1     288.1
-\                           FF       -97.8      184.7
-``cmd_ready``               SS                            581.0        542.2
-\                           FF                            351.4        338.3
-AXI R channel, ``arready``  SS       -164.7     307.4
-\                           FF       -101.0     184.9
-AXI AR channel, ``rready``  SS                            617.3        506.8
-\                           FF                            351.5        306.1
-output stream               SS       -47.5      282.6     566.6        525.7
-\                           FF       -46.6      181.4     335.6        320.7
-AHB-Lite                    SS       399.4      -40.0     295.7        252.8
-\                           FF       197.6      -10.1     157.1        138.7
+command stream inputs       SS       -168.1     294.2
+\                           FF       -118.0     186.4
+``cmd_ready``               SS                            616.5        568.4
+\                           FF                            352.3        335.7
+AXI R channel, ``arready``  SS       -172.7     320.2
+\                           FF       -114.4     196.3
+AXI AR channel, ``rready``  SS                            595.6        506.5
+\                           FF                            355.0        297.5
+output stream               SS       -45.2      266.4     663.0        585.9
+\                           FF       -44.4      166.1     370.6        339.6
+AHB-Lite                    SS       542.2      -63.9     297.4        260.8
+\                           FF       251.6      -21.1     152.6        140.7
 ==========================  =======  =========  ========  ===========  ===========
 
-All figures are in ps. The TT view lies between the two. The frozen views differ
-from these by at most 17 ps, in the AR channel's clock to output at SS (600.4 ps
-there).
+All figures are in ps. The TT view lies between the two. The frozen views have
+shorter clock to output on the output stream (605.5 ps at SS, 57.5 ps less) and
+on ``cmd_ready`` (570.5 ps at SS), and a longer AHB-Lite setup (633.4 ps at SS),
+because the ECO resized and rebuffered those paths under the added wire
+capacitance.
 
 
 Power
@@ -186,8 +187,8 @@ M5         0.216 um  2.7 um   each SRAM's own straps over its M4 rails
 
 The block's own static IR drop limit is 3% of the supply on each rail (21 mV at
 the typical 0.7 V), with an ideal supply at the M9 straps and each SRAM counted
-at its Liberty power plus 2.5 mW. The sixth whole sign-off run measured 2.62% on
-the worse rail, an estimate (see below). The chip's own drop down to the straps
+at its Liberty power plus 2.5 mW. The ninth whole sign-off run measured 2.62% on
+the worse rail of the frozen block, an estimate (see below). The chip's own drop down to the straps
 adds to the block's, so the chip grid must hold its static drop at the M9
 straps within the chip's allowance less these 3%.
 
@@ -211,8 +212,8 @@ Scan
 
 The block has 16 scan chains, stitched by placement, with ``scan_in[k]`` and
 ``scan_out[k]`` for chain k. Chain 0 holds the ``fabric_clk`` flops and chains 1
-to 15 the ``core_clk`` flops. In the ``try_c`` database chain 0 holds 171 flops
-and chains 1 to 15 hold 1,264 or 1,265 each. The order of the flops changes with
+to 15 the ``core_clk`` flops. In the release database the chains hold 20,791
+flops, 171 in chain 0 and up to 1,375 in the others. The order of the flops changes with
 every placement, so take it from the chain report of the release database
 (``scan_chains.txt`` beside the layout). To shift, hold
 ``scan_en`` and ``test_mode`` at 1 and run both clocks at up to 200 MHz.
@@ -252,21 +253,22 @@ that the swaps and the extra capacitance break by resizing and buffering, and
 reroutes the nets that it touched. It leaves the outline, the pins, the pin
 order and the macros as they were.
 
-On the database of the sixth whole sign-off run, which was built on the
-installed kit's cells alone, the ECO swapped all 29,386 banned instances,
-added 11,355 cells and rerouted 96,273 nets in three repair rounds, and met
-setup by 0.4 ps and hold by 2.3 ps at FF on the updated kit's extraction (see
-the run record "ECO on the sixth run's database"). Its own sign-off run was
-stopped before it ended: slack, equivalence, LVS and the bench passed on the
-updated kit, and the frozen check failed on its logic and clock tree items.
-The views figures below come from an earlier trial database (``try_c``) and
-will be renewed from the release run.
+On the release database, built on the installed kit's cells alone, the ECO
+swapped all 28,185 banned instances, added 8,310 cells, took two clock gates of
+the emit pass to their LVT twins, rerouted 78,324 nets in four repair rounds,
+and met setup by 4.2 ps and hold by 4.0 ps at FF in its own timing on the
+updated kit's extraction (see the run record "ECO on the ninth run's database").
+Its own sign-off run on the updated kit passed every check but the goals check,
+which misses the large-root string figure as the frozen block does: setup
++5.9 ps at SS and hold +5.9 ps at FF, DRC, LVS, equivalence, the gate-level
+runs and the frozen check, with the two clock gates listed under its
+``except``.
 
 For you, the ECO'd abstract and pin order equal the frozen ones, so your
 floorplan and your routes to the block stay as they are. The netlist, SPEF,
 GDS and Liberty views change, so time the chip with the ECO'd views. Their
-``core_clk`` insertion delay is about 7 ps longer at SS, and their clock to
-output up to 17 ps longer.
+``core_clk`` insertion delay is about 8 ps longer at SS, and their clock to
+output up to 57.5 ps longer.
 
 
 Figures that rest on the SRAM models

@@ -12,87 +12,81 @@ is one flat level, `laburnum_ser`, on ASAP7 at 1.45 GHz, with four encode lanes 
 ![Layout of the frozen block: the macro row at mid-height between the fabric (north) and transport (south) bands](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/image.tcl`) from the routed layout
-of the sixth whole sign-off run, at commit 17ffa69.
+of the ninth whole sign-off run (release 1.0). The ECO'd block looks the same at
+this scale (`doc/layout_eco.png`, `make eco-picture`).
 
-## Status
+## Status: release 1.0
 
-The block is not signed off. The sixth whole sign-off run (`make signoff` in a clean clone of
-commit 17ffa69 beside the locked limits, with `signoff run -j 8 --record`) ended in SIGNOFF FAIL:
-25 checks passed, the setup check and the gate-level runs failed, and the goals check was open
-on the large-root string figure. The setup miss was mended after that run (commit e9b4ac8) and
-checked by sign-off's slack and electrical checks alone. The gate-level failure came from a
-testbench case, corrected at 433e623 and checked in the RTL bench alone. Figures
-are from the sixth run unless a row names another. The run records are in `runs/`
-(`runs/signoff.rst` for the sign-off runs, `runs/revision_layout.rst` for the layouts of this
-revision, `runs/installed_kit.rst` for the frozen design's cell set and its ECO trial).
+Release 1.0 is commit fcc95dc. Its figures come from the ninth whole sign-off run, made in a
+clean clone beside the locked limits with `make signoff SIGNOFF='signoff run -j 8 --record'`.
+That run rebuilt the frozen database from commit 427d84c and signed it off with the project's own
+checks. The kit update, the ECO and the ECO'd block's sign-off then ran after the clone was
+brought to fcc95dc, whose RTL, constraints and layout scripts are those of 427d84c. It adds ECO
+fixes, testbench cases and records. The run records are `runs/signoff.rst` (sign-off runs),
+`runs/eco.rst` (the ECOs) and `runs/large_root.rst`, and `runs/runs.csv` is the run table.
 
-| Target (specification) | Measured | Run | Status |
+**Neither configuration is signed off.** The frozen block ends in SIGNOFF OPEN: 27 checks passed,
+and the goals check is open on the large-root string figure alone (16.718 bytes a cycle against
+31.7), which stands in `signoff/pending`. The ECO'd block's run printed SIGNOFF FAIL with 28 checks passed, on the same goal, because the pending list then named that goal for the frozen block alone. The row for the ECO'd block has been added since, and under it the same results read SIGNOFF OPEN. `signoff run --release` was not run on
+either configuration, because its bars admit no open item.
+
+| Target (specification) | Frozen block | ECO'd block (updated kit) | Status |
 |---|---|---|---|
-| Core clock 1.45 GHz at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup slack -1.2 ps at SS (TT +129.2, FF +182.2); +35.7 ps at SS after the port-budget fix | sixth run; fix: slack check on a clean layout of e9b4ac8 | met after the fix, not by a whole run |
-| Hold, 8 ps uncertainty, at SS and FF | +20.5 ps (SS), +4.4 ps (FF); +5.8 ps after the fix | sixth run; fix as above | met |
-| Fabric clock 500 MHz, asynchronous, 60 ps | timed in both modes; crossings checked | sixth run | met |
-| Modes: functional and scan shift at 200 MHz | both timed at SS, TT, FF; shift setup slack +3,152 ps | sixth run | met |
-| Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | port registers within 18.8 ps of the mean (the project's skew script: 18.2, 17.2 and 17.2 ps at SS, TT, FF); the input port miss above | sixth run | met after the fix |
-| Field rate at least 0.99 a lane | 0.9903, over windows that hold every encoding cycle | bench, workload run | met, thin margin |
-| Sustained field rate at least 0.99 a lane | 0.9984 over 12 back-to-back flat messages | bench, workload run | met |
-| String data at least 31.7 bytes a cycle | 31.711 | bench, workload run | met, thin margin |
-| Strings beside a 16-line root and a chased child, at least 31.7 bytes a cycle | 16.718 (9.555 before this revision) | bench, workload run | missed, pending |
-| Pointer chase at most 5 cycles without contention | deep chain and trees 4, later line 4, null window 4, 1-cycle memory 5 | bench, chase run | met |
-| Chase in the length pass below a full quota | 25 cycles, a wait at the pass's quota of read-buffer lines | bench, chase run | contention, as the specification counts it |
-| Chase from a parent while the walk is still in the grandparent | 173 cycles (emit pass 124) | bench, chase run | missed, pending (a wait of the design) |
-| Outline 4:1 strip from 56% starting utilization | die 371.52 x 92.88 um (34,507 um2), core 367.20 x 88.56 um | floorplan, goals check | met, frozen |
-| Pins by edge (fabric north, output south, AHB, clocks, resets, scan west) | all 924 signal pins on their edges, pin order unchanged | floorplan check | met |
-| Signals on M1 to M7, M8 and M9 power only | no signal above M7 | sixth run, floorplan check | met |
-| SLVT at most 32% of cells | 16.9% (17,263 of 102,404 cells); the frozen design holds 29,386 instances that the kit update bans | Vt check, sixth run | met |
-| Static IR drop at most 3% a rail | 2.62% (worse rail), with each macro at its Liberty power plus 2.5 mW | sixth run | met |
-| Full scan, 16 chains | 16 chains holding 20,791 flops, every chain shifts | scan shift check, sixth run | met |
-| Control outputs known after reset | none unknown from all X | four-state reset run, sixth run | met |
-| DRC, LVS, routing | 0 router violations, DRC and LVS pass | sixth run | met |
-| Bench, gate simulation, coverage, mutants | RTL bench passes; the gate-level corner-case run failed on a testbench case that read unwritten descriptors, since corrected (433e623; the RTL bench passes with random start-up values, the gate-level runs were not run again); 99.85% lines, 98.84% branches; 26 of 30 and 16 of 20 mutants | sixth run | gate-level runs open, pending |
-| Placed timing within about 5% of the period at SS | -26.5 ps | sixth run's layout | met |
+| Core clock 1.45 GHz at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup slack +35.7 ps at SS (TT +147.1, FF +196.1) | setup slack +5.9 ps at SS (TT +113.8, FF +162.8) | met |
+| Hold, 8 ps uncertainty, at SS and FF | +16.0 ps (SS), +5.8 ps (FF) | +17.3 ps (SS), +5.9 ps (FF) | met |
+| Fabric clock 500 MHz, asynchronous, 60 ps | timed in both modes, crossings checked | the same | met |
+| Modes: functional and scan shift at 200 MHz | both timed at SS, TT, FF; shift setup +3,150 ps | shift setup +3,198 ps | met |
+| Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | all met; port registers within 18.9 ps of the mean (project's script: 20.1, 17.3, 16.9 ps at SS, TT, FF, window 30 ps) | all met; port registers within 19.7 ps (project's script: 19.1, 17.5, 17.9 ps) | met |
+| Field rate at least 0.99 a lane | 0.9903 | the same bench | met, thin margin |
+| Sustained field rate at least 0.99 a lane | 0.9984 over 12 back-to-back flat messages | the same bench | met |
+| String data at least 31.7 bytes a cycle | 31.711 | the same bench | met, thin margin |
+| Strings beside a 16-line root and a chased child, at least 31.7 bytes a cycle | 16.718 | the same bench | **missed**, pending |
+| Pointer chase at most 5 cycles without contention | deep chain and trees 4, later line 4, null window 4, 1-cycle memory 5 | the same bench | met |
+| Chase in the length pass below a full quota | 25 cycles, a wait at the pass's quota of read-buffer lines | the same bench | contention, as the specification counts it |
+| Chase where the design waits by its own choice | deep walk 173 cycles (emit pass 124); read-back behind seven null candidates 22 | the same bench | **missed**, pending |
+| Outline 4:1 strip from 56% starting utilization | die 371.52 x 92.88 um (34,507 um2), placed utilization 59.8% | outline, pins and macros unchanged (frozen check) | met |
+| Pins by edge, pin order | all 924 signal pins on their edges, `doc/pin_order.txt` unchanged | ECO'd LEF and pin order equal the frozen ones | met |
+| Signals on M1 to M7, M8 and M9 power only | no signal above M7 | the same | met |
+| SLVT at most 32% of cells, no banned cell after the update | 20.9% (21,422 of 102,597); 28,185 instances that the update bans | 16.2% (17,992 of 110,907); no banned instance | met |
+| Static IR drop at most 3% a rail | 2.62% (worse rail), with each macro at its Liberty power plus 2.5 mW | 2.62% | met, estimate |
+| Full scan, 16 chains | 16 chains of 171 to 1,375 flops, 20,791 flops, every chain shifts | chains unchanged (frozen logic) | met |
+| Control outputs known after reset | none unknown from all X (four-state run of the RTL) | the same RTL | met |
+| DRC, LVS, routing | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | met |
+| Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 16 of 20 mutants caught | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 19 of 20 mutants caught | met |
+| Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | | all six items kept; two clock gates taken to LVT, listed under `except` with the reason | met |
 
-The frozen design is now built on the installed kit's cells alone: synthesis maps flops to LVT,
-the repairs may move a flop to SLVT where its path gains, and the fractional drives and SLVT
-flops are allowed (`tools/synth.tcl`, `flow/setup.tcl`, each remaining bar with its measured
-reason). It therefore holds cells that the kit update bans, and the ECO (`make eco-kit eco`)
-has real work. On the sixth run's database it replaced all 29,386 banned instances, added
-11,355 cells in three repair rounds and met setup by 0.4 ps and hold by 2.3 ps on the updated
-kit's extraction, with no router violation (`runs/eco.rst`). The ECO'd block's own sign-off run
-(`signoff/laburnum_ser_eco.toml`, updated rules and views) was stopped before it ended, to leave
-the machine to the CI check: by then setup and hold, equivalence, the bench and LVS had passed on
-the updated kit, and the frozen check had kept ports, pins, pin order and outline but failed on
-its logic and clock tree items (see the open items). DRC, IR, the gate-level runs and the mutants
-of the ECO'd block did not run to their end.
+Every figure of the frozen block but the mutant score equals that of the seventh run, which built
+the same design (`runs/signoff.rst`). Figures of SRAM paths and of power rest on the SRAMs' typical-only views
+and are estimates.
 
-This revision of the RTL opens the next flat command's root while the current body is emitted
-and moves between messages with no slot cycle, chases from a window of eight candidates in four
-registered cycles, and releases a visit's read-buffer lines around a long string and reads them
-again after it. Its specification was reviewed before the RTL was written, and the findings are
-in `doc/design_review.rst`.
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 427d84c: 8 passed,
+0 failed, in 32.1 minutes while the block's sign-off of the release ran beside it on the same
+machine. The function checks now run beside synthesis and layout. Later commits change the ECO
+script, its sign-off configuration, testbench cases and documents.
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 222dfdb in 37.6
-minutes (8 passed, 0 failed), over the 30 minutes aimed at: the function step with mutants took
-13.8 minutes and sign-off's layout and slack checks 14.1. Later commits change only records,
-documents, the README and the pending list.
+### Not signed off
 
-Open items, each in `signoff/pending` where a check reports it:
-
-- Gate-level runs: the corner-case run failed in the sixth run because one of its cases built a
-  type over descriptor writes that the loader refused, and so read the banks' start-up content.
-  The case is corrected (433e623) and passes in the RTL bench with random and all-ones start-up
-  values; the gate-level runs have not been run again.
 - Strings beside a 16-line root with a chased child: 16.718 bytes a cycle against 31.7. The
   string's lines stream at a line a cycle, but its last beat waits for the fields after it, whose
-  lines are read again.
-- The chase misses the bound where the design waits by its own choice: the deep walk (173
-  cycles), the scout's scan of one descriptor block in three cycles, the read-back after eight
-  absent candidates, and the wait for a visit's last burst with a fast memory (the last three
-  worked by hand, not in the chase run).
-- The ECO'd block: the frozen check's logic rule fails on the replacements of single-drive AOI and
-  OAI cells by two cells (5,988 registers), and its clock tree item on eight clock buffers that
-  the ECO's legalization moved by one site. Its slack, equivalence, bench and LVS checks passed on
-  the updated kit before its run was stopped.
-- Five mutants survive the sign-off's mutant check; they are listed in the design review.
+  lines are read again (three memory latencies in series). Two attempts were made. The second
+  (`runs/large_root.rst`) reached 25.707 in a whole sign-off of the block, but its ECO missed
+  setup by 50 ps and its placed utilization the floorplan target, so it is not in this release.
+  With every line in place the byte packer's one item a cycle still limits this case to 31.27,
+  so the bound needs a change of the packer's architecture.
+- The chase misses the bound of 5 where the design waits by its own choice: the deep walk (173
+  cycles), the read-back behind seven null candidates (22), the scout's scan of one descriptor
+  block in three cycles and the wait for a visit's last burst with a fast memory (the last two
+  worked by hand). These stand in `signoff/pending` under the project's own keys.
+- Surviving mutants: the clock-gate test-enable mutant (caught by the probed bench only), the
+  early-root condition and the output stream's first-beat ID (no port shows either; argued in
+  the design review, not proved). Three survivors of the release's draw are caught by cases added
+  after it, which the mutant check has not counted yet.
+- The bench prints the throughput and chase figures without judging them; sign-off's goals
+  check judges them.
+- The ECO'd block meets setup by 5.9 ps at SS on the updated kit. Its ECO took two clock gates
+  of the emit pass (`g_queue[2]`, `u_b2_gate`) from RVT to LVT, because the swaps of single-drive
+  AOI and OAI cells on their enable paths cost more than sizing and buffering won back. Sign-off's
+  frozen table lists both under `except`.
 
 ## Using the repository
 
@@ -104,7 +98,8 @@ Open items, each in `signoff/pending` where a check reports it:
 | `make views` | Hand-off views under `build/views/`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the pin order |
 | `make eco-kit eco` | The kit update written outside the kit, then the ECO on the routed database, into `build/eco/` |
 | `make eco-views check-views-equal` | The ECO'd database's hand-off views, and the check that its LEF and pin order equal the frozen ones |
-| `make signoff` | Rebuilds everything from a clean checkout, runs `signoff run signoff/laburnum_ser.toml` and the project's own checks, then the kit update, the ECO, `signoff run signoff/laburnum_ser_eco.toml`, the ECO's banned-cell check, and both sets of hand-off views with their comparison. After a change that moves the figures, `make signoff SIGNOFF='signoff run -j 4 --record'` renews `runs/signoff.csv`, which is then committed |
+| `make picture`, `make eco-picture` | The layout pictures of the frozen and the ECO'd block |
+| `make signoff` | Rebuilds everything from a clean checkout, runs `signoff run signoff/laburnum_ser.toml` and the project's own checks, then the kit update, the ECO, `signoff run signoff/laburnum_ser_eco.toml`, the ECO'd layout's own checks (`make eco-checks`: Vt mix and banned cells, floorplan, port skew, scan shift), and both sets of hand-off views with their comparison. After a change that moves the figures, `make signoff SIGNOFF='signoff run -j 8 --record'` renews `runs/signoff.csv`, which is then committed |
 | `make sim` | The testbench in Verilator, all twelve runs |
 | `make own-checks` | The project's own checks: floorplan and scan targets, Vt mix, the probed testbench (lane windows and clock gates), port register skew, scan shift through every chain, four-state reset run |
 
