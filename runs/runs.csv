@@ -48,3 +48,7 @@ eighth_run,2026-12-21,65b6913,signoff block,5.7,0,5.4,,0,14413.4,103777,block SI
 eco_eighth,2026-12-21,65b6913,eco,-50.2,-363.7,4.0,,0,,,29516 banned -> 0; 9235 cells added; 50 endpoints short into the descriptor queue's clock gates; ECO sign-off stopped
 eco_eighth_trial_a,2026-12-21,65b6913 with swaps of like pins and high effort,eco,-48.2,-314.2,4.5,,0,,,26 endpoints short
 eco_eighth_trial_b,2026-12-21,65b6913 as trial a with a routed repair after the rounds,eco,-48.7,-290.9,4.5,,0,,,20 endpoints short
+ninth_run,2026-12-21,427d84c,signoff block,35.7,0,5.8,,0,14370.3,102597,release 1.0 frozen block: SIGNOFF OPEN 27 passed (goals: large root 16.718); own checks all passed
+eco_ninth_first,2026-12-21,0ecee12,eco,-8.2,-8.2,1.2,,0,,,one descriptor queue clock gate's enable 8.2 ps short; stopped
+eco_ninth,2026-12-21,4e03dde,eco,4.2,0,4.0,,0,,110907,two clock gates to LVT; 28185 banned -> 0; 8310 cells added; 78324 nets rerouted
+ninth_run_eco,2026-12-21,fcc95dc,signoff eco,5.9,0,5.9,,0,,110907,release 1.0 ECO'd block: 28 passed; goals failed on large root 16.718 (no pending row for the ECO'd name then); frozen 7 of 7

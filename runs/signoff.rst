@@ -376,3 +376,52 @@ cases caught two more of the 30 mutants drawn from every module (28 of 30,
 proved equivalent by the check. The large-root string figure (16.718) is the
 only open item. A CI run from a clean clone of the same commit went beside the
 block's run, which then took 53 minutes against the seventh run's 41.
+
+The kit update, the ECO and the ECO'd block's run followed in the same clone,
+brought to commit ``fcc95dc`` (the ECO's clock-gate step and the frozen table's
+``except``; see the ECO record). Its ``make signoff`` was stopped once the
+first ECO had missed setup, and the remaining steps were run by hand with the
+recipe's commands: ``make eco``, ``signoff run -j 8 --record
+signoff/laburnum_ser_eco.toml``, ``make check-vt-eco``, the floorplan, port
+skew and scan checks on the ECO'd layout (the commands that ``make
+eco-checks`` now holds), and ``make views eco-views check-views-equal``. The
+ECO'd block's run ended::
+
+  PASS  frozen       7 of 7 items passed, 360 s
+  PASS  slack        42 of 42 items passed, 443 s
+  PASS  gatesim      24 of 24 items passed, 2262 s
+  PASS  mutants      2 of 2 items passed, 2354 s
+  FAIL  goals        7 of 8 items passed, 0 s
+          fail bench_string_bytes_per_cycle_large_root: 16.718 (at least 31.7)
+  SIGNOFF FAIL laburnum_ser-eco (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The goal failed rather than stood open because the pending list named it for
+``laburnum_ser`` alone, and the ECO'd block's name is ``laburnum_ser-eco``. Its
+row has been added since; no run has read the verdict with it.
+
+======================================  ===================  ===================
+figure                                  frozen block         ECO'd block
+======================================  ===================  ===================
+setup slack, func, SS / TT / FF         +35.7 / +147.1 /     +5.9 / +113.8 /
+                                        +196.1 ps            +162.8 ps
+hold slack, func, SS / TT / FF          +16.0 / +12.3 /      +17.3 / +13.4 /
+                                        +5.8 ps              +5.9 ps
+setup slack, shift, SS                  +3,150 ps            +3,198 ps
+port register skew (sign-off)           18.9 ps              19.7 ps
+port register offset, own script        20.1 / 17.3 /        19.1 / 17.5 /
+(SS / TT / FF)                          16.9 ps              17.9 ps
+wire capacitance, SS                    142.9 pF             160.9 pF
+power at the workload                   180.3 mW             180.8 mW
+IR drop, worse rail                     2.62%                2.62%
+placed cells                            102,597              110,907
+SLVT share, banned instances            20.9%, 28,185        16.2%, 0
+mutants, all / control                  28 of 30, 16 of 20   28 of 30, 19 of 20
+scan shift, 16 chains                   pass                 pass
+own floorplan check                     pass (59.8%)         pass (routed)
+views: LEF and pin order                frozen               equal to frozen
+======================================  ===================  ===================
+
+The ECO'd run's bench held the cases for the three new survivors of the
+block's draw, so the control-logic mutants caught rose to 19 of 20. The frozen
+check reported no change in ports, pins, pin order, outline, logic or clock
+tree, with the two clock gates that went to LVT listed under ``except``.

@@ -27,7 +27,7 @@ fixes, testbench cases and records. The run records are `runs/signoff.rst` (sign
 
 **Neither configuration is signed off.** The frozen block ends in SIGNOFF OPEN: 27 checks passed,
 and the goals check is open on the large-root string figure alone (16.718 bytes a cycle against
-31.7), which stands in `signoff/pending`. The ECO'd block's run printed SIGNOFF FAIL with 28 checks passed, on the same goal, because the pending list then named that goal for the frozen block alone. The row for the ECO'd block has been added since, and under it the same results read SIGNOFF OPEN. `signoff run --release` was not run on
+31.7), which stands in `signoff/pending`. The ECO'd block's run printed SIGNOFF FAIL with 28 checks passed, on the same goal, because the pending list then named that goal for the frozen block alone. The row for the ECO'd block has been added since, and no run has read the verdict under it. `signoff run --release` was not run on
 either configuration, because its bars admit no open item.
 
 | Target (specification) | Frozen block | ECO'd block (updated kit) | Status |
