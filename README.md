@@ -61,8 +61,9 @@ and are estimates.
 
 CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 427d84c: 8 passed,
 0 failed, in 32.1 minutes while the block's sign-off of the release ran beside it on the same
-machine. The function checks now run beside synthesis and layout. Later commits change the ECO
-script, its sign-off configuration, testbench cases and documents.
+machine. The function checks now run beside synthesis and layout. After release 1.0 (fcc95dc),
+later commits add `make eco-checks` and `make eco-picture`, the layout pictures, records,
+documents and the ECO'd block's pending row.
 
 ### Not signed off
 
