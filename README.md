@@ -62,7 +62,7 @@ and are estimates.
 CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 427d84c: 8 passed,
 0 failed, in 32.1 minutes while the block's sign-off of the release ran beside it on the same
 machine. The function checks now run beside synthesis and layout. After release 1.0 (fcc95dc),
-later commits add `make eco-checks` and `make eco-picture`, the layout pictures, records,
+later commits add `make eco-checks`, the layout pictures drawn from its databases, records,
 documents and the ECO'd block's pending row.
 
 ### Not signed off
