@@ -53,7 +53,7 @@ either configuration, because its bars admit no open item.
 | Control outputs known after reset | none unknown from all X (four-state run of the RTL) | the same RTL | met |
 | DRC, LVS, routing | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | met |
 | Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 16 of 20 mutants caught | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 19 of 20 mutants caught | met |
-| Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | | all six items kept; two clock gates taken to LVT, listed under `except` with the reason | met |
+| Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | the ECO's start | all six items kept; two clock gates taken to LVT, listed under `except` with the reason | met |
 
 Every figure of the frozen block but the mutant score equals that of the seventh run, which built
 the same design (`runs/signoff.rst`). Figures of SRAM paths and of power rest on the SRAMs' typical-only views
@@ -80,8 +80,8 @@ documents and the ECO'd block's pending row.
   worked by hand). These stand in `signoff/pending` under the project's own keys.
 - Surviving mutants: the clock-gate test-enable mutant (caught by the probed bench only), the
   early-root condition and the output stream's first-beat ID (no port shows either; argued in
-  the design review, not proved). Three survivors of the release's draw are caught by cases added
-  after it, which the mutant check has not counted yet.
+  the design review, not proved). Three survivors of the frozen block's draw are caught by cases that
+  came after its run; the ECO'd block's run, which had them, caught 19 of 20 control mutants.
 - The bench prints the throughput and chase figures without judging them; sign-off's goals
   check judges them.
 - The ECO'd block meets setup by 5.9 ps at SS on the updated kit. Its ECO took two clock gates
