@@ -193,7 +193,7 @@ which covers all six families, so no cell is split (trial 3).
 
 Trial 3 stopped 2.4 ps short at SS on the enable of a clock gate, which is now
 untouchable, after four rounds. The router's repair reported that further steps
-gained less than they cost in area (RSZ-9933). The ECO now lets its repairs pay
+gained less than they cost in area. The ECO now lets its repairs pay
 more area for slack (``set_opt_config -area_per_period 30``), since it changes
 few cells (trial 4).
 
@@ -241,7 +241,7 @@ queue's clock gates, whose setup time is 67 ps (``ICGx1`` at RVT), through
 fourteen cells, two of them complements with an inverter (``AO322x2`` and
 ``OA211x2``) that took the place of single-drive ``AOI322`` and ``OAI211``
 cells. The launching register's clock arrives 207 ps after the clock gate's.
-The repair stopped with RSZ-9933, further steps gaining less than they cost in
+The repair stopped with further steps gaining less than they cost in
 area, and the clock gates, as cells of the clock tree, are kept untouched. The
 ECO's sign-off run was stopped, since its slack check could not pass.
 

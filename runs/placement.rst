@@ -190,10 +190,9 @@ Placed alone, that netlist came to -59.3 ps, not better, with some 40 paths
 between -44 and -59 ps in the scout and the walk (``candidate_state``,
 ``read_line``, ``s3_bad``, ``walk_visit`` into ``b2_field``). The placement
 log showed why the figure did not move: the setup repair stopped early, having
-judged the clock out of reach from its first steps::
-
-  [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the
-  first steps over 10 % of the period would stay missed. Fewer steps were taken
+judged the clock out of reach from its first steps, as if over a tenth of the
+period would stay missed at the pace of those steps (``tools/README.rst``
+names the message).
 
 The repair was then given a higher price on period and told to close every
 end within reach (``tools/repair_settings.tcl``, sourced by ``flow/place.tcl``

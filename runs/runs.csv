@@ -14,7 +14,7 @@ release_route_2,2026-12-20,73c85d9,final,14.6,0,5.9,,0,,,M7 M8 M9 straps at 10.8
 trial_eco_2,2026-12-20,73c85d9,eco,9.3,0,6.1,,0,,,trial ECO on the frozen release database; 0 banned; capacitance costs 5.3 ps; nothing to repair
 ir_trial_2,2026-12-20,947faf8,final,10.9,0,6.0,,0,,,macro M5 straps 0.216 um; power ir drc routing pass; IR 2.11% VDD 2.62% VSS
 signoff_3,2026-12-20,947faf8,signoff,17.0,0,5.5,,0,20626,95457,whole sign-off PASS in a clean clone (lock N/A there); IR 2.62%
-split_sizer,2026-12-20,dae3a1d without the spare gate change,placement,-59.3,-2342,,,,19163,,sizer sum in two halves; repair stopped early (RSZ-9960); some 40 ends from -44 to -59 ps in the scout and walk
+split_sizer,2026-12-20,dae3a1d without the spare gate change,placement,-59.3,-2342,,,,19163,,sizer sum in two halves; repair stopped early, judging the clock out of reach; some 40 ends from -44 to -59 ps in the scout and walk
 repair_close_reachable,2026-12-20,dae3a1d without the spare gate change,placement,-58.5,-1989,,,,19164,,placement repair closing reachable ends alone
 repair_price_10,2026-12-20,dae3a1d without the spare gate change,placement,-80.2,-2722,,,,19205,,placement repair with a price of 10 on period alone
 repair_both,2026-12-20,dae3a1d without the spare gate change,route,-12.2,-18,3.7,,0,19212,,both settings: placement +7.0 ps; clock tree -47.5 ps on the spare slot gate's enable; global route figures
