@@ -8,6 +8,7 @@ SYNTH_SCRIPT = tools/synth.tcl
 PNR_THREADS ?= 4
 PNR = laypnr -no_splash -threads $(PNR_THREADS) -exit
 REPAIR_SETTINGS_TCL = tools/repair_settings.tcl
+ECO_REPAIR_SETTINGS_TCL = tools/eco_repair_settings.tcl
 
 # Four-state simulator; the reset check fills in its file list and top
 POPPY = poppy
