@@ -22,10 +22,10 @@ $(ECO_DIR)/swaps.txt: eco/swap_table scripts/layout_reader.py $(KIT_UPDATE_DIR)/
 	@mkdir -p $(ECO_DIR)
 	eco/swap_table --banned $(KIT_UPDATE_DIR)/banned_cells.txt --out $@
 
-$(ECO_DIR)/final.odb: eco/eco.tcl flow/setup.tcl $(LAYOUT_SDC) $(KIT_UPDATE_DIR)/banned_cells.txt $(ECO_DIR)/swaps.txt $(ECO_START)
+$(ECO_DIR)/final.odb: eco/eco.tcl flow/setup.tcl $(LAYOUT_SDC) $(ECO_REPAIR_SETTINGS_TCL) $(KIT_UPDATE_DIR)/banned_cells.txt $(ECO_DIR)/swaps.txt $(ECO_START)
 	@mkdir -p $(ECO_DIR)
 	@echo "ECO: from $(ECO_START)"
-	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) LAYOUT_DIR=$(ECO_DIR) \
+	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) LAYOUT_DIR=$(ECO_DIR) ECO_REPAIR_SETTINGS_TCL=$(ECO_REPAIR_SETTINGS_TCL) \
 	  LAYOUT_THREADS=$(ECO_THREADS) $(PNR) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -40 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E "^(ECO|Saved)" $(ECO_DIR)/eco.log
 

@@ -411,10 +411,10 @@ proc repair_round {label margin masters_before signatures_before} {
   return [list $rerouted $violations]
 }
 
-# Let repairs pay more area for slack than the flow does
-# At the flow's rate, and still at 30, near misses of a few picoseconds were left as not worth their cells, and
-# an ECO touches few cells.
-set_opt_config -area_per_period 100
+# Read the repair settings of the router in use
+if {[info exists ::env(ECO_REPAIR_SETTINGS_TCL)] && $::env(ECO_REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(ECO_REPAIR_SETTINGS_TCL)
+}
 
 # Repair the swaps once on the extracted wires
 # The round aims further, since the placement estimate misses the new wires.

@@ -194,7 +194,7 @@ which covers all six families, so no cell is split (trial 3).
 Trial 3 stopped 2.4 ps short at SS on the enable of a clock gate, which is now
 untouchable, after four rounds. The router's repair reported that further steps
 gained less than they cost in area. The ECO now lets its repairs pay
-more area for slack (``set_opt_config -area_per_period 30``), since it changes
+more area for slack (a higher price on period in the router's repair settings), since it changes
 few cells (trial 4).
 
 ==============================  ==========  ==========  ==========  ==========
