@@ -59,9 +59,10 @@ Every figure of the frozen block but the mutant score equals that of the seventh
 the same design (`runs/signoff.rst`). Figures of SRAM paths and of power rest on the SRAMs' typical-only views
 and are estimates.
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 427d84c: 8 passed,
-0 failed, in 32.1 minutes while the block's sign-off of the release ran beside it on the same
-machine. The function checks now run beside synthesis and layout. After release 1.0 (fcc95dc),
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit a7ba797, alone on
+the machine: 8 passed, 0 failed, in 23.3 minutes (layout 5.0, early sign-off 4.3, sign-off's
+layout and slack checks 12.2; the function checks, with mutants, ran beside them). An earlier run
+on 427d84c passed in 32.1 minutes beside the release's block sign-off. The function checks now run beside synthesis and layout. After release 1.0 (fcc95dc),
 later commits add `make eco-checks`, the layout pictures drawn from its databases, records,
 documents and the ECO'd block's pending row.
 
