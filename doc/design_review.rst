@@ -816,10 +816,13 @@ cycles).
        string need 76 lines against 64, and the string's last partial beat
        waits for the fields after it.
      - medium
-     - The figure is defined over each string's full beats, 127 a string.
-       The testbench still counts whole bodies.
-     - ``FIGURE string_bytes_per_cycle_large_root``
-     - open until the testbench counts full beats
+     - The figure is taken from each string's first output beat to its last,
+       both counted, and the testbench counts it so. Two further attempts on
+       the walker, each with its figure and its cause in the large-root run
+       record, reached 25.707 and 26.947 and were kept out of the release.
+     - ``FIGURE string_bytes_per_cycle_large_root``, workload run: 16.718
+       in the tenth whole sign-off run
+     - open: the string's last beat waits for the fields after it
    * - L3
      - A pointer read back by the scout through a released visit's line map
        could load string data.
