@@ -20,7 +20,7 @@ laburnum_ser,exceptions,16
 laburnum_ser,hold_slack_ns,0.0058
 laburnum_ser,max_delays_ns,5.689
 laburnum_ser,period_ns,0.689
-laburnum_ser,power_mw,180.286
+laburnum_ser,power_mw,180.013
 laburnum_ser,setup_slack_ns,0.035716
 laburnum_ser,synth_cells,80331
 laburnum_ser,timed_endpoints,86820

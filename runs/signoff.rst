@@ -425,3 +425,65 @@ The ECO'd run's bench held the cases for the three new survivors of the
 block's draw, so the control-logic mutants caught rose to 19 of 20. The frozen
 check reported no change in ports, pins, pin order, outline, logic or clock
 tree, with the two clock gates that went to LVT listed under ``except``.
+
+Tenth run: one make signoff from a clean clone
+----------------------------------------------
+
+The ninth run's recipe had been stopped after its first ECO and finished by
+hand. The tenth run (commit ``128cad7``: the ninth run's RTL, constraints and
+layout scripts, the ECO of ``4e03dde`` with its repair setting read from the
+tools folder, and the testbench cases that came after the ninth block run) was
+one ``make signoff SIGNOFF='signoff run -j 8 --record'`` in a clean clone
+beside the locked limits, with nothing run by hand. It took 2 hours 40
+minutes and ended with exit status 0: both configurations OPEN, every own
+check passed, and the ECO'd views equal to the frozen ones. The frozen
+block's run::
+
+  PASS  slack        42 of 42 items passed, 1012 s
+  PASS  bench        16 of 16 items passed, 1110 s
+  PASS  gatesim      24 of 24 items passed, 2014 s
+  PASS  drc          3 of 3 items passed, 2155 s
+  PASS  mutants      2 of 2 items passed, 2354 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO ran as in the ninth run's second attempt and gave the same figures
+(its own timing +4.2 ps setup at SS and +4.0 ps hold at FF, two clock gates to
+LVT, 28,185 banned instances to none). The ECO'd block's run, now with its own
+pending row::
+
+  PASS  frozen       7 of 7 items passed, 357 s
+  PASS  slack        42 of 42 items passed, 440 s
+  PASS  gatesim      24 of 24 items passed, 2409 s
+  PASS  mutants      2 of 2 items passed, 2572 s
+  OPEN  goals        7 of 8 items passed, 0 s
+          fail bench_string_bytes_per_cycle_large_root: 16.718 (at least 31.7) [open: ...]
+  SIGNOFF OPEN laburnum_ser-eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every layout and timing figure equals the ninth run's. Two figures moved with
+the testbench: the mutant checks of both blocks caught 28 of 30 mutants from
+every module and 19 of 20 in the control logic (the frozen block's run had 16
+of 20 in the ninth), and the workload's activity put power at 180.0 mW for
+the frozen block (180.3 before) and 180.8 mW for the ECO'd one. The three
+survivors are the clock gate's test enable, the early root's
+``!chosen[walk_visit]`` term and the output stream's first-beat ID, each
+discussed in the design review.
+
+======================================  ===================  ===================
+figure (tenth run)                      frozen block         ECO'd block
+======================================  ===================  ===================
+setup slack, func, SS / TT / FF         +35.7 / +147.1 /     +5.9 / +113.8 /
+                                        +196.1 ps            +162.8 ps
+hold slack, func, SS / TT / FF          +16.0 / +12.3 /      +17.3 / +13.4 /
+                                        +5.8 ps              +5.9 ps
+setup slack, shift, SS                  +3,150 ps            +3,198 ps
+port register skew (sign-off)           18.9 ps              19.7 ps
+clock latency, skew (SS)                377 ps, 37 ps        386 ps, 38 ps
+power at the workload                   180.0 mW             180.8 mW
+IR drop, worse rail                     2.62%                2.62%
+placed cells, cell area                 102,597,             110,907,
+                                        14,370 um2           15,710 um2
+mutants, all / control                  28 of 30, 19 of 20   28 of 30, 19 of 20
+coverage, lines / branches              99.85%, 98.84%       99.85%, 98.84%
+own checks                              all pass             all pass
+======================================  ===================  ===================
