@@ -659,7 +659,9 @@ by a case in the testbench or by the reason that no port can show it, and none
 by a change to the design. Each case named below was seen to fail on a copy of
 the RTL with the mutant applied and to pass on the design. The cases for the
 three new survivors came after the ninth run, so its mutant check did not
-count them.
+count them. The tenth whole sign-off run (commit ``128cad7``), whose bench
+held them, left two of 30 and one of 20 alive in the frozen and in the ECO'd
+block: the clock gate, the early next root and the output stream rows below.
 
 .. list-table::
    :header-rows: 1

@@ -874,6 +874,13 @@ testbench that printed the cycles of each string's full beats gave 762 cycles
 for the six, 32.0 bytes a cycle. The string's last beat is the one that waits,
 for the fields after the string, whose lines are read again only after the
 string's last read.
+Two later revisions of the walker, which keep more of the visits' lines and
+walk them sooner, reached 25.707 and 26.947 in the workload run but did not
+fit the floorplan target or close the ECO, and are not part of this design
+(see the run record "Strings beside a 16-line root: second and third
+attempts"). With every field of the case in one read-data bank, the extractor
+takes the fields after the string one a cycle, so the bound needs a change of
+the architecture.
 
 The chase is measured at the ports. Its figure is the number of the cycle in
 which ``m_axi_arvalid`` first carries the dependent read, less the number of the
