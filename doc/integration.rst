@@ -9,7 +9,8 @@ specified in :doc:`interface` and the block's own plan in :doc:`specification`.
 
 The figures in this guide that come from the hand-off views were read with
 ``make views-figures`` from the views that ``make views`` and ``make eco-views``
-built from the databases of the ninth whole sign-off run (release 1.0).
+built from the databases of the tenth whole sign-off run (release 1.0). The
+ninth run built the same databases, and its views gave the same figures.
 
 
 Hand-off views
@@ -187,7 +188,7 @@ M5         0.216 um  2.7 um   each SRAM's own straps over its M4 rails
 
 The block's own static IR drop limit is 3% of the supply on each rail (21 mV at
 the typical 0.7 V), with an ideal supply at the M9 straps and each SRAM counted
-at its Liberty power plus 2.5 mW. The ninth whole sign-off run measured 2.62% on
+at its Liberty power plus 2.5 mW. The tenth whole sign-off run measured 2.62% on
 the worse rail of the frozen block, an estimate (see below). The chip's own drop down to the straps
 adds to the block's, so the chip grid must hold its static drop at the M9
 straps within the chip's allowance less these 3%.
@@ -258,8 +259,9 @@ swapped all 28,185 banned instances, added 8,310 cells, took two clock gates of
 the emit pass to their LVT twins, rerouted 78,324 nets in four repair rounds,
 and met setup by 4.2 ps and hold by 4.0 ps at FF in its own timing on the
 updated kit's extraction (see the run record "ECO on the ninth run's database").
-Its own sign-off run on the updated kit passed every check but the goals check,
-which misses the large-root string figure as the frozen block does: setup
+The tenth run's ECO printed the same figures. Its own sign-off run on the
+updated kit passed every check but the goals check, which is open on the
+large-root string figure as the frozen block's is: setup
 +5.9 ps at SS and hold +5.9 ps at FF, DRC, LVS, equivalence, the gate-level
 runs and the frozen check, with the two clock gates listed under its
 ``except``.

@@ -280,3 +280,10 @@ frozen table's ``except`` names the two clock gates that went to LVT, with
 its reason; the ECO had taken the B2 stage's gate too, which the first form of
 that list left out, so the ECO's sign-off run was started again with both
 (``fcc95dc``).
+
+The tenth whole sign-off run, one ``make signoff`` from a clean clone of
+``128cad7``, ran the same ECO without a stop and printed the same lines to the
+last digit, from ``frozen`` (+39.3 ps) to ``repaired`` (+4.2 ps setup, +4.0 ps
+hold at FF, 28,185 banned instances to none, 8,310 cells added, 78,324 nets
+rerouted). The ECO'd block's sign-off then ended in SIGNOFF OPEN, open on the
+large-root goal alone (see the sign-off record).
