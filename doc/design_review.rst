@@ -706,7 +706,12 @@ block: the clock gate, the early next root and the output stream rows below.
        flag. ``decided_all[walk_visit]`` therefore implies
        ``!chosen[walk_visit]``. A copy of the RTL that printed every cycle in
        which both flags were set printed none in the twelve bench runs, and
-       the mutant passed all twelve. It stays a listed survivor.
+       the mutant passed all twelve. The equivalence checker on the emit pass
+       alone, every input free (``make prove-mutant`` with scope
+       ``emit_pass``, see ``tools/README.rst``), ended without an answer at its
+       budget, and so did its control, the same term stuck at 0, which must
+       differ. The argument is therefore not proved. It stays a listed
+       survivor.
    * - ``out_stream``: the first-beat condition of a message entry's ID stuck
        at 1
      - Every valid beat of a message carries the ID of the entry that holds
