@@ -245,8 +245,8 @@ The repair stopped with further steps gaining less than they cost in
 area, and the clock gates, as cells of the clock tree, are kept untouched. The
 ECO's sign-off run was stopped, since its slack check could not pass.
 
-ECO on the ninth run's database (release 1.0)
----------------------------------------------
+ECO on the ninth run's database
+-------------------------------
 
 The ninth run rebuilt the seventh run's frozen design and applied the kit
 update to it. The frozen database held 28,185 banned instances (27,640 AOI and

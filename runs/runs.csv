@@ -59,3 +59,5 @@ large_root_3_synthesis,2026-12-21,07288a0,synthesis,-1725.0,-7305288,,,,17233.4,
 large_root_3_synthesis_2,2026-12-21,f4a5b36,synthesis,-1966.0,-7430417,,,,17198.1,81973,third large-root attempt with the kept child's decisions registered; slacks by ideal clocks before any repair; no layout run
 large_root_3_layout,2026-12-21,93a54b9,final,28.4,0,0.3,,0,,,third large-root attempt (RTL of f4a5b36); flow's extracted timing; placed utilization 60.2% fails the floorplan target
 large_root_3_eco,2026-12-21,93a54b9,eco,-26.9,-2104.7,2.4,,0,,,third large-root attempt: 30079 banned -> 0; 7948 cells added; six clock gates to LVT; 267 endpoints short (emit pass request_id)
+tenth_run_release,2026-12-21,128cad7,signoff block --release,35.7,0,5.8,,0,14370.3,102597,release bars: SIGNOFF FAIL 28 passed on the large-root goal alone; record 28 of 28
+tenth_run_eco_release,2026-12-21,128cad7,signoff eco --release,5.9,0,5.9,,0,15709.8,110907,release bars: SIGNOFF FAIL 29 passed on the large-root goal alone; record 28 of 28

@@ -353,8 +353,8 @@ control-logic survivors, the out_stream ID mutant is the one already listed,
 and three are new (line 982, 1250 and 774 of ``walker_pass.sv``); together with
 the two survivors of the whole draw they are answered in the design review.
 
-Ninth run: release 1.0
-----------------------
+Ninth run: release 1.0 as first declared
+----------------------------------------
 
 The ninth run (commit ``427d84c``: the seventh run's RTL, with the ECO's
 clock-tree lock and complements, the routed setup repair, the testbench cases
@@ -487,3 +487,16 @@ mutants, all / control                  28 of 30, 19 of 20   28 of 30, 19 of 20
 coverage, lines / branches              99.85%, 98.84%       99.85%, 98.84%
 own checks                              all pass             all pass
 ======================================  ===================  ===================
+
+After the run, ``signoff run -j 8 --release`` ran on each configuration in the
+same clone. Both ended in SIGNOFF FAIL, because the release bars admit no
+open item, on the large-root goal alone, and each record check found the 28
+figures of ``runs/signoff.csv`` again::
+
+  FAIL  goals        7 of 8 items passed, 0 s
+  PASS  record       28 of 28 items passed, 0 s
+  SIGNOFF FAIL laburnum_ser (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  FAIL  goals        7 of 8 items passed, 0 s
+  PASS  record       28 of 28 items passed, 0 s
+  SIGNOFF FAIL laburnum_ser-eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults

@@ -12,23 +12,29 @@ is one flat level, `laburnum_ser`, on ASAP7 at 1.45 GHz, with four encode lanes 
 ![Layout of the frozen block: the macro row at mid-height between the fabric (north) and transport (south) bands](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/image.tcl`) from the routed layout
-of the ninth whole sign-off run (release 1.0). The ECO'd block looks the same at
-this scale (`doc/layout_eco.png`, `make eco-picture`).
+of the ninth whole sign-off run. The tenth run (release 1.0) built the same layout.
+The ECO'd block looks the same at this scale (`doc/layout_eco.png`, `make eco-picture`).
 
 ## Status: release 1.0
 
-Release 1.0 is commit fcc95dc. Its figures come from the ninth whole sign-off run, made in a
-clean clone beside the locked limits with `make signoff SIGNOFF='signoff run -j 8 --record'`.
-That run rebuilt the frozen database from commit 427d84c and signed it off with the project's own
-checks. The kit update, the ECO and the ECO'd block's sign-off then ran after the clone was
-brought to fcc95dc, whose RTL, constraints and layout scripts are those of 427d84c. It adds ECO
-fixes, testbench cases and records. The run records are `runs/signoff.rst` (sign-off runs),
-`runs/eco.rst` (the ECOs) and `runs/large_root.rst`, and `runs/runs.csv` is the run table.
+Release 1.0 is commit 128cad7. Its figures come from the tenth whole sign-off run: one
+`make signoff SIGNOFF='signoff run -j 8 --record'` in a clean clone of that commit beside the
+locked limits, with nothing run by hand. It rebuilt the frozen database, signed it off with the
+project's own checks, wrote the kit update, ran the ECO, signed off the ECO'd block with its own
+checks, and built and compared both sets of hand-off views, in 2 hours 40 minutes. Release 1.0 was
+first declared at fcc95dc on the ninth run, whose recipe was stopped after its first ECO and
+finished by hand; the tenth run replaces it, with the same layout and figures. Later commits change
+records, documents and the wording of the pending rows, and add a proof scope for one mutant
+(`tools/` and `tests/cases/mutants/`), which `make signoff` does not run. The run records are
+`runs/signoff.rst` (sign-off runs), `runs/eco.rst` (the ECOs) and `runs/large_root.rst`, and
+`runs/runs.csv` is the run table.
 
-**Neither configuration is signed off.** The frozen block ends in SIGNOFF OPEN: 27 checks passed,
-and the goals check is open on the large-root string figure alone (16.718 bytes a cycle against
-31.7), which stands in `signoff/pending`. The ECO'd block's run printed SIGNOFF FAIL with 28 checks passed, on the same goal, because the pending list then named that goal for the frozen block alone. The row for the ECO'd block has been added since, and no run has read the verdict under it. `signoff run --release` was not run on
-either configuration, because its bars admit no open item.
+**Neither configuration is signed off.** Both end in SIGNOFF OPEN: the frozen block with 27 checks
+passed and the ECO'd block with 28, each open on the large-root string figure alone (16.718 bytes a
+cycle against 31.7), which stands in `signoff/pending` for both names. `signoff run --release`,
+run on each configuration in the same clone after the tenth run, ended in SIGNOFF FAIL on that
+figure alone, because the release bars admit no open item: 28 checks passed for the frozen block
+and 29 for the ECO'd block, and each found its 28 recorded figures equal to `runs/signoff.csv`.
 
 | Target (specification) | Frozen block | ECO'd block (updated kit) | Status |
 |---|---|---|---|
@@ -49,40 +55,42 @@ either configuration, because its bars admit no open item.
 | Signals on M1 to M7, M8 and M9 power only | no signal above M7 | the same | met |
 | SLVT at most 32% of cells, no banned cell after the update | 20.9% (21,422 of 102,597); 28,185 instances that the update bans | 16.2% (17,992 of 110,907); no banned instance | met |
 | Static IR drop at most 3% a rail | 2.62% (worse rail), with each macro at its Liberty power plus 2.5 mW | 2.62% | met, estimate |
-| Full scan, 16 chains | 16 chains of 171 to 1,375 flops, 20,791 flops, every chain shifts | chains unchanged (frozen logic) | met |
+| Power at the workload | 180.0 mW | 180.8 mW | recorded, estimate |
+| Full scan, 16 chains | 16 chains of 171 to 1,375 flops, 20,791 flops, every chain shifts | chains unchanged (frozen logic), every chain shifts | met |
 | Control outputs known after reset | none unknown from all X (four-state run of the RTL) | the same RTL | met |
 | DRC, LVS, routing | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | met |
-| Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 16 of 20 mutants caught | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 19 of 20 mutants caught | met |
+| Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 19 of 20 mutants caught | the same figures | met |
 | Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | the ECO's start | all six items kept; two clock gates taken to LVT, listed under `except` with the reason | met |
 
-Every figure of the frozen block but the mutant score equals that of the seventh run, which built
-the same design (`runs/signoff.rst`). Figures of SRAM paths and of power rest on the SRAMs' typical-only views
-and are estimates.
+Every figure comes from the tenth run. Figures of SRAM paths and of power rest on the SRAMs'
+typical-only views and are estimates.
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit a7ba797, alone on
-the machine: 8 passed, 0 failed, in 23.3 minutes (layout 5.0, early sign-off 4.3, sign-off's
-layout and slack checks 12.2; the function checks, with mutants, ran beside them). An earlier run
-on 427d84c passed in 32.1 minutes beside the release's block sign-off. The function checks now run beside synthesis and layout. After release 1.0 (fcc95dc),
-later commits add `make eco-checks`, the layout pictures drawn from its databases, records,
-documents and the ECO'd block's pending row.
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 8afce48: 8
+passed, 0 failed, in 26.4 minutes (layout 5.2, early sign-off 4.3, sign-off's layout and slack
+checks 14.9; the function checks, with mutants, ran beside them). Its first ten minutes ran beside
+the last checks of a sign-off run; alone, on a7ba797, it took 23.3. Later commits change documents
+and records only.
 
 ### Not signed off
 
 - Strings beside a 16-line root with a chased child: 16.718 bytes a cycle against 31.7. The
   string's lines stream at a line a cycle, but its last beat waits for the fields after it, whose
-  lines are read again (three memory latencies in series). Two attempts were made. The second
-  (`runs/large_root.rst`) reached 25.707 in a whole sign-off of the block, but its ECO missed
-  setup by 50 ps and its placed utilization the floorplan target, so it is not in this release.
-  With every line in place the byte packer's one item a cycle still limits this case to 31.27,
-  so the bound needs a change of the packer's architecture.
+  lines are read again after the string. Three different changes of the walker were tried
+  (`runs/large_root.rst`). The second and third reached 25.707 and 26.947 in the bench, but
+  their ECOs ended 50 and 27 ps short at SS and their placed utilization (60.4% and 60.2%) missed
+  the floorplan target, so neither is in this release; they stay on the branches `large-root`
+  and `large-root-3`. The root, the child and the string need 76 of the read buffer's 64 lines,
+  and every field of the case lies in one read-data bank, so the bound needs a change of the
+  architecture.
 - The chase misses the bound of 5 where the design waits by its own choice: the deep walk (173
   cycles), the read-back behind seven null candidates (22), the scout's scan of one descriptor
   block in three cycles and the wait for a visit's last burst with a fast memory (the last two
   worked by hand). These stand in `signoff/pending` under the project's own keys.
-- Surviving mutants: the clock-gate test-enable mutant (caught by the probed bench only), the
-  early-root condition and the output stream's first-beat ID (no port shows either; argued in
-  the design review, not proved). Three survivors of the frozen block's draw are caught by cases that
-  came after its run; the ECO'd block's run, which had them, caught 19 of 20 control mutants.
+- Surviving mutants (two of 30 and one of 20 in both blocks): the clock-gate test-enable mutant,
+  which only the probed bench catches, and two that no port shows, argued in the design review
+  but not proved. These are the `!chosen[walk_visit]` term of the early-root condition, on which
+  the equivalence checker ended without an answer (as it did on a control that must differ),
+  and the output stream's first-beat ID, which it neither proved nor refuted.
 - The bench prints the throughput and chase figures without judging them; sign-off's goals
   check judges them.
 - The ECO'd block meets setup by 5.9 ps at SS on the updated kit. Its ECO took two clock gates
