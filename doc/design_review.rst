@@ -677,7 +677,19 @@ block: the clock gate, the early next root and the output stream rows below.
        does not pulse in functional mode while the enable is low, and fails
        on this mutant (9,612 pulses in the workload run). The sign-off's
        mutant check runs only the port-level bench, so it still counts the
-       mutant as a survivor.
+       mutant as a survivor. The equivalence checker proved the command
+       queue with the mutant equal to the design in 25 s (``make
+       prove-mutant`` with scope ``cmd_queue_seen``, see
+       ``tools/README.rst``), with ``scan_en`` low and the command data
+       compared only while ``command_valid`` is high, and its control (the
+       gate's enable stuck at 0) unequal. With the data compared in every
+       cycle the two differ, because a reset copies the port register into
+       both entries while the queue is empty, and with the mutant that
+       register holds the last ``cmd_data`` instead of the last one taken.
+       The walker loads the command data during a reset too, but loads it
+       again from a valid command before it uses it. That last step is
+       argued from the RTL and not proved, so the mutant stays a listed
+       survivor.
    * - ``reset_sync``: ``~test_mode`` stuck at 1 in the synchronized reset
        of ``u_fabric_reset_core``
      - Caught by ``test=reset_fabric`` from commit ``d24520b``. The run ends
