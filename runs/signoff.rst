@@ -436,8 +436,8 @@ tools folder, and the testbench cases that came after the ninth block run) was
 one ``make signoff SIGNOFF='signoff run -j 8 --record'`` in a clean clone
 beside the locked limits, with nothing run by hand. It took 2 hours 40
 minutes and ended with exit status 0: both configurations OPEN, every own
-check passed, and the ECO'd views equal to the frozen ones. The frozen
-block's run::
+check passed, and the ECO'd LEF and pin order equal to the frozen ones. The
+frozen block's run::
 
   PASS  slack        42 of 42 items passed, 1012 s
   PASS  bench        16 of 16 items passed, 1110 s
@@ -490,8 +490,9 @@ own checks                              all pass             all pass
 
 After the run, ``signoff run -j 8 --release`` ran on each configuration in the
 same clone. Both ended in SIGNOFF FAIL, because the release bars admit no
-open item, on the large-root goal alone, and each record check found the 28
-figures of ``runs/signoff.csv`` again::
+open item, on the large-root goal alone, and each record check found the 26
+figures of ``runs/signoff.csv`` again (its 28 items are those figures, and that
+no figure is missing from the file or unmeasured)::
 
   FAIL  goals        7 of 8 items passed, 0 s
   PASS  record       28 of 28 items passed, 0 s
@@ -500,3 +501,24 @@ figures of ``runs/signoff.csv`` again::
   FAIL  goals        7 of 8 items passed, 0 s
   PASS  record       28 of 28 items passed, 0 s
   SIGNOFF FAIL laburnum_ser-eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+What these checks did not cover in the tenth run, from the notes of both
+blocks' reports:
+
+- DRC ran the kit's deck on 76 of the die's 380 windows, drawn by seed.
+  62,089 markers in 13 rules on the frozen block, and 67,097 in 14 on the ECO'd
+  block, lie in rules that the kit's own stock blocks break too, and are not
+  judged.
+- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins (0 shorts, and 0 of 104,412 nets open on the frozen block and 0
+  of 112,722 on the ECO'd one) and extracted no device.
+- The four SRAM macros have no layout and were taken as their LEF pins in DRC
+  and LVS.
+- The kit has no antenna rules, so the antenna check had nothing to judge.
+- The crossing check judges structure only, and did not search the shift mode.
+  The core reset's other crossings were listed with a reason and not verified.
+- Equivalence of the netlists with each other and with the RTL was compared
+  with ``scan_en`` and ``test_mode`` at 0, and without the 16 scan outputs. In
+  the comparison with the RTL, 25 of 64,934 compare points on the frozen block
+  and 22 on the ECO'd one (in the read buffer's ``freed_quarter``) rest on 64
+  random runs of 20,000 cycles and not on a proof.
