@@ -5,7 +5,7 @@ Laburnum-SER is delivered as one hard block, ``laburnum_ser``, and the chip uses
 eight instances of it, one per host queue group. Each instance is a 4:1 strip,
 371.52 by 92.88 um, that lies between the fabric on its north edge and the
 transport engine, which abuts it, on its south edge. The ports and registers are
-specified in :doc:`interface` and the block's own plan in :doc:`specification`.
+specified in *Ports and registers* and the block's own plan in the *Specification*.
 
 The figures in this guide that come from the hand-off views were read with
 ``make views-figures`` from the views that ``make views`` and ``make eco-views``
@@ -19,7 +19,11 @@ Hand-off views
 The block is handed off twice: as the frozen design, signed off on the kit as
 installed, and as the ECO'd design, signed off on the updated kit. Each hand-off
 holds the routed database and the views below, which ``make views`` builds for
-the frozen layout and ``make eco-views`` for the ECO'd one.
+the frozen layout and ``make eco-views`` for the ECO'd one. ``make layout``
+writes the frozen routed database as ``build/layout/6_final.odb`` (and
+``final.def``), and ``make eco`` the ECO'd one as ``build/eco/final.odb`` (and
+``final.def``). ``make views`` writes into ``build/views/`` and ``make
+eco-views`` into ``build/eco/views/``.
 
 =========================  ===================================================
 File                       Contents
@@ -117,8 +121,8 @@ clock pin, with the 5% OCV derates of the constraints.
 The budget is the neighbour's share of the cycle. An input must arrive within
 its budget after the edge, and an output leaves the neighbour its budget before
 the next edge. Every ``-min`` budget is 0. The block registers every port on
-``core_clk``, except the AXI read attributes that are constants (see
-:doc:`interface`).
+``core_clk``, except the AXI read attributes that are constants (see *Ports and
+registers*).
 
 ===================  ==========  ============  ============
 Interface            Clock       Inputs        Outputs
@@ -228,7 +232,7 @@ What the neighbours must do
 
 - The fabric drives the command stream and the AXI read data within 310 ps of
   the edge, takes the block's outputs with 276 ps, and follows the valid/ready
-  rules of :doc:`interface`.
+  rules of *Ports and registers*.
 - The memory returns reads in order within each ID and gives a response on
   every beat. It drops its outstanding reads when ``core_rst_n`` is asserted.
 - The transport takes the output stream with 242 ps each way. It accepts beats
@@ -256,15 +260,18 @@ order and the macros as they were.
 
 On the release database, built on the installed kit's cells alone, the ECO
 swapped all 28,185 banned instances, added 8,310 cells, took two clock gates of
-the emit pass to their LVT twins, rerouted 78,324 nets in four repair rounds,
-and met setup by 4.2 ps and hold by 4.0 ps at FF in its own timing on the
-updated kit's extraction (see the run record "ECO on the ninth run's database").
-The tenth run's ECO printed the same figures. Its own sign-off run on the
-updated kit passed every check but the goals check, which is open on the
-large-root string figure as the frozen block's is: setup
-+5.9 ps at SS and hold +5.9 ps at FF, DRC, LVS, equivalence, the gate-level
-runs and the frozen check, with the two clock gates listed under its
-``except``.
+the emit pass to their LVT twins, and met setup by 4.2 ps and hold by 4.0 ps
+at FF in its own timing on the updated kit's extraction (see the run record
+"ECO on the ninth run's database"). Its four repair rounds rerouted 78,324
+nets, a net counted once in each round that touched it. Sign-off's frozen check
+counts 71,225 nets whose routes differ from the frozen database. The tenth
+run's ECO printed the same figures. Its own sign-off run on the updated kit
+ended in SIGNOFF OPEN with 28 checks passed, open on the large-root string
+figure as the frozen block's is: setup +5.9 ps at SS and hold +5.9 ps at FF,
+DRC, LVS, equivalence, the gate-level runs and the frozen check passed, with
+the two clock gates listed under its ``except``. The antenna check had no
+rules to judge, DRC ran on sampled windows, and LVS traced the metal to the
+cells' pins without extracting devices (see the sign-off record's tenth run).
 
 For you, the ECO'd abstract and pin order equal the frozen ones, so your
 floorplan and your routes to the block stay as they are. The netlist, SPEF,
