@@ -23,9 +23,11 @@ locked limits, with nothing run by hand. It rebuilt the frozen database, signed 
 project's own checks, wrote the kit update, ran the ECO, signed off the ECO'd block with its own
 checks, and built and compared both sets of hand-off views, in 2 hours 40 minutes. Release 1.0 was
 first declared at fcc95dc on the ninth run, whose recipe was stopped after its first ECO and
-finished by hand; the tenth run replaces it, with the same layout and figures. Later commits change
-records, documents and the wording of the pending rows, and add a proof scope for one mutant
-(`tools/` and `tests/cases/mutants/`), which `make signoff` does not run. The run records are
+finished by hand; the tenth run replaces it, with the same layout and figures. Its
+`runs/signoff.csv` was committed after the run, in 466fb67. Later commits change records,
+documents and the wording of the pending rows, and add proof scopes and a simulator comparison for
+two surviving mutants (`tools/` and `tests/cases/mutants/`), which `make signoff` does not run.
+None of them changes the RTL, the testbench, the constraints or the flow. The run records are
 `runs/signoff.rst` (sign-off runs), `runs/eco.rst` (the ECOs) and `runs/large_root.rst`, and
 `runs/runs.csv` is the run table.
 
@@ -34,13 +36,13 @@ passed and the ECO'd block with 28, each open on the large-root string figure al
 cycle against 31.7), which stands in `signoff/pending` for both names. `signoff run --release`,
 run on each configuration in the same clone after the tenth run, ended in SIGNOFF FAIL on that
 figure alone, because the release bars admit no open item: 28 checks passed for the frozen block
-and 29 for the ECO'd block, and each found its 28 recorded figures equal to `runs/signoff.csv`.
+and 29 for the ECO'd block, and each found its 26 recorded figures equal to `runs/signoff.csv`.
 
 | Target (specification) | Frozen block | ECO'd block (updated kit) | Status |
 |---|---|---|---|
 | Core clock 1.45 GHz at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup slack +35.7 ps at SS (TT +147.1, FF +196.1) | setup slack +5.9 ps at SS (TT +113.8, FF +162.8) | met |
 | Hold, 8 ps uncertainty, at SS and FF | +16.0 ps (SS), +5.8 ps (FF) | +17.3 ps (SS), +5.9 ps (FF) | met |
-| Fabric clock 500 MHz, asynchronous, 60 ps | timed in both modes, crossings checked | the same | met |
+| Fabric clock 500 MHz, asynchronous, 60 ps | timed in both modes; 122 crossings, checked for structure only | the same | met |
 | Modes: functional and scan shift at 200 MHz | both timed at SS, TT, FF; shift setup +3,150 ps | shift setup +3,198 ps | met |
 | Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | all met; port registers within 18.9 ps of the mean (project's script: 20.1, 17.3, 16.9 ps at SS, TT, FF, window 30 ps) | all met; port registers within 19.7 ps (project's script: 19.1, 17.5, 17.9 ps) | met |
 | Field rate at least 0.99 a lane | 0.9903 | the same bench | met, thin margin |
@@ -58,18 +60,23 @@ and 29 for the ECO'd block, and each found its 28 recorded figures equal to `run
 | Power at the workload | 180.0 mW | 180.8 mW | recorded, estimate |
 | Full scan, 16 chains | 16 chains of 171 to 1,375 flops, 20,791 flops, every chain shifts | chains unchanged (frozen logic), every chain shifts | met |
 | Control outputs known after reset | none unknown from all X (four-state run of the RTL) | the same RTL | met |
-| DRC, LVS, routing | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | met |
+| DRC, LVS, routing | 0 router violations; DRC passes on 76 of 380 windows, with 62,089 markers in 13 rules that stock blocks break too left unjudged; LVS passes by tracing metal to the cells' pins (the kit has no LVS deck, and no device is extracted); SRAMs as their LEF pins | the same, with 67,097 markers in 14 rules left unjudged | met as far as checked, estimate over the SRAMs |
+| Antenna | the kit has no antenna rules, so nothing was judged | the same | not checked |
+| Clock gating | 148 integrated clock gates; the probed testbench finds no gated clock pulse while its enable is low in functional mode | the same logic | met |
 | Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 19 of 20 mutants caught | the same figures | met |
 | Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | the ECO's start | all six items kept; two clock gates taken to LVT, listed under `except` with the reason | met |
 
-Every figure comes from the tenth run. Figures of SRAM paths and of power rest on the SRAMs'
-typical-only views and are estimates.
+Every figure comes from the tenth run, except two chase figures that its report does not hold: the
+emit pass's 124 cycles of the deep walk and the 22 cycles of the read-back are printed by the chase
+run in the bench log of the `signoff run --release` on the same clone of 128cad7. Figures of SRAM paths and of power rest on the
+SRAMs' typical-only views and are estimates. The equivalence of the netlists with the RTL was
+compared with the scan inputs at 0 and without the scan outputs, and 25 of 64,934 compare points
+(22 on the ECO'd block) rest on random runs instead of a proof (`runs/signoff.rst`, tenth run).
 
 CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 8afce48: 8
 passed, 0 failed, in 26.4 minutes (layout 5.2, early sign-off 4.3, sign-off's layout and slack
-checks 14.9; the function checks, with mutants, ran beside them). Its first ten minutes ran beside
-the last checks of a sign-off run; alone, on a7ba797, it took 23.3. Later commits change documents
-and records only.
+checks 14.9; the function checks, with mutants, ran beside them). Its first minute overlapped the
+end of a `signoff run --release`; alone, on a7ba797, it took 23.3.
 
 ### Not signed off
 
@@ -86,13 +93,22 @@ and records only.
   cycles), the read-back behind seven null candidates (22), the scout's scan of one descriptor
   block in three cycles and the wait for a visit's last burst with a fast memory (the last two
   worked by hand). These stand in `signoff/pending` under the project's own keys.
-- Surviving mutants (two of 30 and one of 20 in both blocks): the clock-gate test-enable mutant,
-  which only the probed bench catches, and two that no port shows, argued in the design review
-  but not proved. These are the `!chosen[walk_visit]` term of the early-root condition, on which
-  the equivalence checker ended without an answer (as it did on a control that must differ),
-  and the output stream's first-beat ID, which it neither proved nor refuted.
+- Surviving mutants (two of 30 and one of 20 in both blocks), within the mutant check's bars but
+  each answered by an argument and not by a failing test:
+  - the command port's clock-gate test enable, which the probed bench catches. The equivalence
+    checker proved the command queue with it equal to the design as the walker sees the queue
+    (data only while valid, scan off), but the walker's use of the data that it loads during a
+    reset is argued, not proved;
+  - the `!chosen[walk_visit]` term of the early-root condition, on which the equivalence checker
+    ended without an answer (as it did on a control that must differ);
+  - the output stream's first-beat ID, which it neither proved nor refuted.
+- Not checked: antennas (the kit has no rules), DRC outside the 76 sampled windows and in the 13
+  rules that stock blocks break too, devices in LVS (the kit has no deck), the SRAMs' layouts.
+
+### Weaknesses and notes
+
 - The bench prints the throughput and chase figures without judging them; sign-off's goals
-  check judges them.
+  check judges them. A mutant that only moves a figure passes the bench.
 - The ECO'd block meets setup by 5.9 ps at SS on the updated kit. Its ECO took two clock gates
   of the emit pass (`g_queue[2]`, `u_b2_gate`) from RVT to LVT, because the swaps of single-drive
   AOI and OAI cells on their enable paths cost more than sizing and buffering won back. Sign-off's
