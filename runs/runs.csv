@@ -52,12 +52,12 @@ ninth_run,2026-12-21,427d84c,signoff block,35.7,0,5.8,,0,14370.3,102597,release 
 eco_ninth_first,2026-12-21,0ecee12,eco,-8.2,-8.2,1.2,,0,,,one descriptor queue clock gate's enable 8.2 ps short; stopped
 eco_ninth,2026-12-21,4e03dde,eco,4.2,0,4.0,,0,,110907,two clock gates to LVT; 28185 banned -> 0; 8310 cells added; 78324 nets rerouted
 ninth_run_eco,2026-12-21,fcc95dc,signoff eco,5.9,0,5.9,,0,,110907,release 1.0 ECO'd block: 28 passed; goals failed on large root 16.718 (no pending row for the ECO'd name then); frozen 7 of 7
-tenth_run,2026-12-21,128cad7,signoff block,35.7,0,5.8,,0,14370.3,102597,one make signoff from a clean clone: frozen block SIGNOFF OPEN 27 passed (goals: large root 16.718); own checks all passed
+tenth_run,2026-12-21,128cad7,signoff block,35.7,0,5.8,88,0,14370.3,102597,one make signoff from a clean clone: frozen block SIGNOFF OPEN 27 passed (goals: large root 16.718); own checks all passed
 eco_tenth,2026-12-21,128cad7,eco,4.2,0,4.0,,0,,110907,the same make signoff: two clock gates to LVT; 28185 banned -> 0; 8310 cells added; 78324 nets rerouted
 tenth_run_eco,2026-12-21,128cad7,signoff eco,5.9,0,5.9,,0,15709.8,110907,the same make signoff: ECO'd block SIGNOFF OPEN 28 passed (goals: large root 16.718); frozen 7 of 7; ECO'd own checks and equal views passed
 large_root_3_synthesis,2026-12-21,07288a0,synthesis,-1725.0,-7305288,,,,17233.4,82315,third large-root attempt; slacks by ideal clocks before any repair (main's release -1477.5 ps; 80348 cells; 17079.4 um2); no layout run
 large_root_3_synthesis_2,2026-12-21,f4a5b36,synthesis,-1966.0,-7430417,,,,17198.1,81973,third large-root attempt with the kept child's decisions registered; slacks by ideal clocks before any repair; no layout run
 large_root_3_layout,2026-12-21,93a54b9,final,28.4,0,0.3,,0,,,third large-root attempt (RTL of f4a5b36); flow's extracted timing; placed utilization 60.2% fails the floorplan target
 large_root_3_eco,2026-12-21,93a54b9,eco,-26.9,-2104.7,2.4,,0,,,third large-root attempt: 30079 banned -> 0; 7948 cells added; six clock gates to LVT; 267 endpoints short (emit pass request_id)
-tenth_run_release,2026-12-21,128cad7,signoff block --release,35.7,0,5.8,,0,14370.3,102597,release bars: SIGNOFF FAIL 28 passed on the large-root goal alone; record 28 of 28
+tenth_run_release,2026-12-21,128cad7,signoff block --release,35.7,0,5.8,88,0,14370.3,102597,release bars: SIGNOFF FAIL 28 passed on the large-root goal alone; record 28 of 28
 tenth_run_eco_release,2026-12-21,128cad7,signoff eco --release,5.9,0,5.9,,0,15709.8,110907,release bars: SIGNOFF FAIL 29 passed on the large-root goal alone; record 28 of 28
