@@ -8,13 +8,16 @@ from that review, and the plan was revised for each. Findings S1 to S4 held for
 the revised plan and were closed while this specification was written.
 
 Each finding is covered by a testbench run (``test=NAME``), a run record or a
-sign-off check. The twelve testbench runs pass on the RTL in the sign-off bench
-check, and so does coverage. In the sixth whole sign-off run the gate-level
-runs failed the corner-case run, because one of its cases read descriptor
-slots that the loader had refused to write, and so the banks' start-up
-content (see the run record). The case was corrected after that run. The mutant check caught 26 of 30
-mutants in every module and 16 of 20 in the control logic in that run, and the
-survivors are listed in `Surviving mutants`_. A row is marked passed
+sign-off check. In the tenth whole sign-off run (commit ``128cad7``, release
+1.0) the twelve testbench runs passed on the RTL in the sign-off bench check,
+the 24 gate-level runs passed, and coverage reached 99.85% of lines and 98.84%
+of branches. The mutant check caught 28 of 30 mutants in every module and 19
+of 20 in the control logic, in the frozen and in the ECO'd block, and the
+survivors are listed in `Surviving mutants`_. The gate-level runs had failed
+the corner-case run in the sixth whole sign-off run, because one of its cases
+read descriptor slots that the loader had refused to write, and so the banks'
+start-up content (see the sign-off run record). The case was corrected before
+the seventh run. A row is marked passed
 when every testbench run that covers it passed. Where a run record or a sign-off
 check covers a row, its status says what the record shows or that the check has
 not run.
@@ -66,7 +69,8 @@ architecture`_.
        keeps priority on the banks, and the back-to-back nested rate is printed.
      - ``test=workload`` (``nested_field_rate_per_lane``, and no read with ID 0
        for flat commands)
-     - passed, nested rate 0.0497 recorded
+     - passed, nested rate 0.0493 in the tenth whole sign-off run (see
+       `Run records`_)
    * - R4
      - Read-buffer slots were both the store and the limit on outstanding
        reads, with no quota a pass. A 4 KB object never became resident, two
@@ -118,7 +122,8 @@ architecture`_.
      - Every clock gate ORs its enable with its domain's synchronized reset.
      - the four-state reset simulation, ``test=reset_core``,
        ``test=reset_fabric``
-     - testbench runs passed, four-state simulation not recorded
+     - passed, and in the tenth whole sign-off run the four-state reset
+       simulation of the RTL found no control output unknown (350 samples)
    * - R9
      - The pointer chase ignored RRESP. A DECERR line with zero data read as a
        null pointer and the message left with status 0. With other data the
@@ -136,17 +141,20 @@ architecture`_.
      - An M6/M7 trunk to the middle of the strip and a balanced tree to eight
        taps, with the leaves under each tap built to one latency.
      - routing run record, sign-off clocks check at every corner
-     - passed in the whole sign-off (18.0 ps), see below
+     - passed in the tenth whole sign-off run (18.9 ps), see below
    * - R11
      - Swapping an SLVT flop for an LVT one costs 19 to 25 ps at SS, which uses
        up the 20 ps kept for the kit update before the wire capacitance adds
        about 10 ps.
      - serious
-     - Flops are LVT from the start. The ECO repairs what the update breaks by
-       resizing and buffering within the frozen outline.
+     - Synthesis maps every flop to LVT, and only the layout's setup repair
+       takes a flop to SLVT. The ECO swaps every banned cell and repairs what
+       the update breaks by resizing, Vt swaps and buffering within the
+       frozen outline.
      - ECO run record (banned-cell count, slack after the update, the ECO'd
        block's sign-off, a trial with SLVT flops)
-     - no banned cell, +16.6 ps after the update, see below
+     - passed in the tenth whole sign-off run: 28,185 banned instances to
+       none, +5.9 ps at SS on the updated kit, frozen check 7 of 7, see below
    * - R12
      - The root would take a length-cache word, leaving 255 submessages.
        Presence bits and a string's length word can meet a field in one
@@ -186,7 +194,8 @@ architecture`_.
      - No change. The block is one level, and the requirements give it 3% a
        rail.
      - sign-off ir check
-     - passed on the layout of 947faf8 (2.11% and 2.62%), see below
+     - passed on the layout of 947faf8 (2.11% and 2.62%) and in the tenth
+       whole sign-off run (the same), see below
    * - S1
      - The asynchronous assertion of a reset reached the synchronously reset
        logic and the clock-gate enables at any point in the cycle. A flop or a
@@ -197,7 +206,8 @@ architecture`_.
        assertion is synchronized as well as release.
      - ``test=reset_core``, ``test=reset_fabric``, the four-state reset
        simulation
-     - testbench runs passed, four-state simulation not recorded
+     - passed, and in the tenth whole sign-off run the four-state reset
+       simulation of the RTL found no control output unknown (350 samples)
    * - S2
      - Schema writes were not ordered against commands that skip the length
        pass. A write could land while a flat command was being emitted, which
@@ -226,36 +236,51 @@ architecture`_.
        types, are prepared before the child's first line arrives, and the first
        present non-null one is picked.
      - ``test=chase`` (deep chain and right-only tree)
-     - passed, 3 cycles
+     - passed, 4 cycles in the tenth whole sign-off run
 
 
 Run records
 -----------
 
-R10 is covered by the routing record and the whole sign-off runs. On the
-frozen RTL's layout the sign-off clocks check passed at every corner: the
-registers of ``core_clk`` arrive 402 ps after the pin at the slow corner with
-42 ps of skew, and the registers on port paths lie within 18.0 ps of their mean
-arrival, inside the 30 ps window.
+R3 is covered by the nested figure of the workload run, which is recorded and
+not bounded. The sign-off bench check gave 0.0493 in the sixth to tenth whole
+sign-off runs (the eighth, on the large-root revision that was later taken out,
+gave 0.0787). The second to fifth runs gave 0.0497, before the early next root,
+the string line release and the chase of eight candidates. A workload run on
+commit ``6045cfc``, which opened the next root early but had neither of the
+other two changes, gave 0.0498. Each figure belongs to its own RTL.
 
-R11 is covered by the ECO run record. The release database meets setup by
-24.8 ps at sign-off and by 20.1 ps on the ECO's own extraction, and the updated
-wire capacitance leaves 16.6 ps. No banned cell was found, because synthesis
-and the flow's repairs bar the fractional-drive cells and the SLVT flops, so
-the ECO changed nothing. A trial with SLVT flops allowed in synthesis showed
-the cost that the finding expects: swapping 154 of them back to LVT took
-22.3 ps at the slow corner, and resizing won back 4.4 ps. The ECO'd block's
-sign-off on the updated kit passed every check that it could run (setup
-+21.3 ps, hold +5.7 ps at FF), and its frozen check is pending for a fault of
-the command, which refuses to compare a layout with an unchanged copy of
-itself.
+R10 is covered by the routing record and the whole sign-off runs. In the tenth
+whole sign-off run the sign-off clocks check passed at every corner: the
+registers of ``core_clk`` arrive 377 ps after the pin at the slow corner with
+37 ps of skew, and the registers on port paths lie within 18.9 ps of their mean
+arrival at every corner (18.0 ps at SS), inside the 30 ps window.
+
+R11 is covered by the ECO run record and the tenth whole sign-off run (commit
+``128cad7``). The frozen database, built on the installed kit's cells, held
+28,185 instances that the update bans: 27,640 smallest-drive AOI and OAI cells
+and 545 SLVT flops that the layout's setup repair had chosen. The ECO swapped
+every one of them, added 8,310 cells, took two clock gates of the emit pass to
+LVT and met setup by 4.2 ps at SS in its own timing. The ECO'd block's
+sign-off on the updated kit measured +5.9 ps of setup at SS and +5.9 ps of
+hold at FF, and its frozen check passed all 7 items, with the two clock gates
+listed under its ``except``. The pending list holds no frozen row. Before the
+frozen design was built on the installed kit's cells, synthesis and the flow
+barred the fractional-drive cells and the SLVT flops from the start: the fifth
+run's database held no banned cell, the ECO changed nothing and left 16.6 ps
+after the update, and the frozen check refused to compare the layout with an
+unchanged copy of itself. A trial with
+SLVT flops allowed in synthesis showed the cost that the finding expects:
+swapping 154 of them back to LVT took 22.3 ps at the slow corner, and resizing
+won back 4.4 ps.
 
 R14 is covered by the placement and routing records. Hold repair on the first
 netlist added 14,196 buffers at 6,977 endpoints, about twice the 6,430 that the
 plan counted. They fitted, since the router finished with no violation and the
 floorplan check passed on the final layout. The flow repairs hold again on the
-extracted wires after the first detailed route. On the frozen RTL's layout the
-sign-off hold slack is +5.7 ps at the fast corner.
+extracted wires after the first detailed route. In the tenth whole sign-off
+run the sign-off hold slack was +5.8 ps at the fast corner, and +5.9 ps in the
+ECO'd block on the updated kit.
 
 R15 is covered by the sign-off IR check. With the M9 supply straps at a 43.2 um
 pitch the drop reached 9.3% at the east output buffer, and the standard cells
@@ -430,9 +455,10 @@ is also fixed in the RTL.
      - minor
      - The specification states that the RTL is built and verified for
        ``LANES`` = 4, that strings move 8 × ``LANES`` bytes a cycle, and that
-       other values are not supported by this revision. Synthesis gave about
-       71,000 cells, so the sizing rule keeps 4.
-     - first synthesis and placement run records (cell count)
+       other values are not supported by this revision. Synthesis gave
+       80,331 cells besides the 17 macros in the tenth whole sign-off run, so
+       the sizing rule keeps 4.
+     - first synthesis run record, sign-off's size check (cell count)
      - specification fixed
    * - F11
      - The interface did not say how a message whose length is a multiple of
@@ -864,11 +890,15 @@ cycles).
      - A next root opened early would meet a release around a string of the
        current message.
      - high
-     - A root is opened early only once no string read of the current message
-       is left to request and no visit waits to be read again. This revision
-       opens no root early.
-     - none in this revision
-     - condition stated for the early root
+     - The revision under review opened no root early, so the condition was
+       stated for a later one: a root is opened early only once no string read
+       of the current message is left to request and no visit waits to be
+       read again. The merged design uses T7's rule instead: a next root is
+       opened early only when the current root's type is known to have no
+       STRING field, so no string of the current message starts while it is
+       open (see the specification's Next root section).
+     - workload run (string messages), ``test=random``, as for T7
+     - passed, by T7's rule
    * - L6
      - The rule that the walk decodes only resident visits looked new and
        adds to the chase's wait with a fast memory.
