@@ -134,8 +134,9 @@ Units and data flow
 The RTL is built and verified for 4 lanes only. The lane of a field is its index
 mod 4 within its block of descriptors and the packer merges exactly four lanes,
 so other values of ``LANES`` are not supported by this revision. The sizing rule
-keeps 4 because synthesis gave about 71,000 cells, well below the 100,000 at
-which fewer lanes would be needed. String data moves at 8 bytes a lane, so at
+keeps 4 because synthesis gave 80,331 cells besides the 17 macros in the tenth
+whole sign-off run (commit ``128cad7``), well below the 100,000 at which fewer
+lanes would be needed. String data moves at 8 bytes a lane, so at
 8 times ``LANES`` (32) bytes a cycle.
 
 A command leaves the queue only while no schema write waits, the length pass is
@@ -760,7 +761,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - the field rate over back-to-back nested messages, with both passes sharing the banks
      - workload run
      - recorded, not bounded
-     - 0.0498
+     - 0.0493
    * - ``FIGURE sustained_field_rate_per_lane``
      - scalar fields per cycle per lane over 12 back-to-back flat messages of the field-rate kind, from the start of the first body's window to the last beat of the last body, the gaps between bodies included
      - workload run
@@ -797,13 +798,17 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - missed by the design's own waits, recorded
      - 173
 
-The measured column gives the figures of the sign-off bench check of the sixth
-whole sign-off run, on commit ``17ffa69``. The field, string and nested figures
-are those of the workload run, and the chase figures are those of the chase
-run. Rows marked recorded cover cases in which the design as built falls short
-of the bound (see :doc:`design_review`). Before the next root was opened early
+The measured column gives the figures of the sign-off bench check of the tenth
+whole sign-off run, on commit ``128cad7`` (release 1.0). The sixth, seventh and
+ninth runs gave the same figures. The field, string and nested figures are
+those of the workload run, and the chase figures are those of the chase run.
+Rows marked recorded cover cases in which the design as built falls short of
+the bound (see :doc:`design_review`). Before the next root was opened early
 the sustained rate was 0.6582, and before the chase of eight candidates the
-null-window and fast-memory chases took 12 and 14 cycles.
+null-window and fast-memory chases took 12 and 14 cycles. The nested rate was
+0.0497 in the second to fifth whole sign-off runs, before both changes and the
+string line release, and 0.0498 in the workload run on commit ``6045cfc``,
+which opened the next root early but had neither of the other two.
 
 A body is measured at the output port, from the cycle of its first beat to that
 of its last, both counted. The first beat cannot leave before the fields that
@@ -1014,8 +1019,8 @@ Sizes
 ~~~~~
 
 The outline is a 4:1 strip between the fabric neighbour on the north and the
-transport neighbour on the south. It is fixed at RTL freeze from the cell area of
-the first synthesis. Until then the plan uses this estimate:
+transport neighbour on the south. It is fixed at RTL freeze from the cell area
+that synthesis gives then. Until then the plan uses this estimate:
 
 ==================================  ======================================================
 Quantity                            Estimate
@@ -1046,25 +1051,37 @@ total                   175.56 wide      17     6,250
 The 51% left after hold repair covers the clock tree, timing repair and the kit
 update's ECO.
 
-.. list-table:: Figures from the first synthesis
+At RTL freeze (commit ``3bf5485``) synthesis gave 12,222 um\ :sup:`2` of cells
+with scan flops beside the 6,250 um\ :sup:`2` of macros. At 56% and 4:1 on the
+2.16 um grid this fixed the core at 367.20 by 88.56 um and the die at 371.52 by
+92.88 um (34,507 um\ :sup:`2`), which every later netlist keeps. The first
+synthesis (run record "First synthesis") gave 69,234 cells. The release figures
+come from the tenth whole sign-off run (commit ``128cad7``):
+
+.. list-table:: Figures of the release
    :header-rows: 1
 
    * - Quantity
      - Value
    * - synthesized cells
-     - filled in from the first synthesis run record
+     - 80,331 standard cells and the 17 macros (synthesis's own count, 80,348,
+       includes the macros), 20,807 registers
    * - cell area with scan flops
-     - filled in from the first synthesis run record
+     - 12,472 um\ :sup:`2` at the floorplan, 14,370 um\ :sup:`2` placed and
+       routed (102,597 cells)
    * - SLVT share of cells
-     - filled in from the first synthesis run record
+     - 3.9% after synthesis (3,135 cells), 20.9% after the layout's repairs
+       (21,422 of 102,597)
    * - core and die size
-     - filled in from the first synthesis run record
-   * - band heights from the area by unit
-     - filled in from the first synthesis run record
+     - core 367.20 by 88.56 um, die 371.52 by 92.88 um, 57.6% used at the
+       floorplan and 59.8% after placement
+   * - band heights
+     - 22.80 um north and 23.76 um south of the macro row, which stays at
+       mid-height (see `Bands`_)
 
 ``LANES`` stays at 4 unless the count passes about 100,000 cells. If the count
-is far from 80,000, the planned size is corrected in that record, and no logic is
-added or removed to reach it.
+is far from 80,000, the planned size is corrected in the first synthesis
+record, and no logic is added or removed to reach it.
 
 Macro row
 ~~~~~~~~~
@@ -1091,10 +1108,11 @@ Group  Macros                  Orientation     Channel
 =====  ======================  ==============  ==========
 
 The channel column names the channel that each macro's pins face, so schema
-banks 0 and 1 face each other across channel 1. The macros leave 178.68 um of
-the core's width. The eight channels between macros take 19.82 um each, and the
-west channel takes the remaining 20.14 um. A halo of 1.08 um surrounds every
-macro.
+banks 0 and 1 face each other across channel 1. The macros leave 191.64 um of
+the core's 367.20 um width. The eight channels between macros take 21.28 um
+each, and the west channel takes the remaining 21.43 um, as the floorplan log
+of the tenth whole sign-off run gives them. Each macro has a halo of 2.16 um on
+its east and west sides and 1.08 um on its north and south sides.
 
 Channels and hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1104,8 +1122,9 @@ typical view), which takes about five hold buffers. The macros have 1,286 inputs
 masks, so about 6,430 hold buffers sit at the pin edges. The busiest channel
 (two 128x64 regfiles) takes 160 inputs, so 800 hold buffers (47 um\ :sup:`2`)
 and about 290 port registers of the wrappers (105 um\ :sup:`2`). A channel of
-19.82 um between halos offers 742 um\ :sup:`2` of rows, so these fill about 20%
-of it and the rest takes the logic next to the macros. The 288 signals of two
+21.28 um leaves 16.96 um between halos, 712 um\ :sup:`2` of rows beside the
+42 um macros, so these fill about 21% of it and the rest takes the logic next
+to the macros. The 288 signals of two
 pin edges leave on M4 and turn north or south on M3, M5 and M7, which give about
 1,100 tracks across the channel, so a quarter of them suffice.
 
@@ -1148,7 +1167,8 @@ The static IR drop limit is 3% of the supply on each rail, 21 mV at the typical
 specification counts 2.5 mW for each macro. Note that the macro views do carry
 internal power in their Liberty tables, and the sign-off power check adds the
 2.5 mW to that, so at the workload each register file counts about 7.9 mW and
-the 17 macros about 158 of the block's 182 mW. The drop is an estimate. The
+the 17 macros about 158 of the block's 180.0 mW in the tenth whole sign-off run
+(180.8 mW for the ECO'd block on the updated kit). The drop is an estimate. The
 upper mesh pitch and the macro strap width were set from the drop that sign-off
 measured (see the sign-off run record): a 43.2 um M9 pitch dropped 9.3%, and
 the present grid 2.1% on VDD and 2.6% on VSS.
@@ -1180,8 +1200,10 @@ The design is fully scanned except for the reset synchronizers. The 16 chains ar
 stitched by placement, each within one clock domain. The ``fabric_clk`` flops form
 chain 0 and the ``core_clk`` flops fill chains 1 to 15, balanced in length. No
 chain ends on the first stage of a synchronizer. In ``shift`` the resets are held
-released and ``test_mode`` drives them straight from their pins. The chain
-lengths are filled in from the placement run record.
+released and ``test_mode`` drives them straight from their pins. In the tenth
+whole sign-off run the chains held 20,791 flops: 171 in chain 0 and 1,374 or
+1,375 in each of chains 1 to 15. The 16 flops of the reset synchronizers stay
+out of scan.
 
 
 Vt and the kit update
@@ -1204,11 +1226,16 @@ a swap from an SLVT to an LVT flop costs 19 to 25 ps. The ECO swaps every banned
 instance and repairs whatever that breaks by resizing, Vt swaps and local buffering,
 with the outline, pins and macro placement unchanged.
 
-As built on the installed kit (run ``installed_kit``), the frozen design meets setup at
-SS by 32.4 ps and hold by 2.4 ps in sign-off's slack check, with 16.6% SLVT cells. It
-holds 24,567 instances that the update bans: 513 SLVT flops and 24,054 smallest-drive
-AOI and OAI cells. The ECO swaps each for a cell of the same function, or for two
-cells where the family has no other drive, and on the updated kit its database meets
-setup by 8.6 ps and hold by 6.0 ps (run ``eco_installed_kit``). In an earlier trial
-with SLVT flops allowed in synthesis, swapping them back to LVT cost 22.3 ps, as
-estimated above.
+In the tenth whole sign-off run (commit ``128cad7``, release 1.0) the frozen design,
+built on the installed kit's cells, meets setup at SS by 35.7 ps and hold at FF by
+5.8 ps, with 20.9% SLVT cells (21,422 of 102,597). It holds 28,185 instances that
+the update bans: 545 SLVT flops and 27,640 smallest-drive AOI and OAI cells. The ECO
+takes each flop to its LVT twin and each AOI or OAI cell to the next drive of its
+family, or to its complement with an inverter where the family has no allowed drive.
+It also takes two clock gates of the emit pass to LVT and adds 8,310 cells in all.
+The ECO'd block meets setup by 5.9 ps at SS and hold by 5.9 ps at FF in its own
+sign-off on the updated kit, with 16.2% SLVT cells (17,992 of 110,907) and no banned
+instance. The first layout on the installed kit (run ``installed_kit``) held 24,567
+banned instances at 16.6% SLVT, and its ECO met setup by 8.6 ps (run
+``eco_installed_kit``). In an earlier trial with SLVT flops allowed in synthesis,
+swapping them back to LVT cost 22.3 ps, as estimated above.
