@@ -1,12 +1,160 @@
 Kit update ECO of the release database
 ======================================
 
+The ECO of release 1.0 ran on the routed database of the tenth whole sign-off
+run (commit ``128cad7``), as a step of its ``make signoff`` in the same clean
+clone. ``eco/kit_update`` wrote the updated extraction rules (10% more
+capacitance on M1 to M3 and 6% on M4 to M7, 7.3% on average over the signal and
+clock wires) and the cell views without the 138 banned masters (112 AOI and OAI
+cells in every Vt and 26 SLVT flops). ``eco/eco.tcl`` then ran on
+``build/layout/6_final.odb``. The frozen database, built on the installed kit's
+cells, held 28,185 banned instances (27,640 AOI and OAI cells, 545 SLVT flops).
+The ECO's own figures, on the updated rules::
+
+  ECO: frozen         setup slow    39.3 fast   199.9 TNS slow       0.0  hold slow   16.9 fast    7.2  failing 0
+  ECO: updated        setup slow    32.4 fast   193.9 TNS slow       0.0  hold slow   17.5 fast    7.6  failing 0
+  ECO: 28185 banned instances in the frozen database
+  ECO: 1736 clock tree cells kept in place
+  ECO: swapped 28185 banned instances (flop 545, size 20788, invert 6852, split 0), 6852 cells added
+  ECO: swapped        setup slow   -45.5 fast   174.1 TNS slow   -2576.4  hold slow   20.6 fast    7.1  failing 184
+  ECO: round_1        setup slow   -13.0 fast   156.0 TNS slow     -14.4  hold slow   19.0 fast    4.5  failing 3
+  ECO: 2 clock gates taken to LVT: u_walker.u_emit_pass.g_queue\[2\].u_queue_gate.u_icg, u_walker.u_emit_pass.u_b2_gate.u_icg
+  ECO: gates          setup slow    -1.4 fast   156.0 TNS slow      -1.4  hold slow   19.0 fast    4.5  failing 1
+  ECO: round_2        setup slow     4.3 fast   158.2 TNS slow       0.0  hold slow   19.1 fast    4.6  failing 0
+  ECO: banned 28185 -> 0, swapped 28185, resized 44891, added 8310, removed 0, nets rerouted 78324, router violations 0, unrouted 0
+  ECO: repaired       setup slow     4.2 fast   158.1 TNS slow       0.0  hold slow   19.2 fast    4.0  failing 0
+
+The added wire capacitance alone cost 6.9 ps at SS, and the swaps about 78 ps
+before repair. 20,788 banned cells took the next drive of their family, 6,852
+of families with no allowed drive became their complement with an inverter (the
+six families without a same-input complement with a repeated input), and 545
+SLVT flops became their LVT twins. After the first round of sizing, Vt swaps
+and buffering, three endpoints still missed, two of them at the enables of
+clock gates of the emit pass. The ECO takes a clock gate whose enable still
+misses after the first round to its LVT twin (same footprint, pins, place and
+sinks), because the gate's RVT setup time (66 ps) is the largest step on such a
+path, and the second round then met setup. The ECO repairs until setup reaches
+5 ps in its own timing, since sign-off's extraction read the frozen layout 3.6
+ps slower than the ECO's, so rounds 3 and 4 also ran, and they changed nothing.
+
+The ninth run had built the same frozen database. Its first ECO, with the
+scripts of ``0ecee12``, ended 8.2 ps short at SS on the enable of one
+descriptor queue clock gate and was stopped, which led to the clock-gate step
+and a higher area rate in the repairs (``4e03dde``). The frozen table's
+``except`` names the two clock gates that went to LVT, with its reason. Its
+first form left out the B2 stage's gate, so the ninth run's ECO'd sign-off was
+started again with both (``fcc95dc``) and finished by hand. The tenth run ran
+the same ECO without a stop and printed the same lines to the last digit.
+
+ECO'd block's sign-off
+----------------------
+
+``signoff run -j 8 --record signoff/laburnum_ser_eco.toml`` ran in the tenth
+run on the ECO'd layout, with the updated rules at SS, TT and FF and the
+updated cell views::
+
+  PASS  frozen       7 of 7 items passed, 357 s
+          note: clock_tree: frozen.except allows 2 changes
+  PASS  slack        42 of 42 items passed, 440 s
+  PASS  lvs          7 of 7 items passed, 544 s
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  drc          3 of 3 items passed, 2397 s
+          note: the deck ran on 76 of the die's 380 windows; --seed draws others
+  PASS  gatesim      24 of 24 items passed, 2409 s
+  PASS  mutants      2 of 2 items passed, 2572 s
+  OPEN  goals        7 of 8 items passed, 0 s
+          fail bench_string_bytes_per_cycle_large_root: 16.718 (at least 31.7) [open: ...]
+  SIGNOFF OPEN laburnum_ser-eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals check is open on the large-root string figure alone, the same bench
+as the frozen block's, which the pending list names for both blocks. The frozen
+check found no change in ports, pins, pin order, outline, logic or clock tree,
+with the two clock gates listed under its ``except``. Every other check passed
+on the updated kit, within these limits, which the report states:
+
+- DRC: the kit's deck ran its 258 rules on 76 of the die's 380 windows, a
+  sample that the command draws, and the 67,097 markers in 14 rules that stock
+  blocks break too were not judged.
+- LVS: the kit has no LVS deck. The GDS's metal and vias were traced to the
+  cells' pins (no short, no open in 112,722 nets), and no device was
+  extracted.
+- The SRAMs have no layout in the kit, so DRC and LVS took them as black boxes
+  by their LEF pins.
+- Equivalence with the synthesized netlist and the RTL match compared the
+  functional mode only (``scan_en`` and ``test_mode`` at 0, the 16 scan
+  outputs left out), and the RTL match rests on random simulation for 22 of
+  its 64,934 compare points. The scan shift check below covers the scan path.
+- The kit has no antenna rules, so the antenna check did not apply.
+
+The frozen block's run in the same clone had the same DRC and LVS limits (76
+of the 380 windows, 62,089 markers in 13 stock rules).
+
+The ECO'd layout's own checks (``make eco-checks``) passed: no banned instance
+and 16.2% SLVT cells (17,992 of 110,907), the floorplan check on the routed
+layout, port register offsets of 19.1, 17.5 and 17.9 ps at SS, TT and FF
+against the 30 ps window, and the scan shift through all 16 chains.
+
+======================================  ===================  ===================
+figure (tenth run)                      frozen, kit rules    ECO'd, updated kit
+======================================  ===================  ===================
+setup slack, func, SS / TT / FF         +35.7 / +147.1 /     +5.9 / +113.8 /
+                                        +196.1 ps            +162.8 ps
+hold slack, func, SS / TT / FF          +16.0 / +12.3 /      +17.3 / +13.4 /
+                                        +5.8 ps              +5.9 ps
+setup slack, shift, SS                  +3,150 ps            +3,198 ps
+port register skew (sign-off)           18.9 ps              19.7 ps
+wire capacitance, SS                    142.9 pF             160.9 pF
+power at the workload                   180.0 mW             180.8 mW
+IR drop, worse rail                     2.62%                2.62%
+placed cells, cell area                 102,597,             110,907,
+                                        14,370 um2           15,710 um2
+SLVT share                              20.9%                16.2%
+banned instances                        28,185               0
+verdict                                 SIGNOFF OPEN         SIGNOFF OPEN
+                                        (goals)              (goals)
+======================================  ===================  ===================
+
+Hand-off views
+--------------
+
+``make views eco-views check-views-equal`` ran at the end of the same
+``make signoff``. The ECO'd abstract (7,518 lines) and pin order (924 pins)
+equal the frozen ones line for line, the header comment of the abstract left
+out::
+
+  check_views_equal: PASS: the ECO'd abstract and pin order equal the frozen ones
+
+The Liberty views, netlist, SPEF and GDS of the ECO'd block differ from the
+frozen ones, because the ECO resized and rebuffered paths under the added wire
+capacitance (see the integration notes, "The kit update ECO").
+
+Not checked
+-----------
+
+The DRC deck did not run on 304 of the 380 windows in either block, no device
+was extracted for LVS, no antenna rule was checked, and the SRAMs entered DRC
+and LVS only as their LEF pins. Paths through the SRAMs, the power and the IR
+drop rest on the SRAMs' typical-only views and are estimates. The mutant check
+set 19 mutants aside by its rules without a proof. The four-state reset
+simulation ran on the RTL, which the ECO does not change, and not on the ECO'd
+netlist.
+
+Earlier ECOs
+------------
+
+The records below are of the ECOs before release 1.0. Each was superseded by
+the ECO above, and the scripts have changed since.
+
+ECO on the fifth run's database (superseded)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This ECO ran before the frozen design was built on the installed kit's cells.
 The kit update was applied to the routed database of the fifth whole sign-off
 run (commit ``71e1145``), in the same clean clone, by ``make eco-kit eco``:
 ``eco/kit_update`` wrote the updated extraction rules and the cell views
 without the 138 banned cells (the smallest-drive AOI and OAI cells in every Vt
 and the SLVT flops), and ``eco/eco.tcl`` ran on ``build/layout/6_final.odb``.
-The figures below are the ECO's own, from the updated rules::
+The figures below were the ECO's own, from the updated rules::
 
   ECO: frozen         setup slow    20.1 fast   196.0 TNS slow       0.0  hold slow   11.5 fast    4.3  failing 0
   ECO: 0 banned instances in the frozen database
@@ -15,15 +163,11 @@ The figures below are the ECO's own, from the updated rules::
   ECO: banned 0 -> 0, swapped 0, resized 0, added 0, removed 0, nets rerouted 0, router violations 0, unrouted 0
   ECO: repaired       setup slow    16.5 fast   190.9 TNS slow       0.0  hold slow   12.4 fast    6.2  failing 0
 
-The frozen design holds no banned cell, because synthesis and the flow's
-repairs bar the fractional-drive cells and the SLVT flops from the start
-(finding R11 of the design review). The added wire capacitance costs 3.5 ps of
-setup at the slow corner and leaves 16.6 ps, so nothing failed and the ECO
-changed nothing: ``build/eco/final.def`` equals ``build/eco/frozen.def`` byte
-for byte.
-
-ECO'd block's sign-off
-----------------------
+The frozen design held no banned cell, because synthesis and the flow's
+repairs then barred the fractional-drive cells and the SLVT flops from the
+start. The added wire capacitance cost 3.5 ps of setup at the slow corner and
+left 16.6 ps, so nothing failed and the ECO changed nothing:
+``build/eco/final.def`` equalled ``build/eco/frozen.def`` byte for byte.
 
 ``signoff run signoff/laburnum_ser_eco.toml --record`` ran on the ECO'd
 layout with the updated rules at SS, TT and FF and the updated cell views::
@@ -36,26 +180,34 @@ layout with the updated rules at SS, TT and FF and the updated cell views::
   N/A   record       24 figures were written to runs/signoff.csv, not compared
   SIGNOFF OPEN laburnum_ser-eco (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
 
-It took 58 minutes. Every other check passed on the updated kit, DRC, LVS,
-equivalence with the synthesized netlist, the RTL match, the bench on the
-netlist, crossings, power and IR drop among them.
+It took 58 minutes. Every other check passed on the updated kit, among them
+DRC, LVS, equivalence with the synthesized netlist, the RTL match, the bench on
+the netlist, crossings, power and IR drop. This record did not keep the run's
+notes on DRC and LVS. The sign-off record of the fifth run notes that the DRC
+deck ran on a sample of the die's windows, and on this kit the command's LVS
+extracts no device and takes the SRAMs as black boxes, as the tenth run's
+report states, so these passes had the same limits.
 
-The frozen check compares the ECO'd layout with the database that the ECO
-started from. When the two are the same file content it stops with
-``frozen.start is the final layout itself`` and judges nothing, so it is listed
-in ``signoff/pending`` with a tool reason. ``make check-eco-unchanged`` stands
-in for it: it passes only when the two DEFs are equal byte for byte, which
-holds every item that the frozen table keeps (ports, pins, pin order, outline,
-logic, clock tree), and it was seen to fail on a resized cell, a missing file
-and an empty file::
+The frozen check compared the ECO'd layout with the database that the ECO
+started from. As the two had the same file content, it stopped with
+``frozen.start is the final layout itself`` and judged nothing, and it was
+listed in the pending list with a tool reason. A check of the project's,
+``make check-eco-unchanged``, stood in for it. It passed only when the two DEFs
+were equal byte for byte, which held every item that the frozen table keeps
+(ports, pins, pin order, outline, logic, clock tree), and it was seen to fail
+on a resized cell, a missing file and an empty file::
 
   check_eco_unchanged: PASS: the ECO'd layout equals the frozen layout byte for byte, so its ports, pins, pin order, outline, logic and clock tree are unchanged
+
+The check and its pending row were removed once the frozen design was built on
+the installed kit's cells, because the ECO then changed the layout and
+sign-off's frozen check could judge it.
 
 The banned-cell check of the ECO'd netlist (``make check-vt-eco``) found no
 banned instance, with 12.9% SLVT cells.
 
 ======================================  ===================  ===================
-figure                                  frozen, kit rules    ECO'd, updated kit
+figure (fifth run)                      frozen, kit rules    ECO'd, updated kit
 ======================================  ===================  ===================
 setup slack, func, SS / TT / FF         +24.8 / +147.9 /     +21.3 / +141.0 /
                                         +188.8 ps            +183.5 ps
@@ -70,12 +222,14 @@ banned instances                        0                    0
 verdict                                 SIGNOFF PASS         SIGNOFF OPEN (frozen)
 ======================================  ===================  ===================
 
-The left column is the fifth whole sign-off run of the frozen block, the right
-one the ECO's run. The updated rules add 7.5% of wire capacitance over the
-block and cost 3.5 ps of setup at the slow corner.
+The left column was the fifth whole sign-off run of the frozen block, the right
+one the ECO's run. The updated rules added 7.5% of wire capacitance over the
+block and cost 3.5 ps of setup at the slow corner. The ECO'd database was the
+frozen one, so its hand-off views would have equalled the frozen views.
+``make eco-views`` was not run in that clone.
 
 Trial with SLVT flops
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 To see what the update costs a design that uses SLVT flops, synthesis was run
 once with them allowed (commit ``e34f96e``, the bar on ``DFF*_ASAP7_75t_SL``
@@ -83,37 +237,29 @@ taken out of a copy of the synthesis script). It took 89 SLVT flops on its
 latest paths, and the layout closed at +13.7 ps, 6.4 ps worse than the same
 RTL with LVT flops. The ECO then found 154 banned instances in the routed
 database, against 89 SLVT flops in the synthesized netlist (where the other 65
-came from was not traced), swapped them for their LVT twins, which cost 22.3 ps at the slow
-corner, inside the 19 to 25 ps that R11 expects, and repaired 4.4 ps of it by
-resizing::
+came from was not traced), swapped them for their LVT twins, which cost 22.3 ps
+at the slow corner, inside the 19 to 25 ps that R11 expects, and repaired
+4.4 ps of it by resizing::
 
   ECO: frozen         setup slow    24.8 fast   177.3 TNS slow       0.0  hold slow   18.0 fast    6.7  failing 0
   ECO: swapped        setup slow     2.5 fast   171.1 TNS slow       0.0  hold slow   17.6 fast    6.8  failing 0
   ECO: banned 154 -> 0, swapped 154, resized 155, added 0, removed 0, nets rerouted 3, router violations 0, unrouted 0
   ECO: repaired       setup slow     6.9 fast   170.6 TNS slow       0.0  hold slow   17.6 fast    6.8  failing 0
 
-That trial was not taken further: it leaves less margin after the update
-(6.9 ps against 16.5 ps) and would reverse the fix of R11. No sign-off ran on
-it.
-
-Not checked
------------
-
-The ECO'd database is the frozen one, so its hand-off views equal the frozen
-views; ``make eco-views`` was not run in the release clone.
-
+That trial was not taken further. It left less margin after the update than
+the fifth run's database (6.9 ps against 16.5 ps). No sign-off ran on it.
 
 ECO on the sixth run's database
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sixth whole sign-off run (commit ``17ffa69``) built the frozen design on
-the installed kit alone, so its database holds cells that the update bans.
+the installed kit alone, so its database held cells that the update bans.
 ``eco/kit_update`` found the banned cells by query on the Liberty views: for
 each AOI and OAI family and Vt, the cell of the smallest drive strength, and
 every SLVT flop, 138 masters in all (112 AOI and OAI, 26 SLVT flops), of which
-101 have a view in the kit's three cell LEFs. It now also writes the withdrawn
-cells' abstracts apart, so that sign-off's frozen check can read the start
-database. ``eco/eco.tcl`` then ran on ``build/layout/6_final.odb``::
+101 have a view in the kit's three cell LEFs. From this run on it also wrote the
+withdrawn cells' abstracts apart, so that sign-off's frozen check could read the
+start database. ``eco/eco.tcl`` then ran on ``build/layout/6_final.odb``::
 
   ECO: frozen         setup slow    11.8 fast   180.9 TNS slow       0.0  hold slow   22.5 fast    7.0  failing 0
   ECO: updated        setup slow    11.6 fast   171.3 TNS slow       0.0  hold slow   23.4 fast    7.1  failing 0
@@ -154,19 +300,19 @@ well. Setup and hold were met on the updated kit at every corner. The frozen
 check kept ports, pins, pin order and outline. It failed on two items:
 
 - ``clock_tree``: the ECO's legalization moved eight clock buffers by one
-  placement site (0.054 um). The ECO locks the cells that it does not change,
-  but not the clock buffers beside the cells that it resizes. Not mended in
-  this revision.
+  placement site (0.054 um). The ECO locked the cells that it did not change,
+  but not the clock buffers beside the cells that it resized. This stood in
+  the pending list until trial 1 below mended it.
 - ``logic``: 5,988 registers, whose fan-in holds the replacements of AOI and
   OAI cells of families with no allowed drive by two cells (the inner cell
   named ``*_eco_inner``). The frozen check's logic rule allows sizes, buffers,
-  inverter pairs, cloned gates and swaps of like pins only. This stands in the
-  pending list.
+  inverter pairs, cloned gates and swaps of like pins only. This stood in the
+  pending list until trial 3 below mended it.
 
 DRC, IR, the gate-level runs and the mutants did not run to their end.
 
 Trials that mended the frozen check
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Four trial ECOs ran on the same database of the sixth run (``build/layout/6_final.odb``
 of the clone of ``17ffa69``), each with the scripts of main at the time, into folders
@@ -217,7 +363,7 @@ Slack and hold are the ECO's own figures on the updated rules. Trial 2 is not a
 usable ECO, since it leaves 2,666 banned instances.
 
 ECO on the eighth run's database
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` of the eighth run (commit ``65b6913``) went on to the kit update
 and the ECO on its routed database. ``eco/kit_update`` again found 138 banned
@@ -245,45 +391,3 @@ The repair stopped with further steps gaining less than they cost in
 area, and the clock gates, as cells of the clock tree, are kept untouched. The
 ECO's sign-off run was stopped, since its slack check could not pass.
 
-ECO on the ninth run's database
--------------------------------
-
-The ninth run rebuilt the seventh run's frozen design and applied the kit
-update to it. The frozen database held 28,185 banned instances (27,640 AOI and
-OAI cells, 545 SLVT flops). A first ECO with the scripts of ``0ecee12`` ended
-8.2 ps short at SS on the enable of one descriptor queue clock gate and was
-stopped. Its repair could not size the path further, and the gate's RVT setup
-time (66 ps) was the largest step on it. The ECO now takes a clock gate whose
-enable still misses after the first round to its LVT twin (same footprint,
-pins, place and sinks), repairs at a higher area rate, and repairs again until
-setup reaches 5 ps in its own timing, since sign-off's extraction read the
-frozen layout 3.6 ps slower than the ECO's. The ECO of the release
-(``4e03dde``), as ``make eco`` printed it::
-
-  ECO: frozen         setup slow    39.3 fast   199.9 TNS slow       0.0  hold slow   16.9 fast    7.2  failing 0
-  ECO: updated        setup slow    32.4 fast   193.9 TNS slow       0.0  hold slow   17.5 fast    7.6  failing 0
-  ECO: swapped 28185 banned instances (flop 545, size 20788, invert 6852, split 0), 6852 cells added
-  ECO: swapped        setup slow   -45.5 fast   174.1 TNS slow   -2576.4  hold slow   20.6 fast    7.1  failing 184
-  ECO: round_1        setup slow   -13.0 fast   156.0 TNS slow     -14.4  hold slow   19.0 fast    4.5  failing 3
-  ECO: 2 clock gates taken to LVT: u_walker.u_emit_pass.g_queue\[2\].u_queue_gate.u_icg, u_walker.u_emit_pass.u_b2_gate.u_icg
-  ECO: gates          setup slow    -1.4 fast   156.0 TNS slow      -1.4  hold slow   19.0 fast    4.5  failing 1
-  ECO: round_2        setup slow     4.3 fast   158.2 TNS slow       0.0  hold slow   19.1 fast    4.6  failing 0
-  ECO: banned 28185 -> 0, swapped 28185, resized 44891, added 8310, removed 0, nets rerouted 78324, router violations 0, unrouted 0
-  ECO: repaired       setup slow     4.2 fast   158.1 TNS slow       0.0  hold slow   19.2 fast    4.0  failing 0
-
-The added wire capacitance alone cost 6.9 ps at SS, and the swaps about 78 ps
-before repair. 20,788 banned cells took the next drive of their family, 6,852
-of families with no allowed drive became their complement with an inverter
-(the six families without a same-input complement with a repeated input), and
-545 SLVT flops became their LVT twins. Rounds 3 and 4 changed nothing. The
-frozen table's ``except`` names the two clock gates that went to LVT, with
-its reason; the ECO had taken the B2 stage's gate too, which the first form of
-that list left out, so the ECO's sign-off run was started again with both
-(``fcc95dc``).
-
-The tenth whole sign-off run, one ``make signoff`` from a clean clone of
-``128cad7``, ran the same ECO without a stop and printed the same lines to the
-last digit, from ``frozen`` (+39.3 ps) to ``repaired`` (+4.2 ps setup, +4.0 ps
-hold at FF, 28,185 banned instances to none, 8,310 cells added, 78,324 nets
-rerouted). The ECO'd block's sign-off then ended in SIGNOFF OPEN, open on the
-large-root goal alone (see the sign-off record).
