@@ -51,7 +51,10 @@ and goals checks on ``d445456`` passed the bench (16 of 16) and coverage (99.853
 of lines, 98.984% of branches), and the goals check was open on this figure.
 A first version of the third step hung the workload run, because a beat of the
 kept parent that arrived in the ``PHASE_REOPEN`` cycle was not counted; that is
-finding L8 of the design review.
+finding L8 of the design review on the branches. Main's design review lists
+L1 to L6 only. Findings L7 to L11, the hazards of the second attempt, are in
+the design review on the branches ``large-root`` and ``large-root-3``, and L12
+to L16, those of the third attempt, on ``large-root-3`` alone.
 
 Layout
 ------
@@ -182,7 +185,10 @@ on ``07288a0`` and ``f4a5b36`` (see below). Every bench run passed on every
 commit, and the other figures did not move: field rate 0.9903, sustained 0.9984, string
 31.711, nested 0.0787, and the chase figures (pointer chase 4, null window 4,
 fast memory 5, later line 4, length pass 25, deep walk 173). The cells are
-synthesis's count of each commit (main's release has 80,348). The count moves
+synthesis's own count of each commit, which includes the 17 macros. For main's
+release synthesis counted 80,348 in the tenth whole sign-off run, which
+sign-off's size check records as 80,331 standard cells without the macros (and
+80,166 without buffers and ties). The count moves
 by several hundred cells with small changes, as synthesis warns when the clock
 is out of reach: ``07288a0`` without the change of ``0497871`` gives 82,465
 cells, more than with it.
@@ -209,7 +215,7 @@ again after the string. ``f4a5b36`` registers the two decisions, so that the
 release mask and ``drop_beat`` no longer depend on ``release_send`` through
 them. A beat of the child that arrives while they settle is then kept with it
 whether its fields read it or not, so a kept child holds at most seven lines
-instead of five (finding L16); the runs have no such beat.
+instead of five (finding L16 on ``large-root-3``); the runs have no such beat.
 
 Figures of the final commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,7 +254,7 @@ The goals check also reported in both runs that no die area was measured,
 since no layout was part of them, as in the second attempt's run of these
 checks. The
 branch coverage lists the wait in ``MODE_REFETCH`` for the walk's object to be
-read again as never taken, as before (finding L13).
+read again as never taken, as before (finding L13 on ``large-root-3``).
 
 A traced copy of the bench on ``07288a0``, and again on ``f4a5b36`` with the
 same counts, counted the new paths in every run.
@@ -327,7 +333,8 @@ Layout and ECO of the third attempt
 RTL of ``f4a5b36``) at the pinned thread counts, in the branch's own build
 folder, beside main's tenth whole sign-off run. Synthesis counted 81,973
 cells (17,198.1 square microns) against 80,348 (17,079.4) for main in the
-tenth whole sign-off run. The flow's own timing, against main's layout of the same day::
+tenth whole sign-off run, both with the 17 macros and their area. The flow's
+own timing, against main's layout of the same day::
 
   Timing: placement setup WNS 10.2 ps, TNS 0.0 ps
   Timing: clock tree setup WNS 17.1 ps, TNS 0.0 ps, hold WNS 5.0 ps
@@ -341,7 +348,7 @@ extracted setup, SS (flow)          +39.3 ps        +28.4 ps
 extracted hold, FF (flow)           +7.2 ps         +0.3 ps
 banned instances before the ECO     28,185          30,079
 ECO setup, SS (its own timing)      +4.2 ps         **-26.9 ps**
-endpoints short after the ECO       0               265
+endpoints short after the ECO       0               267
 clock gates taken to LVT            2               6
 ==================================  ==============  ==================
 
@@ -355,7 +362,13 @@ The ECO's rounds ended short::
   ECO: round_2        setup slow   -26.9 fast   157.4 TNS slow   -2067.9  hold slow   14.4 fast    2.4  failing 265
   ECO: repaired       setup slow   -26.9 fast   157.4 TNS slow   -2104.7  hold slow   14.4 fast    2.4  failing 267
 
-Its worst paths no longer end at the descriptor queue's clock gates, which
+Both counts are of endpoints that miss setup, all at SS, since the fast corner
+meets setup by 157.4 ps. Rounds 3 and 4 changed nothing from round 2, with 265
+endpoints short. The ``repaired`` line times the written layout
+once more, after the rows were filled again, on a new extraction, and counts
+267, which the table above and the run table give.
+
+The ECO's worst paths no longer end at the descriptor queue's clock gates, which
 registering the readiness relieved, but at the emit pass's
 ``request_id`` register, from a stored value of the next root
 (``g_value[6].stored``) through about 25 cells of walker control, with
