@@ -1072,9 +1072,8 @@ come from the tenth whole sign-off run (commit ``128cad7``):
    * - SLVT share of cells
      - 3.9% after synthesis (3,135 cells), 20.9% after the layout's repairs
        (21,422 of 102,597)
-   * - core and die size
-     - core 367.20 by 88.56 um, die 371.52 by 92.88 um, 57.6% used at the
-       floorplan and 59.8% after placement
+   * - utilization of the fixed core
+     - 57.6% at the floorplan, 59.8% after placement
    * - band heights
      - 22.80 um north and 23.76 um south of the macro row, which stays at
        mid-height (see `Bands`_)
