@@ -11,7 +11,7 @@ Cuts: Improving WSC Efficiency Through Protocol Buffer Acceleration", Section II
 (Protocol Buffer Formats).
 
 This page gives everything that can be seen at the ports and registers. The
-units, timing and layout behind them are in :doc:`specification`.
+units, timing and layout behind them are in the *Specification*.
 
 
 Ports

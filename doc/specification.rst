@@ -12,7 +12,7 @@ but it fetches the fields itself by following the pointers of the graph. The chi
 carries eight of these blocks, one per host queue group.
 
 Everything that is seen at the ports and registers is given in
-:doc:`interface`. This page gives the design behind it: the units and their
+*Ports and registers*. This page gives the design behind it: the units and their
 pipelines, the figures that the testbench measures, and the floorplan and clock
 structure on ASAP7.
 
@@ -75,7 +75,7 @@ AHB side keeps running and refuses accesses to the schema while the core is in
 reset. A reset of the fabric domain alone clears the AHB side and both sides of
 the crossing, and drops a schema access in it. Commands and output in the core
 domain continue. SRAM contents survive both. The outcome at each port is given
-in :doc:`interface`.
+in *Ports and registers*.
 
 
 Units and data flow
@@ -803,7 +803,7 @@ whole sign-off run, on commit ``128cad7`` (release 1.0). The sixth, seventh and
 ninth runs gave the same figures. The field, string and nested figures are
 those of the workload run, and the chase figures are those of the chase run.
 Rows marked recorded cover cases in which the design as built falls short of
-the bound (see :doc:`design_review`). Before the next root was opened early
+the bound (see the *Design review*). Before the next root was opened early
 the sustained rate was 0.6582, and before the chase of eight candidates the
 null-window and fast-memory chases took 12 and 14 cycles. The nested rate was
 0.0497 in the second to fifth whole sign-off runs, before both changes and the
@@ -1150,7 +1150,7 @@ stream is on the south edge under the output buffers, ending at the east corner.
 AHB-Lite, both clocks, both resets and the scan ports are on the west edge, with
 ``core_clk`` near mid-height and the scan ports split between the two ends. Signal pins are on M5 on the long edges and on M4 on the west
 edge. The flow writes the pin order at the floorplan stage (see
-:doc:`integration`).
+the *Integration notes*).
 
 Layers and power
 ~~~~~~~~~~~~~~~~
