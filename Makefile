@@ -36,7 +36,7 @@ OWN_CHECKS = check-scripts check-floorplan check-vt check-probes check-port-skew
 CI_CHECKS = check-floorplan
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: synth sim early signoff own-checks ci clean picture wire-cases
+.PHONY: synth sim early signoff own-checks ci clean picture wire-cases prove-chosen
 
 synth: $(SYNTH_NETLIST)
 
@@ -98,3 +98,7 @@ picture: $(LAYOUT_DIR)/6_final.odb
 # Cross-check the reference model's encoding against an independent decoder
 wire-cases:
 	python3 tests/check_wire_cases.py
+
+# Prove that a visit whose child was chosen is never decided, with its control
+prove-chosen:
+	tests/formal/run_chosen build/formal/chosen
