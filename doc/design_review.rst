@@ -748,8 +748,14 @@ block: the clock gate, the early next root and the output stream rows below.
        alone, every input free (``make prove-mutant`` with scope
        ``emit_pass``, see ``tools/README.rst``), ended without an answer at its
        budget, and so did its control, the same term stuck at 0, which must
-       differ. The argument is therefore not proved. It stays a listed
-       survivor.
+       differ. A property proof then settled it: ``make prove-chosen``
+       proves by PDR on the same top, every input free except
+       ``test_enable`` held low, that no reachable state has both flags set
+       for either visit (2 of 2 assertions in about 20 s), and its control,
+       the chosen flag kept when a visit is created anew, fails at step 15
+       of a bounded check (``tests/cases/mutants/README.rst``). The mutant is
+       therefore proved equivalent in functional mode. The sign-off mutant
+       check still counts it as a survivor, because no test kills it.
    * - ``out_stream``: the first-beat condition of a message entry's ID stuck
        at 1
      - Every valid beat of a message carries the ID of the entry that holds
