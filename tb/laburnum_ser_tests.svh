@@ -714,6 +714,8 @@
     $display("FIGURE chase_cycles_deep_walk %0d", chase_result("deep walk chase", 6, 6));
     eight_candidate_chase(eight_type, eight_first);
     flat_sixth_candidate();
+    scout_scan_chase();
+    visit_burst_chase();
   endtask
 
   // Present candidate after seven null ones, its pointer in line 1, which arrives before the scan reaches it
@@ -812,6 +814,55 @@
     send(child, sixth_type, "flat sixth candidate");
     drain(10000);
     check_messages("flat sixth candidate", 1);
+  endtask
+
+  // MESSAGE field behind 48 scalar fields of 2-line objects. The scout places it after twelve blocks, later
+  // than the child's first line arrives, so the pointer comes from the first-line register.
+  task automatic scout_scan_chase();
+    int scan_type;
+    int scan_first;
+    scan_type = 24;
+
+    // Start the type at a descriptor block
+    plan_next = (plan_next + 3) / 4 * 4;
+    add_type(scan_type, 2, 1);
+    scan_first = plan_next;
+    for (int k = 0; k < 48; k++) begin
+      void'(add_field(scan_type, k + 1, KIND_BOOL, 16 + k, NO_PRESENCE, 0));
+    end
+    void'(add_field(scan_type, 49, KIND_MESSAGE, 8, NO_PRESENCE, scan_type));
+    load_plan();
+
+    // Chase a chain of 8 levels
+    $display("%0t: chase: behind 48 scalar fields of 2-line objects", $realtime);
+    chase_restart();
+    send(chase_chain(scan_type, scan_first + 48, 0, 8, scan_first, 48), scan_type, "scout scan");
+    drain(20000);
+    check_messages("scout scan", 1);
+    void'(chase_result("scout scan chase", 7, 7));
+  endtask
+
+  // 16-line objects with the pointer in the first line and a memory latency of 1 cycle. The pick waits
+  // until the parent's last burst has left the read request register.
+  task automatic visit_burst_chase();
+    int burst_type;
+    int burst_link;
+    burst_type = 25;
+    add_type(burst_type, 16, 1);
+    void'(add_field(burst_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(burst_type, 2, KIND_UINT32, 508, NO_PRESENCE, 0));
+    burst_link = add_field(burst_type, 3, KIND_MESSAGE, 8, NO_PRESENCE, burst_type);
+    load_plan();
+
+    // Chase a chain of 8 levels
+    $display("%0t: chase: 16-line objects, memory latency of 1 cycle", $realtime);
+    chase_restart();
+    u_memory.latency = 1;
+    send(chase_chain(burst_type, burst_link, 0, 8, burst_link - 2, 2), burst_type, "visit bursts");
+    drain(20000);
+    u_memory.latency = 32;
+    check_messages("visit bursts", 1);
+    void'(chase_result("visit bursts chase", 7, 7));
   endtask
 
   // Shared schema for traffic around resets and races
