@@ -605,16 +605,16 @@ waits that the design keeps.
      - Status
    * - C1
      - The scout reads a descriptor block every three cycles, so a deep chain
-       whose MESSAGE field follows 48 BOOL fields gives a chase of 9 cycles
-       with the 32-cycle memory, and 200 BOOL fields set the emit pass's
-       deep-walk figure.
+       whose MESSAGE field follows 48 BOOL fields gives a chase of 10 cycles
+       in the emit pass with the 32-cycle memory (20 in the length pass), and
+       200 BOOL fields set the emit pass's deep-walk figure.
      - serious
      - No RTL fix in this revision. Planned: a register of the MESSAGE kind of
        every descriptor, kept by the schema loader, from which the scout finds
        the next eight MESSAGE fields without reading the blocks between them.
        The specification lists the scan as a wait of the design.
-     - ``FIGURE chase_cycles_deep_walk`` (emit pass 124 cycles); the 48-field
-       chain is not in the chase run
+     - ``FIGURE chase_cycles_deep_walk`` (emit pass 124 cycles); ``test=chase``,
+       scout scan chase (emit pass 10 cycles, length pass 20)
      - open
    * - C2
      - A window that follows eight absent candidates is scanned only then, so
@@ -636,13 +636,14 @@ waits that the design keeps.
      - passed
    * - C4
      - The pick waits until the visit's last burst has left the read request
-       register, so with a 1-cycle memory a chain of 16-line objects gives 6
-       or 7 cycles.
+       register, so with a 1-cycle memory a chain of 16-line objects gives 10
+       cycles in the emit pass (25 in the length pass).
      - medium
      - No RTL fix in this revision. The pass has one burst sequencer, which
        the chase takes over. The specification lists this as a wait of the
        design.
-     - not in the chase run
+     - ``test=chase``, visit bursts chase (emit pass 10 cycles, length pass
+       25)
      - open
    * - C5
      - The cycle table did not name the depth and submessage limit checks.

@@ -709,11 +709,14 @@ is missed while one of them lasts:
   left the pass's read request register, because the chase opens the child's
   visit, which takes over the pass's one burst sequencer. With a fast memory
   and objects of more than four lines, the chase waits for the parent's last
-  burst.
+  burst. The chase run's chain of 16-line objects with a 1-cycle memory gives
+  10 cycles in the emit pass and 25 in the length pass.
 * The scan. The scout reads a descriptor block every three cycles, so a MESSAGE
   field behind many scalar fields is placed late. With the 32-cycle memory, a
   candidate after the first ten blocks of its object misses its line, and its
-  word comes from the first-line register or from a read-back.
+  word comes from the first-line register or from a read-back. The chase run's
+  chain of 2-line objects whose MESSAGE field follows 48 BOOL fields gives 10
+  cycles in the emit pass and 20 in the length pass.
 * The window. A window that follows eight absent candidates is scanned only
   once they are all absent, and its pointers in lines that have already arrived
   are read back.
