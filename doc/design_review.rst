@@ -606,8 +606,9 @@ waits that the design keeps.
    * - C1
      - The scout reads a descriptor block every three cycles, so a deep chain
        whose MESSAGE field follows 48 BOOL fields gives a chase of 10 cycles
-       in the emit pass with the 32-cycle memory (20 in the length pass), and
-       200 BOOL fields set the emit pass's deep-walk figure.
+       in the emit pass with the 32-cycle memory, and 200 BOOL fields set the
+       emit pass's deep-walk figure. The length pass's 20 cycles in the same
+       chain come from its walk, which sizes the 48 fields at one a cycle.
      - serious
      - No RTL fix in this revision. Planned: a register of the MESSAGE kind of
        every descriptor, kept by the schema loader, from which the scout finds
@@ -637,7 +638,8 @@ waits that the design keeps.
    * - C4
      - The pick waits until the visit's last burst has left the read request
        register, so with a 1-cycle memory a chain of 16-line objects gives 10
-       cycles in the emit pass (25 in the length pass).
+       cycles in the emit pass. The length pass's 25 cycles in the same chain
+       are a wait at its quota, which the 16-line parent fills.
      - medium
      - No RTL fix in this revision. The pass has one burst sequencer, which
        the chase takes over. The specification lists this as a wait of the

@@ -710,13 +710,18 @@ is missed while one of them lasts:
   visit, which takes over the pass's one burst sequencer. With a fast memory
   and objects of more than four lines, the chase waits for the parent's last
   burst. The chase run's chain of 16-line objects with a 1-cycle memory gives
-  10 cycles in the emit pass and 25 in the length pass.
+  10 cycles in the emit pass, two of them while the pool of free lines is short
+  after the parent's own bursts. In the length pass the 16-line parent fills the
+  quota, so the child's read waits until the walk leaves the parent (25 cycles,
+  contention as in ``length_pass_chase_cycles``).
 * The scan. The scout reads a descriptor block every three cycles, so a MESSAGE
   field behind many scalar fields is placed late. With the 32-cycle memory, a
   candidate after the first ten blocks of its object misses its line, and its
   word comes from the first-line register or from a read-back. The chase run's
   chain of 2-line objects whose MESSAGE field follows 48 BOOL fields gives 10
-  cycles in the emit pass and 20 in the length pass.
+  cycles in the emit pass. In the length pass the wait for the walk's visit is
+  the longer one there, since its walk sizes the 48 fields at one a cycle, and
+  the chase takes 20 cycles.
 * The window. A window that follows eight absent candidates is scanned only
   once they are all absent, and its pointers in lines that have already arrived
   are read back.
