@@ -36,7 +36,7 @@ OWN_CHECKS = check-scripts check-floorplan check-vt check-probes check-port-skew
 CI_CHECKS = check-floorplan
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: synth sim early signoff own-checks ci clean picture wire-cases prove-chosen
+.PHONY: synth sim early signoff own-checks ci clean picture wire-cases prove-chosen prove-id
 
 synth: $(SYNTH_NETLIST)
 
@@ -102,3 +102,7 @@ wire-cases:
 # Prove that a visit whose child was chosen is never decided, with its control
 prove-chosen:
 	tests/formal/run_chosen build/formal/chosen
+
+# Prove the message entry IDs that the first-beat mutant relies on, with its controls
+prove-id:
+	tests/formal/run_id build/formal/id

@@ -37,3 +37,21 @@ module fakeregfile_64x64 (
   assign rdata_out = $anyseq;
 
 endmodule
+
+// Output buffer with a free read port
+// Any word may be read in any cycle, which covers every content that the writes could leave.
+module fakeregfile_128x64 (
+  input  logic rclk,
+  input  logic ren_in,
+  input  logic [6:0] raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic wclk,
+  input  logic wen_in,
+  input  logic [6:0] waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  assign rdata_out = $anyseq;
+
+endmodule
