@@ -776,7 +776,21 @@ block: the clock gate, the early next root and the output stream rows below.
        extractor does not send. A core reset shorter than a cycle after a
        non-first beat also leaves the entries' stored IDs different, seen on
        ``out_id`` while ``out_valid`` is low, where the interface defines no
-       value. It stays a listed survivor.
+       value. A property proof then settled the case of a valid beat:
+       ``make prove-id`` proves on the packer and output stream, scan off,
+       every other input free and the items at the packer's item stage in
+       message order, that a last beat which is not a first carries the ID
+       stored in the entry that it closes, that every entry written by a first
+       beat since the last reset holds the ID that the mutant would hold, and
+       that the output stream reads only such entries (19 of 19 assertions with
+       their supporting invariants, by k-induction in seconds). Two controls
+       fail: a packer that takes a new ID on every item, and the same
+       properties with items in any order (the difference that the equivalence
+       checker found). The entry's ID reaches ``out_id`` only through the read
+       register and the prefetch queue, which the proof does not cover, so the
+       mutant is proved equivalent on every beat with ``out_valid`` high in
+       functional mode, given the item order. The sign-off mutant check still
+       counts it as a survivor, because no test kills it.
    * - ``walker_pass``: ``scout_active && waiting`` stuck at 0 where the emit
        pass takes a candidate's pointer from the held first line
      - The term is unrolled once for each of the eight candidates, and the
