@@ -289,7 +289,8 @@ module laburnum_ser_tb;
 
   function automatic int total_errors();
     return error_count + u_memory.error_count + u_ahb.error_count + u_command.error_count +
-           u_output.error_count + board.error_count + laburnum_tb_pkg::gate_errors;
+           u_output.error_count + board.error_count + laburnum_tb_pkg::gate_errors +
+           laburnum_tb_pkg::order_errors;
   endfunction
 
   // End the run with its verdict
@@ -300,6 +301,12 @@ module laburnum_ser_tb;
                laburnum_tb_pkg::gate_probes, laburnum_tb_pkg::gate_pulses, laburnum_tb_pkg::gate_errors);
       if (laburnum_tb_pkg::gate_probes == 0 || laburnum_tb_pkg::gate_pulses == 0) begin
         fail("no clock gate pulse was checked");
+      end
+      $display("item order: %0d packers checked, %0d items taken over %0d cycles with an item, %0d out of order",
+               laburnum_tb_pkg::order_probes, laburnum_tb_pkg::order_items, laburnum_tb_pkg::order_checks,
+               laburnum_tb_pkg::order_errors);
+      if (laburnum_tb_pkg::order_probes == 0 || laburnum_tb_pkg::order_items == 0) begin
+        fail("no item was checked at the packer's item stage");
       end
     end
     errors = total_errors();

@@ -24,6 +24,12 @@ package laburnum_tb_pkg;
   longint gate_pulses;
   int gate_errors;
 
+  // Items at the packer's item stage checked against the message order
+  int order_probes;
+  longint order_checks;
+  longint order_items;
+  int order_errors;
+
   // Build a command word
   function automatic bit [127:0] make_command(bit [63:0] pointer, bit [7:0] type_index, bit [31:0] request_id);
     bit [127:0] command;
