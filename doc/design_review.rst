@@ -789,8 +789,11 @@ block: the clock gate, the early next root and the output stream rows below.
        checker found). The entry's ID reaches ``out_id`` only through the read
        register and the prefetch queue, which the proof does not cover, so the
        mutant is proved equivalent on every beat with ``out_valid`` high in
-       functional mode, given the item order. The sign-off mutant check still
-       counts it as a survivor, because no test kills it.
+       functional mode, given the item order. The probed build checks that
+       order in all twelve runs (``make check-probes``) and found no item out
+       of order, and a copy of the RTL whose start items reach the packer as
+       data items fails it. The sign-off mutant check still counts it as a
+       survivor, because no test kills it.
    * - ``walker_pass``: ``scout_active && waiting`` stuck at 0 where the emit
        pass takes a candidate's pointer from the held first line
      - The term is unrolled once for each of the eight candidates, and the

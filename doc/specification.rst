@@ -839,15 +839,18 @@ its kind in the run, without the extension.
 
 The testbench does not reach inside the design, as the sign-off bench rules
 require, so that the same runs serve netlists. ``tests/probes/run_probed_bench``
-builds it with a probe bound into every ``encode_lane`` instance and a check
-bound into every clock gate cell, and runs it with ``+probes``. The probes note
+builds it with a probe bound into every ``encode_lane`` instance, a check
+bound into every clock gate cell and a check of the item order bound into
+``byte_packer``, and runs it with ``+probes``. The probes note
 each cycle in which a lane's input stage loads a valid field, and the fields are
 given to the messages in command order by the model's count. That build prints
 the two rates at the lanes as ``field_rate_per_lane_at_lanes`` and
 ``sustained_field_rate_per_lane_at_lanes``, and fails a run in which the probes
 see other than the model's number of fields, in which a body's port window is
-shorter than its lane window, or in which a gated clock pulses in functional
-mode while its enable is low.
+shorter than its lane window, in which a gated clock pulses in functional
+mode while its enable is low, or in which the packer's item stage holds a start
+item inside a message or another kind outside one. The message is open from an
+accepted start or next item to an accepted end item, and a reset closes it.
 
 The string figure is the string bytes of all six 4 KB string bodies of the
 workload run over the sum of their cycles. A body is a tag, a 2-byte length and

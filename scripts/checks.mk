@@ -47,7 +47,7 @@ check-vt-eco:
 check-views-equal:
 	scripts/check_views_equal --frozen $(VIEWS_DIR) --eco $(ECO_VIEWS_DIR)
 
-# Bench runs with probes bound into the design: lane windows and clock gates held closed in functional mode
+# Bench runs with probes bound into the design: lane windows, clock gates held closed in functional mode, item order at the packer
 check-probes:
 	tests/probes/run_probed_bench --work $(CHECK_DIR)/probes
 
