@@ -61,3 +61,5 @@ large_root_3_layout,2026-12-21,93a54b9,final,28.4,0,0.3,,0,,,third large-root at
 large_root_3_eco,2026-12-21,93a54b9,eco,-26.9,-2104.7,2.4,,0,,,third large-root attempt: 30079 banned -> 0; 7948 cells added; six clock gates to LVT; 267 endpoints short (emit pass request_id)
 tenth_run_release,2026-12-21,128cad7,signoff block --release,35.7,0,5.8,88,0,14370.3,102597,release bars: SIGNOFF FAIL 28 passed on the large-root goal alone; record 28 of 28
 tenth_run_eco_release,2026-12-21,128cad7,signoff eco --release,5.9,0,5.9,,0,15709.8,110907,release bars: SIGNOFF FAIL 29 passed on the large-root goal alone; record 28 of 28
+eleventh_run,2026-12-21,b59e3d6,signoff block,35.7,0,5.8,88,0,14370.3,102597,rebuilt on a replaced machine: SIGNOFF OPEN 27 passed on the large-root goal alone; --record left runs/signoff.csv unchanged
+eleventh_run_eco,2026-12-21,b59e3d6,signoff eco,5.9,0,5.9,,0,15709.8,110907,rebuilt on a replaced machine: SIGNOFF OPEN 28 passed on the large-root goal alone; ECO round figures equal the tenth run's

@@ -522,3 +522,55 @@ blocks' reports:
   the comparison with the RTL, 25 of 64,934 compare points on the frozen block
   and 22 on the ECO'd one (in the read buffer's ``freed_quarter``) rest on 64
   random runs of 20,000 cycles and not on a proof.
+
+Eleventh run: the release rebuilt on a replaced machine
+-------------------------------------------------------
+
+The machine that had built the tenth run was replaced, and its build folders
+with it. The eleventh run was the same ``make signoff SIGNOFF='signoff run -j 8
+--record'`` in a clean clone of ``b59e3d6`` beside the locked limits. That
+commit holds the RTL, constraints, flow, ECO and testbench of the release, with
+later records, documents and the first property proof. The frozen block's run::
+
+  PASS  slack        42 of 42 items passed, 1005 s
+  PASS  bench        16 of 16 items passed, 1568 s
+  PASS  gatesim      24 of 24 items passed, 2916 s
+  PASS  drc          3 of 3 items passed, 3223 s
+  PASS  mutants      2 of 2 items passed, 3438 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed, among them the probed bench's twelve runs, the port
+register skew at SS, TT and FF, the scan shift and the four-state run. The ECO
+gave its round figures of the tenth run again::
+
+  ECO: banned 28185 -> 0, swapped 28185, resized 44891, added 8310, removed 0, nets rerouted 78324, router violations 0, unrouted 0
+  ECO: repaired       setup slow     4.2 fast   158.1 TNS slow       0.0  hold slow   19.2 fast    4.0  failing 0
+
+The ECO'd block's run::
+
+  PASS  frozen       7 of 7 items passed, 528 s
+  PASS  slack        42 of 42 items passed, 1074 s
+  PASS  gatesim      24 of 24 items passed, 3307 s
+  PASS  mutants      2 of 2 items passed, 3625 s
+  OPEN  goals        7 of 8 items passed, 0 s
+          fail bench_string_bytes_per_cycle_large_root: 16.718 (at least 31.7) [open: ...]
+  SIGNOFF OPEN laburnum_ser-eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup slack at SS was +35.7 ps on the frozen block and +5.9 ps on the ECO'd
+block, hold at FF +5.8 and +5.9 ps, and power at the workload 180.0 and
+180.8 mW, as in the tenth run.
+
+The run took 3 hours 44 minutes and make reported no error: both
+configurations OPEN on the large-root goal alone, every own check of both
+blocks passed (on the ECO'd block 0 banned instances among 110,907 cells), and
+the ECO'd LEF and pin order equal the frozen ones. It ran an hour longer than
+the tenth run. The checks that build the bench took longer on this machine
+(the frozen block's bench check 1,568 s against 1,110 s), and a CI check ran
+beside its last half hour.
+
+Its ``--record`` rewrote ``runs/signoff.csv`` byte for byte as committed, so
+the 26 recorded figures of both blocks are those of the tenth run. The mutant
+checks drew the same mutants and left the same three survivors (28 of 30 and
+19 of 20 in both blocks), and coverage stayed at 99.85% of lines and 98.84% of
+branches. What the checks did not cover is the list of the tenth run.
