@@ -27,9 +27,14 @@ finished by hand; the tenth run replaces it, with the same layout and figures. I
 `runs/signoff.csv` was committed after the run, in 466fb67. Later commits change records,
 documents and the wording of the pending rows, and add proof scopes and a simulator comparison for
 two surviving mutants (`tools/` and `tests/cases/mutants/`), which `make signoff` does not run.
-None of them changes the RTL, the testbench, the constraints or the flow. The run records are
-`runs/signoff.rst` (sign-off runs), `runs/eco.rst` (the ECOs) and `runs/large_root.rst`, and
-`runs/runs.csv` is the run table.
+None of them changes the RTL, the constraints or the flow. An eleventh whole run, the same
+`make signoff` in a clean clone of b59e3d6 on a replaced machine, rebuilt both databases and found
+every figure of the tenth again (`runs/signoff.rst`, eleventh run). The commits after it add two
+cases to the bench's chase run and an item-order check to the probed bench (neither prints a
+figure that the limits hold), two property proofs of surviving mutants (`tests/formal/`, run in
+CI), and the documents that describe them. The run records are `runs/signoff.rst` (sign-off
+runs), `runs/eco.rst` (the ECOs) and `runs/large_root.rst`, and `runs/runs.csv` is the run
+table.
 
 **Neither configuration is signed off.** Both end in SIGNOFF OPEN: the frozen block with 27 checks
 passed and the ECO'd block with 28, each open on the large-root string figure alone (16.718 bytes a
@@ -50,8 +55,8 @@ and 29 for the ECO'd block, and each found its 26 recorded figures equal to `run
 | String data at least 31.7 bytes a cycle | 31.711 | the same bench | met, thin margin |
 | Strings beside a 16-line root and a chased child, at least 31.7 bytes a cycle | 16.718 | the same bench | **missed**, pending |
 | Pointer chase at most 5 cycles without contention | deep chain and trees 4, later line 4, null window 4, 1-cycle memory 5 | the same bench | met |
-| Chase in the length pass below a full quota | 25 cycles, a wait at the pass's quota of read-buffer lines | the same bench | contention, as the specification counts it |
-| Chase where the design waits by its own choice | deep walk 173 cycles (emit pass 124); read-back behind seven null candidates 22 | the same bench | **missed**, pending |
+| Chase in the length pass below a full quota | 25 cycles, a wait at the pass's quota of read-buffer lines (16-line parents, with the 32-cycle and with a 1-cycle memory) | the same bench | contention, as the specification counts it |
+| Chase where the design waits by its own choice | deep walk 173 cycles (emit pass 124); read-back behind seven null candidates 22; a MESSAGE field behind 48 BOOL fields 20 (emit pass 10); the visit's bursts with a 1-cycle memory 10 in the emit pass | the same bench | **missed**, pending |
 | Outline 4:1 strip from 56% starting utilization | die 371.52 x 92.88 um (34,507 um2), placed utilization 59.8% | outline, pins and macros unchanged (frozen check) | met |
 | Pins by edge, pin order | all 924 signal pins on their edges, `doc/pin_order.txt` unchanged | ECO'd LEF and pin order equal the frozen ones | met |
 | Signals on M1 to M7, M8 and M9 power only | no signal above M7 | the same | met |
@@ -66,17 +71,23 @@ and 29 for the ECO'd block, and each found its 26 recorded figures equal to `run
 | Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 19 of 20 mutants caught | the same figures | met |
 | Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | the ECO's start | all six items kept; two clock gates taken to LVT, listed under `except` with the reason | met |
 
-Every figure comes from the tenth run, except two chase figures that its report does not hold: the
-emit pass's 124 cycles of the deep walk and the 22 cycles of the read-back are printed by the chase
-run in the bench log of the `signoff run --release` on the same clone of 128cad7. Figures of SRAM paths and of power rest on the
+Every figure comes from the tenth run, and the eleventh run found each of them again, except
+chase figures that the reports do not hold. The emit pass's 124 cycles of the deep walk and the 22
+cycles of the read-back are printed by the chase run in the bench log of the `signoff run
+--release` on the same clone of 128cad7. The scout-scan chase (20 cycles in the length pass, 10 in
+the emit pass) and the visit-burst chase (10 in the emit pass) are printed by the chase run of the
+CI check named below, whose bench holds those cases. Figures of SRAM paths and of power rest on the
 SRAMs' typical-only views and are estimates. The equivalence of the netlists with the RTL was
 compared with the scan inputs at 0 and without the scan outputs, and 25 of 64,934 compare points
 (22 on the ECO'd block) rest on random runs instead of a proof (`runs/signoff.rst`, tenth run).
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 8afce48: 8
-passed, 0 failed, in 26.4 minutes (layout 5.2, early sign-off 4.3, sign-off's layout and slack
-checks 14.9; the function checks, with mutants, ran beside them). Its first minute overlapped the
-end of a `signoff run --release`; alone, on a7ba797, it took 23.3.
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 2968f00 on the
+replaced machine: 10 passed, 0 failed, in 37.3 minutes (layout 7.7, early sign-off 5.8, sign-off's
+layout and slack checks 21.2; the function checks, with mutants, and the two property proofs ran
+beside them). It ran beside the last 27 minutes of the eleventh run, and CI checks on this machine
+have taken longer than the 23.3 minutes that one took alone on the earlier machine, so the aim of 30
+minutes is not shown to be met here. Its bench printed the scout-scan and visit-burst chases quoted
+above.
 
 ### Not signed off
 
@@ -90,18 +101,28 @@ end of a `signoff run --release`; alone, on a7ba797, it took 23.3.
   and every field of the case lies in one read-data bank, so the bound needs a change of the
   architecture.
 - The chase misses the bound of 5 where the design waits by its own choice: the deep walk (173
-  cycles), the read-back behind seven null candidates (22), the scout's scan of one descriptor
-  block in three cycles and the wait for a visit's last burst with a fast memory (the last two
-  worked by hand). These stand in `signoff/pending` under the project's own keys.
-- Surviving mutants (two of 30 and one of 20 in both blocks), within the mutant check's bars but
-  each answered by an argument and not by a failing test:
+  cycles), the read-back behind seven null candidates (22), a MESSAGE field behind 48 BOOL fields
+  (20 cycles in the length pass, which waits for its walk, and 10 in the emit pass, which waits
+  for the scout's scan of one descriptor block in three cycles), and the wait for a visit's last
+  burst with a 1-cycle memory (10 in the emit pass). The chase run prints each of them, and none
+  is bounded by a limit. They stand in `signoff/pending` under the project's own keys.
+- Surviving mutants (two of 30 and one of 20 in both blocks), within the mutant check's bars, of
+  which no test kills any:
   - the command port's clock-gate test enable, which the probed bench catches. The equivalence
     checker proved the command queue with it equal to the design as the walker sees the queue
     (data only while valid, scan off), but the walker's use of the data that it loads during a
     reset is argued, not proved;
-  - the `!chosen[walk_visit]` term of the early-root condition, on which the equivalence checker
-    ended without an answer (as it did on a control that must differ);
-  - the output stream's first-beat ID, which it neither proved nor refuted.
+  - the `!chosen[walk_visit]` term of the early-root condition. The equivalence checker ended
+    without an answer on it, but a property proof (`make prove-chosen`, run in CI) shows that no
+    reachable state of the emit pass has a visit both chosen and decided, with scan off, so the
+    term never changes the condition. Its control, which keeps the chosen flag when a visit is
+    created anew, fails. The mutant is therefore proved equivalent in functional mode;
+  - the output stream's first-beat ID, which the equivalence checker neither proved nor refuted.
+    A property proof (`make prove-id`, run in CI) shows on the packer and output stream that every
+    entry that is read holds the same ID in the design and the mutant, with scan off and the items
+    at the packer's item stage assumed to come in message order; two controls fail. The probed
+    testbench checks that order in all twelve runs and found no item out of order. The path from
+    the entry to `out_id` through the read register and the prefetch queue is argued, not proved.
 - Not checked: antennas (the kit has no rules), DRC outside the 76 sampled windows and in the 13
   rules that stock blocks break too, devices in LVS (the kit has no deck), the SRAMs' layouts.
 
@@ -118,7 +139,7 @@ end of a `signoff run --release`; alone, on a7ba797, it took 23.3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the CI run (bench, coverage and mutants, the wire-format cross-check, synthesis, the layout through routing, early sign-off, the floorplan and scan check, sign-off's layout and slack checks, equivalence of the last netlist with the RTL). It prints `N passed, N failed`. |
+| `make ci` | The test command: the CI run (bench, coverage and mutants, the wire-format cross-check, the two property proofs, synthesis, the layout through routing, early sign-off, the floorplan and scan check, sign-off's layout and slack checks, equivalence of the last netlist with the RTL). It prints `N passed, N failed`. |
 | `make synth` | Synthesis into `build/synth/laburnum_ser.v` |
 | `make layout` | Floorplan, power grid, scan, placement, clock tree, routing, fill and GDS into `build/layout/` (one database per stage) |
 | `make views` | Hand-off views under `build/views/`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the pin order |
@@ -127,7 +148,8 @@ end of a `signoff run --release`; alone, on a7ba797, it took 23.3.
 | `make picture`, `make eco-picture` | The layout pictures of the frozen and the ECO'd block |
 | `make signoff` | Rebuilds everything from a clean checkout, runs `signoff run signoff/laburnum_ser.toml` and the project's own checks, then the kit update, the ECO, `signoff run signoff/laburnum_ser_eco.toml`, the ECO'd layout's own checks (`make eco-checks`: Vt mix and banned cells, floorplan, port skew, scan shift), and both sets of hand-off views with their comparison. After a change that moves the figures, `make signoff SIGNOFF='signoff run -j 8 --record'` renews `runs/signoff.csv`, which is then committed |
 | `make sim` | The testbench in Verilator, all twelve runs |
-| `make own-checks` | The project's own checks: floorplan and scan targets, Vt mix, the probed testbench (lane windows and clock gates), port register skew, scan shift through every chain, four-state reset run |
+| `make prove-chosen`, `make prove-id` | Property proofs that settle two surviving mutants, each with controls that must fail (`tests/formal/`, `tests/cases/mutants/README.rst`) |
+| `make own-checks` | The project's own checks: floorplan and scan targets, Vt mix, the probed testbench (lane windows, clock gates and the item order at the packer), port register skew, scan shift through every chain, four-state reset run |
 
 `build/` is best made a link to a folder outside the checkout. Every result is
 rebuilt from committed files.
@@ -139,7 +161,7 @@ rebuilt from committed files.
 | `rtl/` | SystemVerilog RTL, one module per file; `laburnum_ser.sv` is the top |
 | `models/` | Behavioral models of the four SRAM macros |
 | `tb/` | Self-checking testbench and reference model |
-| `tests/` | Wire-format cross-check, cases of the project's own checks (`tests/cases/`) |
+| `tests/` | Wire-format cross-check, cases of the project's own checks (`tests/cases/`), property proofs (`tests/formal/`), probes of the probed testbench (`tests/probes/`) |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
 | `flow/` | Layout flow: setup, floorplan, power grid, scan, placement, clock tree, routing, finishing, views |
 | `eco/` | Kit update and ECO scripts |
@@ -154,6 +176,7 @@ rebuilt from committed files.
 The project needs the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, and these open tools: OpenROAD,
-Verilator, Yosys, KLayout, Python 3 with the `protobuf` package (the wire-format
+Verilator, Yosys with its SystemVerilog reader and SymbiYosys (`sby`, the property proofs),
+KLayout, Python 3 with the `protobuf` package (the wire-format
 cross-check; `.ci/run` installs it), and the ASAP7 platform of the installed flow
 scripts (`$FLOW_HOME/platforms/asap7`).
