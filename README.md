@@ -81,13 +81,13 @@ SRAMs' typical-only views and are estimates. The equivalence of the netlists wit
 compared with the scan inputs at 0 and without the scan outputs, and 25 of 64,934 compare points
 (22 on the ECO'd block) rest on random runs instead of a proof (`runs/signoff.rst`, tenth run).
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 2968f00 on the
-replaced machine: 10 passed, 0 failed, in 37.3 minutes (layout 7.7, early sign-off 5.8, sign-off's
-layout and slack checks 21.2; the function checks, with mutants, and the two property proofs ran
-beside them). It ran beside the last 27 minutes of the eleventh run, and CI checks on this machine
-have taken longer than the 23.3 minutes that one took alone on the earlier machine, so the aim of 30
-minutes is not shown to be met here. Its bench printed the scout-scan and visit-burst chases quoted
-above.
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 2cf52ac on the
+replaced machine, with nothing else running: 10 passed, 0 failed, in 38.0 minutes (layout 7.6,
+early sign-off 5.9, sign-off's layout and slack checks 21.7; the function checks, with mutants,
+and the two property proofs ran beside them). That misses the aim of 30 minutes: the same steps
+took 23.3 minutes on the earlier machine, and sign-off's slack check alone now takes 19 minutes.
+An earlier check of 2968f00, beside the end of the eleventh run, passed in 37.3 minutes, and its
+bench printed the scout-scan and visit-burst chases quoted above.
 
 ### Not signed off
 
