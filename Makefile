@@ -36,6 +36,11 @@ OWN_CHECKS = check-scripts check-floorplan check-vt check-probes check-port-skew
 CI_CHECKS = check-floorplan
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
+# Cores of sign-off's runs in CI: the early run shares the machine with the router, and the layout checks' six
+# timing runs go at once
+CI_EARLY_SIGNOFF = signoff run -j 3
+CI_LAYOUT_SIGNOFF = signoff run -j 8
+
 .PHONY: synth sim early signoff own-checks ci clean picture wire-cases prove-chosen prove-id
 
 synth: $(SYNTH_NETLIST)
@@ -85,7 +90,8 @@ own-checks: $(OWN_CHECKS)
 # Continuous integration
 ci:
 	SYNTH_NETLIST=$(SYNTH_NETLIST) PLACED_DEF=$(PLACED_DEF) FINAL_NETLIST=$(FINAL_NETLIST) \
-	  SIGNOFF="$(SIGNOFF)" SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CI_CHECKS="$(CI_CHECKS)" CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
+	  SIGNOFF="$(SIGNOFF)" SIGNOFF_EARLY="$(CI_EARLY_SIGNOFF)" SIGNOFF_LAYOUT="$(CI_LAYOUT_SIGNOFF)" \
+	  SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CI_CHECKS="$(CI_CHECKS)" CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
 	  bash .ci/steps
 
 clean: clean_layout
