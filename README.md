@@ -81,13 +81,16 @@ SRAMs' typical-only views and are estimates. The equivalence of the netlists wit
 compared with the scan inputs at 0 and without the scan outputs, and 25 of 64,934 compare points
 (22 on the ECO'd block) rest on random runs instead of a proof (`runs/signoff.rst`, tenth run).
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 2cf52ac on the
-replaced machine, with nothing else running: 10 passed, 0 failed, in 38.0 minutes (layout 7.6,
-early sign-off 5.9, sign-off's layout and slack checks 21.7; the function checks, with mutants,
-and the two property proofs ran beside them). That misses the aim of 30 minutes: the same steps
-took 23.3 minutes on the earlier machine, and sign-off's slack check alone now takes 19 minutes.
-An earlier check of 2968f00, beside the end of the eleventh run, passed in 37.3 minutes, and its
-bench printed the scout-scan and visit-burst chases quoted above.
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 3c38f15 on this
+machine, with nothing else running: 11 passed, 0 failed, in 23.2 minutes (placement 1.7, the rest
+of the layout 5.7, sign-off's layout and slack checks 14.4). Early sign-off on the placed design
+(9 minutes on three cores) and the floorplan and scan check run beside the later layout steps, and
+the function checks, with mutants (17 minutes), and the two property proofs run beside the whole
+build. The layout checks take eight cores, so that their six timing runs go at once; their
+longest part is now the routing check. The check of 2cf52ac, with those steps one after another
+and the layout checks on four cores, had taken 38.0 minutes. An earlier check of 2968f00, beside
+the end of the eleventh run, passed in 37.3 minutes, and its bench printed the scout-scan and
+visit-burst chases quoted above.
 
 ### Not signed off
 
