@@ -786,10 +786,17 @@ block: the clock gate, the early next root and the output stream rows below.
        their supporting invariants, by k-induction in seconds). Two controls
        fail: a packer that takes a new ID on every item, and the same
        properties with items in any order (the difference that the equivalence
-       checker found). The entry's ID reaches ``out_id`` only through the read
-       register and the prefetch queue, which the proof does not cover, so the
-       mutant is proved equivalent on every beat with ``out_valid`` high in
-       functional mode, given the item order. The probed build checks that
+       checker found). The same target then compares the output stream with a
+       copy that carries the mutant, both fed by one packer, and proves that
+       ``out_valid``, the credits and ``message_done`` are equal in every
+       cycle, and that ``out_id`` and the payload are equal whenever
+       ``out_valid`` is high (46 of 46 assertions by k-induction in about
+       30 s). The copy takes the design's buffer words after each read, which
+       the proof justifies by equal read and write addresses, reads only of
+       addresses written since the reset, and no write to the address being
+       read. A copy with the condition stuck at 0 fails ``out_id_equal``. The
+       mutant is therefore proved equivalent on every beat with ``out_valid``
+       high in functional mode, given the item order. The probed build checks that
        order in all twelve runs (``make check-probes``) and found no item out
        of order, and a copy of the RTL whose start items reach the packer as
        data items fails it. The sign-off mutant check still counts it as a

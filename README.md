@@ -123,9 +123,11 @@ visit-burst chases quoted above.
   - the output stream's first-beat ID, which the equivalence checker neither proved nor refuted.
     A property proof (`make prove-id`, run in CI) shows on the packer and output stream that every
     entry that is read holds the same ID in the design and the mutant, with scan off and the items
-    at the packer's item stage assumed to come in message order; two controls fail. The probed
-    testbench checks that order in all twelve runs and found no item out of order. The path from
-    the entry to `out_id` through the read register and the prefetch queue is argued, not proved.
+    at the packer's item stage assumed to come in message order. A second proof runs the output
+    stream beside a copy that carries the mutant and shows `out_valid` equal in every cycle and
+    `out_id` and the payload equal whenever `out_valid` is high; three controls fail. The mutant
+    is therefore proved equivalent on every valid beat in functional mode, given the item order,
+    which the probed testbench checks in all twelve runs and found no item out of order.
 - Not checked: antennas (the kit has no rules), DRC outside the 76 sampled windows and in the 13
   rules that stock blocks break too, devices in LVS (the kit has no deck), the SRAMs' layouts.
 
