@@ -41,7 +41,7 @@ CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_EARLY_SIGNOFF = signoff run -j 3
 CI_LAYOUT_SIGNOFF = signoff run -j 8
 
-.PHONY: synth sim early signoff own-checks ci clean picture wire-cases prove-chosen prove-id
+.PHONY: synth sim early signoff own-checks ci clean picture wire-cases prove-chosen prove-id prove-command
 
 synth: $(SYNTH_NETLIST)
 
@@ -112,3 +112,7 @@ prove-chosen:
 # Prove the message entry IDs that the first-beat mutant relies on, with its controls
 prove-id:
 	tests/formal/run_id build/formal/id
+
+# Prove that the walker never uses command data that was not valid, with its controls
+prove-command:
+	tests/formal/run_command build/formal/command
