@@ -716,8 +716,25 @@ block: the clock gate, the early next root and the output stream rows below.
        both entries while the queue is empty, and with the mutant that
        register holds the last ``cmd_data`` instead of the last one taken.
        The walker loads the command data during a reset too, but loads it
-       again from a valid command before it uses it. That last step is
-       argued from the RTL and not proved, so the mutant stays a listed
+       again from a valid command before it uses it. ``make prove-command``
+       (``tests/formal/run_command``) tries to prove that step with the
+       command data unknown while ``command_valid`` is low, carried through
+       the logic as unknown bits, so that a signal proved known is the same
+       for every value of that data. The walker's front, with both passes
+       cut to free outputs, is proved by PDR (8 of 8 assertions in 14 s):
+       the command handshake, the type-table read, the front state and both
+       passes' start signals stay known, and each pass's command is known
+       from its first start since the reset. Its control, whose taken
+       command loads only in reset, fails at step 3. The proofs that each
+       pass keeps every output and its stack ports known while its command
+       is unknown until that first start are undecided: PDR proved 1 of 11
+       and 0 of 11 assertions in 1,200 s each, because every clock gate
+       opens during reset and registers such as ``root_type`` and the visit
+       entries then really load unknown data, which the proof would need
+       many invariants to bound. Their controls (a pass that takes the
+       status while idle) fail at step 2. The passes' part is therefore
+       argued from the RTL and not proved, ``make prove-command`` prints
+       ``NOT PROVED`` and is not run in CI, and the mutant stays a listed
        survivor.
    * - ``reset_sync``: ``~test_mode`` stuck at 1 in the synchronized reset
        of ``u_fabric_reset_core``

@@ -113,8 +113,10 @@ visit-burst chases quoted above.
   which no test kills any:
   - the command port's clock-gate test enable, which the probed bench catches. The equivalence
     checker proved the command queue with it equal to the design as the walker sees the queue
-    (data only while valid, scan off), but the walker's use of the data that it loads during a
-    reset is argued, not proved;
+    (data only while valid, scan off). `make prove-command` then proves that the walker's front
+    never lets command data that was not valid reach a pass's start, but its proofs that each
+    pass ignores the data that it loads during a reset stay undecided after 20 minutes each, so
+    that step is argued, not proved, and the target prints NOT PROVED and is not run in CI;
   - the `!chosen[walk_visit]` term of the early-root condition. The equivalence checker ended
     without an answer on it, but a property proof (`make prove-chosen`, run in CI) shows that no
     reachable state of the emit pass has a visit both chosen and decided, with scan off, so the
@@ -154,6 +156,7 @@ visit-burst chases quoted above.
 | `make signoff` | Rebuilds everything from a clean checkout, runs `signoff run signoff/laburnum_ser.toml` and the project's own checks, then the kit update, the ECO, `signoff run signoff/laburnum_ser_eco.toml`, the ECO'd layout's own checks (`make eco-checks`: Vt mix and banned cells, floorplan, port skew, scan shift), and both sets of hand-off views with their comparison. After a change that moves the figures, `make signoff SIGNOFF='signoff run -j 8 --record'` renews `runs/signoff.csv`, which is then committed |
 | `make sim` | The testbench in Verilator, all twelve runs |
 | `make prove-chosen`, `make prove-id` | Property proofs that settle two surviving mutants, each with controls that must fail (`tests/formal/`, `tests/cases/mutants/README.rst`) |
+| `make prove-command` | The command-data proofs of the third survivor (about 45 minutes); it prints NOT PROVED while its two pass proofs stay undecided |
 | `make own-checks` | The project's own checks: floorplan and scan targets, Vt mix, the probed testbench (lane windows, clock gates and the item order at the packer), port register skew, scan shift through every chain, four-state reset run |
 
 `build/` is best made a link to a folder outside the checkout. Every result is
