@@ -32,7 +32,8 @@ None of them changes the RTL, the constraints or the flow. An eleventh whole run
 every figure of the tenth again (`runs/signoff.rst`, eleventh run). The commits after it add two
 cases to the bench's chase run and an item-order check to the probed bench (neither prints a
 figure that the limits hold), two property proofs of surviving mutants (`tests/formal/`, run in
-CI), and the documents that describe them. The run records are `runs/signoff.rst` (sign-off
+CI, the second since extended to the output port), the command-data proofs of the third survivor
+(undecided, outside CI), a new order of the CI steps, and the documents that describe them. The run records are `runs/signoff.rst` (sign-off
 runs), `runs/eco.rst` (the ECOs) and `runs/large_root.rst`, and `runs/runs.csv` is the run
 table.
 
