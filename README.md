@@ -89,7 +89,10 @@ of the layout 5.7, sign-off's layout and slack checks 14.4). Early sign-off on t
 the function checks, with mutants (17 minutes), and the two property proofs run beside the whole
 build. The layout checks take eight cores, so that their six timing runs go at once; their
 longest part is now the routing check. The check of 2cf52ac, with those steps one after another
-and the layout checks on four cores, had taken 38.0 minutes. An earlier check of 2968f00, beside
+and the layout checks on four cores, had taken 38.0 minutes. The check of 3c5e9c7, which adds the
+output-stream comparison to `make prove-id`, passed 11 of 11 in 28.3 minutes from a clean clone
+with `make prove-command` running beside it on one core; its layout took 8.1 minutes there
+instead of 5.7. An earlier check of 2968f00, beside
 the end of the eleventh run, passed in 37.3 minutes, and its bench printed the scout-scan and
 visit-burst chases quoted above.
 
