@@ -84,17 +84,16 @@ compared with the scan inputs at 0 and without the scan outputs, and 25 of 64,93
 
 CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 3c38f15 on this
 machine, with nothing else running: 11 passed, 0 failed, in 23.2 minutes (placement 1.7, the rest
-of the layout 5.7, sign-off's layout and slack checks 14.4). Early sign-off on the placed design
-(9 minutes on three cores) and the floorplan and scan check run beside the later layout steps, and
-the function checks, with mutants (17 minutes), and the two property proofs run beside the whole
-build. The layout checks take eight cores, so that their six timing runs go at once; their
-longest part is now the routing check. The check of 2cf52ac, with those steps one after another
-and the layout checks on four cores, had taken 38.0 minutes. The check of 3c5e9c7, which adds the
-output-stream comparison to `make prove-id`, passed 11 of 11 in 28.3 minutes from a clean clone
-with `make prove-command` running beside it on one core; its layout took 8.1 minutes there
-instead of 5.7. An earlier check of 2968f00, beside
-the end of the eleventh run, passed in 37.3 minutes, and its bench printed the scout-scan and
-visit-burst chases quoted above.
+of the layout 5.7, sign-off's layout and slack checks 14.4). Early sign-off on the placed design (9
+minutes on three cores) and the floorplan and scan check run beside the later layout steps, and the
+function checks, with mutants (17 minutes), and the two property proofs run beside the whole build.
+The layout checks take eight cores, so that their six timing runs go at once; their longest part is
+now the routing check. The check of 2cf52ac, with those steps one after another and the layout
+checks on four cores, had taken 38.0 minutes. The check of 3c5e9c7, which adds the output-stream
+comparison to `make prove-id`, passed 11 of 11 in 28.3 minutes from a clean clone with `make
+prove-command` running beside it on one core; its layout took 8.1 minutes there instead of 5.7. An
+earlier check of 2968f00, beside the end of the eleventh run, passed in 37.3 minutes, and its bench
+printed the scout-scan and visit-burst chases quoted above.
 
 ### Not signed off
 
@@ -120,7 +119,8 @@ visit-burst chases quoted above.
     (data only while valid, scan off). `make prove-command` then proves that the walker's front
     never lets command data that was not valid reach a pass's start, but its proofs that each
     pass ignores the data that it loads during a reset stay undecided after 20 minutes each, so
-    that step is argued, not proved, and the target prints NOT PROVED and is not run in CI;
+    that step is argued, not proved. The target printed NOT PROVED in 44 minutes at commit
+    3c4d646, and it is not run in CI;
   - the `!chosen[walk_visit]` term of the early-root condition. The equivalence checker ended
     without an answer on it, but a property proof (`make prove-chosen`, run in CI) shows that no
     reachable state of the emit pass has a visit both chosen and decided, with scan off, so the
