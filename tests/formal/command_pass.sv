@@ -50,19 +50,14 @@ module command_pass
   output logic [BUFFER_LINES-1:0] release_mask
 );
 
-  logic started = 1'b0;
-  logic seen;
+  logic seen = 1'b0;
 
   // The proof script drives this undriven vector with unknown bits
   walker_command_t command_unknown;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
   // Note a command since the last reset
   always_ff @(posedge clk) begin
-    if (rst || !started) begin
+    if (rst) begin
       seen <= 1'b0;
     end else if (start_valid) begin
       seen <= 1'b1;
