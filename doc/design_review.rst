@@ -717,7 +717,7 @@ block: the clock gate, the early next root and the output stream rows below.
        register holds the last ``cmd_data`` instead of the last one taken.
        The walker loads the command data during a reset too, but loads it
        again from a valid command before it uses it. ``make prove-command``
-       (``tests/formal/run_command``) tries to prove that step with the
+       (``tests/formal/run_command``) proves that step with the
        command data unknown while ``command_valid`` is low, carried through
        the logic as unknown bits, so that a signal proved known is the same
        for every value of that data. The walker's front, with both passes
@@ -725,17 +725,25 @@ block: the clock gate, the early next root and the output stream rows below.
        the command handshake, the type-table read, the front state and both
        passes' start signals stay known, and each pass's command is known
        from its first start since the reset. Its control, whose taken
-       command loads only in reset, fails at step 3. The proofs that each
-       pass keeps every output and its stack ports known while its command
-       is unknown until that first start are undecided: PDR proved 1 of 11
-       and 0 of 11 assertions in 1,200 s each, because every clock gate
-       opens during reset and registers such as ``root_type`` and the visit
-       entries then really load unknown data, which the proof would need
-       many invariants to bound. Their controls (a pass that takes the
-       status while idle) fail at step 2. The passes' part is therefore
-       argued from the RTL and not proved, ``make prove-command`` prints
-       ``NOT PROVED`` and is not run in CI, and the mutant stays a listed
-       survivor.
+       command loads only in reset, fails at step 3. Each pass is then
+       proved by k-induction to keep every output and its stack ports known
+       while its command is unknown until its first start since the reset
+       (62 of 62 assertions for each pass, 11 properties and 51 supporting
+       invariants that state when each register is known). A reset of
+       several cycles does load the unknown command into the root's visit,
+       the held block's error flags, the stacked frame and the root's type,
+       because every clock gate opens during reset, and each of them is
+       loaded again from a valid command before it is used. The controls of
+       the passes (a pass that takes the status while idle) fail at step 2.
+       ``make prove-command`` prints ``PROVED`` in about 9 minutes on four
+       processes, and CI runs it. With the equivalence checker's result on
+       the queue, these proofs make the mutant equivalent at the block's
+       ports in functional mode, so that only its clock activity differs.
+       That the separate proofs compose is argued, not proved by one run:
+       the inputs that the passes take from the front are registers, the
+       netlist has no combinational loop, and only the queue and the walker
+       read the command data. The sign-off mutant check still counts the
+       mutant as a survivor, because no port-level test kills it.
    * - ``reset_sync``: ``~test_mode`` stuck at 1 in the synchronized reset
        of ``u_fabric_reset_core``
      - Caught by ``test=reset_fabric`` from commit ``d24520b``. The run ends

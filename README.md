@@ -31,9 +31,8 @@ None of them changes the RTL, the constraints or the flow. An eleventh whole run
 `make signoff` in a clean clone of b59e3d6 on a replaced machine, rebuilt both databases and found
 every figure of the tenth again (`runs/signoff.rst`, eleventh run). The commits after it add two
 cases to the bench's chase run and an item-order check to the probed bench (neither prints a
-figure that the limits hold), two property proofs of surviving mutants (`tests/formal/`, run in
-CI, the second since extended to the output port), the command-data proofs of the third survivor
-(undecided, outside CI), a new order of the CI steps, and the documents that describe them. The run records are `runs/signoff.rst` (sign-off
+figure that the limits hold), property proofs of the three surviving mutants (`tests/formal/`, run
+in CI), a new order of the CI steps, and the documents that describe them. The run records are `runs/signoff.rst` (sign-off
 runs), `runs/eco.rst` (the ECOs) and `runs/large_root.rst`, and `runs/runs.csv` is the run
 table.
 
@@ -116,11 +115,12 @@ printed the scout-scan and visit-burst chases quoted above.
   which no test kills any:
   - the command port's clock-gate test enable, which the probed bench catches. The equivalence
     checker proved the command queue with it equal to the design as the walker sees the queue
-    (data only while valid, scan off). `make prove-command` then proves that the walker's front
-    never lets command data that was not valid reach a pass's start, but its proofs that each
-    pass ignores the data that it loads during a reset stay undecided after 20 minutes each, so
-    that step is argued, not proved. The target printed NOT PROVED in 44 minutes at commit
-    3c4d646, and it is not run in CI;
+    (data only while valid, scan off). `make prove-command` (run in CI) then proves that the
+    walker's front never lets command data that was not valid reach a pass's start, and that
+    each pass keeps every output known while its command holds data loaded during a reset, by
+    PDR and k-induction with three controls failing. The mutant is therefore equivalent at the
+    ports in functional mode, with only the clock activity changed; that the three proofs and
+    the queue's result compose is argued, not proved by one run;
   - the `!chosen[walk_visit]` term of the early-root condition. The equivalence checker ended
     without an answer on it, but a property proof (`make prove-chosen`, run in CI) shows that no
     reachable state of the emit pass has a visit both chosen and decided, with scan off, so the
@@ -150,7 +150,7 @@ printed the scout-scan and visit-burst chases quoted above.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the CI run (bench, coverage and mutants, the wire-format cross-check, the two property proofs, synthesis, the layout through routing, early sign-off, the floorplan and scan check, sign-off's layout and slack checks, equivalence of the last netlist with the RTL). It prints `N passed, N failed`. |
+| `make ci` | The test command: the CI run (bench, coverage and mutants, the wire-format cross-check, the three property proofs, synthesis, the layout through routing, early sign-off, the floorplan and scan check, sign-off's layout and slack checks, equivalence of the last netlist with the RTL). It prints `N passed, N failed`. |
 | `make synth` | Synthesis into `build/synth/laburnum_ser.v` |
 | `make layout` | Floorplan, power grid, scan, placement, clock tree, routing, fill and GDS into `build/layout/` (one database per stage) |
 | `make views` | Hand-off views under `build/views/`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the pin order |
@@ -160,7 +160,7 @@ printed the scout-scan and visit-burst chases quoted above.
 | `make signoff` | Rebuilds everything from a clean checkout, runs `signoff run signoff/laburnum_ser.toml` and the project's own checks, then the kit update, the ECO, `signoff run signoff/laburnum_ser_eco.toml`, the ECO'd layout's own checks (`make eco-checks`: Vt mix and banned cells, floorplan, port skew, scan shift), and both sets of hand-off views with their comparison. After a change that moves the figures, `make signoff SIGNOFF='signoff run -j 8 --record'` renews `runs/signoff.csv`, which is then committed |
 | `make sim` | The testbench in Verilator, all twelve runs |
 | `make prove-chosen`, `make prove-id` | Property proofs that settle two surviving mutants, each with controls that must fail (`tests/formal/`, `tests/cases/mutants/README.rst`) |
-| `make prove-command` | The command-data proofs of the third survivor (about 45 minutes); it prints NOT PROVED while its two pass proofs stay undecided |
+| `make prove-command` | The command-data proofs of the third survivor, with controls that must fail (about 9 minutes on four processes) |
 | `make own-checks` | The project's own checks: floorplan and scan targets, Vt mix, the probed testbench (lane windows, clock gates and the item order at the packer), port register skew, scan shift through every chain, four-state reset run |
 
 `build/` is best made a link to a folder outside the checkout. Every result is
