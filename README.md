@@ -81,18 +81,17 @@ SRAMs' typical-only views and are estimates. The equivalence of the netlists wit
 compared with the scan inputs at 0 and without the scan outputs, and 25 of 64,934 compare points
 (22 on the ECO'd block) rest on random runs instead of a proof (`runs/signoff.rst`, tenth run).
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 3c38f15 on this
-machine, with nothing else running: 11 passed, 0 failed, in 23.2 minutes (placement 1.7, the rest
-of the layout 5.7, sign-off's layout and slack checks 14.4). Early sign-off on the placed design (9
-minutes on three cores) and the floorplan and scan check run beside the later layout steps, and the
-function checks, with mutants (17 minutes), and the two property proofs run beside the whole build.
-The layout checks take eight cores, so that their six timing runs go at once; their longest part is
-now the routing check. The check of 2cf52ac, with those steps one after another and the layout
-checks on four cores, had taken 38.0 minutes. The check of 3c5e9c7, which adds the output-stream
-comparison to `make prove-id`, passed 11 of 11 in 28.3 minutes from a clean clone with `make
-prove-command` running beside it on one core; its layout took 8.1 minutes there instead of 5.7. An
-earlier check of 2968f00, beside the end of the eleventh run, passed in 37.3 minutes, and its bench
-printed the scout-scan and visit-burst chases quoted above.
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 7a733d2 on a
+replaced machine, with nothing else running: 12 passed, 0 failed, in 10.5 minutes (placement 0.9,
+the rest of the layout 2.9, sign-off's layout and slack checks 6.1). Early sign-off on the placed
+design (three cores) and the floorplan and scan check run beside the later layout steps, and the
+function checks, with mutants (8.2 minutes), and the three property proofs run beside the whole
+build. The layout checks take eight cores, so that their six timing runs go at once. The machine
+of the earlier checks was about half as fast: there the check of 3c38f15 took 23.2 minutes, that of
+3c5e9c7 28.3, and that of 2cf52ac, with the steps one after another and the layout checks on four
+cores, 38.0. A check of 2968f00, beside the end of the eleventh run, printed the scout-scan and
+visit-burst chases quoted above. The layout checks of the 7a733d2 check found the frozen block's
+figures again (setup +35.7 ps, hold +5.8 ps).
 
 ### Not signed off
 
