@@ -49,6 +49,8 @@ module axi_read_memory (
   longint unsigned chase_lines [longint unsigned][$];
   longint unsigned watch_address;
   longint watch_cycle;
+  int watch_reads;
+  longint watch_error_cycle;
 
   // Cycles that the reset synchronizer may hold the port after release
   localparam int RELEASE_CYCLES = 8;
@@ -85,6 +87,8 @@ module axi_read_memory (
     chase_longest[1] = 0;
     watch_address = '1;
     watch_cycle = -1;
+    watch_reads = 0;
+    watch_error_cycle = -1;
     cycle = 0;
     released = 0;
     outstanding = 0;
@@ -102,10 +106,13 @@ module axi_read_memory (
     rlast = 0;
   end
 
-  // Note the first cycle in which a read of this address is offered
+  // Note the first cycle in which a read of this address is offered, the reads of it that are accepted,
+  // and the first beat with an error response from now on
   function automatic void watch(longint unsigned address);
     watch_address = address;
     watch_cycle = -1;
+    watch_reads = 0;
+    watch_error_cycle = -1;
   endfunction
 
   // Name a line of the parent on which the pick of a child depends
@@ -242,6 +249,9 @@ module axi_read_memory (
         outstanding++;
         reads_accepted[arid]++;
         lines_accepted[arid] += entry.beats;
+        if (entry.address == watch_address) begin
+          watch_reads++;
+        end
         if (outstanding > most_outstanding) begin
           most_outstanding = outstanding;
         end
@@ -261,6 +271,9 @@ module axi_read_memory (
         longint unsigned line;
         line = (pending[present_id][0].address >> 5) + longint'(pending[present_id][0].sent);
         beat_cycle[present_id][line] = cycle;
+        if (rresp != 2'b00 && watch_error_cycle < 0) begin
+          watch_error_cycle = cycle;
+        end
         beats_sent++;
         pending[present_id][0].sent++;
         if (pending[present_id][0].sent == pending[present_id][0].beats) begin

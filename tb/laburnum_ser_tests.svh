@@ -1457,9 +1457,12 @@
     longint unsigned roots [3];
     int done_before;
     int done_at_root;
+    int done_at_error;
     int done_now;
     longint beats_at_root;
+    longint beats_at_error;
     longint beats_after;
+    longint beats_after_error;
     longint start;
     message_figures figure;
     $display("%0t: errors: %s on line %0d of an early root", $realtime, (response == 2'b10) ? "SLVERR" : "DECERR",
@@ -1474,7 +1477,7 @@
     send(roots[1], flat_type, "beside an early root");
     send(roots[2], flat_type, label);
 
-    // Wait for the read of the early root, then for the message before it to leave
+    // Wait for the read of the early root and for its error beat, then for the message before it to leave
     start = core_cycle;
     done_at_root = 0;
     beats_at_root = 0;
@@ -1483,23 +1486,39 @@
       done_at_root = board.completed - done_before;
       beats_at_root = u_output.beats;
     end
-    done_now = done_at_root;
+    done_at_error = 0;
+    beats_at_error = 0;
+    while (u_memory.watch_error_cycle < 0 && core_cycle - start < 20000) begin
+      @(posedge core_clk);
+      done_at_error = board.completed - done_before;
+      beats_at_error = u_output.beats;
+    end
+    done_now = done_at_error;
     while (done_now < 2 && core_cycle - start < 20000) begin
       @(posedge core_clk);
       done_now = board.completed - done_before;
     end
     beats_after = u_output.beats - beats_at_root;
+    beats_after_error = u_output.beats - beats_at_error;
     drain(20000);
 
-    // The root must have been opened while the message before it was leaving
+    // The root must have been opened, and its error beat taken, while the message before it was leaving
     if (u_memory.watch_cycle < 0) begin
       fail($sformatf("%s: the root was never read", label));
     end else if (done_at_root >= 2 || beats_after < 4) begin
       fail($sformatf("%s: the root was read with %0d messages out and only %0d beats left before it", label,
                      done_at_root, beats_after));
+    end else if (u_memory.watch_error_cycle < 0) begin
+      fail($sformatf("%s: no error beat was sent", label));
+    end else if (done_at_error >= 2 || beats_after_error < 2) begin
+      fail($sformatf("%s: the error beat came with %0d messages out and only %0d beats left before it", label,
+                     done_at_error, beats_after_error));
     end else begin
-      $display("%0t: %s: the root is read with %0d beats of the message before it still to leave", $realtime,
-               label, beats_after);
+      $display("%0t: %s: the root is read with %0d beats of the message before it still to leave, its error beat with %0d",
+               $realtime, label, beats_after, beats_after_error);
+    end
+    if (u_memory.watch_reads != 1) begin
+      fail($sformatf("%s: the root's first line was read %0d times, expected once", label, u_memory.watch_reads));
     end
     figure = board.figures.exists(label) ? board.figures[label] : null;
     if (figure == null || figure.messages != 1) begin
@@ -1507,6 +1526,53 @@
     end else if (figure.bytes != 0) begin
       fail($sformatf("%s: the early message ended with %0d bytes, expected none", label, figure.bytes));
     end
+  endtask
+
+  // An error beat of the current message while the next root is open. The current message starts from
+  // an idle emit pass, so that its own root is not the early one. The open root is dropped with the
+  // message, then taken as from idle, so its first line is read twice and its message must be whole.
+  task automatic early_root_dropped(int flat_type, int line, bit [1:0] response, string label);
+    longint unsigned current;
+    longint unsigned next;
+    int done_before;
+    int done_at_root;
+    longint start;
+    $display("%0t: errors: %s on line %0d of a message whose next root is open", $realtime,
+             (response == 2'b10) ? "SLVERR" : "DECERR", line);
+    done_before = board.completed;
+    current = workload_flat(flat_type);
+    next = workload_flat(flat_type);
+    memory.inject(current + 32 * line, response, 2'b10);
+    u_memory.watch(next);
+    send(current, flat_type, "error beside an early root");
+    send(next, flat_type, label);
+
+    // Wait for the first read of the next root
+    start = core_cycle;
+    done_at_root = 0;
+    while (u_memory.watch_cycle < 0 && core_cycle - start < 20000) begin
+      @(posedge core_clk);
+      done_at_root = board.completed - done_before;
+    end
+    drain(20000);
+
+    // The next root must have been read before the error beat, and again after it
+    if (u_memory.watch_cycle < 0) begin
+      fail($sformatf("%s: the root was never read", label));
+    end else if (done_at_root >= 1) begin
+      fail($sformatf("%s: the root was read only after the message before it had left", label));
+    end else if (u_memory.watch_error_cycle < 0) begin
+      fail($sformatf("%s: no error beat was sent", label));
+    end else if (u_memory.watch_error_cycle <= u_memory.watch_cycle) begin
+      fail($sformatf("%s: the error beat came in cycle %0d, before the root was opened in cycle %0d", label,
+                     u_memory.watch_error_cycle, u_memory.watch_cycle));
+    end else if (u_memory.watch_reads != 2) begin
+      fail($sformatf("%s: the root's first line was read %0d times, expected twice", label, u_memory.watch_reads));
+    end else begin
+      $display("%0t: %s: the root is opened in cycle %0d, the error beat comes in cycle %0d, and the root is read twice",
+               $realtime, label, u_memory.watch_cycle, u_memory.watch_error_cycle);
+    end
+    check_messages(label, 1);
   endtask
 
   task automatic test_errors();
@@ -1630,6 +1696,10 @@
     drain(10000);
     early_root_error(error_early, 0, 2'b10, "slverr early root");
     early_root_error(error_early, 9, 2'b11, "decerr early root");
+
+    // Error beats of the message before an open root, which is then read again from idle
+    early_root_dropped(error_early, 0, 2'b10, "root dropped at slverr");
+    early_root_dropped(error_early, 14, 2'b11, "root dropped at decerr");
     send(workload_flat(error_early), error_early, "after an early root error");
     send(error_parent_object(error_child_object()), error_parent, "good");
     drain(10000);
