@@ -716,6 +716,7 @@
     flat_sixth_candidate();
     scout_scan_chase();
     visit_burst_chase();
+    window_chase();
   endtask
 
   // Present candidate after seven null ones, its pointer in line 1, which arrives before the scan reaches it
@@ -863,6 +864,58 @@
     u_memory.latency = 32;
     check_messages("visit bursts", 1);
     void'(chase_result("visit bursts chase", 7, 7));
+  endtask
+
+  // Nine MESSAGE fields of 3-line objects, the first eight absent by their presence bits and the ninth
+  // present, its pointer in line 2. The scout scans the ninth's window only once the first line has
+  // decided the eight, and by then line 2 has arrived, so its pointer is read back.
+  task automatic window_chase();
+    int window_type;
+    int window_first;
+    int window_offsets [9];
+    window_type = 26;
+    window_offsets = '{8, 16, 24, 32, 40, 48, 56, 64, 88};
+
+    // Start the type at a descriptor block
+    plan_next = (plan_next + 3) / 4 * 4;
+    add_type(window_type, 3, 1);
+    window_first = add_field(window_type, 1, KIND_INT32, 4, NO_PRESENCE, 0);
+    for (int k = 0; k < 9; k++) begin
+      void'(add_field(window_type, k + 2, KIND_MESSAGE, window_offsets[k], k, window_type));
+    end
+    load_plan();
+
+    // Chase a chain of 8 levels with each memory latency
+    for (int pass = 0; pass < 2; pass++) begin
+      string label;
+      string latency;
+      longint unsigned child;
+      label = (pass == 0) ? "window" : "window fast memory";
+      latency = (pass == 0) ? "32 cycles" : "1 cycle";
+      $display("%0t: chase: eight absent candidates first, memory latency of %s", $realtime, latency);
+      chase_restart();
+      u_memory.latency = (pass == 0) ? 32 : 1;
+      child = 0;
+      for (int level = 0; level < 8; level++) begin
+        longint unsigned object;
+
+        // Keep each object in one burst, so that line 2 arrives right behind line 0
+        heap_next = (heap_next + 127) / 128 * 128;
+        object = new_object(window_type);
+        set_field(object, window_first, 64'(level + 900));
+        set_field(object, window_first + 9, child);
+        if (child != 0) begin
+          u_memory.chase_depends(child, object >> 5);
+          u_memory.chase_depends(child, (object >> 5) + 2);
+        end
+        child = object;
+      end
+      send(child, window_type, label);
+      drain(20000);
+      u_memory.latency = 32;
+      check_messages(label, 1);
+      void'(chase_result({label, " chase"}, 7, 7));
+    end
   endtask
 
   // Shared schema for traffic around resets and races
