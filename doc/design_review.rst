@@ -570,10 +570,14 @@ string lines.
      - high
      - The error is recorded against the next root, whose message ends with a
        memory error and zero bytes, and the current message ends as usual.
-     - ``test=errors``, ``test=random``
-     - open: the runs pass, but none places an error beat in a root read
-       ahead. ``test=random`` with seed 1 ends three messages with an error
-       while the next root is open, and that path passes.
+     - ``test=errors`` (error beats of early roots, and roots dropped at an
+       error), ``test=random``
+     - passed. An early root's error beat on line 0 or 9 arrives with 30 or
+       28 beats of the message before it still to leave, and that message
+       ends with status OK. A message that ends with an error while the next
+       root is open has that root read a second time, and its message is
+       whole. Copies of the RTL in which the early root's error ends the
+       current message, or the dropped root is not read again, fail the run.
    * - T7
      - A string of the current root that starts after the next root was opened
        meets the release of lines at a string, and runs short of lines.
@@ -625,7 +629,8 @@ waits that the design keeps.
      - No RTL fix in this revision. Absent candidates no longer take a
        type-table read. The specification lists the window as a wait of the
        design.
-     - not in the chase run
+     - ``test=chase``, window chase (11 cycles in both passes with the
+       32-cycle memory, 17 with a 1-cycle memory)
      - open
    * - C3
      - The scout's schedule was given two ways, and the fast-memory count of 5
