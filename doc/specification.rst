@@ -724,7 +724,12 @@ is missed while one of them lasts:
   the chase takes 20 cycles.
 * The window. A window that follows eight absent candidates is scanned only
   once they are all absent, and its pointers in lines that have already arrived
-  are read back.
+  are read back. The chase run's chain of 3-line objects whose ninth MESSAGE
+  field, in line 2, follows eight absent ones gives 11 cycles in both passes
+  with the 32-cycle memory: a cycle to decide the eight absent from the first
+  line, three for the next block, and three more for the read-back. With a
+  1-cycle memory the lines arrive while the first window is still being
+  scanned, and the chase takes 17 cycles.
 
 When the picked candidate's pointer is not 32-byte aligned, has a bit of 63:48
 set or names an object that passes 2\ :sup:`48` - 1, or its child type is not

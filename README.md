@@ -56,7 +56,7 @@ and 29 for the ECO'd block, and each found its 26 recorded figures equal to `run
 | Strings beside a 16-line root and a chased child, at least 31.7 bytes a cycle | 16.718 | the same bench | **missed**, pending |
 | Pointer chase at most 5 cycles without contention | deep chain and trees 4, later line 4, null window 4, 1-cycle memory 5 | the same bench | met |
 | Chase in the length pass below a full quota | 25 cycles, a wait at the pass's quota of read-buffer lines (16-line parents, with the 32-cycle and with a 1-cycle memory) | the same bench | contention, as the specification counts it |
-| Chase where the design waits by its own choice | deep walk 173 cycles (emit pass 124); read-back behind seven null candidates 22; a MESSAGE field behind 48 BOOL fields 20 (emit pass 10); the visit's bursts with a 1-cycle memory 10 in the emit pass | the same bench | **missed**, pending |
+| Chase where the design waits by its own choice | deep walk 173 cycles (emit pass 124); read-back behind seven null candidates 22; a MESSAGE field behind 48 BOOL fields 20 (emit pass 10); the visit's bursts with a 1-cycle memory 10 in the emit pass; a pointer behind a window of eight absent candidates 11 (17 with a 1-cycle memory) | the same bench | **missed**, pending |
 | Outline 4:1 strip from 56% starting utilization | die 371.52 x 92.88 um (34,507 um2), placed utilization 59.8% | outline, pins and macros unchanged (frozen check) | met |
 | Pins by edge, pin order | all 924 signal pins on their edges, `doc/pin_order.txt` unchanged | ECO'd LEF and pin order equal the frozen ones | met |
 | Signals on M1 to M7, M8 and M9 power only | no signal above M7 | the same | met |
@@ -108,8 +108,9 @@ figures again (setup +35.7 ps, hold +5.8 ps).
   cycles), the read-back behind seven null candidates (22), a MESSAGE field behind 48 BOOL fields
   (20 cycles in the length pass, which waits for its walk, and 10 in the emit pass, which waits
   for the scout's scan of one descriptor block in three cycles), and the wait for a visit's last
-  burst with a 1-cycle memory (10 in the emit pass). The chase run prints each of them, and none
-  is bounded by a limit. They stand in `signoff/pending` under the project's own keys.
+  burst with a 1-cycle memory (10 in the emit pass), and a pointer behind a window of eight absent
+  candidates, which is scanned only once they are decided and read back (11 cycles in both passes,
+  17 with a 1-cycle memory). The chase run prints each of them, and none is bounded by a limit. They stand in `signoff/pending` under the project's own keys.
 - Surviving mutants (two of 30 and one of 20 in both blocks), within the mutant check's bars, of
   which no test kills any:
   - the command port's clock-gate test enable, which the probed bench catches. The equivalence
