@@ -63,3 +63,5 @@ tenth_run_release,2026-12-21,128cad7,signoff block --release,35.7,0,5.8,88,0,143
 tenth_run_eco_release,2026-12-21,128cad7,signoff eco --release,5.9,0,5.9,,0,15709.8,110907,release bars: SIGNOFF FAIL 29 passed on the large-root goal alone; record 28 of 28
 eleventh_run,2026-12-21,b59e3d6,signoff block,35.7,0,5.8,88,0,14370.3,102597,rebuilt on a replaced machine: SIGNOFF OPEN 27 passed on the large-root goal alone; --record left runs/signoff.csv unchanged
 eleventh_run_eco,2026-12-21,b59e3d6,signoff eco,5.9,0,5.9,,0,15709.8,110907,rebuilt on a replaced machine: SIGNOFF OPEN 28 passed on the large-root goal alone; ECO round figures equal the tenth run's
+twelfth_run,2026-12-21,7a733d2,signoff block,35.7,0,5.8,88,0,14370.3,102597,rebuilt on a faster replaced machine: SIGNOFF OPEN 27 passed on the large-root goal alone; --record left runs/signoff.csv unchanged; 1 h 34 min for the whole make signoff
+twelfth_run_eco,2026-12-21,7a733d2,signoff eco,5.9,0,5.9,,0,15709.8,110907,rebuilt on a faster replaced machine: SIGNOFF OPEN 28 passed on the large-root goal alone; ECO round figures equal the tenth run's

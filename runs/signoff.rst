@@ -574,3 +574,65 @@ the 26 recorded figures of both blocks are those of the tenth run. The mutant
 checks drew the same mutants and left the same three survivors (28 of 30 and
 19 of 20 in both blocks), and coverage stayed at 99.85% of lines and 98.84% of
 branches. What the checks did not cover is the list of the tenth run.
+
+Twelfth run: the release rebuilt on a faster replaced machine
+-------------------------------------------------------------
+
+The machine was replaced again, and its build folders with it. The twelfth run
+was the same ``make signoff SIGNOFF='signoff run -j 8 --record'`` in a clean
+clone of ``7a733d2`` beside the locked limits. That commit holds the RTL,
+constraints, flow, ECO and testbench of the release, with the three property
+proofs, the reordered CI and later documents. The frozen block's run::
+
+  PASS  slack        42 of 42 items passed, 281 s
+  PASS  bench        16 of 16 items passed, 515 s
+  PASS  drc          3 of 3 items passed, 1412 s
+  PASS  gatesim      24 of 24 items passed, 1521 s
+  PASS  mutants      2 of 2 items passed, 1609 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO gave the round figures of the tenth and eleventh runs again::
+
+  ECO: banned 28185 -> 0, swapped 28185, resized 44891, added 8310, removed 0, nets rerouted 78324, router violations 0, unrouted 0
+  ECO: repaired       setup slow     4.2 fast   158.1 TNS slow       0.0  hold slow   19.2 fast    4.0  failing 0
+
+The ECO'd block's run::
+
+  PASS  slack        42 of 42 items passed, 270 s
+  PASS  frozen       7 of 7 items passed, 310 s
+  PASS  gatesim      24 of 24 items passed, 1592 s
+  PASS  mutants      2 of 2 items passed, 1750 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser-eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check of both blocks passed, with every case of those checks
+failing or passing as expected, and the ECO'd abstract and pin order equal
+the frozen ones. Setup slack at SS was +35.7 ps on the frozen block and
++5.9 ps on the ECO'd block, hold at FF +5.8 and +5.9 ps, and power at the
+workload 180.0 mW on the frozen block, as in the tenth run. The ``--record``
+left ``runs/signoff.csv`` byte for byte as committed. The run took 1 hour 34
+minutes, against 3 hours 44 minutes for the eleventh run: this machine builds
+the bench and runs the timing checks about twice as fast, and nothing else
+heavy ran beside it.
+
+Function checks of the later bench cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The errors run's cases of an error beat beside an early root and the chase
+run's window case came after ``7a733d2``. Sign-off's function checks (``signoff
+run -j 4 signoff/laburnum_ser.toml --only lock,design,bench,coverage,mutants``)
+on ``857f6cb`` passed with them::
+
+  PASS  bench        16 of 16 items passed, 167 s
+  PASS  coverage     3 of 3 items passed, 343 s
+  PASS  mutants      2 of 2 items passed, 588 s
+
+Branch coverage rose from 98.84% to 98.95%, line coverage stayed at 99.85%,
+and the mutant check drew the same mutants and left the same three survivors
+(28 of 30 and 19 of 20). Every figure that the limits hold was unchanged. The
+chase run printed the new case as ``window chase: length pass 7 samples,
+longest 11; emit pass 7 samples, longest 11`` and ``window fast memory chase``
+with 17 in both passes. These checks do not judge the goals, and the layout,
+timing and ECO checks were not run again, because the bench cases change no
+file that they read.

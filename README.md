@@ -29,10 +29,14 @@ documents and the wording of the pending rows, and add proof scopes and a simula
 two surviving mutants (`tools/` and `tests/cases/mutants/`), which `make signoff` does not run.
 None of them changes the RTL, the constraints or the flow. An eleventh whole run, the same
 `make signoff` in a clean clone of b59e3d6 on a replaced machine, rebuilt both databases and found
-every figure of the tenth again (`runs/signoff.rst`, eleventh run). The commits after it add two
-cases to the bench's chase run and an item-order check to the probed bench (neither prints a
-figure that the limits hold), property proofs of the three surviving mutants (`tests/formal/`, run
-in CI), a new order of the CI steps, and the documents that describe them. The run records are `runs/signoff.rst` (sign-off
+every figure of the tenth again (`runs/signoff.rst`, eleventh run). The commits after it add
+cases to the bench's chase and errors runs and an item-order check to the probed bench (none prints
+a figure that the limits hold), property proofs of the three surviving mutants (`tests/formal/`, run
+in CI), a new order of the CI steps, and the documents that describe them. A twelfth whole run, the
+same `make signoff` in a clean clone of 7a733d2 on another replaced machine, found every figure
+again in 1 hour 34 minutes and left `runs/signoff.csv` unchanged (`runs/signoff.rst`, twelfth
+run). Sign-off's function checks on the later bench cases (857f6cb) passed, with branch coverage at
+98.95% and the same three surviving mutants. The run records are `runs/signoff.rst` (sign-off
 runs), `runs/eco.rst` (the ECOs) and `runs/large_root.rst`, and `runs/runs.csv` is the run
 table.
 
@@ -71,12 +75,13 @@ and 29 for the ECO'd block, and each found its 26 recorded figures equal to `run
 | Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 19 of 20 mutants caught | the same figures | met |
 | Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | the ECO's start | all six items kept; two clock gates taken to LVT, listed under `except` with the reason | met |
 
-Every figure comes from the tenth run, and the eleventh run found each of them again, except
-chase figures that the reports do not hold. The emit pass's 124 cycles of the deep walk and the 22
+Every figure comes from the tenth run, and the eleventh and twelfth runs found each of them again,
+except chase figures that the reports do not hold. The emit pass's 124 cycles of the deep walk and the 22
 cycles of the read-back are printed by the chase run in the bench log of the `signoff run
 --release` on the same clone of 128cad7. The scout-scan chase (20 cycles in the length pass, 10 in
 the emit pass) and the visit-burst chase (10 in the emit pass) are printed by the chase run of the
-CI check named below, whose bench holds those cases. Figures of SRAM paths and of power rest on the
+CI check named below, whose bench holds those cases, and the window chase (11 and 17 cycles) by the
+chase run of the function checks on 857f6cb. Figures of SRAM paths and of power rest on the
 SRAMs' typical-only views and are estimates. The equivalence of the netlists with the RTL was
 compared with the scan inputs at 0 and without the scan outputs, and 25 of 64,934 compare points
 (22 on the ECO'd block) rest on random runs instead of a proof (`runs/signoff.rst`, tenth run).
