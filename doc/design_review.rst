@@ -938,8 +938,17 @@ cycles).
      - The scout reads no pointer back from a visit that waits to be read
        again, and its count of arrived lines starts from zero when it is read
        again, so a candidate stays open until its line is captured again.
-     - no run: the large-root strings have a child without message fields
-     - RTL fixed, not covered
+     - ``test=corner_cases``: an 8-line chased child whose MESSAGE field
+       follows 120 BOOL fields, with its pointer in line 7, is scanned while
+       the child waits to be read again around the root's string
+     - open: the case fails. The candidate stays open while the child
+       waits (about 80 cycles in the first message), but the scout chooses
+       the candidate to read back a cycle ahead, from the count of arrived
+       lines. In the cycle after the child is read again it still acts on
+       the old count, reads line 7 through the old map and loads string
+       data, so each of the three messages ends with a schema error. A copy
+       of the RTL that checks the new count before the read passes the case,
+       and fails it again when either of the two guards is taken out.
    * - L4
      - The text said that the length pass frees its parent's lines once its
        chase is placed, which would let the child's read overwrite lines that
