@@ -3476,6 +3476,7 @@
     check_messages("string last in the root", 2);
     check_messages("string last in a child", 2);
     read_back_cases(first_type + 5, child_type);
+    released_candidate_cases(first_type + 8);
   endtask
 
   // Empty children reached right after a descent, and bad pointers that the scout reads back from the
@@ -3541,6 +3542,77 @@
       drain(10000);
       check_messages($sformatf("pointer read back %0d", variant), 1);
     end
+  endtask
+
+  // A chased child whose MESSAGE field lies in its last line, behind enough scalar fields that the scout
+  // places it only after the child's lines have arrived and been freed for the root's long string. The
+  // candidate must stay open until the child is read again, because the freed lines may hold string data.
+  task automatic released_candidate_cases(int first_type);
+    int leaf_type;
+    int child_type;
+    int root_type;
+    int leaf_first;
+    int child_first;
+    int root_first;
+    int scalars;
+    leaf_type = first_type;
+    child_type = first_type + 1;
+    root_type = first_type + 2;
+    scalars = 120;
+    $display("%0t: corner cases: a child's candidate scanned while its lines are released for a string", $realtime);
+
+    // A one-line leaf
+    add_type(leaf_type, 1, 0);
+    leaf_first = add_field(leaf_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0);
+    void'(add_field(leaf_type, 2, KIND_SINT32, 4, NO_PRESENCE, 0));
+
+    // An 8-line child with its MESSAGE field after the scalars and its pointer in line 7
+    plan_next = (plan_next + 3) / 4 * 4;
+    add_type(child_type, 8, 1);
+    child_first = plan_next;
+    for (int k = 0; k < scalars; k++) begin
+      void'(add_field(child_type, k + 1, KIND_BOOL, 16 + k, NO_PRESENCE, 0));
+    end
+    void'(add_field(child_type, scalars + 1, KIND_MESSAGE, 232, NO_PRESENCE, leaf_type));
+    void'(add_field(child_type, scalars + 2, KIND_UINT32, 8, NO_PRESENCE, 0));
+
+    // A 16-line root with the string, the child and fields in its later lines
+    add_type(root_type, 16, 1);
+    root_first = plan_next;
+    void'(add_field(root_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+    void'(add_field(root_type, 2, KIND_STRING, 16, NO_PRESENCE, 0));
+    void'(add_field(root_type, 3, KIND_MESSAGE, 8, NO_PRESENCE, child_type));
+    for (int k = 1; k < 16; k++) begin
+      void'(add_field(root_type, 3 + k, KIND_UINT32, 32 * k, NO_PRESENCE, 0));
+    end
+    load_plan();
+
+    for (int m = 0; m < 3; m++) begin
+      longint unsigned root;
+      longint unsigned child;
+      longint unsigned leaf;
+      longint unsigned length;
+      length = 4096 - 1000 * m;
+      leaf = new_object(leaf_type);
+      set_field(leaf, leaf_first, 64'(4000 + m));
+      set_field(leaf, leaf_first + 1, -64'(m + 1));
+      child = new_object(child_type);
+      for (int k = 0; k < scalars; k++) begin
+        set_field(child, child_first + k, 64'((k + m) % 3));
+      end
+      set_field(child, child_first + scalars, leaf);
+      set_field(child, child_first + scalars + 1, 64'(3000 + m));
+      root = new_object(root_type);
+      set_field(root, root_first, 64'(m + 20));
+      set_string(root, root_first + 1, new_string(length, 7 * m), length);
+      set_field(root, root_first + 2, child);
+      for (int k = 1; k < 16; k++) begin
+        set_field(root, root_first + 2 + k, 64'(100 * m + k));
+      end
+      send(root, root_type, "candidate beside a released child");
+    end
+    drain(30000);
+    check_messages("candidate beside a released child", 3);
   endtask
 
   // Fail when fewer messages of a label passed their check than were sent
