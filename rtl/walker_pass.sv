@@ -988,8 +988,9 @@ module walker_pass
                 && !candidate_held[slow_choice] && !slow_issued && !slow_pending && !reread_due[scout_visit];
   end
 
+  // Drop the choice when a visit is read again, since it was made from the count of the old lines
   always_ff @(posedge clk) begin
-    if (rst || create) begin
+    if (rst || create || reread_load) begin
       slow_chosen <= 1'b0;
     end else begin
       slow_chosen <= slow_found;
