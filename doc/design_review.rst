@@ -673,8 +673,9 @@ waits that the design keeps.
      - A word is taken from the first-line register or read back only while
        the visit's count of arrived lines covers its line, and the candidate
        otherwise stays open until the line is captured again.
-     - no run: no visit gives up its lines early in this revision
-     - specification fixed
+     - ``test=corner_cases``, the case of row L3, once the string release
+       let visits give up their lines
+     - specification fixed; the RTL failed the case until ``24a40c8`` (row L3)
 
 
 Surviving mutants
@@ -937,18 +938,18 @@ cycles).
      - high
      - The scout reads no pointer back from a visit that waits to be read
        again, and its count of arrived lines starts from zero when it is read
-       again, so a candidate stays open until its line is captured again.
+       again, so a candidate stays open until its line is captured again. The
+       candidate to read back is chosen a cycle ahead from that count, and the
+       choice is dropped in the cycle in which a visit is read again.
      - ``test=corner_cases``: an 8-line chased child whose MESSAGE field
        follows 120 BOOL fields, with its pointer in line 7, is scanned while
        the child waits to be read again around the root's string
-     - open: the case fails. The candidate stays open while the child
-       waits (about 80 cycles in the first message), but the scout chooses
-       the candidate to read back a cycle ahead, from the count of arrived
-       lines. In the cycle after the child is read again it still acts on
-       the old count, reads line 7 through the old map and loads string
-       data, so each of the three messages ends with a schema error. A copy
-       of the RTL that checks the new count before the read passes the case,
-       and fails it again when either of the two guards is taken out.
+     - RTL fixed twice. With the first fix alone the case failed: the choice
+       made a cycle ahead from the old count survived the cycle in which the
+       child was read again, so the scout read line 7 through the old map,
+       loaded string data and ended each of the three messages with a schema
+       error. Commit ``24a40c8`` drops the choice in that cycle, and all
+       twelve runs pass. Copies of the RTL without either guard fail the case.
    * - L4
      - The text said that the length pass frees its parent's lines once its
        chase is placed, which would let the child's read overwrite lines that
