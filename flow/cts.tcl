@@ -328,7 +328,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 refresh_port_budgets
 report_clock_skew -digits 1
-repair_timing -setup -setup_margin 5
+# Repair setup to the sign-off margin of 20 ps at SS that the plan keeps
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

@@ -10,7 +10,7 @@ set_layout_layers
 global_route -congestion_report_file $layout_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 refresh_port_budgets
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement
