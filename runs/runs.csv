@@ -65,3 +65,7 @@ eleventh_run,2026-12-21,b59e3d6,signoff block,35.7,0,5.8,88,0,14370.3,102597,reb
 eleventh_run_eco,2026-12-21,b59e3d6,signoff eco,5.9,0,5.9,,0,15709.8,110907,rebuilt on a replaced machine: SIGNOFF OPEN 28 passed on the large-root goal alone; ECO round figures equal the tenth run's
 twelfth_run,2026-12-21,7a733d2,signoff block,35.7,0,5.8,88,0,14370.3,102597,rebuilt on a faster replaced machine: SIGNOFF OPEN 27 passed on the large-root goal alone; --record left runs/signoff.csv unchanged; 1 h 34 min for the whole make signoff
 twelfth_run_eco,2026-12-21,7a733d2,signoff eco,5.9,0,5.9,,0,15709.8,110907,rebuilt on a faster replaced machine: SIGNOFF OPEN 28 passed on the large-root goal alone; ECO round figures equal the tenth run's
+read_back_fix_layout,2026-12-22,24a40c8,final,11.4,0,8.0,,0,,80543,read-back fix with the flow's 5 ps repair margins; sign-off slack check +13.8 ps setup at SS and +7.2 ps hold; placed utilization 59.6%
+read_back_fix_eco,2026-12-22,24a40c8,eco,-10.1,-235.5,6.7,,0,,,trial ECO on that database: 28363 banned -> 0; 111 endpoints short across the walker (parent_entry sum into decided_all worst)
+repair_margin_layout,2026-12-22,24a40c8 with 20 ps repair margins,final,9.7,0,6.7,,0,,80543,repair margin of 20 ps after the clock tree and on the global routes; clock tree +13.6 ps
+repair_margin_eco,2026-12-22,24a40c8 with 20 ps repair margins,eco,-0.2,-0.2,5.9,,0,,,trial ECO on that database: 27457 banned -> 0; one endpoint short
