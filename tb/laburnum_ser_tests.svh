@@ -3613,6 +3613,100 @@
     end
     drain(30000);
     check_messages("candidate beside a released child", 3);
+    release_read_back_cases(first_type + 3);
+  endtask
+
+  // A root whose MESSAGE field lies behind 144 or 152 BOOL fields and the string, with its pointer in line 15.
+  // The scout places the candidate after line 15 has arrived, so its word is read back from the read buffer,
+  // and with these counts the read-back enters the read port in the cycle in which the emit pass releases the
+  // root's lines for the string. The string's reads take that line again soon after, so the read-back must
+  // have its data before the line is freed.
+  task automatic release_read_back_cases(int first_type);
+    int leaf_type;
+    int child_type;
+    int leaf_first;
+    int child_first;
+    int scalars;
+    int pointer_line;
+    int pointer_offset;
+    int root_pointer_offset;
+    int befores [$];
+    int root_types [$];
+    int root_firsts [$];
+    leaf_type = first_type;
+    child_type = first_type + 1;
+    scalars = 64;
+    pointer_line = 7;
+    root_pointer_offset = 488;
+    befores = '{144, 152};
+    pointer_offset = 32 * pointer_line + 8;
+    $display("%0t: corner cases: a pointer read back as its visit's lines are released for a string", $realtime);
+
+    // A one-line leaf
+    add_type(leaf_type, 1, 0);
+    leaf_first = add_field(leaf_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0);
+    void'(add_field(leaf_type, 2, KIND_SINT32, 4, NO_PRESENCE, 0));
+
+    // An 8-line child with its pointer after the scalars
+    add_type(child_type, 8, 1);
+    child_first = plan_next;
+    for (int k = 0; k < scalars; k++) begin
+      void'(add_field(child_type, k + 1, KIND_BOOL, 16 + k + (16 + k >= pointer_offset ? 8 : 0), NO_PRESENCE, 0));
+    end
+    void'(add_field(child_type, scalars + 1, KIND_MESSAGE, pointer_offset, NO_PRESENCE, leaf_type));
+    void'(add_field(child_type, scalars + 2, KIND_UINT32, 8, NO_PRESENCE, 0));
+
+    // 16-line roots with scalars ahead of the string, then the child and a last field
+    foreach (befores[r]) begin
+      int root_type;
+      root_type = first_type + 2 + r;
+      add_type(root_type, 16, 1);
+      root_types.push_back(root_type);
+      root_firsts.push_back(plan_next);
+      void'(add_field(root_type, 1, KIND_UINT32, 0, NO_PRESENCE, 0));
+      for (int k = 0; k < befores[r]; k++) begin
+        void'(add_field(root_type, k + 2, KIND_BOOL, 32 + k, NO_PRESENCE, 0));
+      end
+      void'(add_field(root_type, befores[r] + 2, KIND_STRING, 16, NO_PRESENCE, 0));
+      void'(add_field(root_type, befores[r] + 3, KIND_MESSAGE, root_pointer_offset, NO_PRESENCE, child_type));
+      void'(add_field(root_type, befores[r] + 4, KIND_UINT32, 504, NO_PRESENCE, 0));
+    end
+    load_plan();
+
+    // Shift each root and child by whole lines, which moves the read-back against the release by a few cycles
+    foreach (befores[r]) begin
+      for (int shift = 0; shift < 8; shift++) begin
+        longint unsigned root;
+        longint unsigned child;
+        longint unsigned leaf;
+        longint unsigned length;
+        int first;
+        first = root_firsts[r];
+        length = 3000 + 97 * shift;
+        leaf = new_object(leaf_type);
+        set_field(leaf, leaf_first, 64'(5000 + shift));
+        set_field(leaf, leaf_first + 1, -64'(shift + 1));
+        void'(allocate(32 * (shift / 4), 32));
+        child = new_object(child_type);
+        for (int k = 0; k < scalars; k++) begin
+          set_field(child, child_first + k, 64'((k + shift) % 2));
+        end
+        set_field(child, child_first + scalars, leaf);
+        set_field(child, child_first + scalars + 1, 64'(6000 + shift));
+        void'(allocate(32 * (shift % 4), 32));
+        root = new_object(root_types[r]);
+        set_field(root, first, 64'(shift + 30));
+        for (int k = 0; k < befores[r]; k++) begin
+          set_field(root, first + 1 + k, 64'((k + shift + r) % 2));
+        end
+        set_string(root, first + befores[r] + 1, new_string(length, 5 * shift), length);
+        set_field(root, first + befores[r] + 2, child);
+        set_field(root, first + befores[r] + 3, 64'(700 + shift));
+        send(root, root_types[r], "pointer read back at a release");
+        drain(30000);
+      end
+    end
+    check_messages("pointer read back at a release", 8 * befores.size());
   endtask
 
   // Fail when fewer messages of a label passed their check than were sent
