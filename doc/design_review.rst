@@ -943,13 +943,20 @@ cycles).
        choice is dropped in the cycle in which a visit is read again.
      - ``test=corner_cases``: an 8-line chased child whose MESSAGE field
        follows 120 BOOL fields, with its pointer in line 7, is scanned while
-       the child waits to be read again around the root's string
+       the child waits to be read again around the root's string. A second
+       case loads a root's read-back into the read port in the cycle of the
+       release, and the string's reads later take its line.
      - RTL fixed twice. With the first fix alone the case failed: the choice
        made a cycle ahead from the old count survived the cycle in which the
        child was read again, so the scout read line 7 through the old map,
        loaded string data and ended each of the three messages with a schema
        error. Commit ``24a40c8`` drops the choice in that cycle, and all
        twelve runs pass. Copies of the RTL without either guard fail the case.
+       A read-back loaded at the release has no guard of its own. It is
+       granted in the next cycle, because the release slot leaves the banks
+       free for a cycle, and the extractor frees the line two cycles after
+       that, so the second case passes. A copy of the RTL that holds such a
+       read-back for 64 cycles fails it.
    * - L4
      - The text said that the length pass frees its parent's lines once its
        chase is placed, which would let the child's read overwrite lines that

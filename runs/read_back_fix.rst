@@ -41,6 +41,26 @@ runs pass, and the figure and chase lines of the workload and chase runs are
 the same as before the fix. Scratch copies of the RTL without either guard of
 row L3 fail the case.
 
+A read-back that is loaded into the read port in the cycle of the release has
+no guard of its own. A second case (``410d680``) puts a 16-line root's MESSAGE
+field behind 144 or 152 BOOL fields and a string of 3,000 to 3,679 bytes, with
+its pointer in line 15, so that the scout reads it back. In 8 of its 16
+messages the read-back is loaded in the cycle of the release, and a string read
+takes its line later. A traced copy showed the same order in each of them:
+
+=====  ==========================================================
+Cycle  Event
+=====  ==========================================================
+R      read-back loaded, release sent
+R + 1  read-back granted, since the release slot leaves the banks free
+R + 2  pointer loaded into the candidate
+R + 4  the extractor frees the line
+R + 10 a string read takes the line
+=====  ==========================================================
+
+The case passes on the fixed RTL. A scratch copy that holds such a read-back
+for 64 cycles ends exactly those 8 messages with schema errors.
+
 Layout of the fixed netlist
 ---------------------------
 
