@@ -48,15 +48,15 @@ its pointer in line 15, so that the scout reads it back. In 8 of its 16
 messages the read-back is loaded in the cycle of the release, and a string read
 takes its line later. A traced copy showed the same order in each of them:
 
-=====  ==========================================================
-Cycle  Event
-=====  ==========================================================
-R      read-back loaded, release sent
-R + 1  read-back granted, since the release slot leaves the banks free
-R + 2  pointer loaded into the candidate
-R + 4  the extractor frees the line
-R + 10 a string read takes the line
-=====  ==========================================================
+======  ==========================================================
+Cycle   Event
+======  ==========================================================
+R       read-back loaded, release sent
+R + 1   read-back granted, since the release slot leaves the banks free
+R + 2   pointer loaded into the candidate
+R + 4   the extractor frees the line
+R + 10  a string read takes the line
+======  ==========================================================
 
 The case passes on the fixed RTL. A scratch copy that holds such a read-back
 for 64 cycles ends exactly those 8 messages with schema errors.
