@@ -69,3 +69,5 @@ read_back_fix_layout,2026-12-22,24a40c8,final,11.4,0,8.0,,0,,80543,read-back fix
 read_back_fix_eco,2026-12-22,24a40c8,eco,-10.1,-235.5,6.7,,0,,,trial ECO on that database: 28363 banned -> 0; 111 endpoints short across the walker (parent_entry sum into decided_all worst)
 repair_margin_layout,2026-12-22,24a40c8 with 20 ps repair margins,final,9.7,0,6.7,,0,,80543,repair margin of 20 ps after the clock tree and on the global routes; clock tree +13.6 ps
 repair_margin_eco,2026-12-22,24a40c8 with 20 ps repair margins,eco,-0.2,-0.2,5.9,,0,,,trial ECO on that database: 27457 banned -> 0; one endpoint short
+thirteenth_run,2026-12-22,1d86ba7,signoff block,12.8,0,5.9,,0,14416.7,103011,read-back fix with 20 ps repair margins: SIGNOFF OPEN 27 passed on the large-root goal alone; setup under the plan's 20 ps margin on a command input port path
+thirteenth_run_eco,2026-12-22,1d86ba7,signoff eco,8.8,0,-2.2,,0,15437.3,110107,SIGNOFF FAIL 26 passed: hold at FF -2.2 ps on m_axi_rdata[80]; frozen check failed on a stale except list (removed in c3fed7a); ECO took no clock gate to LVT

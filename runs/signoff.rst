@@ -636,3 +636,75 @@ longest 11; emit pass 7 samples, longest 11`` and ``window fast memory chase``
 with 17 in both passes. These checks do not judge the goals, and the layout,
 timing and ECO checks were not run again, because the bench cases change no
 file that they read.
+
+Thirteenth run: the read-back fix
+---------------------------------
+
+The corner-case run's new case failed on the RTL of the release (see
+``runs/read_back_fix.rst``). The thirteenth run was the same ``make signoff
+SIGNOFF='signoff run -j 8 --record'`` in a clean clone of ``1d86ba7``, which holds
+the fix of the scout's read-back (``24a40c8``), the flow's setup repair margin of
+20 ps after the clock tree and on the global routes, and the bench with that case.
+Synthesis gave 80,526 cells. The layout repeated the trial of the same netlist
+and margins::
+
+  Timing: clock tree setup WNS 13.6 ps, TNS 0.0 ps, hold WNS 5.4 ps
+  Timing: global route setup WNS 6.7 ps, TNS 0.0 ps, hold WNS 1.5 ps
+  Timing: extracted setup WNS 9.7 ps, TNS 0.0 ps, hold WNS 6.7 ps
+
+The frozen block's run::
+
+  PASS  slack        42 of 42 items passed, 610 s
+  PASS  bench        16 of 16 items passed, 710 s
+  PASS  drc          3 of 3 items passed, 1557 s
+  PASS  gatesim      24 of 24 items passed, 1671 s
+  PASS  mutants      2 of 2 items passed, 1767 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack at SS is +12.8 ps, on the command port's input path from
+``cmd_data[2]``, under the plan's margin of about 20 ps (+35.7 ps in the tenth
+run). Hold at FF is +5.9 ps, power at the workload 180.2 mW, and static IR drop
+2.61% on the worse rail. The placed utilization is 59.6%, with 23.4% SLVT cells
+(24,145 of 103,011) and 27,457 instances that the update bans (584 SLVT flops
+and 26,873 smallest-drive AOI and OAI cells). Every figure of the bench is that
+of the tenth run. Branch coverage is 98.95% with the later cases, and the mutant
+check left the same three survivors (28 of 30 and 19 of 20). Every own check
+passed, among them the probed bench's twelve runs, the port register skew
+(20.7, 13.9 and 12.8 ps at SS, TT and FF), the scan shift and the four-state
+run.
+
+The ECO::
+
+  ECO: banned 27457 -> 0, swapped 27457, resized 28068, added 7096, removed 0, nets rerouted 68462, router violations 0, unrouted 0
+  ECO: repaired       setup slow    -0.2 fast   170.3 TNS slow      -0.2  hold slow   20.6 fast    5.9  failing 1
+
+The ECO took no clock gate to LVT this time. The ECO'd block's run::
+
+  FAIL  slack        40 of 42 items passed, 323 s
+          fail hold/func/FF: -0.002172 ns (at least 0), m_axi_rdata[80] to u_walker.u_read_buffer.capture_data[80]$_DFF_P_/D; 1 of 42899 endpoints miss, by 0.002172 ns in all
+  FAIL  frozen       6 of 7 items passed, 330 s
+          fail listed: 2 frozen.except names that match no change: u_walker.u_emit_pass.g_queue*.u_queue_gate.u_icg, u_walker.u_emit_pass.u_b2_gate.u_icg
+  PASS  gatesim      24 of 24 items passed, 1894 s
+  PASS  mutants      2 of 2 items passed, 1956 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF FAIL laburnum_ser-eco (not signed off): 26 passed; failed: frozen, slack; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is met at SS by 8.8 ps. Hold at FF misses by 2.2 ps on one path, also
+timed in the shift mode. The data leaves the port at the budget's reference, the
+clock pin of a register of the emit pass (``presence_word[225]``, 223.7 ps after
+the clock port at FF), and the capture register's clock arrives 36.5 ps after
+that. The ECO's own timing gave +5.9 ps of hold at FF, so its hold repair, which
+acts only where hold fails, left the path alone. The path was not repaired in
+this session. The frozen check kept ports, pins, pin order, outline, logic and
+clock tree, and failed only because the configuration still listed under
+``except`` the two clock gates that the release's ECO had taken to LVT. That
+list is removed (``c3fed7a``), and the check was not run again.
+
+Every own check of the ECO'd block passed: Vt mix (23.7% SLVT, 26,051 of
+110,107, no banned instance), floorplan and scan targets, port register skew
+(27.9, 18.9 and 12.3 ps at SS, TT and FF, window 30 ps) and the scan shift. The
+ECO'd abstract and pin order equal the frozen ones. The ``--record`` rewrote
+``runs/signoff.csv`` with the new layout's figures (setup, hold, power, cell
+area, wire length and synthesis's cell count), and the bench figures did not
+move.
