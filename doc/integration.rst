@@ -192,8 +192,8 @@ M5         0.216 um  2.7 um   each SRAM's own straps over its M4 rails
 
 The block's own static IR drop limit is 3% of the supply on each rail (21 mV at
 the typical 0.7 V), with an ideal supply at the M9 straps and each SRAM counted
-at its Liberty power plus 2.5 mW. The tenth whole sign-off run measured 2.62% on
-the worse rail of the frozen block, an estimate (see below). The chip's own drop down to the straps
+at its Liberty power plus 2.5 mW. The thirteenth whole sign-off run measured 2.61% on
+the worse rail of the frozen block and 2.62% on the ECO'd block, an estimate (see below). The chip's own drop down to the straps
 adds to the block's, so the chip grid must hold its static drop at the M9
 straps within the chip's allowance less these 3%.
 
@@ -258,20 +258,18 @@ that the swaps and the extra capacitance break by resizing and buffering, and
 reroutes the nets that it touched. It leaves the outline, the pins, the pin
 order and the macros as they were.
 
-On the release database, built on the installed kit's cells alone, the ECO
-swapped all 28,185 banned instances, added 8,310 cells, took two clock gates of
-the emit pass to their LVT twins, and met setup by 4.2 ps and hold by 4.0 ps
-at FF in its own timing on the updated kit's extraction (see the run record
-"ECO on the ninth run's database"). Its four repair rounds rerouted 78,324
-nets, a net counted once in each round that touched it. Sign-off's frozen check
-counts 71,225 nets whose routes differ from the frozen database. The tenth
-run's ECO printed the same figures. Its own sign-off run on the updated kit
-ended in SIGNOFF OPEN with 28 checks passed, open on the large-root string
-figure as the frozen block's is: setup +5.9 ps at SS and hold +5.9 ps at FF,
-DRC, LVS, equivalence, the gate-level runs and the frozen check passed, with
-the two clock gates listed under its ``except``. The antenna check had no
-rules to judge, DRC ran on sampled windows, and LVS traced the metal to the
-cells' pins without extracting devices (see the sign-off record's tenth run).
+On the database of the thirteenth whole sign-off run, built on the installed
+kit's cells alone, the ECO swapped all 27,457 banned instances, added 7,096
+cells, took no clock gate to LVT, and ended 0.2 ps short of setup on one
+endpoint in its own timing on the updated kit's extraction. Its own sign-off run
+on the updated kit met setup by 8.8 ps at SS and missed hold at FF by 2.2 ps on
+one input port register (``m_axi_rdata[80]``), which stands open in the pending
+list. DRC, LVS, equivalence and the gate-level runs passed. The antenna check
+had no rules to judge, DRC ran on sampled windows, and LVS traced the metal to
+the cells' pins without extracting devices. On the release 1.0 database the ECO
+had swapped 28,185 instances, taken two clock gates of the emit pass to LVT, and
+met setup by 5.9 ps and hold by 5.9 ps at FF (see the sign-off record's tenth
+run).
 
 For you, the ECO'd abstract and pin order equal the frozen ones, so your
 floorplan and your routes to the block stay as they are. The netlist, SPEF,

@@ -1241,16 +1241,18 @@ a swap from an SLVT to an LVT flop costs 19 to 25 ps. The ECO swaps every banned
 instance and repairs whatever that breaks by resizing, Vt swaps and local buffering,
 with the outline, pins and macro placement unchanged.
 
-In the tenth whole sign-off run (commit ``128cad7``, release 1.0) the frozen design,
-built on the installed kit's cells, meets setup at SS by 35.7 ps and hold at FF by
-5.8 ps, with 20.9% SLVT cells (21,422 of 102,597). It holds 28,185 instances that
-the update bans: 545 SLVT flops and 27,640 smallest-drive AOI and OAI cells. The ECO
+In the thirteenth whole sign-off run (commit ``1d86ba7``) the frozen design,
+built on the installed kit's cells, meets setup at SS by 12.8 ps and hold at FF by
+5.9 ps, with 23.4% SLVT cells (24,145 of 103,011). It holds 27,457 instances that
+the update bans: 584 SLVT flops and 26,873 smallest-drive AOI and OAI cells. The ECO
 takes each flop to its LVT twin and each AOI or OAI cell to the next drive of its
-family, or to its complement with an inverter where the family has no allowed drive.
-It also takes two clock gates of the emit pass to LVT and adds 8,310 cells in all.
-The ECO'd block meets setup by 5.9 ps at SS and hold by 5.9 ps at FF in its own
-sign-off on the updated kit, with 16.2% SLVT cells (17,992 of 110,907) and no banned
-instance. The first layout on the installed kit (run ``installed_kit``) held 24,567
+family, or to its complement with an inverter where the family has no allowed drive,
+and adds 7,096 cells. The ECO'd block meets setup by 8.8 ps at SS in its own
+sign-off on the updated kit, with 23.7% SLVT cells (26,051 of 110,107) and no banned
+instance, and misses hold at FF by 2.2 ps on one input port register. In release
+1.0 (commit ``128cad7``, tenth run) the frozen design met setup by 35.7 ps, the ECO
+took two clock gates of the emit pass to LVT, and the ECO'd block met setup by
+5.9 ps and hold by 5.9 ps at FF. The first layout on the installed kit (run ``installed_kit``) held 24,567
 banned instances at 16.6% SLVT, and its ECO met setup by 8.6 ps (run
 ``eco_installed_kit``). In an earlier trial with SLVT flops allowed in synthesis,
 swapping them back to LVT cost 22.3 ps, as estimated above.
