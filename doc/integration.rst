@@ -9,8 +9,9 @@ specified in *Ports and registers* and the block's own plan in the *Specificatio
 
 The figures in this guide that come from the hand-off views were read with
 ``make views-figures`` from the views that ``make views`` and ``make eco-views``
-built from the databases of the tenth whole sign-off run (release 1.0). The
-ninth run built the same databases, and its views gave the same figures.
+built from the databases of the thirteenth whole sign-off run (commit
+``1d86ba7``, with the read-back fix). Release 1.0's views, from the tenth run,
+differ by a few picoseconds.
 
 
 Hand-off views
@@ -107,12 +108,12 @@ neighbours. The Liberty views carry that delay as their clock tree paths:
 ==============  ======  ===============  ===============
 Clock           Corner  Frozen (ps)      ECO'd (ps)
 ==============  ======  ===============  ===============
-``core_clk``    SS      342.1 to 415.9   350.9 to 424.0
-``core_clk``    TT      259.5 to 316.1   265.7 to 324.2
-``core_clk``    FF      209.2 to 263.5   214.1 to 270.7
-``fabric_clk``  SS      87.6 to 98.4     89.2 to 99.8
-``fabric_clk``  TT      67.3 to 76.5     68.4 to 77.6
-``fabric_clk``  FF      55.2 to 63.6     56.1 to 64.5
+``core_clk``    SS      342.9 to 419.4   350.2 to 429.1
+``core_clk``    TT      259.3 to 319.5   265.4 to 333.6
+``core_clk``    FF      210.9 to 265.8   215.7 to 277.7
+``fabric_clk``  SS      90.9 to 103.4    92.1 to 104.6
+``fabric_clk``  TT      70.5 to 81.7     71.4 to 82.7
+``fabric_clk``  FF      58.7 to 69.3     59.3 to 70.0
 ==============  ======  ===============  ===============
 
 These are the minimum and maximum clock tree paths at a 20 ps transition at the
@@ -148,23 +149,23 @@ insertion delay after it, because the registers see the edge that much later.
 Ports                       Corner   Setup      Hold      Clock to     Clock to
                                                           output, max  output, min
 ==========================  =======  =========  ========  ===========  ===========
-command stream inputs       SS       -168.1     294.2
-\                           FF       -118.0     186.4
-``cmd_ready``               SS                            616.5        568.4
-\                           FF                            352.3        335.7
-AXI R channel, ``arready``  SS       -172.7     320.2
-\                           FF       -114.4     196.3
-AXI AR channel, ``rready``  SS                            595.6        506.5
-\                           FF                            355.0        297.5
-output stream               SS       -45.2      266.4     663.0        585.9
-\                           FF       -44.4      166.1     370.6        339.6
-AHB-Lite                    SS       542.2      -63.9     297.4        260.8
-\                           FF       251.6      -21.1     152.6        140.7
+command stream inputs       SS       -173.7     299.6
+\                           FF       -120.5     189.9
+``cmd_ready``               SS                            586.5        549.1
+\                           FF                            355.9        342.6
+AXI R channel, ``arready``  SS       -159.8     306.6
+\                           FF       -109.4     196.6
+AXI AR channel, ``rready``  SS                            580.8        537.7
+\                           FF                            337.4        310.9
+output stream               SS       -44.5      265.1     622.6        566.9
+\                           FF       -42.8      166.9     355.9        334.9
+AHB-Lite                    SS       589.0      -98.5     406.6        300.5
+\                           FF       274.1      -43.5     206.5        160.8
 ==========================  =======  =========  ========  ===========  ===========
 
 All figures are in ps. The TT view lies between the two. The frozen views have
-shorter clock to output on the output stream (605.5 ps at SS, 57.5 ps less) and
-on ``cmd_ready`` (570.5 ps at SS), and a longer AHB-Lite setup (633.4 ps at SS),
+shorter clock to output on the output stream (611.7 ps at SS, 10.9 ps less) and
+on ``cmd_ready`` (573.3 ps at SS), and a shorter AHB-Lite setup (544.6 ps at SS),
 because the ECO resized and rebuffered those paths under the added wire
 capacitance.
 
@@ -274,8 +275,8 @@ run).
 For you, the ECO'd abstract and pin order equal the frozen ones, so your
 floorplan and your routes to the block stay as they are. The netlist, SPEF,
 GDS and Liberty views change, so time the chip with the ECO'd views. Their
-``core_clk`` insertion delay is about 8 ps longer at SS, and their clock to
-output up to 57.5 ps longer.
+``core_clk`` insertion delay is 7 to 10 ps longer at SS, and their clock to
+output up to 14.7 ps longer.
 
 
 Figures that rest on the SRAM models

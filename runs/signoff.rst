@@ -699,7 +699,11 @@ acts only where hold fails, left the path alone. The path was not repaired in
 this session. The frozen check kept ports, pins, pin order, outline, logic and
 clock tree, and failed only because the configuration still listed under
 ``except`` the two clock gates that the release's ECO had taken to LVT. That
-list is removed (``c3fed7a``), and the check was not run again.
+list is removed (``c3fed7a``). The check, run again alone on the same layout
+with that change (``signoff run signoff/laburnum_ser_eco.toml --only
+lock,frozen``), passed::
+
+  PASS  frozen       6 of 6 items passed, 184 s
 
 Every own check of the ECO'd block passed: Vt mix (23.7% SLVT, 26,051 of
 110,107, no banned instance), floorplan and scan targets, port register skew

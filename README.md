@@ -12,48 +12,53 @@ is one flat level, `laburnum_ser`, on ASAP7 at 1.45 GHz, with four encode lanes 
 ![Layout of the frozen block: the macro row at mid-height between the fabric (north) and transport (south) bands](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/image.tcl`) from the routed layout
-of the ninth whole sign-off run. The tenth run (release 1.0) built the same layout.
+of the thirteenth whole sign-off run (commit 1d86ba7).
 The ECO'd block looks the same at this scale (`doc/layout_eco.png`, `make eco-picture`).
 
-## Status: release 1.0
+## Status
 
-Release 1.0 is commit 128cad7. Its figures come from the tenth whole sign-off run: one
-`make signoff SIGNOFF='signoff run -j 8 --record'` in a clean clone of that commit beside the
-locked limits, with nothing run by hand. It rebuilt the frozen database, signed it off with the
-project's own checks, wrote the kit update, ran the ECO, signed off the ECO'd block with its own
-checks, and built and compared both sets of hand-off views, in 2 hours 40 minutes. Release 1.0 was
-first declared at fcc95dc on the ninth run, whose recipe was stopped after its first ECO and
-finished by hand; the tenth run replaces it, with the same layout and figures. Its
-`runs/signoff.csv` was committed after the run, in 466fb67. Later commits change records,
-documents and the wording of the pending rows, and add proof scopes and a simulator comparison for
-two surviving mutants (`tools/` and `tests/cases/mutants/`), which `make signoff` does not run.
-None of them changes the RTL, the constraints or the flow. An eleventh whole run, the same
-`make signoff` in a clean clone of b59e3d6 on a replaced machine, rebuilt both databases and found
-every figure of the tenth again (`runs/signoff.rst`, eleventh run). The commits after it add
-cases to the bench's chase and errors runs and an item-order check to the probed bench (none prints
-a figure that the limits hold), property proofs of the three surviving mutants (`tests/formal/`, run
-in CI), a new order of the CI steps, and the documents that describe them. A twelfth whole run, the
-same `make signoff` in a clean clone of 7a733d2 on another replaced machine, found every figure
-again in 1 hour 34 minutes and left `runs/signoff.csv` unchanged (`runs/signoff.rst`, twelfth
-run). Sign-off's function checks on the later bench cases (857f6cb) passed, with branch coverage at
-98.95% and the same three surviving mutants. The run records are `runs/signoff.rst` (sign-off
-runs), `runs/eco.rst` (the ECOs) and `runs/large_root.rst`, and `runs/runs.csv` is the run
-table.
+The design on main is commit 1d86ba7. The commits after it add a case to the corner-case run,
+change the ECO's sign-off configuration and the pending list (c3fed7a), and update records and
+documents. Its figures come from the thirteenth whole sign-off run: one
+`make signoff SIGNOFF='signoff run -j 8 --record'` in a clean clone of 1d86ba7 beside the locked
+limits, with nothing run by hand. It rebuilt the frozen database, signed it off with the project's
+own checks, wrote the kit update, ran the ECO, signed off the ECO'd block with its own checks, and
+built and compared both sets of hand-off views, in 1 hour 59 minutes (`runs/signoff.rst`, thirteenth run).
 
-**Neither configuration is signed off.** Both end in SIGNOFF OPEN: the frozen block with 27 checks
-passed and the ECO'd block with 28, each open on the large-root string figure alone (16.718 bytes a
-cycle against 31.7), which stands in `signoff/pending` for both names. `signoff run --release`,
-run on each configuration in the same clone after the tenth run, ended in SIGNOFF FAIL on that
-figure alone, because the release bars admit no open item: 28 checks passed for the frozen block
-and 29 for the ECO'd block, and each found its 26 recorded figures equal to `runs/signoff.csv`.
+That run follows a fault that a new case of the corner-case run found in the RTL of release 1.0
+(`runs/read_back_fix.rst`, design review row L3). The scout chose a pointer to read back a cycle
+ahead, and in the cycle in which a visit released for a string was read again it still acted on
+the old count of arrived lines, read the line through the old map and took string data as the
+pointer. With the case, each of its three messages ended with a schema error. Commit 24a40c8
+drops that choice, and 1d86ba7 gives the flow's setup repair the plan's margin of 20 ps, because
+the first layout of the fixed netlist kept only 13.8 ps at SS. With the margin the frozen block keeps
+12.8 ps, no more, but fewer paths lie near the limit, and the ECO's own timing ended 0.2 ps short
+on one endpoint instead of 10.1 ps short on 111 (`runs/read_back_fix.rst`). **Release 1.0 (commit 128cad7)
+holds this fault.** The fixed design is not declared a release, because `signoff run --release`
+was not run on it.
+
+Release 1.0 is commit 128cad7, from the tenth whole sign-off run, and the eleventh and twelfth
+runs, each on a replaced machine, found every one of its figures again (`runs/signoff.rst`). The
+run records are `runs/signoff.rst` (sign-off runs), `runs/eco.rst` (the ECOs),
+`runs/read_back_fix.rst`, `runs/large_root.rst`, and `runs/runs.csv` is the run table.
+
+**Neither configuration is signed off.** The frozen block ends in SIGNOFF OPEN with 27 checks
+passed, open on the large-root string figure alone (16.718 bytes a cycle against 31.7), as in
+release 1.0. The ECO'd block ends in SIGNOFF FAIL with 26 checks passed: hold at FF misses by
+2.2 ps on one input port register (`m_axi_rdata[80]` into the read buffer's capture register), and
+the frozen check failed because the configuration still listed two clock gates under `except`
+that this ECO no longer changes. The hold miss now stands in `signoff/pending`, and the `except`
+list is gone (c3fed7a). The frozen check, run again alone on the same ECO'd layout with that
+change (`signoff run signoff/laburnum_ser_eco.toml --only lock,frozen`), passed 6 of 6 items. Setup
+is met on both blocks. Every own check of both blocks passed.
 
 | Target (specification) | Frozen block | ECO'd block (updated kit) | Status |
 |---|---|---|---|
-| Core clock 1.45 GHz at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup slack +35.7 ps at SS (TT +147.1, FF +196.1) | setup slack +5.9 ps at SS (TT +113.8, FF +162.8) | met |
-| Hold, 8 ps uncertainty, at SS and FF | +16.0 ps (SS), +5.8 ps (FF) | +17.3 ps (SS), +5.9 ps (FF) | met |
+| Core clock 1.45 GHz at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup slack +12.8 ps at SS (TT +124.3, FF +178.0), under the plan's margin of about 20 ps | setup slack +8.8 ps at SS (TT +118.5, FF +174.7) | met |
+| Hold, 8 ps uncertainty, at SS and FF | +17.5 ps (SS), +5.9 ps (FF) | +4.3 ps (SS), **-2.2 ps (FF)** on one input port register | frozen met, ECO'd **missed**, pending |
 | Fabric clock 500 MHz, asynchronous, 60 ps | timed in both modes; 122 crossings, checked for structure only | the same | met |
-| Modes: functional and scan shift at 200 MHz | both timed at SS, TT, FF; shift setup +3,150 ps | shift setup +3,198 ps | met |
-| Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | all met; port registers within 18.9 ps of the mean (project's script: 20.1, 17.3, 16.9 ps at SS, TT, FF, window 30 ps) | all met; port registers within 19.7 ps (project's script: 19.1, 17.5, 17.9 ps) | met |
+| Modes: functional and scan shift at 200 MHz | both timed at SS, TT, FF; shift setup +3,228 ps | shift setup +3,199 ps | met |
+| Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | all met; port registers within 19.4 ps of the mean (project's script: 20.7, 13.9, 12.8 ps at SS, TT, FF, window 30 ps) | all met; port registers within 25.3 ps (project's script: 27.9, 18.9, 12.3 ps) | met |
 | Field rate at least 0.99 a lane | 0.9903 | the same bench | met, thin margin |
 | Sustained field rate at least 0.99 a lane | 0.9984 over 12 back-to-back flat messages | the same bench | met |
 | String data at least 31.7 bytes a cycle | 31.711 | the same bench | met, thin margin |
@@ -61,30 +66,27 @@ and 29 for the ECO'd block, and each found its 26 recorded figures equal to `run
 | Pointer chase at most 5 cycles without contention | deep chain and trees 4, later line 4, null window 4, 1-cycle memory 5 | the same bench | met |
 | Chase in the length pass below a full quota | 25 cycles, a wait at the pass's quota of read-buffer lines (16-line parents, with the 32-cycle and with a 1-cycle memory) | the same bench | contention, as the specification counts it |
 | Chase where the design waits by its own choice | deep walk 173 cycles (emit pass 124); read-back behind seven null candidates 22; a MESSAGE field behind 48 BOOL fields 20 (emit pass 10); the visit's bursts with a 1-cycle memory 10 in the emit pass; a pointer behind a window of eight absent candidates 11 (17 with a 1-cycle memory) | the same bench | **missed**, pending |
-| Outline 4:1 strip from 56% starting utilization | die 371.52 x 92.88 um (34,507 um2), placed utilization 59.8% | outline, pins and macros unchanged (frozen check) | met |
+| Outline 4:1 strip from 56% starting utilization | die 371.52 x 92.88 um (34,507 um2), placed utilization 59.6% | outline, pins and macros unchanged (frozen check) | met |
 | Pins by edge, pin order | all 924 signal pins on their edges, `doc/pin_order.txt` unchanged | ECO'd LEF and pin order equal the frozen ones | met |
 | Signals on M1 to M7, M8 and M9 power only | no signal above M7 | the same | met |
-| SLVT at most 32% of cells, no banned cell after the update | 20.9% (21,422 of 102,597); 28,185 instances that the update bans | 16.2% (17,992 of 110,907); no banned instance | met |
-| Static IR drop at most 3% a rail | 2.62% (worse rail), with each macro at its Liberty power plus 2.5 mW | 2.62% | met, estimate |
-| Power at the workload | 180.0 mW | 180.8 mW | recorded, estimate |
+| SLVT at most 32% of cells, no banned cell after the update | 23.4% (24,145 of 103,011); 27,457 instances that the update bans | 23.7% (26,051 of 110,107); no banned instance | met |
+| Static IR drop at most 3% a rail | 2.61% (worse rail), with each macro at its Liberty power plus 2.5 mW | 2.62% | met, estimate |
+| Power at the workload | 180.2 mW | 180.7 mW | recorded, estimate |
 | Full scan, 16 chains | 16 chains of 171 to 1,375 flops, 20,791 flops, every chain shifts | chains unchanged (frozen logic), every chain shifts | met |
 | Control outputs known after reset | none unknown from all X (four-state run of the RTL) | the same RTL | met |
-| DRC, LVS, routing | 0 router violations; DRC passes on 76 of 380 windows, with 62,089 markers in 13 rules that stock blocks break too left unjudged; LVS passes by tracing metal to the cells' pins (the kit has no LVS deck, and no device is extracted); SRAMs as their LEF pins | the same, with 67,097 markers in 14 rules left unjudged | met as far as checked, estimate over the SRAMs |
+| DRC, LVS, routing | 0 router violations; DRC passes on 76 of 380 windows, with 61,781 markers in 15 rules that stock blocks break too left unjudged; LVS passes by tracing metal to the cells' pins (the kit has no LVS deck, and no device is extracted); SRAMs as their LEF pins | the same, with 69,658 markers in 14 rules left unjudged | met as far as checked, estimate over the SRAMs |
 | Antenna | the kit has no antenna rules, so nothing was judged | the same | not checked |
 | Clock gating | 148 integrated clock gates; the probed testbench finds no gated clock pulse while its enable is low in functional mode | the same logic | met |
-| Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.84% branches; 28 of 30 and 19 of 20 mutants caught | the same figures | met |
-| Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | the ECO's start | all six items kept; two clock gates taken to LVT, listed under `except` with the reason | met |
+| Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.95% branches; 28 of 30 and 19 of 20 mutants caught | the same figures | met |
+| Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | the ECO's start | all six items kept; the check failed only on two clock gates still listed under `except`, which this ECO does not change (list removed; the check alone, run again on the same layout, passed 6 of 6) | met on the rerun of the check |
 
-Every figure comes from the tenth run, and the eleventh and twelfth runs found each of them again,
-except chase figures that the reports do not hold. The emit pass's 124 cycles of the deep walk and the 22
-cycles of the read-back are printed by the chase run in the bench log of the `signoff run
---release` on the same clone of 128cad7. The scout-scan chase (20 cycles in the length pass, 10 in
-the emit pass) and the visit-burst chase (10 in the emit pass) are printed by the chase run of the
-CI check named below, whose bench holds those cases, and the window chase (11 and 17 cycles) by the
-chase run of the function checks on 857f6cb. Figures of SRAM paths and of power rest on the
-SRAMs' typical-only views and are estimates. The equivalence of the netlists with the RTL was
-compared with the scan inputs at 0 and without the scan outputs, and 25 of 64,934 compare points
-(22 on the ECO'd block) rest on random runs instead of a proof (`runs/signoff.rst`, tenth run).
+Every figure comes from the thirteenth run. Its bench log's chase run prints every chase figure of
+the table, the emit pass's among them (deep walk 124, read-back 22, scout scan 10, visit bursts 10,
+window 11 and 17). Figures of SRAM paths and of power rest on the SRAMs' typical-only views and are
+estimates. The equivalence of the netlists with the RTL was compared with the scan inputs at 0 and
+without the scan outputs, and 24 of 64,934 compare points on each block rest on random runs
+instead of a proof. `runs/signoff.csv` holds the thirteenth run's recorded figures, and
+release 1.0's are in `runs/signoff.rst` (tenth run) and in that file at 128cad7.
 
 CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 7a733d2 on a
 replaced machine, with nothing else running: 12 passed, 0 failed, in 10.5 minutes (placement 0.9,
@@ -100,6 +102,13 @@ figures again (setup +35.7 ps, hold +5.8 ps).
 
 ### Not signed off
 
+- The ECO'd block's hold at FF: -2.2 ps on one input port register (`m_axi_rdata[80]` into the
+  read buffer's capture register), whose clock arrives 36.5 ps after the port budget's reference
+  register at FF on the updated kit. The ECO's own timing gave +5.9 ps of hold at FF there, so its
+  hold repair left the path alone. This is the first ECO of the fixed database, and the path is not
+  yet repaired. The same run's frozen check failed only because the configuration listed two clock
+  gates that this ECO does not change. With the list removed, the check passed when run again alone
+on the same layout.
 - Strings beside a 16-line root with a chased child: 16.718 bytes a cycle against 31.7. The
   string's lines stream at a line a cycle, but its last beat waits for the fields after it, whose
   lines are read again after the string. Three different changes of the walker were tried
@@ -146,10 +155,17 @@ figures again (setup +35.7 ps, hold +5.8 ps).
 
 - The bench prints the throughput and chase figures without judging them; sign-off's goals
   check judges them. A mutant that only moves a figure passes the bench.
-- The ECO'd block meets setup by 5.9 ps at SS on the updated kit. Its ECO took two clock gates
-  of the emit pass (`g_queue[2]`, `u_b2_gate`) from RVT to LVT, because the swaps of single-drive
-  AOI and OAI cells on their enable paths cost more than sizing and buffering won back. Sign-off's
-  frozen table lists both under `except`.
+- The frozen block meets setup by 12.8 ps at SS, under the plan's margin of about 20 ps, on an
+  input port path of the command stream. The flow's setup repair aims at 20 ps after the clock tree
+  and on the global routes, and reached 13.6 ps after the clock tree. The ECO'd block meets setup by
+  8.8 ps at SS on the updated kit, and its ECO took no clock gate to LVT.
+- Release 1.0 (128cad7) holds the read-back fault of design review row L3, which can take string
+  data for a pointer and end a message with a schema error, or read a wrong object where that data
+  looks like a valid pointer. The design on main fixes it.
+- A read-back that the scout loads into the read port in the cycle of a string release has no
+  guard of its own. It is granted in the next cycle, before the extractor frees the line, because
+  the release slot leaves the read-data banks free for a cycle. The corner-case run covers that
+  order, and a copy of the RTL that holds such a read-back fails it.
 
 ## Using the repository
 
