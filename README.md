@@ -88,17 +88,18 @@ without the scan outputs, and 24 of 64,934 compare points on each block rest on 
 instead of a proof. `runs/signoff.csv` holds the thirteenth run's recorded figures, and
 release 1.0's are in `runs/signoff.rst` (tenth run) and in that file at 128cad7.
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 7a733d2 on a
-replaced machine, with nothing else running: 12 passed, 0 failed, in 10.5 minutes (placement 0.9,
-the rest of the layout 2.9, sign-off's layout and slack checks 6.1). Early sign-off on the placed
-design (three cores) and the floorplan and scan check run beside the later layout steps, and the
-function checks, with mutants (8.2 minutes), and the three property proofs run beside the whole
-build. The layout checks take eight cores, so that their six timing runs go at once. The machine
-of the earlier checks was about half as fast: there the check of 3c38f15 took 23.2 minutes, that of
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit c3fed7a, the last
+commit that changes a file that CI reads: 12 passed, 0 failed, in 15.2 minutes. It ran beside the
+end of the thirteenth run (its hand-off views) and a run of the ECO'd block's frozen check, so its
+layout took 6.3 minutes, against 2.9 in the check of 7a733d2, which passed 12 of 12 in 10.5 minutes
+with nothing else running. Its layout checks found the thirteenth run's frozen block again (setup
++12.8 ps at SS, hold +5.9 ps at FF), and its mutant check the same three survivors. Early sign-off
+on the placed design (three cores) and the floorplan and scan check run beside the later layout
+steps, and the function checks, with mutants, and the three property proofs run beside the whole
+build. The layout checks take eight cores, so that their six timing runs go at once. The machine of
+the earlier checks was about half as fast: there the check of 3c38f15 took 23.2 minutes, that of
 3c5e9c7 28.3, and that of 2cf52ac, with the steps one after another and the layout checks on four
-cores, 38.0. A check of 2968f00, beside the end of the eleventh run, printed the scout-scan and
-visit-burst chases quoted above. The layout checks of the 7a733d2 check found the frozen block's
-figures again (setup +35.7 ps, hold +5.8 ps).
+cores, 38.0.
 
 ### Not signed off
 
