@@ -53,6 +53,13 @@ module byte_packer
   logic [31:0] message_id;
   logic message_has_beat;
 
+  // Last beat of a closed message, held in the window's first 32 bytes
+  logic tail_valid;
+  logic [5:0] tail_count;
+  logic [31:0] tail_id;
+  logic [1:0] tail_status;
+  logic tail_first;
+
   // Credits
   logic [7:0] beat_credits;
   logic [2:0] message_credits;
@@ -71,7 +78,10 @@ module byte_packer
   logic beat_credit;
   logic message_credit;
   logic drain;
+  logic drain_tail;
+  logic closing;
   logic emit_last;
+  logic close_behind;
   logic emit;
   logic accept;
   logic advance;
@@ -96,6 +106,7 @@ module byte_packer
   logic item_clk;
   logic window_clk;
   logic message_clk;
+  logic tail_clk;
   logic beat_clk;
 
   // Move the lane pipeline when the window takes the item
@@ -223,11 +234,18 @@ module byte_packer
   assign is_start = item_valid && item_control.kind == ITEM_START;
   assign is_end = item_valid && item_control.kind == ITEM_END;
   assign is_next = item_valid && item_control.kind == ITEM_NEXT;
-  assign drain = fill > 7'd32 && beat_credit;
-  // A next item sends the open message's last beat and opens its own message in one cycle, so it needs both credits.
-  assign emit_last = (is_end || is_next && message_credit) && fill <= 7'd32 && beat_credit;
-  assign emit = drain || emit_last;
+  assign drain = (fill > 7'd32 || tail_valid) && beat_credit;
+  assign drain_tail = drain && tail_valid;
   assign kept = drain ? fill - 7'd32 : fill;
+
+  // A next item sends the open message's last beat and opens its own message in one cycle, so it needs both credits.
+  assign closing = is_end || is_next && message_credit;
+  assign emit_last = closing && fill <= 7'd32 && !tail_valid && beat_credit;
+
+  // Close behind a full beat: the rest of the message stays in the window's first 32 bytes as its last beat, and
+  // a next item's bytes go in behind them, so that a move never waits for the window to drain.
+  assign close_behind = closing && drain && fill <= 7'd64;
+  assign emit = drain || emit_last;
 
   always_comb begin
     accept = 1'b0;
@@ -236,15 +254,15 @@ module byte_packer
     end else if (is_start) begin
       accept = message_credit;
     end else if (is_end || is_next) begin
-      accept = emit_last;
+      accept = emit_last || close_behind;
     end
   end
 
   assign opens = (is_start || is_next) && accept;
   assign appends = (is_data || is_next) && accept;
 
-  // Append the item behind the kept bytes; a next item starts a fresh window
-  assign place = is_next ? 7'd0 : kept;
+  // Append the item behind the kept bytes; a next item starts a fresh window, or its second beat behind a last beat
+  assign place = is_next ? (close_behind ? 7'd32 : 7'd0) : kept;
   assign drained = {256'd0, window[WINDOW_BYTES-1:32]};
   assign base = drain ? drained : window;
   assign placed_low = WINDOW_BITS'(item_bytes) << {place[4:0], 3'b000};
@@ -260,6 +278,8 @@ module byte_packer
     next_fill = kept;
     if (appends) begin
       next_fill = place + item_count;
+    end else if (close_behind) begin
+      next_fill = 7'd32;
     end else if (emit_last) begin
       next_fill = 7'd0;
     end
@@ -303,9 +323,36 @@ module byte_packer
       message_has_beat <= 1'b0;
     end else if (opens) begin
       message_has_beat <= 1'b0;
-    end else if (emit) begin
+    end else if (emit && !drain_tail) begin
       message_has_beat <= 1'b1;
     end
+  end
+
+  // Hold the closed message's last beat until it leaves
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_valid <= 1'b0;
+    end else if (close_behind) begin
+      tail_valid <= 1'b1;
+    end else if (drain_tail) begin
+      tail_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(close_behind),
+    .reset(rst),
+    .test_enable(test_enable),
+    .gated_clk(tail_clk)
+  );
+
+  // A message behind an earlier last beat has sent no beat yet
+  always_ff @(posedge tail_clk) begin
+    tail_count <= kept[5:0];
+    tail_id <= message_id;
+    tail_status <= is_end ? item_control.literal[1:0] : STATUS_OK;
+    tail_first <= tail_valid;
   end
 
   // Register the beat
@@ -327,11 +374,19 @@ module byte_packer
 
   always_ff @(posedge beat_clk) begin
     beat.data <= window[31:0];
-    beat.count <= drain ? 6'd32 : fill[5:0];
-    beat.first <= !message_has_beat;
-    beat.last <= emit_last;
-    beat.id <= message_id;
-    beat.status <= emit_last && is_end ? item_control.literal[1:0] : STATUS_OK;
+    if (drain_tail) begin
+      beat.count <= tail_count;
+      beat.first <= tail_first;
+      beat.last <= 1'b1;
+      beat.id <= tail_id;
+      beat.status <= tail_status;
+    end else begin
+      beat.count <= drain ? 6'd32 : fill[5:0];
+      beat.first <= !message_has_beat;
+      beat.last <= emit_last;
+      beat.id <= message_id;
+      beat.status <= emit_last && is_end ? item_control.literal[1:0] : STATUS_OK;
+    end
   end
 
   // Count free output buffer beats and message entries
