@@ -64,6 +64,15 @@ proc banned_instances {} {
   return $found
 }
 
+# Read the constraints again on the wires that are in place
+# The port budgets count from the register whose clock arrives nearest the mean, chosen as the constraints are
+# read, so each extraction and estimate needs a fresh read. The layer RC stays the updated kit's.
+proc refresh_port_budgets_updated {} {
+  set ::scan_enable_free 1
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Extract the routed wires with one set of rules and time both corners on them
 proc extract_with {rules spef} {
   define_process_corner -ext_model_index 0 X
@@ -72,6 +81,7 @@ proc extract_with {rules spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  refresh_port_budgets_updated
 }
 
 # Report setup and hold at both corners, and keep the figures
@@ -299,6 +309,7 @@ report_figures swapped
 
 # Time the swaps on placement estimates, since the swapped pins no longer match the wires
 estimate_parasitics -placement
+refresh_port_budgets_updated
 report_figures estimated
 
 # Step a swapped cell up through its family's drives where a path through it fails
