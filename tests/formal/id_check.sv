@@ -154,6 +154,9 @@ module id_order_check
   input logic [2:0] message_tail,
   input logic [3:0] stored_closed,
   input logic [31:0] message_id,
+  input logic held_valid,
+  input logic held_first,
+  input logic [31:0] held_id,
   input logic [3:0][31:0] stored_id
 );
 
@@ -165,6 +168,8 @@ module id_order_check
   logic [7:0] buffered_beats;
   logic pending_open;
   logic pending_first;
+  logic held_opens;
+  logic held_later;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
@@ -206,6 +211,8 @@ module id_order_check
   assign buffered_beats = write_pointer - read_pointer;
   assign pending_open = message_open && !message_has_beat;
   assign pending_first = beat_valid && beat.first;
+  assign held_opens = held_valid && held_first;
+  assign held_later = held_valid && !held_first;
 
   // Count every beat credit as free, on its way or in the buffer
   always_comb begin
@@ -214,24 +221,38 @@ module id_order_check
     end
   end
 
-  // Count every message credit as free, opened or in an entry
+  // Count every message credit as free, opened, held or in an entry
   always_comb begin
     if (started) begin
-      message_credit_count: assert (4'(message_credits) + 4'(pending_open) + 4'(pending_first) + 4'(open_count) + 4'(message_free) == 4'd4);
+      message_credit_count: assert (4'(message_credits) + 4'(pending_open) + 4'(held_opens) + 4'(pending_first) + 4'(open_count) + 4'(message_free) == 4'd4);
     end
   end
 
-  // Leave the window empty outside a message
+  // Leave only a held last beat in the window outside a message
   always_comb begin
     if (started && !message_open) begin
-      closed_window_empty: assert (fill == 7'd0);
+      closed_window_fill: assert (fill == (held_valid ? 7'd32 : 7'd0));
     end
   end
 
-  // Keep the open message's first beat on its way or in the newest entry, still open
+  // Keep the open message's first beat on its way or in the newest entry, still open, with no held beat ahead
   always_comb begin
     if (started && message_open && message_has_beat) begin
-      open_message_entry: assert (!(beat_valid && beat.last) && (pending_first || open_count != 3'd0 && !tail_closed));
+      open_message_entry: assert (!held_valid && !(beat_valid && beat.last) && (pending_first || open_count != 3'd0 && !tail_closed));
+    end
+  end
+
+  // Keep the first beat of a held beat's message on its way or in the newest entry, still open
+  always_comb begin
+    if (started && held_later) begin
+      held_beat_entry: assert (!(beat_valid && beat.last) && (pending_first || open_count != 3'd0 && !tail_closed));
+    end
+  end
+
+  // Give a held later beat the ID of its first beat on its way or of the newest entry
+  always_comb begin
+    if (started && held_later) begin
+      held_beat_id: assert (held_id == (pending_first ? beat.id : tail_id));
     end
   end
 
@@ -293,5 +314,8 @@ bind packer_stream id_order_check u_id_order_check (
   .message_tail(u_out_stream.message_tail),
   .stored_closed({u_out_stream.messages[3].closed, u_out_stream.messages[2].closed, u_out_stream.messages[1].closed, u_out_stream.messages[0].closed}),
   .message_id(u_byte_packer.message_id),
+  .held_valid(u_byte_packer.tail_valid),
+  .held_first(u_byte_packer.tail_first),
+  .held_id(u_byte_packer.tail_id),
   .stored_id({u_out_stream.messages[3].id, u_out_stream.messages[2].id, u_out_stream.messages[1].id, u_out_stream.messages[0].id})
 );
