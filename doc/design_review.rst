@@ -813,7 +813,7 @@ block: the clock gate, the early next root and the output stream rows below.
        message order, that a last beat which is not a first carries the ID
        stored in the entry that it closes, that every entry written by a first
        beat since the last reset holds the ID that the mutant would hold, and
-       that the output stream reads only such entries (19 of 19 assertions with
+       that the output stream reads only such entries (21 of 21 assertions with
        their supporting invariants, by k-induction in seconds). Two controls
        fail: a packer that takes a new ID on every item, and the same
        properties with items in any order (the difference that the equivalence
@@ -821,7 +821,7 @@ block: the clock gate, the early next root and the output stream rows below.
        copy that carries the mutant, both fed by one packer, and proves that
        ``out_valid``, the credits and ``message_done`` are equal in every
        cycle, and that ``out_id`` and the payload are equal whenever
-       ``out_valid`` is high (46 of 46 assertions by k-induction in about
+       ``out_valid`` is high (48 of 48 assertions by k-induction in about
        30 s). The copy takes the design's buffer words after each read, which
        the proof justifies by equal read and write addresses, reads only of
        addresses written since the reset, and no write to the address being
