@@ -98,7 +98,11 @@ Clocks and port timing
 
 ``core_clk`` (1.45 GHz) and ``fabric_clk`` (500 MHz) enter on the west edge and
 are asynchronous to each other. The chip need not balance one against the
-other. The block has no generated or divided clock.
+other. The block has no generated or divided clock. Either clock may run below
+its specified frequency, with ``core_clk`` at least half as fast as
+``fabric_clk``. The wait-state counts of *Ports and registers* hold at the
+specified clocks. ``fabric_clk`` can stop while no AHB-Lite transfer is in
+progress. Commands and the output stream do not use it.
 
 Every budget counts from the mean arrival of the clock at the block's
 registers, so the chip's clock tree must drive the ``core_clk`` pin early by the

@@ -84,10 +84,12 @@ Port               Width  Dir  Clock       Edge   Budget
 The resets are active low. The raw pins reach only the reset synchronizers, and
 the path from each pin to them is bounded by one ``core_clk`` period. ``scan_en``
 and ``test_mode`` are 0 in the functional mode (``func``) and 1 in the scan shift
-mode (``shift``), and they are not timed as data. In ``shift`` both clocks run at
-5.0 ns, and ``scan_in[k]`` and ``scan_out[k]`` are timed against the clock of
-chain k, which is ``fabric_clk`` for chain 0 and ``core_clk`` for chains 1 to 15.
-In ``func`` the scan ports carry no data, and they are given 250 ps budgets
+mode (``shift``), and they are not timed as data. With ``test_mode`` = 1 and
+``scan_en`` = 0 the block works as in ``func``, except that the resets come
+straight from their pins. In ``shift`` both clocks run at 5.0 ns, and
+``scan_in[k]`` and ``scan_out[k]`` are timed against the clock of chain k, which
+is ``fabric_clk`` for chain 0 and ``core_clk`` for chains 1 to 15. In ``func``
+the scan ports carry no data, and they are given 250 ps budgets
 against the same clocks so that no path is left untimed. Until the chains are
 stitched, ``scan_out`` is tied low.
 
@@ -321,8 +323,7 @@ emit pass emits a message, it can read the root of the
 next command, once every burst of the current root has been requested, when the
 next command's type has no message fields, and the current root's type has no
 STRING field and has been emitted to its end since the last core reset or
-schema write. If the current message then ends with an error, that root is read
-again when its command starts. At most 16 reads are outstanding in total. ``m_axi_arvalid`` is low
+schema write. At most 16 reads are outstanding in total. ``m_axi_arvalid`` is low
 for at least one cycle after each address transfer, so the block issues at most
 one read every two cycles.
 
@@ -332,9 +333,13 @@ The block counts the beats of each read from its ``m_axi_arlen`` and does not us
 ``m_axi_rlast``. ``m_axi_rresp`` is checked on every beat, and any response other
 than OKAY, EXOKAY included, is a memory error. An error on a beat of a root
 that is read ahead ends that root's message, with zero bytes, and not the
-message being emitted. The beats of a command that has ended with an error are
-accepted and dropped, and so are those of a root that was read ahead while it
-ran.
+message being emitted. If the message being emitted ends with an error, the
+root is read again when its command starts, and an error on its earlier beats
+is dropped. The beats of a command that has ended with an error are accepted
+and dropped, and so are those of a root that was read ahead while it ran. A
+read presented on the AR channel is completed even when its command ends
+meanwhile, so its address transfer can follow the command's ``out_last`` beat.
+No read of a command is presented after its ``out_last`` beat.
 
 
 Register map
@@ -410,15 +415,16 @@ long.
 Reads of DESC and TYPE also cross into the core domain and take wait states, but
 they do not wait for commands or for the passes, which give the read their bank
 cycle. At the specified clocks a read takes five to eight wait states. It takes
-five or six when at least two idle cycles separate its address phase from the
-end of the previous DESC_HI, TYPE or TYPE_CLEAR write or DESC or TYPE read, and
-up to eight when it follows one directly, because the acknowledge of that access
-must first clear through the synchronizers. Accesses to ID, CONFIG and STATUS
+five or six when at least two ``fabric_clk`` cycles, whatever other accesses
+they hold, separate its address phase from the end of the previous DESC_HI,
+TYPE or TYPE_CLEAR write or DESC or TYPE read, and up to eight when it follows
+one directly, because the acknowledge of that access must first clear through
+the synchronizers. Accesses to ID, CONFIG and STATUS
 and writes to DESC_LO complete with no wait state.
 
 The loader checks a descriptor or type entry before the write crosses. A refused
-write ends with ERROR after at most one wait state and does not wait for
-commands.
+write gets one wait state with OKAY and then the two-cycle ERROR response, and
+does not wait for commands.
 
 Error responses
 ~~~~~~~~~~~~~~~
@@ -431,23 +437,29 @@ performed, and reads as zero. These accesses fail:
 - a write to ID, CONFIG or STATUS, or a read of TYPE_CLEAR
 - a DESC_HI write whose descriptor the loader refuses
 - a TYPE write whose entry the loader refuses
-- any access to DESC, TYPE or TYPE_CLEAR while the core domain is in reset, or
-  when it enters reset during the access
+- any access to DESC_LO, DESC_HI, TYPE or TYPE_CLEAR while the core domain is
+  in reset
 
-A refused write leaves the stored value and the type's valid flag as they were.
+A refused write leaves the stored value, the staging register and the type's
+valid flag as they were. The AHB side sees a core reset at the third or fourth
+``fabric_clk`` edge after ``core_rst_n`` is asserted, and an access to DESC_LO,
+DESC_HI, TYPE or TYPE_CLEAR whose data phase has not ended by then ends with
+ERROR.
 
 
 Resets
 ------
 
-Each reset pin is synchronized into both clocks. The logic of a domain enters
-reset at the second rising edge of its clock after the pin is asserted, and
-leaves it at the fourth or fifth rising edge after the pin is released. You must
-keep a reset asserted for at least four ``fabric_clk`` cycles, with both clocks
-running. With ``test_mode`` = 1 the pins drive the resets directly. The logic of
-each domain is then in reset at every rising edge at which the pin is low, and
-leaves it at the first rising edge after the pin is released, so a transfer can
-start in the first cycle after the release.
+Each reset pin is synchronized into both clocks. The logic of a domain takes its
+reset at the third or fourth rising edge of its clock after the pin is asserted,
+and a command, AXI or output transfer that completes at or before that edge is
+lost with the rest of that domain's traffic. It works normally again from the
+fifth or sixth rising edge after the pin is released. You must keep a reset
+asserted for at least four ``fabric_clk`` cycles, with both clocks running. With
+``test_mode`` = 1 the pins drive the resets directly. The logic of each domain
+is then in reset at every rising edge at which the pin is low, and leaves it at
+the first rising edge after the pin is released, so a transfer can start in the
+first cycle after the release.
 
 A core reset and a fabric reset each clear their own domain, and either one
 clears both sides of the crossing between them. No port accepts a transfer while
@@ -483,11 +495,9 @@ survive both. The far ends of the command, AXI and output links are reset with
      - The type valid flags are cleared and a waiting write is dropped.
      - A waiting write is dropped, and commands may start again.
 
-A transfer that completes in the two cycles between the assertion of a pin and
-the logic's reset is lost with the rest of that domain's traffic. A schema write
-that a reset cuts off, whether it ends with ERROR or is dropped, may or may not
-have been stored. The descriptor or entry then holds either its old or its new
-value, and you should write it again.
+A schema write that a reset cuts off, whether it ends with ERROR or is dropped,
+may or may not have been stored. The descriptor or entry then holds either its
+old or its new value, and you should write it again.
 
 A TYPE write stores its entry and sets the type's valid flag at one ``core_clk``
 edge, and a TYPE_CLEAR write clears the flag at one edge. After a fabric reset
@@ -497,19 +507,20 @@ write, the flag is either as it was or clear. A core reset clears every flag,
 whatever the write did.
 
 After a core reset every type is invalid until its TYPE entry is written again,
-so a command for it ends with status 2. ``cmd_ready`` rises no earlier than the
-edge at which the core logic leaves reset, and a command offered from the first
-cycle after ``core_rst_n`` is released is accepted then and handled normally. The
-AHB side sees the core domain leave reset only after the core logic has done so,
-and STATUS bit 0 clears by the sixth ``fabric_clk`` edge after ``core_rst_n`` is
-released. From then on, DESC and TYPE accesses work.
+so a command for it ends with status 2. ``cmd_ready`` rises at the first edge at
+which the core logic works normally, so a command offered from the first cycle
+after the release is accepted at the sixth or seventh ``core_clk`` edge and
+handled normally. At the specified clocks the AHB side sees the core domain
+leave reset only after the core logic has done so. A STATUS read whose address
+phase ends at the sixth ``fabric_clk`` edge after ``core_rst_n`` is released,
+or later, reads bit 0 as 0. From then on, DESC and TYPE accesses work.
 
-After a fabric reset the AHB side ignores transfers until its logic leaves reset,
-at the fourth or fifth ``fabric_clk`` edge after ``fabric_rst_n`` is released. As
-AHB-Lite requires of a subordinate in reset, ``ahb_hreadyout`` stays high and a
-transfer in that time is answered with OKAY but not performed. Your first
-transfer must therefore start no earlier than the sixth ``fabric_clk`` cycle
-after the release. It is then handled normally.
+After a fabric reset the AHB side ignores transfers until its logic works
+normally again, from the fifth or sixth ``fabric_clk`` edge after
+``fabric_rst_n`` is released. As AHB-Lite requires of a subordinate in reset,
+``ahb_hreadyout`` stays high and a transfer in that time is answered with OKAY
+but not performed. Your first transfer must therefore start no earlier than the
+sixth ``fabric_clk`` cycle after the release. It is then handled normally.
 
 
 Limits
