@@ -806,7 +806,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - at most 5
      - 5
    * - ``FIGURE chase_cycles_deep_walk``
-     - the chase from a parent whose line arrives while the walk is still in the grandparent, behind about 200 scalar fields
+     - the chase on the deep-walk graph below, from a parent whose line arrives while the walk is still in the grandparent
      - chase run
      - missed by the design's own waits, recorded
      - 173
@@ -910,21 +910,29 @@ for the capture register. The pick depends on the line of the chosen pointer and
 on the line of every MESSAGE candidate before it in descriptor order, and the
 last of these beats to arrive is used. This holds for every chase figure. The
 longest chase of either pass is printed, and each pass must give at least 90
-chases on the first two graphs and 15 on the third. The chase run walks three
-graphs of objects without presence bits:
+chases on the first two graphs and 15 on the third. Among the graphs of the
+chase run are these, all of objects without presence bits:
 
-=============  =======  ==========================================================
-Graph          Objects  Layout of each object
-=============  =======  ==========================================================
-deep chain     65       field 1 INT32 at byte 0, field 2 MESSAGE of the same type
-                        at byte 8, null in the last object
-right-only     32       field 1 UINT32 at byte 0, field 2 MESSAGE at byte 8, always
-tree                    null, field 3 MESSAGE of the same type at byte 16, null in
-                        the last object
-right-only     16       two lines, field 1 UINT32 at byte 0, field 2 MESSAGE at
-tree, later             byte 40 in the second line, always null, field 3 MESSAGE
-line                    of the same type at byte 8, null in the last object
-=============  =======  ==========================================================
+=============  =======  =====  =========  ==================================================
+Graph          Objects  Lines  Memory     Layout of each object
+=============  =======  =====  =========  ==================================================
+deep chain     65       1      32 cycles  field 1 INT32 at byte 0, field 2 MESSAGE of the
+                                          same type at byte 8, null in the last object
+right-only     32       1      32 cycles  field 1 UINT32 at byte 0, field 2 MESSAGE at byte
+tree                                      8, always null, field 3 MESSAGE of the same type
+                                          at byte 16, null in the last object
+right-only     16       2      32 cycles  field 1 UINT32 at byte 0, field 2 MESSAGE at byte
+tree, later                               40 in the second line, always null, field 3
+line                                      MESSAGE of the same type at byte 8, null in the
+                                          last object
+deep walk      8        7      32 cycles  fields 1 to 200 BOOL at bytes 16 to 215, then
+                                          field 201 MESSAGE of the same type at byte 8,
+                                          null in the last object
+read-back      6        2      1 cycle    fields 1 to 4 MESSAGE of the same type in words 0
+                                          to 3 of line 0 (bytes 0 to 24), fields 5 to 8 in
+                                          words 0 to 3 of line 1 (bytes 32 to 56), fields 1
+                                          to 7 always null, field 8 null in the last object
+=============  =======  =====  =========  ==================================================
 
 The first two graphs are of one-line objects, so the beat that carries the
 chosen pointer also carries the null pointer before it. In the third, the null
@@ -944,7 +952,13 @@ The deep-walk row misses the bound through the design's own waits (see
 waits for the walk to pass the grandparent's 200 fields. In the emit pass the
 walk is faster, and the chase waits for the scout, which reads the parent's 51
 descriptor blocks at one every three cycles and places the MESSAGE field about
-120 cycles after its line has arrived.
+120 cycles after its line has arrived. The emit pass's chase takes 124 cycles.
+
+On the read-back graph each object's second line arrives before the scout
+places the eighth candidate, so that candidate's pointer is read back from the
+read-data banks (see `Pointer words`_). The chase takes 22 cycles in both
+passes. The chase run prints it beside the other chases, and no figure bounds
+it.
 
 In a run of back-to-back flat messages, the walk moves to the next root as the
 current root's last block leaves B2, and the new message's first block follows
