@@ -560,13 +560,19 @@ most 128 beats and 4 messages at once. A credit returns when its beat, or the
 last beat of its message, is read from the buffers.
 
 A slot with the next bit becomes an item that ends the open message and opens
-its own. The packer takes it in a cycle in which the window holds at most 32
-bytes and a beat credit and a message credit are free. The window's bytes then
-leave as the last beat of the ending message with status OK, the new request ID
-is taken, and the item's bytes are placed at byte 0 of the window, all in one
-cycle. When the window holds more than 32 bytes, the item waits one cycle while
-a full beat leaves. Under ``out_ready`` backpressure the item waits with its
-bytes for its credits, so messages still leave whole and in order.
+its own. The packer takes it when a beat credit and a message credit are free
+and the window holds at most 64 bytes. With at most 32 bytes in the window,
+those bytes leave as the last beat of the ending message with status OK, and
+the item's bytes are placed at byte 0. With 33 to 64 bytes, a full beat leaves
+in the same cycle, and the rest of the ending message stays in the window's
+first 32 bytes as its last beat, which is the next beat to leave. The item's
+bytes are then placed at byte 32, so the two messages never share a beat. In
+both cases the new request ID is taken in the same cycle, and the lanes do not
+wait. An end item is taken in the same way, without a message credit, and its
+last beat carries the message's status. With more than 64 bytes in the window,
+the item waits while full beats leave. Under ``out_ready`` backpressure the item
+waits with its bytes for its credits, so messages still leave whole and in
+order.
 
 
 Pointer chase
