@@ -453,13 +453,62 @@ puts "ECO: [llength $gates_swapped] clock gates taken to LVT: [join $gates_swapp
 report_figures gates
 
 # Repair again while setup is under the aim or hold fails
-# The aim allows for sign-off's extraction, which read the frozen layout 3.6 ps slower than the ECO's own.
+# The aim allows for sign-off's extraction, which times some paths slower than the ECO's own: on the ECO of the
+# fourteenth run's database, a read-buffer macro path into the field extractor 3.3 ps slower, mostly in the
+# capture clock's tree.
 set setup_aim 5
 for {set round 2} {$round <= 4} {incr round} {
   if {[worst_slack -max -corner slow] >= $setup_aim && [worst_slack -min -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0} {
     break
   }
   lassign [repair_round round_$round 8 [logic_masters] [net_signatures]] round_rerouted violations
+  incr rerouted $round_rerouted
+}
+
+# Take the RVT cells on the paths still under the aim to their LVT twins
+# The repair rounds end with their steps judged not worth the area, and an LVT twin costs no area, keeps the
+# footprint and pins, and leaves the wires as they are. The clock tree is left alone.
+proc lvt_twin {master_name} {
+  global banned
+  if {[regexp {^(\w+)_ASAP7_75t_R$} $master_name -> base]} {
+    set twin ${base}_ASAP7_75t_L
+    if {[[ord::get_db] findMaster $twin] ne "NULL" && ![dict exists $banned $twin]} {
+      return $twin
+    }
+  }
+  return ""
+}
+set clock_names [dict create]
+foreach inst $clock_cells {
+  dict set clock_names [$inst getName] 1
+}
+set taken_to_lvt 0
+foreach corner {slow} {
+  foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $setup_aim] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [dict exists $clock_names [$inst getName]]} {
+        continue
+      }
+      set twin [lvt_twin [[$inst getMaster] getName]]
+      if {$twin ne ""} {
+        replace_cell [$inst getName] $twin
+        incr taken_to_lvt
+      }
+    }
+  }
+}
+puts "ECO: $taken_to_lvt cells on paths under the aim taken to LVT"
+report_figures lvt
+
+# Repair hold once more if the faster cells broke it
+if {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+  lassign [repair_round hold 8 [logic_masters] [net_signatures]] round_rerouted violations
   incr rerouted $round_rerouted
 }
 
