@@ -9,13 +9,14 @@ def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # The ECO starts from the frozen routed database, which it writes as DEF before any change
-# Swaps, resizing and buffering change no port, pin, outline or clock tree. The ECO takes no clock gate to LVT on
-# this database, so nothing is listed under except. Placement is not kept, because legalization moves resized
-# cells and the fill is placed anew.
+# Swaps, resizing and buffering change no port, pin, outline or clock tree, but for the Vt of the clock gates
+# listed under except. Placement is not kept, because legalization moves resized cells and the fill is placed anew.
 # The macros stay fixed, and the ECO locks every cell that it does not change and every cell of the clock tree.
 [frozen]
 start = "build/eco/frozen.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+except = ["u_walker.u_emit_pass.g_queue*.u_queue_gate.u_icg", "u_walker.u_emit_pass.u_b2_gate.u_icg"]
+reason = "The clock gates of the emit pass's descriptor queue and B2 stage may go from RVT to their LVT twin, in the same place and with the same sinks: the swaps of single-drive AOI and OAI cells on their enable paths cost more than sizing and buffering win back, and the gate's setup time is the largest step left on them"
 
 # Corners of the updated kit: its extraction rules carry the added wire capacitance
 [[corner]]
