@@ -623,48 +623,95 @@
     return cycles;
   endfunction
 
-  // Field rates of one kind of flat message, over its bodies and over its whole window. The port
-  // figures are printed under the given names; the lanes' own figures, where probes are bound, under
-  // the same names with _at_lanes added, and each port window must then hold its body's lane window.
-  function automatic void flat_rates(string label, string body_figure, string window_figure);
+  // Cycles of one kind of flat message, over its bodies and over its whole window, at the port and, where
+  // probes are bound, at the lanes. Each body window must then hold its body's lane window. Returns null
+  // when no body was checked.
+  function automatic flat_cycles flat_windows(string label);
+    flat_cycles result;
     message_figures figure;
     longint port_starts [$];
     longint port_ends [$];
     longint lane_starts [$];
     longint lane_ends [$];
-    longint cycles;
-    real fields;
     if (!port_windows(label, port_starts, port_ends) || port_starts.size() == 0) begin
-      return;
+      return null;
     end
     figure = board.figures[label];
-    fields = real'(figure.scalar_fields);
-    cycles = window_cycles(port_starts, port_ends);
-    $display("%s: %0d bodies over %0d port cycles, window of %0d cycles", label, port_starts.size(), cycles,
-             port_ends[$] - port_starts[0] + 1);
-    if (body_figure != "") begin
-      $display("FIGURE %s %0.4f", body_figure, fields / real'(cycles) / real'(lanes));
-    end
-    if (window_figure != "") begin
-      $display("FIGURE %s %0.4f", window_figure, fields / real'(port_ends[$] - port_starts[0] + 1) / real'(lanes));
-    end
+    result = new(lanes);
+    result.fields = figure.scalar_fields;
+    result.bodies = port_starts.size();
+    result.body_cycles = window_cycles(port_starts, port_ends);
+    result.window_cycles = port_ends[$] - port_starts[0] + 1;
+    $display("%s: %0d bodies over %0d port cycles, window of %0d cycles", label, result.bodies, result.body_cycles,
+             result.window_cycles);
+
+    // Lane windows from the probes
     if (!lane_windows(label, lane_starts, lane_ends)) begin
-      return;
+      return result;
     end
-    cycles = window_cycles(lane_starts, lane_ends);
-    $display("%s: %0d bodies over %0d lane cycles, window of %0d cycles", label, lane_starts.size(), cycles,
-             lane_ends[$] - lane_starts[0] + 1);
-    if (body_figure != "") begin
-      $display("FIGURE %s_at_lanes %0.4f", body_figure, fields / real'(cycles) / real'(lanes));
-    end
-    if (window_figure != "") begin
-      $display("FIGURE %s_at_lanes %0.4f", window_figure,
-               fields / real'(lane_ends[$] - lane_starts[0] + 1) / real'(lanes));
-    end
+    result.at_lanes = 1;
+    result.lane_body_cycles = window_cycles(lane_starts, lane_ends);
+    result.lane_window_cycles = lane_ends[$] - lane_starts[0] + 1;
+    $display("%s: %0d bodies over %0d lane cycles, window of %0d cycles", label, lane_starts.size(),
+             result.lane_body_cycles, result.lane_window_cycles);
     foreach (lane_starts[m]) begin
       if (port_ends[m] - port_starts[m] < lane_ends[m] - lane_starts[m]) begin
         fail($sformatf("%s body %0d: the port window of %0d cycles is shorter than the %0d lane cycles", label, m,
                        port_ends[m] - port_starts[m] + 1, lane_ends[m] - lane_starts[m] + 1));
       end
+    end
+    return result;
+  endfunction
+
+  // Field rate over the bodies of several flat cases, each body over its own window
+  function automatic void print_body_rate(string name, flat_cycles cases [$]);
+    longint fields;
+    longint cycles;
+    longint lane_cycles;
+    bit at_lanes;
+    fields = 0;
+    cycles = 0;
+    lane_cycles = 0;
+    at_lanes = 1;
+    foreach (cases[k]) begin
+      if (cases[k] == null) begin
+        fail($sformatf("%s: a case of its bodies was not checked", name));
+        return;
+      end
+      fields += cases[k].fields;
+      cycles += cases[k].body_cycles;
+      lane_cycles += cases[k].lane_body_cycles;
+      at_lanes &= cases[k].at_lanes;
+    end
+    $display("FIGURE %s %0.4f", name, real'(fields) / real'(cycles) / real'(lanes));
+    if (at_lanes) begin
+      $display("FIGURE %s_at_lanes %0.4f", name, real'(fields) / real'(lane_cycles) / real'(lanes));
+    end
+  endfunction
+
+  // Lowest sustained field rate of several flat cases, each over its own whole window
+  function automatic void print_window_rate(string name, flat_cycles cases [$]);
+    real rate;
+    real lane_rate;
+    bit at_lanes;
+    rate = 0.0;
+    lane_rate = 0.0;
+    at_lanes = 1;
+    foreach (cases[k]) begin
+      if (cases[k] == null) begin
+        fail($sformatf("%s: a case of its windows was not checked", name));
+        return;
+      end
+      if (k == 0 || cases[k].window_rate() < rate) begin
+        rate = cases[k].window_rate();
+      end
+      if (cases[k].at_lanes && (k == 0 || cases[k].lane_window_rate() < lane_rate)) begin
+        lane_rate = cases[k].lane_window_rate();
+      end
+      at_lanes &= cases[k].at_lanes;
+    end
+    $display("FIGURE %s %0.4f", name, rate);
+    if (at_lanes) begin
+      $display("FIGURE %s_at_lanes %0.4f", name, lane_rate);
     end
   endfunction

@@ -256,6 +256,10 @@
     int root_child_first;
     longint length_reads;
     message_figures window;
+    flat_cycles flat;
+    flat_cycles sustained;
+    flat_cycles bodies [$];
+    flat_cycles windows [$];
     watchdog_cycles = 120000;
     flat_type = 1;
     text_type = 2;
@@ -299,7 +303,7 @@
     if (u_memory.reads_accepted[0] != length_reads) begin
       fail($sformatf("flat commands issued %0d length-pass reads", u_memory.reads_accepted[0] - length_reads));
     end
-    flat_rates("flat", "field_rate_per_lane", "");
+    flat = flat_windows("flat");
 
     // Strings of 4 KB
     $display("%0t: workload: strings", $realtime);
@@ -349,10 +353,11 @@
     drain(40000);
     print_figure("sustained flat");
     window = board.figures.exists("sustained flat") ? board.figures["sustained flat"] : null;
+    sustained = null;
     if (window == null || window.messages != 12) begin
       fail("the sustained flat messages were not all checked");
     end else begin
-      flat_rates("sustained flat", "", "sustained_field_rate_per_lane");
+      sustained = flat_windows("sustained flat");
     end
 
     // A 16-line root whose child, named after the string, is chased while the string streams
@@ -398,6 +403,13 @@
       fail("a workload message ended with an error status");
     end
     aligned_moves();
+
+    // Field rates of the flat cases: each body over its own window, and the sustained case over its whole
+    // window
+    bodies.push_back(flat);
+    windows.push_back(sustained);
+    print_body_rate("field_rate_per_lane", bodies);
+    print_window_rate("sustained_field_rate_per_lane", windows);
   endtask
 
   // Back-to-back flat messages in which every block of four fields encodes to exactly one 32-byte beat, so

@@ -12,6 +12,7 @@ package laburnum_tb_pkg;
   `include "ref_model.svh"
   `include "command_record.svh"
   `include "message_figures.svh"
+  `include "flat_cycles.svh"
   `include "scoreboard.svh"
 
   // Fields entering the lanes' input stage by core cycle, from the lane probes
