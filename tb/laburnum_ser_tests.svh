@@ -258,6 +258,7 @@
     message_figures window;
     flat_cycles flat;
     flat_cycles sustained;
+    flat_cycles tag_cases [$];
     flat_cycles bodies [$];
     flat_cycles windows [$];
     watchdog_cycles = 120000;
@@ -403,13 +404,65 @@
       fail("a workload message ended with an error status");
     end
     aligned_moves();
+    two_byte_tags(8, tag_cases);
 
-    // Field rates of the flat cases: each body over its own window, and the sustained case over its whole
-    // window
+    // Field rates of the flat cases: each body over its own window, and each sustained case over its whole
+    // window, of which the lower is the figure
     bodies.push_back(flat);
     windows.push_back(sustained);
+    windows.push_back(tag_cases[$]);
     print_body_rate("field_rate_per_lane", bodies);
+    if (tag_cases[$] != null) begin
+      $display("FIGURE sustained_field_rate_per_lane_two_byte_tags %0.4f", tag_cases[$].window_rate());
+    end
     print_window_rate("sustained_field_rate_per_lane", windows);
+  endtask
+
+  // Back-to-back flat messages of 408 BOOL fields with 2-byte tags, 1,224 bytes each: 38 full beats and a last
+  // beat of 8 bytes, which the last descriptor block starts in the 38th. Two messages are sent and drained
+  // first, so that the type is known to have no STRING field, then 12 are offered back to back. Returns the
+  // two cases, the sustained one last.
+  task automatic two_byte_tags(int tags_type, output flat_cycles cases [$]);
+    int tags_first;
+    message_figures figure;
+    cases.delete();
+
+    // Descriptors from the next aligned block, so that the type's blocks are those of a type at descriptor 0
+    plan_next = (plan_next + 3) / 4 * 4;
+    add_type(tags_type, 15, 0);
+    tags_first = plan_next;
+    for (int k = 0; k < 408; k++) begin
+      void'(add_field(tags_type, 16 + k, KIND_BOOL, k, NO_PRESENCE, 0));
+    end
+    load_plan();
+    set_traffic(100, 100, 32);
+
+    // Two messages that mark the type as free of strings
+    $display("%0t: workload: flat messages with 2-byte tags, descriptors %0d to %0d", $realtime, tags_first,
+             tags_first + 407);
+    lane_restart();
+    for (int m = 0; m < 2; m++) begin
+      send(workload_flat(tags_type), tags_type, "two-byte tags");
+    end
+    drain(40000);
+    check_messages("two-byte tags", 2);
+    cases.push_back(flat_windows("two-byte tags"));
+
+    // Back-to-back messages over one window
+    $display("%0t: workload: sustained flat messages with 2-byte tags", $realtime);
+    lane_restart();
+    for (int m = 0; m < 12; m++) begin
+      send(workload_flat(tags_type), tags_type, "sustained two-byte tags");
+    end
+    drain(40000);
+    print_figure("sustained two-byte tags");
+    figure = board.figures.exists("sustained two-byte tags") ? board.figures["sustained two-byte tags"] : null;
+    if (figure == null || figure.messages != 12) begin
+      fail("the sustained flat messages with 2-byte tags were not all checked");
+      cases.push_back(null);
+    end else begin
+      cases.push_back(flat_windows("sustained two-byte tags"));
+    end
   endtask
 
   // Back-to-back flat messages in which every block of four fields encodes to exactly one 32-byte beat, so
