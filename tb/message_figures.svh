@@ -15,6 +15,8 @@ class message_figures;
   int head_fields [$];
   longint first_cycles [$];
   longint last_cycles [$];
+  longint last_block_firsts [$];
+  longint last_beat_firsts [$];
   int versions [$];
 
   function new();

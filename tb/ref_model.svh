@@ -16,6 +16,8 @@ class ref_model;
   longint string_firsts [$];
   longint string_lasts [$];
   int message_fields;
+  int last_block;
+  longint last_block_first;
 
   localparam longint unsigned SIZE_LIMIT = 64'hFFFF_FFFF;
   localparam longint unsigned ADDRESS_LIMIT = 64'hFFFF_FFFF_FFFF;
@@ -25,6 +27,15 @@ class ref_model;
 
   function new(host_memory memory);
     this.memory = memory;
+  endfunction
+
+  // Note the first byte of each descriptor block of the root that encodes a field. A block is an aligned
+  // group of four descriptors, one from each schema bank.
+  function void note_block(int index, int depth, longint first_byte);
+    if (depth == 0 && index / 4 != last_block) begin
+      last_block = index / 4;
+      last_block_first = first_byte;
+    end
   endfunction
 
   // Varint helpers
@@ -326,6 +337,7 @@ class ref_model;
           emit_status = 2'd0;
           return 1;
         end
+        note_block(i % 1024, depth, out.size());
         put_varint(out, tag_value(descriptor));
         put_varint(out, length);
         string_fields++;
@@ -362,6 +374,7 @@ class ref_model;
           emit_status = 2'd3;
           return 1;
         end
+        note_block(i % 1024, depth, out.size());
         put_varint(out, tag_value(descriptor));
         put_varint(out, child_size);
         message_fields++;
@@ -369,6 +382,7 @@ class ref_model;
           return 1;
         end
       end else begin
+        note_block(i % 1024, depth, out.size());
         put_varint(out, tag_value(descriptor));
         if (kind == 4'd8 || kind == 4'd9) begin
           for (int k = 0; k < size; k++) begin
@@ -441,6 +455,8 @@ class ref_model;
     string_firsts.delete();
     string_lasts.delete();
     message_fields = 0;
+    last_block = -1;
+    last_block_first = -1;
     stopped = emit(pointer, type_index, 0, bytes);
     if (stopped) begin
       outcome = result.add(emit_status, 0);
@@ -457,6 +473,7 @@ class ref_model;
     result.string_firsts = string_firsts;
     result.string_lasts = string_lasts;
     result.message_fields = message_fields;
+    result.last_block_first = last_block_first;
     result.fault = fault;
     return result;
   endfunction

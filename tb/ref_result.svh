@@ -8,6 +8,7 @@ class ref_result;
   longint string_firsts [$];
   longint string_lasts [$];
   int message_fields;
+  longint last_block_first;
   bit fault;
 
   function new();
@@ -16,6 +17,7 @@ class ref_result;
     string_fields = 0;
     string_bytes = 0;
     message_fields = 0;
+    last_block_first = -1;
     fault = 0;
   endfunction
 

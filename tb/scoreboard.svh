@@ -169,6 +169,8 @@ class scoreboard;
       figure.head_fields.push_back(result.head_fields);
       figure.first_cycles.push_back(first_cycle);
       figure.last_cycles.push_back(last_cycle);
+      figure.last_block_firsts.push_back(result.last_block_first);
+      figure.last_beat_firsts.push_back((got.size() == 0) ? 0 : longint'((got.size() - 1) / 32 * 32));
       figure.versions.push_back(used);
       figure.all_fields += result.scalar_fields + result.string_fields + result.message_fields;
       figure.string_bytes += result.string_bytes;
