@@ -623,6 +623,26 @@
     return cycles;
   endfunction
 
+  // Body windows of the field rate: the port windows, each one cycle shorter when the body's last descriptor
+  // block begins before the first byte of its last beat. That block then completes a full beat, and the last
+  // beat can only leave in the cycle after it, though the lanes encode the block in one cycle.
+  function automatic bit body_windows(string label, output longint starts [$], output longint ends [$],
+                                      output int shortened);
+    message_figures figure;
+    shortened = 0;
+    if (!port_windows(label, starts, ends)) begin
+      return 0;
+    end
+    figure = board.figures[label];
+    foreach (ends[m]) begin
+      if (figure.last_block_firsts[m] >= 0 && figure.last_block_firsts[m] < figure.last_beat_firsts[m]) begin
+        ends[m]--;
+        shortened++;
+      end
+    end
+    return 1;
+  endfunction
+
   // Cycles of one kind of flat message, over its bodies and over its whole window, at the port and, where
   // probes are bound, at the lanes. Each body window must then hold its body's lane window. Returns null
   // when no body was checked.
@@ -631,18 +651,23 @@
     message_figures figure;
     longint port_starts [$];
     longint port_ends [$];
+    longint body_starts [$];
+    longint body_ends [$];
     longint lane_starts [$];
     longint lane_ends [$];
+    int shortened;
     if (!port_windows(label, port_starts, port_ends) || port_starts.size() == 0) begin
       return null;
     end
+    void'(body_windows(label, body_starts, body_ends, shortened));
     figure = board.figures[label];
     result = new(lanes);
     result.fields = figure.scalar_fields;
     result.bodies = port_starts.size();
-    result.body_cycles = window_cycles(port_starts, port_ends);
+    result.body_cycles = window_cycles(body_starts, body_ends);
     result.window_cycles = port_ends[$] - port_starts[0] + 1;
-    $display("%s: %0d bodies over %0d port cycles, window of %0d cycles", label, result.bodies, result.body_cycles,
+    $display("%s: %0d bodies over %0d port cycles, %0d with %0d windows shortened at the last beat, window of %0d cycles",
+             label, result.bodies, window_cycles(port_starts, port_ends), result.body_cycles, shortened,
              result.window_cycles);
 
     // Lane windows from the probes
@@ -655,9 +680,9 @@
     $display("%s: %0d bodies over %0d lane cycles, window of %0d cycles", label, lane_starts.size(),
              result.lane_body_cycles, result.lane_window_cycles);
     foreach (lane_starts[m]) begin
-      if (port_ends[m] - port_starts[m] < lane_ends[m] - lane_starts[m]) begin
+      if (body_ends[m] - body_starts[m] < lane_ends[m] - lane_starts[m]) begin
         fail($sformatf("%s body %0d: the port window of %0d cycles is shorter than the %0d lane cycles", label, m,
-                       port_ends[m] - port_starts[m] + 1, lane_ends[m] - lane_starts[m] + 1));
+                       body_ends[m] - body_starts[m] + 1, lane_ends[m] - lane_starts[m] + 1));
       end
     end
     return result;

@@ -410,6 +410,9 @@
     // window, of which the lower is the figure
     bodies.push_back(flat);
     windows.push_back(sustained);
+    foreach (tag_cases[k]) begin
+      bodies.push_back(tag_cases[k]);
+    end
     windows.push_back(tag_cases[$]);
     print_body_rate("field_rate_per_lane", bodies);
     if (tag_cases[$] != null) begin
