@@ -762,7 +762,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - Bound
      - Measured
    * - ``FIGURE field_rate_per_lane``
-     - scalar fields per cycle per lane over the bodies of flat messages of 480 bytes of object data, whose fields encode to at most 32 / ``LANES`` bytes on average, each body counted over a window that holds every cycle in which its fields are encoded
+     - scalar fields per cycle per lane over the bodies of the workload's flat messages of 408 fields, 12 of 480 bytes of object data and 14 with 2-byte tags, whose fields encode to at most 32 / ``LANES`` bytes on average, each body counted over a window that holds every cycle in which its fields are encoded, one cycle shorter when its last descriptor block begins before its last beat
      - workload run
      - at least 0.99
      - 0.9903
@@ -782,7 +782,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - recorded, not bounded
      - 0.0493
    * - ``FIGURE sustained_field_rate_per_lane``
-     - scalar fields per cycle per lane over 12 back-to-back flat messages of the field-rate kind, from the start of the first body's window to the last beat of the last body, the gaps between bodies included
+     - scalar fields per cycle per lane over 12 back-to-back flat messages of the field-rate kind, from the start of the first body's window to the last beat of the last body, the gaps between bodies included, the lower of the two flat types
      - workload run
      - at least 0.99
      - 0.9984
@@ -833,20 +833,42 @@ A body is measured at the output port, from the cycle of its first beat to that
 of its last, both counted. The first beat cannot leave before the fields that
 lie wholly inside its 32 bytes have been encoded, and the lanes take at most
 ``LANES`` of them a cycle, so a flat body's window is extended back by that many
-fields divided by ``LANES``, rounded up. The reference model gives the count
-for each message. The window then holds every cycle in which the body's fields
-are encoded, and neither field rate can pass 1.0, provided that the last beat
-of a body leaves no sooner after its last field is encoded than the first beat
-does after the fields that it waits for. The field rate is the number of scalar
-fields in the flat bodies divided by ``LANES`` and by the sum of their windows.
-The flat type has 408 fields, which encode to about 3 bytes each on average,
-so a body needs at least 102 cycles in the lanes, and the bound of 0.99 allows
-one cycle more in each window (408 / (4 x 103) = 0.990). The sustained rate
-divides the fields of its 12 bodies by ``LANES`` and by the cycles from the
-extended start of the first body to the last beat of the last, so the cycles
-between bodies count, and the bound allows 12 cycles beyond the lanes' 1,224,
-one a message. Every other figure over bodies is the sum over all the bodies of
-its kind in the run, without the extension.
+fields divided by ``LANES``, rounded up. At its end the window is shortened by
+one cycle when the first field of the body's last descriptor block begins before
+the first byte of the body's last beat. A descriptor block is an aligned group
+of four descriptors, one from each schema bank (see `Descriptors and slots`_).
+The lanes encode such a block in one cycle, but its bytes then complete a full
+beat as well as filling the last one, and the packer sends one beat a cycle, so
+the last beat leaves a cycle after the block's full beat. The reference model
+gives, for each message, the count of fields in the first beat, the byte at
+which its last block begins and the length that places its last beat. The
+window then holds every cycle in which the body's fields are encoded, and
+neither field rate can pass 1.0, provided that the window's end, which is the
+cycle of the last beat or the one before it in a shortened window, comes no
+sooner after the last field is encoded than the first beat does after the
+fields that it waits for. The field rate is the number of scalar fields in the
+flat bodies divided by ``LANES`` and by the sum of their windows.
+
+The workload run has two flat types of 408 fields. The first has 480 bytes of
+object data and fields that encode to about 3 bytes each on average. The second
+has 408 BOOL fields at bytes 0 to 407, numbered 16 to 423 so that each tag takes
+two bytes, and every message of it is 1,224 bytes, which is 38 full beats and a
+last beat of 8 bytes. Its last block (bytes 1,212 to 1,223) completes the 38th
+beat, so every one of its windows is shortened, and without that no design
+could pass 408 / (4 x 104) = 0.981 on it. The flat bodies are the 12 of the
+first type and all 14 of the second, the two that are sent first included. A
+body of either type needs at least 102 cycles in the lanes, and the bound of
+0.99 allows one cycle more in each window (408 / (4 x 103) = 0.990).
+
+The sustained rate divides the fields of 12 back-to-back bodies by ``LANES`` and
+by the cycles from the extended start of the first body to the last beat of the
+last, with no shortening, so the cycles between bodies count, and the bound
+allows 12 cycles beyond the lanes' 1,224, one a message. The workload run
+measures it for each flat type, after two messages of the type have marked it
+free of strings, and prints the lower of the two rates. It also prints the
+second type's rate alone as ``sustained_field_rate_per_lane_two_byte_tags``.
+Every other figure over bodies is the sum over all the bodies of its kind in the
+run, without the extension.
 
 The testbench does not reach inside the design, as the sign-off bench rules
 require, so that the same runs serve netlists. ``tests/probes/run_probed_bench``
@@ -969,14 +991,13 @@ it.
 In a run of back-to-back flat messages, the walk moves to the next root as the
 current root's last block leaves B2, and the new message's first block follows
 in the next cycle with the next bit, so a move costs no cycle in the walker, the
-extractor or the lanes. It costs one packer cycle when more than 32 bytes wait
-in the window as the next message's first item arrives, since the last full
-beat of the ending message must leave first. The workload's items are mostly
-12 bytes (four BOOL values with 2-byte tags). The sustained window measured
-1,226 cycles against the lanes' 1,224, so the 11 moves and the window's two
-ends cost 2 cycles in all, and the bound of 1,236 cycles leaves 10 cycles of
-margin. A workload whose every move found more than 32 bytes in the window
-would lose 11 cycles, one more than that margin. What remains is the first
+extractor or the lanes. Nor does it cost a packer cycle when up to 64 bytes of
+the ending message wait in the window as the next message's first item
+arrives, because the item is taken in the cycle in which a full beat leaves,
+and the rest of the ending message leaves as the next beat (see `Emit
+pipeline`_). The sustained windows of both flat types therefore hold the
+lanes' 1,224 cycles and the cycles at the window's two ends, and the bound of
+1,236 cycles leaves 10 cycles of margin or more. What remains is the first
 message of a type after a core reset or a schema write, which ends without an
 early root, and any message whose next command has message fields or whose own
 type has a STRING field. Those moves still go through ``SLOT_END``, the drain and
