@@ -765,7 +765,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - scalar fields per cycle per lane over the bodies of the workload's flat messages of 408 fields, 12 of 480 bytes of object data and 14 with 2-byte tags, whose fields encode to at most 32 / ``LANES`` bytes on average, each body counted over a window that holds every cycle in which its fields are encoded, one cycle shorter when its last descriptor block begins before its last beat
      - workload run
      - at least 0.99
-     - 0.9903
+     - 0.9910
    * - ``FIGURE string_bytes_per_cycle``
      - string bytes per cycle over strings of 4 KB
      - workload run
@@ -817,10 +817,14 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - missed by the design's own waits, recorded
      - 173
 
-The measured column gives the figures of the sign-off bench check of the tenth
-whole sign-off run, on commit ``128cad7`` (release 1.0). The sixth, seventh and
-ninth runs gave the same figures. The field, string and nested figures are
-those of the workload run, and the chase figures are those of the chase run.
+The measured column gives the figures of the sign-off bench check of the
+fourteenth whole sign-off run, on commit ``1273468``. The field, string and
+nested figures are those of the workload run, and the chase figures are those
+of the chase run. The sustained rate is that of the type with 2-byte tags, 1,226
+cycles, and the first type's took 1,225 cycles (0.9992). Release 1.0 gave the
+same figures but for the two field rates, which it measured over the first type
+alone: 0.9903 by the window without its shortening, and a sustained 0.9984 over
+1,226 cycles.
 Rows marked recorded cover cases in which the design as built falls short of
 the bound (see the *Design review*). Before the next root was opened early
 the sustained rate was 0.6582, and before the chase of eight candidates the
@@ -997,7 +1001,8 @@ arrives, because the item is taken in the cycle in which a full beat leaves,
 and the rest of the ending message leaves as the next beat (see `Emit
 pipeline`_). The sustained windows of both flat types therefore hold the
 lanes' 1,224 cycles and the cycles at the window's two ends, and the bound of
-1,236 cycles leaves 10 cycles of margin or more. What remains is the first
+1,236 cycles leaves 10 cycles of margin on the type with 2-byte tags and 11 on
+the first type. What remains is the first
 message of a type after a core reset or a schema write, which ends without an
 early root, and any message whose next command has message fields or whose own
 type has a STRING field. Those moves still go through ``SLOT_END``, the drain and
