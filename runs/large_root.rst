@@ -52,9 +52,12 @@ of lines, 98.984% of branches), and the goals check was open on this figure.
 A first version of the third step hung the workload run, because a beat of the
 kept parent that arrived in the ``PHASE_REOPEN`` cycle was not counted; that is
 finding L8 of the design review on the branches. Main's design review lists
-L1 to L6 only. Findings L7 to L11, the hazards of the second attempt, are in
-the design review on the branches ``large-root`` and ``large-root-3``, and L12
-to L16, those of the third attempt, on ``large-root-3`` alone.
+L1 to L6 only. Findings L7 to L11, the hazards of the second attempt, and L12
+to L16, those of the third attempt, were kept in the design review on the
+branches ``large-root`` and ``large-root-3``. This repository no longer holds
+those branches. The second attempt's RTL is commit ``fbb9696`` in main's
+history, and the third attempt's commits are gone, so this record is what
+remains of its findings and figures.
 
 Layout
 ------
@@ -117,8 +120,9 @@ architecture with its own review. Neither was tried in this revision.
 Third attempt
 -------------
 
-The third attempt starts from the RTL of ``fbb9696`` on the branch
-``large-root-3`` (``b6261be``, with main's newer testbench), which gives
+The third attempt started from the RTL of ``fbb9696`` on the branch
+``large-root-3`` (commit ``b6261be``, with main's newer testbench, no longer in
+this repository), which gives
 25.707 in the workload run. A traced copy of the testbench (not committed)
 printed the AR and R transfers of the case, the walk's phases and blocks,
 the slots taken by the extractor, the items taken by the packer and the output

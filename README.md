@@ -115,8 +115,9 @@ on the same layout.
   lines are read again after the string. Three different changes of the walker were tried
   (`runs/large_root.rst`). The second and third reached 25.707 and 26.947 in the bench, but
   their ECOs ended 50 and 27 ps short at SS and their placed utilization (60.4% and 60.2%) missed
-  the floorplan target, so neither is in this release; they stay on the branches `large-root`
-  and `large-root-3`. The root, the child and the string need 76 of the read buffer's 64 lines,
+  the floorplan target, so neither is in the design on main. The second attempt's RTL is commit
+  fbb9696 in main's history. The third attempt's branch is no longer in this repository, and its
+  run record keeps its figures and causes. The root, the child and the string need 76 of the read buffer's 64 lines,
   and every field of the case lies in one read-data bank, so the bound needs a change of the
   architecture.
 - The chase misses the bound of 5 where the design waits by its own choice: the deep walk (173
