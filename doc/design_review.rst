@@ -987,3 +987,58 @@ cycles).
        a fast memory is F3's case.
      - ``FIGURE chase_cycles_fast_memory``
      - no change
+
+
+Findings on the built block
+---------------------------
+
+The findings P1 to P3 were shown on the built design by a workload of flat
+messages with 2-byte tags and by the ECO'd block's hold miss in the thirteenth
+whole sign-off run. The run record of the packer move gives the figures before
+and after each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - Back-to-back flat messages of 408 BOOL fields with 2-byte tags end 40
+       bytes into a beat, and each next message's first item waited a cycle
+       for a full beat to leave, so the lanes lost a cycle at each of the 11
+       moves (0.9895 against 0.99).
+     - medium
+     - The packer takes an end or next item beside a full beat and holds the
+       ending message's last beat in the window's first 32 bytes
+       (``29058a1``).
+     - workload run, ``FIGURE sustained_field_rate_per_lane`` (the lower of
+       the two flat types)
+     - passed: 0.9984 (1,226 cycles) in the fourteenth whole sign-off run,
+       0.9895 (1,237) before the fix
+   * - P2
+     - On the same type a body's last descriptor block completes a full beat
+       and starts the last one, so the body's window held a cycle in which no
+       field is encoded, and no design could reach 0.99 (0.981 at best).
+     - medium
+     - A body's window is one cycle shorter when its last descriptor block
+       begins before its last beat, and the new type's bodies count among the
+       flat bodies (``5a2b2ce``).
+     - workload run, ``FIGURE field_rate_per_lane``
+     - passed: 0.9910 in the fourteenth whole sign-off run
+   * - P3
+     - The ECO read the constraints once, before any parasitics, so its port
+       budgets counted from another register than sign-off's. Its own timing
+       gave +5.9 ps of hold at FF on ``m_axi_rdata[80]``, and sign-off measured
+       -2.2 ps.
+     - high
+     - The ECO reads the constraints again after every extraction and
+       placement estimate (``aaf3610``).
+     - ECO'd block's sign-off slack check
+     - passed: the ECO'd block meets hold at FF in the fourteenth whole
+       sign-off run, where an LVT step was also needed for setup (see the
+       run record)

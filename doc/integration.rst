@@ -9,9 +9,9 @@ specified in *Ports and registers* and the block's own plan in the *Specificatio
 
 The figures in this guide that come from the hand-off views were read with
 ``make views-figures`` from the views that ``make views`` and ``make eco-views``
-built from the databases of the thirteenth whole sign-off run (commit
-``1d86ba7``, with the read-back fix). Release 1.0's views, from the tenth run,
-differ by a few picoseconds.
+built from the databases of the fourteenth whole sign-off run (commit
+``1273468``). Release 1.0's views, from the tenth run, differ by a few
+picoseconds on most ports.
 
 
 Hand-off views
@@ -112,12 +112,12 @@ neighbours. The Liberty views carry that delay as their clock tree paths:
 ==============  ======  ===============  ===============
 Clock           Corner  Frozen (ps)      ECO'd (ps)
 ==============  ======  ===============  ===============
-``core_clk``    SS      342.9 to 419.4   350.2 to 429.1
-``core_clk``    TT      259.3 to 319.5   265.4 to 333.6
-``core_clk``    FF      210.9 to 265.8   215.7 to 277.7
-``fabric_clk``  SS      90.9 to 103.4    92.1 to 104.6
-``fabric_clk``  TT      70.5 to 81.7     71.4 to 82.7
-``fabric_clk``  FF      58.7 to 69.3     59.3 to 70.0
+``core_clk``    SS      346.3 to 425.1   353.6 to 435.8
+``core_clk``    TT      260.4 to 325.7   266.3 to 335.5
+``core_clk``    FF      210.6 to 269.3   215.2 to 277.2
+``fabric_clk``  SS      92.5 to 102.2    94.2 to 103.8
+``fabric_clk``  TT      70.4 to 79.0     71.5 to 80.2
+``fabric_clk``  FF      57.8 to 65.7     58.7 to 66.8
 ==============  ======  ===============  ===============
 
 These are the minimum and maximum clock tree paths at a 20 ps transition at the
@@ -153,25 +153,26 @@ insertion delay after it, because the registers see the edge that much later.
 Ports                       Corner   Setup      Hold      Clock to     Clock to
                                                           output, max  output, min
 ==========================  =======  =========  ========  ===========  ===========
-command stream inputs       SS       -173.7     299.6
-\                           FF       -120.5     189.9
-``cmd_ready``               SS                            586.5        549.1
-\                           FF                            355.9        342.6
-AXI R channel, ``arready``  SS       -159.8     306.6
-\                           FF       -109.4     196.6
-AXI AR channel, ``rready``  SS                            580.8        537.7
-\                           FF                            337.4        310.9
-output stream               SS       -44.5      265.1     622.6        566.9
-\                           FF       -42.8      166.9     355.9        334.9
-AHB-Lite                    SS       589.0      -98.5     406.6        300.5
-\                           FF       274.1      -43.5     206.5        160.8
+command stream inputs       SS       -140.9     310.1
+\                           FF       -104.6     197.3
+``cmd_ready``               SS                            572.1        530.5
+\                           FF                            328.2        313.9
+AXI R channel, ``arready``  SS       -174.2     314.3
+\                           FF       -116.9     200.0
+AXI AR channel, ``rready``  SS                            611.4        551.5
+\                           FF                            352.0        324.1
+output stream               SS       -37.5      281.0     639.3        561.2
+\                           FF       -40.6      170.6     366.2        330.4
+AHB-Lite                    SS       580.7      -67.9     346.2        272.2
+\                           FF       285.1      -25.5     185.0        156.2
 ==========================  =======  =========  ========  ===========  ===========
 
 All figures are in ps. The TT view lies between the two. The frozen views have
-shorter clock to output on the output stream (611.7 ps at SS, 10.9 ps less) and
-on ``cmd_ready`` (573.3 ps at SS), and a shorter AHB-Lite setup (544.6 ps at SS),
-because the ECO resized and rebuffered those paths under the added wire
-capacitance.
+shorter clock to output on the output stream (597.4 ps at SS, 41.9 ps less) and
+on the AR channel (580.4 ps at SS), and a shorter AHB-Lite setup (565.4 ps at
+SS), because the ECO resized and rebuffered those paths under the added wire
+capacitance. Their ``cmd_ready`` clock to output is 3.7 ps longer (575.8 ps at
+SS).
 
 
 Power
@@ -197,7 +198,7 @@ M5         0.216 um  2.7 um   each SRAM's own straps over its M4 rails
 
 The block's own static IR drop limit is 3% of the supply on each rail (21 mV at
 the typical 0.7 V), with an ideal supply at the M9 straps and each SRAM counted
-at its Liberty power plus 2.5 mW. The thirteenth whole sign-off run measured 2.61% on
+at its Liberty power plus 2.5 mW. The fourteenth whole sign-off run measured 2.61% on
 the worse rail of the frozen block and 2.62% on the ECO'd block, an estimate (see below). The chip's own drop down to the straps
 adds to the block's, so the chip grid must hold its static drop at the M9
 straps within the chip's allowance less these 3%.
@@ -222,9 +223,10 @@ Scan
 
 The block has 16 scan chains, stitched by placement, with ``scan_in[k]`` and
 ``scan_out[k]`` for chain k. Chain 0 holds the ``fabric_clk`` flops and chains 1
-to 15 the ``core_clk`` flops. In the release database the chains hold 20,791
-flops, 171 in chain 0 and up to 1,375 in the others. The order of the flops changes with
-every placement, so take it from the chain report of the release database
+to 15 the ``core_clk`` flops. In the database of the fourteenth whole sign-off
+run the chains hold 20,833 flops, 171 in chain 0 and up to 1,378 in the others.
+The order of the flops changes with every placement, so take it from the chain
+report of the database that you receive
 (``scan_chains.txt`` beside the layout). To shift, hold
 ``scan_en`` and ``test_mode`` at 1 and run both clocks at up to 200 MHz.
 ``test_mode`` bypasses the reset synchronizers, so the tester then drives the
@@ -263,13 +265,13 @@ that the swaps and the extra capacitance break by resizing and buffering, and
 reroutes the nets that it touched. It leaves the outline, the pins, the pin
 order and the macros as they were.
 
-On the database of the thirteenth whole sign-off run, built on the installed
-kit's cells alone, the ECO swapped all 27,457 banned instances, added 7,096
-cells, took no clock gate to LVT, and ended 0.2 ps short of setup on one
-endpoint in its own timing on the updated kit's extraction. Its own sign-off run
-on the updated kit met setup by 8.8 ps at SS and missed hold at FF by 2.2 ps on
-one input port register (``m_axi_rdata[80]``), which stands open in the pending
-list. DRC, LVS, equivalence and the gate-level runs passed. The antenna check
+On the database of the fourteenth whole sign-off run, built on the installed
+kit's cells alone, the ECO swapped all 28,065 banned instances, added 7,110
+cells, took four clock gates of the emit pass to LVT and 61 cells on the paths
+still under its setup aim from RVT to LVT, and ended 2.1 ps short of setup on
+two clock gate enables in its own timing on the updated kit's extraction. Its
+own sign-off run on the updated kit met setup by 3.3 ps at SS and hold by 0.9 ps
+at FF. DRC, LVS, equivalence and the gate-level runs passed. The antenna check
 had no rules to judge, DRC ran on sampled windows, and LVS traced the metal to
 the cells' pins without extracting devices. On the release 1.0 database the ECO
 had swapped 28,185 instances, taken two clock gates of the emit pass to LVT, and
@@ -279,8 +281,8 @@ run).
 For you, the ECO'd abstract and pin order equal the frozen ones, so your
 floorplan and your routes to the block stay as they are. The netlist, SPEF,
 GDS and Liberty views change, so time the chip with the ECO'd views. Their
-``core_clk`` insertion delay is 7 to 10 ps longer at SS, and their clock to
-output up to 14.7 ps longer.
+``core_clk`` insertion delay is 7 to 11 ps longer at SS, and their clock to
+output up to 41.9 ps longer.
 
 
 Figures that rest on the SRAM models

@@ -1287,18 +1287,20 @@ a swap from an SLVT to an LVT flop costs 19 to 25 ps. The ECO swaps every banned
 instance and repairs whatever that breaks by resizing, Vt swaps and local buffering,
 with the outline, pins and macro placement unchanged.
 
-In the thirteenth whole sign-off run (commit ``1d86ba7``) the frozen design,
-built on the installed kit's cells, meets setup at SS by 12.8 ps and hold at FF by
-5.9 ps, with 23.4% SLVT cells (24,145 of 103,011). It holds 27,457 instances that
-the update bans: 584 SLVT flops and 26,873 smallest-drive AOI and OAI cells. The ECO
+In the fourteenth whole sign-off run (commit ``1273468``) the frozen design,
+built on the installed kit's cells, meets setup at SS by 43.3 ps and hold at FF by
+5.9 ps, with 22.3% SLVT cells (23,026 of 103,176). It holds 28,065 instances that
+the update bans: 550 SLVT flops and 27,515 smallest-drive AOI and OAI cells. The ECO
 takes each flop to its LVT twin and each AOI or OAI cell to the next drive of its
 family, or to its complement with an inverter where the family has no allowed drive,
-and adds 7,096 cells. The ECO'd block meets setup by 8.8 ps at SS in its own
-sign-off on the updated kit, with 23.7% SLVT cells (26,051 of 110,107) and no banned
-instance, and misses hold at FF by 2.2 ps on one input port register. In release
-1.0 (commit ``128cad7``, tenth run) the frozen design met setup by 35.7 ps, the ECO
-took two clock gates of the emit pass to LVT, and the ECO'd block met setup by
-5.9 ps and hold by 5.9 ps at FF. The first layout on the installed kit (run ``installed_kit``) held 24,567
+and adds 7,110 cells. It takes four clock gates of the emit pass and 61 cells on the
+paths still under its setup aim to LVT. The ECO'd block meets setup by 3.3 ps at SS
+and hold by 0.9 ps at FF in its own sign-off on the updated kit, with 19.2% SLVT
+cells (21,120 of 110,286) and no banned instance, so the update took about 40 ps of
+the frozen margin on the worst paths. In release 1.0 (commit ``128cad7``, tenth
+run) the frozen design met setup by 35.7 ps, the ECO took two clock gates of the
+emit pass to LVT, and the ECO'd block met setup by 5.9 ps and hold by 5.9 ps at FF.
+The first layout on the installed kit (run ``installed_kit``) held 24,567
 banned instances at 16.6% SLVT, and its ECO met setup by 8.6 ps (run
 ``eco_installed_kit``). In an earlier trial with SLVT flops allowed in synthesis,
 swapping them back to LVT cost 22.3 ps, as estimated above.

@@ -71,3 +71,10 @@ repair_margin_layout,2026-12-22,24a40c8 with 20 ps repair margins,final,9.7,0,6.
 repair_margin_eco,2026-12-22,24a40c8 with 20 ps repair margins,eco,-0.2,-0.2,5.9,,0,,,trial ECO on that database: 27457 banned -> 0; one endpoint short
 thirteenth_run,2026-12-22,1d86ba7,signoff block,12.8,0,5.9,,0,14416.7,103011,read-back fix with 20 ps repair margins: SIGNOFF OPEN 27 passed on the large-root goal alone; setup under the plan's 20 ps margin on a command input port path
 thirteenth_run_eco,2026-12-22,1d86ba7,signoff eco,8.8,0,-2.2,,0,15437.3,110107,SIGNOFF FAIL 26 passed: hold at FF -2.2 ps on m_axi_rdata[80]; frozen check failed on a stale except list (removed in c3fed7a); ECO took no clock gate to LVT
+packer_move_layout,2026-12-22,29058a1,final,38.3,0,6.5,,0,,103176,packer move fix; flow's extracted timing; sign-off slack and electrical checks +43.3 ps setup at SS and +5.9 ps hold at FF; placed utilization 59.9%
+eco_budgets,2026-12-22,aaf3610,eco,-2.1,-5.2,3.2,,0,,,port budgets read again after each extraction; 28065 banned -> 0; 7110 cells added; four clock gates to LVT; sign-off slack check -0.8 ps setup on a read-buffer macro path and +0.9 ps hold
+eco_budgets_final_pass,2026-12-22,aaf3610 with the final pass of setup repair in rounds 2 to 4,eco,-2.1,-5.2,3.2,,0,,,no change: the ECO's move list leaves the final pass out
+eco_budgets_high_effort,2026-12-22,aaf3610 with the router's high effort,eco,-3.0,-30.3,1.2,,0,,,24 endpoints short; not taken
+eco_lvt,2026-12-22,8389c43,eco,-2.1,-3.2,3.2,,0,,,61 RVT cells on paths under the 5 ps aim taken to LVT; sign-off slack check +3.3 ps setup and +0.9 ps hold; frozen check 7 of 7
+fourteenth_run,2026-12-22,1273468,signoff block,43.3,0,5.9,,0,14356,103176,packer move and ECO budgets: SIGNOFF OPEN 27 passed on the large-root goal alone; a new mutant survivor (resident_other stuck at 0); 1 h 59 min for the whole make signoff
+fourteenth_run_eco,2026-12-22,1273468,signoff eco,3.3,0,0.9,,0,15400,110286,SIGNOFF OPEN 28 passed on the large-root goal alone; hold at FF met with the budgets read again; four clock gates and 61 cells to LVT; frozen 7 of 7
