@@ -419,6 +419,14 @@
       $display("FIGURE sustained_field_rate_per_lane_two_byte_tags %0.4f", tag_cases[$].window_rate());
     end
     print_window_rate("sustained_field_rate_per_lane", windows);
+
+    // Hold each sustained window to the specification's bound
+    // A cycle lost at every move between back-to-back messages shows in no message and in no per-body window.
+    foreach (windows[k]) begin
+      if (windows[k] != null && windows[k].window_rate() < 0.99) begin
+        fail($sformatf("sustained field rate of case %0d is %0.4f a lane, under 0.99", k, windows[k].window_rate()));
+      end
+    end
   endtask
 
   // Back-to-back flat messages of 408 BOOL fields with 2-byte tags, 1,224 bytes each: 38 full beats and a last
