@@ -477,10 +477,10 @@
   endtask
 
   // Back-to-back flat messages in which every block of four fields encodes to exactly one 32-byte beat, so
-  // the port sends a beat in every cycle of a body. A move to an early root costs no lane cycle and at
-  // most one packer cycle, so each message's first beat must come at most one idle cycle after the last
-  // beat of the one before. The first message after the schema write ends without an early root, so its
-  // move is not checked. A memory latency of 1 cycle keeps each root's 15 lines ahead of the walk.
+  // the port sends a beat in every cycle of a body. A move to an early root costs no lane cycle and no
+  // packer cycle, so each message's first beat must follow the last beat of the one before with no idle
+  // cycle. The first message after the schema write ends without an early root, so its move is not
+  // checked. A memory latency of 1 cycle keeps each root's 15 lines ahead of the walk.
   task automatic aligned_moves();
     int aligned_type;
     int aligned_first;
@@ -517,7 +517,7 @@
       gap = figure.first_cycles[m] - figure.last_cycles[m - 1] - 1;
       $display("whole beats: message %0d, %0d beats, first beat %0d idle cycles after the last of message %0d",
                m, figure.last_cycles[m] - figure.first_cycles[m] + 1, gap, m - 1);
-      if (m >= 2 && gap > 1) begin
+      if (m >= 2 && gap > 0) begin
         fail($sformatf("whole beats: the move to message %0d cost %0d idle cycles at the port", m, gap));
       end
     end
