@@ -697,6 +697,10 @@ three new survivors came after the ninth run, so its mutant check did not
 count them. The tenth whole sign-off run (commit ``128cad7``), whose bench
 held them, left two of 30 and one of 20 alive in the frozen and in the ECO'd
 block: the clock gate, the early next root and the output stream rows below.
+The fourteenth run (commit ``1273468``) left two of 30 and two of 20 alive in
+both blocks, the same three and the early root's residency again, which the
+packer's held last beat had brought back under the whole-beat case's limit (see
+its row).
 
 .. list-table::
    :header-rows: 1
@@ -873,17 +877,23 @@ block: the clock gate, the early next root and the output stream rows below.
        cycle. Each block of four fields then fills one output beat, and a move
        may cost at most one packer cycle, so a message's first beat must come
        at most one idle cycle after the last beat of the one before. The
-       design leaves one idle cycle at each move, and the mutant two. The run
-       fails with ``the move to message 2 cost 2 idle cycles at the port``.
+       design left one idle cycle at each move, and the mutant two. The run
+       failed with ``the move to message 2 cost 2 idle cycles at the port``.
+       With the packer's held last beat (``29058a1``) the design leaves none
+       and the mutant one, which the case still allowed, so the mutant
+       survived the fourteenth whole sign-off run's mutant check. The case
+       now allows no idle cycle (ddf01be), and the workload run also
+       fails when a sustained window falls under 0.99 (``faf6098``). A copy
+       of the RTL with the mutant reads 0.9895 on the type with 2-byte tags,
+       leaves one idle cycle at each checked move and ends with BENCH FAIL.
 
 
-The bench prints its throughput and chase figures but does not judge them
-against their bounds; sign-off's goals check does that on the printed figures.
-A mutant that only moves a figure past its bound therefore passes the bench,
-and the mutant check counts it as a survivor unless a case checks that figure
-or the behaviour behind it, as the whole-beat case above does for the move
-between messages. The early root's residency mutant took the sustained figure
-from 0.9984 to 0.9895, under the bound of 0.99, with every run passing.
+The bench prints its throughput and chase figures and judges only the
+sustained windows against their bound of 0.99. Sign-off's goals check judges
+the others on the printed figures. A mutant that only moves another figure past
+its bound therefore passes the bench, and the mutant check counts it as a
+survivor unless a case checks that figure or the behaviour behind it, as the
+whole-beat case above does for the move between messages.
 
 Review of the string line release
 ---------------------------------

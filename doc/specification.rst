@@ -748,7 +748,7 @@ Throughput
 ----------
 
 The testbench prints these figures, and the sign-off limits hold the bounded
-ones. In the workload and chase runs the memory answers every read after a fixed
+ones. The workload run also fails when a sustained window falls under 0.99. In the workload and chase runs the memory answers every read after a fixed
 latency of 32 cycles, unless a figure names another, with one beat a cycle, and
 ``m_axi_arready`` and ``out_ready`` are high in the measured windows.
 

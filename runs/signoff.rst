@@ -712,3 +712,81 @@ ECO'd abstract and pin order equal the frozen ones. The ``--record`` rewrote
 ``runs/signoff.csv`` with the new layout's figures (setup, hold, power, cell
 area, wire length and synthesis's cell count), and the bench figures did not
 move.
+
+
+Fourteenth run: the packer move and the ECO's port budgets
+----------------------------------------------------------
+
+The fourteenth run was the same ``make signoff SIGNOFF='signoff run -j 8
+--record'`` in a clean clone of ``1273468``, which holds the packer's held last
+beat (``29058a1``), the testbench's flat type with 2-byte tags and its window
+rule, the ECO's constraints read again after every extraction (``aaf3610``) and
+its LVT step (``8389c43``), see ``runs/packer_move.rst``. It took 1 hour 59
+minutes. Synthesis gave 80,845 cells, and the layout repeated the trial of the
+same netlist::
+
+  Timing: clock tree setup WNS 22.4 ps, TNS 0.0 ps, hold WNS 5.2 ps
+  Timing: global route setup WNS 17.4 ps, TNS 0.0 ps, hold WNS 1.1 ps
+  Timing: extracted setup WNS 38.3 ps, TNS 0.0 ps, hold WNS 6.5 ps
+
+The frozen block's run::
+
+  PASS  slack        42 of 42 items passed, 565 s
+  PASS  bench        16 of 16 items passed, 942 s
+  PASS  drc          3 of 3 items passed, 1758 s
+  PASS  gatesim      24 of 24 items passed, 2002 s
+  PASS  mutants      2 of 2 items passed, 2112 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack at SS is +43.3 ps, on a read-buffer path (``freed_quarter`` into
+``line_room``), and hold at FF +5.9 ps. Power at the workload is 179.6 mW and
+static IR drop 2.61% on the worse rail. The placed utilization is 59.9%, with
+22.3% SLVT cells (23,026 of 103,176) and 28,065 instances that the update bans
+(550 SLVT flops and 27,515 smallest-drive AOI and OAI cells). The bench gave
+``field_rate_per_lane`` 0.9910 and ``sustained_field_rate_per_lane`` 0.9984, and
+its other figures are those of the tenth run. Coverage is 99.85% of lines and
+98.97% of branches. The mutant check caught 28 of 30 and 18 of 20: besides the
+three survivors of the earlier runs, its draw held a new one in the control logic,
+``resident_other`` stuck at 0 in the emit pass (line 741 of ``walker_pass.sv``),
+which is taken up below. Every own check passed, among them the probed bench's
+twelve runs (``sustained_field_rate_per_lane_at_lanes`` 1.0000), the port register
+skew (16.7, 12.4 and 11.6 ps at SS, TT and FF), the scan shift and the four-state
+run.
+
+The ECO::
+
+  ECO: 61 cells on paths under the aim taken to LVT
+  ECO: banned 28065 -> 0, swapped 28065, resized 41979, added 7110, removed 0, nets rerouted 74687, router violations 0, unrouted 0
+  ECO: repaired       setup slow    -2.1 fast   167.0 TNS slow      -3.2  hold slow   12.1 fast    3.2  failing 2
+
+It took the descriptor queue's three clock gates and the B2 stage's to LVT. The
+ECO'd block's run::
+
+  PASS  frozen       7 of 7 items passed, 286 s
+  PASS  slack        42 of 42 items passed, 320 s
+  PASS  gatesim      24 of 24 items passed, 2052 s
+  PASS  mutants      2 of 2 items passed, 2221 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser-eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is met at SS by 3.3 ps, on a clock gate enable of the descriptor queue
+that the ECO's own timing gave at -2.1 ps, and hold at FF by 0.9 ps, on
+``m_axi_rdata[150]`` into the read buffer's capture register. Every own check of
+the ECO'd block passed: Vt mix (19.2% SLVT, 21,120 of 110,286, no banned
+instance), floorplan and scan targets, port register skew (17.7, 14.0 and
+12.1 ps) and the scan shift. The ECO'd abstract and pin order equal the frozen
+ones. The ``--record`` rewrote ``runs/signoff.csv``.
+
+The surviving mutant ``resident_other`` stuck at 0 holds the early root's first
+block out of B2 in the cycle of the move, so it costs a cycle at every move
+between back-to-back messages and changes no message. The whole-beat case of the
+workload run, which had caught it since the ninth run, allowed one idle cycle at
+each move, because the design then left one. With the packer's held last beat
+the design leaves none and the mutant one, and the bench printed the sustained
+rate without judging it, so the mutant passed. The workload run now fails when
+a sustained window falls under 0.99 (``faf6098``), and the whole-beat case
+allows no idle cycle (ddf01be). A copy of the RTL with the mutant reads
+0.9895 and leaves one idle cycle at each checked move, and the workload run ends
+with BENCH FAIL; the design passes all twelve runs. CI's mutant check on
+``faf6098`` caught the mutant (28 of 30 and 19 of 20).

@@ -17,99 +17,84 @@ The ECO'd block looks the same at this scale (`doc/layout_eco.png`, `make eco-pi
 
 ## Status
 
-The design on main is commit 1d86ba7. The commits after it add a case to the corner-case run,
-change the ECO's sign-off configuration and the pending list (c3fed7a), and update records and
-documents. Its figures come from the thirteenth whole sign-off run: one
-`make signoff SIGNOFF='signoff run -j 8 --record'` in a clean clone of 1d86ba7 beside the locked
-limits, with nothing run by hand. It rebuilt the frozen database, signed it off with the project's
-own checks, wrote the kit update, ran the ECO, signed off the ECO'd block with its own checks, and
-built and compared both sets of hand-off views, in 1 hour 59 minutes (`runs/signoff.rst`, thirteenth run).
+The design on main is commit 1273468, and its figures come from the fourteenth whole sign-off
+run: one `make signoff SIGNOFF='signoff run -j 8 --record'` in a clean clone of 1273468 beside the
+locked limits, with nothing run by hand. It rebuilt the frozen database, signed it off with the
+project's own checks, wrote the kit update, ran the ECO, signed off the ECO'd block with its own
+checks, and built and compared both sets of hand-off views, in 1 hour 59 minutes (`runs/signoff.rst`,
+fourteenth run). The commits after 1273468 tighten two checks of the workload run (faf6098 and
+ddf01be), after its mutant check found a survivor, and update records and documents.
 
-That run follows a fault that a new case of the corner-case run found in the RTL of release 1.0
-(`runs/read_back_fix.rst`, design review row L3). The scout chose a pointer to read back a cycle
-ahead, and in the cycle in which a visit released for a string was read again it still acted on
-the old count of arrived lines, read the line through the old map and took string data as the
-pointer. With the case, each of its three messages ended with a schema error. Commit 24a40c8
-drops that choice, and 1d86ba7 gives the flow's setup repair the plan's margin of 20 ps, because
-the first layout of the fixed netlist kept only 13.8 ps at SS. With the margin the frozen block keeps
-12.8 ps, no more, but fewer paths lie near the limit, and the ECO's own timing ended 0.2 ps short
-on one endpoint instead of 10.1 ps short on 111 (`runs/read_back_fix.rst`). **Release 1.0 (commit 128cad7)
-holds this fault.** The fixed design is not declared a release, because `signoff run --release`
-was not run on it.
+That run follows two faults (`runs/packer_move.rst`, design review rows P1 to P3). In back-to-back
+flat messages whose last item left more than 32 bytes in the packer's window, the next message's
+first item waited a cycle for a full beat to leave, so the lanes lost a cycle at each move: a new
+workload with 2-byte tags read a sustained rate of 0.9895 against 0.99. Commit 29058a1 takes such an
+item beside the full beat and holds the ending message's last beat in the window, and the rate is
+now 0.9984. The ECO read its constraints once, before any parasitics, so its port budgets counted
+from another register than sign-off's and its hold repair missed a 2.2 ps miss at FF. It now reads
+them again after every extraction (aaf3610), and takes the RVT cells on the paths still under its
+setup aim to LVT (8389c43).
 
-Release 1.0 is commit 128cad7, from the tenth whole sign-off run, and the eleventh and twelfth
-runs, each on a replaced machine, found every one of its figures again (`runs/signoff.rst`). The
-run records are `runs/signoff.rst` (sign-off runs), `runs/eco.rst` (the ECOs),
+**Neither configuration is signed off.** Each ends in SIGNOFF OPEN, the frozen block with 27 checks
+passed and the ECO'd block with 28, open on the large-root string figure alone (16.718 bytes a
+cycle against 31.7), as in release 1.0. Setup and hold are met on both blocks, and every own check
+of both blocks passed.
+
+Release 1.0 is commit 128cad7, from the tenth whole sign-off run. **It holds the read-back fault of
+design review row L3** (`runs/read_back_fix.rst`) and the packer's lost cycle above. The later
+design is not declared a release, because `signoff run --release` was not run on it. The run
+records are `runs/signoff.rst` (sign-off runs), `runs/eco.rst` (the ECOs), `runs/packer_move.rst`,
 `runs/read_back_fix.rst`, `runs/large_root.rst`, and `runs/runs.csv` is the run table.
-
-**Neither configuration is signed off.** The frozen block ends in SIGNOFF OPEN with 27 checks
-passed, open on the large-root string figure alone (16.718 bytes a cycle against 31.7), as in
-release 1.0. The ECO'd block ends in SIGNOFF FAIL with 26 checks passed: hold at FF misses by
-2.2 ps on one input port register (`m_axi_rdata[80]` into the read buffer's capture register), and
-the frozen check failed because the configuration still listed two clock gates under `except`
-that this ECO no longer changes. The hold miss now stands in `signoff/pending`, and the `except`
-list is gone (c3fed7a). The frozen check, run again alone on the same ECO'd layout with that
-change (`signoff run signoff/laburnum_ser_eco.toml --only lock,frozen`), passed 6 of 6 items. Setup
-is met on both blocks. Every own check of both blocks passed.
 
 | Target (specification) | Frozen block | ECO'd block (updated kit) | Status |
 |---|---|---|---|
-| Core clock 1.45 GHz at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup slack +12.8 ps at SS (TT +124.3, FF +178.0), under the plan's margin of about 20 ps | setup slack +8.8 ps at SS (TT +118.5, FF +174.7) | met |
-| Hold, 8 ps uncertainty, at SS and FF | +17.5 ps (SS), +5.9 ps (FF) | +4.3 ps (SS), **-2.2 ps (FF)** on one input port register | frozen met, ECO'd **missed**, pending |
+| Core clock 1.45 GHz at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup slack +43.3 ps at SS (TT +144.6, FF +198.2) | setup slack +3.3 ps at SS (TT +112.7, FF +165.2) | met |
+| Hold, 8 ps uncertainty, at SS and FF | +20.7 ps (SS), +5.9 ps (FF) | +11.8 ps (SS), +0.9 ps (FF) on an AXI read data port register | met, thin margin on the ECO'd block |
 | Fabric clock 500 MHz, asynchronous, 60 ps | timed in both modes; 122 crossings, checked for structure only | the same | met |
-| Modes: functional and scan shift at 200 MHz | both timed at SS, TT, FF; shift setup +3,228 ps | shift setup +3,199 ps | met |
-| Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | all met; port registers within 19.4 ps of the mean (project's script: 20.7, 13.9, 12.8 ps at SS, TT, FF, window 30 ps) | all met; port registers within 25.3 ps (project's script: 27.9, 18.9, 12.3 ps) | met |
-| Field rate at least 0.99 a lane | 0.9903 | the same bench | met, thin margin |
-| Sustained field rate at least 0.99 a lane | 0.9984 over 12 back-to-back flat messages | the same bench | met |
+| Modes: functional and scan shift at 200 MHz | both timed at SS, TT, FF; shift setup +3,142 ps | shift setup +3,173 ps | met |
+| Port budgets: 310 / 276 ps fabric, 242 ps transport, 1.0 ns AHB | all met; port registers within 17.2 ps of the mean (project's script: 16.7, 12.4, 11.6 ps at SS, TT, FF, window 30 ps) | all met; port registers within 19.4 ps (project's script: 17.7, 14.0, 12.1 ps) | met |
+| Field rate at least 0.99 a lane | 0.9910 over the bodies of both flat types | the same bench | met, thin margin |
+| Sustained field rate at least 0.99 a lane | 0.9984 over 12 back-to-back flat messages with 2-byte tags (1,226 cycles), 0.9992 over the first flat type | the same bench | met |
 | String data at least 31.7 bytes a cycle | 31.711 | the same bench | met, thin margin |
 | Strings beside a 16-line root and a chased child, at least 31.7 bytes a cycle | 16.718 | the same bench | **missed**, pending |
 | Pointer chase at most 5 cycles without contention | deep chain and trees 4, later line 4, null window 4, 1-cycle memory 5 | the same bench | met |
 | Chase in the length pass below a full quota | 25 cycles, a wait at the pass's quota of read-buffer lines (16-line parents, with the 32-cycle and with a 1-cycle memory) | the same bench | contention, as the specification counts it |
 | Chase where the design waits by its own choice | deep walk 173 cycles (emit pass 124); read-back behind seven null candidates 22; a MESSAGE field behind 48 BOOL fields 20 (emit pass 10); the visit's bursts with a 1-cycle memory 10 in the emit pass; a pointer behind a window of eight absent candidates 11 (17 with a 1-cycle memory) | the same bench | **missed**, pending |
-| Outline 4:1 strip from 56% starting utilization | die 371.52 x 92.88 um (34,507 um2), placed utilization 59.6% | outline, pins and macros unchanged (frozen check) | met |
+| Outline 4:1 strip from 56% starting utilization | die 371.52 x 92.88 um (34,507 um2), placed utilization 59.9% | outline, pins and macros unchanged (frozen check) | met |
 | Pins by edge, pin order | all 924 signal pins on their edges, `doc/pin_order.txt` unchanged | ECO'd LEF and pin order equal the frozen ones | met |
 | Signals on M1 to M7, M8 and M9 power only | no signal above M7 | the same | met |
-| SLVT at most 32% of cells, no banned cell after the update | 23.4% (24,145 of 103,011); 27,457 instances that the update bans | 23.7% (26,051 of 110,107); no banned instance | met |
+| SLVT at most 32% of cells, no banned cell after the update | 22.3% (23,026 of 103,176); 28,065 instances that the update bans | 19.2% (21,120 of 110,286); no banned instance | met |
 | Static IR drop at most 3% a rail | 2.61% (worse rail), with each macro at its Liberty power plus 2.5 mW | 2.62% | met, estimate |
-| Power at the workload | 180.2 mW | 180.7 mW | recorded, estimate |
-| Full scan, 16 chains | 16 chains of 171 to 1,375 flops, 20,791 flops, every chain shifts | chains unchanged (frozen logic), every chain shifts | met |
+| Power at the workload | 179.6 mW | 180.1 mW | recorded, estimate |
+| Full scan, 16 chains | 16 chains of 171 to 1,378 flops, 20,833 flops, every chain shifts | chains unchanged (frozen logic), every chain shifts | met |
 | Control outputs known after reset | none unknown from all X (four-state run of the RTL) | the same RTL | met |
-| DRC, LVS, routing | 0 router violations; DRC passes on 76 of 380 windows, with 61,781 markers in 15 rules that stock blocks break too left unjudged; LVS passes by tracing metal to the cells' pins (the kit has no LVS deck, and no device is extracted); SRAMs as their LEF pins | the same, with 69,658 markers in 14 rules left unjudged | met as far as checked, estimate over the SRAMs |
+| DRC, LVS, routing | 0 router violations; DRC passes on 76 of 380 windows, with 62,640 markers in 16 rules that stock blocks break too left unjudged; LVS passes by tracing metal to the cells' pins (the kit has no LVS deck, and no device is extracted); SRAMs as their LEF pins | the same, with 69,329 markers in 17 rules left unjudged | met as far as checked, estimate over the SRAMs |
 | Antenna | the kit has no antenna rules, so nothing was judged | the same | not checked |
-| Clock gating | 148 integrated clock gates; the probed testbench finds no gated clock pulse while its enable is low in functional mode | the same logic | met |
-| Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.95% branches; 28 of 30 and 19 of 20 mutants caught | the same figures | met |
-| Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | the ECO's start | all six items kept; the check failed only on two clock gates still listed under `except`, which this ECO does not change (list removed; the check alone, run again on the same layout, passed 6 of 6) | met on the rerun of the check |
+| Clock gating | 149 integrated clock gates; the probed testbench finds no gated clock pulse while its enable is low in functional mode | the same logic | met |
+| Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.97% branches; 28 of 30 and 18 of 20 mutants caught | the same figures | met; one survivor killed by a later check (see below) |
+| Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | the ECO's start | all six items kept, with the four clock gates that the ECO takes to LVT listed under `except` | met |
 
-Every figure comes from the thirteenth run. Its bench log's chase run prints every chase figure of
+Every figure comes from the fourteenth run. Its bench log's chase run prints every chase figure of
 the table, the emit pass's among them (deep walk 124, read-back 22, scout scan 10, visit bursts 10,
 window 11 and 17). Figures of SRAM paths and of power rest on the SRAMs' typical-only views and are
 estimates. The equivalence of the netlists with the RTL was compared with the scan inputs at 0 and
-without the scan outputs, and 24 of 64,934 compare points on each block rest on random runs
-instead of a proof. `runs/signoff.csv` holds the thirteenth run's recorded figures, and
-release 1.0's are in `runs/signoff.rst` (tenth run) and in that file at 128cad7.
+without the scan outputs, and 20 of 65,060 compare points on the frozen block and 21 on the ECO'd
+block rest on random runs instead of a proof. `runs/signoff.csv` holds the fourteenth run's
+recorded figures, and release 1.0's are in `runs/signoff.rst` (tenth run) and in that file at
+128cad7.
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit c3fed7a, the last
-commit that changes a file that CI reads: 12 passed, 0 failed, in 15.2 minutes. It ran beside the
-end of the thirteenth run (its hand-off views) and a run of the ECO'd block's frozen check, so its
-layout took 6.3 minutes, against 2.9 in the check of 7a733d2, which passed 12 of 12 in 10.5 minutes
-with nothing else running. Its layout checks found the thirteenth run's frozen block again (setup
-+12.8 ps at SS, hold +5.9 ps at FF), and its mutant check the same three survivors. Early sign-off
-on the placed design (three cores) and the floorplan and scan check run beside the later layout
-steps, and the function checks, with mutants, and the three property proofs run beside the whole
-build. The layout checks take eight cores, so that their six timing runs go at once. The machine of
-the earlier checks was about half as fast: there the check of 3c38f15 took 23.2 minutes, that of
-3c5e9c7 28.3, and that of 2cf52ac, with the steps one after another and the layout checks on four
-cores, 38.0.
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 1273468: 12
+passed, 0 failed, in 11.3 minutes, beside the ECO and frozen own checks of the fourteenth run, and
+from a clean clone of faf6098 in 12.6 minutes, where its mutant check caught the early root's
+residency mutant. Early sign-off on the placed design (three cores) and the floorplan and scan check run
+beside the later layout steps, and the function checks, with mutants, and the three property
+proofs run beside the whole build. The layout checks take eight cores, so that their six timing
+runs go at once. The machine of the earlier checks was about half as fast: there the check of
+3c38f15 took 23.2 minutes, that of 3c5e9c7 28.3, and that of 2cf52ac, with the steps one after
+another and the layout checks on four cores, 38.0.
 
 ### Not signed off
 
-- The ECO'd block's hold at FF: -2.2 ps on one input port register (`m_axi_rdata[80]` into the
-  read buffer's capture register), whose clock arrives 36.5 ps after the port budget's reference
-  register at FF on the updated kit. The ECO's own timing gave +5.9 ps of hold at FF there, so its
-  hold repair left the path alone. This is the first ECO of the fixed database, and the path is not
-  yet repaired. The same run's frozen check failed only because the configuration listed two clock
-  gates that this ECO does not change. With the list removed, the check passed when run again alone
-on the same layout.
 - Strings beside a 16-line root with a chased child: 16.718 bytes a cycle against 31.7. The
   string's lines stream at a line a cycle, but its last beat waits for the fields after it, whose
   lines are read again after the string. Three different changes of the walker were tried
@@ -127,8 +112,12 @@ on the same layout.
   burst with a 1-cycle memory (10 in the emit pass), and a pointer behind a window of eight absent
   candidates, which is scanned only once they are decided and read back (11 cycles in both passes,
   17 with a 1-cycle memory). The chase run prints each of them, and none is bounded by a limit. They stand in `signoff/pending` under the project's own keys.
-- Surviving mutants (two of 30 and one of 20 in both blocks), within the mutant check's bars, of
-  which no test kills any:
+- Surviving mutants (two of 30 and two of 20 in both blocks in the fourteenth run), within the
+  mutant check's bars. The early root's residency (`resident_other` stuck at 0 in the emit pass)
+  costs a cycle at each move and survived because the packer's held last beat had brought it under
+  the whole-beat case's limit. The workload run now kills it (faf6098, ddf01be): a copy of the
+  RTL with it ends with BENCH FAIL, and the mutant check of CI on faf6098 caught it (28 of 30 and 19
+  of 20). No test kills the other three:
   - the command port's clock-gate test enable, which the probed bench catches. The equivalence
     checker proved the command queue with it equal to the design as the walker sees the queue
     (data only while valid, scan off). `make prove-command` (run in CI) then proves that the
@@ -155,15 +144,18 @@ on the same layout.
 
 ### Weaknesses and notes
 
-- The bench prints the throughput and chase figures without judging them; sign-off's goals
-  check judges them. A mutant that only moves a figure passes the bench.
-- The frozen block meets setup by 12.8 ps at SS, under the plan's margin of about 20 ps, on an
-  input port path of the command stream. The flow's setup repair aims at 20 ps after the clock tree
-  and on the global routes, and reached 13.6 ps after the clock tree. The ECO'd block meets setup by
-  8.8 ps at SS on the updated kit, and its ECO took no clock gate to LVT.
+- The bench prints the throughput and chase figures and judges only the sustained field rate
+  against its bound of 0.99; sign-off's goals check judges the rest. A mutant that only moves
+  another figure passes the bench.
+- The ECO'd block meets setup by 3.3 ps at SS and hold by 0.9 ps at FF on the updated kit. The
+  ECO's own timing ends 2.1 ps short on two clock gate enables of the descriptor queue, which
+  sign-off times with slack, and sign-off's extraction times some paths up to 3.3 ps slower than
+  the ECO's, so the ECO keeps a setup aim of 5 ps. The frozen block keeps 43.3 ps at SS, and the
+  update takes about 40 ps of it on the worst paths.
 - Release 1.0 (128cad7) holds the read-back fault of design review row L3, which can take string
   data for a pointer and end a message with a schema error, or read a wrong object where that data
-  looks like a valid pointer. The design on main fixes it.
+  looks like a valid pointer, and the packer's lost cycle at a move of design review row P1. The
+  design on main fixes both.
 - A read-back that the scout loads into the read port in the cycle of a string release has no
   guard of its own. It is granted in the next cycle, before the extractor frees the line, because
   the release slot leaves the read-data banks free for a cycle. The corner-case run covers that
