@@ -12,12 +12,12 @@ is one flat level, `laburnum_ser`, on ASAP7 at 1.45 GHz, with four encode lanes 
 ![Layout of the frozen block: the macro row at mid-height between the fabric (north) and transport (south) bands](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/image.tcl`) from the routed layout
-of the thirteenth whole sign-off run (commit 1d86ba7).
+of the fourteenth whole sign-off run (commit 1273468).
 The ECO'd block looks the same at this scale (`doc/layout_eco.png`, `make eco-picture`).
 
 ## Status
 
-The design on main is commit 1273468, and its figures come from the fourteenth whole sign-off
+The design on main is commit 1273468 with the testbench of ddf01be, and its figures come from the fourteenth whole sign-off
 run: one `make signoff SIGNOFF='signoff run -j 8 --record'` in a clean clone of 1273468 beside the
 locked limits, with nothing run by hand. It rebuilt the frozen database, signed it off with the
 project's own checks, wrote the kit update, ran the ECO, signed off the ECO'd block with its own
