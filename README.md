@@ -86,7 +86,8 @@ recorded figures, and release 1.0's are in `runs/signoff.rst` (tenth run) and in
 CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 1273468: 12
 passed, 0 failed, in 11.3 minutes, beside the ECO and frozen own checks of the fourteenth run, and
 from a clean clone of faf6098 in 12.6 minutes, where its mutant check caught the early root's
-residency mutant. Early sign-off on the placed design (three cores) and the floorplan and scan check run
+residency mutant, and from a clean clone of db6cb4a, the last commit that changes a file that CI
+reads, in 11.8 minutes (12 passed, 0 failed, 28 of 30 and 19 of 20 mutants caught). Early sign-off on the placed design (three cores) and the floorplan and scan check run
 beside the later layout steps, and the function checks, with mutants, and the three property
 proofs run beside the whole build. The layout checks take eight cores, so that their six timing
 runs go at once. The machine of the earlier checks was about half as fast: there the check of
