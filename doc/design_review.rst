@@ -54,9 +54,10 @@ architecture`_.
        take 12 bytes each, 48 bytes a cycle from four lanes, so at most 0.67 a
        lane, and the figure named no workload.
      - serious
-     - The field-rate workload is defined (at most 32 / ``LANES`` encoded bytes
-       a field on average, memory latency 32 cycles), and the limit
-       32 / (``LANES`` times the mean size) for wider fields is stated.
+     - The field-rate workload is defined (flat types on a block boundary whose
+       descriptor blocks encode to at most 32 bytes each, memory latency 32
+       cycles), and the limit of blocks that encode to more, 32 / (``LANES``
+       times the mean size) for wider fields, is stated.
      - ``test=workload``, ``test=corner_cases`` (wide fields against the
        stated limit)
      - passed

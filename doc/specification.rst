@@ -762,7 +762,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - Bound
      - Measured
    * - ``FIGURE field_rate_per_lane``
-     - scalar fields per cycle per lane over the bodies of the workload's flat messages of 408 fields, 12 of 480 bytes of object data and 14 with 2-byte tags, whose fields encode to at most 32 / ``LANES`` bytes on average, each body counted over a window that holds every cycle in which its fields are encoded, one cycle shorter when its last descriptor block begins before its last beat
+     - scalar fields per cycle per lane over the bodies of the workload's flat messages of 408 fields, 12 of 480 bytes of object data and 14 with 2-byte tags (see below), each body counted over a window that holds every cycle in which its fields are encoded, one cycle shorter when its last descriptor block begins before its last beat
      - workload run
      - at least 0.99
      - 0.9910
@@ -821,17 +821,9 @@ The measured column gives the figures of the sign-off bench check of the
 fourteenth whole sign-off run, on commit ``1273468``. The field, string and
 nested figures are those of the workload run, and the chase figures are those
 of the chase run. The sustained rate is that of the type with 2-byte tags, 1,226
-cycles, and the first type's took 1,225 cycles (0.9992). Release 1.0 gave the
-same figures but for the two field rates, which it measured over the first type
-alone: 0.9903 by the window without its shortening, and a sustained 0.9984 over
-1,226 cycles.
-Rows marked recorded cover cases in which the design as built falls short of
-the bound (see the *Design review*). Before the next root was opened early
-the sustained rate was 0.6582, and before the chase of eight candidates the
-null-window and fast-memory chases took 12 and 14 cycles. The nested rate was
-0.0497 in the second to fifth whole sign-off runs, before both changes and the
-string line release, and 0.0498 in the workload run on commit ``6045cfc``,
-which opened the next root early but had neither of the other two.
+cycles, and the first type's took 1,225 cycles (0.9992). Rows marked recorded
+cover cases in which the design as built falls short of the bound (see the
+*Design review*).
 
 A body is measured at the output port, from the cycle of its first beat to that
 of its last, both counted. The first beat cannot leave before the fields that
@@ -919,21 +911,14 @@ read again and after the root is read once more on the return from the child.
 The workload run also prints the figure over whole bodies, as
 ``large_root_body_bytes_per_cycle``, which is recorded, not bounded.
 
-The design misses the bound. In the sixth whole sign-off run the six strings
+The design misses the bound. In the run of the measured column the six strings
 took 1,470 cycles from first to last beat, 16.718 bytes a cycle, and 16.179
-over whole bodies, against 9.596 over whole bodies before the release. The
-string's lines stream at a line a cycle: on commit ``18f4841`` a copy of the
-testbench that printed the cycles of each string's full beats gave 762 cycles
-for the six, 32.0 bytes a cycle. The string's last beat is the one that waits,
-for the fields after the string, whose lines are read again only after the
-string's last read.
-Two later revisions of the walker, which keep more of the visits' lines and
-walk them sooner, reached 25.707 and 26.947 in the workload run but did not
-fit the floorplan target or close the ECO, and are not part of this design
-(see the run record "Strings beside a 16-line root: second and third
-attempts"). With every field of the case in one read-data bank, the extractor
-takes the fields after the string one a cycle, so the bound needs a change of
-the architecture.
+over whole bodies. The string's own lines stream at a line a cycle, and its
+last beat is the one that waits, for the fields after the string, whose lines
+are read again only after the string's last read. With every field of the case
+in one read-data bank, the extractor takes those fields one a cycle, so the
+bound needs a change of the architecture (see the run record "Strings beside a
+16-line root: second and third attempts").
 
 The chase is measured at the ports. Its figure is the number of the cycle in
 which ``m_axi_arvalid`` first carries the dependent read, less the number of the
@@ -1016,10 +1001,31 @@ the schema banks, with the length pass sizing one field a cycle in the cycles
 that the emit pass leaves free. A nested root is not opened early, so the moves
 between nested messages still cost the idle emit pass and the root's read.
 
-Fields that encode to more than 32 / ``LANES`` bytes on average are limited by
-the 32-byte output beat, to 32 / (``LANES`` times their mean size) fields per
-cycle per lane. Five or six lanes would not help, because four schema banks and
-four read-data banks supply at most four fields a cycle.
+The field-rate bounds hold for flat messages whose type starts on a block
+boundary, whose descriptor blocks each encode to at most 32 bytes, and whose
+lanes find their value words in distinct read-data banks or in one shared word.
+Both flat types of the workload start on a block boundary (descriptors 0 and
+572), and the four fields of each of their blocks lie in distinct banks or in
+one word. Every block of the second type encodes to 12 bytes. The first type's
+blocks encode to at most 32 bytes, except that its third block takes 33 when its
+ENUM, INT32 and UINT32 fields are all negative, which the workload's values give
+about once in 8,000 messages. Lanes of a block that need one bank in two lines are served in
+successive cycles (see `Emit pipeline`_).
+
+A descriptor block that encodes to more than 32 bytes is limited by the 32-byte
+output beat once the packer's window is full, so fields that encode to more than
+32 / ``LANES`` bytes on average reach at most 32 / (``LANES`` times their mean
+size) fields per cycle per lane. A mean under 32 / ``LANES`` bytes is not enough
+where the wide fields are grouped. For example, 204 BOOL fields with 1-byte tags
+followed by 204 INT64 fields with 4-byte tags average under 8 bytes a field, but
+each block of the second half carries about 54 bytes and leaves in about 1.7
+beats, which gives about 0.74 fields per cycle per lane by that count. A move
+behind a last block of more than 32 bytes costs one cycle when more than 64
+bytes of the ending message are then in the window, because the next message's
+first item waits while a full beat leaves.
+
+Five or six lanes would not help, because four schema banks and four read-data
+banks supply at most four fields a cycle.
 
 
 Memories

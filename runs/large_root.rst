@@ -10,7 +10,9 @@ the testbench showed that the string's full beats leave at one a cycle and
 that each string's last beat, which leaves only with the child's fields and
 root field 4, waited about 118 cycles behind three memory latencies in series:
 the root read again, then the child, then the root a third time on the return
-from the child. The trace of the third string, in cycles from the string's
+from the child. On commit ``18f4841`` a copy of the testbench that printed the
+cycles of each string's full beats gave 762 cycles for the six, 32.0 bytes a
+cycle. The trace of the third string, in cycles from the string's
 last beat on the R channel, before and after the changes below:
 
 =============================================  ===============  ===============
