@@ -701,7 +701,8 @@ block: the clock gate, the early next root and the output stream rows below.
 The fourteenth run (commit ``1273468``) left two of 30 and two of 20 alive in
 both blocks, the same three and the early root's residency again, which the
 packer's held last beat had brought back under the whole-beat case's limit (see
-its row).
+its row). The fifteenth run (commit ``d7aef20``), whose bench holds the tighter
+checks, left two of 30 and one of 20 alive in both blocks, the same three.
 
 .. list-table::
    :header-rows: 1
@@ -883,10 +884,11 @@ its row).
        With the packer's held last beat (``29058a1``) the design leaves none
        and the mutant one, which the case still allowed, so the mutant
        survived the fourteenth whole sign-off run's mutant check. The case
-       now allows no idle cycle (ddf01be), and the workload run also
+       now allows no idle cycle (``ddf01be``), and the workload run also
        fails when a sustained window falls under 0.99 (``faf6098``). A copy
        of the RTL with the mutant reads 0.9895 on the type with 2-byte tags,
        leaves one idle cycle at each checked move and ends with BENCH FAIL.
+       The fifteenth whole sign-off run's mutant check caught it.
 
 
 The bench prints its throughput and chase figures and judges only the

@@ -9,9 +9,8 @@ specified in *Ports and registers* and the block's own plan in the *Specificatio
 
 The figures in this guide that come from the hand-off views were read with
 ``make views-figures`` from the views that ``make views`` and ``make eco-views``
-built from the databases of the fourteenth whole sign-off run (commit
-``1273468``). Release 1.0's views, from the tenth run, differ by a few
-picoseconds on most ports.
+built from the databases of the fifteenth whole sign-off run (commit
+``d7aef20``).
 
 
 Hand-off views
@@ -198,7 +197,7 @@ M5         0.216 um  2.7 um   each SRAM's own straps over its M4 rails
 
 The block's own static IR drop limit is 3% of the supply on each rail (21 mV at
 the typical 0.7 V), with an ideal supply at the M9 straps and each SRAM counted
-at its Liberty power plus 2.5 mW. The fourteenth whole sign-off run measured 2.61% on
+at its Liberty power plus 2.5 mW. The fifteenth whole sign-off run measured 2.61% on
 the worse rail of the frozen block and 2.62% on the ECO'd block, an estimate (see below). The chip's own drop down to the straps
 adds to the block's, so the chip grid must hold its static drop at the M9
 straps within the chip's allowance less these 3%.
@@ -223,7 +222,7 @@ Scan
 
 The block has 16 scan chains, stitched by placement, with ``scan_in[k]`` and
 ``scan_out[k]`` for chain k. Chain 0 holds the ``fabric_clk`` flops and chains 1
-to 15 the ``core_clk`` flops. In the database of the fourteenth whole sign-off
+to 15 the ``core_clk`` flops. In the database of the fifteenth whole sign-off
 run the chains hold 20,833 flops, 171 in chain 0 and up to 1,378 in the others.
 The order of the flops changes with every placement, so take it from the chain
 report of the database that you receive
@@ -265,7 +264,7 @@ that the swaps and the extra capacitance break by resizing and buffering, and
 reroutes the nets that it touched. It leaves the outline, the pins, the pin
 order and the macros as they were.
 
-On the database of the fourteenth whole sign-off run, built on the installed
+On the database of the fifteenth whole sign-off run, built on the installed
 kit's cells alone, the ECO swapped all 28,065 banned instances, added 7,110
 cells, took four clock gates of the emit pass to LVT and 61 cells on the paths
 still under its setup aim from RVT to LVT, and ended 2.1 ps short of setup on
@@ -273,10 +272,7 @@ two clock gate enables in its own timing on the updated kit's extraction. Its
 own sign-off run on the updated kit met setup by 3.3 ps at SS and hold by 0.9 ps
 at FF. DRC, LVS, equivalence and the gate-level runs passed. The antenna check
 had no rules to judge, DRC ran on sampled windows, and LVS traced the metal to
-the cells' pins without extracting devices. On the release 1.0 database the ECO
-had swapped 28,185 instances, taken two clock gates of the emit pass to LVT, and
-met setup by 5.9 ps and hold by 5.9 ps at FF (see the sign-off record's tenth
-run).
+the cells' pins without extracting devices.
 
 For you, the ECO'd abstract and pin order equal the frozen ones, so your
 floorplan and your routes to the block stay as they are. The netlist, SPEF,

@@ -134,8 +134,8 @@ Units and data flow
 The RTL is built and verified for 4 lanes only. The lane of a field is its index
 mod 4 within its block of descriptors and the packer merges exactly four lanes,
 so other values of ``LANES`` are not supported by this revision. The sizing rule
-keeps 4 because synthesis gave 80,331 cells besides the 17 macros in the tenth
-whole sign-off run (commit ``128cad7``), well below the 100,000 at which fewer
+keeps 4 because synthesis gave 80,828 cells besides the 17 macros in the fifteenth
+whole sign-off run (commit ``d7aef20``), well below the 100,000 at which fewer
 lanes would be needed. String data moves at 8 bytes a lane, so at
 8 times ``LANES`` (32) bytes a cycle.
 
@@ -818,7 +818,7 @@ latency of 32 cycles, unless a figure names another, with one beat a cycle, and
      - 173
 
 The measured column gives the figures of the sign-off bench check of the
-fourteenth whole sign-off run, on commit ``1273468``. The field, string and
+fifteenth whole sign-off run, on commit ``d7aef20``. The field, string and
 nested figures are those of the workload run, and the chase figures are those
 of the chase run. The sustained rate is that of the type with 2-byte tags, 1,226
 cycles, and the first type's took 1,225 cycles (0.9992). Rows marked recorded
@@ -1123,25 +1123,25 @@ At RTL freeze (commit ``3bf5485``) synthesis gave 12,222 um\ :sup:`2` of cells
 with scan flops beside the 6,250 um\ :sup:`2` of macros. At 56% and 4:1 on the
 2.16 um grid this fixed the core at 367.20 by 88.56 um and the die at 371.52 by
 92.88 um (34,507 um\ :sup:`2`), which every later netlist keeps. The first
-synthesis (run record "First synthesis") gave 69,234 cells. The release figures
-come from the tenth whole sign-off run (commit ``128cad7``):
+synthesis (run record "First synthesis") gave 69,234 cells. The figures of the
+design on main come from the fifteenth whole sign-off run (commit ``d7aef20``):
 
-.. list-table:: Figures of the release
+.. list-table:: Figures of the design
    :header-rows: 1
 
    * - Quantity
      - Value
    * - synthesized cells
-     - 80,331 standard cells and the 17 macros (synthesis's own count, 80,348,
-       includes the macros), 20,807 registers
+     - 80,828 standard cells and the 17 macros (synthesis's own count, 80,845,
+       includes the macros), 20,849 registers
    * - cell area with scan flops
-     - 12,472 um\ :sup:`2` at the floorplan, 14,370 um\ :sup:`2` placed and
-       routed (102,597 cells)
+     - 12,515 um\ :sup:`2` at the floorplan, 14,356 um\ :sup:`2` placed and
+       routed (103,176 cells)
    * - SLVT share of cells
-     - 3.9% after synthesis (3,135 cells), 20.9% after the layout's repairs
-       (21,422 of 102,597)
+     - 3.6% after synthesis (2,920 cells), 22.3% after the layout's repairs
+       (23,026 of 103,176)
    * - utilization of the fixed core
-     - 57.6% at the floorplan, 59.8% after placement
+     - 57.7% at the floorplan, 59.9% after placement
    * - band heights
      - 22.80 um north and 23.76 um south of the macro row, which stays at
        mid-height (see `Bands`_)
@@ -1178,7 +1178,7 @@ The channel column names the channel that each macro's pins face, so schema
 banks 0 and 1 face each other across channel 1. The macros leave 191.64 um of
 the core's 367.20 um width. The eight channels between macros take 21.28 um
 each, and the west channel takes the remaining 21.43 um, as the floorplan log
-of the tenth whole sign-off run gives them. Each macro has a halo of 2.16 um on
+of the fifteenth whole sign-off run gives them. Each macro has a halo of 2.16 um on
 its east and west sides and 1.08 um on its north and south sides.
 
 Channels and hold buffers
@@ -1233,12 +1233,13 @@ The static IR drop limit is 3% of the supply on each rail, 21 mV at the typical
 0.7 V, and the block takes all of it because it has one level. The
 specification counts 2.5 mW for each macro. Note that the macro views do carry
 internal power in their Liberty tables, and the sign-off power check adds the
-2.5 mW to that, so at the workload each register file counts about 7.9 mW and
-the 17 macros about 158 of the block's 180.0 mW in the tenth whole sign-off run
-(180.8 mW for the ECO'd block on the updated kit). The drop is an estimate. The
+2.5 mW to that, so at the workload the 17 macros count 157.8 of the block's
+179.6 mW in the fifteenth whole sign-off run (180.1 mW for the ECO'd block on
+the updated kit). The drop is an estimate. The
 upper mesh pitch and the macro strap width were set from the drop that sign-off
 measured (see the sign-off run record): a 43.2 um M9 pitch dropped 9.3%, and
-the present grid 2.1% on VDD and 2.6% on VSS.
+the present grid 2.1% on VDD and 2.6% on VSS in the fifteenth whole sign-off
+run.
 
 
 Clock structure
@@ -1267,9 +1268,9 @@ The design is fully scanned except for the reset synchronizers. The 16 chains ar
 stitched by placement, each within one clock domain. The ``fabric_clk`` flops form
 chain 0 and the ``core_clk`` flops fill chains 1 to 15, balanced in length. No
 chain ends on the first stage of a synchronizer. In ``shift`` the resets are held
-released and ``test_mode`` drives them straight from their pins. In the tenth
-whole sign-off run the chains held 20,791 flops: 171 in chain 0 and 1,374 or
-1,375 in each of chains 1 to 15. The 16 flops of the reset synchronizers stay
+released and ``test_mode`` drives them straight from their pins. In the fifteenth
+whole sign-off run the chains held 20,833 flops: 171 in chain 0 and 1,377 or
+1,378 in each of chains 1 to 15. The 16 flops of the reset synchronizers stay
 out of scan.
 
 
@@ -1293,7 +1294,7 @@ a swap from an SLVT to an LVT flop costs 19 to 25 ps. The ECO swaps every banned
 instance and repairs whatever that breaks by resizing, Vt swaps and local buffering,
 with the outline, pins and macro placement unchanged.
 
-In the fourteenth whole sign-off run (commit ``1273468``) the frozen design,
+In the fifteenth whole sign-off run (commit ``d7aef20``) the frozen design,
 built on the installed kit's cells, meets setup at SS by 43.3 ps and hold at FF by
 5.9 ps, with 22.3% SLVT cells (23,026 of 103,176). It holds 28,065 instances that
 the update bans: 550 SLVT flops and 27,515 smallest-drive AOI and OAI cells. The ECO
@@ -1303,10 +1304,6 @@ and adds 7,110 cells. It takes four clock gates of the emit pass and 61 cells on
 paths still under its setup aim to LVT. The ECO'd block meets setup by 3.3 ps at SS
 and hold by 0.9 ps at FF in its own sign-off on the updated kit, with 19.2% SLVT
 cells (21,120 of 110,286) and no banned instance, so the update took about 40 ps of
-the frozen margin on the worst paths. In release 1.0 (commit ``128cad7``, tenth
-run) the frozen design met setup by 35.7 ps, the ECO took two clock gates of the
-emit pass to LVT, and the ECO'd block met setup by 5.9 ps and hold by 5.9 ps at FF.
-The first layout on the installed kit (run ``installed_kit``) held 24,567
-banned instances at 16.6% SLVT, and its ECO met setup by 8.6 ps (run
-``eco_installed_kit``). In an earlier trial with SLVT flops allowed in synthesis,
-swapping them back to LVT cost 22.3 ps, as estimated above.
+the frozen margin on the worst paths. A trial with SLVT flops allowed in synthesis
+measured 22.3 ps for swapping them back to LVT, as estimated above (see the run
+record "Kit update ECO of the release database").

@@ -78,3 +78,5 @@ eco_budgets_high_effort,2026-12-22,aaf3610 with the router's high effort,eco,-3.
 eco_lvt,2026-12-22,8389c43,eco,-2.1,-3.2,3.2,,0,,,61 RVT cells on paths under the 5 ps aim taken to LVT; sign-off slack check +3.3 ps setup and +0.9 ps hold; frozen check 7 of 7
 fourteenth_run,2026-12-22,1273468,signoff block,43.3,0,5.9,,0,14356,103176,packer move and ECO budgets: SIGNOFF OPEN 27 passed on the large-root goal alone; a new mutant survivor (resident_other stuck at 0); 1 h 59 min for the whole make signoff
 fourteenth_run_eco,2026-12-22,1273468,signoff eco,3.3,0,0.9,,0,15400,110286,SIGNOFF OPEN 28 passed on the large-root goal alone; hold at FF met with the budgets read again; four clock gates and 61 cells to LVT; frozen 7 of 7
+fifteenth_run,2026-12-23,d7aef20,signoff block,43.3,0,5.9,,0,14356,103176,the tightened workload checks: SIGNOFF OPEN 27 passed on the large-root goal alone; mutants 28 of 30 and 19 of 20 (resident_other caught by test=workload); every other figure as the fourteenth run; 1 h 58 min for the whole make signoff
+fifteenth_run_eco,2026-12-23,d7aef20,signoff eco,3.3,0,0.9,,0,15400,110286,SIGNOFF OPEN 28 passed on the large-root goal alone; figures as the fourteenth run; frozen 7 of 7

@@ -790,3 +790,59 @@ allows no idle cycle (ddf01be). A copy of the RTL with the mutant reads
 0.9895 and leaves one idle cycle at each checked move, and the workload run ends
 with BENCH FAIL; the design passes all twelve runs. CI's mutant check on
 ``faf6098`` caught the mutant (28 of 30 and 19 of 20).
+
+Fifteenth run: the tightened workload checks
+--------------------------------------------
+
+The fifteenth run was the same ``make signoff SIGNOFF='signoff run -j 8
+--record'`` in a clean clone of ``d7aef20``. It holds the design of the
+fourteenth run and the two workload checks that came after it (``faf6098``,
+``ddf01be``), so it was run to give the mutant figures of the bench as it
+stands. It took 1 hour 58 minutes. Synthesis gave the same 80,845 cells, and the layout
+and the ECO repeated the fourteenth run's figures to the last digit, as the
+pinned thread counts give.
+
+The frozen block's run::
+
+  PASS  slack        42 of 42 items passed, 405 s
+  PASS  bench        16 of 16 items passed, 758 s
+  PASS  gatesim      24 of 24 items passed, 1722 s
+  PASS  mutants      2 of 2 items passed, 1823 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant check caught 28 of 30 and 19 of 20, against 28 of 30 and 18 of 20
+in the fourteenth run. The early root's residency (``resident_other`` stuck at
+0, line 741 of ``walker_pass.sv``) was drawn again and is now caught by
+``test=workload``::
+
+  110,control,caught,test=workload,rtl/walker_pass.sv:741: u_walker.u_emit_pass.resident_other stuck at 0
+
+The three survivors are those of the tenth run: the command port's clock-gate
+test enable, the ``!chosen[walk_visit]`` term of the early-root condition and
+the output stream's first-beat ID condition. Every other figure equals the
+fourteenth run's: setup +43.3 ps at SS, hold +5.9 ps at FF, 179.6 mW, IR drop
+2.61%, coverage 99.85% of lines and 98.97% of branches, and the same bench
+figures. Every own check passed.
+
+The ECO repeated its figures too::
+
+  ECO: banned 28065 -> 0, swapped 28065, resized 41979, added 7110, removed 0, nets rerouted 74687, router violations 0, unrouted 0
+  ECO: repaired       setup slow    -2.1 fast   167.0 TNS slow      -3.2  hold slow   12.1 fast    3.2  failing 2
+
+The ECO'd block's run::
+
+  PASS  frozen       7 of 7 items passed, 350 s
+  PASS  slack        42 of 42 items passed, 504 s
+  PASS  gatesim      24 of 24 items passed, 2028 s
+  PASS  mutants      2 of 2 items passed, 2177 s
+  OPEN  goals        7 of 8 items passed, 0 s
+  SIGNOFF OPEN laburnum_ser-eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is met at SS by 3.3 ps and hold at FF by 0.9 ps, as in the fourteenth
+run, with 180.1 mW, 2.62% of IR drop and 28 of 30 and 19 of 20 mutants caught.
+Every own check of the ECO'd block passed, and the ECO'd abstract and pin order
+equal the frozen ones. The ``--record`` wrote ``runs/signoff.csv`` again with
+the same figures, since it records no mutant share, and the hand-off views'
+figures (``make views-figures``) and both layout pictures equal those of the
+fourteenth run.

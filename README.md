@@ -12,38 +12,27 @@ is one flat level, `laburnum_ser`, on ASAP7 at 1.45 GHz, with four encode lanes 
 ![Layout of the frozen block: the macro row at mid-height between the fabric (north) and transport (south) bands](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/image.tcl`) from the routed layout
-of the fourteenth whole sign-off run (commit 1273468).
+of the fifteenth whole sign-off run (commit d7aef20).
 The ECO'd block looks the same at this scale (`doc/layout_eco.png`, `make eco-picture`).
 
 ## Status
 
-The design on main is commit 1273468 with the testbench of ddf01be, and its figures come from the fourteenth whole sign-off
-run: one `make signoff SIGNOFF='signoff run -j 8 --record'` in a clean clone of 1273468 beside the
-locked limits, with nothing run by hand. It rebuilt the frozen database, signed it off with the
-project's own checks, wrote the kit update, ran the ECO, signed off the ECO'd block with its own
-checks, and built and compared both sets of hand-off views, in 1 hour 59 minutes (`runs/signoff.rst`,
-fourteenth run). The commits after 1273468 tighten two checks of the workload run (faf6098 and
-ddf01be), after its mutant check found a survivor, and update records and documents.
-
-That run follows two faults (`runs/packer_move.rst`, design review rows P1 to P3). In back-to-back
-flat messages whose last item left more than 32 bytes in the packer's window, the next message's
-first item waited a cycle for a full beat to leave, so the lanes lost a cycle at each move: a new
-workload with 2-byte tags read a sustained rate of 0.9895 against 0.99. Commit 29058a1 takes such an
-item beside the full beat and holds the ending message's last beat in the window, and the rate is
-now 0.9984. The ECO read its constraints once, before any parasitics, so its port budgets counted
-from another register than sign-off's and its hold repair missed a 2.2 ps miss at FF. It now reads
-them again after every extraction (aaf3610), and takes the RVT cells on the paths still under its
-setup aim to LVT (8389c43).
+The design on main is commit d7aef20 (later commits change documents only), and its figures come
+from the fifteenth whole sign-off run: one `make signoff SIGNOFF='signoff run -j 8 --record'` in a
+clean clone of d7aef20 beside the locked limits, with nothing run by hand. It rebuilt the frozen
+database, signed it off with the project's own checks, wrote the kit update, ran the ECO, signed
+off the ECO'd block with its own checks, and built and compared both sets of hand-off views, in
+1 hour 58 minutes (`runs/signoff.rst`, fifteenth run).
 
 **Neither configuration is signed off.** Each ends in SIGNOFF OPEN, the frozen block with 27 checks
 passed and the ECO'd block with 28, open on the large-root string figure alone (16.718 bytes a
-cycle against 31.7), as in release 1.0. Setup and hold are met on both blocks, and every own check
-of both blocks passed.
+cycle against 31.7). Setup and hold are met on both blocks, and every own check of both blocks
+passed.
 
-Release 1.0 is commit 128cad7, from the tenth whole sign-off run. **It holds the read-back fault of
-design review row L3** (`runs/read_back_fix.rst`) and the packer's lost cycle above. The later
-design is not declared a release, because `signoff run --release` was not run on it. The run
-records are `runs/signoff.rst` (sign-off runs), `runs/eco.rst` (the ECOs), `runs/packer_move.rst`,
+Release 1.0 is commit 128cad7, and **it holds two faults** that the design on main fixes (see
+*Weaknesses and notes*). The design on main is not declared a release, because `signoff run
+--release` was not run on it, and its open goal would fail that run. The run records are
+`runs/signoff.rst` (sign-off runs), `runs/eco.rst` (the ECOs), `runs/packer_move.rst`,
 `runs/read_back_fix.rst`, `runs/large_root.rst`, and `runs/runs.csv` is the run table.
 
 | Target (specification) | Frozen block | ECO'd block (updated kit) | Status |
@@ -71,41 +60,32 @@ records are `runs/signoff.rst` (sign-off runs), `runs/eco.rst` (the ECOs), `runs
 | DRC, LVS, routing | 0 router violations; DRC passes on 76 of 380 windows, with 62,640 markers in 16 rules that stock blocks break too left unjudged; LVS passes by tracing metal to the cells' pins (the kit has no LVS deck, and no device is extracted); SRAMs as their LEF pins | the same, with 69,329 markers in 17 rules left unjudged | met as far as checked, estimate over the SRAMs |
 | Antenna | the kit has no antenna rules, so nothing was judged | the same | not checked |
 | Clock gating | 149 integrated clock gates; the probed testbench finds no gated clock pulse while its enable is low in functional mode | the same logic | met |
-| Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.97% branches; 28 of 30 and 18 of 20 mutants caught | the same figures | met; one survivor killed by a later check (see below) |
+| Bench, gate simulation, coverage, mutants | bench and all 24 gate-level runs pass; 99.85% lines, 98.97% branches; 28 of 30 and 19 of 20 mutants caught | the same figures | met; three survivors, proved or argued equivalent (see below) |
 | Frozen check of the ECO (ports, pins, pin order, outline, logic, clock tree) | the ECO's start | all six items kept, with the four clock gates that the ECO takes to LVT listed under `except` | met |
 
-Every figure comes from the fourteenth run. Its bench log's chase run prints every chase figure of
+Every figure comes from the fifteenth run. Its bench log's chase run prints every chase figure of
 the table, the emit pass's among them (deep walk 124, read-back 22, scout scan 10, visit bursts 10,
 window 11 and 17). Figures of SRAM paths and of power rest on the SRAMs' typical-only views and are
 estimates. The equivalence of the netlists with the RTL was compared with the scan inputs at 0 and
 without the scan outputs, and 20 of 65,060 compare points on the frozen block and 21 on the ECO'd
-block rest on random runs instead of a proof. `runs/signoff.csv` holds the fourteenth run's
-recorded figures, and release 1.0's are in `runs/signoff.rst` (tenth run) and in that file at
-128cad7.
+block rest on random runs instead of a proof. `runs/signoff.csv` holds the fifteenth run's
+recorded figures.
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit 1273468: 12
-passed, 0 failed, in 11.3 minutes, beside the ECO and frozen own checks of the fourteenth run, and
-from a clean clone of faf6098 in 12.6 minutes, where its mutant check caught the early root's
-residency mutant, and from a clean clone of db6cb4a, the last commit that changes a file that CI
-reads, in 11.8 minutes (12 passed, 0 failed, 28 of 30 and 19 of 20 mutants caught). Early sign-off on the placed design (three cores) and the floorplan and scan check run
-beside the later layout steps, and the function checks, with mutants, and the three property
-proofs run beside the whole build. The layout checks take eight cores, so that their six timing
-runs go at once. The machine of the earlier checks was about half as fast: there the check of
-3c38f15 took 23.2 minutes, that of 3c5e9c7 28.3, and that of 2cf52ac, with the steps one after
-another and the layout checks on four cores, 38.0.
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit db6cb4a, the last
+commit that changes a file that CI reads: 12 passed, 0 failed, in 11.8 minutes, with 28 of 30 and
+19 of 20 mutants caught. Early sign-off on the
+placed design (three cores) and the floorplan and scan check run beside the later layout steps,
+and the function checks, with mutants, and the three property proofs run beside the whole build.
+The layout checks take eight cores, so that their six timing runs go at once.
 
 ### Not signed off
 
 - Strings beside a 16-line root with a chased child: 16.718 bytes a cycle against 31.7. The
   string's lines stream at a line a cycle, but its last beat waits for the fields after it, whose
-  lines are read again after the string. Three different changes of the walker were tried
-  (`runs/large_root.rst`). The second and third reached 25.707 and 26.947 in the bench, but
-  their ECOs ended 50 and 27 ps short at SS and their placed utilization (60.4% and 60.2%) missed
-  the floorplan target, so neither is in the design on main. The second attempt's RTL is commit
-  fbb9696 in main's history. The third attempt's branch is no longer in this repository, and its
-  run record keeps its figures and causes. The root, the child and the string need 76 of the read buffer's 64 lines,
-  and every field of the case lies in one read-data bank, so the bound needs a change of the
-  architecture.
+  lines are read again after the string. Three different changes of the walker reached at best
+  26.947 in the bench, and none closed its ECO within the floorplan target (`runs/large_root.rst`).
+  The root, the child and the string need 76 of the read buffer's 64 lines, and every field of the
+  case lies in one read-data bank, so the bound needs a change of the architecture.
 - The chase misses the bound of 5 where the design waits by its own choice: the deep walk (173
   cycles), the read-back behind seven null candidates (22), a MESSAGE field behind 48 BOOL fields
   (20 cycles in the length pass, which waits for its walk, and 10 in the emit pass, which waits
@@ -113,12 +93,8 @@ another and the layout checks on four cores, 38.0.
   burst with a 1-cycle memory (10 in the emit pass), and a pointer behind a window of eight absent
   candidates, which is scanned only once they are decided and read back (11 cycles in both passes,
   17 with a 1-cycle memory). The chase run prints each of them, and none is bounded by a limit. They stand in `signoff/pending` under the project's own keys.
-- Surviving mutants (two of 30 and two of 20 in both blocks in the fourteenth run), within the
-  mutant check's bars. The early root's residency (`resident_other` stuck at 0 in the emit pass)
-  costs a cycle at each move and survived because the packer's held last beat had brought it under
-  the whole-beat case's limit. The workload run now kills it (faf6098, ddf01be): a copy of the
-  RTL with it ends with BENCH FAIL, and the mutant check of CI on faf6098 caught it (28 of 30 and 19
-  of 20). No test kills the other three:
+- Surviving mutants (two of 30 and one of 20 in both blocks in the fifteenth run), within the
+  mutant check's bars. No test kills them:
   - the command port's clock-gate test enable, which the probed bench catches. The equivalence
     checker proved the command queue with it equal to the design as the walker sees the queue
     (data only while valid, scan off). `make prove-command` (run in CI) then proves that the
@@ -140,8 +116,8 @@ another and the layout checks on four cores, 38.0.
     `out_id` and the payload equal whenever `out_valid` is high; three controls fail. The mutant
     is therefore proved equivalent on every valid beat in functional mode, given the item order,
     which the probed testbench checks in all twelve runs and found no item out of order.
-- Not checked: antennas (the kit has no rules), DRC outside the 76 sampled windows and in the 13
-  rules that stock blocks break too, devices in LVS (the kit has no deck), the SRAMs' layouts.
+- Not checked: antennas (the kit has no rules), DRC outside the 76 sampled windows and in the 16
+  rules (17 on the ECO'd block) that stock blocks break too, devices in LVS (the kit has no deck), the SRAMs' layouts.
 
 ### Weaknesses and notes
 
@@ -153,10 +129,11 @@ another and the layout checks on four cores, 38.0.
   sign-off times with slack, and sign-off's extraction times some paths up to 3.3 ps slower than
   the ECO's, so the ECO keeps a setup aim of 5 ps. The frozen block keeps 43.3 ps at SS, and the
   update takes about 40 ps of it on the worst paths.
-- Release 1.0 (128cad7) holds the read-back fault of design review row L3, which can take string
-  data for a pointer and end a message with a schema error, or read a wrong object where that data
-  looks like a valid pointer, and the packer's lost cycle at a move of design review row P1. The
-  design on main fixes both.
+- Release 1.0 (128cad7) holds the read-back fault of design review row L3
+  (`runs/read_back_fix.rst`), which can take string data for a pointer and end a message with a
+  schema error, or read a wrong object where that data looks like a valid pointer, and the packer's
+  lost cycle at a move of design review row P1 (`runs/packer_move.rst`). The design on main fixes
+  both.
 - A read-back that the scout loads into the read port in the cycle of a string release has no
   guard of its own. It is granted in the next cycle, before the extractor frees the line, because
   the release slot leaves the read-data banks free for a cycle. The corner-case run covers that
