@@ -1002,24 +1002,24 @@ that the emit pass leaves free. A nested root is not opened early, so the moves
 between nested messages still cost the idle emit pass and the root's read.
 
 The field-rate bounds hold for flat messages whose type starts on a block
-boundary, whose descriptor blocks each encode to at most 32 bytes, and whose
-lanes find their value words in distinct read-data banks or in one shared word.
-Both flat types of the workload start on a block boundary (descriptors 0 and
-572), and the four fields of each of their blocks lie in distinct banks or in
-one word. Every block of the second type encodes to 12 bytes. The first type's
-blocks encode to at most 32 bytes, except that its third block takes 33 when its
-ENUM, INT32 and UINT32 fields are all negative, which the workload's values give
-about once in 8,000 messages. Lanes of a block that need one bank in two lines are served in
-successive cycles (see `Emit pipeline`_).
+boundary, whose descriptor blocks each encode to at most 32 bytes, and in whose
+blocks no two lanes need one read-data bank in different lines, so that each
+lane reads a bank of its own or shares one word with other lanes. Both flat
+types of the workload start on a block boundary (descriptors 0 and 572), and no
+block of either needs one bank in two lines. Every block of the second type
+encodes to 12 bytes. The first type's blocks encode to at most 32 bytes, except
+that its third block takes 33 when its ENUM, INT32 and UINT32 fields are all
+negative, which the workload's values give about once in 8,000 messages. Lanes of a block that need one bank in two lines
+are served in successive cycles (see `Emit pipeline`_).
 
 A descriptor block that encodes to more than 32 bytes is limited by the 32-byte
 output beat once the packer's window is full, so fields that encode to more than
 32 / ``LANES`` bytes on average reach at most 32 / (``LANES`` times their mean
 size) fields per cycle per lane. A mean under 32 / ``LANES`` bytes is not enough
-where the wide fields are grouped. For example, 204 BOOL fields with 1-byte tags
-followed by 204 INT64 fields with 4-byte tags average under 8 bytes a field, but
-each block of the second half carries about 54 bytes and leaves in about 1.7
-beats, which gives about 0.74 fields per cycle per lane by that count. A move
+where the wide fields are grouped. For example, 204 BOOL fields followed by 204
+negative INT64 fields, all with 2-byte tags, average 7.5 bytes a field, but each
+block of the second half carries 48 bytes and leaves in 1.5 beats, so the
+message takes about 51 + 77 cycles, about 0.8 fields per cycle per lane. A move
 behind a last block of more than 32 bytes costs one cycle when more than 64
 bytes of the ending message are then in the window, because the next message's
 first item waits while a full beat leaves.
