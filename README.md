@@ -71,9 +71,9 @@ without the scan outputs, and 20 of 65,060 compare points on the frozen block an
 block rest on random runs instead of a proof. `runs/signoff.csv` holds the fifteenth run's
 recorded figures.
 
-CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit db6cb4a, the last
-commit that changes a file that CI reads: 12 passed, 0 failed, in 11.8 minutes, with 28 of 30 and
-19 of 20 mutants caught. Early sign-off on the
+CI (`make ci`, `.ci/run` with an empty HOME) passed from a clean clone of commit f27cc27 (later
+commits change documents only): 12 passed, 0 failed, in 11.1 minutes, with 28 of 30 and 19 of 20
+mutants caught. Early sign-off on the
 placed design (three cores) and the floorplan and scan check run beside the later layout steps,
 and the function checks, with mutants, and the three property proofs run beside the whole build.
 The layout checks take eight cores, so that their six timing runs go at once.
